@@ -1,0 +1,664 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst  Whewellite-RTC block specification
+.. ---------------------------------------------------------------------------
+
+================================
+Whewellite-RTC Specification
+================================
+
+1 Design
+========
+
+Whewellite-RTC compensates liquid-crystal response time for one eye of a VR
+display processor. A frame of up to 2048 x 2048 pixels arrives in render space
+as two 24-bit RGB pixels per pixel clock, with no backpressure. For every
+pixel and colour the block finds the panel's present state, looks up the drive
+that moves the panel from that state to the target value, and sends the
+overdriven frame on in the same format at a constant delay. The panel state of
+the last frame is kept in system memory, compressed to 8 bits per pixel, and
+is read and rewritten every frame over AXI4.
+
+The block is one flat level, ``whewellite_rtc``, hardened once and placed twice
+on the processor. The kit is ASAP7. The core runs at 1.0 GHz and processes one
+pixel per core cycle. The only design parameter is ``BLOCK_PIXELS`` (L), the
+length of a compressed state block. L is 8, 16 or 32. The delivered layout is
+built with the value that section 11 gives.
+
+The interfaces, the register map and the ordering rules are given in the
+interface specification (Whewellite-RTC Interface Specification). This
+document gives the function, the arithmetic, the clocking and the physical
+plan.
+
+2 Data flow
+===========
+
+The data flow below is followed by every pixel.
+
+1. Pixel input registers the pair, counts pairs and lines, and writes the pair
+   with its marks into the ingress FIFO (pixel clock).
+2. The core reads the pair and splits it into two pixels, even x first.
+3. The sampler steps the frame's affine pose delta to the pixel's position in
+   last frame's state, and names the four state neighbours and their weights.
+4. The state window returns the 128-bit words that hold those neighbours.
+5. The state decoder expands the four neighbours from their DPCM blocks, and
+   the state blend mixes them bilinearly.
+6. The tables return, per colour, the grid cell addressed by state and target.
+7. The interpolator forms drive and next state at both strobe phases and
+   blends them by the row's backlight phase.
+8. The drive goes to the egress FIFO as half of an output pair. The next state
+   goes to the encoder, which compresses it and writes it to memory.
+9. Pixel output reads the pair at exactly the output delay and drives the port.
+
+The state fetcher reads last frame's state rows into the window ahead of the
+sampler. The ring node holds the configuration and writes the tables.
+
+3 Pixel format and frame timing
+===============================
+
+3.1 Pixel format
+----------------
+
+A pixel is 24 bits. Colour c occupies bits [8c+7:8c]: c = 0 is blue, c = 1 is
+green and c = 2 is red. A pixel port word is 48 bits. Bits [23:0] hold the
+pixel at even x and bits [47:24] the pixel at x + 1.
+
+3.2 Input frame
+---------------
+
+A frame starts at a rising edge of ``fs_vsync_in``, as sampled by the pixel
+clock. It then carries H lines. A line is a run of exactly W/2 pixel clocks
+with ``pixin_de`` high. W and H are the configured width and height. The
+source must keep the timing below. Its figures are in pixel clocks except
+where stated.
+
+.. table:: Input timing rules
+
+   ================================================  ==========================================
+   Rule                                              Minimum
+   ================================================  ==========================================
+   ``pixin_de`` low between lines                    4
+   vsync rise to the first ``pixin_de`` of a frame   64, and at least T_prefetch (section 6.5)
+   last pair of a frame to the next vsync rise       OUT_DELAY + 32
+   ``fs_vsync_in`` high                              1
+   ================================================  ==========================================
+
+A frame is accepted only if its vsync rise finds the pixel domain between
+frames (section 8.3). A vsync rise at any other time is ignored and sets
+STATUS.SYNC_ERROR. The pairs of a frame that was not accepted, and pairs
+outside any frame, are not processed. Their output slots carry zero data.
+
+3.3 Output and the constant delay
+---------------------------------
+
+``pixout_de`` is ``pixin_de`` delayed by exactly D pixel clocks, and
+``fs_vsync_out`` is ``fs_vsync_in`` delayed by exactly D pixel clocks. D is
+the register OUT_DELAY. While ``pixout_de`` is high, ``pixout_data`` carries
+the processed pair of the input pair that arrived D clocks earlier, or zero
+for a pair that was not processed. While ``pixout_de`` is low,
+``pixout_data`` is zero. After a pixel reset ends, both outputs are low for D
+clocks and then follow the inputs.
+
+D must lie between 32 and 127. The lower bound covers the longest path of a
+pair through the block with a stall allowance. In pixel clocks (p) and core
+cycles (c):
+
+.. table:: Latency of one pair
+
+   =======================================  ==========
+   Step                                     Latency
+   =======================================  ==========
+   input registers and ingress write        3 p
+   write pointer synchronizer               3 c
+   ingress read, macro and output register  3 c
+   pipeline to the egress write             24 c
+   egress write and pointer synchronizer    2 c + 3 p
+   egress read and output register          4 p
+   =======================================  ==========
+
+That is 10 p + 32 c, or 21 clocks at 297 MHz and 26 at the 500 MHz pixel clock
+of the throughput test. D = 32 leaves at least 6 clocks for stalls. The upper
+bound keeps the pairs in flight, at most D, within the two FIFOs of 64 pairs
+each, and is far below the requirement of two lines.
+
+4 Core pipeline
+===============
+
+4.1 Issue and stalls
+--------------------
+
+The core issues one pixel per cycle at most. Every stage carries a valid bit.
+A pixel is issued when all of these hold:
+
+- the ingress FIFO holds its pair,
+- the egress FIFO has room for every pair in flight after it, and
+- the window holds both rows that the sampler names for it (section 6).
+
+Only the front of the pipeline, the ingress read and the sampler, waits. The
+stages behind the window read never stall, so the pipeline drains to the egress
+FIFO and the encoder whenever the ingress FIFO is empty. The state fetcher can
+also hold the issue for one cycle when its buffer would otherwise overflow.
+
+4.2 Frame start in the core
+---------------------------
+
+The pixel domain sends an accepted frame start to the core through a toggle
+synchronizer. At that event the core copies the frame's configuration from the
+pixel domain, which holds it unchanged until the frame has left the output. It
+then decides whether the frame reads state (section 4.3), clears the window,
+and loads the window rows of line 0 (section 6.5). Frame numbers n count from
+0 after a core or pixel reset.
+
+4.3 State validity
+------------------
+
+Frame n reads state from memory only if all of these hold, and otherwise uses
+each pixel's own target value as its state:
+
+- ENABLE is 1 for frame n and for frame n - 1,
+- frame n - 1 was accepted and all its H lines were processed,
+- frames n and n - 1 have the same W and H,
+- no state beat of frame n - 1 was dropped (section 7.4), and no write
+  response of frame n - 1 was an error, and no pair of frame n - 1 was lost to
+  an ingress overflow.
+
+After a reset, frame 0 uses the target. Frame n reads the buffer at
+STATE_BASE[n mod 2] and writes the buffer at STATE_BASE[(n + 1) mod 2]. A
+frame with ENABLE = 0 writes no state and issues no AXI request, and passes
+every pixel through unchanged (drive = target) at the same delay.
+
+5 Sampler
+=========
+
+5.1 Position
+------------
+
+Positions are signed two's-complement numbers of 28 bits with 14 fraction bits
+(unit 2^-14 pixel). The pose delta is U0, V0 (28 bits) and A, B, C, D (20-bit
+signed steps, also with 14 fraction bits). For output pixel (x, y):
+
+.. code-block:: none
+
+   u(x, y) = U0 + A*x + B*y      (mod 2^28)
+   v(x, y) = V0 + C*x + D*y      (mod 2^28)
+
+The hardware forms them with accumulators: a line start value advanced by B
+and D per line, and a pixel value advanced by A and C per pixel. The identity
+pose is U0 = V0 = 0, A = D = 0x04000, B = C = 0.
+
+5.2 Window base row
+-------------------
+
+Each line y has a base row, taken at the middle of the line:
+
+.. code-block:: none
+
+   vmid(y) = V0 + C*(W/2) + D*y  (mod 2^28)
+   base(y) = clamp(vmid(y) >>> 14, 0, H-1)
+   lo(y)   = max(0, base(y) - 3)
+   hi(y)   = min(H-1, base(y) + 3)
+
+The rows lo(y) to hi(y), at most seven, form R(y), the rows that line y may
+read. A pose that moves sample rows further than three rows from base(y)
+within one line is clamped to R(y). This is a stated limit of the block. A
+pure vertical shift of any size is followed exactly, because base(y) moves with
+it.
+
+5.3 Neighbours and weights
+--------------------------
+
+With xi = u >>> 14 and yi = v >>> 14 (arithmetic shifts):
+
+.. code-block:: none
+
+   if xi < 0:            x0 = 0;    x1 = 0;    wx = 0
+   elif xi >= W-1:       x0 = W-1;  x1 = W-1;  wx = 0
+   else:                 x0 = xi;   x1 = xi+1; wx = u[13:10]
+
+   if yi < lo(y):        y0 = lo;   y1 = lo;   wy = 0
+   elif yi >= hi(y):     y0 = hi;   y1 = hi;   wy = 0
+   else:                 y0 = yi;   y1 = yi+1; wy = v[13:10]
+
+The weights wx and wy are 4-bit, 0 to 15.
+
+5.4 State blend
+---------------
+
+With s(x, r) the decoded state of colour c at pixel x of state row r
+(section 7), each colour of the blended state is:
+
+.. code-block:: none
+
+   S = ( s(x0,y0)*(16-wx)*(16-wy) + s(x1,y0)*wx*(16-wy)
+       + s(x0,y1)*(16-wx)*wy      + s(x1,y1)*wx*wy + 128 ) >> 8
+
+When the frame reads no state, S is the pixel's target value.
+
+6 State window and fetcher
+==========================
+
+6.1 Window organisation
+-----------------------
+
+The window holds eight state rows of up to 2048 pixels at 8 bits, in four
+single-port banks of 256 x 128 bits. A 128-bit word holds 16 pixels. Row r is
+held in slot r mod 8. Word w (pixels 16w to 16w + 15) of row r is in:
+
+.. code-block:: none
+
+   bank    = { r[0], w[0] }
+   address = { r[2:1], w[6:1] }
+
+The words w and w + 1 of rows r and r + 1 are therefore in four different
+banks and are read in one cycle.
+
+6.2 Reads
+---------
+
+For each pixel the window reads, in rows y0 and y1, the words that hold x0
+and x1 and the words that the decoder needs for them. For L = 8 and L = 16
+these are the words w = x0 / 16 and w + 1. For L = 32 a block spans two words.
+A pixel in the second half of a block also needs the block's first word,
+w - 1, which lies in the same bank as w + 1, so such a pixel takes a second
+read cycle and holds the issue for one cycle. A bank is read only when the word
+it must deliver changes. Otherwise the registered word of the earlier read is
+used.
+
+6.3 Row availability
+--------------------
+
+A row is available once all its words are written. The sampler holds a pixel
+until rows y0 and y1 are available. All slots are cleared at each frame start.
+
+6.4 Fetch order
+---------------
+
+Row r of the state buffer starts at byte address STATE_BASE + r*W and is
+W/16 beats long. The fetcher reads rows in INCR bursts of 16-byte beats
+(ARSIZE = 4), each at most 16 beats and never crossing a 4 KB boundary, with
+ARID = 0. At most 16 bursts are outstanding. While the sampler works on line
+y, the fetcher loads every row of R(y + 1) that the window lacks, lowest row
+first, into slot r mod 8 as soon as that slot holds no row of R(y). When the
+last pixel of line y has read the window, the slots of rows outside R(y + 1)
+are released.
+
+When base(y + 1) = base(y) + 1, exactly one new row is loaded a whole line
+ahead, and no line waits for a row as long as the read latency meets the
+bound below. A pose whose base row moves by more than one row per line, or
+backwards by more than one, can make a line wait.
+
+6.5 Frame start and latency bounds
+----------------------------------
+
+At a frame start that reads state, the fetcher first waits until every write
+response of the previous frame has returned, and then loads R(0). The first
+input pair must follow the vsync rise by at least:
+
+.. code-block:: none
+
+   T_prefetch = t_B + t_R + (W/2 + 200) ns
+
+where t_B is the longest write-response latency (from the handshake of the last
+W beat to BVALID) and t_R the longest read latency (from the AR handshake to
+the last beat of the burst).
+
+During a frame, a line never waits for the window if
+
+.. code-block:: none
+
+   t_R <= T_line - (W/16 + 100) ns
+
+where T_line is the period of an input line. At W = 2048, 120 Hz and the
+shortest blanking, T_line is 3.46 us and t_R may reach about 3.2 us.
+
+6.6 Read data and errors
+------------------------
+
+RREADY falls only when the fetch buffer is close to full, early enough for the
+skid buffer to take the beats in flight. A beat with RRESP other than OKAY is
+written to the window as delivered and sets STATUS.AXI_READ_ERROR.
+
+7 DPCM state format
+===================
+
+7.1 Block layout
+----------------
+
+State is stored at 8 bits per pixel in blocks of L pixels (8L bits). Block b
+of row r occupies bytes STATE_BASE + r*W + b*L onwards. Block bit i is bit
+(i mod 8) of byte i/8, and byte j of a beat is ``wdata[8j+7:8j]``. The code
+width K depends on L.
+
+.. table:: Block layout
+
+   ===================  ===========================  ====  ====  ====
+   Field                Bits                         L=8   L=16  L=32
+   ===================  ===========================  ====  ====  ====
+   Code width K                                      1     2     2
+   Anchor pixel         [23:0]                       24    24    24
+   Shift s_c            [24+3c+2 : 24+3c]            9     9     9
+   Code of pixel k, c   33 + K*(3*(k-1) + c), K bits 21    90    186
+   Unused, zero         rest                         10    5     37
+   ===================  ===========================  ====  ====  ====
+
+Pixel k runs from 1 to L - 1. The anchor is pixel 0, stored raw, with colour c
+in bits [8c+7:8c].
+
+7.2 Dequantization and decoding
+-------------------------------
+
+A code value q (K bits, unsigned) with shift s stands for the step
+
+.. code-block:: none
+
+   step(q, s) = (2*q + 1 - 2^K) * 2^s
+
+which is -1 or +1 times 2^s for K = 1, and -3, -1, +1 or +3 times 2^s for K = 2.
+Pixel k of a block is decoded, per colour, as
+
+.. code-block:: none
+
+   r(0) = anchor
+   r(k) = clamp(r(k-1) + step(q(k), s), 0, 255)
+
+7.3 Composition of clamped adds
+-------------------------------
+
+A clamped add f(x) = clamp(x + o, lo, hi) with lo <= hi composes with
+g(x) = clamp(x + o', lo', hi') into one clamped add:
+
+.. code-block:: none
+
+   g(f(x)) = clamp(x + o + o', clamp(lo + o', lo', hi'), clamp(hi + o', lo', hi'))
+
+Each step is clamp(x + step, 0, 255). The decoder therefore forms r(k) from
+the anchor with a tree of log2(L) levels instead of a chain of k adds. Over
+inputs 0 to 255 an offset o beyond plus or minus 256 behaves as plus or minus
+256, so offsets can be held in 10 bits. The reference model checks the rule
+on every input of one colour.
+
+7.4 Encoder
+-----------
+
+The encoder receives the next state N(x) of each pixel of a line and encodes
+each block of L pixels per colour. The shift is chosen from the block's own
+values:
+
+.. code-block:: none
+
+   m   = max over k = 1..L-1 of |N(k) - N(k-1)|
+   s   = smallest s in 0..7 with (2^K - 1) * 2^s >= m, else 7
+
+Then the closed loop runs at one pixel per cycle:
+
+.. code-block:: none
+
+   r(0) = N(0)                                  (the anchor)
+   e    = N(k) - r(k-1)
+   q(k) = clamp(floor((e + 2^K * 2^s) / 2^(s+1)), 0, 2^K - 1)
+   r(k) = clamp(r(k-1) + step(q(k), s), 0, 255)
+
+The loop (subtract, shift to quantize and back, add, clamp) closes in one core
+cycle. The encoder buffers one block to choose the shifts while the loop runs
+on the one before. W must be a multiple of L and of 16, so every line ends on
+a whole block and a whole beat. The line's last beat is written when the
+line's last pixel has been encoded.
+
+The encoder writes one 16-byte beat per 16 pixels through a write buffer of
+four beats. A beat that finds the buffer full is dropped, together with every
+later beat of the frame. STATUS.STATE_DROPPED is set and the next frame uses
+its target as state. The pixels are never held back for the write path.
+
+8 Clocks, modes and resets
+==========================
+
+8.1 Clocks
+----------
+
+The table below gives the clocks. Each source port carries the clock's name.
+
+.. table:: Clocks
+
+   ==========  =========  ===========  ==========================================
+   Clock       Frequency  Period (ns)  Registers
+   ==========  =========  ===========  ==========================================
+   core_clk    1000 MHz   1.000        AXI, fetcher, window, sampler, decoder,
+                                       tables, interpolator, encoder, FIFO core
+                                       sides
+   pix_120     297 MHz    3.367        pixel domain in 120 Hz mode
+   pix_90      222.75 MHz 4.4893       pixel domain in 90 Hz mode
+   ring_clk    50 MHz     20.0         ring node and register file
+   scan_clk    100 MHz    10.0         every register, in shift mode only
+   ==========  =========  ===========  ==========================================
+
+Each of core_clk, pix_120, pix_90 and ring_clk passes a test clock mux that
+selects scan_clk when ``scan_mode`` is 1. The two pixel branches then meet in
+one glitch-free mux whose enables are synchronized on the falling edge of each
+source with cross-coupled enables, so its output never has a phase shorter
+than half a period of the faster clock (1.684 ns). The mux output drives the
+single pixel tree. In scan_mode the mux passes the 120 Hz branch, which then
+carries scan_clk, whatever its select holds.
+
+8.2 Refresh switch
+------------------
+
+The mux select is a pixel-domain register. It loads the committed REFRESH_90
+bit only while the pixel domain is between frames, that is after the last
+output pixel of a frame has left, so a ring write in mid-frame never moves the
+clock. The switch takes at most 4 periods of each clock. The source must keep
+``pixin_de`` low and send no vsync until 32 periods of the new clock after the
+last output pixel, which the rule of section 3.2 already ensures.
+
+8.3 Between frames
+------------------
+
+The pixel domain is between frames when no accepted frame is arriving and no
+processed pair remains in the output delay line. While between frames it
+takes a pending committed configuration (interface specification, COMMIT),
+including OUT_DELAY and REFRESH_90, and acknowledges it to the ring domain. It
+accepts a vsync only while between frames.
+
+8.4 Modes
+---------
+
+Three modes are timed.
+
+.. table:: Modes
+
+   ========  =======================================  ===============================
+   Mode      Case analysis                            Clocks defined
+   ========  =======================================  ===============================
+   func120   scan_mode 0, scan_en 0, mux passes 120   core_clk, pix_120, pix_90, ring_clk
+   func90    scan_mode 0, scan_en 0, mux passes 90    core_clk, pix_120, pix_90, ring_clk
+   shift     scan_mode 1, scan_en 1                   scan_clk
+   ========  =======================================  ===============================
+
+8.5 Resets
+----------
+
+Each domain has an active-low reset input: ``rst_core_n``, ``rst_pix_n`` and
+``rst_ring_n``. Assertion is asynchronous. Each input passes a two-stage
+synchronizer in every domain that shares a crossing with its own, and the
+synchronized resets act synchronously. A reset ends, in a domain, at the
+second rising edge of that domain's clock after the input rises. scan_mode
+bypasses the synchronizers.
+
+.. table:: Effect of each reset
+
+   ===========  ===============================================================
+   Reset        Effect
+   ===========  ===============================================================
+   rst_core_n   Core and pixel pipelines, both FIFOs (both pointer ends), the
+                frame in progress, the AXI master (it is the port's ARESETn),
+                and the core and pixel ends of every crossing with the ring.
+   rst_pix_n    Pixel and core pipelines, both FIFOs, the frame in progress,
+                and the pixel and core ends of every crossing with the ring.
+                The AXI master is not reset: it completes every write in its
+                buffer and discards the data of every read issued before the
+                reset. The next frame's first read waits until no read or
+                write is outstanding.
+   rst_ring_n   The register file returns to its defaults, and so does the
+                pixel domain's copy of the configuration. A table write in
+                flight is lost. The frame in progress continues with the copy
+                that the core and pixel domains hold.
+   ===========  ===============================================================
+
+A core or pixel reset keeps the configuration and the refresh select, so the
+pixel clock does not change. Processing restarts with the next accepted frame.
+A COMMIT pending when such a reset starts is taken after it ends, at the next
+point between frames. Table contents are never reset.
+
+Each reset input must stay low for at least 40 ns, two periods of ring_clk,
+the slowest clock that every reset reaches. Assertion is asynchronous at every
+synchronizer, and release takes two edges of each domain's clock, so every
+domain sees its reset for at least two of its own edges.
+
+9 Tables and interpolation
+==========================
+
+9.1 Table word
+--------------
+
+Each colour has a table of 256 words of 128 bits, the cells of a 17 x 17 grid
+over state and target. The word at address {i, j} holds cell (i, j). Byte
+b = 8*phase + 4*quantity + corner, where quantity 0 is drive and 1 is next
+state, and the corners are:
+
+.. table:: Table corners
+
+   ======  ===============
+   Corner  Grid point
+   ======  ===============
+   0       (i, j)
+   1       (i, j + 1)
+   2       (i + 1, j)
+   3       (i + 1, j + 1)
+   ======  ===============
+
+9.2 Interpolation
+-----------------
+
+Per colour, with state S and target T, i = S[7:4], j = T[7:4], ws = S[3:0]
+and wt = T[3:0]. For each quantity and phase, with corner bytes c0 to c3:
+
+.. code-block:: none
+
+   val = ( c0*(16-ws)*(16-wt) + c1*(16-ws)*wt
+         + c2*ws*(16-wt)      + c3*ws*wt + 128 ) >> 8
+
+The two phases are then blended by the row's backlight phase p(y):
+
+.. code-block:: none
+
+   out = ( val0*(256-p) + val1*p + 128 ) >> 8
+
+Drive is the output pixel. Next state goes to the encoder. When ENABLE is 0
+the output pixel is the target.
+
+9.3 Backlight phase
+-------------------
+
+.. code-block:: none
+
+   p(y) = ( SCHED_BASE + ((y * SCHED_SLOPE) >> 8) ) mod 256
+
+SCHED_BASE is 8 bits and SCHED_SLOPE is 16 bits, unsigned, in rows of 1/256.
+
+9.4 Table writes
+----------------
+
+A ring write of a table word is applied in the first core cycle in which the
+pipeline does not read that colour's table. A write during active video
+therefore changes the cells for later pixels of the same frame.
+
+10 Crossings
+============
+
+Every crossing uses one of the schemes below. Data-path delay on each is
+bounded at one core period (1.0 ns).
+
+.. table:: Crossings
+
+   ===============  ==============  =============================  =====================================
+   From             To              Signals                        Scheme
+   ===============  ==============  =============================  =====================================
+   pixel            core            ingress write pointer,         7-bit Gray, registered, two-stage
+                                    egress read pointer            synchronizer
+   core             pixel           ingress read pointer,          the same
+                                    egress write pointer
+   pixel            core            accepted frame start           toggle and synchronizer
+   pixel            core            frame configuration            held from between frames until the
+                                                                   frame has left, copied at frame start
+   ring             pixel           committed configuration        held until acknowledged, with a
+                                                                   synchronized request toggle
+   pixel            ring            configuration acknowledge      toggle and synchronizer
+   ring             core            table word                     held, request toggle, acknowledge
+   core, pixel      ring            status events                  toggle and synchronizer per event
+   reset inputs     each domain     rst_*_n                        reset synchronizer
+   ===============  ==============  =============================  =====================================
+
+11 Physical plan
+================
+
+11.1 Memories
+-------------
+
+The block holds nine SRAMs, each behind a wrapper that registers its inputs
+and its read data. Only a typical timing view exists, so timing derates them
+by 10%. Clock to output is 218 ps; setup and hold are 50 ps.
+
+.. table:: Memories
+
+   ============================  ==================  ===========  =====================
+   Instance                      Macro               Words x bits Contents
+   ============================  ==================  ===========  =====================
+   u_ingress.u_ram               fakeregfile_64x64   64 x 64      input pairs and marks
+   u_egress.u_ram                fakeregfile_64x64   64 x 64      output pairs and marks
+   u_window.u_bank0 to u_bank3   fakeram_256x128     256 x 128    state window
+   u_tables.u_red, u_green,      fakeram_256x128     256 x 128    table cells
+   u_blue
+   ============================  ==================  ===========  =====================
+
+A FIFO macro writes one cycle after its request register, so each Gray
+pointer counts a write or a read only from the edge at which the macro
+performs it.
+
+11.2 Floorplan
+--------------
+
+The macros take 10,300 um2. At 48,000 cells and 54% utilization the core is
+about 27,000 um2, 201 x 134 um with the long side north. The outline is fixed
+at RTL freeze from the measured area.
+
+The seven 256 x 128 macros stand in one row flush with the south core edge,
+unrotated or mirrored about the vertical axis so that their pins face 16 um
+channels in pairs. The window banks are west of centre and the table banks
+east of centre. A 50 um logic band runs along the north edge with the AXI port
+registers against their pins. The ingress FIFO stands at the west edge above
+the macro row with its pins facing east, and the egress FIFO at the east edge
+with its pins facing west. Macros block M1 to M4 only. Signals use M1 to M7,
+and M8 and M9 carry the top's grid.
+
+11.3 Clock trees
+----------------
+
+core_clk enters at the north centre. Its tree includes the SRAM clock pins,
+with at most 80 ps of skew and 350 ps of insertion at SS. pix_120 and pix_90
+enter at the south centre. One pixel tree leaves the glitch-free mux and
+branches west to the ingress FIFO and the pixel input registers and east to
+the egress FIFO and the output registers, with at most 80 ps of skew and
+420 ps of insertion in both refresh modes.
+
+11.4 Power
+----------
+
+The grid has M1 and M2 rails, straps on M5, M6 and M7, and the top grid on M8
+and M9. M5 straps cross every macro to join its M4 supply pins. Static IR drop
+is at most 2% per rail at TT, with 2.5 mW for each 256 x 128 macro and 0.8 mW
+for each 64 x 64 macro.
+
+11.5 Size
+---------
+
+The planned size is 48,000 placed cells. BLOCK_PIXELS sets the decoder's size
+most. The first synthesis counts the cells per unit, and BLOCK_PIXELS is then
+set within 8 to 32 to come nearest the planned size.
