@@ -146,7 +146,8 @@ synchronizer. At that event the core copies the frame's configuration from the
 pixel domain, which holds it unchanged until the frame has left the output. It
 then decides whether the frame reads state (section 4.3), clears the window,
 and loads the window rows of line 0 (section 6.5). Frame numbers n count from
-0 after a core or pixel reset.
+0 after a core or pixel reset, and every accepted frame advances n, whether
+ENABLE is set or not.
 
 4.3 State validity
 ------------------
@@ -156,7 +157,7 @@ each pixel's own target value as its state:
 
 - ENABLE is 1 for frame n and for frame n - 1,
 - frame n - 1 was accepted and all its H lines were processed,
-- frames n and n - 1 have the same W and H,
+- frames n and n - 1 have the same W, H, STATE_BASE0 and STATE_BASE1,
 - no state beat of frame n - 1 was dropped (section 7.4), and no write
   response of frame n - 1 was an error, and no pair of frame n - 1 was lost to
   an ingress overflow.
@@ -373,7 +374,8 @@ g(x) = clamp(x + o', lo', hi') into one clamped add:
 Each step is clamp(x + step, 0, 255). The decoder therefore forms r(k) from
 the anchor with a tree of log2(L) levels instead of a chain of k adds. Over
 inputs 0 to 255 an offset o beyond plus or minus 256 behaves as plus or minus
-256, so offsets can be held in 10 bits. The reference model checks the rule
+256, so each composed offset is saturated to that range and held in 10 bits.
+The sum o + o' is formed at 11 bits before it is saturated. The reference model checks the rule
 on every input of one colour.
 
 7.4 Encoder
