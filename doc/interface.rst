@@ -141,19 +141,25 @@ The ring carries packets of bytes. A packet is a run of cycles with
    Byte    Name      Content
    ======  ========  ===========================================================
    0       HOP       hop count
-   1       CMD       bit 7 DONE, bit 6 ERROR, bits [1:0]: 1 write, 2 read
+   1       CMD       bit 7 DONE, bits [1:0]: 1 write, 2 read, other bits passed unchanged
    2       ADDR_HI   register address [15:8]
    3       ADDR_LO   register address [7:0]
    4 ..    DATA      one or more data bytes, for addresses ADDR, ADDR + 1, ...
    ======  ========  ===========================================================
 
-Every node forwards every byte one ring_clk cycle later. A packet with DONE set
-passes unchanged. Otherwise a node that receives HOP other than 0 forwards it
-with HOP - 1, and a node that receives HOP = 0 executes the packet: it
-forwards it with DONE set, writes each data byte to its register (write), or
-replaces each data byte with the register's value (read). ERROR is set in the
-forwarded packet if any byte addresses no register or a read-only register is
-written. The two instances on the processor therefore need no strap.
+Every node forwards every byte one ring_clk cycle later. A node forwards a
+HOP other than 0 as HOP - 1, and HOP = 0 unchanged. A node that receives
+HOP = 0 with DONE clear executes the packet: it forwards it with DONE set,
+writes each data byte to its register (write), or replaces each data byte with
+the register's value (read). A packet with DONE set is never executed, and
+since an executed packet carries HOP = 0, it passes every later node
+unchanged. The two instances on the processor therefore need no strap.
+
+The CMD byte has left the node before the address arrives, so an access to no
+register, or a write to a read-only register, is reported in STATUS.RING_ERROR
+instead of the packet. Each data byte is handled on its own: a byte for a
+register is written or read as usual, a write to no register or to a read-only
+register changes nothing, and a read of no register returns 0x00.
 
 3.2 Reset and packet boundaries
 -------------------------------
@@ -207,7 +213,8 @@ field's width read as 0. "Shadow" registers take effect only through COMMIT
 
 A write to TABLE_DATA byte 15 (0x011F) launches the write of the staged word
 to table TABLE_SELECT at TABLE_ADDR and then increments TABLE_ADDR (modulo
-256). A colour table is therefore loaded by 256 packets of 16 data bytes
+256), also when the launch is dropped. COMMIT reads as 0x00. OUT_DELAY holds
+7 bits. A colour table is therefore loaded by 256 packets of 16 data bytes
 starting at 0x0110. TABLE_SELECT = 3 selects no table, and its launches are
 dropped. Values outside the stated ranges of OUT_DELAY, WIDTH and HEIGHT are
 not supported.
@@ -227,6 +234,7 @@ not supported.
    4    EGRESS_UNDERFLOW   an output slot found its pair missing
    5    SYNC_ERROR         a vsync rise came while the pixel domain was not between frames
    6    TABLE_OVERRUN      a table word was launched while the previous one was in flight
+   7    RING_ERROR         a packet addressed no register, or wrote a read-only register
    ===  =================  ============================================================
 
 Writing 1 to a bit clears it. An event and a clearing write in the same cycle

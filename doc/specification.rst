@@ -82,9 +82,9 @@ where stated.
    ``fs_vsync_in`` high                              1
    ================================================  ==========================================
 
-A frame is accepted only if its vsync rise finds the pixel domain between
-frames (section 8.3). A vsync rise at any other time is ignored and sets
-STATUS.SYNC_ERROR. The pairs of a frame that was not accepted, and pairs
+A frame is accepted only if its vsync rise finds no processed pair in the
+output delay line (section 8.3). A vsync rise at any other time is ignored and
+sets STATUS.SYNC_ERROR. The pairs of a frame that was not accepted, and pairs
 outside any frame, are not processed. Their output slots carry zero data.
 
 3.3 Output and the constant delay
@@ -97,6 +97,9 @@ the processed pair of the input pair that arrived D clocks earlier, or zero
 for a pair that was not processed. While ``pixout_de`` is low,
 ``pixout_data`` is zero. After a pixel reset ends, both outputs are low for D
 clocks and then follow the inputs.
+
+A new D takes effect between frames (section 8.3). When D grows, both outputs
+stay low for the difference, so that no slot leaves twice.
 
 D must lie between 32 and 127. The lower bound covers the longest path of a
 pair through the block with a stall allowance. In pixel clocks (p) and core
@@ -156,7 +159,7 @@ Frame n reads state from memory only if all of these hold, and otherwise uses
 each pixel's own target value as its state:
 
 - ENABLE is 1 for frame n and for frame n - 1,
-- frame n - 1 was accepted and all its H lines were processed,
+- frame n - 1 was accepted and all its H lines were processed, not cut short,
 - frames n and n - 1 have the same W, H, STATE_BASE0 and STATE_BASE1,
 - no state beat of frame n - 1 was dropped (section 7.4), and no write
   response of frame n - 1 was an error, and no pair of frame n - 1 was lost to
@@ -457,7 +460,10 @@ The pixel domain is between frames when no accepted frame is arriving and no
 processed pair remains in the output delay line. While between frames it
 takes a pending committed configuration (interface specification, COMMIT),
 including OUT_DELAY and REFRESH_90, and acknowledges it to the ring domain. It
-accepts a vsync only while between frames.
+accepts a vsync only while no processed pair remains in the output delay line.
+A frame that is still arriving then ends short: STATUS.SYNC_ERROR is set, the
+new frame keeps the configuration that the pixel domain holds, and it uses its
+target as state.
 
 8.4 Modes
 ---------

@@ -29,6 +29,7 @@ module rtc_clocks (
 
   logic       pix120_clock;
   logic       pix90_clock;
+  logic       select_rst_n;
   logic [2:0] port_resets_n;
   logic [2:0] core_synced_n;
   logic [2:0] pixel_synced_n;
@@ -73,14 +74,17 @@ module rtc_clocks (
   // Pixel clock select
   // ==========================================================================
 
-  // Only the ring reset returns the refresh select to 120 Hz, so only that
-  // reset may move the pixel clock.
+  // The refresh select resets only when the ring reset and a pixel or core
+  // reset act together, as at power-up. The mux follows that rule, so a reset
+  // of one domain never moves the pixel clock in mid-frame.
+  assign select_rst_n = rst_ring_n | (rst_pix_n & rst_core_n);
+
   rtc_glitchfree_mux u_pix_gfmux (
     .clk0      (pix120_clock),
     .clk1      (pix90_clock),
     .sel       (refresh_90),
     .scan_mode (scan_mode),
-    .rst_n     (rst_ring_n),
+    .rst_n     (select_rst_n),
     .clk_out   (pixel_clock)
   );
 

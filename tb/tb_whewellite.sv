@@ -1,0 +1,1644 @@
+// ----------------------------------------------------------------------------
+// tb_whewellite.sv  Self-checking top-level testbench
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module tb_whewellite;
+
+  import tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  localparam int RING_FAST_PS = 2000;
+
+  wire core_clk;
+  wire pix_120;
+  wire pix_90;
+  wire ring_clk;
+  wire scan_clk;
+  bit  clocks_started = 1'b0;
+
+  tb_clock #(.PERIOD_PS(1000))  u_core_clock   (.start(clocks_started), .clock(core_clk));
+  tb_clock #(.PERIOD_PS(3367))  u_pix120_clock (.start(clocks_started), .clock(pix_120));
+  tb_clock #(.PERIOD_PS(4489))  u_pix90_clock  (.start(clocks_started), .clock(pix_90));
+  tb_clock #(.PERIOD_PS(20000)) u_ring_clock   (.start(clocks_started), .clock(ring_clk));
+
+  // scan_clk runs at its period, with scan_mode held at 0
+  tb_clock #(.PERIOD_PS(10000)) u_scan_clock   (.start(clocks_started), .clock(scan_clk));
+
+  // ==========================================================================
+  // Design and bench components
+  // ==========================================================================
+
+  logic rst_core_n = 1'b1;
+  logic rst_pix_n  = 1'b1;
+  logic rst_ring_n = 1'b1;
+
+  // Resets fall before the first clock edge, so that every synchronizer sees them as an event
+  initial begin
+    #0.3;
+    rst_core_n = 1'b0;
+    rst_pix_n  = 1'b0;
+    rst_ring_n = 1'b0;
+  end
+
+  logic         axi_arvalid, axi_arready, axi_rvalid, axi_rready, axi_rlast;
+  logic [3:0]   axi_arid, axi_rid, axi_awid, axi_bid;
+  logic [31:0]  axi_araddr, axi_awaddr;
+  logic [7:0]   axi_arlen, axi_awlen;
+  logic [2:0]   axi_arsize, axi_awsize;
+  logic [1:0]   axi_arburst, axi_awburst, axi_rresp, axi_bresp;
+  logic [127:0] axi_rdata, axi_wdata;
+  logic         axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_wlast, axi_bvalid, axi_bready;
+  logic [15:0]  axi_wstrb;
+
+  logic         pixin_de, pixout_de, fs_vsync_in, fs_vsync_out;
+  logic [47:0]  pixin_data, pixout_data;
+
+  logic         ring_in_valid, ring_out_valid;
+  logic [7:0]   ring_in_data, ring_out_data;
+
+  logic         scan_mode = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic [15:0]  scan_in   = 16'h0000;
+  logic [15:0]  scan_out;
+
+  whewellite_rtc dut (
+    .core_clk       (core_clk),
+    .pix_120        (pix_120),
+    .pix_90         (pix_90),
+    .ring_clk       (ring_clk),
+    .scan_clk       (scan_clk),
+    .rst_core_n     (rst_core_n),
+    .rst_pix_n      (rst_pix_n),
+    .rst_ring_n     (rst_ring_n),
+    .axi_arid       (axi_arid),
+    .axi_araddr     (axi_araddr),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_rid        (axi_rid),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_awid       (axi_awid),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awlen      (axi_awlen),
+    .axi_awsize     (axi_awsize),
+    .axi_awburst    (axi_awburst),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wlast      (axi_wlast),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_bid        (axi_bid),
+    .axi_bresp      (axi_bresp),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .pixin_de       (pixin_de),
+    .pixin_data     (pixin_data),
+    .pixout_de      (pixout_de),
+    .pixout_data    (pixout_data),
+    .fs_vsync_in    (fs_vsync_in),
+    .fs_vsync_out   (fs_vsync_out),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  tb_axi_memory u_axi (
+    .core_clk    (core_clk),
+    .rst_core_n  (rst_core_n),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_awid    (axi_awid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready)
+  );
+
+  tb_video u_video (
+    .pix_120      (pix_120),
+    .pix_90       (pix_90),
+    .rst_core_n   (rst_core_n),
+    .rst_pix_n    (rst_pix_n),
+    .rst_ring_n   (rst_ring_n),
+    .pixin_de     (pixin_de),
+    .pixin_data   (pixin_data),
+    .fs_vsync_in  (fs_vsync_in),
+    .pixout_de    (pixout_de),
+    .pixout_data  (pixout_data),
+    .fs_vsync_out (fs_vsync_out)
+  );
+
+  tb_ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .rst_ring_n     (rst_ring_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // Core edges since rst_pix_n last rose
+  int core_edges_after_pix = 0;
+
+  always @(posedge core_clk) begin
+    if (!rst_pix_n) core_edges_after_pix = 0;
+    else if (core_edges_after_pix < 1000) core_edges_after_pix++;
+  end
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string       test_name;
+  string       case_folder;
+  int unsigned seed;
+  int unsigned random_state;
+  int          errors;
+  int          frame_count;
+  int          block_pixels;
+
+  frame_config_t plan[MAX_FRAMES];
+
+  int          info_width[MAX_FRAMES];
+  int          info_height[MAX_FRAMES];
+  int          info_delay[MAX_FRAMES];
+  int          info_enable[MAX_FRAMES];
+  int          info_refresh[MAX_FRAMES];
+  int          info_use_state[MAX_FRAMES];
+  int unsigned info_write_base[MAX_FRAMES];
+  int unsigned info_read_base[MAX_FRAMES];
+  bit          frame_is_mixed[MAX_FRAMES];
+
+  logic [127:0] table_main[TABLE_WORDS];
+  logic [127:0] table_alt[TABLE_WORDS];
+  bit           has_alt;
+
+  int line_gap;
+
+  initial begin
+    errors       = 0;
+    frame_count  = 0;
+    block_pixels = 8;
+    has_alt      = 1'b0;
+    line_gap     = 16;
+    seed         = 1;
+    for (int frame = 0; frame < MAX_FRAMES; frame++) begin
+      frame_is_mixed[frame] = 1'b0;
+    end
+  end
+
+  function automatic void report(string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR %0t bench: %s", $time, text);
+    end
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_video.errors + u_axi.errors + u_ring.errors;
+  endfunction
+
+  function automatic int unsigned draw();
+    random_state = xorshift(random_state);
+    return random_state;
+  endfunction
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  function automatic bit readable(string path);
+    int file;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      report($sformatf("cannot open %s (run model/gen_cases.py)", path));
+      return 1'b0;
+    end
+    $fclose(file);
+    return 1'b1;
+  endfunction
+
+  function automatic void load_case();
+    logic [31:0] values[8];
+    string       path;
+    int          file;
+    case_folder = {"tests/cases/", test_name};
+    path = {case_folder, "/case_info.hex"};
+    if (!readable(path)) return;
+    $readmemh(path, values, 0, 1);
+    frame_count  = values[0];
+    block_pixels = values[1];
+    u_ring.block_pixels = block_pixels;
+    if (frame_count < 1 || frame_count > MAX_FRAMES) begin
+      report($sformatf("case %s lists %0d frames", test_name, frame_count));
+      frame_count = 0;
+    end
+    for (int frame = 0; frame < frame_count; frame++) begin
+      path = $sformatf("%s/frame_%0d_info.hex", case_folder, frame);
+      if (!readable(path)) continue;
+      $readmemh(path, values, 0, 7);
+      info_width[frame]      = values[0];
+      info_height[frame]     = values[1];
+      info_delay[frame]      = values[2];
+      info_enable[frame]     = values[3];
+      info_refresh[frame]    = values[4];
+      info_use_state[frame]  = values[5];
+      info_write_base[frame] = values[6];
+      info_read_base[frame]  = values[7];
+
+      // The case and the bench's own plan agree
+      if (info_width[frame] != plan[frame].width || info_height[frame] != plan[frame].height
+          || info_delay[frame] != plan[frame].out_delay || info_enable[frame] != plan[frame].enable
+          || info_refresh[frame] != plan[frame].refresh_90
+          || (info_enable[frame] != 0 && info_write_base[frame] != plan[frame].state_base0
+              && info_write_base[frame] != plan[frame].state_base1)) begin
+        report($sformatf("frame %0d of case %s differs from the bench's plan", frame, test_name));
+      end
+
+      u_video.load_frame(case_folder, frame, info_width[frame], info_height[frame], frame_is_mixed[frame]);
+      if (info_enable[frame] != 0) begin
+        u_axi.load_frame(case_folder, frame, info_width[frame] * info_height[frame] / 16);
+      end
+    end
+    path = {case_folder, "/tables.hex"};
+    if (readable(path)) $readmemh(path, table_main);
+    path = {case_folder, "/tables_alt.hex"};
+    has_alt = 1'b0;
+    file = $fopen(path, "r");
+    if (file != 0) begin
+      $fclose(file);
+      $readmemh(path, table_alt);
+      has_alt = 1'b1;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  function automatic bit near_edge(real now);
+    real margin;
+    margin = 0.002;
+    return (now - u_core_clock.last_edge < margin) || (u_core_clock.next_edge - now < margin)
+        || (now - u_pix120_clock.last_edge < margin) || (u_pix120_clock.next_edge - now < margin)
+        || (now - u_pix90_clock.last_edge < margin) || (u_pix90_clock.next_edge - now < margin)
+        || (now - u_ring_clock.last_edge < margin) || (u_ring_clock.next_edge - now < margin);
+  endfunction
+
+  // Resets change only between clock edges, so that every domain sees one order
+  task automatic step_off_edges();
+    while (near_edge($realtime)) #0.003;
+  endtask
+
+  // Reset pulse of the given inputs: 1 core, 2 pixel, 4 ring
+  task automatic pulse_reset(input int which, input real length_ns);
+    step_off_edges();
+    if ($test$plusargs("trace")) $display("%0t bench: reset %0d for %0.1f ns", $realtime, which, length_ns);
+    if (which & 1) rst_core_n = 1'b0;
+    if (which & 2) rst_pix_n  = 1'b0;
+    if (which & 4) rst_ring_n = 1'b0;
+    #(length_ns);
+    step_off_edges();
+    if (which & 1) rst_core_n = 1'b1;
+    if (which & 2) rst_pix_n  = 1'b1;
+    if (which & 4) rst_ring_n = 1'b1;
+  endtask
+
+  // Shortest reset of the specification (Resets): 40 ns
+  localparam real RESET_MIN_NS = 40.0;
+
+  task automatic wait_out_of_reset();
+    wait (u_video.edges_out_of_reset >= 3 && u_ring.edges_out_of_reset >= 3 && u_axi.edges_out_of_reset >= 3);
+  endtask
+
+  task automatic power_on_reset();
+    #100;
+    step_off_edges();
+    rst_core_n = 1'b1;
+    rst_pix_n  = 1'b1;
+    rst_ring_n = 1'b1;
+    wait_out_of_reset();
+  endtask
+
+  // ==========================================================================
+  // Ring and frame steps
+  // ==========================================================================
+
+  task automatic do_read(input int address, output int value);
+    u_ring.read8(address, value);
+  endtask
+
+  task automatic do_program(input frame_config_t settings);
+    byte data[];
+    data = new[6];
+    data[0] = byte'(settings.enable | (settings.refresh_90 << 1));
+    data[1] = byte'(settings.out_delay);
+    data[2] = byte'(settings.width);
+    data[3] = byte'(settings.width >> 8);
+    data[4] = byte'(settings.height);
+    data[5] = byte'(settings.height >> 8);
+    u_ring.write(REG_CONTROL, data);
+    data = new[11];
+    for (int index = 0; index < 4; index++) begin
+      data[index]     = byte'(settings.u0 >> (8 * index));
+      data[4 + index] = byte'(settings.v0 >> (8 * index));
+    end
+    for (int index = 0; index < 3; index++) begin
+      data[8 + index] = byte'(settings.a >> (8 * index));
+    end
+    u_ring.write(REG_U0, data);
+    u_ring.write_bytes(REG_B, settings.b, 3);
+    u_ring.write_bytes(REG_C, settings.c, 3);
+    u_ring.write_bytes(REG_D, settings.d, 3);
+    u_ring.write8(REG_SCHED_BASE, settings.sched_base);
+    u_ring.write_bytes(REG_SCHED_SLOPE, settings.sched_slope, 2);
+    data = new[8];
+    for (int index = 0; index < 4; index++) begin
+      data[index]     = byte'(settings.state_base0 >> (8 * index));
+      data[4 + index] = byte'(settings.state_base1 >> (8 * index));
+    end
+    u_ring.write(REG_STATE_BASE0, data);
+  endtask
+
+  // BUSY.COMMIT_PENDING clears once the pixel domain has taken the set (Interface Specification, COMMIT)
+  task automatic do_wait_commit();
+    int busy;
+    busy = 1;
+    for (int poll = 0; poll < 400 && (busy & 1) != 0; poll++) begin
+      do_read(REG_BUSY, busy);
+    end
+    if ((busy & 1) != 0) report("BUSY.COMMIT_PENDING never cleared");
+  endtask
+
+  task automatic do_pending();
+    int busy;
+    do_read(REG_BUSY, busy);
+
+    // A committed set waits for the point between frames (Specification, Between frames)
+    if ((busy & 1) != 1) report($sformatf("BUSY is %02h in mid-frame after COMMIT, expected COMMIT_PENDING", busy));
+  endtask
+
+  task automatic do_tables_idle();
+    int busy;
+    busy = 2;
+    for (int poll = 0; poll < 400 && (busy & 2) != 0; poll++) begin
+      do_read(REG_BUSY, busy);
+    end
+    if ((busy & 2) != 0) report("BUSY.TABLE_BUSY never cleared");
+  endtask
+
+  task automatic do_word(input int colour, input int address, input logic [127:0] word);
+    byte data[];
+    data = new[16];
+    for (int index = 0; index < 16; index++) begin
+      data[index] = byte'(word >> (8 * index));
+    end
+    u_ring.write8(REG_TABLE_SELECT, colour);
+    u_ring.write8(REG_TABLE_ADDR, address);
+    u_ring.write(REG_TABLE_DATA, data);
+  endtask
+
+  // Whole table set, 768 packets of 16 data bytes
+  task automatic do_tables();
+    byte data[];
+    data = new[16];
+    for (int colour = 0; colour < 3; colour++) begin
+      u_ring.write8(REG_TABLE_SELECT, colour);
+      u_ring.write8(REG_TABLE_ADDR, 0);
+      for (int address = 0; address < 256; address++) begin
+        for (int index = 0; index < 16; index++) begin
+          data[index] = byte'(table_main[256 * colour + address] >> (8 * index));
+        end
+        u_ring.write(REG_TABLE_DATA, data);
+        wait (u_ring.requests.size() < 8);
+      end
+    end
+    u_ring.flush();
+    do_tables_idle();
+  endtask
+
+  // Words of the diagonal cells {i, i}, which a frame without state reads
+  task automatic do_diagonal(input bit alternative);
+    for (int colour = 0; colour < 3; colour++) begin
+      for (int diagonal = 0; diagonal < 16; diagonal++) begin
+        do_word(colour, 17 * diagonal, alternative ? table_alt[256 * colour + 17 * diagonal]
+                                                  : table_main[256 * colour + 17 * diagonal]);
+      end
+    end
+  endtask
+
+  task automatic do_status(input int expected, input string when);
+    int status;
+    do_read(REG_STATUS, status);
+
+    // STATUS flags of the scenario (Interface Specification, Status)
+    if (status != expected) report($sformatf("STATUS is %02h %s, expected %02h", status, when, expected));
+  endtask
+
+  task automatic do_span(input int address, input int count);
+    byte data[];
+    bit  ok;
+    u_ring.read(address, count, data, ok);
+    if (!ok) report($sformatf("read of %04h was cut", address));
+  endtask
+
+  task automatic do_raw(input byte hop, input byte command, input int address, input int count, input byte fill);
+    byte data[];
+    int  packet;
+    data = new[count];
+    for (int index = 0; index < count; index++) data[index] = fill + byte'(index);
+    packet = u_ring.send(hop, command, address, data);
+    u_ring.wait_packet(packet);
+  endtask
+
+  task automatic do_frame(input int frame, input frame_timing_t timing, input int delay, input int stray_vsync_line,
+                          input bit truncatable);
+    u_video.wait_sent();
+    u_axi.begin_frame(frame, info_enable[frame] != 0, info_use_state[frame] != 0, info_read_base[frame],
+                      info_write_base[frame], info_width[frame] * info_height[frame], truncatable);
+    u_video.queue_frame(frame, timing, delay, stray_vsync_line);
+  endtask
+
+  // ==========================================================================
+  // Step server
+  // ==========================================================================
+
+  // The scenarios call these steps from many places, so one process runs them to keep the build small
+  localparam int STEP_READ      = 0;
+  localparam int STEP_PROGRAM   = 1;
+  localparam int STEP_CONFIGURE = 2;
+  localparam int STEP_COMMIT    = 3;
+  localparam int STEP_WAIT      = 4;
+  localparam int STEP_PENDING   = 5;
+  localparam int STEP_TABLES    = 6;
+  localparam int STEP_IDLE      = 7;
+  localparam int STEP_WORD      = 8;
+  localparam int STEP_DIAGONAL  = 9;
+  localparam int STEP_STATUS    = 10;
+  localparam int STEP_SPAN      = 11;
+  localparam int STEP_RAW       = 12;
+  localparam int STEP_FRAME     = 13;
+
+  int            step_kind;
+  int            step_argument[5];
+  frame_config_t step_settings;
+  frame_timing_t step_timing;
+  logic [127:0]  step_word;
+  string         step_text;
+  int            step_result;
+  bit            step_request = 1'b0;
+
+  task automatic run_step(input int kind);
+    step_kind    = kind;
+    step_request = 1'b1;
+    wait (!step_request);
+  endtask
+
+  initial begin
+    forever begin
+      wait (step_request);
+      case (step_kind)
+        STEP_READ:      do_read(step_argument[0], step_result);
+        STEP_PROGRAM:   do_program(step_settings);
+        STEP_CONFIGURE: begin
+          do_program(step_settings);
+          u_ring.write8(REG_COMMIT, 1);
+          do_wait_commit();
+        end
+        STEP_COMMIT:    u_ring.write8(REG_COMMIT, 1);
+        STEP_WAIT:      do_wait_commit();
+        STEP_PENDING:   do_pending();
+        STEP_TABLES:    do_tables();
+        STEP_IDLE:      do_tables_idle();
+        STEP_WORD:      do_word(step_argument[0], step_argument[1], step_word);
+        STEP_DIAGONAL:  do_diagonal(step_argument[0] != 0);
+        STEP_STATUS:    do_status(step_argument[0], step_text);
+        STEP_SPAN:      do_span(step_argument[0], step_argument[1]);
+        STEP_RAW:       do_raw(byte'(step_argument[0]), byte'(step_argument[1]), step_argument[2], step_argument[3],
+                               byte'(step_argument[4]));
+        STEP_FRAME:     do_frame(step_argument[0], step_timing, step_argument[1], step_argument[2], step_argument[3] != 0);
+        default:        report($sformatf("unknown step %0d", step_kind));
+      endcase
+      step_request = 1'b0;
+    end
+  end
+
+  task automatic read_register(input int address, output int value);
+    step_argument[0] = address;
+    run_step(STEP_READ);
+    value = step_result;
+  endtask
+
+  task automatic program_config(input frame_config_t settings);
+    step_settings = settings;
+    run_step(STEP_PROGRAM);
+  endtask
+
+  task automatic configure(input frame_config_t settings);
+    step_settings = settings;
+    run_step(STEP_CONFIGURE);
+  endtask
+
+  task automatic commit();
+    run_step(STEP_COMMIT);
+  endtask
+
+  task automatic wait_commit_taken();
+    run_step(STEP_WAIT);
+  endtask
+
+  task automatic expect_commit_pending();
+    run_step(STEP_PENDING);
+  endtask
+
+  task automatic load_tables();
+    run_step(STEP_TABLES);
+  endtask
+
+  task automatic wait_tables_idle();
+    run_step(STEP_IDLE);
+  endtask
+
+  task automatic load_word(input int colour, input int address, input logic [127:0] word);
+    step_argument[0] = colour;
+    step_argument[1] = address;
+    step_word        = word;
+    run_step(STEP_WORD);
+  endtask
+
+  task automatic load_diagonal(input bit alternative);
+    step_argument[0] = alternative;
+    run_step(STEP_DIAGONAL);
+  endtask
+
+  task automatic expect_status(input int expected, input string when);
+    step_argument[0] = expected;
+    step_text        = when;
+    run_step(STEP_STATUS);
+  endtask
+
+  task automatic read_span(input int address, input int count);
+    step_argument[0] = address;
+    step_argument[1] = count;
+    run_step(STEP_SPAN);
+  endtask
+
+  task automatic raw_packet(input byte hop, input byte command, input int address, input int count, input byte fill);
+    step_argument[0] = hop;
+    step_argument[1] = command;
+    step_argument[2] = address;
+    step_argument[3] = count;
+    step_argument[4] = fill;
+    run_step(STEP_RAW);
+  endtask
+
+  task automatic send_frame_as(input int frame, input frame_timing_t timing, input int delay, input int stray_vsync_line,
+                               input bit truncatable);
+    step_argument[0] = frame;
+    step_argument[1] = delay;
+    step_argument[2] = stray_vsync_line;
+    step_argument[3] = truncatable;
+    step_timing      = timing;
+    run_step(STEP_FRAME);
+  endtask
+
+  function automatic void clear_status(input int bits);
+    u_ring.write8(REG_STATUS, bits);
+  endfunction
+
+  // ==========================================================================
+  // Frames
+  // ==========================================================================
+
+  function automatic real pixel_period_ns(int frame);
+    return (plan[frame].refresh_90 ? u_pix90_clock.period_ps : u_pix120_clock.period_ps) / 1000.0;
+  endfunction
+
+  // Source timing within the input rules (Specification, Input frame; State window, Frame start)
+  function automatic frame_timing_t timing_of(int frame);
+    frame_timing_t timing;
+    real           read_ns;
+    real           prefetch_ns;
+    int            lead_in;
+    read_ns = u_axi.read_latency + ((u_axi.ready_mode != 0) ? 64 : 0);
+    prefetch_ns = u_axi.write_latency + read_ns + plan[frame].width / 2 + 200;
+    lead_in = int'($ceil(prefetch_ns / pixel_period_ns(frame)));
+    timing.vsync_high = 1;
+    timing.lead_in    = ((lead_in > 64) ? lead_in : 64) + 4;
+    timing.line_gap   = line_gap;
+    timing.tail       = plan[frame].out_delay + 40;
+    return timing;
+  endfunction
+
+  task automatic send_frame(input int frame);
+    send_frame_as(frame, timing_of(frame), plan[frame].out_delay, -1, 1'b0);
+  endtask
+
+  task automatic wait_line(input int frame, input int line);
+    wait ((u_video.drv_position >>> 16) == frame && (u_video.drv_position & 'hFFFF) >= line + 1);
+  endtask
+
+  task automatic wait_frame_start(input int count);
+    wait (u_video.frames_accepted >= count);
+  endtask
+
+  // Frames drained and every transfer closed
+  task automatic settle();
+    u_video.wait_sent();
+    u_video.wait_cycles(160);
+    for (int cycle = 0; cycle < 2000 && !u_axi.idle(); cycle++) @(negedge core_clk);
+    u_ring.flush();
+  endtask
+
+  task automatic finish_run(input int expected_status);
+    int status;
+    settle();
+    read_register(REG_STATUS, status);
+
+    // STATUS at the end of the run (Interface Specification, Status)
+    if (status != expected_status) report($sformatf("STATUS is %02h at the end, expected %02h", status, expected_status));
+    u_axi.final_check();
+
+    // Pair throughput over active output time (review finding DR-12)
+    if ((status & ((1 << ST_INGRESS_OVERFLOW) | (1 << ST_EGRESS_UNDERFLOW))) == 0 && u_video.active_ns > 0.0) begin
+      if (test_name == "workload") begin
+        $display("FIGURE mpixels_per_s %0d", longint'(u_video.matched_pixels * 1000.0 / u_video.active_ns));
+        $display("FIGURE workload_start_ns %0d", longint'(u_video.first_start_ns));
+        $display("FIGURE workload_end_ns %0d", longint'(u_video.last_end_ns));
+      end
+      if (test_name == "throughput") begin
+        $display("FIGURE core_mpixels_per_s %0d", longint'(u_video.matched_pixels * 1000.0 / u_video.active_ns));
+      end
+    end
+    $display("pairs checked %0d, %0d pixels matched over %0.1f ns, state beats %0d written %0d read, %0d errors",
+             u_video.output_pairs, u_video.matched_pixels, u_video.active_ns, u_axi.w_count, u_axi.r_count, total_errors());
+    if (total_errors() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", total_errors());
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Start of a run
+  // ==========================================================================
+
+  task automatic start_run(input bit tables);
+    int value;
+    load_case();
+    power_on_reset();
+
+    // BLOCK_PIXELS of the design matches the case (Interface Specification, Register map)
+    read_register(REG_BLOCK, value);
+    if (value != block_pixels) report($sformatf("BLOCK reads %0d, the case was generated for %0d", value, block_pixels));
+    if (tables) begin
+      u_ring_clock.period_ps = RING_FAST_PS;
+      load_tables();
+    end
+  endtask
+
+  function automatic int s28(int value);
+    return value & 'h0FFF_FFFF;
+  endfunction
+
+  function automatic int s20(int value);
+    return value & 'h000F_FFFF;
+  endfunction
+
+  // ==========================================================================
+  // workload: sustained 120 Hz frames
+  // ==========================================================================
+
+  function automatic void plan_workload();
+    for (int frame = 0; frame < 6; frame++) begin
+      plan[frame] = base_config(128, 32, 64);
+      plan[frame].u0          = 'h2000;
+      plan[frame].v0          = 'h1000;
+      plan[frame].b           = 'h10;
+      plan[frame].c           = s20(-'h10);
+      plan[frame].sched_base  = 16;
+      plan[frame].sched_slope = 2048;
+      plan[frame].state_base0 = 'h0010_0000;
+      plan[frame].state_base1 = 'h0020_0FC0;
+    end
+  endfunction
+
+  task automatic test_workload();
+    plan_workload();
+    line_gap = 8;
+    u_axi.read_latency  = 60;
+    u_axi.write_latency = 30;
+    start_run(1'b1);
+
+    // Ring at its own period for the frames
+    u_ring_clock.period_ps = 20000;
+    configure(plan[0]);
+    for (int frame = 0; frame < 6; frame++) begin
+      send_frame(frame);
+    end
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // switch: 120 to 90 to 120 Hz
+  // ==========================================================================
+
+  function automatic void plan_switch();
+    for (int frame = 0; frame < 5; frame++) begin
+      plan[frame] = base_config(64, 16, 48);
+      plan[frame].sched_base  = 100;
+      plan[frame].sched_slope = 512;
+      plan[frame].state_base0 = 'h0001_0000;
+      plan[frame].state_base1 = 'h0002_0000;
+      plan[frame].refresh_90  = (frame == 2 || frame == 3) ? 1 : 0;
+    end
+  endfunction
+
+  // After the last output pixel, the source waits 32 periods of the new clock (Specification, Refresh switch)
+  task automatic follow_switch(input bit to_90);
+    u_video.wait_sent();
+    u_video.refresh_90 = to_90;
+    u_video.queue_idle(36);
+    u_video.wait_sent();
+  endtask
+
+  task automatic test_switch();
+    frame_config_t shadow;
+    plan_switch();
+    start_run(1'b1);
+    configure(plan[0]);
+
+    // A REFRESH_90 write alone moves no clock (review finding DR-8)
+    send_frame(0);
+    wait_line(0, 5);
+    shadow = plan[0];
+    shadow.refresh_90 = 1;
+    u_ring.write8(REG_CONTROL, shadow.enable | (shadow.refresh_90 << 1));
+
+    // COMMIT in mid-frame; the switch waits for the end of the frame
+    send_frame(1);
+    wait_line(1, 5);
+    commit();
+    expect_commit_pending();
+    follow_switch(1'b1);
+    wait_commit_taken();
+
+    send_frame(2);
+    send_frame(3);
+    wait_line(3, 5);
+    u_ring.write8(REG_CONTROL, plan[4].enable);
+    commit();
+    expect_commit_pending();
+    follow_switch(1'b0);
+    wait_commit_taken();
+
+    send_frame(4);
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // resets: each reset alone, together, at minimum length
+  // ==========================================================================
+
+  function automatic void plan_resets();
+    for (int frame = 0; frame < 10; frame++) begin
+      plan[frame] = base_config(64, 16, 64);
+      plan[frame].sched_base  = (frame >= 6) ? 200 : 60;
+      plan[frame].sched_slope = 1000;
+      plan[frame].state_base0 = 'h0003_0000;
+      plan[frame].state_base1 = 'h0003_1000;
+    end
+  endfunction
+
+  task automatic test_resets();
+    byte data[];
+    bit  ok;
+    int  handshakes;
+    int  value;
+    plan_resets();
+    start_run(1'b1);
+    u_ring_clock.period_ps = 20000;
+    configure(plan[0]);
+    send_frame(0);
+    send_frame(1);
+
+    // Ring reset alone in mid-frame, with a packet running across its end (review finding DR-5)
+    send_frame(2);
+    wait_line(2, 3);
+    fork
+      u_ring.read(REG_TABLE_DATA, 16, data, ok);
+      begin
+        repeat (4) @(posedge ring_clk);
+        pulse_reset(4, RESET_MIN_NS);
+      end
+    join
+
+    // A packet in progress when the ring reset ends is ignored whole (Interface Specification, Reset and packet boundaries)
+    if (ok) report("a packet running across the end of a ring reset was executed");
+
+    // Ring packet in the first cycle after the reset ends
+    wait_line(2, 8);
+    pulse_reset(4, RESET_MIN_NS);
+    wait (u_ring.edges_out_of_reset == 2);
+    u_ring.read(REG_CONTROL, 7, data, ok);
+
+    // A packet whose first byte follows the reset's end is accepted (Interface Specification, Reset and packet boundaries)
+    if (!ok) report("the packet in the first cycle after a ring reset was not accepted");
+
+    // The frame in progress keeps its configuration; the next needs the set again
+    u_video.wait_sent();
+    configure(plan[3]);
+
+    // Pixel reset alone in mid-frame, with state writes waiting in the buffer
+    send_frame(3);
+    wait_line(3, 6);
+    u_axi.allow_truncation(3, 1'b0);
+    u_axi.w_hold = 1'b1;
+    for (int cycle = 0; cycle < 2000 && axi_wvalid !== 1'b1; cycle++) @(negedge core_clk);
+    pulse_reset(2, RESET_MIN_NS);
+    wait (core_edges_after_pix == 2);
+    handshakes = u_axi.w_count;
+    if ($test$plusargs("trace")) $display("%0t bench: wvalid %b, %0d W beats so far", $realtime, axi_wvalid, handshakes);
+    u_axi.w_hold = 1'b0;
+    @(negedge core_clk);
+    @(negedge core_clk);
+    #0.1;
+
+    // The AXI master finishes its buffered writes across a pixel reset (Specification, Resets)
+    if (u_axi.w_count != handshakes + 1) report("no W handshake in the first core cycle after the pixel reset ended");
+
+    // vsync in the first pixel cycle after a pixel reset ends; frames count from 0 again
+    u_video.wait_sent();
+    pulse_reset(2, RESET_MIN_NS);
+    wait (u_video.edges_out_of_reset == 2);
+    send_frame(4);
+
+    // Core reset alone in mid-frame with a COMMIT pending
+    send_frame(5);
+    wait_line(5, 4);
+    u_ring.write8(REG_SCHED_BASE, plan[6].sched_base);
+    commit();
+    expect_commit_pending();
+    wait_line(5, 6);
+    u_axi.allow_truncation(5, 1'b0);
+    pulse_reset(1, RESET_MIN_NS);
+
+    // A COMMIT pending across a core reset is taken at the next point between frames (Specification, Resets)
+    u_video.wait_sent();
+    wait_commit_taken();
+
+    // Register reads and writes work during a core reset (Interface Specification, Ordering rules); then a vsync in the
+    // first pixel cycle after it ends
+    fork
+      pulse_reset(1, 600.0);
+      begin
+        #60;
+        read_span(REG_ID, 2);
+        u_ring.write8(REG_TABLE_ADDR, 5);
+        read_span(REG_TABLE_SELECT, 2);
+      end
+    join
+    wait (u_video.edges_out_of_reset == 2);
+    send_frame(6);
+
+    // All three resets together; ring packet in the first cycle after (Specification, Resets)
+    send_frame(7);
+    wait_line(7, 6);
+    u_axi.allow_truncation(7, 1'b0);
+    pulse_reset(7, RESET_MIN_NS);
+    wait (u_ring.edges_out_of_reset == 2);
+    u_ring.read(REG_ID, 2, data, ok);
+    if (!ok) report("the packet in the first cycle after the joint reset was not accepted");
+
+    // The ring reset left the pixel domain at its defaults, OUT_DELAY 64 included, until the set is sent again
+    u_video.wait_sent();
+    configure(plan[8]);
+
+    // Correct frames after the resets
+    send_frame(8);
+    send_frame(9);
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // reset_sweep: minimum resets over every cycle of a crossing
+  // ==========================================================================
+
+  localparam int SWEEP_CHECK = 0;
+
+  function automatic void plan_reset_sweep();
+    for (int frame = 0; frame < 9; frame++) begin
+      plan[frame] = base_config(32, 8, 64);
+    end
+  endfunction
+
+  task automatic test_reset_sweep();
+    frame_config_t settings;
+    frame_timing_t timing;
+    real           fraction;
+    real           started;
+    int            accepted;
+    int            delay;
+    int            packet;
+    byte           data[];
+    plan_reset_sweep();
+    random_state = seed * 32'h9E37_79B9 + 1;
+    start_run(1'b1);
+    u_ring_clock.period_ps = 20000;
+    configure(plan[0]);
+    send_frame(SWEEP_CHECK);
+    timing = timing_of(SWEEP_CHECK);
+
+    // Frame-start toggle: core or pixel reset in each core cycle after the vsync is taken (review finding DR-5)
+    for (int offset = 0; offset < 10; offset++) begin
+      for (int which = 1; which <= 2; which++) begin
+        fraction = (draw() % 1000) / 1000.0;
+        u_video.wait_sent();
+        accepted = u_video.frames_accepted;
+        send_frame_as(SWEEP_CHECK, timing, plan[0].out_delay, -1, 1'b1);
+        wait_frame_start(accepted + 1);
+        #(0.25 + offset * u_core_clock.period_ps / 1000.0 + fraction);
+        pulse_reset(which, RESET_MIN_NS);
+        u_video.drop_queue();
+        u_video.queue_idle(plan[0].out_delay + 40);
+
+        // The next frame after a core or pixel reset is frame 0 and uses its target (Specification, State validity)
+        send_frame(SWEEP_CHECK);
+      end
+    end
+
+    // COMMIT acknowledgement: pixel or ring reset in each step of the transfer
+    for (int step = 0; step < 18; step++) begin
+      fraction = (draw() % 1000) / 1000.0;
+      delay = (step % 2 == 0) ? 56 : 64;
+      u_video.wait_sent();
+      u_ring.write8(REG_OUT_DELAY, delay);
+      data = new[1];
+      data[0] = 8'h01;
+      packet = u_ring.send(8'd0, CMD_WRITE, REG_COMMIT, data);
+      u_ring.wait_packet(packet);
+      #((step < 12 ? step * 10.0 : (step - 12) * 20.0) + fraction);
+      if (step < 12) begin
+        pulse_reset(2, RESET_MIN_NS);
+        wait_commit_taken();
+      end else begin
+        // A ring reset returns the set to its defaults, so the bench sends it again; the pixel reset after it
+        // numbers the check frame 0 again
+        pulse_reset(4, RESET_MIN_NS);
+        wait_out_of_reset();
+        pulse_reset(2, RESET_MIN_NS);
+        wait_out_of_reset();
+        settings = plan[0];
+        settings.out_delay = delay;
+        configure(settings);
+      end
+      send_frame_as(SWEEP_CHECK, timing, delay, -1, 1'b0);
+    end
+    u_video.wait_sent();
+    configure(plan[1]);
+
+    // Frame start and ring reset: the accepted frame keeps its configuration (Specification, Resets)
+    for (int frame = 1; frame < 9; frame++) begin
+      fraction = (draw() % 1000) / 1000.0;
+      accepted = u_video.frames_accepted;
+      send_frame(frame);
+      wait_frame_start(accepted + 1);
+      #(0.25 + (frame - 1) * 2.0 + fraction);
+      pulse_reset(4, RESET_MIN_NS);
+      wait_out_of_reset();
+      u_video.wait_sent();
+      configure(plan[frame < 8 ? frame + 1 : frame]);
+    end
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // ring: registers, packets, COMMIT and table writes
+  // ==========================================================================
+
+  frame_config_t ring_a, ring_b, ring_c, ring_d, ring_e;
+
+  function automatic void plan_ring();
+    ring_a = base_config(64, 16, 64);
+    ring_a.state_base0 = 'h0005_0000;
+    ring_a.state_base1 = 'h0005_8000;
+    ring_b = ring_a;
+    ring_b.u0 = 'h1800;
+    ring_b.v0 = 'h6000;
+    ring_b.a  = 'h4100;
+    ring_b.b  = 'h0100;
+    ring_b.c  = s20(-'h80);
+    ring_b.d  = 'h3F00;
+    ring_c = ring_b;
+    ring_c.sched_base  = 30;
+    ring_c.sched_slope = 4000;
+    ring_d = ring_c;
+    ring_d.u0          = s28(-'h2000);
+    ring_d.sched_base  = 50;
+    ring_e = ring_d;
+    ring_e.v0          = s28(-'h4000);
+    ring_e.sched_base  = 90;
+    ring_e.sched_slope = 700;
+    plan[0] = ring_a;
+    plan[1] = ring_a;
+    plan[2] = ring_b;
+    plan[3] = ring_e;
+    plan[4] = ring_e;
+    plan[4].height = 32;
+    plan[5] = plan[4];
+    frame_is_mixed[4] = 1'b1;
+  endfunction
+
+  task automatic read_all_registers();
+    read_span(REG_ID, 4);
+    read_span(REG_CONTROL, 7);
+    read_span(REG_U0, 11);
+    read_span(REG_B, 3);
+    read_span(REG_C, 3);
+    read_span(REG_D, 3);
+    read_span(REG_SCHED_BASE, 1);
+    read_span(REG_SCHED_SLOPE, 2);
+    read_span(REG_STATE_BASE0, 8);
+    read_span(REG_TABLE_SELECT, 2);
+    read_span(REG_TABLE_DATA, 16);
+  endtask
+
+  task automatic write_pattern(input byte pattern);
+    u_ring.write8(REG_CONTROL, pattern);
+    u_ring.write8(REG_OUT_DELAY, pattern & 8'h7F);
+    u_ring.write_bytes(REG_WIDTH, {4{pattern}}, 4);
+    u_ring.write_bytes(REG_U0, {4{pattern}}, 4);
+    u_ring.write_bytes(REG_V0, {4{pattern}}, 4);
+    u_ring.write_bytes(REG_A, {4{pattern}}, 3);
+    u_ring.write_bytes(REG_B, {4{pattern}}, 3);
+    u_ring.write_bytes(REG_C, {4{pattern}}, 3);
+    u_ring.write_bytes(REG_D, {4{pattern}}, 3);
+    u_ring.write8(REG_SCHED_BASE, pattern);
+    u_ring.write_bytes(REG_SCHED_SLOPE, {4{pattern}}, 2);
+    u_ring.write_bytes(REG_STATE_BASE0, {4{pattern}}, 4);
+    u_ring.write_bytes(REG_STATE_BASE1, {4{pattern}}, 4);
+    u_ring.write8(REG_TABLE_SELECT, pattern);
+    u_ring.write8(REG_TABLE_ADDR, pattern);
+    u_ring.write_bytes(REG_TABLE_DATA, {4{pattern}}, 4);
+    u_ring.write_bytes(REG_TABLE_DATA + 4, {4{pattern}}, 4);
+    u_ring.write_bytes(REG_TABLE_DATA + 8, {4{pattern}}, 4);
+    u_ring.write_bytes(REG_TABLE_DATA + 12, {4{pattern}}, 3);
+  endtask
+
+  task automatic test_ring();
+    int  value;
+    int  status;
+    byte data[];
+    plan_ring();
+    start_run(1'b0);
+    if (!has_alt) report("the ring case has no second table set");
+    u_ring_clock.period_ps = RING_FAST_PS;
+
+    // Every register at its reset value (Interface Specification, Register map)
+    read_all_registers();
+    expect_status(0, "after reset");
+    read_register(REG_BUSY, value);
+    if (value != 0) report($sformatf("BUSY is %02h after reset", value));
+
+    // Every writable register with two patterns, narrow fields reading 0 above their width
+    write_pattern(8'hFF);
+    read_all_registers();
+    write_pattern(8'h5A);
+    read_all_registers();
+    write_pattern(8'hA5);
+    read_all_registers();
+
+    // Read-only and missing addresses set ERROR (Interface Specification, Packets)
+    raw_packet(8'd0, CMD_WRITE, REG_ID, 1, 8'h11);
+    raw_packet(8'd0, CMD_WRITE, REG_VERSION, 1, 8'h11);
+    raw_packet(8'd0, CMD_WRITE, REG_BUSY, 1, 8'h11);
+    raw_packet(8'd0, CMD_WRITE, REG_BLOCK, 1, 8'h11);
+    raw_packet(8'd0, CMD_WRITE, 'h0017, 1, 8'h11);
+    raw_packet(8'd0, CMD_READ, 'h0005, 1, 8'h00);
+    raw_packet(8'd0, CMD_READ, 'h0120, 1, 8'h00);
+    raw_packet(8'd0, CMD_READ, 'h0022, 3, 8'h00);
+    raw_packet(8'd0, CMD_READ, 'hFFFF, 1, 8'h00);
+    raw_packet(8'd0, CMD_WRITE, 'h0048, 2, 8'h22);
+    read_span(REG_ID, 2);
+    read_span(REG_BLOCK, 1);
+
+    // Hop counts: a node passes a packet with HOP other than 0 on with HOP - 1
+    raw_packet(8'd1, CMD_WRITE, REG_CONTROL, 1, 8'h03);
+    raw_packet(8'd5, CMD_READ, REG_ID, 3, 8'hC3);
+    raw_packet(8'd255, CMD_WRITE, REG_SCHED_BASE, 1, 8'h77);
+
+    // DONE packets pass unchanged and are not executed
+    raw_packet(8'd0, CMD_WRITE | CMD_DONE, REG_CONTROL, 1, 8'h03);
+    raw_packet(8'd0, CMD_READ | CMD_DONE, REG_OUT_DELAY, 2, 8'h3C);
+    raw_packet(8'd0, CMD_WRITE | CMD_DONE | CMD_ERROR, REG_SCHED_BASE, 2, 8'h01);
+    read_all_registers();
+
+    // Tables after the register checks
+    u_ring_clock.period_ps = RING_FAST_PS;
+    load_tables();
+
+    // TABLE_ADDR moves on after a launch; TABLE_SELECT = 3 drops its launch
+    load_word(0, 255, table_main[255]);
+    read_span(REG_TABLE_SELECT, 2);
+    u_ring.write8(REG_TABLE_SELECT, 3);
+    u_ring.write8(REG_TABLE_ADDR, 17);
+    u_ring.write_bytes(REG_TABLE_DATA, -1, 4);
+    u_ring.write_bytes(REG_TABLE_DATA + 4, -1, 4);
+    u_ring.write_bytes(REG_TABLE_DATA + 8, -1, 4);
+    u_ring.write_bytes(REG_TABLE_DATA + 12, -1, 4);
+    wait_tables_idle();
+    expect_status(0, "after the table load");
+
+    // Warp written across a frame start without COMMIT: the frame keeps its set (review finding DR-7)
+    configure(ring_a);
+    send_frame(0);
+    wait_line(0, 4);
+    data = new[11];
+    for (int index = 0; index < 4; index++) begin
+      data[index]     = byte'(ring_b.u0 >> (8 * index));
+      data[4 + index] = byte'(ring_b.v0 >> (8 * index));
+    end
+    for (int index = 0; index < 3; index++) data[8 + index] = byte'(ring_b.a >> (8 * index));
+    u_ring.write(REG_U0, data);
+    send_frame(1);
+    wait_line(1, 2);
+    u_ring.write_bytes(REG_B, ring_b.b, 3);
+    u_ring.write_bytes(REG_C, ring_b.c, 3);
+    u_ring.write_bytes(REG_D, ring_b.d, 3);
+
+    // COMMIT in mid-frame: the whole set takes effect at the next frame (Interface Specification, COMMIT)
+    wait_line(1, 6);
+    commit();
+    expect_commit_pending();
+    u_video.wait_sent();
+    wait_commit_taken();
+
+    // Second COMMIT while one is pending: the copy is made with the shadow values at acknowledgement
+    send_frame(2);
+    wait_line(2, 3);
+    program_config(ring_c);
+    commit();
+    expect_commit_pending();
+    wait_line(2, 6);
+    program_config(ring_d);
+    commit();
+    wait_line(2, 9);
+    program_config(ring_e);
+    u_video.wait_sent();
+    wait_commit_taken();
+
+    // vsync rise inside a frame is ignored and sets SYNC_ERROR (Specification, Input frame)
+    send_frame_as(3, timing_of(3), plan[3].out_delay, 5, 1'b0);
+    u_video.wait_sent();
+    expect_status(1 << ST_SYNC_ERROR, "after a vsync in mid-frame");
+    clear_status(0);
+    expect_status(1 << ST_SYNC_ERROR, "after writing 0 to STATUS");
+    clear_status(1 << ST_SYNC_ERROR);
+    expect_status(0, "after clearing SYNC_ERROR");
+    configure(plan[4]);
+
+    // Table reload in mid-frame: each pixel sees the old or the new word (Interface Specification, Ordering rules)
+    send_frame(4);
+    wait_line(4, 1);
+    load_diagonal(1'b1);
+    u_video.wait_sent();
+
+    // A write during active video changes the cells for later pixels of the same frame (Specification, Table writes)
+    if (u_video.old_words == 0 || u_video.new_words == 0) begin
+      report($sformatf("the reload in mid-frame gave %0d old and %0d new colour values", u_video.old_words, u_video.new_words));
+    end
+    u_ring.flush();
+    load_diagonal(1'b0);
+    u_ring.flush();
+    wait_tables_idle();
+
+    send_frame(5);
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // axi_ready: READY high and toggling on every channel
+  // ==========================================================================
+
+  function automatic void plan_axi_ready();
+    for (int frame = 0; frame < 5; frame++) begin
+      plan[frame] = base_config(128, 16, 64);
+      plan[frame].v0          = 'h2000;
+      plan[frame].sched_base  = 20;
+      plan[frame].sched_slope = 1500;
+      plan[frame].state_base0 = 'h0006_0FC0;
+      plan[frame].state_base1 = 'h0007_0F80;
+    end
+  endfunction
+
+  task automatic test_axi_ready();
+    plan_axi_ready();
+    u_axi.read_latency  = 40;
+    u_axi.write_latency = 20;
+    start_run(1'b1);
+    configure(plan[0]);
+
+    // READY held high (review finding DR-2)
+    u_axi.ready_mode = 0;
+    send_frame(0);
+    send_frame(1);
+
+    // READY toggling every cycle on every channel, R and B with gaps
+    u_video.wait_sent();
+    u_axi.ready_mode = 1;
+    send_frame(2);
+
+    // AWREADY and WREADY in opposite phases
+    u_video.wait_sent();
+    u_axi.ready_mode = 2;
+    send_frame(3);
+
+    // READY at random
+    u_video.wait_sent();
+    u_axi.random_state = 32'h0BAD_5EED;
+    u_axi.ready_mode = 3;
+    send_frame(4);
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // axi_latency: read latency at its bound, slow and failing responses
+  // ==========================================================================
+
+  function automatic void plan_axi_latency();
+    for (int frame = 0; frame < 6; frame++) begin
+      plan[frame] = base_config(128, 16, 64);
+      plan[frame].sched_slope = 600;
+      plan[frame].state_base0 = 'h0008_0000;
+      plan[frame].state_base1 = 'h0009_0000;
+    end
+  endfunction
+
+  task automatic test_axi_latency();
+    real line_ns;
+    plan_axi_latency();
+    line_gap = 32;
+
+    // t_R at the bound T_line - (W/16 + 100) ns (Specification, Frame start and latency bounds)
+    line_ns = (plan[0].width / 2 + line_gap) * u_pix120_clock.period_ps / 1000.0;
+    u_axi.read_latency  = int'($floor(line_ns - (plan[0].width / 16 + 100)));
+    u_axi.write_latency = 200;
+    start_run(1'b1);
+    configure(plan[0]);
+    send_frame(0);
+    send_frame(1);
+
+    // RRESP error: data used as delivered, AXI_READ_ERROR set (Interface Specification, Errors)
+    u_video.wait_sent();
+    u_axi.read_error_beat = u_axi.r_count + 5;
+    send_frame(2);
+    u_video.wait_sent();
+    expect_status(1 << ST_AXI_READ_ERROR, "after an RRESP error");
+    clear_status(1 << ST_AXI_READ_ERROR);
+
+    // BRESP error: AXI_WRITE_ERROR, and the next frame uses its target (Interface Specification, Errors)
+    u_axi.write_error_beat = u_axi.write_index + 10;
+    send_frame(3);
+    u_video.wait_sent();
+    expect_status(1 << ST_AXI_WRITE_ERROR, "after a BRESP error");
+    clear_status(1 << ST_AXI_WRITE_ERROR);
+    send_frame(4);
+    send_frame(5);
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // warp: window reach, vertical shift, edges and clamps
+  // ==========================================================================
+
+  function automatic void plan_warp();
+    for (int frame = 0; frame < 6; frame++) begin
+      plan[frame] = base_config(64, 32, 64);
+      plan[frame].sched_base  = 128;
+      plan[frame].sched_slope = 256;
+      plan[frame].state_base0 = 'h000A_0000;
+      plan[frame].state_base1 = 'h000B_0000;
+    end
+
+    // Largest warp within the reach: 3.5 rows ahead, three rows either side along the line
+    plan[1].v0 = 'h0E000;
+    plan[1].c  = 'h600;
+
+    // Pure vertical shift of ten rows
+    plan[2].v0 = 'h28000;
+
+    // Shift past the frame edges with a horizontal scale
+    plan[3].v0 = s28(-'h28000);
+    plan[3].u0 = s28(-'h15000);
+    plan[3].a  = 'h5000;
+
+    // Beyond the reach: clamped to the window rows
+    plan[4].c  = 'hA00;
+    plan[4].b  = 'h800;
+
+    // Small rotation
+    plan[5].a  = 'h3F80;
+    plan[5].b  = 'h300;
+    plan[5].c  = s20(-'h300);
+    plan[5].d  = 'h3F80;
+    plan[5].u0 = 'h8000;
+    plan[5].v0 = 'h2000;
+  endfunction
+
+  task automatic test_warp();
+    real line_ns;
+    plan_warp();
+    line_gap = 40;
+
+    // Read latency at its bound (review finding DR-4)
+    line_ns = (plan[0].width / 2 + line_gap) * u_pix120_clock.period_ps / 1000.0;
+    u_axi.read_latency  = int'($floor(line_ns - (plan[0].width / 16 + 100)));
+    u_axi.write_latency = 20;
+    start_run(1'b1);
+    for (int frame = 0; frame < 6; frame++) begin
+      u_video.wait_sent();
+      configure(plan[frame]);
+      send_frame(frame);
+    end
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // fifo: empty and full boundaries at both clock ratios
+  // ==========================================================================
+
+  function automatic void plan_fifo();
+    for (int frame = 0; frame < 5; frame++) begin
+      plan[frame] = base_config(128, 12, 32);
+      plan[frame].state_base0 = 'h000C_0000;
+      plan[frame].state_base1 = 'h000D_0000;
+    end
+    plan[1].out_delay  = 127;
+    plan[3].out_delay  = 127;
+    plan[3].refresh_90 = 1;
+    plan[4].refresh_90 = 1;
+  endfunction
+
+  task automatic test_fifo();
+    plan_fifo();
+    line_gap = 4;
+    u_axi.read_latency  = 60;
+    u_axi.write_latency = 20;
+    start_run(1'b1);
+
+    // OUT_DELAY 32 and 127 at 297 MHz, exact delay and every pair (review finding DR-3)
+    configure(plan[0]);
+    send_frame(0);
+    u_video.queue_idle(100);
+    u_video.wait_sent();
+    configure(plan[1]);
+    send_frame(1);
+    u_video.wait_sent();
+    configure(plan[2]);
+    send_frame(2);
+
+    // The same at 222.75 MHz. The longer delay is committed once the delay line has run empty, because the
+    // output while OUT_DELAY grows is not specified.
+    u_video.queue_idle(140);
+    u_video.wait_sent();
+    configure(plan[3]);
+    follow_switch(1'b1);
+    send_frame(3);
+    u_video.wait_sent();
+    configure(plan[4]);
+    send_frame(4);
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // throughput: inputs at 1000 Mpixel/s
+  // ==========================================================================
+
+  function automatic void plan_throughput();
+    for (int frame = 0; frame < 4; frame++) begin
+      plan[frame] = base_config(128, 16, 127);
+      plan[frame].sched_base  = 10;
+      plan[frame].sched_slope = 3000;
+      plan[frame].state_base0 = 'h000E_0000;
+      plan[frame].state_base1 = 'h000F_0000;
+    end
+  endfunction
+
+  task automatic test_throughput();
+    byte data[];
+    plan_throughput();
+
+    // 500 MHz on pix_120: one pixel per core cycle during active lines
+    u_pix120_clock.period_ps = 2000;
+    line_gap  = 8;
+    u_axi.read_latency  = 24;
+    u_axi.write_latency = 10;
+    start_run(1'b1);
+    configure(plan[0]);
+
+    // The words that the overrun launches carry, staged ahead of the frame
+    data = new[15];
+    for (int index = 0; index < 15; index++) data[index] = byte'(table_main[0] >> (8 * index));
+    u_ring.write8(REG_TABLE_SELECT, 0);
+    u_ring.write8(REG_TABLE_ADDR, 0);
+    u_ring.write(REG_TABLE_DATA, data);
+    u_ring.flush();
+
+    // Table launch while a word is in flight: dropped, TABLE_OVERRUN (Interface Specification, Ordering rules). At one
+    // pixel per core cycle the pipeline reads every table in every cycle of a line, so the first word waits to
+    // the line's end and the second launch finds it in flight.
+    send_frame(0);
+    wait_line(0, 3);
+    u_ring.write8(REG_TABLE_DATA + 15, int'(table_main[0][127:120]));
+    u_ring.write8(REG_TABLE_DATA + 15, int'(table_main[0][127:120]));
+    u_ring.flush();
+    u_video.wait_sent();
+    wait_tables_idle();
+    expect_status(1 << ST_TABLE_OVERRUN, "after a launch over a word in flight");
+    clear_status(1 << ST_TABLE_OVERRUN);
+    load_word(0, 0, table_main[0]);
+    load_word(0, 1, table_main[1]);
+    u_ring.flush();
+    wait_tables_idle();
+
+    for (int frame = 1; frame < 4; frame++) begin
+      send_frame(frame);
+    end
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // write_stall: write buffer overflow
+  // ==========================================================================
+
+  function automatic void plan_write_stall();
+    for (int frame = 0; frame < 4; frame++) begin
+      plan[frame] = base_config(64, 16, 64);
+      plan[frame].sched_base  = 70;
+      plan[frame].sched_slope = 900;
+      plan[frame].state_base0 = 'h0011_0000;
+      plan[frame].state_base1 = 'h0012_0000;
+    end
+  endfunction
+
+  task automatic test_write_stall();
+    plan_write_stall();
+    u_axi.read_latency  = 40;
+    u_axi.write_latency = 20;
+    start_run(1'b1);
+    configure(plan[0]);
+    send_frame(0);
+
+    // WREADY low until the write buffer is full: beats dropped, no pixel lost (Specification, Encoder)
+    send_frame(1);
+    u_axi.allow_truncation(1, 1'b1);
+    wait_line(1, 4);
+    u_axi.w_hold = 1'b1;
+    #600;
+    u_axi.w_hold = 1'b0;
+    u_video.wait_sent();
+    expect_status(1 << ST_STATE_DROPPED, "after the write stall");
+    clear_status(1 << ST_STATE_DROPPED);
+
+    // The next frame uses its target, the one after reads state again
+    send_frame(2);
+    send_frame(3);
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // disabled: ENABLE 0 after reset and after a ring reset
+  // ==========================================================================
+
+  function automatic void plan_disabled();
+    for (int frame = 0; frame < 4; frame++) begin
+      plan[frame] = base_config(64, 16, 64);
+      plan[frame].enable      = (frame >= 2) ? 1 : 0;
+      plan[frame].sched_base  = 5;
+      plan[frame].sched_slope = 100;
+      plan[frame].state_base0 = 'h0013_0000;
+      plan[frame].state_base1 = 'h0014_0000;
+    end
+  endfunction
+
+  task automatic test_disabled();
+    int value;
+    plan_disabled();
+    start_run(1'b0);
+
+    // ENABLE is 0 after reset: pixels pass at the delay, no AXI request (Specification, State validity)
+    read_register(REG_CONTROL, value);
+    configure(plan[0]);
+    send_frame(0);
+
+    // ENABLE is 0 again after a ring reset
+    u_video.wait_sent();
+    u_ring.write8(REG_CONTROL, 1);
+    u_ring.flush();
+    pulse_reset(4, RESET_MIN_NS);
+    wait_out_of_reset();
+    read_span(REG_CONTROL, 7);
+    configure(plan[1]);
+    send_frame(1);
+
+    // Then enabled: the first frame uses its target, the next reads state
+    u_video.wait_sent();
+    u_ring_clock.period_ps = RING_FAST_PS;
+    load_tables();
+    u_ring_clock.period_ps = 20000;
+    configure(plan[2]);
+    send_frame(2);
+    send_frame(3);
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    real period_ns;
+
+    // Start after every component has set its own initial state
+    #1;
+    $timeformat(-9, 1, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("period_ns=%f", period_ns)) u_core_clock.period_ps = int'(period_ns * 1000.0);
+    random_state = seed * 32'h0001_0DCD + 32'h2545_F491;
+
+    // Clock phases from the seed
+    u_core_clock.phase_ps   = 500;
+    u_pix120_clock.phase_ps = 600 + draw() % 3000;
+    u_pix90_clock.phase_ps  = 900 + draw() % 4000;
+    u_ring_clock.phase_ps   = 1200 + draw() % 4000;
+    u_scan_clock.phase_ps   = 2500;
+    clocks_started          = 1'b1;
+
+    case (test_name)
+      "workload":    test_workload();
+      "switch":      test_switch();
+      "resets":      test_resets();
+      "reset_sweep": test_reset_sweep();
+      "ring":        test_ring();
+      "axi_ready":   test_axi_ready();
+      "axi_latency": test_axi_latency();
+      "warp":        test_warp();
+      "fifo":        test_fifo();
+      "throughput":  test_throughput();
+      "write_stall": test_write_stall();
+      "disabled":    test_disabled();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+  // Watchdog in every run, about three times the longest run
+  initial begin
+    #(400_000.0);
+    $display("ERROR %0t bench: watchdog, the run did not finish", $time);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
