@@ -22,6 +22,7 @@ module rtc_clocks (
   output logic pix_rst_core_n,
   output logic pix_rst_pix_n,
   output logic pix_rst_ring_n,
+  output logic pix_rst_select_n,
   output logic ring_rst_core_n,
   output logic ring_rst_pix_n,
   output logic ring_rst_ring_n
@@ -31,11 +32,12 @@ module rtc_clocks (
   logic       pix90_clock;
   logic       select_rst_n;
   logic [2:0] port_resets_n;
+  logic [3:0] pixel_inputs_n;
   logic [2:0] core_synced_n;
-  logic [2:0] pixel_synced_n;
+  logic [3:0] pixel_synced_n;
   logic [2:0] ring_synced_n;
   logic [2:0] core_resets_n;
-  logic [2:0] pixel_resets_n;
+  logic [3:0] pixel_resets_n;
   logic [2:0] ring_resets_n;
 
   // ==========================================================================
@@ -94,6 +96,11 @@ module rtc_clocks (
 
   assign port_resets_n = {rst_ring_n, rst_pix_n, rst_core_n};
 
+  // The refresh select register gets the mux's reset through a chain of its
+  // own. Combined after their chains, a ring reset and a pixel reset could
+  // still overlap here when they no longer overlap at the ports.
+  assign pixel_inputs_n = {select_rst_n, port_resets_n};
+
   rtc_sync #(
     .WIDTH (3),
     .RESET (1'b1)
@@ -104,11 +111,11 @@ module rtc_clocks (
   );
 
   rtc_sync #(
-    .WIDTH (3),
+    .WIDTH (4),
     .RESET (1'b1)
   ) u_pixel_reset_sync (
     .clk (pixel_clock),
-    .d   (port_resets_n),
+    .d   (pixel_inputs_n),
     .q   (pixel_synced_n)
   );
 
@@ -123,17 +130,18 @@ module rtc_clocks (
 
   // Scan bypass
   assign core_resets_n  = scan_mode ? port_resets_n : core_synced_n;
-  assign pixel_resets_n = scan_mode ? port_resets_n : pixel_synced_n;
+  assign pixel_resets_n = scan_mode ? pixel_inputs_n : pixel_synced_n;
   assign ring_resets_n  = scan_mode ? port_resets_n : ring_synced_n;
 
-  assign core_rst_core_n = core_resets_n[0];
-  assign core_rst_pix_n  = core_resets_n[1];
-  assign core_rst_ring_n = core_resets_n[2];
-  assign pix_rst_core_n  = pixel_resets_n[0];
-  assign pix_rst_pix_n   = pixel_resets_n[1];
-  assign pix_rst_ring_n  = pixel_resets_n[2];
-  assign ring_rst_core_n = ring_resets_n[0];
-  assign ring_rst_pix_n  = ring_resets_n[1];
-  assign ring_rst_ring_n = ring_resets_n[2];
+  assign core_rst_core_n  = core_resets_n[0];
+  assign core_rst_pix_n   = core_resets_n[1];
+  assign core_rst_ring_n  = core_resets_n[2];
+  assign pix_rst_core_n   = pixel_resets_n[0];
+  assign pix_rst_pix_n    = pixel_resets_n[1];
+  assign pix_rst_ring_n   = pixel_resets_n[2];
+  assign pix_rst_select_n = pixel_resets_n[3];
+  assign ring_rst_core_n  = ring_resets_n[0];
+  assign ring_rst_pix_n   = ring_resets_n[1];
+  assign ring_rst_ring_n  = ring_resets_n[2];
 
 endmodule

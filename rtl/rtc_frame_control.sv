@@ -61,6 +61,13 @@ module rtc_frame_control
   logic toggle_synced;
   logic toggle_seen;
   logic frame_event;
+  logic start_pending;
+  logic start_waiting;
+  logic frame_skipped;
+  logic skip_now;
+  logic number_odd;
+  logic frame_begin;
+  logic old_frame_done;
   logic config_clk;
   logic previous_odd;
 
@@ -72,21 +79,36 @@ module rtc_frame_control
     .q   (toggle_synced)
   );
 
+  assign frame_event   = toggle_synced ^ toggle_seen;
+  assign start_waiting = frame_event | start_pending;
+  assign frame_begin   = start_waiting & old_frame_done;
+
+  // A second frame start before the first could begin was a frame without
+  // pairs. It takes a frame number and leaves no state to read.
+  assign skip_now   = frame_event & start_pending;
+  assign number_odd = previous_odd ^ skip_now;
+
+  // A frame start waits until the pixels of the frame before it have left the
+  // pipeline and the encoder. Normally they left long before. They are still
+  // inside only when their pairs missed their output slots, and the pixel
+  // domain then accepts the vsync all the same.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      toggle_seen <= 1'b0;
-      frame_start <= 1'b0;
+      toggle_seen   <= 1'b0;
+      start_pending <= 1'b0;
+      frame_skipped <= 1'b0;
+      frame_start   <= 1'b0;
     end else begin
-      toggle_seen <= toggle_synced;
-      frame_start <= frame_event;
+      toggle_seen   <= toggle_synced;
+      start_pending <= start_waiting & ~frame_begin;
+      frame_skipped <= (frame_skipped | skip_now) & ~frame_begin;
+      frame_start   <= frame_begin;
     end
   end
 
-  assign frame_event = toggle_synced ^ toggle_seen;
-
   rtc_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (frame_event),
+    .enable      (frame_begin),
     .test_enable (test_en),
     .gclk        (config_clk)
   );
@@ -105,8 +127,8 @@ module rtc_frame_control
     frame_step_d      <= pix_config.step_d;
     frame_sched_base  <= pix_config.sched_base;
     frame_sched_slope <= pix_config.sched_slope;
-    read_base         <= previous_odd ? pix_config.state_base0 : pix_config.state_base1;
-    write_base        <= previous_odd ? pix_config.state_base1 : pix_config.state_base0;
+    read_base         <= number_odd ? pix_config.state_base0 : pix_config.state_base1;
+    write_base        <= number_odd ? pix_config.state_base1 : pix_config.state_base0;
   end
 
   // ==========================================================================
@@ -142,11 +164,11 @@ module rtc_frame_control
       deciding             <= 1'b0;
       frame_ready          <= 1'b0;
       frame_reads          <= 1'b0;
-    end else if (frame_event) begin
+    end else if (frame_begin) begin
       have_previous        <= 1'b1;
-      previous_odd         <= ~previous_odd;
-      previous_good        <= have_previous & pix_config.enable & frame_enable & same_size
-                              & frame_complete & ~frame_damaged & ~frame_dropped & ~state_dropped;
+      previous_odd         <= ~number_odd;
+      previous_good        <= have_previous & pix_config.enable & frame_enable & same_size & frame_complete
+                              & ~frame_damaged & ~frame_dropped & ~state_dropped & ~frame_skipped & ~skip_now;
       previous_write_error <= frame_write_error | write_error;
       previous_writes      <= writes_open;
       frame_write_error    <= 1'b0;
@@ -155,6 +177,9 @@ module rtc_frame_control
       frame_ready          <= 1'b0;
       frame_reads          <= 1'b0;
     end else begin
+      if (skip_now) begin
+        previous_odd <= ~previous_odd;
+      end
       if (previous_response) begin
         previous_writes      <= previous_writes - 10'd1;
         previous_write_error <= previous_write_error | write_error;
@@ -244,6 +269,10 @@ module rtc_frame_control
   // ==========================================================================
 
   logic        issue_clk;
+  logic        has_head;
+  logic        rows_done;
+  logic        head_new;
+  logic        new_waits;
   logic        take;
   logic        odd_half;
   logic        head_sof;
@@ -255,21 +284,32 @@ module rtc_frame_control
   logic [10:0] line;
   logic [10:0] last_row;
 
-  assign take     = (~pix_valid | pix_ready) & ((queue_count != 3'd0) | ingress_read_valid);
-  assign pop      = take & odd_half;
-  assign head_sof = head[MARK_SOF];
-  assign head_eol = head[MARK_EOL];
-  assign head_eof = head[MARK_EOF];
-  assign column   = head_sof ? 10'd0 : pair_x;
-  assign line     = head_sof ? 11'd0 : line_y;
+  // A pair that starts a frame, or any pair once every row of the frame has
+  // been taken, belongs to the next frame. It waits at the head until that
+  // frame begins here and its state decision is made.
+  assign has_head  = (queue_count != 3'd0) | ingress_read_valid;
+  assign head_new  = head_sof | rows_done;
+  assign new_waits = start_waiting & head_new & ~odd_half;
+  assign take      = (~pix_valid | pix_ready) & has_head & frame_ready & ~new_waits;
+  assign pop       = take & odd_half;
+  assign head_sof  = head[MARK_SOF];
+  assign head_eol  = head[MARK_EOL];
+  assign head_eof  = head[MARK_EOF];
+  assign column    = head_sof ? 10'd0 : pair_x;
+  assign line      = head_sof ? 11'd0 : line_y;
 
   always_ff @(posedge clk) begin
     last_row <= 11'(frame_height - 12'd1);
   end
 
+  // The position restarts at each frame as well, so that a frame whose first
+  // pair was lost to an ingress overflow still keeps its lines within H.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       odd_half <= 1'b0;
+      pair_x   <= '0;
+      line_y   <= '0;
+    end else if (frame_begin) begin
       pair_x   <= '0;
       line_y   <= '0;
     end else if (take) begin
@@ -282,12 +322,14 @@ module rtc_frame_control
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_event) begin
+    if (!rst_n || frame_begin) begin
       frame_complete <= 1'b0;
       frame_damaged  <= 1'b0;
+      rows_done      <= 1'b0;
     end else if (pop) begin
       frame_damaged  <= frame_damaged | head[MARK_DAMAGED];
       frame_complete <= frame_complete | (head_eof & (line == last_row));
+      rows_done      <= rows_done | (head_eol & (line == last_row));
     end
   end
 
@@ -319,6 +361,40 @@ module rtc_frame_control
     pix_tag.use_state <= frame_reads;
     pix_tag.enable    <= frame_enable;
   end
+
+  // ==========================================================================
+  // End of the previous frame
+  // ==========================================================================
+
+  logic       pop_q;
+  logic [6:0] pairs_inside;
+  logic [5:0] encoder_wait;
+  logic       pipeline_empty;
+  logic       nothing_queued;
+
+  // Each pair is counted one cycle after its pop, which keeps the counter off
+  // the issue path. The encoder hands a block's last beat to the write buffer
+  // at most BLOCK_PIXELS + 4 cycles after the block's last pixel, 36 at
+  // L = 32, and the wait of 40 cycles covers every L.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_q        <= 1'b0;
+      pairs_inside <= '0;
+      encoder_wait <= '0;
+    end else begin
+      pop_q        <= pop;
+      pairs_inside <= pairs_inside + 7'(pop_q) - 7'(egress_write_req);
+      if (back_valid) begin
+        encoder_wait <= 6'd40;
+      end else if (encoder_wait != 6'd0) begin
+        encoder_wait <= encoder_wait - 6'd1;
+      end
+    end
+  end
+
+  assign pipeline_empty = (pairs_inside == 7'd0) & ~pop_q & (encoder_wait == 6'd0) & ~odd_half;
+  assign nothing_queued = ~has_head & (slots_used == 3'd0) & ingress_empty;
+  assign old_frame_done = pipeline_empty & ((has_head & head_new) | nothing_queued);
 
   // ==========================================================================
   // Output pairs

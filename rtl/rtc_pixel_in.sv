@@ -10,6 +10,7 @@ module rtc_pixel_in
   input  logic        rst_pix_n,
   input  logic        rst_core_n,
   input  logic        rst_ring_n,
+  input  logic        rst_select_n,
 
   input  logic        pixin_de,
   input  logic [47:0] pixin_data,
@@ -47,6 +48,7 @@ module rtc_pixel_in
   logic                          vsync_sample_q;
   logic                          vsync_last_q;
   logic                          vsync_rise;
+  logic                          line_empty;
   logic                          between_frames;
   logic                          frame_accept;
   logic                          frame_active_q;
@@ -68,7 +70,7 @@ module rtc_pixel_in
 
   assign pipe_rst_n   = rst_pix_n & rst_core_n;
   assign cross_rst_n  = pipe_rst_n & rst_ring_n;
-  assign config_reset = ~rst_ring_n & ~pipe_rst_n;
+  assign config_reset = ~rst_select_n;
 
   // ==========================================================================
   // Port registers
@@ -98,9 +100,13 @@ module rtc_pixel_in
   // Frame state
   // ==========================================================================
 
+  // A vsync is accepted once no processed pair is left in the output delay
+  // line. A pair registered together with the vsync is already in the line.
+  // A frame still arriving then ends short and keeps the configuration held.
   assign vsync_rise     = vsync_sample_q & ~vsync_last_q & pipe_rst_n;
+  assign line_empty     = ~output_busy & ~processed;
   assign between_frames = ~frame_active_q & ~output_busy;
-  assign frame_accept   = vsync_rise & between_frames;
+  assign frame_accept   = vsync_rise & line_empty;
   assign frame_pair     = de_q & frame_active_q;
   assign line_end       = pair_q == pix_config.width[11:1] - 11'd1;
   assign frame_end      = line_end & (line_q == pix_config.height - 12'd1);
@@ -185,9 +191,9 @@ module rtc_pixel_in
     end
   end
 
-  // The copy returns to the defaults only at power-up, when the ring reset
-  // and a pixel or core reset act together. Any one reset alone keeps it,
-  // and with it the refresh select and the pixel clock.
+  // The copy returns to the defaults only when the ring reset and a pixel or
+  // core reset act together, the rule of the clock mux's own reset. Any one
+  // reset alone keeps it, and with it the refresh select and the pixel clock.
   rtc_clock_gate u_config_gate (
     .clk         (clk),
     .enable      (config_load | config_reset),

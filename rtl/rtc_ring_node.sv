@@ -88,6 +88,15 @@ module rtc_ring_node
   localparam image_t SHADOW_MASK  = config_image('1);
   localparam image_t SHADOW_RESET = config_image(CONFIG_DEFAULT);
 
+  function automatic logic [63:0] present_bytes(image_t mask);
+    present_bytes = '0;
+    for (int index = 0; index < SHADOW_BYTES; index++) begin
+      present_bytes[index] = mask[index] != 8'd0;
+    end
+  endfunction
+
+  localparam logic [63:0] SHADOW_PRESENT = present_bytes(SHADOW_MASK);
+
   function automatic int lowest_bit(logic [7:0] mask);
     lowest_bit = 0;
     for (int index = 7; index >= 0; index--) begin
@@ -124,7 +133,11 @@ module rtc_ring_node
   logic [7:0]              forward_data;
 
   logic                    data_write;
+  logic                    data_access;
   logic [7:0]              read_data;
+  logic                    register_hit;
+  logic                    read_only_hit;
+  logic                    ring_error;
   logic                    shadow_hit;
   logic [15:0]             shadow_offset;
   image_t                  shadow;
@@ -156,9 +169,9 @@ module rtc_ring_node
 
   logic [5:0]              event_seen;
   logic [5:0]              event_last_q;
-  logic [6:0]              status_set;
-  logic [6:0]              status_clear;
-  logic [6:0]              status_q;
+  logic [7:0]              status_set;
+  logic [7:0]              status_clear;
+  logic [7:0]              status_q;
   logic                    status_clk;
 
   // A pixel or core reset empties the other end of every crossing with the
@@ -249,7 +262,8 @@ module rtc_ring_node
     ring_out_data <= forward_data;
   end
 
-  assign data_write = accept & (byte_index == BYTE_DATA) & execute_q & (operation_q == OP_WRITE);
+  assign data_access = accept & (byte_index == BYTE_DATA) & execute_q;
+  assign data_write  = data_access & (operation_q == OP_WRITE);
 
   // ==========================================================================
   // Read data
@@ -270,7 +284,7 @@ module rtc_ring_node
       case (address_q)
         ADDR_ID:      read_data = BLOCK_ID;
         ADDR_VERSION: read_data = VERSION;
-        ADDR_STATUS:  read_data = {1'b0, status_q};
+        ADDR_STATUS:  read_data = status_q;
         ADDR_BUSY:    read_data = {6'd0, table_open, commit_busy_q};
         ADDR_SELECT:  read_data = {6'd0, table_select_q};
         ADDR_TABLE:   read_data = table_address_q;
@@ -278,6 +292,40 @@ module rtc_ring_node
       endcase
     end
   end
+
+  // ==========================================================================
+  // Address check
+  // ==========================================================================
+
+  // A data byte for no register, or a write to a read-only one, sets
+  // RING_ERROR. The CMD byte has left the node before the address is known.
+  always_comb begin
+    register_hit  = 1'b0;
+    read_only_hit = 1'b0;
+    if (address_q == ADDR_BLOCK) begin
+      register_hit  = 1'b1;
+      read_only_hit = 1'b1;
+    end else if (shadow_hit) begin
+      register_hit  = SHADOW_PRESENT[shadow_offset[5:0]];
+    end else if (address_q[15:4] == PAGE_DATA) begin
+      register_hit  = 1'b1;
+    end else begin
+      case (address_q)
+        ADDR_ID, ADDR_VERSION, ADDR_BUSY: begin
+          register_hit  = 1'b1;
+          read_only_hit = 1'b1;
+        end
+        ADDR_STATUS, ADDR_COMMIT, ADDR_SELECT, ADDR_TABLE: begin
+          register_hit  = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign ring_error = data_access & (((operation_q == OP_READ) & ~register_hit)
+                                     | ((operation_q == OP_WRITE) & (~register_hit | read_only_hit)));
 
   // ==========================================================================
   // Shadow registers
@@ -524,8 +572,8 @@ module rtc_ring_node
     event_last_q <= event_seen;
   end
 
-  assign status_set   = {launch_request & table_open, (event_seen ^ event_last_q) & {6{cross_rst_n}}};
-  assign status_clear = (data_write && address_q == ADDR_STATUS) ? ring_in_data[6:0] : 7'd0;
+  assign status_set   = {ring_error, launch_request & table_open, (event_seen ^ event_last_q) & {6{cross_rst_n}}};
+  assign status_clear = (data_write && address_q == ADDR_STATUS) ? ring_in_data : 8'd0;
 
   rtc_clock_gate u_status_gate (
     .clk         (clk),
@@ -536,7 +584,7 @@ module rtc_ring_node
 
   always_ff @(posedge status_clk) begin
     if (!rst_ring_n) begin
-      status_q <= 7'd0;
+      status_q <= 8'd0;
     end else begin
       status_q <= (status_q & ~status_clear) | status_set;
     end

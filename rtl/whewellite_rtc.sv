@@ -78,6 +78,7 @@ module whewellite_rtc
   logic                            pix_rst_core_n;
   logic                            pix_rst_pix_n;
   logic                            pix_rst_ring_n;
+  logic                            pix_rst_select_n;
   logic                            ring_rst_core_n;
   logic                            ring_rst_pix_n;
   logic                            ring_rst_ring_n;
@@ -226,28 +227,29 @@ module whewellite_rtc
   // ==========================================================================
 
   rtc_clocks u_clocks (
-    .core_clk        (core_clk),
-    .pix_120         (pix_120),
-    .pix_90          (pix_90),
-    .ring_clk        (ring_clk),
-    .scan_clk        (scan_clk),
-    .scan_mode       (scan_mode),
-    .refresh_90      (pix_config.refresh_90),
-    .rst_core_n      (rst_core_n),
-    .rst_pix_n       (rst_pix_n),
-    .rst_ring_n      (rst_ring_n),
-    .core_clock      (core_clock),
-    .pixel_clock     (pixel_clock),
-    .ring_clock      (ring_clock),
-    .core_rst_core_n (core_rst_core_n),
-    .core_rst_pix_n  (core_rst_pix_n),
-    .core_rst_ring_n (core_rst_ring_n),
-    .pix_rst_core_n  (pix_rst_core_n),
-    .pix_rst_pix_n   (pix_rst_pix_n),
-    .pix_rst_ring_n  (pix_rst_ring_n),
-    .ring_rst_core_n (ring_rst_core_n),
-    .ring_rst_pix_n  (ring_rst_pix_n),
-    .ring_rst_ring_n (ring_rst_ring_n)
+    .core_clk         (core_clk),
+    .pix_120          (pix_120),
+    .pix_90           (pix_90),
+    .ring_clk         (ring_clk),
+    .scan_clk         (scan_clk),
+    .scan_mode        (scan_mode),
+    .refresh_90       (pix_config.refresh_90),
+    .rst_core_n       (rst_core_n),
+    .rst_pix_n        (rst_pix_n),
+    .rst_ring_n       (rst_ring_n),
+    .core_clock       (core_clock),
+    .pixel_clock      (pixel_clock),
+    .ring_clock       (ring_clock),
+    .core_rst_core_n  (core_rst_core_n),
+    .core_rst_pix_n   (core_rst_pix_n),
+    .core_rst_ring_n  (core_rst_ring_n),
+    .pix_rst_core_n   (pix_rst_core_n),
+    .pix_rst_pix_n    (pix_rst_pix_n),
+    .pix_rst_ring_n   (pix_rst_ring_n),
+    .pix_rst_select_n (pix_rst_select_n),
+    .ring_rst_core_n  (ring_rst_core_n),
+    .ring_rst_pix_n   (ring_rst_pix_n),
+    .ring_rst_ring_n  (ring_rst_ring_n)
   );
 
   // A core or pixel reset clears both pipelines and both FIFOs
@@ -292,6 +294,7 @@ module whewellite_rtc
     .rst_pix_n         (pix_rst_pix_n),
     .rst_core_n        (pix_rst_core_n),
     .rst_ring_n        (pix_rst_ring_n),
+    .rst_select_n      (pix_rst_select_n),
     .pixin_de          (pixin_de),
     .pixin_data        (pixin_data),
     .fs_vsync_in       (fs_vsync_in),

@@ -51,22 +51,21 @@ package tb_pkg;
   localparam int ST_EGRESS_UNDERFLOW = 4;
   localparam int ST_SYNC_ERROR       = 5;
   localparam int ST_TABLE_OVERRUN    = 6;
+  localparam int ST_RING_ERROR       = 7;
 
   // Ring command byte
   localparam byte CMD_WRITE = 8'h01;
   localparam byte CMD_READ  = 8'h02;
   localparam byte CMD_DONE  = 8'h80;
-  localparam byte CMD_ERROR = 8'h40;
 
-  // Bits that a register byte holds; zero for an address with no register
+  // Bits that a register byte holds; zero for COMMIT and for an address with no register
   function automatic byte field_mask(int address);
     case (address)
       REG_ID, REG_VERSION:                      return 8'hFF;
-      REG_STATUS:                               return 8'h7F;
+      REG_STATUS:                               return 8'hFF;
       REG_BUSY:                                 return 8'h03;
-      REG_COMMIT:                               return 8'hFF;
       REG_CONTROL:                              return 8'h03;
-      REG_OUT_DELAY:                            return 8'hFF;
+      REG_OUT_DELAY:                            return 8'h7F;
       REG_WIDTH, REG_HEIGHT:                    return 8'hFF;
       REG_WIDTH + 1, REG_HEIGHT + 1:            return 8'h0F;
       REG_BLOCK:                                return 8'hFF;
@@ -91,7 +90,7 @@ package tb_pkg;
   endfunction
 
   function automatic bit is_register(int address);
-    return field_mask(address) != 8'h00;
+    return address == REG_COMMIT || field_mask(address) != 8'h00;
   endfunction
 
   function automatic bit is_read_only(int address);
@@ -166,6 +165,7 @@ package tb_pkg;
     int lead_in;
     int line_gap;
     int tail;
+    int lines;
   } frame_timing_t;
 
   // ==========================================================================

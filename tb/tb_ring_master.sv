@@ -37,13 +37,11 @@ module tb_ring_master
     byte hop;
     byte command;
     int  address;
-    bit  error;
   } ring_byte_t;
 
   request_t   requests[$];
   request_t   sending;
   bit         busy_sending;
-  bit         sending_error;
   int         send_position;
   ring_byte_t last_driven;
 
@@ -55,6 +53,7 @@ module tb_ring_master
 
   byte response[64][24];
   bit  complete[64];
+  real last_byte_ns[64];
 
   // Register model of the node
   byte shadow[int];
@@ -83,7 +82,7 @@ module tb_ring_master
     packet_broken      = 1'b0;
     trace              = $test$plusargs("trace_ring");
     last_driven        = '{valid: 1'b0, data: 8'h00, packet: -1, position: 0, length: 0,
-                           hop: 8'h00, command: 8'h00, address: 0, error: 1'b0};
+                           hop: 8'h00, command: 8'h00, address: 0};
     for (int slot = 0; slot < 64; slot++) begin
       complete[slot] = 1'b0;
     end
@@ -126,18 +125,6 @@ module tb_ring_master
   // Node model and output check
   // ==========================================================================
 
-  function automatic bit packet_error(byte hop, byte command, int address, int length);
-    bit   found;
-    found = 1'b0;
-    if (hop == 0 && !command[7]) begin
-      for (int index = 0; index < length - 4; index++) begin
-        if (!is_register(address + index)) found = 1'b1;
-        if (command[1:0] == 2'd1 && is_read_only(address + index)) found = 1'b1;
-      end
-    end
-    return found;
-  endfunction
-
   always @(negedge ring_clk) begin
     ring_byte_t entry;
     bit         expect_valid;
@@ -168,18 +155,22 @@ module tb_ring_master
       address      = entry.address + entry.position - 4;
       case (entry.position)
         0: expect_data = (entry.data == 0) ? 8'h00 : entry.data - 8'd1;
-        1: expect_data = execute ? (entry.data | CMD_DONE | (entry.error ? CMD_ERROR : 8'h00)) : entry.data;
+        1: expect_data = execute ? (entry.data | CMD_DONE) : entry.data;
         2, 3: expect_data = entry.data;
         default: begin
           expect_data = entry.data;
+
+          // Each data byte on its own; a read of no register returns 0x00 (Interface Specification, Packets)
           if (execute && entry.command[1:0] == 2'd2) begin
-            if (is_register(address) && known.exists(address) && known[address] && !(address == REG_STATUS || address == REG_BUSY)) begin
+            if (!is_register(address)) begin
+              expect_data = 8'h00;
+            end else if (known[address] && address != REG_STATUS && address != REG_BUSY) begin
               expect_data = shadow[address] & field_mask(address);
             end else begin
               care = 8'h00;
             end
           end
-          if (execute && entry.command[1:0] == 2'd1 && !entry.error) begin
+          if (execute && entry.command[1:0] == 2'd1) begin
             apply_write(address, entry.data);
           end
         end
@@ -218,10 +209,9 @@ module tb_ring_master
 
     // Next byte, away from the sampling edge; one idle cycle between packets
     last_driven = '{valid: 1'b0, data: 8'h00, packet: -1, position: 0, length: 0,
-                    hop: 8'h00, command: 8'h00, address: 0, error: 1'b0};
+                    hop: 8'h00, command: 8'h00, address: 0};
     if (!busy_sending && requests.size() > 0) begin
       sending       = requests.pop_front();
-      sending_error = packet_error(sending.hop, sending.command, sending.address, sending.count + 4);
       busy_sending  = 1'b1;
       send_position = 0;
     end
@@ -234,7 +224,6 @@ module tb_ring_master
         last_driven.hop      = sending.hop;
         last_driven.command  = sending.command;
         last_driven.address  = sending.address;
-        last_driven.error    = sending_error;
         case (send_position)
           0:       last_driven.data = sending.hop;
           1:       last_driven.data = sending.command;
@@ -242,6 +231,7 @@ module tb_ring_master
           3:       last_driven.data = byte'(sending.address);
           default: last_driven.data = sending.data[send_position - 4];
         endcase
+        if (send_position == sending.count + 3) last_byte_ns[sending.packet % 64] = $realtime;
         send_position++;
       end else begin
         busy_sending = 1'b0;
@@ -256,13 +246,10 @@ module tb_ring_master
       shadow[address] = data & field_mask(address);
       known[address]  = 1'b1;
     end
-    // A launch moves TABLE_ADDR on for a real colour only
+    // Every write of TABLE_DATA byte 15 moves TABLE_ADDR on, also when its launch is dropped (Interface Specification,
+    // Register map)
     if (address == REG_TABLE_DATA + 15) begin
-      if (known[REG_TABLE_SELECT] && shadow[REG_TABLE_SELECT] < 3) begin
-        shadow[REG_TABLE_ADDR] = shadow[REG_TABLE_ADDR] + 8'd1;
-      end else begin
-        known[REG_TABLE_ADDR] = 1'b0;
-      end
+      shadow[REG_TABLE_ADDR] = shadow[REG_TABLE_ADDR] + 8'd1;
     end
   endfunction
 
@@ -346,6 +333,11 @@ module tb_ring_master
 
   function automatic bit packet_complete(int packet);
     return complete[packet % 64];
+  endfunction
+
+  // Time at which the last byte of a packet was driven; the node samples it half a ring period later
+  function automatic real last_byte_time(int packet);
+    return last_byte_ns[packet % 64];
   endfunction
 
 endmodule

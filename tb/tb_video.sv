@@ -32,6 +32,8 @@ module tb_video
   int frame_height[MAX_FRAMES];
   int frame_delay[MAX_FRAMES];
   bit frame_mixed[MAX_FRAMES];
+  bit frame_by_cell[MAX_FRAMES];
+  bit frame_late_ok[MAX_FRAMES];
   bit frame_live[MAX_FRAMES];
 
   // ==========================================================================
@@ -56,9 +58,10 @@ module tb_video
     int index;
   } history_t;
 
-  // Source jobs: a frame, or a number of idle cycles
+  // Source jobs: a frame, idle cycles, or stray lines outside any frame
   typedef struct {
     bit            is_frame;
+    bit            stray;
     int            frame;
     int            count;
     frame_timing_t timing;
@@ -96,6 +99,11 @@ module tb_video
   real    last_end_ns;
   int unsigned filler;
 
+  // Pairs that came out as zero in a frame whose read latency is beyond the bound
+  int  late_pairs;
+  real first_late_ns;
+  real last_late_ns;
+
   bit trace;
 
   // A ring reset returns the pixel domain's set, OUT_DELAY included, to its defaults once no frame is in progress
@@ -108,6 +116,19 @@ module tb_video
   bit new_seen[3][256];
   int old_words;
   int new_words;
+
+  // Cells that hold the second table set's word, and colour values in which the two sets differ
+  bit cell_alt[3][256];
+  int cell_differs[3][256];
+
+  // OUT_DELAY change. The cycle at which the block takes the new D cannot be seen, so every start cycle that fits the
+  // outputs so far is kept, together with the case that the change has not happened yet.
+  bit     change_pending;
+  int     change_to;
+  bit     change_waiting;
+  longint change_starts[$];
+  longint change_taken_at;
+  int     change_gap;
 
   initial begin
     write_pointer      = 0;
@@ -145,6 +166,18 @@ module tb_video
     end
     old_words          = 0;
     new_words          = 0;
+    late_pairs         = 0;
+    first_late_ns      = -1.0;
+    last_late_ns       = -1.0;
+    change_pending     = 1'b0;
+    change_to          = 64;
+    change_waiting     = 1'b0;
+    change_taken_at    = -1;
+    change_gap         = 0;
+    for (int frame = 0; frame < MAX_FRAMES; frame++) begin
+      frame_by_cell[frame] = 1'b0;
+      frame_late_ok[frame] = 1'b0;
+    end
     clear_history();
     clear_cells();
   end
@@ -165,7 +198,9 @@ module tb_video
   function automatic void clear_cells();
     for (int colour = 0; colour < 3; colour++) begin
       for (int grid_cell = 0; grid_cell < 256; grid_cell++) begin
-        new_seen[colour][grid_cell] = 1'b0;
+        new_seen[colour][grid_cell]     = 1'b0;
+        cell_alt[colour][grid_cell]     = 1'b0;
+        cell_differs[colour][grid_cell] = 0;
       end
     end
   endfunction
@@ -174,18 +209,20 @@ module tb_video
   // Scenario interface
   // ==========================================================================
 
-  function automatic void load_frame(input string folder, input int frame, input int width, input int height, input bit mixed);
+  function automatic void load_frame(input string folder, input int frame, input int width, input int height,
+                                     input bit mixed, input bit by_cell);
     string path;
     int    pairs;
     pairs = width * height / 2;
-    frame_width[frame]  = width;
-    frame_height[frame] = height;
-    frame_mixed[frame]  = mixed;
+    frame_width[frame]   = width;
+    frame_height[frame]  = height;
+    frame_mixed[frame]   = mixed;
+    frame_by_cell[frame] = by_cell;
     path = $sformatf("%s/frame_%0d_in.hex", folder, frame);
     if (readable(path)) $readmemh(path, pairs_in, frame * MAX_PAIRS, frame * MAX_PAIRS + pairs - 1);
     path = $sformatf("%s/frame_%0d_out.hex", folder, frame);
     if (readable(path)) $readmemh(path, pairs_out, frame * MAX_PAIRS, frame * MAX_PAIRS + pairs - 1);
-    if (mixed) begin
+    if (mixed || by_cell) begin
       path = $sformatf("%s/frame_%0d_out_alt.hex", folder, frame);
       if (readable(path)) $readmemh(path, pairs_alt, frame * MAX_PAIRS, frame * MAX_PAIRS + pairs - 1);
     end
@@ -202,14 +239,15 @@ module tb_video
     return 1'b1;
   endfunction
 
-  // Queue one frame: vsync, lead-in, H lines and the tail
+  // Queue one frame: vsync, lead-in, the lines sent (H unless cut short) and the tail
   function automatic void queue_frame(input int frame, input frame_timing_t timing, input int delay_of_frame,
                                       input int stray_vsync_line);
     job_t next;
     frame_delay[frame]    = delay_of_frame;
     next.is_frame         = 1'b1;
+    next.stray            = 1'b0;
     next.frame            = frame;
-    next.count            = timing.lead_in + frame_height[frame] * (frame_width[frame] / 2 + timing.line_gap)
+    next.count            = timing.lead_in + timing.lines * (frame_width[frame] / 2 + timing.line_gap)
                             - timing.line_gap + timing.tail;
     next.timing           = timing;
     next.stray_vsync_line = stray_vsync_line;
@@ -220,12 +258,30 @@ module tb_video
   function automatic void queue_idle(input int count);
     job_t next;
     next.is_frame         = 1'b0;
+    next.stray            = 1'b0;
     next.frame            = -1;
     next.count            = count;
-    next.timing           = '{vsync_high: 0, lead_in: 0, line_gap: 0, tail: 0};
+    next.timing           = '{vsync_high: 0, lead_in: 0, line_gap: 0, tail: 0, lines: 0};
     next.stray_vsync_line = -1;
     jobs.push_back(next);
     open_jobs++;
+  endfunction
+
+  // Lines of pixin_de with no vsync, so that no frame is accepted and the pairs are not processed
+  function automatic void queue_stray(input int count, input int high, input int low);
+    job_t next;
+    next.is_frame         = 1'b0;
+    next.stray            = 1'b1;
+    next.frame            = -1;
+    next.count            = count;
+    next.timing           = '{vsync_high: 0, lead_in: high, line_gap: low, tail: 0, lines: 0};
+    next.stray_vsync_line = -1;
+    jobs.push_back(next);
+    open_jobs++;
+  endfunction
+
+  function automatic bit stray_running();
+    return job_active && job.stray;
   endfunction
 
   // Slot at a position of a job
@@ -236,6 +292,10 @@ module tb_video
     int    line;
     int    column;
     slot = '{de: 1'b0, vsync: 1'b0, start: 1'b0, frame: from.frame, index: 0, line: -1};
+    if (from.stray) begin
+      slot.de = position % (from.timing.lead_in + from.timing.line_gap) < from.timing.lead_in;
+      return slot;
+    end
     if (!from.is_frame) return slot;
     half = frame_width[from.frame] / 2;
     span = half + from.timing.line_gap;
@@ -245,7 +305,7 @@ module tb_video
     end else if (position >= from.timing.lead_in) begin
       line   = (position - from.timing.lead_in) / span;
       column = (position - from.timing.lead_in) % span;
-      if (line >= frame_height[from.frame] || (line == frame_height[from.frame] - 1 && column >= half)) begin
+      if (line >= from.timing.lines || (line == from.timing.lines - 1 && column >= half)) begin
         slot.line = frame_height[from.frame];
       end else begin
         slot.line = line;
@@ -293,6 +353,94 @@ module tb_video
   endtask
 
   // ==========================================================================
+  // Change of OUT_DELAY with slots in the delay line
+  // ==========================================================================
+
+  // Called as the COMMIT of a new D is written
+  function automatic void expect_delay(input int new_delay);
+    if (new_delay == delay) return;
+    change_pending  = 1'b1;
+    change_to       = new_delay;
+    change_waiting  = 1'b1;
+    change_taken_at = -1;
+    change_starts.delete();
+  endfunction
+
+  function automatic history_t delayed(int by);
+    return history[(write_pointer - by + 128) % 128];
+  endfunction
+
+  function automatic bit fits(history_t slot);
+    return pixout_de === slot.de && fs_vsync_out === slot.vsync;
+  endfunction
+
+  function automatic void settle_change(longint start);
+    delay           = change_to;
+    change_pending  = 1'b0;
+    change_waiting  = 1'b0;
+    change_taken_at = start;
+    change_starts.delete();
+  endfunction
+
+  // Slot due at the output in this cycle. A new D that is larger keeps both outputs low for the difference, so that no
+  // slot leaves twice (Specification, Output and the constant delay).
+  function automatic history_t due_slot();
+    history_t low;
+    history_t guess;
+    history_t chosen;
+    longint   kept[$];
+    bit       found;
+    int       growth;
+    if (!change_pending) return delayed(delay);
+    low    = '{de: 1'b0, vsync: 1'b0, start: 1'b0, processed: 1'b0, frame: -1, index: 0};
+    growth = (change_to > delay) ? change_to - delay : 0;
+    found  = 1'b0;
+    chosen = delayed(change_to);
+    if (change_waiting) begin
+      change_starts.push_back(cycle);
+      guess = delayed(delay);
+      if (fits(guess)) begin
+        chosen = guess;
+        found  = 1'b1;
+      end else begin
+        change_waiting = 1'b0;
+      end
+    end
+    foreach (change_starts[index]) begin
+      guess = (cycle < change_starts[index] + growth) ? low : delayed(change_to);
+      if (fits(guess)) begin
+        kept.push_back(change_starts[index]);
+        if (!found) chosen = guess;
+        found = 1'b1;
+      end
+    end
+    change_starts = kept;
+
+    if (!found) begin
+      report($sformatf("pixout_de %b fs_vsync_out %b fit no change of OUT_DELAY from %0d to %0d", pixout_de, fs_vsync_out,
+                       delay, change_to));
+      change_gap = growth;
+      settle_change(-1);
+      return chosen;
+    end
+    if (change_starts.size() > 4000) begin
+      report($sformatf("the change of OUT_DELAY from %0d to %0d was not seen in 4000 cycles", delay, change_to));
+      change_gap = growth;
+      settle_change(-1);
+      return chosen;
+    end
+
+    // Every start that still fits has passed its low stretch
+    if (!change_waiting && cycle + 1 >= change_starts[$] + growth) begin
+      change_gap = growth;
+      if (trace) $display("%0t video: OUT_DELAY %0d taken at cycle %0d, %0d starts fit", $realtime, change_to,
+                          change_starts[0], change_starts.size());
+      settle_change(change_starts[0]);
+    end
+    return chosen;
+  endfunction
+
+  // ==========================================================================
   // Rising edge: reset count and acceptance of the slot just sampled
   // ==========================================================================
 
@@ -325,7 +473,21 @@ module tb_video
           frame_live[history[last].frame] = 1'b1;
           frame_in_progress = history[last].frame;
           default_pending   = 1'b0;
-          delay = frame_delay[history[last].frame];
+
+          // A committed D is taken between frames, so before this vsync
+          if (change_pending) begin
+            change_waiting = 1'b0;
+            if (change_starts.size() == 0) begin
+              report($sformatf("OUT_DELAY %0d was not taken before frame %0d started", change_to, history[last].frame));
+              settle_change(-1);
+            end
+            if (frame_delay[history[last].frame] != change_to) begin
+              report($sformatf("frame %0d is planned with OUT_DELAY %0d, the change was to %0d", history[last].frame,
+                               frame_delay[history[last].frame], change_to));
+            end
+          end else begin
+            delay = frame_delay[history[last].frame];
+          end
           frames_accepted++;
           if (trace) $display("%0t video: frame %0d starts, delay %0d", $realtime, history[last].frame, delay);
           if (first_start_ns < 0.0) first_start_ns = $realtime;
@@ -345,7 +507,22 @@ module tb_video
     bit         good;
     int         grid_cell;
     good = 1'b1;
-    if (!frame_mixed[frame]) begin
+    if (frame_by_cell[frame]) begin
+      // A frame without state reads the diagonal cells only, each from the word that the cell holds
+      for (int colour = 0; colour < 3; colour++) begin
+        old_value = main[8 * colour +: 8];
+        new_value = alternative[8 * colour +: 8];
+        grid_cell = 17 * (int'(target[8 * colour +: 8]) >> 4);
+        value     = cell_alt[colour][grid_cell] ? new_value : old_value;
+        if (old_value !== new_value) cell_differs[colour][grid_cell]++;
+        if (seen[8 * colour +: 8] !== value) begin
+          good = 1'b0;
+          report($sformatf("frame %0d pair %0d pixel %0d colour %0d is %02h, expected %02h from the %s word of cell %0d",
+                           frame, index, half, colour, seen[8 * colour +: 8], value,
+                           cell_alt[colour][grid_cell] ? "second" : "first", grid_cell));
+        end
+      end
+    end else if (!frame_mixed[frame]) begin
       good = seen === main;
       if (!good) begin
         report($sformatf("frame %0d pair %0d pixel %0d is %06h, expected %06h", frame, index, half, seen, main));
@@ -388,7 +565,7 @@ module tb_video
 
       // Output of the last rising edge against the input D clocks earlier (Specification, Output and the constant delay)
       if (armed && edges_out_of_reset >= 3) begin
-        expected = history[(write_pointer - delay + 128) % 128];
+        expected = due_slot();
         if (pixout_de !== expected.de || fs_vsync_out !== expected.vsync) begin
           report($sformatf("pixout_de %b fs_vsync_out %b, expected %b %b at delay %0d (frame %0d pair %0d)", pixout_de,
                            fs_vsync_out, expected.de, expected.vsync, delay, expected.frame, expected.index));
@@ -399,10 +576,22 @@ module tb_video
           end
         end else begin
           base = expected.frame * MAX_PAIRS + expected.index;
-          check_pixel(expected.frame, expected.index, 0, pixout_data[23:0], pairs_out[base][23:0], pairs_alt[base][23:0],
-                      pairs_in[base][23:0]);
-          check_pixel(expected.frame, expected.index, 1, pixout_data[47:24], pairs_out[base][47:24], pairs_alt[base][47:24],
-                      pairs_in[base][47:24]);
+          if (frame_late_ok[expected.frame] && pixout_data === 48'h0 && pairs_out[base] !== 48'h0) begin
+            // A pair that reached the egress FIFO after its slot leaves as zero (Interface Specification, Status). The
+            // frame stalls only at its start, so the late pairs run from its first pair.
+            if (expected.index != late_pairs) begin
+              report($sformatf("frame %0d pair %0d came out zero after %0d late pairs", expected.frame, expected.index,
+                               late_pairs));
+            end
+            late_pairs++;
+            if (first_late_ns < 0.0) first_late_ns = now;
+            last_late_ns = now;
+          end else begin
+            check_pixel(expected.frame, expected.index, 0, pixout_data[23:0], pairs_out[base][23:0],
+                        pairs_alt[base][23:0], pairs_in[base][23:0]);
+            check_pixel(expected.frame, expected.index, 1, pixout_data[47:24], pairs_out[base][47:24],
+                        pairs_alt[base][47:24], pairs_in[base][47:24]);
+          end
           output_pairs++;
           if (expected.index == frame_width[expected.frame] * frame_height[expected.frame] / 2 - 1
               && expected.frame == frame_in_progress) begin
@@ -437,7 +626,7 @@ module tb_video
       drv_position  = (slot.frame << 16) | ((slot.line + 1) & 'hFFFF);
       pixin_de      = slot.de;
       fs_vsync_in   = slot.vsync;
-      if (slot.de) begin
+      if (slot.de && slot.frame >= 0) begin
         pixin_data = pairs_in[slot.frame * MAX_PAIRS + slot.index];
       end else begin
         filler     = xorshift(filler);

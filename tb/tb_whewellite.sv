@@ -208,6 +208,7 @@ module tb_whewellite;
   int unsigned info_write_base[MAX_FRAMES];
   int unsigned info_read_base[MAX_FRAMES];
   bit          frame_is_mixed[MAX_FRAMES];
+  bit          frame_by_cell[MAX_FRAMES];
 
   logic [127:0] table_main[TABLE_WORDS];
   logic [127:0] table_alt[TABLE_WORDS];
@@ -224,6 +225,7 @@ module tb_whewellite;
     seed         = 1;
     for (int frame = 0; frame < MAX_FRAMES; frame++) begin
       frame_is_mixed[frame] = 1'b0;
+      frame_by_cell[frame]  = 1'b0;
     end
   end
 
@@ -295,7 +297,8 @@ module tb_whewellite;
         report($sformatf("frame %0d of case %s differs from the bench's plan", frame, test_name));
       end
 
-      u_video.load_frame(case_folder, frame, info_width[frame], info_height[frame], frame_is_mixed[frame]);
+      u_video.load_frame(case_folder, frame, info_width[frame], info_height[frame], frame_is_mixed[frame],
+                         frame_by_cell[frame]);
       if (info_enable[frame] != 0) begin
         u_axi.load_frame(case_folder, frame, info_width[frame] * info_height[frame] / 16);
       end
@@ -667,6 +670,7 @@ module tb_whewellite;
     timing.lead_in    = ((lead_in > 64) ? lead_in : 64) + 4;
     timing.line_gap   = line_gap;
     timing.tail       = plan[frame].out_delay + 40;
+    timing.lines      = plan[frame].height;
     return timing;
   endfunction
 
@@ -1084,11 +1088,13 @@ module tb_whewellite;
     plan[4] = ring_e;
     plan[4].height = 32;
     plan[5] = plan[4];
+    plan[6] = plan[4];
     frame_is_mixed[4] = 1'b1;
+    frame_by_cell[6]  = 1'b1;
   endfunction
 
   task automatic read_all_registers();
-    read_span(REG_ID, 4);
+    read_span(REG_ID, 5);
     read_span(REG_CONTROL, 7);
     read_span(REG_U0, 11);
     read_span(REG_B, 3);
@@ -1103,7 +1109,7 @@ module tb_whewellite;
 
   task automatic write_pattern(input byte pattern);
     u_ring.write8(REG_CONTROL, pattern);
-    u_ring.write8(REG_OUT_DELAY, pattern & 8'h7F);
+    u_ring.write8(REG_OUT_DELAY, pattern);
     u_ring.write_bytes(REG_WIDTH, {4{pattern}}, 4);
     u_ring.write_bytes(REG_U0, {4{pattern}}, 4);
     u_ring.write_bytes(REG_V0, {4{pattern}}, 4);
@@ -1122,6 +1128,16 @@ module tb_whewellite;
     u_ring.write_bytes(REG_TABLE_DATA + 8, {4{pattern}}, 4);
     u_ring.write_bytes(REG_TABLE_DATA + 12, {4{pattern}}, 3);
   endtask
+
+  // One packet whose bytes include an access to no register or a write to a read-only one
+  task automatic ring_error(input byte command, input int address, input int count, input byte fill);
+    raw_packet(8'd0, command, address, count, fill);
+    expect_status(1 << ST_RING_ERROR, $sformatf("after packet %02h to %04h", command, address));
+    clear_status(1 << ST_RING_ERROR);
+  endtask
+
+  localparam int LOST_CELL   = 17 * 6;
+  localparam int LANDED_CELL = 17 * 10;
 
   task automatic test_ring();
     int  value;
@@ -1146,36 +1162,64 @@ module tb_whewellite;
     write_pattern(8'hA5);
     read_all_registers();
 
-    // Read-only and missing addresses set ERROR (Interface Specification, Packets)
-    raw_packet(8'd0, CMD_WRITE, REG_ID, 1, 8'h11);
-    raw_packet(8'd0, CMD_WRITE, REG_VERSION, 1, 8'h11);
-    raw_packet(8'd0, CMD_WRITE, REG_BUSY, 1, 8'h11);
-    raw_packet(8'd0, CMD_WRITE, REG_BLOCK, 1, 8'h11);
-    raw_packet(8'd0, CMD_WRITE, 'h0017, 1, 8'h11);
-    raw_packet(8'd0, CMD_READ, 'h0005, 1, 8'h00);
-    raw_packet(8'd0, CMD_READ, 'h0120, 1, 8'h00);
-    raw_packet(8'd0, CMD_READ, 'h0022, 3, 8'h00);
-    raw_packet(8'd0, CMD_READ, 'hFFFF, 1, 8'h00);
-    raw_packet(8'd0, CMD_WRITE, 'h0048, 2, 8'h22);
+    // Read-only and missing addresses set RING_ERROR. Each data byte is handled on its own, so the other bytes of the
+    // packet are written or read as usual and a read of no register returns 0x00 (Interface Specification, Packets).
+    ring_error(CMD_WRITE, REG_ID, 1, 8'h11);
+    ring_error(CMD_WRITE, REG_VERSION, 1, 8'h11);
+    ring_error(CMD_WRITE, REG_BUSY, 1, 8'h11);
+    ring_error(CMD_WRITE, REG_BLOCK, 1, 8'h11);
+    ring_error(CMD_WRITE, 'h0017, 1, 8'h11);
+    ring_error(CMD_READ, 'h0005, 1, 8'h00);
+    ring_error(CMD_READ, 'h0120, 1, 8'h00);
+    ring_error(CMD_READ, 'h0022, 3, 8'h00);
+    ring_error(CMD_READ, 'h0046, 4, 8'h00);
+    ring_error(CMD_READ, 'hFFFF, 1, 8'h00);
+    ring_error(CMD_WRITE, 'h0048, 2, 8'h22);
+    ring_error(CMD_WRITE, REG_HEIGHT, 5, 8'h30);
     read_span(REG_ID, 2);
     read_span(REG_BLOCK, 1);
+    read_all_registers();
 
-    // Hop counts: a node passes a packet with HOP other than 0 on with HOP - 1
+    // RING_ERROR stays set through a write of 0 and of the other bits
+    raw_packet(8'd0, CMD_WRITE, 'h0005, 1, 8'h00);
+    clear_status(0);
+    clear_status(8'h7F);
+    expect_status(1 << ST_RING_ERROR, "after clearing the other bits");
+
+    // A clear followed in the next byte by a write to BUSY: the new event leaves the bit set
+    raw_packet(8'd0, CMD_WRITE, REG_STATUS, 2, 8'h80);
+    expect_status(1 << ST_RING_ERROR, "after a clear and an event in one packet");
+    clear_status(1 << ST_RING_ERROR);
+    expect_status(0, "after clearing RING_ERROR");
+
+    // Hop counts: a node passes a packet with HOP other than 0 on with HOP - 1, whatever DONE holds, and does not
+    // execute it
     raw_packet(8'd1, CMD_WRITE, REG_CONTROL, 1, 8'h03);
     raw_packet(8'd5, CMD_READ, REG_ID, 3, 8'hC3);
     raw_packet(8'd255, CMD_WRITE, REG_SCHED_BASE, 1, 8'h77);
+    raw_packet(8'd3, CMD_WRITE | CMD_DONE, REG_SCHED_BASE, 1, 8'h78);
+    raw_packet(8'd1, CMD_WRITE, REG_ID, 1, 8'h12);
+    raw_packet(8'd2, CMD_READ, 'h0005, 1, 8'h00);
 
     // DONE packets pass unchanged and are not executed
     raw_packet(8'd0, CMD_WRITE | CMD_DONE, REG_CONTROL, 1, 8'h03);
     raw_packet(8'd0, CMD_READ | CMD_DONE, REG_OUT_DELAY, 2, 8'h3C);
-    raw_packet(8'd0, CMD_WRITE | CMD_DONE | CMD_ERROR, REG_SCHED_BASE, 2, 8'h01);
+    raw_packet(8'd0, CMD_WRITE | CMD_DONE | 8'h40, REG_SCHED_BASE, 2, 8'h01);
+    raw_packet(8'd0, CMD_WRITE | CMD_DONE, REG_VERSION, 1, 8'h02);
+    raw_packet(8'd0, CMD_READ | CMD_DONE, 'h0120, 1, 8'h00);
+    expect_status(0, "after packets that this node does not execute");
+
+    // Command bits other than DONE and [1:0] pass unchanged in an executed packet
+    raw_packet(8'd0, CMD_WRITE | 8'h3C, REG_SCHED_BASE, 1, 8'h66);
+    raw_packet(8'd0, CMD_READ | 8'h54, REG_SCHED_BASE, 1, 8'h00);
     read_all_registers();
+    expect_status(0, "after the register checks");
 
     // Tables after the register checks
     u_ring_clock.period_ps = RING_FAST_PS;
     load_tables();
 
-    // TABLE_ADDR moves on after a launch; TABLE_SELECT = 3 drops its launch
+    // TABLE_ADDR moves on after a launch, also after one that TABLE_SELECT = 3 drops
     load_word(0, 255, table_main[255]);
     read_span(REG_TABLE_SELECT, 2);
     u_ring.write8(REG_TABLE_SELECT, 3);
@@ -1185,6 +1229,7 @@ module tb_whewellite;
     u_ring.write_bytes(REG_TABLE_DATA + 8, -1, 4);
     u_ring.write_bytes(REG_TABLE_DATA + 12, -1, 4);
     wait_tables_idle();
+    read_span(REG_TABLE_SELECT, 2);
     expect_status(0, "after the table load");
 
     // Warp written across a frame start without COMMIT: the frame keeps its set (review finding DR-7)
@@ -1251,6 +1296,36 @@ module tb_whewellite;
     wait_tables_idle();
 
     send_frame(5);
+
+    // A table word launched while the core is in reset is lost, and one launched after the reset lands (Interface
+    // Specification, Ordering rules). Frame 6 is the first after the reset, so it uses its target and reads only the
+    // diagonal cells, two of which the words address.
+    if (table_alt[256 + LOST_CELL] === table_main[256 + LOST_CELL]
+        || table_alt[512 + LANDED_CELL] === table_main[512 + LANDED_CELL]) begin
+      report("the two table sets agree in a cell that the core reset check needs");
+    end
+    settle();
+    fork
+      pulse_reset(1, 400.0);
+      begin
+        #60;
+        load_word(1, LOST_CELL, table_alt[256 + LOST_CELL]);
+        u_ring.flush();
+        if (rst_core_n !== 1'b0) report("the table word meant for the core reset was launched after it");
+      end
+    join
+    wait_out_of_reset();
+    wait_tables_idle();
+    expect_status(0, "after a table word lost to a core reset");
+    load_word(2, LANDED_CELL, table_alt[512 + LANDED_CELL]);
+    u_video.cell_alt[2][LANDED_CELL] = 1'b1;
+    wait_tables_idle();
+    read_span(REG_TABLE_SELECT, 2);
+    send_frame(6);
+    u_video.wait_sent();
+    if (u_video.cell_differs[1][LOST_CELL] == 0 || u_video.cell_differs[2][LANDED_CELL] == 0) begin
+      report("frame 6 has no pixel in which the lost or the landed word would show");
+    end
     finish_run(0);
   endtask
 
@@ -1304,22 +1379,31 @@ module tb_whewellite;
   // ==========================================================================
 
   function automatic void plan_axi_latency();
-    for (int frame = 0; frame < 6; frame++) begin
-      plan[frame] = base_config(128, 16, 64);
+    for (int frame = 0; frame < 8; frame++) begin
+      plan[frame] = base_config(128, 16, (frame >= 6) ? 32 : 64);
       plan[frame].sched_slope = 600;
       plan[frame].state_base0 = 'h0008_0000;
       plan[frame].state_base1 = 'h0009_0000;
     end
   endfunction
 
+  // Read latency of the late frame beyond its lead-in
+  localparam real LATE_ROWS_NS = 40.0;
+
   task automatic test_axi_latency();
-    real line_ns;
+    real           line_ns;
+    int            bound_ns;
+    frame_timing_t timing;
+    byte           data[];
+    int            packet;
+    real           clear_ns;
     plan_axi_latency();
     line_gap = 32;
 
     // t_R at the bound T_line - (W/16 + 100) ns (Specification, Frame start and latency bounds)
-    line_ns = (plan[0].width / 2 + line_gap) * u_pix120_clock.period_ps / 1000.0;
-    u_axi.read_latency  = int'($floor(line_ns - (plan[0].width / 16 + 100)));
+    line_ns  = (plan[0].width / 2 + line_gap) * u_pix120_clock.period_ps / 1000.0;
+    bound_ns = int'($floor(line_ns - (plan[0].width / 16 + 100)));
+    u_axi.read_latency  = bound_ns;
     u_axi.write_latency = 200;
     start_run(1'b1);
     configure(plan[0]);
@@ -1342,6 +1426,42 @@ module tb_whewellite;
     clear_status(1 << ST_AXI_WRITE_ERROR);
     send_frame(4);
     send_frame(5);
+
+    // Read latency far beyond what the lead-in allows, at D = 32: line 0 waits for its rows, so its pairs miss their
+    // slots and leave as zero, and EGRESS_UNDERFLOW is set (Interface Specification, Status). No pair is lost, so the
+    // state is whole.
+    u_video.wait_sent();
+    configure(plan[6]);
+    timing = timing_of(6);
+    u_axi.read_latency = int'(timing.lead_in * pixel_period_ns(6) + LATE_ROWS_NS);
+    u_video.frame_late_ok[6] = 1'b1;
+    send_frame_as(6, timing, plan[6].out_delay, -1, 1'b0);
+
+    // A clear written while late pairs still leave: the events after it set the bit again. The event and the clear
+    // cannot be put into one ring cycle from the ports, because the event crosses a synchronizer.
+    wait (u_video.late_pairs > 0 || u_video.open_jobs == 0);
+    clear_ns = $realtime;
+    if (u_video.late_pairs > 0) begin
+      data = new[1];
+      data[0] = 1 << ST_EGRESS_UNDERFLOW;
+      packet = u_ring.send(8'd0, CMD_WRITE, REG_STATUS, data);
+      u_ring.wait_packet(packet);
+      clear_ns = u_ring.last_byte_time(packet) + u_ring_clock.period_ps / 2000.0;
+    end
+    u_video.wait_sent();
+    if (u_video.late_pairs == 0) report("no pair of frame 6 came out late");
+    if (u_video.last_late_ns < clear_ns + 2.0 * u_ring_clock.period_ps / 1000.0 + 20.0) begin
+      report($sformatf("the clear at %0.1f ns came too close to the last late pair at %0.1f ns", clear_ns,
+                       u_video.last_late_ns));
+    end
+    $display("frame 6: %0d pairs late from %0.1f to %0.1f ns, clear at %0.1f ns", u_video.late_pairs,
+             u_video.first_late_ns, u_video.last_late_ns, clear_ns);
+    expect_status(1 << ST_EGRESS_UNDERFLOW, "after pairs missed their slots");
+    clear_status(1 << ST_EGRESS_UNDERFLOW);
+
+    // Latency back at the bound: the next frame reads the late frame's state and is exact
+    u_axi.read_latency = bound_ns;
+    send_frame(7);
     finish_run(0);
   endtask
 
@@ -1427,16 +1547,32 @@ module tb_whewellite;
     // OUT_DELAY 32 and 127 at 297 MHz, exact delay and every pair (review finding DR-3)
     configure(plan[0]);
     send_frame(0);
-    u_video.queue_idle(100);
+
+    // OUT_DELAY grows from 32 to 127 while stray lines, which are not processed, pass the delay line. Both outputs stay
+    // low for the difference and then follow the input at the new delay (Specification, Output and the constant delay).
+    program_config(plan[1]);
     u_video.wait_sent();
-    configure(plan[1]);
+    u_video.queue_stray(1200, plan[1].width / 2, line_gap);
+    u_video.wait_cycles(200);
+    u_video.expect_delay(plan[1].out_delay);
+    commit();
+    wait_commit_taken();
+    if (!u_video.stray_running()) report("the stray lines ended before the COMMIT was taken");
+    u_video.wait_sent();
+    u_video.queue_idle(plan[1].out_delay + 40);
+    u_video.wait_sent();
+    if (u_video.change_pending || u_video.change_taken_at < 0) begin
+      report("the change of OUT_DELAY to 127 was not seen at the output");
+    end else begin
+      $display("OUT_DELAY 127 taken at pixel cycle %0d, outputs low for %0d cycles", u_video.change_taken_at,
+               u_video.change_gap);
+    end
     send_frame(1);
     u_video.wait_sent();
     configure(plan[2]);
     send_frame(2);
 
-    // The same at 222.75 MHz. The longer delay is committed once the delay line has run empty, because the
-    // output while OUT_DELAY grows is not specified.
+    // The same at 222.75 MHz. The longer delay comes with the refresh switch, so the delay line has run empty.
     u_video.queue_idle(140);
     u_video.wait_sent();
     configure(plan[3]);
@@ -1494,6 +1630,9 @@ module tb_whewellite;
     wait_tables_idle();
     expect_status(1 << ST_TABLE_OVERRUN, "after a launch over a word in flight");
     clear_status(1 << ST_TABLE_OVERRUN);
+
+    // The dropped launch moved TABLE_ADDR on as well (Interface Specification, Register map)
+    read_span(REG_TABLE_SELECT, 2);
     load_word(0, 0, table_main[0]);
     load_word(0, 1, table_main[1]);
     u_ring.flush();
@@ -1510,16 +1649,19 @@ module tb_whewellite;
   // ==========================================================================
 
   function automatic void plan_write_stall();
-    for (int frame = 0; frame < 4; frame++) begin
+    for (int frame = 0; frame < 7; frame++) begin
       plan[frame] = base_config(64, 16, 64);
-      plan[frame].sched_base  = 70;
+      plan[frame].sched_base  = (frame == 6) ? 170 : 70;
       plan[frame].sched_slope = 900;
       plan[frame].state_base0 = 'h0011_0000;
       plan[frame].state_base1 = 'h0012_0000;
     end
   endfunction
 
+  localparam int CUT_LINES = 3;
+
   task automatic test_write_stall();
+    frame_timing_t timing;
     plan_write_stall();
     u_axi.read_latency  = 40;
     u_axi.write_latency = 20;
@@ -1541,6 +1683,32 @@ module tb_whewellite;
     // The next frame uses its target, the one after reads state again
     send_frame(2);
     send_frame(3);
+
+    // Frame 4 is cut short after three lines, and a set is committed while it is still arriving
+    timing = timing_of(4);
+    timing.lines = CUT_LINES;
+    send_frame_as(4, timing, plan[4].out_delay, -1, 1'b1);
+    wait_line(4, 1);
+    u_ring.write8(REG_SCHED_BASE, plan[6].sched_base);
+    commit();
+    expect_commit_pending();
+    u_video.wait_sent();
+    if (u_axi.beats_written(4) != CUT_LINES * plan[4].width / 16) begin
+      report($sformatf("frame 4 wrote %0d state beats for its %0d lines", u_axi.beats_written(4), CUT_LINES));
+    end
+
+    // Once its last pair has left, the next vsync is accepted and ends frame 4 short with SYNC_ERROR. Frame 5 keeps
+    // the held set, and uses its target because frame 4 was not whole (Specification, Between frames).
+    send_frame(5);
+    wait_line(5, 4);
+    expect_commit_pending();
+    u_video.wait_sent();
+    wait_commit_taken();
+    expect_status(1 << ST_SYNC_ERROR, "after a frame cut short");
+    clear_status(1 << ST_SYNC_ERROR);
+
+    // The committed set applies to frame 6, which reads the state of frame 5
+    send_frame(6);
     finish_run(0);
   endtask
 

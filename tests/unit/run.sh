@@ -12,16 +12,14 @@ build=${BUILD_DIR:-/var/cache/whewellite/front}/unit/$module
 jobs=${JOBS:-4}
 mkdir -p "$build"
 
-# Clock gate cell, taken from the kit at run time and renamed to its LVT twin
-kit=$(ls "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
-{
-  awk '/^primitive altos_latch \(/ { keep = 1 } keep { print } /^endprimitive/ && keep { exit }' "$kit"
-  sed -n '/^module ICGx1_ASAP7_75t_R\b/,/^endmodule/p' "$kit" | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/'
-} > "$build/kit_cells.v"
-
 # Sources and runs of each bench
 common=("$build/kit_cells.v" "$root/rtl/rtc_pkg.sv" "$root/rtl/rtc_clock_gate.sv" "$root/rtl/rtc_sync.sv")
 case "$module" in
+  rtc_clocks)
+    sources=("$root/rtl/rtc_clock_mux.sv" "$root/rtl/rtc_glitchfree_mux.sv" "$root/rtl/rtc_clocks.sv")
+    builds=("")
+    runs=("+seed=1" "+seed=2")
+    ;;
   rtc_sampler)
     sources=("$root/rtl/rtc_sampler.sv")
     builds=("-GBLOCK_PIXELS=8" "-GBLOCK_PIXELS=16" "-GBLOCK_PIXELS=32")
@@ -94,6 +92,18 @@ case "$module" in
     exit 2
     ;;
 esac
+
+# Kit cells that the sources name, taken at run time from the regular-threshold
+# models and renamed to the threshold that the RTL asks for
+kit="$FLOW_HOME/platforms/asap7/verilog/stdcell"
+{
+  awk '/^primitive / { keep = !($2 in seen); seen[$2] = 1 } keep { print } /^endprimitive/ { keep = 0 }' \
+    "$kit"/asap7sc7p5t_SEQ_RVT_TT_*.v
+  for cell in $(grep -ho '\b[A-Za-z0-9]*_ASAP7_75t_[LRS]*\b' "${common[@]:1}" "${sources[@]}" | sort -u); do
+    regular=${cell%_ASAP7_75t_*}_ASAP7_75t_R
+    sed -n "/^module $regular\b/,/^endmodule/p" "$kit"/asap7sc7p5t_*_RVT_TT_*.v | sed "s/\b$regular\b/$cell/"
+  done
+} > "$build/kit_cells.v"
 
 passed=0
 failed=0

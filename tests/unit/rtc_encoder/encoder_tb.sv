@@ -20,7 +20,7 @@ module tb;
 
   typedef logic [8*L-1:0] block_t;
 
-  typedef enum int {NORMAL, DISABLED, DROP, RESET} frame_kind_t;
+  typedef enum int {NORMAL, DISABLED, DROP, RESET, CUT} frame_kind_t;
 
   // ==========================================================================
   // Reference encoder
@@ -414,6 +414,8 @@ module tb;
 
   task automatic run_frame(int number);
     int reset_at;
+    int cut_at;
+    int complete;
     int sent;
 
     make_frame();
@@ -422,10 +424,12 @@ module tb;
       5:       kind = DROP;
       8:       kind = RESET;
       11:      kind = DROP;
+      3, 12:   kind = CUT;
       default: kind = NORMAL;
     endcase
     drop_at  = $urandom_range(width * height / 16 - 1);
     reset_at = $urandom_range(width * height - 1);
+    cut_at   = $urandom_range(1, width * height - 2);
 
     @(negedge clk);
     write_base     = 28'($urandom());
@@ -439,7 +443,8 @@ module tb;
     @(negedge clk);
     frame_start = 1'b0;
 
-    sent = 0;
+    sent     = 0;
+    complete = 0;
     for (int y = 0; y < height; y++) begin
       for (int x = 0; x < width; x++) begin
         // Full rate on some lines, bubbles on others
@@ -458,6 +463,22 @@ module tb;
           repeat (2) @(negedge clk);
           rst_n = 1'b1;
           @(negedge clk);
+          return;
+        end
+        if (kind == CUT && sent == cut_at) begin
+          // The frame ends here, most often inside a block. Every beat whose
+          // pixels all came is written, and the partial block must not
+          // reach the next frame.
+          in_valid = 1'b0;
+          repeat (BEAT_LATENCY + 4 + $urandom_range(20)) @(negedge clk);
+          while (last_pixel(complete) < sent) begin
+            complete++;
+          end
+          if (beats_taken != complete) begin
+            fail($sformatf("frame %0d cut after %0d pixels: %0d beats of %0d", number, sent, beats_taken,
+                           complete));
+          end
+          frames_checked++;
           return;
         end
         in_valid       = 1'b1;

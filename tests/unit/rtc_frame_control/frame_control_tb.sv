@@ -170,6 +170,9 @@ module tb;
     bit          sof;
     bit          eol;
     bit          eof;
+    int          frame;
+    bit          reads;
+    bit          enable;
   } pixel_t;
 
   pixel_t     expected_pixels [$];
@@ -193,9 +196,9 @@ module tb;
             || pix_tag.sof != expected.sof || pix_tag.eol != expected.eol || pix_tag.eof != expected.eof) begin
           fail($sformatf("pixel (%0d,%0d) came as (%0d,%0d)", expected.x, expected.y, pix_tag.x, pix_tag.y));
         end
-        if (pix_tag.use_state != expect_reads || pix_tag.enable != expect_enable) begin
-          fail($sformatf("pixel (%0d,%0d) reads state %0d, expected %0d", expected.x, expected.y,
-                         pix_tag.use_state, expect_reads));
+        if (pix_tag.use_state != expected.reads || pix_tag.enable != expected.enable) begin
+          fail($sformatf("pixel (%0d,%0d) of frame %0d reads state %0d, expected %0d", expected.x, expected.y,
+                         expected.frame, pix_tag.use_state, expected.reads));
         end
       end
     end
@@ -255,43 +258,58 @@ module tb;
     egress_read_req = !egress_empty && ($urandom % 100) < egress_chance;
   end
 
+  // Lines sent of a frame cut short, or all when 0, and a frame whose first
+  // pair is lost to an ingress overflow
+  int cut_lines = 0;
+  bit lose_first = 1'b0;
+  int frames_sent = 0;
+
   task automatic send_frame(int width, int height, bit enable, bit damage, bit cut);
+    int lines;
+    lines = (cut_lines != 0) ? cut_lines : height;
     pix_config.enable = enable;
     pix_config.width  = 12'(width);
     pix_config.height = 12'(height);
     @(negedge pixel_clk);
     frame_toggle = ~frame_toggle;
+    frames_sent++;
     repeat (64) @(negedge pixel_clk);
-    for (int y = 0; y < height; y++) begin
+    for (int y = 0; y < lines; y++) begin
       for (int pair = 0; pair < width / 2; pair++) begin
         logic [23:0] even;
         logic [23:0] odd;
         bit          last;
+        int          column;
         last = y == height - 1 && pair == width / 2 - 1;
         if (cut && last) begin
           break;
         end
-        even = 24'($urandom);
-        odd  = 24'($urandom);
-        while (ingress_full) begin
+        if (!(lose_first && y == 0 && pair == 0)) begin
+          even = 24'($urandom);
+          odd  = 24'($urandom);
+          while (ingress_full) begin
+            @(negedge pixel_clk);
+          end
+          ingress_write_req  = 1'b1;
+          ingress_write_data = '0;
+          ingress_write_data[23:0]         = even;
+          ingress_write_data[47:24]        = odd;
+          ingress_write_data[MARK_SOF]     = y == 0 && pair == 0;
+          ingress_write_data[MARK_EOL]     = pair == width / 2 - 1;
+          ingress_write_data[MARK_EOF]     = last;
+          ingress_write_data[MARK_DAMAGED] = (damage && y == height / 2) || (lose_first && y == 0 && pair == 1);
+          column = (lose_first && y == 0) ? pair - 1 : pair;
+          expected_pixels.push_back('{target: even, x: 2 * column, y: y, sof: y == 0 && pair == 0,
+                                      eol: 1'b0, eof: 1'b0, frame: frames_sent, reads: expect_reads,
+                                      enable: expect_enable});
+          expected_pixels.push_back('{target: odd, x: 2 * column + 1, y: y, sof: 1'b0,
+                                      eol: pair == width / 2 - 1, eof: last, frame: frames_sent,
+                                      reads: expect_reads, enable: expect_enable});
+          expected_words.push_back(even);
+          expected_words.push_back(odd);
           @(negedge pixel_clk);
+          ingress_write_req = 1'b0;
         end
-        ingress_write_req  = 1'b1;
-        ingress_write_data = '0;
-        ingress_write_data[23:0]         = even;
-        ingress_write_data[47:24]        = odd;
-        ingress_write_data[MARK_SOF]     = y == 0 && pair == 0;
-        ingress_write_data[MARK_EOL]     = pair == width / 2 - 1;
-        ingress_write_data[MARK_EOF]     = last;
-        ingress_write_data[MARK_DAMAGED] = damage && y == height / 2;
-        expected_pixels.push_back('{target: even, x: 2 * pair, y: y, sof: y == 0 && pair == 0,
-                                    eol: 1'b0, eof: 1'b0});
-        expected_pixels.push_back('{target: odd, x: 2 * pair + 1, y: y, sof: 1'b0,
-                                    eol: pair == width / 2 - 1, eof: last});
-        expected_words.push_back(even);
-        expected_words.push_back(odd);
-        @(negedge pixel_clk);
-        ingress_write_req = 1'b0;
       end
       repeat (4) @(negedge pixel_clk);
     end
@@ -319,16 +337,19 @@ module tb;
 
   // Checks the decision of the frame just started, then sends it
   task automatic run_frame(int width, int height, bit enable, bit reads, int late_responses,
-                           bit late_error, bit damage, bit cut, int own_writes = 0);
+                           bit late_error, bit damage, bit cut, int own_writes = 0, bit held = 1'b0,
+                           int parity_step = 0);
     logic [27:0] expected_read;
     logic [27:0] expected_write;
     int          waited;
+    int          first_pixel;
     expect_reads  = reads;
     expect_enable = enable;
     fork
       send_frame(width, height, enable, damage, cut);
       begin
         @(posedge frame_start);
+        first_pixel = pixels_seen;
         repeat (3) @(negedge clk);
         if (late_responses != 0 && frame_ready) begin
           fail($sformatf("frame %0d decided before the last frame's responses", frame_number));
@@ -351,16 +372,113 @@ module tb;
           fail($sformatf("frame %0d: ready %0d, reads %0d, expected %0d", frame_number, frame_ready,
                          frame_reads, reads));
         end
+        frame_number   = frame_number + parity_step;
         expected_read  = frame_number % 2 ? pix_config.state_base1 : pix_config.state_base0;
         expected_write = frame_number % 2 ? pix_config.state_base0 : pix_config.state_base1;
         if (read_base != expected_read || write_base != expected_write) begin
           fail($sformatf("frame %0d buffers %0h and %0h", frame_number, read_base, write_base));
         end
         writes_open = writes_open + 10'(own_writes);
+
+        // The sampler stops for good six pairs before the end of the frame
+        if (held) begin
+          wait (pixels_seen >= first_pixel + width * height - 12);
+          sampler_chance = 0;
+        end
       end
     join
-    wait_frame_out();
+    if (!held) begin
+      wait_frame_out();
+    end
     frame_number++;
+  endtask
+
+  // A frame begins only once every pixel sent before its vsync has come
+  // back, and the encoder has had 40 cycles for its last block
+  int cycles_since_back = 1000;
+  int starts = 0;
+
+  always @(posedge clk) begin
+    bit early;
+    if (rst_n && frame_start) begin
+      early = 1'b0;
+      foreach (expected_pixels[index]) begin
+        if (expected_pixels[index].frame != frames_sent) early = 1'b1;
+      end
+      if (early) fail("frame start with pixels of an earlier frame not yet issued");
+      foreach (back_pipe_valid[index]) begin
+        if (back_pipe_valid[index]) early = 1'b1;
+      end
+      if (early || pix_valid_taken) fail("frame start with pixels of an earlier frame in the pipeline");
+      if (cycles_since_back < 40) fail($sformatf("frame start %0d cycles after the last pixel", cycles_since_back));
+      starts++;
+    end
+    cycles_since_back = back_valid ? 0 : cycles_since_back + 1;
+  end
+
+  task automatic test_cut();
+    // A frame cut short after three lines: the next frame uses its target,
+    // the one after reads state again
+    cut_lines = 3;
+    run_frame(16, 10, 1'b1, 1'b1, 0, 1'b0, 1'b0, 1'b0);
+    cut_lines = 0;
+    run_frame(16, 10, 1'b1, 1'b0, 0, 1'b0, 1'b0, 1'b0);
+    run_frame(16, 10, 1'b1, 1'b1, 0, 1'b0, 1'b0, 1'b0);
+  endtask
+
+  task automatic test_held();
+    int held_starts;
+    // The last pixels of a whole frame are held in the sampler past the next
+    // vsync. The next frame begins once they have left, and reads their state.
+    run_frame(16, 10, 1'b1, 1'b1, 0, 1'b0, 1'b0, 1'b0, 0, 1'b1);
+    held_starts = starts;
+    fork
+      run_frame(16, 10, 1'b1, 1'b1, 0, 1'b0, 1'b0, 1'b0);
+      begin
+        repeat (400) @(negedge clk);
+        if (starts != held_starts) fail("frame began while pixels of the frame before were held");
+        sampler_chance = 100;
+      end
+    join
+  endtask
+
+  task automatic test_held_empty();
+    int held_starts;
+    // Held again, and a vsync with no pairs comes before the next frame. It
+    // takes a frame number, and the frame after it reads no state.
+    run_frame(16, 10, 1'b1, 1'b1, 0, 1'b0, 1'b0, 1'b0, 0, 1'b1);
+    held_starts = starts;
+    @(negedge pixel_clk);
+    frame_toggle = ~frame_toggle;
+    frames_sent++;
+    repeat (100) @(negedge pixel_clk);
+    fork
+      run_frame(16, 10, 1'b1, 1'b0, 0, 1'b0, 1'b0, 1'b0, 0, 1'b0, 1);
+      begin
+        repeat (400) @(negedge clk);
+        if (starts != held_starts) fail("frame began while pixels of the frame before were held");
+        sampler_chance = 100;
+      end
+    join
+    if (starts != held_starts + 1) fail($sformatf("%0d frame starts for two vsyncs in a hold", starts - held_starts));
+    run_frame(16, 10, 1'b1, 1'b1, 0, 1'b0, 1'b0, 1'b0);
+  endtask
+
+  task automatic test_held_lost();
+    // Held again, and the next frame loses its first pair. Its pairs still
+    // wait for the held frame to end, and its lines count from 0.
+    run_frame(16, 10, 1'b1, 1'b1, 0, 1'b0, 1'b0, 1'b0, 0, 1'b1);
+    lose_first = 1'b1;
+    fork
+      run_frame(16, 10, 1'b1, 1'b1, 0, 1'b0, 1'b0, 1'b0);
+      begin
+        repeat (400) @(negedge clk);
+        sampler_chance = 100;
+      end
+    join
+    lose_first = 1'b0;
+    run_frame(16, 10, 1'b1, 1'b0, 0, 1'b0, 1'b0, 1'b0);
+    run_frame(16, 10, 1'b1, 1'b1, 0, 1'b0, 1'b0, 1'b0);
   endtask
 
   task automatic pulse(ref logic line);
@@ -397,6 +515,19 @@ module tb;
   // ==========================================================================
   // Sequence
   // ==========================================================================
+
+  // Frames cut short or held, in a process of their own
+  bit cut_tests_go = 1'b0;
+  bit cut_tests_done = 1'b0;
+
+  initial begin
+    wait (cut_tests_go);
+    test_cut();
+    test_held();
+    test_held_empty();
+    test_held_lost();
+    cut_tests_done = 1'b1;
+  end
 
   initial begin
     int seed;
@@ -451,6 +582,9 @@ module tb;
     run_frame(16, 10, 1'b1, 1'b0, 0, 1'b0, 1'b0, 1'b1);
     run_frame(16, 10, 1'b1, 1'b0, 0, 1'b0, 1'b0, 1'b0);
     run_frame(16, 10, 1'b1, 1'b1, 0, 1'b0, 1'b0, 1'b0);
+
+    cut_tests_go = 1'b1;
+    wait (cut_tests_done);
 
     // Status events: a burst, then single events far apart
     for (int index = 0; index < 3; index++) begin

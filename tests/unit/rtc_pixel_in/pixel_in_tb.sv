@@ -18,6 +18,7 @@ module tb;
   logic        rst_pix_n = 1'b0;
   logic        rst_core_n = 1'b0;
   logic        rst_ring_n = 1'b0;
+  logic        rst_select_n;
   logic        pixin_de = 1'b0;
   logic [47:0] pixin_data = 48'd0;
   logic        fs_vsync_in = 1'b0;
@@ -41,12 +42,16 @@ module tb;
     forever #(PIXEL_NS / 2) clk = ~clk;
   end
 
+  // Reset of the refresh select, as the clock block forms it
+  assign rst_select_n = rst_ring_n | (rst_pix_n & rst_core_n);
+
   rtc_pixel_in dut (
     .clk               (clk),
     .test_en           (1'b0),
     .rst_pix_n         (rst_pix_n),
     .rst_core_n        (rst_core_n),
     .rst_ring_n        (rst_ring_n),
+    .rst_select_n      (rst_select_n),
     .pixin_de          (pixin_de),
     .pixin_data        (pixin_data),
     .fs_vsync_in       (fs_vsync_in),
@@ -130,7 +135,9 @@ module tb;
       lost++;
       damaged_due = 1'b1;
     end
-    check(processed == (ingress_write && !ingress_full), "processed marks exactly the written pairs");
+    if (rst_pix_n && rst_core_n) begin
+      check(processed == (ingress_write && !ingress_full), "processed marks exactly the written pairs");
+    end
     data_last = pixin_data;
 
     // The pixel output holds processed pairs for D clocks
@@ -232,7 +239,9 @@ module tb;
   initial begin
     config_t first;
     config_t second;
+    config_t third;
     bit      taken;
+    int      loads_before;
     logic    toggle;
     int      flips;
     int      count;
@@ -312,6 +321,63 @@ module tb;
     repeat (HOLD + 4) @(negedge clk);
     check(toggle_flips[2] == flips + 1, "vsync before the output drained is a SYNC_ERROR");
 
+    // A frame cut short: the next vsync comes once the output has drained,
+    // is accepted, and reports SYNC_ERROR. A set sent while the short frame
+    // arrives is not taken at the cut, only after the next frame has left.
+    third = small_config(32, 5, 36);
+    repeat (out_delay + 40) @(negedge clk);
+    toggle = frame_toggle;
+    flips  = toggle_flips[2];
+    loads_before = loads;
+    fork
+      frame(4, 2, -1, 0, 1'b0);
+      begin
+        repeat (100) @(negedge clk);
+        send_config(third);
+      end
+    join
+    check(frame_toggle != toggle, "short frame accepted");
+    check(pix_config == second && loads == loads_before, "set held while the short frame arrives");
+    toggle  = frame_toggle;
+    written = 0;
+    frame(5, 4, -1, 0, 1'b0);
+    check(frame_toggle != toggle, "vsync after the short frame drained accepted");
+    check(written == 4 * 24, $sformatf("%0d pairs of the next frame written of 96", written));
+    check(loads == loads_before, "no set taken at the cut");
+    repeat (HOLD + 4) @(negedge clk);
+    check(toggle_flips[2] == flips + 1, "frame cut short reported as SYNC_ERROR");
+    wait_taken(200, taken);
+    check(taken && pix_config == third, "held set taken after the next frame left");
+    width = 32;
+    height = 5;
+    out_delay = 36;
+
+    // A vsync that rises with a pair registered in the same cycle finds the
+    // pair in the delay line, even after a gap longer than D
+    repeat (out_delay + 40) @(negedge clk);
+    toggle = frame_toggle;
+    vsync_pulse();
+    repeat (70) @(negedge clk);
+    check(frame_toggle != toggle, "frame 6 accepted");
+    toggle  = frame_toggle;
+    flips   = toggle_flips[2];
+    written = 0;
+    for (int line = 0; line < 5; line++) begin
+      for (int pair = 0; pair < width / 2; pair++) begin
+        pixin_de    = 1'b1;
+        pixin_data  = pair_data(6, line, pair);
+        fs_vsync_in = line == 1 && pair == 0;
+        @(negedge clk);
+      end
+      pixin_de    = 1'b0;
+      fs_vsync_in = 1'b0;
+      repeat ((line == 0) ? out_delay + 20 : 6) @(negedge clk);
+    end
+    check(frame_toggle == toggle, "vsync with a processed pair refused");
+    check(written == 5 * 16, $sformatf("%0d pairs of frame 6 written of 80", written));
+    repeat (HOLD + 4) @(negedge clk);
+    check(toggle_flips[2] == flips + 1, "refused vsync reported as SYNC_ERROR");
+
     // Underflow pulses from the output, many in a row, give spaced flips
     repeat (100) @(negedge clk);
     flips = toggle_flips[1];
@@ -333,14 +399,25 @@ module tb;
     check(commit_ack_toggle == 1'b0 && frame_toggle == 1'b0, "pixel reset clears the toggles");
     rst_pix_n = 1'b1;
     @(negedge clk);
-    check(pix_config == second, "pixel reset keeps the copy");
+    check(pix_config == third, "pixel reset keeps the copy");
 
     rst_ring_n = 1'b0;
     commit_req_toggle = 1'b0;
     repeat (4) @(negedge clk);
     rst_ring_n = 1'b1;
     @(negedge clk);
-    check(pix_config == second, "ring reset keeps the copy");
+    check(pix_config == third, "ring reset keeps the copy");
+
+    // A ring reset that ends just before a core reset begins keeps the copy
+    rst_ring_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_ring_n = 1'b1;
+    #0.2;
+    rst_core_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_core_n = 1'b1;
+    @(negedge clk);
+    check(pix_config == third, "ring reset and core reset in turn keep the copy");
 
     // The ring sends its defaults again after its reset
     send_config(CONFIG_DEFAULT);

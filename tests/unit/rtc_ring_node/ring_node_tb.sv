@@ -324,12 +324,13 @@ module tb;
 
   task automatic test_reset_values();
     logic [7:0] value;
-    check_range('h0000, 'h004F, "reset value");
-    check_range('h00F0, 'h0125, "reset value");
     read_byte('h0002, value);
     check(value == 8'h00, $sformatf("STATUS after reset %02h", value));
     read_byte('h0003, value);
     check(value == 8'h00, $sformatf("BUSY after reset %02h", value));
+    check_range('h0000, 'h004F, "reset value");
+    check_range('h00F0, 'h0125, "reset value");
+    clear_ring_error("reads over the gaps");
   endtask
 
   task automatic test_write_read();
@@ -341,6 +342,7 @@ module tb;
     end
     ring_write('h0010, data);
     check_range('h0010, 'h0047, "multi-byte write");
+    clear_ring_error("multi-byte write over the gaps");
 
     // Single bytes, little-endian fields
     ring_write('h0013, '{8'hF5});
@@ -394,48 +396,137 @@ module tb;
     exchange(packet, reply);
     check(reply == packet, "DONE read at HOP 0 passes unchanged");
 
-    // DONE packet with HOP other than 0: the interface specification asks
-    // for it unchanged
+    // DONE packet with HOP other than 0: HOP counts down, nothing else moves
     packet = header(8'd5, 8'h82, 'h0000);
     packet.push_back(8'h11);
     exchange(packet, reply);
-    check(reply == packet, "DONE read at HOP 5 passes unchanged");
+    expected = packet;
+    expected[0] = 8'd4;
+    check(reply == expected, "DONE read at HOP 5 forwarded as HOP 4 unchanged");
+
+    packet = header(8'd1, 8'h81, 'h0030);
+    packet.push_back(original + 8'd3);
+    exchange(packet, reply);
+    expected = packet;
+    expected[0] = 8'd0;
+    check(reply == expected, "DONE write at HOP 1 forwarded as HOP 0 unchanged");
+    check_range('h0030, 'h0030, "DONE write at HOP 1 leaves the register");
+
+    // Command bits other than DONE pass through an executing node
+    packet = header(8'd0, 8'h3D, 'h0030);
+    packet.push_back(original + 8'd4);
+    exchange(packet, reply);
+    expected = packet;
+    expected[1] = 8'hBD;
+    check(reply == expected, "write with extra command bits forwarded with DONE only added");
+    model_value['h0030] = original + 8'd4;
+    check_range('h0030, 'h0030, "write with extra command bits lands");
+
+    // Packets that this node does not execute flag nothing
+    packet = header(8'd2, 8'h01, 'h0000);
+    packet.push_back(8'h12);
+    exchange(packet, reply);
+    packet = header(8'd0, 8'h81, 'h0005);
+    packet.push_back(8'h12);
+    exchange(packet, reply);
+    read_byte('h0002, original);
+    check(original == 8'h00, $sformatf("passing packets leave STATUS at %02h", original));
+  endtask
+
+  // One executed packet, then RING_ERROR as expected and cleared
+  task automatic error_packet(logic [7:0] command, int address, bytes_t data, bit error, string text,
+                              output bytes_t reply);
+    bytes_t     packet;
+    logic [7:0] value;
+    packet = header(8'd0, command, address);
+    foreach (data[index]) begin
+      packet.push_back(data[index]);
+    end
+    exchange(packet, reply);
+    check(reply.size() == packet.size(), $sformatf("%s: length", text));
+    if (reply.size() > 1) begin
+      check(reply[1] == (command | 8'h80), $sformatf("%s: CMD %02h, only DONE added", text, reply[1]));
+    end
+    read_byte('h0002, value);
+    check(value == (error ? 8'h80 : 8'h00), $sformatf("%s: STATUS %02h", text, value));
+    if (error) begin
+      ring_write('h0002, '{8'h80});
+    end
   endtask
 
   task automatic test_error();
-    bytes_t packet;
-    bytes_t reply;
+    bytes_t     reply;
+    bytes_t     data;
+    logic [7:0] value;
 
-    // Clean accesses carry no ERROR
-    packet = header(8'd0, 8'h02, 'h0010);
-    packet.push_back(8'h00);
-    exchange(packet, reply);
-    check(reply.size() > 1 && reply[1] == 8'h82, "mapped read without ERROR");
+    // Mapped accesses, COMMIT read included, flag nothing
+    error_packet(8'h02, 'h0010, '{8'h00, 8'h00, 8'h00}, 1'b0, "mapped read", reply);
+    error_packet(8'h02, 'h0004, '{8'h5A}, 1'b0, "COMMIT read", reply);
+    check(reply.size() > 4 && reply[4] == 8'h00, "COMMIT reads 0x00");
+    error_packet(8'h02, 'h0000, '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, 1'b0, "read of ID to COMMIT", reply);
+    error_packet(8'h01, 'h0030, '{8'h21}, 1'b0, "mapped write", reply);
+    model_value['h0030] = 8'h21;
 
-    // Unmapped read, read-only write, unmapped write, a read that runs past
-    // the end of a register
-    packet = header(8'd0, 8'h02, 'h0005);
-    packet.push_back(8'h00);
-    exchange(packet, reply);
-    check(reply.size() > 1 && reply[1] == 8'hC2, "unmapped read sets ERROR");
-    check(reply.size() > 4 && reply[4] == 8'h00, "unmapped read returns 0");
+    // Reads of no register return 0x00 and flag RING_ERROR
+    error_packet(8'h02, 'h0005, '{8'h77}, 1'b1, "unmapped read", reply);
+    check(reply.size() > 4 && reply[4] == 8'h00, "unmapped read returns 0x00");
+    error_packet(8'h02, 'hFFFF, '{8'h77}, 1'b1, "read at 0xFFFF", reply);
 
-    packet = header(8'd0, 8'h01, 'h0000);
-    packet.push_back(8'h12);
-    exchange(packet, reply);
-    check(reply.size() > 1 && reply[1] == 8'hC1, "write to ID sets ERROR");
-    check_range('h0000, 'h0000, "ID after write");
+    // A read that runs past the end of A: each byte on its own
+    error_packet(8'h02, 'h0022, '{8'h77, 8'h77, 8'h77}, 1'b1, "read past A", reply);
+    if (reply.size() == 7) begin
+      check(reply[4] == expected_read('h0022), "A byte 2 read as usual");
+      check(reply[5] == 8'h00, "gap after A reads 0x00");
+      check(reply[6] == expected_read('h0024), "B byte 0 read as usual");
+    end
 
-    packet = header(8'd0, 8'h01, 'h0031);
-    packet.push_back(8'h12);
-    exchange(packet, reply);
-    check(reply.size() > 1 && reply[1] == 8'hC1, "unmapped write sets ERROR");
+    // Writes to read-only registers change nothing
+    error_packet(8'h01, 'h0000, '{8'h12}, 1'b1, "write to ID", reply);
+    error_packet(8'h01, 'h0016, '{8'h12}, 1'b1, "write to BLOCK", reply);
+    error_packet(8'h01, 'h0003, '{8'hFF}, 1'b1, "write to BUSY", reply);
+    check_range('h0000, 'h0004, "read-only registers after writes");
+    check_range('h0016, 'h0016, "BLOCK after a write");
 
-    packet = header(8'd0, 8'h02, 'h0022);
-    packet.push_back(8'h00);
-    packet.push_back(8'h00);
-    exchange(packet, reply);
-    check(reply.size() > 1 && reply[1] == 8'hC2, "read past A sets ERROR");
+    // Writes to no register change nothing, and the mapped bytes around them land
+    error_packet(8'h01, 'h0031, '{8'h12}, 1'b1, "unmapped write", reply);
+    data = '{8'h44, 8'h55, 8'h66};
+    error_packet(8'h01, 'h0030, data, 1'b1, "write across the gap after SCHED_BASE", reply);
+    model_value['h0030] = 8'h44;
+    model_value['h0032] = 8'h66;
+    check_range('h0030, 'h0033, "bytes around the gap");
+    error_packet(8'h01, 'h0048, '{8'h12, 8'h34}, 1'b1, "write after STATE_BASE1", reply);
+    check_range('h0040, 'h0047, "STATE_BASE registers after the write beyond them");
+
+    // OUT_DELAY holds 7 bits
+    error_packet(8'h01, 'h0011, '{8'hFF}, 1'b0, "OUT_DELAY write", reply);
+    model_value['h0011] = 8'h7F;
+    check_range('h0011, 'h0011, "OUT_DELAY holds 7 bits");
+
+    // Narrow field in a mapped byte
+    error_packet(8'h01, 'h0013, '{8'hFF}, 1'b0, "write to WIDTH high byte", reply);
+    model_value['h0013] = 8'h0F;
+    check_range('h0012, 'h0013, "WIDTH high byte holds 4 bits");
+
+    // A clear of the other bits keeps RING_ERROR, and a clear followed by a
+    // new error in the same packet leaves it set
+    ring_read('h0120, 1, data);
+    ring_write('h0002, '{8'h7F});
+    read_byte('h0002, value);
+    check(value == 8'h80, $sformatf("RING_ERROR kept by a clear of the other bits, STATUS %02h", value));
+    ring_write('h0002, '{8'h80, 8'h01});
+    read_byte('h0002, value);
+    check(value == 8'h80, $sformatf("clear then write to BUSY leaves RING_ERROR, STATUS %02h", value));
+    ring_write('h0002, '{8'h80});
+    read_byte('h0002, value);
+    check(value == 8'h00, $sformatf("RING_ERROR cleared, STATUS %02h", value));
+  endtask
+
+  // A packet that touched a gap in the map leaves RING_ERROR, cleared here
+  task automatic clear_ring_error(string text);
+    logic [7:0] value;
+    read_byte('h0002, value);
+    check(value == 8'h80, $sformatf("%s: STATUS %02h", text, value));
+    ring_write('h0002, '{8'h80});
   endtask
 
   task automatic test_commit();
@@ -449,6 +540,7 @@ module tb;
       data.push_back(8'($urandom));
     end
     ring_write('h0010, data);
+    clear_ring_error("shadow write over the gaps");
     taken = commits_taken;
     ring_write('h0004, '{8'h00});
     check(commit_config == model_config(), $sformatf("COMMIT copies the shadow set: %h, expected %h",

@@ -152,9 +152,19 @@ module tb;
     return slot_valid[row % 8] && slot_avail[row % 8] && slot_row[11*(row % 8) +: 11] == 11'(row);
   endfunction
 
+  // A frame start asked for while a row is still loading
+  bit cut_request = 1'b0;
+  bit cut_pulse = 1'b0;
+  bit cut_with_fill;
+  int cuts = 0;
+
   // One row loads at a time, word by word with random gaps
   always @(negedge clk) begin
     bit taken;
+    if (cut_pulse) begin
+      frame_start = 1'b0;
+      cut_pulse   = 1'b0;
+    end
     alloc_valid = 1'b0;
     if (fill_valid) begin
       taken = dut.push;
@@ -185,6 +195,19 @@ module tb;
         fill_last  = loading_word == WORDS - 1;
         fill_data  = word_data(loading_row, loading_word);
       end
+    end
+
+    // The fetcher drops the rest of the row, and a word presented with the
+    // frame start is lost with it
+    if (cut_request && loading_row >= 0 && loading_word > 0 && fill_valid == cut_with_fill) begin
+      frame_start = 1'b1;
+      cut_pulse   = 1'b1;
+      cut_request = 1'b0;
+      loading_row = -1;
+      fresh_row   = -1;
+      alloc_valid = 1'b0;
+      epoch++;
+      cuts++;
     end
   end
 
@@ -392,6 +415,35 @@ module tb;
     pixels_on = 1'b1;
   endtask
 
+  // A frame cut short: its pixels have all left, but a row is half loaded
+  task automatic cut_frame(bit with_fill);
+    int cuts_before;
+    int chance_before;
+    pixels_on = 1'b0;
+    @(negedge clk);
+    while (samp_valid || dut.issue_valid || dut.delay_valid != 3'd0) begin
+      @(negedge clk);
+    end
+    release_mask  = 8'hFF;
+    release_valid = 1'b1;
+    @(negedge clk);
+    release_valid = 1'b0;
+    chance_before = fill_chance;
+    fill_chance   = 50;
+    cuts_before   = cuts;
+    cut_with_fill = with_fill;
+    cut_request   = 1'b1;
+    fills_on      = 1'b1;
+    wait (cuts != cuts_before);
+    fill_chance = chance_before;
+    @(negedge clk);
+    if (slot_valid != 8'd0) begin
+      errors++;
+      $display("BENCH FAIL slots survived a frame start in a row load");
+    end
+    pixels_on = 1'b1;
+  endtask
+
   initial begin
     int seed;
     seed = 1;
@@ -406,6 +458,9 @@ module tb;
         fill_chance = (round % 3 == 0) ? 100 : 10 + $urandom % 90;
         repeat (300) @(negedge clk);
         release_some();
+        if (round % 10 == 5) begin
+          cut_frame(round % 20 == 5);
+        end
       end
       new_frame();
     end
@@ -420,13 +475,13 @@ module tb;
       errors++;
       $display("BENCH FAIL %0d line ends issued, %0d reported", lines_sent, lines_seen);
     end
-    if (holds_full == 0 || stale_frees == 0 || (BLOCK_PIXELS == 32 && holds_anchor == 0)) begin
+    if (holds_full == 0 || stale_frees == 0 || (BLOCK_PIXELS == 32 && holds_anchor == 0) || cuts != 9) begin
       errors++;
-      $display("BENCH FAIL a case was not reached: %0d full, %0d stale, %0d anchor",
-               holds_full, stale_frees, holds_anchor);
+      $display("BENCH FAIL a case was not reached: %0d full, %0d stale, %0d anchor, %0d cut",
+               holds_full, stale_frees, holds_anchor, cuts);
     end
-    $display("%0d pixels checked, %0d cycles held for the fetch buffer, %0d anchor reads, %0d stale releases",
-             pixels_out, holds_full, holds_anchor, stale_frees);
+    $display("%0d pixels checked, %0d cycles held for the fetch buffer, %0d anchor reads, %0d stale releases, %s",
+             pixels_out, holds_full, holds_anchor, stale_frees, $sformatf("%0d frames cut in a row load", cuts));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
