@@ -5,7 +5,7 @@
 module whewellite_rtc
   import rtc_pkg::*;
 #(
-  parameter int BLOCK_PIXELS = 8
+  parameter int BLOCK_PIXELS = 16
 ) (
   input  logic         core_clk,
   input  logic         pix_120,
