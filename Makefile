@@ -1,0 +1,159 @@
+# ------------------------------------------------------------------------------
+# Makefile  Synthesis, layout stages and their checks
+# ------------------------------------------------------------------------------
+
+BUILD        ?= build
+THREADS      ?= 8
+BLOCK_PIXELS ?= 16
+DESIGN       := whewellite_rtc
+RUN          := $(BUILD)/$(DESIGN)
+
+RTL_LIST     := rtl/files.f
+RTL_FILES     = $(addprefix rtl/,$(shell sed -e 's|//.*||' $(RTL_LIST)))
+SDC_FILES    := $(wildcard constraints/*.sdc)
+FLOW_COMMON  := flow/common.tcl flow/settings.tcl
+MODES        := func120 func90 shift
+
+include tools/tools.mk
+
+LAYOUT_COMMON = $(FLOW_COMMON) $(wildcard $(LAYOUT_HOOK))
+
+export FLOW_DIR    := flow
+export RUN_DIR      = $(RUN)
+export THREADS
+
+# A target whose recipe fails is removed, so that make runs it again
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan place placed-def check-constraints check-floorplan \
+        check-floorplan-bad ci-flow equiv picture early clean FORCE
+all: place
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stage reruns only when the content of its inputs changes: each stamp holds
+# their hashes and settings, and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(@D) $(RUN)/logs
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# One layout stage: script, log, wall time and peak memory
+define layout_stage
+	@echo "stage $(1)"
+	@/usr/bin/time -f '$(1): %e s wall, %M KB peak' -o $(RUN)/logs/$(1).time \
+	    env LAYOUT_HOOK=$(wildcard $(LAYOUT_HOOK)) $(LAYOUT_RUN) flow/$(1).tcl \
+	    > $(RUN)/logs/$(1).log 2>&1 || { tail -20 $(RUN)/logs/$(1).log; exit 1; }
+	@cat $(RUN)/logs/$(1).time
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+$(RUN)/synth.stamp: $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL) $(FLOW_COMMON) FORCE
+	$(call stamp,BLOCK_PIXELS=$(BLOCK_PIXELS) SYNTH_EFFORT=$(SYNTH_EFFORT))
+
+$(RUN)/synth.v: $(RUN)/synth.stamp
+	@echo "stage synth"
+	@rm -rf $(RUN)/synth
+	@/usr/bin/time -f 'synth: %e s wall, %M KB peak' -o $(RUN)/logs/synth.time \
+	    env SYNTH_DIR=$(RUN)/synth RTL_FILES="$(RTL_FILES)" RTL_PARAMETERS="BLOCK_PIXELS=$(BLOCK_PIXELS)" \
+	    SYNTH_SDC=constraints/func120.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_RUN) \
+	    > $(RUN)/logs/synth.log 2>&1 || { tail -20 $(RUN)/logs/synth.log; exit 1; }
+	@cat $(RUN)/logs/synth.time
+	cp $(RUN)/synth/synth.v $@
+
+synth: $(RUN)/synth.v
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+$(RUN)/floorplan.stamp: $(RUN)/synth.v flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp)
+$(RUN)/1_floorplan.odb: $(RUN)/floorplan.stamp
+	$(call layout_stage,floorplan)
+
+$(RUN)/scan_swap.stamp: $(RUN)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp)
+$(RUN)/2_scan_swap.odb: $(RUN)/scan_swap.stamp
+	$(call layout_stage,scan_swap)
+
+$(RUN)/power_grid.stamp: $(RUN)/2_scan_swap.odb flow/power_grid.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp)
+$(RUN)/3_power_grid.odb: $(RUN)/power_grid.stamp
+	$(call layout_stage,power_grid)
+
+$(RUN)/global_place.stamp: $(RUN)/3_power_grid.odb flow/global_place.tcl $(LAYOUT_COMMON) $(SDC_FILES) FORCE
+	$(call stamp)
+$(RUN)/4_global_place.odb: $(RUN)/global_place.stamp
+	$(call layout_stage,global_place)
+
+$(RUN)/scan_stitch.stamp: $(RUN)/4_global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON) $(SDC_FILES) FORCE
+	$(call stamp)
+$(RUN)/5_scan_stitch.odb: $(RUN)/scan_stitch.stamp
+	$(call layout_stage,scan_stitch)
+
+$(RUN)/place_repair.stamp: $(RUN)/5_scan_stitch.odb flow/place_repair.tcl $(LAYOUT_COMMON) $(SDC_FILES) FORCE
+	$(call stamp)
+$(RUN)/6_placed.odb: $(RUN)/place_repair.stamp
+	$(call layout_stage,place_repair)
+
+$(RUN)/6_placed.v: $(RUN)/6_placed.odb flow/export_netlist.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,export_netlist)
+
+floorplan: $(RUN)/1_floorplan.odb
+place: $(RUN)/6_placed.odb
+
+# The placed DEF for the early sign-off run
+$(RUN)/placed.def: $(RUN)/6_placed.odb
+	cp $(RUN)/6_placed.def $@
+placed-def: $(RUN)/placed.def
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+# Unconstrained endpoints, constraints that match nothing, illegal macros and
+# unconnected supplies, in every mode
+check-constraints: $(RUN)/6_placed.odb
+	@for mode in $(MODES); do \
+	    env CHECK_MODE=$$mode $(LAYOUT_RUN) flow/check_placed.tcl > $(RUN)/logs/check_placed_$$mode.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|INFO)' $(RUN)/logs/check_placed_$$mode.log; \
+	    [ $$status -eq 0 ] || failed=1; done; exit $${failed:-0}
+
+check-floorplan: $(RUN)/6_placed.odb
+	env CHECK_DEF=$(RUN)/6_placed.def $(LAYOUT_RUN) scripts/check_floorplan.tcl \
+	    > $(RUN)/logs/check_floorplan.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL)' $(RUN)/logs/check_floorplan.log; exit $$status
+
+# The check must reject a placement with a turned macro and a pin on the
+# wrong side
+check-floorplan-bad: $(RUN)/6_placed.odb
+	$(LAYOUT_RUN) tests/cases/floorplan_bad/break_floorplan.tcl \
+	    > $(RUN)/logs/floorplan_bad.log 2>&1 || { tail -20 $(RUN)/logs/floorplan_bad.log; exit 1; }
+	@if env CHECK_DEF=$(RUN)/floorplan_bad.def $(LAYOUT_RUN) scripts/check_floorplan.tcl \
+	    > $(RUN)/logs/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed a broken floorplan"; exit 1; fi
+	@grep -E '^FAIL' $(RUN)/logs/check_floorplan_bad.log
+	@for item in $$(grep -v '^#' tests/cases/floorplan_bad/expected_failures.txt); do \
+	    grep -q "^FAIL $$item" $(RUN)/logs/check_floorplan_bad.log || \
+	    { echo "expected failure $$item not reported"; exit 1; }; done
+	@echo "check_floorplan rejected the broken floorplan as expected"
+
+ci-flow: check-constraints check-floorplan check-floorplan-bad placed-def
+
+equiv: $(RUN)/equiv/result.txt
+
+# Picture of the placement, drawn by OpenROAD
+$(RUN)/reports/placed.png: $(RUN)/6_placed.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	env PICTURE_DEF=$(RUN)/6_placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture.tcl > $(RUN)/logs/picture.log 2>&1
+picture: $(RUN)/reports/placed.png
+
+early: $(RUN)/placed.def
+	signoff run signoff/$(DESIGN).toml --early $(RUN)/placed.def
+
+clean:
+	rm -rf $(RUN)

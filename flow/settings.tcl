@@ -1,0 +1,140 @@
+# ------------------------------------------------------------------------------
+# settings.tcl  Flow settings by stage
+# ------------------------------------------------------------------------------
+# Plain variables only, so that every stage, the synthesis script and the
+# floorplan check can source this file.
+
+# ------------------------------------------------------------------------------
+# Design and kit
+# ------------------------------------------------------------------------------
+set design_top      whewellite_rtc
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set lib_dir         $platform_dir/lib/NLDM
+set lef_dir         $platform_dir/lef
+
+set sram_masters    {fakeram_256x128 fakeregfile_64x64}
+set tech_lef        $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs       [lmap flavour {L R SL} { file join $lef_dir asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
+set macro_lefs      [lmap master $sram_masters { file join $lef_dir $master.lef }]
+
+# Liberty by corner. Registers come from the LVT library alone, so flops and
+# clock gates stay LVT. The SRAM views are typical only and are read last.
+foreach {corner tag} {slow SS typical TT fast FF} {
+    set libs {}
+    foreach flavour {LVT RVT SLVT} {
+        lappend libs $lib_dir/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz
+        lappend libs $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
+        lappend libs $lib_dir/asap7sc7p5t_OA_${flavour}_${tag}_nldm_211120.lib.gz
+        lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz
+    }
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
+    set lib_files($corner) [concat $libs [lmap master $sram_masters { file join $lib_dir $master.lib }]]
+}
+
+# Cells kept out of synthesis and repair. The smallest drive strengths crowd
+# the pins of M1 and M2. Registers without a scan twin are barred so that the
+# swap to SDFH and SDFL stays one to one.
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*}
+
+# Scan twins for the swap after the floorplan
+set scan_twins {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFLQNx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L
+    DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
+    DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
+}
+
+# Timing modes, main mode first
+set modes           {func120 func90 shift}
+set flow_mode       func120
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The core is sized from the synthesized cell area, counting every register
+# at the size of its scan twin, and grown by placed_cell_growth for taps,
+# port buffers and repair (measured at placement).
+set core_utilization    0.54
+set core_aspect         1.5
+set placed_cell_growth  1.05
+set core_margin         2.16
+set site_name           asap7sc7p5t
+set core_grid_x         0.432
+set core_grid_y         2.16
+
+# Macro row along the south edge, pairs facing across channels
+set macro_channel       16.0
+set macro_halo          1.08
+set fifo_gap            2.16
+set logic_band_min      45.0
+
+# Taps
+set tap_cell            TAPCELL_ASAP7_75t_L
+set tap_distance        25
+set physical_cells      {TAPCELL_ASAP7_75t_L}
+
+# Pins by side, in bit order along each edge
+set pin_layer_ns        M5
+set pin_layer_ew        M4
+set pins_north_west     {axi_ar* axi_r*}
+set pins_north_east     {axi_aw* axi_w* axi_b*}
+set pins_north_centre   {core_clk}
+set pins_west           {pixin_*}
+set pins_east           {pixout_*}
+set pins_south          {fs_* ring_* rst_* scan_*}
+set pins_south_centre   {pix_120 pix_90}
+
+# Routing layers
+set signal_layers       M2-M7
+set macro_block_layers  {M1 M2 M3 M4}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Registers left off the chains: the glitch-free mux and the reset
+# synchronizers, which all sit in the clock unit.
+set scan_excluded       {u_clocks.*}
+set scan_registers      {SDF[HL]x*}
+set scan_chain_count    16
+set scan_chains_core    14
+set scan_chains_pixel   1
+set scan_chains_ring    1
+set scan_band_height    20.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# M1 and M2 rails, straps on M5 to M7 and the top's grid on M8 and M9, on
+# which the block takes its supply. Each strap row: layer, width, pitch,
+# offset (um).
+set grid_rail_width     0.018
+set grid_straps {
+    M5  0.120   5.40   0.300
+    M6  0.288   5.40   0.513
+    M7  0.544  10.80   1.000
+    M8  1.600  21.60   2.000
+    M9  1.600  21.60   2.000
+}
+set grid_pin_layers     {M9}
+
+# Via rows between strap layers: V6 needs 45 nm between cuts, and the default
+# arrays between M8 and M9 break the GDS's wire rules.
+set grid_cut_pitch      {M6 0.080 M8 0.114}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density       0.60
+set port_buffer_cell    BUFx4_ASAP7_75t_L
+set setup_margin        0
+
+# ------------------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------------------
+set check_utilization_tolerance 0.03
+set check_aspect_tolerance      0.02
+set check_chain_spread          0.10
+set check_centre_tolerance      10.0
+set check_slvt_share            0.35
