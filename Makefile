@@ -112,6 +112,144 @@ $(RUN)/placed.def: $(RUN)/6_placed.odb
 placed-def: $(RUN)/placed.def
 
 # ------------------------------------------------------------------------------
+# Clock trees, routing and ECO
+# ------------------------------------------------------------------------------
+.PHONY: cts global-route route eco final routed-picture handoff clock-report \
+        clock-report-bad signoff
+
+$(RUN)/cts.stamp: $(RUN)/6_placed.odb flow/cts.tcl $(LAYOUT_COMMON) $(SDC_FILES) FORCE
+	$(call stamp)
+$(RUN)/7_cts.odb: $(RUN)/cts.stamp
+	$(call layout_stage,cts)
+
+$(RUN)/global_route.stamp: $(RUN)/7_cts.odb flow/global_route.tcl $(LAYOUT_COMMON) $(SDC_FILES) FORCE
+	$(call stamp)
+$(RUN)/8_global_route.odb: $(RUN)/global_route.stamp
+	$(call layout_stage,global_route)
+
+$(RUN)/detail_route.stamp: $(RUN)/8_global_route.odb flow/detail_route.tcl $(LAYOUT_COMMON) $(SDC_FILES) FORCE
+	$(call stamp)
+$(RUN)/9_route.odb: $(RUN)/detail_route.stamp
+	$(call layout_stage,detail_route)
+
+$(RUN)/eco.stamp: $(RUN)/9_route.odb flow/eco.tcl $(LAYOUT_COMMON) $(SDC_FILES) FORCE
+	$(call stamp)
+$(RUN)/10_eco.odb: $(RUN)/eco.stamp
+	$(call layout_stage,eco)
+
+cts: $(RUN)/7_cts.odb
+global-route: $(RUN)/8_global_route.odb
+route: $(RUN)/9_route.odb
+eco: $(RUN)/10_eco.odb
+
+# ------------------------------------------------------------------------------
+# Final layout
+# ------------------------------------------------------------------------------
+# The final database, DEF, netlist and parasitics come from the ECO's result;
+# the GDS is streamed from the DEF with the platform's layer map.
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+GDS_CELLS     = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+
+$(RUN)/final.stamp: $(RUN)/10_eco.odb flow/final.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp)
+$(RUN)/final.odb: $(RUN)/final.stamp
+	$(call layout_stage,final)
+
+$(RUN)/final.gds: $(RUN)/final.odb scripts/stream_gds.py
+	@echo "stage gds"
+	@/usr/bin/time -f 'gds: %e s wall, %M KB peak' -o $(RUN)/logs/gds.time \
+	    klayout -zz -r scripts/stream_gds.py -rd def_file=$(RUN)/final.def -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd settings_file=flow/settings.tcl \
+	    -rd cell_files="$(GDS_CELLS)" > $(RUN)/logs/gds.log 2>&1 || { tail -20 $(RUN)/logs/gds.log; exit 1; }
+	@cat $(RUN)/logs/gds.time
+
+final: $(RUN)/final.gds
+
+# Picture of the routed layout, drawn by OpenROAD
+$(RUN)/reports/routed.png: $(RUN)/final.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	env PICTURE_DEF=$(RUN)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture.tcl > $(RUN)/logs/picture_routed.log 2>&1
+routed-picture: $(RUN)/reports/routed.png
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Abstract, netlist, GDS, SPEF and SDC in one session; each timing view in a
+# session of its own with one corner loaded, from constraints without the
+# port driver, whose delay would otherwise count into every arc.
+HANDOFF      := $(RUN)/handoff
+VIEW_MODES   := func120 func90
+VIEW_CORNERS := slow typical fast
+VIEW_LIBS     = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib))
+HANDOFF_SDC   = $(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+
+$(HANDOFF)/$(DESIGN).lef: $(RUN)/final.odb $(RUN)/final.gds flow/handoff.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(HANDOFF)
+	$(call layout_stage,handoff)
+	cp $(RUN)/final.gds $(HANDOFF)/$(DESIGN).gds
+
+$(HANDOFF)/$(DESIGN)_%.sdc: $(RUN)/final.odb flow/handoff_sdc.tcl $(SDC_FILES) $(LAYOUT_COMMON)
+	@mkdir -p $(HANDOFF)
+	env HANDOFF_MODE=$* $(LAYOUT_RUN) flow/handoff_sdc.tcl > $(RUN)/logs/handoff_sdc_$*.log 2>&1 \
+	    || { tail -20 $(RUN)/logs/handoff_sdc_$*.log; exit 1; }
+
+$(HANDOFF)/view_constraints/func120.sdc: $(SDC_FILES)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	for file in $(SDC_FILES); do sed -e '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(RUN)/final.odb $(HANDOFF)/view_constraints/func120.sdc flow/timing_view.tcl $(LAYOUT_COMMON)
+	@echo "view $*"
+	@/usr/bin/time -f 'view $*: %e s wall, %M KB peak' -o $(RUN)/logs/view_$*.time \
+	    env VIEW=$* VIEW_SDC_DIR=$(HANDOFF)/view_constraints VIEW_LIB=$@ \
+	    $(LAYOUT_RUN) flow/timing_view.tcl > $(RUN)/logs/view_$*.log 2>&1 || { tail -20 $(RUN)/logs/view_$*.log; exit 1; }
+	@cat $(RUN)/logs/view_$*.time
+
+handoff: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SDC) $(VIEW_LIBS)
+
+# ------------------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------------------
+# Skew and insertion per domain and mode on the routed database
+clock-report: $(RUN)/final.odb
+	env CLOCK_DB=$(RUN)/final.odb CLOCK_SPEF=$(RUN)/final.spef $(LAYOUT_RUN) scripts/clock_report.tcl \
+	    > $(RUN)/logs/clock_report.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL)' $(RUN)/logs/clock_report.log; exit $$status
+
+# The report must fail the same database against tightened limits
+clock-report-bad: $(RUN)/final.odb
+	@if env CLOCK_DB=$(RUN)/final.odb CLOCK_SPEF=$(RUN)/final.spef \
+	    CLOCK_LIMITS=tests/cases/clock_report_bad/limits.tcl $(LAYOUT_RUN) scripts/clock_report.tcl \
+	    > $(RUN)/logs/clock_report_bad.log 2>&1; then \
+	    echo "clock_report passed limits that the layout cannot meet"; exit 1; fi
+	@grep -E '^FAIL' $(RUN)/logs/clock_report_bad.log
+	@for item in $$(grep -v '^#' tests/cases/clock_report_bad/expected_failures.txt); do \
+	    grep -q "^FAIL $$item" $(RUN)/logs/clock_report_bad.log || \
+	    { echo "expected failure $$item not reported"; exit 1; }; done
+	@echo "clock_report rejected the tightened limits as expected"
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# A clean build to GDS and the hand-off views, the sign-off command on it,
+# then the project's own scripts. Every step runs even if one before failed.
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
+
+# The configuration reads its files under build/, so BUILD must be that
+# folder.
+signoff:
+	@[ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] || \
+	    { echo "make signoff needs BUILD=build, which the sign-off configuration reads"; exit 1; }
+	rm -rf $(RUN)
+	$(MAKE) BUILD=$(BUILD) final handoff
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) > $(RUN)/logs/signoff.log 2>&1 || status=1; \
+	tail -40 $(RUN)/logs/signoff.log; \
+	$(MAKE) BUILD=$(BUILD) clock-report || status=1; \
+	$(MAKE) BUILD=$(BUILD) clock-report-bad || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
@@ -157,3 +295,11 @@ early: $(RUN)/placed.def
 
 clean:
 	rm -rf $(RUN)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+.PHONY: test ci
+test: ci
+ci:
+	scripts/ci.sh

@@ -8,7 +8,7 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-BUILD=${BUILD:-/var/cache/whewellite/tb}
+BUILD=${BUILD:-$ROOT/build/tb}
 DESIGN_FILES=${DESIGN_FILES:-$ROOT/rtl/files.f}
 JOBS=4
 

@@ -6,7 +6,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=${RTL_ROOT:-$(cd "$here/../.." && pwd)}
-build=${BUILD_DIR:-/var/cache/whewellite/infra/fifo}
+build=${BUILD_DIR:-$root/build/fifo}
 mkdir -p "$build"
 
 # Clock gate cell, taken from the kit at run time and renamed to its LVT twin

@@ -6,7 +6,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-build=${BUILD_DIR:-/var/cache/whewellite/infra/fifo}/mutant
+build=${BUILD_DIR:-$root/build/fifo}/mutant
 
 # Patched copy of the sources
 rm -rf "$build"

@@ -8,7 +8,7 @@ module=${1:?usage: run.sh MODULE}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 bench="$here/$module"
-build=${BUILD_DIR:-/var/cache/whewellite/front}/unit/$module
+build=${BUILD_DIR:-$root/build/unit}/$module
 jobs=${JOBS:-4}
 mkdir -p "$build"
 
