@@ -1,0 +1,25 @@
+.. ---------------------------------------------------------------------------
+.. README.rst  Table of layout and sign-off runs
+.. ---------------------------------------------------------------------------
+
+====
+Runs
+====
+
+1 Table of runs
+===============
+
+Each run that decided something is listed below, with a record of its own.
+Slacks are at SS with 5% derates and the macros' 10%, from the flow's own
+timer unless the stage is sign-off. Cells exclude taps.
+
+.. table:: Runs
+
+   ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
+   Run   Stage reached       WNS (ps)     TNS (ns)     Hold (ps)  Overflow  DRC       Cells  Area um2   Record
+   ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
+   P1    placement, L = 8    +42          0            not run    not run   not run   37040  6,421      first_placements.rst
+   P2    placement, L = 16   +18          0            not run    not run   not run   48455  31,467 (1) first_placements.rst
+   ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
+
+(1) Core area, 231.1 x 155.5 um die; P1's figure is the movable cell area.
