@@ -16,10 +16,9 @@ timer unless the stage is sign-off. Cells exclude taps.
 .. table:: Runs
 
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
-   Run   Stage reached       WNS (ps)     TNS (ns)     Hold (ps)  Overflow  DRC       Cells  Area um2   Record
+   Run   Stage reached       WNS (ps)     TNS (ns)     Hold (ps)  Overflow  DRC       Cells  Core um2   Record
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
-   P1    placement, L = 8    +42          0            not run    not run   not run   37040  6,421      first_placements.rst
-   P2    placement, L = 16   +18          0            not run    not run   not run   48455  31,467 (1) first_placements.rst
+   P1    placement, L = 8    +42          0            not run    not run   not run   37040  31,447     first_placements.rst
+   P2    placement, L = 16   +18          0            not run    not run   not run   48455  34,292     first_placements.rst
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
 
-(1) Core area, 231.1 x 155.5 um die; P1's figure is the movable cell area.
