@@ -18,7 +18,7 @@ timer unless the stage is sign-off. Cells exclude taps.
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
    Run   Stage reached       WNS (ps)     TNS (ns)     Hold (ps)  Overflow  DRC       Cells  Core um2   Record
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
-   P1    placement, L = 8    +42          0            not run    not run   not run   37040  31,447     first_placements.rst
-   P2    placement, L = 16   +18          0            not run    not run   not run   48455  34,292     first_placements.rst
+   P1    placement, L = 8    +42          0            not run    not run   not run   37040  31,447     First synthesis and L
+   P2    placement, L = 16   +18          0            not run    not run   not run   48455  34,292     First synthesis and L
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
 
