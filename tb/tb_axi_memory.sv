@@ -55,6 +55,7 @@ module tb_axi_memory
   bit          w_hold;
   int          read_latency;
   int          write_latency;
+  int          beat_spacing;
   int          read_error_beat;
   int          write_error_beat;
   int unsigned random_state;
@@ -91,6 +92,7 @@ module tb_axi_memory
     int          got;
     bit          truncatable;
     bit          must_truncate;
+    bit          damaged;
     bit          closed;
   } write_frame_t;
 
@@ -139,6 +141,7 @@ module tb_axi_memory
     w_hold           = 1'b0;
     read_latency     = 40;
     write_latency    = 20;
+    beat_spacing     = 0;
     read_error_beat  = -1;
     write_error_beat = -1;
     random_state     = 32'h1234_5678;
@@ -228,6 +231,7 @@ module tb_axi_memory
       entry.got           = 0;
       entry.truncatable   = truncatable;
       entry.must_truncate = 1'b0;
+      entry.damaged       = 1'b0;
       entry.closed        = 1'b0;
       write_frames.push_back(entry);
     end
@@ -239,6 +243,17 @@ module tb_axi_memory
       if (write_frames[index].frame == frame) begin
         write_frames[index].truncatable   = 1'b1;
         write_frames[index].must_truncate = must;
+      end
+    end
+  endfunction
+
+  // Pairs lost to an ingress overflow: the frame writes its beats in order from its base, fewer of them and with data
+  // that no model predicts
+  function automatic void allow_damage(int frame);
+    foreach (write_frames[index]) begin
+      if (write_frames[index].frame == frame) begin
+        write_frames[index].truncatable = 1'b1;
+        write_frames[index].damaged     = 1'b1;
       end
     end
   endfunction
@@ -299,7 +314,8 @@ module tb_axi_memory
     while (!done && write_frames.size() > 0) begin
       if (write_frames[0].got < write_frames[0].beats && !write_frames[0].closed
           && address == write_frames[0].base + 16 * write_frames[0].got) begin
-        if (data !== expected_beats[write_frames[0].frame * MAX_BEATS + write_frames[0].got]) begin
+        if (!write_frames[0].damaged
+            && data !== expected_beats[write_frames[0].frame * MAX_BEATS + write_frames[0].got]) begin
           report($sformatf("frame %0d state beat %0d at %08h is %032h, expected %032h", write_frames[0].frame,
                            write_frames[0].got, address, data,
                            expected_beats[write_frames[0].frame * MAX_BEATS + write_frames[0].got]));
@@ -463,7 +479,7 @@ module tb_axi_memory
     if (r_handshake) begin
       r_count++;
       read_beat++;
-      read_gap_until = cycle + gap();
+      read_gap_until = cycle + gap() + beat_spacing;
       if (read_beat > read_queue[0].length) begin
         void'(read_queue.pop_front());
         read_beat = 0;

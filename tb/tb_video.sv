@@ -34,6 +34,7 @@ module tb_video
   bit frame_mixed[MAX_FRAMES];
   bit frame_by_cell[MAX_FRAMES];
   bit frame_late_ok[MAX_FRAMES];
+  bit frame_lossy_ok[MAX_FRAMES];
   bit frame_live[MAX_FRAMES];
 
   // ==========================================================================
@@ -104,6 +105,9 @@ module tb_video
   real first_late_ns;
   real last_late_ns;
 
+  // Pairs that came out as zero in a frame that lost pairs to an ingress overflow
+  int  lossy_pairs;
+
   bit trace;
 
   // A ring reset returns the pixel domain's set, OUT_DELAY included, to its defaults once no frame is in progress
@@ -169,14 +173,16 @@ module tb_video
     late_pairs         = 0;
     first_late_ns      = -1.0;
     last_late_ns       = -1.0;
+    lossy_pairs        = 0;
     change_pending     = 1'b0;
     change_to          = 64;
     change_waiting     = 1'b0;
     change_taken_at    = -1;
     change_gap         = 0;
     for (int frame = 0; frame < MAX_FRAMES; frame++) begin
-      frame_by_cell[frame] = 1'b0;
-      frame_late_ok[frame] = 1'b0;
+      frame_by_cell[frame]  = 1'b0;
+      frame_late_ok[frame]  = 1'b0;
+      frame_lossy_ok[frame] = 1'b0;
     end
     clear_history();
     clear_cells();
@@ -586,6 +592,10 @@ module tb_video
             late_pairs++;
             if (first_late_ns < 0.0) first_late_ns = now;
             last_late_ns = now;
+          end else if (frame_lossy_ok[expected.frame] && pixout_data === 48'h0 && pairs_out[base] !== 48'h0) begin
+            // A pair lost to an ingress overflow, or late behind the lost ones, leaves as zero (Interface
+            // Specification, Status)
+            lossy_pairs++;
           end else begin
             check_pixel(expected.frame, expected.index, 0, pixout_data[23:0], pairs_out[base][23:0],
                         pairs_alt[base][23:0], pairs_in[base][23:0]);

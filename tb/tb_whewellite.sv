@@ -1379,16 +1379,28 @@ module tb_whewellite;
   // ==========================================================================
 
   function automatic void plan_axi_latency();
-    for (int frame = 0; frame < 8; frame++) begin
-      plan[frame] = base_config(128, 16, (frame >= 6) ? 32 : 64);
+    for (int frame = 0; frame < 11; frame++) begin
+      plan[frame] = base_config(128, 16, (frame == 6 || frame == 7) ? 32 : 64);
       plan[frame].sched_slope = 600;
       plan[frame].state_base0 = 'h0008_0000;
       plan[frame].state_base1 = 'h0009_0000;
     end
+
+    // Every pixel of frame 8 samples one point between four state pixels, and every row has one backlight phase, so
+    // that each output pair depends on its input pair alone
+    plan[8].u0          = 'h95000;
+    plan[8].v0          = 'h16000;
+    plan[8].a           = 0;
+    plan[8].d           = 0;
+    plan[8].sched_base  = 40;
+    plan[8].sched_slope = 0;
   endfunction
 
   // Read latency of the late frame beyond its lead-in
   localparam real LATE_ROWS_NS = 40.0;
+
+  // Read latency of the overflow frame beyond its lead-in, several lines of input
+  localparam real OVERFLOW_ROWS_NS = 1500.0;
 
   task automatic test_axi_latency();
     real           line_ns;
@@ -1424,7 +1436,13 @@ module tb_whewellite;
     u_video.wait_sent();
     expect_status(1 << ST_AXI_WRITE_ERROR, "after a BRESP error");
     clear_status(1 << ST_AXI_WRITE_ERROR);
+
+    // A second BRESP error after the clear sets the bit again
+    u_axi.write_error_beat = u_axi.write_index + 20;
     send_frame(4);
+    u_video.wait_sent();
+    expect_status(1 << ST_AXI_WRITE_ERROR, "after a second BRESP error");
+    clear_status(1 << ST_AXI_WRITE_ERROR);
     send_frame(5);
 
     // Read latency far beyond what the lead-in allows, at D = 32: line 0 waits for its rows, so its pairs miss their
@@ -1459,9 +1477,36 @@ module tb_whewellite;
     expect_status(1 << ST_EGRESS_UNDERFLOW, "after pairs missed their slots");
     clear_status(1 << ST_EGRESS_UNDERFLOW);
 
-    // Latency back at the bound: the next frame reads the late frame's state and is exact
+    // Latency back at the bound: the next frame reads the late frame's state and is exact. A second RRESP error sets
+    // AXI_READ_ERROR again.
     u_axi.read_latency = bound_ns;
+    u_axi.read_error_beat = u_axi.r_count + 40;
     send_frame(7);
+    u_video.wait_sent();
+    expect_status(1 << ST_AXI_READ_ERROR, "after a second RRESP error");
+    clear_status(1 << ST_AXI_READ_ERROR);
+
+    // Read latency of several lines at frame start: the ingress FIFO fills and pairs are lost. Lost and late pairs
+    // leave as zero and every other pair is exact, INGRESS_OVERFLOW and EGRESS_UNDERFLOW are set, and the frame's
+    // state beats are written in order but are not whole (Interface Specification, Status).
+    configure(plan[8]);
+    timing = timing_of(8);
+    u_axi.read_latency = int'(timing.lead_in * pixel_period_ns(8) + OVERFLOW_ROWS_NS);
+    u_video.frame_lossy_ok[8] = 1'b1;
+    send_frame_as(8, timing, plan[8].out_delay, -1, 1'b0);
+    u_axi.allow_damage(8);
+    u_video.wait_sent();
+    if (u_video.lossy_pairs == 0) report("no pair of frame 8 came out zero");
+    $display("frame 8: %0d pairs zero", u_video.lossy_pairs);
+    expect_status((1 << ST_INGRESS_OVERFLOW) | (1 << ST_EGRESS_UNDERFLOW), "after the ingress FIFO overflowed");
+    clear_status((1 << ST_INGRESS_OVERFLOW) | (1 << ST_EGRESS_UNDERFLOW));
+
+    // The next frame uses its target because pairs were lost, and the one after reads state again. Both are exact, so
+    // the FIFO holds no stray pair (Specification, State validity).
+    u_axi.read_latency = bound_ns;
+    configure(plan[9]);
+    send_frame(9);
+    send_frame(10);
     finish_run(0);
   endtask
 
@@ -1470,7 +1515,7 @@ module tb_whewellite;
   // ==========================================================================
 
   function automatic void plan_warp();
-    for (int frame = 0; frame < 6; frame++) begin
+    for (int frame = 0; frame < 9; frame++) begin
       plan[frame] = base_config(64, 32, 64);
       plan[frame].sched_base  = 128;
       plan[frame].sched_slope = 256;
@@ -1501,16 +1546,36 @@ module tb_whewellite;
     plan[5].d  = 'h3F80;
     plan[5].u0 = 'h8000;
     plan[5].v0 = 'h2000;
+
+    // Line 0 samples rows 3 and 4, then rows 7 and 8 (slots 7 and 0), from pixel 20 on
+    plan[6].out_delay = 127;
+    plan[6].u0        = 'h51000;
+    plan[6].v0        = 'hE000;
+    plan[7].out_delay = 127;
+    plan[7].u0        = 'h51000;
+    plan[7].v0        = 'h1E000;
+
+    // Base row two rows further each line, and each line starts on hi(y)
+    plan[8].out_delay = 127;
+    plan[8].v0        = 'h1A000;
+    plan[8].c         = s20(-'h600);
+    plan[8].d         = 'h8000;
   endfunction
 
+  // Cycles between the read beats of the frames that wait for their rows
+  localparam int SLOW_BEAT_SPACING = 8;
+
   task automatic test_warp();
-    real line_ns;
+    real           line_ns;
+    int            bound_ns;
+    frame_timing_t timing;
     plan_warp();
     line_gap = 40;
 
     // Read latency at its bound (review finding DR-4)
-    line_ns = (plan[0].width / 2 + line_gap) * u_pix120_clock.period_ps / 1000.0;
-    u_axi.read_latency  = int'($floor(line_ns - (plan[0].width / 16 + 100)));
+    line_ns  = (plan[0].width / 2 + line_gap) * u_pix120_clock.period_ps / 1000.0;
+    bound_ns = int'($floor(line_ns - (plan[0].width / 16 + 100)));
+    u_axi.read_latency  = bound_ns;
     u_axi.write_latency = 20;
     start_run(1'b1);
     for (int frame = 0; frame < 6; frame++) begin
@@ -1518,6 +1583,28 @@ module tb_whewellite;
       configure(plan[frame]);
       send_frame(frame);
     end
+
+    // Rows that arrive one slow beat after another while line 0 already waits for them. t_R stays at its bound, but
+    // the lead-in is the shortest of the input rules, so the sampler waits for each row of the window as it completes.
+    // The wait is far below the 350 ns of stall that D = 127 covers, so every pair is exact (Specification, Row
+    // availability).
+    u_axi.beat_spacing = SLOW_BEAT_SPACING;
+    u_axi.read_latency = bound_ns - plan[0].width / 16 * SLOW_BEAT_SPACING;
+    for (int frame = 6; frame < 8; frame++) begin
+      u_video.wait_sent();
+      configure(plan[frame]);
+      timing = timing_of(frame);
+      timing.lead_in = 64 + 4;
+      send_frame_as(frame, timing, plan[frame].out_delay, -1, 1'b0);
+    end
+
+    // Base row two rows further each line. Row hi(y + 1) can be loaded only once line y has released its slot, so
+    // every line waits for it at its first pixel (Specification, Fetch order).
+    u_video.wait_sent();
+    u_axi.beat_spacing = 0;
+    u_axi.read_latency = bound_ns;
+    configure(plan[8]);
+    send_frame(8);
     finish_run(0);
   endtask
 
@@ -1589,13 +1676,19 @@ module tb_whewellite;
   // ==========================================================================
 
   function automatic void plan_throughput();
-    for (int frame = 0; frame < 4; frame++) begin
+    for (int frame = 0; frame < 5; frame++) begin
       plan[frame] = base_config(128, 16, 127);
       plan[frame].sched_base  = 10;
       plan[frame].sched_slope = 3000;
       plan[frame].state_base0 = 'h000E_0000;
       plan[frame].state_base1 = 'h000F_0000;
     end
+
+    // Each line starts on hi(y) and ends near lo(y), and the base row moves by one row a line. OUT_DELAY is the
+    // least allowed.
+    plan[4].out_delay = 32;
+    plan[4].v0        = 'h1A000;
+    plan[4].c         = s20(-'h300);
   endfunction
 
   task automatic test_throughput();
@@ -1641,6 +1734,15 @@ module tb_whewellite;
     for (int frame = 1; frame < 4; frame++) begin
       send_frame(frame);
     end
+
+    // Line 1 starts on hi(1), the row that enters the window with it. The fetcher loads that row while line 0 runs,
+    // so with t_R at its bound line 1 does not wait, and D = 32 leaves only 6 clocks for stalls (Specification,
+    // Fetch order).
+    u_video.wait_sent();
+    u_axi.read_latency = int'($floor((plan[4].width / 2 + line_gap) * u_pix120_clock.period_ps / 1000.0
+                                     - (plan[4].width / 16 + 100)));
+    configure(plan[4]);
+    send_frame(4);
     finish_run(0);
   endtask
 
@@ -1682,7 +1784,17 @@ module tb_whewellite;
 
     // The next frame uses its target, the one after reads state again
     send_frame(2);
+
+    // A second drop after the clear sets STATE_DROPPED again
     send_frame(3);
+    u_axi.allow_truncation(3, 1'b1);
+    wait_line(3, 4);
+    u_axi.w_hold = 1'b1;
+    #600;
+    u_axi.w_hold = 1'b0;
+    u_video.wait_sent();
+    expect_status(1 << ST_STATE_DROPPED, "after a second write stall");
+    clear_status(1 << ST_STATE_DROPPED);
 
     // Frame 4 is cut short after three lines, and a set is committed while it is still arriving
     timing = timing_of(4);
