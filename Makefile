@@ -117,25 +117,36 @@ placed-def: $(RUN)/placed.def
 .PHONY: cts global-route route eco final routed-picture handoff clock-report \
         clock-report-bad signoff
 
-$(RUN)/cts.stamp: $(RUN)/6_placed.odb flow/cts.tcl $(LAYOUT_COMMON) $(SDC_FILES) FORCE
+ROUTE_COMMON = $(FLOW_COMMON) $(wildcard $(ROUTE_HOOK))
+
+# One stage after placement, with the hook of these stages
+define route_stage
+	@echo "stage $(1)"
+	@/usr/bin/time -f '$(1): %e s wall, %M KB peak' -o $(RUN)/logs/$(1).time \
+	    env LAYOUT_HOOK=$(wildcard $(ROUTE_HOOK)) $(LAYOUT_RUN) flow/$(1).tcl \
+	    > $(RUN)/logs/$(1).log 2>&1 || { tail -20 $(RUN)/logs/$(1).log; exit 1; }
+	@cat $(RUN)/logs/$(1).time
+endef
+
+$(RUN)/cts.stamp: $(RUN)/6_placed.odb flow/cts.tcl $(ROUTE_COMMON) $(SDC_FILES) FORCE
 	$(call stamp)
 $(RUN)/7_cts.odb: $(RUN)/cts.stamp
-	$(call layout_stage,cts)
+	$(call route_stage,cts)
 
-$(RUN)/global_route.stamp: $(RUN)/7_cts.odb flow/global_route.tcl $(LAYOUT_COMMON) $(SDC_FILES) FORCE
+$(RUN)/global_route.stamp: $(RUN)/7_cts.odb flow/global_route.tcl $(ROUTE_COMMON) $(SDC_FILES) FORCE
 	$(call stamp)
 $(RUN)/8_global_route.odb: $(RUN)/global_route.stamp
-	$(call layout_stage,global_route)
+	$(call route_stage,global_route)
 
-$(RUN)/detail_route.stamp: $(RUN)/8_global_route.odb flow/detail_route.tcl $(LAYOUT_COMMON) $(SDC_FILES) FORCE
+$(RUN)/detail_route.stamp: $(RUN)/8_global_route.odb flow/detail_route.tcl $(ROUTE_COMMON) $(SDC_FILES) FORCE
 	$(call stamp)
 $(RUN)/9_route.odb: $(RUN)/detail_route.stamp
-	$(call layout_stage,detail_route)
+	$(call route_stage,detail_route)
 
-$(RUN)/eco.stamp: $(RUN)/9_route.odb flow/eco.tcl $(LAYOUT_COMMON) $(SDC_FILES) FORCE
+$(RUN)/eco.stamp: $(RUN)/9_route.odb flow/eco.tcl $(ROUTE_COMMON) $(SDC_FILES) FORCE
 	$(call stamp)
 $(RUN)/10_eco.odb: $(RUN)/eco.stamp
-	$(call layout_stage,eco)
+	$(call route_stage,eco)
 
 cts: $(RUN)/7_cts.odb
 global-route: $(RUN)/8_global_route.odb
@@ -148,12 +159,12 @@ eco: $(RUN)/10_eco.odb
 # The final database, DEF, netlist and parasitics come from the ECO's result;
 # the GDS is streamed from the DEF with the platform's layer map.
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
-GDS_CELLS     = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+GDS_CELLS     = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(RUN)/final.stamp: $(RUN)/10_eco.odb flow/final.tcl $(LAYOUT_COMMON) FORCE
+$(RUN)/final.stamp: $(RUN)/10_eco.odb flow/final.tcl $(ROUTE_COMMON) FORCE
 	$(call stamp)
 $(RUN)/final.odb: $(RUN)/final.stamp
-	$(call layout_stage,final)
+	$(call route_stage,final)
 
 $(RUN)/final.gds: $(RUN)/final.odb scripts/stream_gds.py
 	@echo "stage gds"
@@ -211,14 +222,18 @@ handoff: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SDC) $(VIEW_LIBS)
 # Clock report
 # ------------------------------------------------------------------------------
 # Skew and insertion per domain and mode on the routed database
+CLOCK_MODES := func120 func90
+
 clock-report: $(RUN)/final.odb
-	env CLOCK_DB=$(RUN)/final.odb CLOCK_SPEF=$(RUN)/final.spef $(LAYOUT_RUN) scripts/clock_report.tcl \
-	    > $(RUN)/logs/clock_report.log 2>&1; status=$$?; \
-	    grep -E '^(PASS|FAIL)' $(RUN)/logs/clock_report.log; exit $$status
+	@for mode in $(CLOCK_MODES); do \
+	    env CLOCK_DB=$(RUN)/final.odb CLOCK_SPEF=$(RUN)/final.spef CLOCK_MODE=$$mode \
+	    $(LAYOUT_RUN) scripts/clock_report.tcl > $(RUN)/logs/clock_report_$$mode.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(RUN)/logs/clock_report_$$mode.log; \
+	    [ $$status -eq 0 ] || failed=1; done; exit $${failed:-0}
 
 # The report must fail the same database against tightened limits
 clock-report-bad: $(RUN)/final.odb
-	@if env CLOCK_DB=$(RUN)/final.odb CLOCK_SPEF=$(RUN)/final.spef \
+	@if env CLOCK_DB=$(RUN)/final.odb CLOCK_SPEF=$(RUN)/final.spef CLOCK_MODE=func120 \
 	    CLOCK_LIMITS=tests/cases/clock_report_bad/limits.tcl $(LAYOUT_RUN) scripts/clock_report.tcl \
 	    > $(RUN)/logs/clock_report_bad.log 2>&1; then \
 	    echo "clock_report passed limits that the layout cannot meet"; exit 1; fi
@@ -232,11 +247,12 @@ clock-report-bad: $(RUN)/final.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 # A clean build to GDS and the hand-off views, the sign-off command on it,
-# then the project's own scripts. Every step runs even if one before failed.
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
+# then the project's own scripts on the final layout and netlist. Every step
+# runs even if one before failed. The configuration reads its files under
+# build/, so BUILD must be that folder.
+SIGNOFF_OUT     ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_SCRIPTS := clock-report clock-report-bad check-floorplan "sim-checks NETLIST=$(RUN)/final.v"
 
-# The configuration reads its files under build/, so BUILD must be that
-# folder.
 signoff:
 	@[ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] || \
 	    { echo "make signoff needs BUILD=build, which the sign-off configuration reads"; exit 1; }
@@ -245,8 +261,8 @@ signoff:
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) > $(RUN)/logs/signoff.log 2>&1 || status=1; \
 	tail -40 $(RUN)/logs/signoff.log; \
-	$(MAKE) BUILD=$(BUILD) clock-report || status=1; \
-	$(MAKE) BUILD=$(BUILD) clock-report-bad || status=1; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	    $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || { echo "FAIL $$target"; status=1; }; done; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -303,3 +319,4 @@ clean:
 test: ci
 ci:
 	scripts/ci.sh
+include sim/sim.mk

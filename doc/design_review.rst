@@ -43,13 +43,15 @@ The first review's findings are listed in the table below.
           a large warp overflowed the ingress FIFO                    line ahead; the tolerated read latency is stated
    DR-5   A reset of one domain left the other end of its     high      Each reset is carried into every domain sharing a     bench resets and reset_sweep
           crossings live                                              crossing; both ends clear together
-   DR-6   In shift mode the pixel mux followed its select,    high      scan_mode forces the mux to the 120 Hz branch; the    scan shift simulation through every
-          a scan flop, and lost pixel clock pulses                    mux's flops are off the chains                        chain (after chain stitching)
+   DR-6   In shift mode the pixel mux followed its select,    high      scan_mode forces the mux to the 120 Hz branch; the    scan shift simulation (make scan-sim):
+          a scan flop, and lost pixel clock pulses                    mux's flops are off the chains                        every chain flushed, pixel clock equal
+                                                                                                                            to scan_clk on every cycle
    DR-7   A frame start between warp writes tore the warp;    medium    COMMIT applies the shadowed set as a whole; table     bench ring (COMMIT across a frame start
           table writes in mid-frame had no stated outcome             writes are live, with the outcome stated              with and without COMMIT; table reload in
                                                                                                                             mid-frame checked pixel by pixel)
-   DR-8   A REFRESH write moved the pixel clock in            medium    A pixel-domain register loads the committed select    bench switch; own switch simulation with
-          mid-frame                                                   only between frames                                   the mux phase check (RTL and netlist)
+   DR-8   A REFRESH write moved the pixel clock in            medium    A pixel-domain register loads the committed select    bench switch; switch simulation (make
+          mid-frame                                                   only between frames                                   switch-sim) with the mux phase check, on
+                                                                                                                            the RTL and on a netlist
    DR-9   Hold buffering exceeds the budget                   medium    6,000 cells budgeted; macro input registers beside    placed and routed runs report hold
                                                                       the pins on the macro's clock branch                  buffers by cause in runs/
    DR-10  The decoder estimate was short                      medium    Budget of 15,000 cells at L = 16 and 7,500 at         first synthesis cell count per unit in

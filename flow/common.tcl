@@ -22,6 +22,25 @@ proc open_stage {stage} {
     set_routing_layers -signal $::signal_layers
 }
 
+# Slow and fast corners for the stages from the clock tree on. The SRAM
+# views are typical only, so the same file serves both corners and the
+# constraints derate it.
+proc read_corner_libraries {{corners {slow fast}}} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $::lib_files($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+    set_dont_use $::dont_use_cells
+}
+
+proc open_corner_stage {stage {corners {slow fast}}} {
+    read_corner_libraries $corners
+    read_db $::run_dir/$stage.odb
+    set_routing_layers -signal $::signal_layers -clock $::clock_trunk_layers
+}
+
 proc read_constraints {{mode ""}} {
     if {$mode eq ""} {
         set mode $::flow_mode
@@ -31,6 +50,84 @@ proc read_constraints {{mode ""}} {
     if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
         source $::env(LAYOUT_HOOK)
     }
+}
+
+proc instance_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+# The loads that a hold buffer serves, past the other new buffers behind it
+proc hold_causes {inst new} {
+    set causes {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set owner [$load getInst]
+            if {[[$owner getMaster] isBlock]} {
+                lappend causes macro
+            } elseif {[[$load getMTerm] getName] eq "SI"} {
+                lappend causes scan
+            } elseif {[dict exists $new [$owner getName]]} {
+                lappend causes {*}[hold_causes $owner $new]
+            } else {
+                lappend causes other
+            }
+        }
+    }
+    return [lsort -unique $causes]
+}
+
+# Buffers added since the names in before, each counted once under its
+# first cause: SRAM inputs, then scan inputs, then any other pin
+proc write_hold_buffers {before path} {
+    set new {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            dict set new [$inst getName] $inst
+        }
+    }
+    set counts {macro 0 scan 0 other 0}
+    dict for {name inst} $new {
+        set causes [hold_causes $inst $new]
+        foreach cause {macro scan other} {
+            if {$cause in $causes} {
+                dict incr counts $cause
+                break
+            }
+        }
+    }
+    set lines [list [format "%-14s %8s" cause buffers]]
+    foreach {label cause} {"macro inputs" macro "scan shift" scan other other} {
+        lappend lines [format "%-14s %8d" $label [dict get $counts $cause]]
+    }
+    lappend lines [format "%-14s %8d" total [dict size $new]]
+    file mkdir [file dirname $path]
+    set report [open $path w]
+    puts $report [join $lines \n]
+    close $report
+    puts [join $lines \n]
+}
+
+# In scan shift every register runs on scan_clk, so the paths between the
+# domains' trees, which the functional modes leave untimed for hold, meet
+# at one edge. The session's constraints are replaced by those of shift, so
+# this comes last among a stage's repairs.
+proc repair_shift_hold {estimate margin report} {
+    set_mode shift
+    read_constraints shift
+    estimate_parasitics $estimate
+    set before [instance_names]
+    repair_timing -hold -hold_margin $margin
+    write_hold_buffers $before $report
 }
 
 proc save_stage {stage} {

@@ -131,6 +131,69 @@ set port_buffer_cell    BUFx4_ASAP7_75t_L
 set setup_margin        0
 
 # ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# Clock buffers are LVT, like the registers. The bound on skew leaves room
+# for routing under the 80 ps limit and keeps port registers near the mean.
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_max_skew      40
+set clock_wire_layer    M5
+set clock_trunk_layers  M5-M6
+set pixel_mux           u_clocks.u_pix_gfmux
+set clock_mux_cells     {u_clocks.u_*_tmux.u_select u_clocks.u_pix_gfmux.u_combine}
+
+# The test muxes and the glitch-free mux sit together just north of the
+# macro row, in the gap between the window and table banks
+set clock_cluster_cells {u_clocks.u_*_tmux.* u_clocks.u_pix_gfmux.*}
+set clock_cluster_rise  2.16
+
+# The pixel and ring trees are delayed at their roots, in this order, to the
+# latest mean arrival among core_clk and the trees before them, within the
+# tolerance (ps), so that scan shift meets hold between the domains.
+set clock_delay_buffer  BUFx4_ASAP7_75t_L
+set clock_roots {
+    pix_120   u_clocks.u_pix_gfmux.u_combine/Y
+    ring_clk  u_clocks.u_ring_tmux.u_select/Y
+}
+set clock_balance_tolerance 10
+set clock_delay_limit   16
+
+# Limits held by the clock report, in ps at SS
+set clock_limits {
+    core_clk  {skew 80  insertion 350}
+    pixel     {skew 80  insertion 420}
+}
+
+# ------------------------------------------------------------------------------
+# Timing repair after the tree
+# ------------------------------------------------------------------------------
+# Margins for the wires still to come and for sign-off's own extraction
+set tree_setup_margin   15
+set tree_hold_margin    5
+set route_setup_margin  10
+set route_hold_margin   4
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+set route_adjustment    0.25
+set route_wns_floor     -20
+# Each flavour's rows take its own fillers
+set fill_cells {
+    FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+set extraction_rules    $platform_dir/rcx_patterns.rules
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+set view_modes          {func120 func90}
+set view_corners        {slow SS typical TT fast FF}
+
+# ------------------------------------------------------------------------------
 # Floorplan check
 # ------------------------------------------------------------------------------
 set check_utilization_tolerance 0.03

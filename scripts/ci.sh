@@ -59,6 +59,10 @@ step early      signoff run signoff/whewellite_rtc.toml --early build/whewellite
                   -j "$THREADS" --out build/signoff/ci-early
 step equivalence make THREADS="$THREADS" equiv
 
+# Own simulations: refresh switch, four-state reset, scan shift, and their
+# deliberately broken cases
+step simulations make THREADS="$THREADS" sim-checks
+
 echo "ci: $passed passed, $failed failed, $open open"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

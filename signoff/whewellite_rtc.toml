@@ -53,3 +53,87 @@ name       = "*"
 modes      = ["shift"]
 input_pct  = [0, 50]
 output_pct = [0, 50]
+
+# ------------------------------------------------------------------------------
+# Power workload
+# ------------------------------------------------------------------------------
+# The bench loads the tables with a fast ring clock before the frames; the
+# window covers the frames alone, where every clock runs at its own period.
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# ------------------------------------------------------------------------------
+# Scan, added in layout
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arid", "axi_arsize", "axi_arburst", "axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb", "axi_wlast"]
+reason = "fixed by the block's AXI profile: ID 0, 16-byte beats, INCR bursts, single-beat writes with all strobes (interface specification, AXI4 master)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rid", "axi_bid"]
+reason = "every request uses ID 0 and responses return in order, so the response IDs carry nothing"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.write_gray_q", "u_ingress.read_gray_q", "u_egress.write_gray_q", "u_egress.read_gray_q"]
+reason = "registered 7-bit Gray pointers of the two FIFOs, two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pixel_in.frame_toggle", "u_pixel_in.commit_ack_toggle", "u_ring.commit_req_toggle", "u_ring.table_req_toggle", "u_tables.table_ack_toggle", "u_frame.core_event_toggle", "u_pixel_in.pix_event_toggle"]
+reason = "toggles of the frame start, the configuration and table handshakes and the status events, two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_pix_n", "rst_ring_n"]
+to     = ["u_clocks.u_core_reset_sync.g_reset.g_bit[*].stage_q", "u_clocks.u_pixel_reset_sync.g_reset.g_bit[*].stage_q", "u_clocks.u_ring_reset_sync.g_reset.g_bit[*].stage_q"]
+modes  = ["func120", "func90"]
+reason = "reset inputs, asserted asynchronously and released through two-stage synchronizers in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_pix_n", "rst_ring_n"]
+to     = ["u_clocks.u_pix_gfmux.enable0_sync_q", "u_clocks.u_pix_gfmux.enable1_sync_q"]
+modes  = ["func120", "func90"]
+reason = "the refresh select's reset rule steers the glitch-free mux to the 120 Hz input through its own enable synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_ring_n"]
+to     = ["u_ring.*"]
+modes  = ["func120", "func90"]
+reason = "assertion of the ring reset reaches the ring registers through the reset synchronizer's asynchronous clear; release is synchronized"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_ring.table_data", "u_ring.table_addr", "u_ring.table_colour"]
+to       = ["u_tables.*"]
+reason   = "table word held by the ring node from its request toggle until the acknowledge; the write enable follows the request synchronizer"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_ring.commit_config"]
+to       = ["u_pixel_in.pix_config", "u_pixel_out.*"]
+reason   = "committed set held by the ring node until the pixel domain acknowledges; the copy is enabled by the request synchronizer"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_pixel_in.pix_config"]
+to       = ["u_frame.*"]
+reason   = "the pixel domain holds its set from between frames until the frame has left; the core copies it on the synchronized frame-start toggle"

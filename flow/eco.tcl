@@ -1,0 +1,141 @@
+# ------------------------------------------------------------------------------
+# eco.tcl  Last timing and limit repairs on the routed database
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_corner_stage 9_route
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+file mkdir $run_dir/reports
+
+proc violations {} {
+    dict create \
+        setup       [sta::endpoint_violation_count max] \
+        hold        [sta::endpoint_violation_count min] \
+        slew        [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout      [sta::max_fanout_violation_count]
+}
+
+# Pins and places of each signal net, to find the nets that the repair
+# touched
+proc net_shapes {} {
+    set shapes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+# Timing sees the extraction once its SPEF is read back
+proc extract_for_timing {spef} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# ------------------------------------------------------------------------------
+# What is left
+# ------------------------------------------------------------------------------
+extract_for_timing $run_dir/10_eco_before.spef
+set before [violations]
+puts "eco: before $before"
+
+set left 0
+dict for {kind count} $before {
+    incr left $count
+}
+if {$left == 0} {
+    puts "eco: nothing left to repair"
+    save_stage 10_eco
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Cells that stand stay locked through legalization, so only new and resized
+# cells move.
+set old_shapes [net_shapes]
+set standing {}
+foreach inst [$block getInsts] {
+    dict set standing [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+
+# Each repair runs only for what is left, so that cells on paths that meet
+# keep their sizes and wires.
+if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
+    repair_design
+}
+if {[dict get $before setup] > 0} {
+    repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+}
+if {[dict get $before hold] > 0} {
+    set before_hold [instance_names]
+    repair_timing -hold -hold_margin $route_hold_margin
+    write_hold_buffers $before_hold $run_dir/reports/eco_hold_buffers.rpt
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $standing $name]
+        && [dict get $standing $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# The router keeps standing wires, so every net whose pins changed or moved
+# loses its wire and is routed again.
+set new_shapes [net_shapes]
+set rerouted 0
+dict for {name pins} $new_shapes {
+    if {![dict exists $old_shapes $name] || [dict get $old_shapes $name] ne $pins} {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+puts "eco: $rerouted nets routed again"
+global_route -end_incremental
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer \
+    -output_drc           $run_dir/reports/eco_drc.rpt \
+    -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+extract_for_timing $run_dir/10_eco_after.spef
+puts "eco: after [violations]"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+save_stage 10_eco
