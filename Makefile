@@ -251,6 +251,7 @@ clock-report-bad: $(RUN)/final.odb
 # runs even if one before failed. The configuration reads its files under
 # build/, so BUILD must be that folder.
 SIGNOFF_OUT     ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_FLAGS   ?=
 SIGNOFF_SCRIPTS := clock-report clock-report-bad check-floorplan "sim-checks NETLIST=$(RUN)/final.v"
 
 signoff:
@@ -259,7 +260,7 @@ signoff:
 	rm -rf $(RUN)
 	$(MAKE) BUILD=$(BUILD) final handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) > $(RUN)/logs/signoff.log 2>&1 || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(RUN)/logs/signoff.log 2>&1 || status=1; \
 	tail -40 $(RUN)/logs/signoff.log; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || { echo "FAIL $$target"; status=1; }; done; \
