@@ -43,11 +43,14 @@ proc output_driver {net} {
 }
 
 # First ring output register, by name, whose D input has a gate with a dual
-set registers [lsort [lmap inst [$block getInsts] {
-    expr {[string match {u_ring.ring_out_data*} [$inst getName]] ? [$inst getName] : [continue]}
-}]]
+set registers {}
+foreach inst [$block getInsts] {
+    if {[string match {u_ring.ring_out_data*} [$inst getName]]} {
+        lappend registers [$inst getName]
+    }
+}
 set changed ""
-foreach name $registers {
+foreach name [lsort $registers] {
     set gate [output_driver [[[$block findInst $name] findITerm D] getNet]]
     if {$gate eq ""} {
         continue
