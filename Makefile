@@ -179,7 +179,7 @@ final: $(RUN)/final.gds
 # Picture of the routed layout, drawn by OpenROAD
 $(RUN)/reports/routed.png: $(RUN)/final.odb flow/picture.tcl
 	@mkdir -p $(@D)
-	env PICTURE_DEF=$(RUN)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	env PICTURE_DEF=$(RUN)/final.def PICTURE_PNG=$@ PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl > $(RUN)/logs/picture_routed.log 2>&1
 routed-picture: $(RUN)/reports/routed.png
 

@@ -20,5 +20,9 @@ timer unless the stage is sign-off. Cells exclude taps.
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
    P1    placement, L = 8    +42          0            not run    not run   not run   37040  31,447     First synthesis and L
    P2    placement, L = 16   +18          0            not run    not run   not run   48455  34,292     First synthesis and L
+   S1    sign-off, GDS       +33          0            -108 (2)   0         0         57270  34,292     First routed layout
+   S2    routed, timing      +32          0            +7         0         0         58265  34,292     First routed layout
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
 
+
+(2) Shift mode; the functional modes held +3 ps.
