@@ -94,7 +94,10 @@ outside any frame, are not processed. Their output slots carry zero data.
 ``fs_vsync_out`` is ``fs_vsync_in`` delayed by exactly D pixel clocks. D is
 the register OUT_DELAY. While ``pixout_de`` is high, ``pixout_data`` carries
 the processed pair of the input pair that arrived D clocks earlier, or zero
-for a pair that was not processed. While ``pixout_de`` is low,
+for a pair that was not processed. A processed pair that has not reached the
+egress FIFO by its slot leaves as zero, sets STATUS.EGRESS_UNDERFLOW, and is
+discarded when it arrives, so later pairs keep their slots. While ``pixout_de``
+is low,
 ``pixout_data`` is zero. After a pixel reset ends, both outputs are low for D
 clocks and then follow the inputs.
 
@@ -145,8 +148,10 @@ also hold the issue for one cycle when its buffer would otherwise overflow.
 ---------------------------
 
 The pixel domain sends an accepted frame start to the core through a toggle
-synchronizer. At that event the core copies the frame's configuration from the
-pixel domain, which holds it unchanged until the frame has left the output. It
+synchronizer. The core begins the new frame once every pair of the previous
+frame has reached the egress FIFO and its encoder has written its last beat,
+which after an output underflow can be later than the event. It then copies
+the frame's configuration from the pixel domain, which holds it unchanged until the frame has left the output. It
 then decides whether the frame reads state (section 4.3), clears the window,
 and loads the window rows of line 0 (section 6.5). Frame numbers n count from
 0 after a core or pixel reset, and every accepted frame advances n, whether
