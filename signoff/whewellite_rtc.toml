@@ -57,10 +57,10 @@ output_pct = [0, 50]
 # ------------------------------------------------------------------------------
 # Power workload
 # ------------------------------------------------------------------------------
-# The bench loads the tables with a fast ring clock before the frames; the
-# window covers the frames alone, where every clock runs at its own period.
+# The power run keeps the ring clock at its own period through the table load,
+# and the window covers the frames alone.
 [power]
-workload = "test=workload"
+workload = "test=workload +ring_fast_ps=20000"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 

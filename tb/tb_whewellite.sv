@@ -12,7 +12,9 @@ module tb_whewellite;
   // Clocks
   // ==========================================================================
 
-  localparam int RING_FAST_PS = 2000;
+  // Ring period for table loads; the power run keeps the ring at its own
+  // period throughout (+ring_fast_ps=20000), as power is judged at it
+  int ring_fast_ps = 2000;
 
   wire core_clk;
   wire pix_120;
@@ -734,7 +736,7 @@ module tb_whewellite;
     read_register(REG_BLOCK, value);
     if (value != block_pixels) report($sformatf("BLOCK reads %0d, the case was generated for %0d", value, block_pixels));
     if (tables) begin
-      u_ring_clock.period_ps = RING_FAST_PS;
+      u_ring_clock.period_ps = ring_fast_ps;
       load_tables();
     end
   endtask
@@ -1146,7 +1148,7 @@ module tb_whewellite;
     plan_ring();
     start_run(1'b0);
     if (!has_alt) report("the ring case has no second table set");
-    u_ring_clock.period_ps = RING_FAST_PS;
+    u_ring_clock.period_ps = ring_fast_ps;
 
     // Every register at its reset value (Interface Specification, Register map)
     read_all_registers();
@@ -1216,7 +1218,7 @@ module tb_whewellite;
     expect_status(0, "after the register checks");
 
     // Tables after the register checks
-    u_ring_clock.period_ps = RING_FAST_PS;
+    u_ring_clock.period_ps = ring_fast_ps;
     load_tables();
 
     // TABLE_ADDR moves on after a launch, also after one that TABLE_SELECT = 3 drops
@@ -1861,7 +1863,7 @@ module tb_whewellite;
 
     // Then enabled: the first frame uses its target, the next reads state
     u_video.wait_sent();
-    u_ring_clock.period_ps = RING_FAST_PS;
+    u_ring_clock.period_ps = ring_fast_ps;
     load_tables();
     u_ring_clock.period_ps = 20000;
     configure(plan[2]);
@@ -1883,6 +1885,7 @@ module tb_whewellite;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if ($value$plusargs("period_ns=%f", period_ns)) u_core_clock.period_ps = int'(period_ns * 1000.0);
+    void'($value$plusargs("ring_fast_ps=%d", ring_fast_ps));
     random_state = seed * 32'h0001_0DCD + 32'h2545_F491;
 
     // Clock phases from the seed
@@ -1913,9 +1916,11 @@ module tb_whewellite;
     endcase
   end
 
-  // Watchdog in every run, about three times the longest run
+  // Watchdog in every run, about three times the longest run. A table load
+  // at the ring's own period takes some 320 us more.
   initial begin
-    #(400_000.0);
+    #1;
+    #(ring_fast_ps > 2000 ? 800_000.0 : 400_000.0);
     $display("ERROR %0t bench: watchdog, the run did not finish", $time);
     $display("BENCH FAIL watchdog");
     $finish;
