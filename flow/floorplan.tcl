@@ -37,6 +37,10 @@ foreach inst [$block getInsts] {
 set core_area   [expr {($cell_area * $placed_cell_growth + $macro_area) / $core_utilization}]
 set core_height [snap_up [expr {sqrt($core_area / $core_aspect)}] $core_grid_y]
 set core_width  [snap_up [expr {$core_aspect * $core_height}] $core_grid_x]
+if {[llength $core_frozen_size]} {
+    puts [format "floorplan: sizing gives %.2f x %.2f um, frozen outline kept" $core_width $core_height]
+    lassign $core_frozen_size core_width core_height
+}
 
 # The macro row must fit across the core with its centre channel
 set rams       [lsort [get_macros fakeram_256x128]]

@@ -39,11 +39,22 @@ foreach {layer width pitch offset} [lrange $grid_straps 4 end] {
 # ------------------------------------------------------------------------------
 # M5 straps run across every macro and land on its M4 supply pins.
 lassign [lrange $grid_straps 0 3] layer width pitch offset
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $sram_masters \
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $ram_masters \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer $layer -width $width -pitch $pitch -offset $offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# The FIFO macros stand at the die's edges, 8.4 um wide, where one thin M5
+# strap of the plain pitch fed each of them and the static drop reached 2.9%.
+# They get denser, wider M5 straps, which join the core grid's M6 straps.
+define_pdn_grid -name fifo_macros -voltage_domains CORE -macro -cells $fifo_masters \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+foreach {layer width pitch offset} $fifo_grid_straps {
+    add_pdn_stripe -grid fifo_macros -layer $layer -width $width -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid fifo_macros -layers {M4 M5}
+add_pdn_connect -grid fifo_macros -layers {M5 M6}
 
 pdngen
 

@@ -59,6 +59,10 @@ set flow_mode       func120
 set core_utilization    0.54
 set core_aspect         1.5
 set placed_cell_growth  1.05
+
+# Outline frozen at RTL freeze (um): the sizing above gave 226.80 x 151.20
+# for the frozen RTL at 53.9% placed utilization. Empty to size afresh.
+set core_frozen_size    {226.80 151.20}
 set core_margin         2.16
 set site_name           asap7sc7p5t
 set core_grid_x         0.432
@@ -118,6 +122,14 @@ set grid_straps {
     M9  1.600  21.60   2.000
 }
 set grid_pin_layers     {M9}
+
+# Macro grids: the 256 x 128 macros take the M5 strap row above; the FIFO
+# macros take straps of their own (layer, width, pitch, offset).
+set ram_masters         {fakeram_256x128}
+set fifo_masters        {fakeregfile_64x64}
+set fifo_grid_straps {
+    M5  0.216   2.16   0.300
+}
 
 # Via rows between strap layers: V6 needs 45 nm between cuts, and the default
 # arrays between M8 and M9 break the GDS's wire rules.
