@@ -42,4 +42,4 @@ loading reloads the same word, because the SRAM's output changes only on a
 read. The encoder loop's clock-gate enable stuck on changes loop registers
 only in idle cycles, which are reloaded at every block end. Bit 3 of a
 decoder subtraction stuck at 0 cannot change bit 10, the only bit compared.
-None of them reaches a port.
+By that reasoning none of them reaches a port; no test was found that shows one.
