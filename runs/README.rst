@@ -22,6 +22,7 @@ timer unless the stage is sign-off. Cells exclude taps.
    P2    placement, L = 16   +18          0            not run    not run   not run   48455  34,292     First synthesis and L
    S1    sign-off, GDS       +33          0            -108 (2)   0         0         57270  34,292     First routed layout
    S2    routed, timing      +32          0            +7         0         0         58265  34,292     First routed layout
+   S3    sign-off PASS       +34          0            +7         0         0         58240  34,292     FIFO grid and sign-off
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
 
 
