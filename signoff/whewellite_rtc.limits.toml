@@ -89,3 +89,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_mpixels_per_s"
 min = 594
+
+# Outline fixed at RTL freeze: 54% utilization of cells, taps and macros at
+# placement, 1.5:1, long side north (die 231.12 x 155.52 um)
+[[goal]]
+figure = "die_area_um2"
+max = 35944
