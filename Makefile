@@ -243,6 +243,39 @@ clock-report-bad: $(RUN)/final.odb
 	    { echo "expected failure $$item not reported"; exit 1; }; done
 	@echo "clock_report rejected the tightened limits as expected"
 
+# Clock arrival per clock, mode and corner for the integration notes, from a
+# routed database and its parasitics
+.PHONY: clock-insertion clock-insertion-bad
+INSERTION_DB      ?= $(RUN)/final.odb
+INSERTION_SPEF    ?= $(basename $(INSERTION_DB)).spef
+INSERTION_CORNERS := slow typical fast
+INSERTION_REPORT   = $(RUN)/reports/clock_insertion.txt
+
+clock-insertion: $(INSERTION_DB)
+	@mkdir -p $(RUN)/logs $(RUN)/reports
+	@rm -f $(INSERTION_REPORT)
+	@for mode in $(MODES); do for corner in $(INSERTION_CORNERS); do \
+	    log=$(RUN)/logs/clock_insertion_$${mode}_$$corner.log; \
+	    env INSERTION_DB=$(INSERTION_DB) INSERTION_SPEF=$(INSERTION_SPEF) INSERTION_MODE=$$mode \
+	        INSERTION_CORNER=$$corner INSERTION_CONSTRAINTS=constraints \
+	        $(LAYOUT_RUN) scripts/clock_insertion.tcl > $$log 2>&1 || failed=1; \
+	    sed -n '/^clock_insertion /,/^end /p' $$log >> $(INSERTION_REPORT); \
+	    grep -q "^end $$mode " $$log || { echo "FAIL $$mode/$$corner report incomplete, see $$log"; failed=1; }; \
+	done; done; cat $(INSERTION_REPORT); exit $${failed:-0}
+
+# The report must fail on constraints that have lost a clock
+clock-insertion-bad: $(INSERTION_DB)
+	@mkdir -p $(RUN)/logs
+	@if env INSERTION_DB=$(INSERTION_DB) INSERTION_SPEF=$(INSERTION_SPEF) INSERTION_MODE=func120 \
+	    INSERTION_CORNER=slow INSERTION_CONSTRAINTS=tests/cases/clock_insertion_bad \
+	    $(LAYOUT_RUN) scripts/clock_insertion.tcl > $(RUN)/logs/clock_insertion_bad.log 2>&1; then \
+	    echo "clock_insertion passed constraints without the ring clock"; exit 1; fi
+	@grep -E '^FAIL' $(RUN)/logs/clock_insertion_bad.log
+	@for item in $$(grep -v '^#' tests/cases/clock_insertion_bad/expected_failures.txt); do \
+	    grep -q "^FAIL $$item " $(RUN)/logs/clock_insertion_bad.log || \
+	    { echo "expected failure $$item not reported"; exit 1; }; done
+	@echo "clock_insertion rejected the constraints without the ring clock as expected"
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
