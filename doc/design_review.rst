@@ -10,11 +10,10 @@ Design Review Findings
 =======
 
 The plan was reviewed before any design work, from the requirements and the
-plan alone, by reviewers who had no part in it. A second review of the plan
-followed, by reading only. Each finding below gives the failing case, its
-severity, the fix now in the specification or the reason for none, and the
-test or run that covers it. Bench runs are named by their plusarg
-(``+test=NAME``).
+plan alone. A second review of the plan followed, by reading only. Each
+finding below gives the failing case, its severity, the fix now in the
+specification or the reason for none, and the test or run that covers it.
+Bench runs are named by their plusarg (``+test=NAME``).
 
 2 First review
 ==============
@@ -27,40 +26,40 @@ The first review's findings are listed in the table below.
    Id     Failing case                                       Severity  Fix                                                   Covered by
    =====  =================================================  ========  ====================================================  =========================================
    DR-1   The pipeline advanced only with a pixel in the     high      A valid bit per stage, bubbles when the ingress       bench workload and throughput: the last
-          ingress FIFO, so the last pixels of every line              FIFO is empty, stalls only at the front; width a      pair of each line and frame leaves at the
-          and frame froze in the stages and the frame's               multiple of 16 so each line ends on a whole block     delay; every state beat checked
-          last blocks were never written                                                                                    
-   DR-2   A registered AXI READY repeats or drops a           high      Forward register slices on AR, AW and W loading on    bench axi_ready (READY high, and toggling
-          transfer                                                    raw READY or not VALID, with multiplexer enables      every cycle) with a protocol checker on
-                                                                                                                            every channel; READY-to-enable paths in
-                                                                                                                            each placed run's timing report
-   DR-3   A FIFO pointer advanced one cycle before the        high      Each Gray pointer counts a write or read from the     tests/fifo unit bench at the empty and
-          macro wrote, so the other side could read a                 edge at which the macro performs it                   full boundary at both clock ratios, with
-          stale word                                                                                                        the faulty variant shown to fail; bench
-                                                                                                                            fifo (OUT_DELAY 32 and 127)
-   DR-4   Eight rows served y-3 to y+4, so the next row       high      Reach of three rows either side of the base row;      bench warp and axi_latency (read latency
-          could only be fetched after the line ended and              the eighth slot takes the next line's row a whole     at the specification's bound)
-          a large warp overflowed the ingress FIFO                    line ahead; the tolerated read latency is stated
-   DR-5   A reset of one domain left the other end of its     high      Each reset is carried into every domain sharing a     bench resets and reset_sweep
-          crossings live                                              crossing; both ends clear together
-   DR-6   In shift mode the pixel mux followed its select,    high      scan_mode forces the mux to the 120 Hz branch; the    scan shift simulation (make scan-sim):
-          a scan flop, and lost pixel clock pulses                    mux's flops are off the chains                        every chain flushed, pixel clock equal
-                                                                                                                            to scan_clk on every cycle
-   DR-7   A frame start between warp writes tore the warp;    medium    COMMIT applies the shadowed set as a whole; table     bench ring (COMMIT across a frame start
-          table writes in mid-frame had no stated outcome             writes are live, with the outcome stated              with and without COMMIT; table reload in
-                                                                                                                            mid-frame checked pixel by pixel)
-   DR-8   A REFRESH write moved the pixel clock in            medium    A pixel-domain register loads the committed select    bench switch; switch simulation (make
-          mid-frame                                                   only between frames                                   switch-sim) with the mux phase check, on
-                                                                                                                            the RTL and on a netlist
-   DR-9   Hold buffering exceeds the budget                   medium    6,000 cells budgeted; macro input registers beside    placed and routed runs report hold
-                                                                      the pins on the macro's clock branch                  buffers by cause in runs/
-   DR-10  The decoder estimate was short                      medium    Budget of 15,000 cells at L = 16 and 7,500 at         first synthesis cell count per unit in
-                                                                      L = 8; synthesis sets BLOCK_PIXELS                    runs/
-   DR-11  The cells key allows three times the planned        medium    Not adopted: the key is a ceiling against synthesis   placed cell count in the README's target
-          netlist                                                     variation; the planned size is tracked separately     table for every run
-   DR-12  The throughput figure measures the testbench's      medium    The workload figure counts only matched pixels over   bench workload and throughput
-          clock                                                       active time; a separate run at 1000 Mpixel/s
-                                                                      shows the core rate
+          ingress FIFO, so the last pixels of every line               FIFO is empty, stalls only at the front; width a      pair of each line and frame leaves at the
+          and frame froze in the stages and the frame's                multiple of 16 so each line ends on a whole block     delay; every state beat checked
+          last blocks were never written
+   DR-2   A registered AXI READY repeats or drops a          high      Forward register slices on AR, AW and W loading on    bench axi_ready (READY high, and toggling
+          transfer                                                     raw READY or not VALID, with multiplexer enables      every cycle) with a protocol checker on
+                                                                                                                             every channel; READY-to-enable paths in
+                                                                                                                             each placed run's timing report
+   DR-3   A FIFO pointer advanced one cycle before the       high      Each Gray pointer counts a write or read from the     tests/fifo unit bench at the empty and
+          macro wrote, so the other side could read a                  edge at which the macro performs it                   full boundary at both clock ratios, with
+          stale word                                                                                                         the faulty variant shown to fail; bench
+                                                                                                                             fifo (OUT_DELAY 32 and 127)
+   DR-4   Eight rows served y-3 to y+4, so the next row      high      Reach of three rows either side of the base row;      bench warp and axi_latency (read latency
+          could only be fetched after the line ended and               the eighth slot takes the next line's row a whole     at the specification's bound)
+          a large warp overflowed the ingress FIFO                     line ahead; the tolerated read latency is stated
+   DR-5   A reset of one domain left the other end of its    high      Each reset is carried into every domain sharing a     bench resets and reset_sweep
+          crossings live                                               crossing; both ends clear together
+   DR-6   In shift mode the pixel mux followed its select,   high      scan_mode forces the mux to the 120 Hz branch; the    scan shift simulation (make scan-sim):
+          a scan flop, and lost pixel clock pulses                     mux's flops are off the chains                        every chain flushed, pixel clock equal
+                                                                                                                             to scan_clk on every cycle
+   DR-7   A frame start between warp writes tore the warp;   medium    COMMIT applies the shadowed set as a whole; table     bench ring (COMMIT across a frame start
+          table writes in mid-frame had no stated outcome              writes are live, with the outcome stated              with and without COMMIT; table reload in
+                                                                                                                             mid-frame checked pixel by pixel)
+   DR-8   A REFRESH write moved the pixel clock in           medium    A pixel-domain register loads the committed select    bench switch; switch simulation (make
+          mid-frame                                                    only between frames                                   switch-sim) with the mux phase check, on
+                                                                                                                             the RTL and on a netlist
+   DR-9   Hold buffering exceeds the budget                  medium    6,000 cells budgeted; macro input registers beside    placed and routed runs report hold
+                                                                       the pins on the macro's clock branch                  buffers by cause in runs/
+   DR-10  The decoder estimate was short                     medium    Budget of 15,000 cells at L = 16 and 7,500 at         first synthesis cell count per unit in
+                                                                       L = 8; synthesis sets BLOCK_PIXELS                    runs/
+   DR-11  The cells key allows three times the planned       medium    Not adopted: the key is a ceiling against synthesis   placed cell count of every run in the
+          netlist                                                      variation; the planned size is tracked separately     table of runs
+   DR-12  The throughput figure measures the testbench's     medium    The workload figure counts only matched pixels over   bench workload and throughput
+          clock                                                        active time; a separate run at 1000 Mpixel/s
+                                                                       shows the core rate
    =====  =================================================  ========  ====================================================  =========================================
 
 3 Second review
@@ -75,19 +74,19 @@ the specification before the RTL was written.
    Id     Failing case                                       Severity  Fix                                                   Covered by
    =====  =================================================  ========  ====================================================  =========================================
    SR-1   The window followed the output row, so a pure      high      The window's base row is the warped row at the        bench warp (vertical shift of ten rows)
-          vertical shift of ten rows was clamped eight                middle of each line; only positions beyond three
-          rows away                                                   rows from it are clamped
+          vertical shift of ten rows was clamped eight                 middle of each line; only positions beyond three
+          rows away                                                    rows from it are clamped
    SR-2   A pixel reset alone cleared or stalled an AXI      high      The AXI master takes only the core reset; after a     bench resets (pixel reset with reads and
-          master whose interconnect stayed live                       pixel reset it completes accepted writes, discards    writes open)
-                                                                      old read data and waits until nothing is
-                                                                      outstanding
+          master whose interconnect stayed live                        pixel reset it completes accepted writes, discards    writes open)
+                                                                       old read data and waits until nothing is
+                                                                       outstanding
    SR-3   A write stall of about 0.3 us filled the write     high      A full write buffer drops the frame's remaining       bench write_stall
-          buffer, stalled the pixels and overflowed the               state beats and sets STATE_DROPPED; the next frame
-          ingress FIFO                                                uses its target; pixels never wait for writes
+          buffer, stalled the pixels and overflowed the                state beats and sets STATE_DROPPED; the next frame
+          ingress FIFO                                                 uses its target; pixels never wait for writes
    SR-4   A COMMIT near frame start was taken by the core    high      The pixel domain alone takes a committed set,         bench ring and reset_sweep (COMMIT swept
-          but not by the pixel domain, and a second COMMIT            between frames, and the core copies the pixel         across the frame start)
-          could change the set while it was copied                    domain's set at the frame start; a second COMMIT
-                                                                      waits for the acknowledgement
-   SR-5   After a ring reset the block wrote state to         high      ENABLE, 0 after reset and set through COMMIT; while   bench disabled
-          default addresses                                           0 pixels pass unchanged and no AXI request is made
+          but not by the pixel domain, and a second COMMIT             between frames, and the core copies the pixel         across the frame start)
+          could change the set while it was copied                     domain's set at the frame start; a second COMMIT
+                                                                       waits for the acknowledgement
+   SR-5   After a ring reset the block wrote state to        high      ENABLE, 0 after reset and set through COMMIT; while   bench disabled
+          default addresses                                            0 pixels pass unchanged and no AXI request is made
    =====  =================================================  ========  ====================================================  =========================================

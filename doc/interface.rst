@@ -76,18 +76,18 @@ loaded with 5 fF.
 
 .. table:: Port timing
 
-   ================  ============  ======================  =========
-   Ports             Side          Budget                  Clock
-   ================  ============  ======================  =========
-   axi_*             north         in and out 0.65 ns      core_clk
-   pixin_*           west          input 45% of period     pixel
-   pixout_*          east          output 40% of period    pixel
-   fs_*              south         in and out 50%          pixel
-   ring_in_*         south         input 50%               ring_clk
-   ring_out_*        south         output 50%              ring_clk
+   ================  ============  ========================  =========
+   Ports             Side          Budget                    Clock
+   ================  ============  ========================  =========
+   axi_*             north         in and out 0.65 ns        core_clk
+   pixin_*           west          input 45% of period       pixel
+   pixout_*          east          output 40% of period      pixel
+   fs_*              south         in and out 50%            pixel
+   ring_in_*         south         input 50%                 ring_clk
+   ring_out_*        south         output 50%                ring_clk
    rst_*_n           south         1 ns to the synchronizer
-   scan_*            south         in and out 50%          scan_clk
-   ================  ============  ======================  =========
+   scan_*            south         in and out 50%            scan_clk
+   ================  ============  ========================  =========
 
 AR and R pins lie on the north-west half and AW, W and B on the north-east
 half, in bit order.
@@ -137,15 +137,15 @@ The ring carries packets of bytes. A packet is a run of cycles with
 
 .. table:: Packet bytes
 
-   ======  ========  ===========================================================
+   ======  ========  ====================================================================
    Byte    Name      Content
-   ======  ========  ===========================================================
+   ======  ========  ====================================================================
    0       HOP       hop count
    1       CMD       bit 7 DONE, bits [1:0]: 1 write, 2 read, other bits passed unchanged
    2       ADDR_HI   register address [15:8]
    3       ADDR_LO   register address [7:0]
    4 ..    DATA      one or more data bytes, for addresses ADDR, ADDR + 1, ...
-   ======  ========  ===========================================================
+   ======  ========  ====================================================================
 
 Every node forwards every byte one ring_clk cycle later. A node forwards a
 HOP other than 0 as HOP - 1, and HOP = 0 unchanged. A node that receives
@@ -183,9 +183,9 @@ field's width read as 0. "Shadow" registers take effect only through COMMIT
 
 .. table:: Register map
 
-   ===============  ==============  ======  ===========  =====================================
+   ===============  ==============  ======  ===========  =======================================
    Address          Name            Access  Reset        Content
-   ===============  ==============  ======  ===========  =====================================
+   ===============  ==============  ======  ===========  =======================================
    0x0000           ID              R       0x57         block identifier
    0x0001           VERSION         R       0x01
    0x0002           STATUS          R/W1C   0x00         sticky event flags (section 4.2)
@@ -209,7 +209,7 @@ field's width read as 0. "Shadow" registers take effect only through COMMIT
    0x0100           TABLE_SELECT    RW      0            colour: 0 blue, 1 green, 2 red
    0x0101           TABLE_ADDR      RW      0            table word address {i, j}
    0x0110..0x011F   TABLE_DATA      RW      0            staged table word, byte 0 first
-   ===============  ==============  ======  ===========  =====================================
+   ===============  ==============  ======  ===========  =======================================
 
 A write to TABLE_DATA byte 15 (0x011F) launches the write of the staged word
 to table TABLE_SELECT at TABLE_ADDR and then increments TABLE_ADDR (modulo
@@ -224,9 +224,9 @@ not supported.
 
 .. table:: STATUS bits
 
-   ===  =================  ============================================================
+   ===  =================  ===============================================================
    Bit  Name               Set when
-   ===  =================  ============================================================
+   ===  =================  ===============================================================
    0    AXI_READ_ERROR     a read beat has RRESP other than OKAY
    1    AXI_WRITE_ERROR    a write response has BRESP other than OKAY
    2    STATE_DROPPED      a state beat found the write buffer full
@@ -235,7 +235,7 @@ not supported.
    5    SYNC_ERROR         a vsync rise came while the pixel domain was not between frames
    6    TABLE_OVERRUN      a table word was launched while the previous one was in flight
    7    RING_ERROR         a packet addressed no register, or wrote a read-only register
-   ===  =================  ============================================================
+   ===  =================  ===============================================================
 
 Writing 1 to a bit clears it. An event and a clearing write in the same cycle
 leave the bit set. Events that the core or pixel domain report while the ring

@@ -339,15 +339,15 @@ width K depends on L.
 
 .. table:: Block layout
 
-   ===================  ===========================  ====  ====  ====
-   Field                Bits                         L=8   L=16  L=32
-   ===================  ===========================  ====  ====  ====
-   Code width K                                      1     2     2
-   Anchor pixel         [23:0]                       24    24    24
-   Shift s_c            [24+3c+2 : 24+3c]            9     9     9
-   Code of pixel k, c   33 + K*(3*(k-1) + c), K bits 21    90    186
-   Unused, zero         rest                         10    5     37
-   ===================  ===========================  ====  ====  ====
+   ===================  ============================  ====  ====  ====
+   Field                Bits                          L=8   L=16  L=32
+   ===================  ============================  ====  ====  ====
+   Code width K                                       1     2     2
+   Anchor pixel         [23:0]                        24    24    24
+   Shift s_c            [24+3c+2 : 24+3c]             9     9     9
+   Code of pixel k, c   33 + K*(3*(k-1) + c), K bits  21    90    186
+   Unused, zero         rest                          10    5     37
+   ===================  ============================  ====  ====  ====
 
 Pixel k runs from 1 to L - 1. The anchor is pixel 0, stored raw, with colour c
 in bits [8c+7:8c].
@@ -428,17 +428,17 @@ The table below gives the clocks. Each source port carries the clock's name.
 
 .. table:: Clocks
 
-   ==========  =========  ===========  ==========================================
-   Clock       Frequency  Period (ns)  Registers
-   ==========  =========  ===========  ==========================================
-   core_clk    1000 MHz   1.000        AXI, fetcher, window, sampler, decoder,
-                                       tables, interpolator, encoder, FIFO core
-                                       sides
-   pix_120     297 MHz    3.367        pixel domain in 120 Hz mode
-   pix_90      222.75 MHz 4.4893       pixel domain in 90 Hz mode
-   ring_clk    50 MHz     20.0         ring node and register file
-   scan_clk    100 MHz    10.0         every register, in shift mode only
-   ==========  =========  ===========  ==========================================
+   ==========  ==========  ===========  ==========================================
+   Clock       Frequency   Period (ns)  Registers
+   ==========  ==========  ===========  ==========================================
+   core_clk    1000 MHz    1.000        AXI, fetcher, window, sampler, decoder,
+                                        tables, interpolator, encoder, FIFO core
+                                        sides
+   pix_120     297 MHz     3.367        pixel domain in 120 Hz mode
+   pix_90      222.75 MHz  4.4893       pixel domain in 90 Hz mode
+   ring_clk    50 MHz      20.0         ring node and register file
+   scan_clk    100 MHz     10.0         every register, in shift mode only
+   ==========  ==========  ===========  ==========================================
 
 Each of core_clk, pix_120, pix_90 and ring_clk passes a test clock mux that
 selects scan_clk when ``scan_mode`` is 1. The two pixel branches then meet in
@@ -477,13 +477,13 @@ Three modes are timed.
 
 .. table:: Modes
 
-   ========  =======================================  ===============================
+   ========  =======================================  ===================================
    Mode      Case analysis                            Clocks defined
-   ========  =======================================  ===============================
+   ========  =======================================  ===================================
    func120   scan_mode 0, scan_en 0, mux passes 120   core_clk, pix_120, pix_90, ring_clk
    func90    scan_mode 0, scan_en 0, mux passes 90    core_clk, pix_120, pix_90, ring_clk
    shift     scan_mode 1, scan_en 1                   scan_clk
-   ========  =======================================  ===============================
+   ========  =======================================  ===================================
 
 8.5 Resets
 ----------
@@ -509,14 +509,17 @@ bypasses the synchronizers.
                 buffer and discards the data of every read issued before the
                 reset. The next frame's first read waits until no read or
                 write is outstanding.
-   rst_ring_n   The register file returns to its defaults, and so does the
-                pixel domain's copy of the configuration. A table write in
-                flight is lost. The frame in progress continues with the copy
-                that the core and pixel domains hold.
+   rst_ring_n   The register file returns to its defaults. A table write in
+                flight is lost. The core and pixel domains keep the
+                configuration that they hold and run on it until the next
+                COMMIT is taken.
    ===========  ===============================================================
 
-A core or pixel reset keeps the configuration and the refresh select, so the
-pixel clock does not change. Processing restarts with the next accepted frame.
+A reset of one domain alone keeps the pixel domain's configuration and the
+refresh select, so the pixel clock does not change. Both return to their
+defaults only while ``rst_ring_n`` is low together with ``rst_pix_n`` or
+``rst_core_n``, as at power-up. After a core or pixel reset, processing
+restarts with the next accepted frame.
 A COMMIT pending when such a reset starts is taken after it ends, at the next
 point between frames. Table contents are never reset.
 
@@ -621,15 +624,15 @@ by 10%. Clock to output is 218 ps; setup and hold are 50 ps.
 
 .. table:: Memories
 
-   ============================  ==================  ===========  =====================
-   Instance                      Macro               Words x bits Contents
-   ============================  ==================  ===========  =====================
-   u_ingress.u_ram               fakeregfile_64x64   64 x 64      input pairs and marks
-   u_egress.u_ram                fakeregfile_64x64   64 x 64      output pairs and marks
-   u_window.u_bank0 to u_bank3   fakeram_256x128     256 x 128    state window
-   u_tables.u_red, u_green,      fakeram_256x128     256 x 128    table cells
+   ============================  ==================  ============  ======================
+   Instance                      Macro               Words x bits  Contents
+   ============================  ==================  ============  ======================
+   u_ingress.u_ram               fakeregfile_64x64   64 x 64       input pairs and marks
+   u_egress.u_ram                fakeregfile_64x64   64 x 64       output pairs and marks
+   u_window.u_bank0 to u_bank3   fakeram_256x128     256 x 128     state window
+   u_tables.u_red, u_green,      fakeram_256x128     256 x 128     table cells
    u_blue
-   ============================  ==================  ===========  =====================
+   ============================  ==================  ============  ======================
 
 A FIFO macro writes one cycle after its request register, so each Gray
 pointer counts a write or a read only from the edge at which the macro
@@ -640,7 +643,8 @@ performs it.
 
 The macros take 10,300 um2. At 48,000 cells and 54% utilization the core is
 about 27,000 um2, 201 x 134 um with the long side north. The outline is fixed
-at RTL freeze from the measured area.
+at RTL freeze from the measured area. The frozen core is 226.80 x 151.20 um,
+and run S3 placed 53.9% of it.
 
 The seven 256 x 128 macros stand in one row flush with the south core edge,
 unrotated or mirrored about the vertical axis so that their pins face 16 um
@@ -674,4 +678,6 @@ for each 64 x 64 macro.
 
 The planned size is 48,000 placed cells. BLOCK_PIXELS sets the decoder's size
 most. The first synthesis counts the cells per unit, and BLOCK_PIXELS is then
-set within 8 to 32 to come nearest the planned size.
+set within 8 to 32 to come nearest the planned size. The first placements gave
+37,040 cells at L = 8 (run P1) and 48,455 at L = 16 (run P2), taps aside, so
+BLOCK_PIXELS is 16.

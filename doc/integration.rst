@@ -1,0 +1,405 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst  Whewellite-RTC notes for chip integration
+.. ---------------------------------------------------------------------------
+
+======================================
+Whewellite-RTC Integration Notes
+======================================
+
+1 Block
+=======
+
+``whewellite_rtc`` is hardened once and placed twice on the display
+processor, one instance per eye. The die is 231.12 x 155.52 um, the outline
+frozen at RTL freeze. Signals are routed on M2 to M7, and M8 and M9 are left
+to the top's supply grid. The block has one supply, five clock inputs and
+three reset inputs. Function, registers and port lists are given in the
+specification (Whewellite-RTC Specification) and the interface specification
+(Whewellite-RTC Interface Specification). These notes give what the top needs
+beyond them and beyond the hand-off views.
+
+The hand-off views are built by ``make handoff`` and are listed below.
+
+.. table:: Hand-off views
+
+   ========================  ===================================================
+   View                      Content
+   ========================  ===================================================
+   GDS, LEF abstract         routed block, pins on M4 (east, west) and M5
+                             (north, south), supply pins on M9
+   Verilog netlist           final netlist without taps and fillers
+   SPEF                      one file per corner, all three from the same
+                             extraction, because the kit has one set of rules
+   SDC                       func120, func90 and shift
+   Liberty                   func120 and func90, each at SS, TT and FF
+   ========================  ===================================================
+
+The Liberty views are written from the constraints without the port driver,
+so their arcs start and end at the pins.
+
+2 Clocks
+========
+
+2.1 Entry pins
+--------------
+
+Each clock enters at one pin. The two refresh clocks share one pixel tree
+behind the glitch-free mux, core_clk and ring_clk have a tree each, and in
+shift mode scan_clk drives every tree through the test clock muxes. core_clk
+enters at the north centre. The refresh clocks, ring_clk and scan_clk enter on
+the south edge near its centre, below the test clock muxes and the
+glitch-free mux, which stand together just north of the macro row. The
+positions below are the pin centres of the S3 layout, from the block's
+lower-left corner, as ``make clock-insertion`` prints them.
+
+.. table:: Clock entry pins (run S3)
+
+   ==========  =====  =====  =========  =========
+   Pin         Side   Layer  x (um)     y (um)
+   ==========  =====  =====  =========  =========
+   core_clk    north  M5     115.548    155.478
+   pix_120     south  M5     130.908      0.042
+   pix_90      south  M5     132.924      0.042
+   ring_clk    south  M5     139.596      0.042
+   scan_clk    south  M5     141.708      0.042
+   ==========  =====  =====  =========  =========
+
+2.2 Insertion
+-------------
+
+The table below gives the clock arrival at the register clock pins and at
+the SRAM clock pins, per clock, mode and corner, from the routed database and
+its parasitics. A sink's arrival is taken midway between its early and late
+arrival, so it carries none of the 5% derates. That arrival, averaged over the
+registers, is the mean clock arrival from which the port budgets count
+(section 4.1). Clock gates are not sinks. The glitch-free mux's own enable
+registers, which run on the falling edge of the raw refresh clocks ahead of
+the tree, are left out. In each refresh mode only the selected refresh clock
+reaches the pixel tree, so the other is not listed. The sinks number 10,611
+registers and 9 SRAM clock pins on core_clk, 984 and 2 on the pixel clock,
+850 and none on ring_clk, and 12,445 and 11 on scan_clk.
+
+The table was produced by ``make clock-insertion`` on the routed database of
+run S3 and is renewed by the same target on a later run.
+
+.. table:: Clock arrival in ps, mean / min / max (run S3, make clock-insertion)
+
+   ========  =======  ======  =======================  =======================
+   Clock     Mode     Corner  Registers                SRAMs
+   ========  =======  ======  =======================  =======================
+   core_clk  func120  SS      265.5 / 253.2 / 277.5    249.0 / 244.9 / 253.4
+   core_clk  func120  TT      198.5 / 188.3 / 212.2    186.6 / 182.6 / 189.6
+   core_clk  func120  FF      161.2 / 152.0 / 176.5    151.8 / 147.7 / 155.6
+   pix_120   func120  SS      277.6 / 272.1 / 282.0    269.4 / 267.6 / 271.2
+   pix_120   func120  TT      204.7 / 201.2 / 209.7    200.7 / 198.7 / 202.8
+   pix_120   func120  FF      163.8 / 159.6 / 169.3    162.1 / 159.9 / 164.2
+   ring_clk  func120  SS      289.3 / 285.1 / 292.4    none
+   ring_clk  func120  TT      213.8 / 210.8 / 216.1    none
+   ring_clk  func120  FF      170.4 / 168.0 / 172.6    none
+   core_clk  func90   SS      265.5 / 253.2 / 277.5    249.0 / 244.9 / 253.4
+   core_clk  func90   TT      198.5 / 188.3 / 212.2    186.6 / 182.6 / 189.6
+   core_clk  func90   FF      161.2 / 152.0 / 176.5    151.8 / 147.7 / 155.6
+   pix_90    func90   SS      275.2 / 269.6 / 279.6    266.9 / 265.1 / 268.8
+   pix_90    func90   TT      202.6 / 199.1 / 207.6    198.6 / 196.6 / 200.7
+   pix_90    func90   FF      161.9 / 157.7 / 167.4    160.1 / 158.0 / 162.3
+   ring_clk  func90   SS      289.3 / 285.1 / 292.4    none
+   ring_clk  func90   TT      213.8 / 210.8 / 216.1    none
+   ring_clk  func90   FF      170.4 / 168.0 / 172.6    none
+   scan_clk  shift    SS      305.5 / 291.5 / 320.2    290.6 / 283.2 / 307.4
+   scan_clk  shift    TT      223.2 / 212.2 / 236.0    212.6 / 206.5 / 224.7
+   scan_clk  shift    FF      176.9 / 167.4 / 191.8    168.7 / 163.0 / 177.8
+   ========  =======  ======  =======================  =======================
+
+The pixel and ring trees are delayed at their roots to the core tree's mean
+arrival, so that scan shift meets hold between the domains. The specification's
+limits on skew and insertion (Whewellite-RTC Specification, section 11.3) are
+held by ``make clock-report`` on the late arrival at SS. Sign-off extracts
+its own parasitics, so its clock arrivals can differ from this table by a few
+picoseconds.
+
+2.3 Refresh switch
+------------------
+
+The refresh rate is changed through the register ring, and the block moves
+its pixel tree between pix_120 and pix_90 only between frames
+(Whewellite-RTC Specification, section 8.2). Both refresh clocks must run
+throughout, because the glitch-free mux needs edges of the old clock to let
+it go and of the new clock to take it. A switch is made as follows:
+
+1. During the last frame at the old rate, write CONTROL with the new
+   REFRESH_90 and the ENABLE that the next frame needs, then write COMMIT.
+   BUSY.COMMIT_PENDING reads 1.
+2. The source sends that frame's last pair on the old clock, then keeps
+   ``pixin_de`` and ``fs_vsync_in`` low and moves its own launch to the new
+   clock.
+3. When the frame's last output pair has left, the block takes the committed
+   set and switches the pixel tree within 4 periods of each clock. The sink
+   takes ``pixout_*`` and ``fs_vsync_out`` on the old clock up to that pair
+   and on the new clock after it. BUSY.COMMIT_PENDING returns to 0 once the
+   set has been taken.
+4. The next vsync rise follows the frame's last input pair by at least
+   OUT_DELAY + 32 pixel clocks, and the first ``pixin_de`` follows the vsync
+   rise by at least T_prefetch (Whewellite-RTC Specification, section 3.2 and
+   section 6.5).
+
+The blank at a switch therefore lasts at least OUT_DELAY periods of the old
+clock and 32 periods of the new one up to the vsync rise, and T_prefetch more
+up to the first ``pixin_de``. At the reset value OUT_DELAY = 64 and a switch
+from 120 Hz to 90 Hz, the first part is 215.5 ns and 143.7 ns, about 0.36 us.
+At W = 2048, T_prefetch is 1.224 us plus the longest write-response and read
+latencies. A CONTROL write without COMMIT never moves the clock, and a COMMIT
+moves it only after the frame in progress has left. In the switch simulation
+of run S3 (``make switch-sim``, on the RTL and on the final netlist) no phase
+of the mux output was shorter than 1.684 ns, and the longest period during a
+switch was 12.526 ns against 31.428 ns for 4 periods of each clock.
+
+3 Resets
+========
+
+``rst_core_n``, ``rst_pix_n`` and ``rst_ring_n`` are active low. Each is
+asserted asynchronously and released through a two-stage synchronizer in
+every domain that it reaches, so a reset ends in a domain at the second
+rising edge of that domain's clock after the input rises (Whewellite-RTC
+Specification, section 8.5). The rules below apply at the top.
+
+.. table:: Reset rules
+
+   ===============================  ===========================================================
+   Case                             Rule or effect
+   ===============================  ===========================================================
+   Any reset input                  low for at least 40 ns, with every functional clock running
+   Power-up                         all three inputs low together, with core_clk, pix_120,
+                                    pix_90 and ring_clk running
+   Release                          in any order
+   Ring with core or pixel reset    refresh select back to 120 Hz, the pixel domain's
+                                    configuration back to its defaults
+   Ring reset alone                 register file back to its defaults, the running
+                                    configuration kept until the next COMMIT
+   Core or pixel reset alone        configuration and refresh select kept
+   Tables                           never reset
+   ``scan_mode`` = 1                synchronizers bypassed, the inputs act directly
+   ===============================  ===========================================================
+
+The refresh select and the pixel domain's copy of the configuration are
+reset only while ``rst_ring_n`` is low together with ``rst_pix_n`` or
+``rst_core_n``. The overlap is taken at the pins, before any synchronizer, so
+a ring reset that overlaps a core or pixel reset even briefly moves the pixel
+tree to pix_120 at once, also in mid-frame. The top must keep such overlaps
+to power-up, or stop the video first. Both refresh clocks must run during the
+power-up reset, because the glitch-free mux has no reset of its own and
+settles from the falling edges of each.
+
+After power-up, the three tables are loaded over the ring, and the whole
+configuration (W, H, OUT_DELAY, warp, schedule, STATE_BASE0, STATE_BASE1 and
+CONTROL) is written and committed. A ring reset alone later in operation
+leaves the core and pixel domains running on the set that they hold, but it
+returns every shadow register to its defaults, so the whole configuration must
+be written again before the next COMMIT. The reset simulation of run S3
+(``make reset-sim``, RTL and final netlist) held all three resets for 100 ns
+from an unknown state. Every control output was known from 60 ns after
+assertion, when the check starts, to the end of the run 4 us after release.
+
+4 Ports
+=======
+
+4.1 Budgets
+-----------
+
+The budgets below are the time outside the block, counted from the mean
+clock arrival at the block's registers (section 2.2). An input must reach its
+pin no later than its budget after that arrival, and must not change before
+it. An output is valid at its pin its budget before the next such arrival,
+and holds until that arrival. Sign-off assumes every input driven by
+BUFx4_ASAP7_75t_R and every output loaded with 5 fF. Each signal port has a
+buffer of its own inside the block. A weaker driver or a heavier load at the
+top uses part of the outside budget.
+
+.. table:: Outside budgets in ns
+
+   =========================================  ==========  ==========  ==========
+   Ports                                      Clock       func120     func90
+   =========================================  ==========  ==========  ==========
+   ``axi_*``, inputs and outputs              core_clk    0.650       0.650
+   ``pixin_*``                                pixel       1.515       2.020
+   ``pixout_*``                               pixel       1.347       1.796
+   ``fs_vsync_in`` and ``fs_vsync_out``       pixel       1.684       2.245
+   ``ring_in_*`` and ``ring_out_*``           ring_clk    10.000      10.000
+   ``scan_in`` and ``scan_out`` bits 0 to 13  core_clk    0.500       0.500
+   ``scan_in`` and ``scan_out`` bit 14        pixel       1.684       2.245
+   ``scan_in`` and ``scan_out`` bit 15        ring_clk    10.000      10.000
+   =========================================  ==========  ==========  ==========
+
+In shift mode every input other than the clocks, ``scan_mode``, ``scan_en``
+and the resets, and every output, has 5.000 ns on scan_clk. The reset inputs
+are not timed to a clock. Inside the block they reach their synchronizers
+within 1 ns of the pins. The budgets follow the port timing of the interface
+specification (Whewellite-RTC Interface Specification, section 1) and the
+constraints, given here in ns for both refresh modes.
+
+4.2 AXI4 profile
+----------------
+
+The AXI4 port is a master on core_clk with the profile below
+(Whewellite-RTC Interface Specification, section 2).
+
+.. table:: AXI4 profile
+
+   ========================  ======================================================
+   Item                      Value
+   ========================  ======================================================
+   ARESETn                   ``rst_core_n``
+   ID                        0 on AR and AW. RID and BID are not read, so
+                             responses must return in order.
+   Reads                     INCR, 16-byte beats, 1 to 16 beats, never across 4 KB
+   Writes                    one beat each (AWLEN 0), INCR, 16 bytes, all strobes,
+                             AWVALID and WVALID raised in the same cycle
+   Outstanding reads         16 bursts at most
+   Outstanding writes        511 writes awaiting BRESP at most, 4 beats buffered
+                             inside the block
+   BREADY                    high whenever the core is out of reset
+   Missing signals           no lock, cache, protection, QoS, region or user
+                             signals, so the top drives them for the state buffers
+   ========================  ======================================================
+
+The block makes no AXI request while ENABLE is 0, as it is after power-up. The read latency must stay within the specification's bound so
+that no line waits for the window (Whewellite-RTC Specification, section 6.5).
+The encoder writes one beat per 16 pixels, at most one every 16 core cycles,
+into a buffer of four beats. If AW or W stalls long enough for the buffer to
+fill, the rest of the frame's state is dropped and the next frame uses its
+target as state (Whewellite-RTC Specification, section 7.4).
+
+4.3 State buffers of the two eyes
+---------------------------------
+
+Each instance reads one state buffer and writes the other in every frame, and
+swaps them at the next. A buffer is W x H bytes, 4 MiB at 2048 x 2048. Both
+instances come out of reset with STATE_BASE0 = 0x0000_0000 and
+STATE_BASE1 = 0x0040_0000, so software must give the two eyes four distinct
+buffers that do not overlap, each 16-byte aligned, before it sets ENABLE. With
+a pose whose base row moves one row per line, each frame reads and writes
+W x H bytes, about 503 MB/s each way per eye at 2048 x 2048 and 120 Hz.
+
+The two instances sit on one register ring. A packet reaches an instance by
+its hop count, so neither instance needs a strap (Whewellite-RTC Interface
+Specification, section 3.1).
+
+5 Scan
+======
+
+Full scan has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, none crossing
+a domain. The reset synchronizers and the glitch-free mux's registers are not
+on the chains. ``scan_mode`` is held at 1 for the whole test. It makes every
+test clock mux pass scan_clk, forces the pixel mux to its 120 Hz input and
+bypasses the reset synchronizers. ``scan_en`` = 1 shifts. Every register then
+runs on scan_clk, 100 MHz, and the resets must be held high while the chains
+shift. The scan flops have only an inverted output, so the polarity of a
+chain follows from its stitching and is given per build.
+
+The chains of run S3 are listed below, from the stitching stage's chain
+table and the scan simulation (``make scan-sim`` on the final netlist).
+
+.. table:: Scan chains (run S3)
+
+   =====  ======  ======  =============
+   Chain  Domain  Length  Polarity
+   =====  ======  ======  =============
+   0      core    758     non-inverting
+   1      core    757     inverting
+   2      core    758     non-inverting
+   3      core    757     inverting
+   4      core    758     non-inverting
+   5      core    757     inverting
+   6      core    771     inverting
+   7      core    744     non-inverting
+   8      core    758     non-inverting
+   9      core    764     non-inverting
+   10     core    751     inverting
+   11     core    757     inverting
+   12     core    758     non-inverting
+   13     core    757     inverting
+   14     pixel   976     non-inverting
+   15     ring    844     non-inverting
+   =====  ======  ======  =============
+
+The chains hold 12,425 registers. The scan simulation of run S3 shifted every
+chain through and found the pixel clock equal to scan_clk at every sample.
+Capture (``scan_mode`` = 1, ``scan_en`` = 0) is not a timed mode, so capture
+timing at scan_clk has not been analysed.
+
+6 Power
+=======
+
+6.1 Supply pins and grid
+------------------------
+
+The block has one supply, VDD and VSS. Its pins are the M9 straps of its grid,
+and the top's M8 and M9 straps must lie on the block's. Both layers have
+1.6 um straps at a pitch of 21.6 um per net, 2.0 um from the core edge for
+VSS and 10.8 um further for VDD. M8 runs east to west and M9 north to south.
+The positions below are strap centres from the block's lower-left corner in
+its own orientation. A mirrored placement moves them.
+
+.. table:: Top grid over the block
+
+   =====  ======================  =====  =====================================
+   Layer  Direction               Net    Strap centres (um)
+   =====  ======================  =====  =====================================
+   M8     east to west            VSS    y = 4.16 + 21.6 k, k = 0 to 6
+   M8     east to west            VDD    y = 14.96 + 21.6 k, k = 0 to 6
+   M9     north to south (pins)   VSS    x = 4.16 + 21.6 k, k = 0 to 10
+   M9     north to south (pins)   VDD    x = 14.96 + 21.6 k, k = 0 to 9
+   =====  ======================  =====  =====================================
+
+The M9 pins run from y = 2.151 um to 153.369 um. Below M8 the block has
+straps on M5, M6 and M7 and rails on M1 and M2 (Whewellite-RTC
+Specification, section 11.4).
+
+6.2 Static drop
+---------------
+
+Sign-off of run S3 found a static drop of 1.68% (11.8 mV) on VDD and 1.37%
+(9.6 mV) on VSS, both worst at the egress FIFO macro at the east edge,
+against the limit of 2% per rail. The figure is an estimate resting on these
+assumptions:
+
+- static analysis only, at TT and 0.7 V,
+- 58.5 mW in all, from the workload bench run in func120 on the final
+  netlist, without cell delays and without glitches,
+- each SRAM at its typical Liberty power for that activity plus the
+  specification's figure (2.5 mW per 256 x 128 macro, 0.8 mW per 64 x 64
+  macro), which is added on top,
+- ideal sources on the M9 pin shapes, 10 for VDD and 11 for VSS.
+
+The top's own drop from its bumps to these pins adds to the block's, so the
+chip's budget must be shared out between the two levels.
+
+7 Timing views and what was not analysed
+========================================
+
+The SRAMs have typical Liberty views only. Every timing run of the block,
+sign-off and the hand-off views included, uses the typical view at SS, TT and
+FF alike and derates the macros' cell delays by 10% either way instead of 5%
+(Whewellite-RTC Specification, section 11.1). Paths through the SRAMs in the
+hand-off Liberty views, and every slack and arrival that rests on them, are
+therefore estimates.
+
+The analyses below were not run in sign-off, and the top must cover them
+where it needs them.
+
+.. table:: Not analysed
+
+   ==========================  ========================================================
+   Analysis                    State
+   ==========================  ========================================================
+   Crosstalk                   Not analysed. Timing used extracted parasitics with no
+                               delay change from switching neighbours and no glitch
+                               noise. From the clock tree on, the layout flow's repair
+                               left crosstalk out as well.
+   Electromigration            Not analysed. The static drop run writes each supply
+                               segment's current, but no current-density limit was
+                               applied to supply, clock or signal wires.
+   Dynamic drop                Not analysed. Only the static drop was computed, and
+                               the block holds no decoupling cells.
+   Scan capture timing         Not analysed (section 5).
+   Hand-off Liberty views      Written, not checked against the block's own timing.
+   ==========================  ========================================================
