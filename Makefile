@@ -347,6 +347,60 @@ clean:
 	rm -rf $(RUN)
 
 # ------------------------------------------------------------------------------
+# Timer correlation
+# ------------------------------------------------------------------------------
+# The flow's timer on one routed layout, under each timer setting, against
+# the sign-off's setup and hold of the same layout. A setting names the hook
+# sourced after the constraints.
+.PHONY: timer-compare timer-compare-bad
+TIMER_DB       ?= $(RUN)/final.odb
+TIMER_SIGNOFF  ?= $(SIGNOFF_OUT)
+TIMER_OUT      ?= $(RUN)/timer
+TIMER_SETTINGS ?= off placed plain placement
+TIMER_MODES    ?= $(MODES)
+TIMER_CORNERS  ?= SS TT FF
+TIMER_THREADS  ?= 4
+TIMER_WORST    ?= 100
+TIMER_HOOK_off       = $(ROUTE_HOOK)
+TIMER_HOOK_placed    = tools/timer_aim_placed.tcl
+TIMER_HOOK_plain     = tools/timer_aim_plain.tcl
+TIMER_HOOK_placement = $(LAYOUT_HOOK)
+TIMER_MARGINS   = $(shell echo 'source flow/settings.tcl; puts "$$route_setup_margin $$route_hold_margin"' | tclsh)
+TIMER_TABLES    = $(foreach setting,$(TIMER_SETTINGS),$(foreach mode,$(TIMER_MODES),\
+                  $(foreach corner,$(TIMER_CORNERS),$(TIMER_OUT)/$(setting)/$(mode)_$(corner).tsv)))
+
+# One table: the mode and corner come from the file name (func120_SS.tsv)
+define timer_table
+$(TIMER_OUT)/$(1)/%.tsv: $(TIMER_DB) scripts/timer_compare.tcl $(FLOW_COMMON) $(SDC_FILES) $(TIMER_HOOK_$(1))
+	@mkdir -p $$(@D)
+	@env TIMER_DB=$(TIMER_DB) TIMER_MODE=$$(word 1,$$(subst _, ,$$*)) TIMER_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	    TIMER_HOOK=$(TIMER_HOOK_$(1)) TIMER_OUT=$$@ THREADS=$(TIMER_THREADS) \
+	    $(LAYOUT_RUN) scripts/timer_compare.tcl > $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); exit 1; }
+	@grep '^timer_compare:' $$(@:.tsv=.log)
+endef
+$(foreach setting,$(TIMER_SETTINGS),$(eval $(call timer_table,$(setting))))
+
+timer-compare: $(TIMER_TABLES) scripts/timer_compare.py
+	python3 scripts/timer_compare.py --signoff $(TIMER_SIGNOFF)/timing --flow $(TIMER_OUT) \
+	    --settings "$(TIMER_SETTINGS)" --modes "$(TIMER_MODES)" --corners "$(TIMER_CORNERS)" \
+	    --worst $(TIMER_WORST) --setup-margin $(word 1,$(TIMER_MARGINS)) --hold-margin $(word 2,$(TIMER_MARGINS)) \
+	    > $(TIMER_OUT)/comparison.txt; status=$$?; cat $(TIMER_OUT)/comparison.txt; exit $$status
+
+# The comparer must refuse a sign-off folder with a missing report section
+# and tables with unparsed lines
+timer-compare-bad:
+	@mkdir -p $(RUN)/logs
+	@if python3 scripts/timer_compare.py --signoff tests/cases/timer_bad/signoff --flow tests/cases/timer_bad/flow \
+	    --settings off --modes func120 --corners SS --worst 3 --setup-margin 10 --hold-margin 4 \
+	    > $(RUN)/logs/timer_compare_bad.log 2>&1; then \
+	    echo "timer_compare passed broken tables"; exit 1; fi
+	@grep -E '^FAIL' $(RUN)/logs/timer_compare_bad.log
+	@grep -v '^#' tests/cases/timer_bad/expected_failures.txt | while read -r item; do \
+	    grep -qF "$$item" $(RUN)/logs/timer_compare_bad.log || \
+	    { echo "expected failure '$$item' not reported"; exit 1; }; done
+	@echo "timer_compare rejected the broken tables as expected"
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 .PHONY: test ci
