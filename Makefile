@@ -187,12 +187,15 @@ routed-picture: $(RUN)/reports/routed.png
 # Hand-off views
 # ------------------------------------------------------------------------------
 # Abstract, netlist, GDS, SPEF and SDC in one session; each timing view in a
-# session of its own with one corner loaded, from constraints without the
-# port driver, whose delay would otherwise count into every arc.
+# session of its own with one corner loaded. Views and hand-off SDC are read
+# from constraints without the port driver, whose delay would otherwise count
+# into every arc, and without the output load, which belongs to the top.
 HANDOFF      := $(RUN)/handoff
 VIEW_MODES   := func120 func90
 VIEW_CORNERS := slow typical fast
-VIEW_LIBS     = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_NAMES    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_LIBS     = $(foreach view,$(VIEW_NAMES),$(HANDOFF)/$(DESIGN)_$(view).lib)
+VIEW_SDC      = $(HANDOFF)/view_constraints/func120.sdc
 HANDOFF_SDC   = $(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 
 $(HANDOFF)/$(DESIGN).lef: $(RUN)/final.odb $(RUN)/final.gds flow/handoff.tcl $(LAYOUT_COMMON)
@@ -200,16 +203,16 @@ $(HANDOFF)/$(DESIGN).lef: $(RUN)/final.odb $(RUN)/final.gds flow/handoff.tcl $(L
 	$(call layout_stage,handoff)
 	cp $(RUN)/final.gds $(HANDOFF)/$(DESIGN).gds
 
-$(HANDOFF)/$(DESIGN)_%.sdc: $(RUN)/final.odb flow/handoff_sdc.tcl $(SDC_FILES) $(LAYOUT_COMMON)
+$(HANDOFF)/$(DESIGN)_%.sdc: $(RUN)/final.odb $(VIEW_SDC) flow/handoff_sdc.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(HANDOFF)
-	env HANDOFF_MODE=$* $(LAYOUT_RUN) flow/handoff_sdc.tcl > $(RUN)/logs/handoff_sdc_$*.log 2>&1 \
-	    || { tail -20 $(RUN)/logs/handoff_sdc_$*.log; exit 1; }
+	env HANDOFF_MODE=$* VIEW_SDC_DIR=$(HANDOFF)/view_constraints $(LAYOUT_RUN) flow/handoff_sdc.tcl \
+	    > $(RUN)/logs/handoff_sdc_$*.log 2>&1 || { tail -20 $(RUN)/logs/handoff_sdc_$*.log; exit 1; }
 
-$(HANDOFF)/view_constraints/func120.sdc: $(SDC_FILES)
+$(VIEW_SDC): $(SDC_FILES)
 	@rm -rf $(@D) && mkdir -p $(@D)
-	for file in $(SDC_FILES); do sed -e '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	for file in $(SDC_FILES); do sed -e '/set_driving_cell/d' -e '/set_load/d' $$file > $(@D)/$$(basename $$file); done
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(RUN)/final.odb $(HANDOFF)/view_constraints/func120.sdc flow/timing_view.tcl $(LAYOUT_COMMON)
+$(HANDOFF)/$(DESIGN)_%.lib: $(RUN)/final.odb $(VIEW_SDC) flow/timing_view.tcl $(LAYOUT_COMMON)
 	@echo "view $*"
 	@/usr/bin/time -f 'view $*: %e s wall, %M KB peak' -o $(RUN)/logs/view_$*.time \
 	    env VIEW=$* VIEW_SDC_DIR=$(HANDOFF)/view_constraints VIEW_LIB=$@ \
@@ -217,6 +220,85 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(RUN)/final.odb $(HANDOFF)/view_constraints/func120
 	@cat $(RUN)/logs/view_$*.time
 
 handoff: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SDC) $(VIEW_LIBS)
+
+# The abstract and timing views for the committed folder views/, as the
+# sign-off configuration's [[rebuilt]] entries compare them
+views: $(HANDOFF)/$(DESIGN).lef $(VIEW_LIBS)
+	@mkdir -p views
+	cp $^ views/
+
+# ------------------------------------------------------------------------------
+# Checks of the hand-off views
+# ------------------------------------------------------------------------------
+# Abstract against the final DEF; each timing view in a wrapper with the
+# block's budgets against the routed block's own port timing in the same
+# mode and corner; each mode's SDC against the block's constraints.
+.PHONY: views check-views check-views-bad check-lef check-liberty check-handoff-sdc
+VIEW_CHECK   := $(RUN)/view_check
+VIEW_REPORTS  = $(foreach view,$(VIEW_NAMES),$(VIEW_CHECK)/block_$(view).rpt)
+
+# Prints the verdicts of log $(1) and fails unless every item of $(2) failed
+define expect_failures
+	@grep -E '^FAIL' $(1) || true
+	@for item in $$(grep -v '^#' $(2)); do \
+	    grep -q "^FAIL $$item " $(1) || { echo "expected failure $$item not reported"; exit 1; }; done
+endef
+
+# Port timing of the routed block, view name as stem (func120_slow)
+$(VIEW_CHECK)/block_%.rpt: $(RUN)/final.odb scripts/port_timing.tcl $(SDC_FILES) $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	view=$*; env PORT_MODE=$${view%_*} PORT_CORNER=$${view##*_} PORT_NETLIST=$(RUN)/final.v \
+	    PORT_SPEF=$(RUN)/final.spef PORT_REPORT=$@ $(LAYOUT_RUN) scripts/port_timing.tcl \
+	    > $(RUN)/logs/port_timing_$*.log 2>&1 || { tail -20 $(RUN)/logs/port_timing_$*.log; exit 1; }
+
+# Timing view $(1) checked in mode and corner $(2) (func120_slow), log $(3)
+define check_view
+	view=$(2); env VIEW_LIB=$(1) sta -no_splash -exit scripts/load_liberty.tcl > $(3) 2>&1 && \
+	env VIEW_LIB=$(1) VIEW_MODE=$${view%_*} VIEW_CORNER=$${view##*_} PORT_REPORT=$(VIEW_CHECK)/block_$(2).rpt \
+	    VIEW_NETLIST=$(RUN)/final.v VIEW_WORK=$(VIEW_CHECK)/work_$(2) \
+	    $(LAYOUT_RUN) scripts/check_liberty.tcl >> $(3) 2>&1
+endef
+
+check-lef: $(HANDOFF)/$(DESIGN).lef
+	@python3 scripts/check_lef.py $< $(RUN)/final.def > $(RUN)/logs/check_lef.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL)' $(RUN)/logs/check_lef.log || tail -5 $(RUN)/logs/check_lef.log; exit $$status
+
+check-liberty: $(VIEW_LIBS) $(VIEW_REPORTS)
+	@for view in $(VIEW_NAMES); do \
+	    $(call check_view,$(HANDOFF)/$(DESIGN)_$$view.lib,$$view,$(RUN)/logs/check_liberty_$$view.log); \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(RUN)/logs/check_liberty_$$view.log || tail -5 $(RUN)/logs/check_liberty_$$view.log; \
+	    [ $$status -eq 0 ] || failed=1; done; exit $${failed:-0}
+
+check-handoff-sdc: $(HANDOFF_SDC) $(RUN)/final.odb
+	@for mode in $(MODES); do \
+	    env SDC_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$(DESIGN)_$$mode.sdc SDC_NETLIST=$(RUN)/final.v \
+	    SDC_WORK=$(VIEW_CHECK)/sdc $(LAYOUT_RUN) scripts/check_handoff_sdc.tcl > $(RUN)/logs/check_sdc_$$mode.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(RUN)/logs/check_sdc_$$mode.log || tail -5 $(RUN)/logs/check_sdc_$$mode.log; \
+	    [ $$status -eq 0 ] || failed=1; done; exit $${failed:-0}
+
+check-views: check-lef check-liberty check-handoff-sdc
+
+# Each check must reject its broken input: an abstract with a moved pin, a
+# supply on M8, no M3 obstruction and M5 obstructed over its pins; the func90
+# view at SS checked as func120; a func120 SDC with the top's driver and
+# load, one exception and one budget fewer.
+BAD_VIEWS := tests/cases/views_bad
+
+check-views-bad: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_func90_slow.lib $(VIEW_CHECK)/block_func120_slow.rpt \
+                 $(HANDOFF)/$(DESIGN)_func120.sdc
+	python3 $(BAD_VIEWS)/break_lef.py $(HANDOFF)/$(DESIGN).lef $(VIEW_CHECK)/bad.lef
+	@if python3 scripts/check_lef.py $(VIEW_CHECK)/bad.lef $(RUN)/final.def > $(RUN)/logs/check_lef_bad.log 2>&1; then \
+	    echo "check_lef passed a broken abstract"; exit 1; fi
+	$(call expect_failures,$(RUN)/logs/check_lef_bad.log,$(BAD_VIEWS)/lef_failures.txt)
+	@if $(call check_view,$(HANDOFF)/$(DESIGN)_func90_slow.lib,func120_slow,$(RUN)/logs/check_liberty_bad.log); then \
+	    echo "check_liberty passed the func90 view as func120"; exit 1; fi
+	$(call expect_failures,$(RUN)/logs/check_liberty_bad.log,$(BAD_VIEWS)/liberty_failures.txt)
+	python3 $(BAD_VIEWS)/break_sdc.py $(HANDOFF)/$(DESIGN)_func120.sdc $(VIEW_CHECK)/bad_func120.sdc
+	@if env SDC_MODE=func120 HANDOFF_SDC=$(VIEW_CHECK)/bad_func120.sdc SDC_NETLIST=$(RUN)/final.v \
+	    SDC_WORK=$(VIEW_CHECK)/sdc $(LAYOUT_RUN) scripts/check_handoff_sdc.tcl > $(RUN)/logs/check_sdc_bad.log 2>&1; then \
+	    echo "check_handoff_sdc passed a broken SDC"; exit 1; fi
+	$(call expect_failures,$(RUN)/logs/check_sdc_bad.log,$(BAD_VIEWS)/sdc_failures.txt)
+	@echo "the view checks rejected the broken abstract, view and SDC as expected"
 
 # ------------------------------------------------------------------------------
 # Clock report
@@ -285,7 +367,7 @@ clock-insertion-bad: $(INSERTION_DB)
 # build/, so BUILD must be that folder.
 SIGNOFF_OUT     ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_FLAGS   ?=
-SIGNOFF_SCRIPTS := clock-report clock-report-bad check-floorplan "sim-checks NETLIST=$(RUN)/final.v"
+SIGNOFF_SCRIPTS := clock-report clock-report-bad check-floorplan "sim-checks NETLIST=$(RUN)/final.v" check-views check-views-bad
 
 signoff:
 	@[ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] || \

@@ -10,5 +10,8 @@ read_libraries
 read_db $run_dir/final.odb
 read_spef $run_dir/final.spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+
+# The view constraints leave out the port drivers and output loads, which
+# belong to the top.
+read_sdc $::env(VIEW_SDC_DIR)/$mode.sdc
 write_sdc $run_dir/handoff/${design_top}_$mode.sdc
