@@ -137,3 +137,36 @@ scheme   = "qualified"
 from     = ["u_pixel_in.pix_config"]
 to       = ["u_frame.*"]
 reason   = "the pixel domain holds its set from between frames until the frame has left; the core copies it on the synchronized frame-start toggle"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# make views copies the abstract and the timing views into views/; each
+# committed copy must equal the one that the build writes.
+[[rebuilt]]
+committed = "views/whewellite_rtc.lef"
+built     = "build/whewellite_rtc/handoff/whewellite_rtc.lef"
+
+[[rebuilt]]
+committed = "views/whewellite_rtc_func120_slow.lib"
+built     = "build/whewellite_rtc/handoff/whewellite_rtc_func120_slow.lib"
+
+[[rebuilt]]
+committed = "views/whewellite_rtc_func120_typical.lib"
+built     = "build/whewellite_rtc/handoff/whewellite_rtc_func120_typical.lib"
+
+[[rebuilt]]
+committed = "views/whewellite_rtc_func120_fast.lib"
+built     = "build/whewellite_rtc/handoff/whewellite_rtc_func120_fast.lib"
+
+[[rebuilt]]
+committed = "views/whewellite_rtc_func90_slow.lib"
+built     = "build/whewellite_rtc/handoff/whewellite_rtc_func90_slow.lib"
+
+[[rebuilt]]
+committed = "views/whewellite_rtc_func90_typical.lib"
+built     = "build/whewellite_rtc/handoff/whewellite_rtc_func90_typical.lib"
+
+[[rebuilt]]
+committed = "views/whewellite_rtc_func90_fast.lib"
+built     = "build/whewellite_rtc/handoff/whewellite_rtc_func90_fast.lib"
