@@ -483,6 +483,37 @@ timer-compare-bad:
 	@echo "timer_compare rejected the broken tables as expected"
 
 # ------------------------------------------------------------------------------
+# Records
+# ------------------------------------------------------------------------------
+.PHONY: worst-paths worst-paths-bad floorplan-picture
+
+# Worst path per group of a sign-off run, re-timed in OpenROAD as sign-off
+# times it. The layout tool's timer puts the port budgets' reference pins and
+# their clock paths elsewhere and read port paths of run S3 up to 24 ps off,
+# against the 1 ps that the record holds.
+PATHS_SIGNOFF ?= $(SIGNOFF_OUT)
+PATHS_TIMER   ?= openroad -no_splash -threads 1 -exit
+PATHS_JOBS    ?= 3
+
+worst-paths:
+	@[ -n "$(PATHS_RUN)" ] || { echo "worst-paths needs PATHS_RUN, the name of the sign-off run"; exit 1; }
+	python3 scripts/worst_paths.py --signoff $(PATHS_SIGNOFF) --run $(PATHS_RUN) \
+	    --timer "$(PATHS_TIMER)" --jobs $(PATHS_JOBS) --work $(RUN)/worst_paths --output runs/worst_paths.rst
+
+# The generator must stop on an unparsed line and on a missing report
+worst-paths-bad:
+	@mkdir -p $(RUN)/worst_paths_bad
+	@for case in tests/cases/worst_paths_bad/*/; do \
+	    name=$$(basename $$case); log=$(RUN)/worst_paths_bad/$$name.log; \
+	    if python3 scripts/worst_paths.py --signoff $$case --run bad --timer false --work $(RUN)/worst_paths_bad \
+	        --output $(RUN)/worst_paths_bad/$$name.rst > $$log 2>&1; then \
+	        echo "worst_paths passed the bad case $$name"; exit 1; fi; \
+	    grep -qF -- "$$(grep -v "^#" $$case/expected_failure.txt)" $$log || \
+	        { echo "worst_paths failed $$name for another reason:"; cat $$log; exit 1; }; \
+	    cat $$log; done
+	@echo "worst_paths rejected the bad cases as expected"
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 .PHONY: test ci
