@@ -513,6 +513,18 @@ worst-paths-bad:
 	    cat $$log; done
 	@echo "worst_paths rejected the bad cases as expected"
 
+# Floorplan picture of the final layout: macros, cells by unit, pins and the
+# clock cluster, drawn by KLayout from the DEF written with the database
+FLOORPLAN_DB  ?= $(RUN)/final.odb
+FLOORPLAN_DEF ?= $(FLOORPLAN_DB:.odb=.def)
+FLOORPLAN_RUN ?=
+PYTHON_EXE    ?= python3
+PICTURE_LEFS   = $(shell echo 'source flow/settings.tcl; puts [join [concat $$cell_lefs $$macro_lefs]]' | tclsh)
+
+floorplan-picture: $(FLOORPLAN_DB) scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOORPLAN_DEF) --lef $(PICTURE_LEFS) --png runs/floorplan.png \
+	    --title "$(strip $(DESIGN) $(if $(FLOORPLAN_RUN),run $(FLOORPLAN_RUN)))"
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
