@@ -89,15 +89,18 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------------------
 # In scan shift all three trees carry scan_clk, and the ring tree, the
 # smallest, comes out shorter than core_clk's. Buffers at the pixel and ring
-# roots bring each up to the latest tree before it, so that the shift paths
-# between the domains meet hold without buffers on the data paths. The ring
-# tree comes last and latest, because the configuration runs from it to
-# both other domains.
+# roots bring each clock_balance_step past the latest tree before it, so
+# that the shift paths between the domains meet hold without buffers on the
+# data paths: most of them run from the pixel domain into the core (the
+# FIFO pointers and frame toggles) and from the ring into both others (the
+# configuration), so the core tree comes first and the ring tree last. The
+# few paths the other way take hold buffers.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set target [mean_clock_arrival core_clk slow]
 set delay_buffers {}
 foreach {clock root} $clock_roots {
+    set target [expr {$target + $clock_balance_step}]
     set delays 0
     while {$target - [mean_clock_arrival $clock slow] > $clock_balance_tolerance
            && $delays < $clock_delay_limit} {
@@ -108,11 +111,145 @@ foreach {clock root} $clock_roots {
     }
     set mean [mean_clock_arrival $clock slow]
     puts [format "cts: %s mean arrival %.1f ps after %d delay buffers, aim %.1f ps" $clock $mean $delays $target]
-    set target [expr {max($target, $mean)}]
+    set target [expr {max($target - $clock_balance_step, $mean)}]
 }
 if {[llength $delay_buffers]} {
     set_dont_touch $delay_buffers
 }
+
+# ------------------------------------------------------------------------------
+# Scan chains in tree order
+# ------------------------------------------------------------------------------
+# The chains were stitched by location before the tree existed, so chain
+# neighbours often hang on different leaves, and their SI pins then need
+# hold buffers against the skew between the leaves, in every mode. Each
+# domain's registers are taken again leaf by leaf: the leaves in a
+# serpentine over the die, the registers of a leaf in a serpentine among
+# themselves. Only the step from one leaf to the next still sees skew. The
+# chains keep their number, domains and ports.
+set registers   [scan_registers_by_domain]
+set core_box    [$block getCoreArea]
+set band_height [expr {$scan_band_height * $dbu}]
+set leaf_band   [expr {$scan_leaf_band_height * $dbu}]
+set chain_count [dict create core $scan_chains_core pixel $scan_chains_pixel ring $scan_chains_ring]
+
+proc serpentine_key {x y bottom band_height} {
+    set band [expr {int(($y - $bottom) / $band_height)}]
+    list $band [expr {$band % 2 ? -$x : $x}]
+}
+
+set chains {}
+foreach domain {core pixel ring} {
+    set leaves {}
+    foreach inst [dict get $registers $domain] {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+
+    # Leaves by their centre, falling-edge leaves first
+    set keyed_leaves {}
+    dict for {leaf members} $leaves {
+        set sum_x 0
+        set sum_y 0
+        set keyed {}
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            lappend keyed [list {*}[serpentine_key $x $y [$core_box yMin] $leaf_band] $inst]
+        }
+        set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+        set centre_x [expr {$sum_x / [llength $members]}]
+        set centre_y [expr {$sum_y / [llength $members]}]
+        set rising [expr {![string match SDFL* [[[lindex $members 0] getMaster] getName]]}]
+        lappend keyed_leaves [list $rising {*}[serpentine_key $centre_x $centre_y [$core_box yMin] $band_height] $ordered]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed_leaves]]] {
+        lappend ordered {*}[lindex $entry 3]
+    }
+
+    # Within a chain the leaves follow each other from the latest clock
+    # arrival to the earliest, so that every step from one leaf to the next
+    # launches late and captures early
+    set units [chain_units $ordered]
+    set unit_of {}
+    foreach unit $units {
+        dict set unit_of [lindex $unit 0] $unit
+    }
+    foreach chain [cut_chains $units [dict get $chain_count $domain]] {
+        set leaf_units {}
+        set position 0
+        while {$position < [llength $chain]} {
+            set unit [dict get $unit_of [lindex $chain $position]]
+            dict lappend leaf_units [[[[lindex $unit 0] findITerm CLK] getNet] getName] $unit
+            incr position [llength $unit]
+        }
+        set keyed {}
+        dict for {leaf members} $leaf_units {
+            set first [lindex $members 0 0]
+            set arrival [get_property [get_pins [plain_name [$first getName]]/CLK] arrival_max_rise]
+            lappend keyed [list $arrival [concat {*}$members]]
+        }
+        set chain {}
+        foreach entry [lsort -real -decreasing -index 0 $keyed] {
+            lappend chain {*}[lindex $entry 1]
+        }
+        lappend chains $domain $chain
+    }
+}
+
+# Every SI leaves its net, and the nets left without a load lose the buffers
+# that drove them
+set touched {}
+dict for {domain members} $registers {
+    foreach inst $members {
+        set iterm [$inst findITerm SI]
+        if {[$iterm getNet] ne "NULL"} {
+            lappend touched [[$iterm getNet] getName]
+        }
+        $iterm disconnect
+    }
+}
+
+# A chain starts behind the buffer of its scan_in port and ends ahead of
+# the buffer of its scan_out port
+set index 0
+set links 0
+foreach {domain chain} $chains {
+    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set loads [lmap iterm [$previous getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set previous [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    foreach inst $chain {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            while {[$block findNet scan_link_tree_[incr links]] ne "NULL"} {}
+            set previous [odb::dbNet_create $block scan_link_tree_$links]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+
+    set out [$block findBTerm "scan_out\[$index\]"]
+    set out_net [$out getNet]
+    set drivers [lmap iterm [$out_net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $drivers] == 1 && [regexp {^BUF} [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+        set input [[[lindex $drivers 0] getInst] findITerm A]
+        lappend touched [[$input getNet] getName]
+        $input disconnect
+        $input connect $previous
+    } else {
+        lappend touched [$out_net getName]
+        $out disconnect
+        $out connect $previous
+    }
+    incr index
+}
+
+set removed [remove_unloaded $touched]
+write_chain_report $chains $run_dir/scan_chains.txt
+puts "cts: $index chains stitched again in tree order, $removed buffers removed"
 
 # ------------------------------------------------------------------------------
 # scan_en and scan_clk
@@ -142,9 +279,7 @@ report_worst_slack -min
 # ------------------------------------------------------------------------------
 repair_timing -setup -setup_margin $tree_setup_margin
 
-set before_hold [instance_names]
-repair_timing -hold -hold_margin $tree_hold_margin
-write_hold_buffers $before_hold $run_dir/reports/cts_hold_buffers.rpt
+repair_hold $flow_mode $tree_hold_margin $run_dir/reports/cts_hold_buffers.rpt
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -83,9 +83,7 @@ if {[dict get $before setup] > 0} {
     repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 }
 if {[dict get $before hold] > 0} {
-    set before_hold [instance_names]
-    repair_timing -hold -hold_margin $route_hold_margin
-    write_hold_buffers $before_hold $run_dir/reports/eco_hold_buffers.rpt
+    repair_hold $flow_mode $route_hold_margin $run_dir/reports/eco_hold_buffers.rpt
 }
 
 set locked {}

@@ -26,9 +26,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-set before_hold [instance_names]
-repair_timing -hold -hold_margin $route_hold_margin
-write_hold_buffers $before_hold $run_dir/reports/global_route_hold_buffers.rpt
+repair_hold $flow_mode $route_hold_margin $run_dir/reports/global_route_hold_buffers.rpt
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -15,69 +15,19 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
-# Scan registers by domain
-# ------------------------------------------------------------------------------
-set domain_of_clock {core_clk core pix_120 pixel pix_90 pixel ring_clk ring}
-set registers {core {} pixel {} ring {}}
-foreach inst [$block getInsts] {
-    if {![is_scan_register $inst]} {
-        continue
-    }
-    set clocks [lmap clock [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks] {
-        get_name $clock
-    }]
-    set domains [lsort -unique [lmap clock $clocks { dict_get_or $domain_of_clock $clock "" }]]
-    if {[llength $domains] != 1 || $domains eq ""} {
-        error "scan stitch: [$inst getName] has clocks {$clocks}, not one domain"
-    }
-    dict lappend registers $domains $inst
-}
-
-# The register that an output feeds alone, through buffers and inverters
-proc only_successor {inst} {
-    set net [[$inst findITerm QN] getNet]
-    while {$net ne "NULL"} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
-            return ""
-        }
-        set load  [lindex $loads 0]
-        set owner [$load getInst]
-        set master [[$owner getMaster] getName]
-        if {[[$load getMTerm] getName] eq "D" && [is_scan_register $owner]} {
-            return $owner
-        }
-        if {![regexp {^(BUF|HB|INV)} $master]} {
-            return ""
-        }
-        set net [[$owner findITerm Y] getNet]
-    }
-    return ""
-}
-
-# ------------------------------------------------------------------------------
 # Order and cut
 # ------------------------------------------------------------------------------
+set registers   [scan_registers_by_domain]
 set core_box    [$block getCoreArea]
 set band_height [expr {$scan_band_height * $dbu}]
 set chain_count [dict create core $scan_chains_core pixel $scan_chains_pixel ring $scan_chains_ring]
 
 set chains {}
 foreach domain {core pixel ring} {
-    set members [dict get $registers $domain]
-    array unset member
-    foreach inst $members {
-        set member($inst) 1
-    }
 
     # Serpentine order over bands, falling-edge registers first
     set keyed {}
-    foreach inst $members {
+    foreach inst [dict get $registers $domain] {
         lassign [$inst getLocation] x y
         set band [expr {int(($y - [$core_box yMin]) / $band_height)}]
         set along [expr {$band % 2 ? -$x : $x}]
@@ -88,62 +38,7 @@ foreach domain {core pixel ring} {
         lindex $entry 3
     }]
 
-    # Synchronizer stages stay together: each follower moves behind its leader
-    array unset follower
-    array unset is_follower
-    foreach inst $ordered {
-        set next [only_successor $inst]
-        if {$next ne "" && [info exists member($next)] && ![info exists is_follower($next)]} {
-            set follower($inst) $next
-            set is_follower($next) 1
-        }
-    }
-    set units {}
-    array unset placed
-    foreach inst $ordered {
-        if {[info exists is_follower($inst)]} {
-            continue
-        }
-        set unit [list $inst]
-        set placed($inst) 1
-        while {[info exists follower([lindex $unit end])] && ![info exists placed($follower([lindex $unit end]))]} {
-            set next $follower([lindex $unit end])
-            lappend unit $next
-            set placed($next) 1
-        }
-        lappend units $unit
-    }
-
-    # Registers that only feed each other in a ring have no leader
-    foreach inst $ordered {
-        if {![info exists placed($inst)]} {
-            set unit [list $inst]
-            set placed($inst) 1
-            while {[info exists follower([lindex $unit end])] && ![info exists placed($follower([lindex $unit end]))]} {
-                set next $follower([lindex $unit end])
-                lappend unit $next
-                set placed($next) 1
-            }
-            lappend units $unit
-        }
-    }
-
-    # Equal shares, cut only between units
-    set count  [dict get $chain_count $domain]
-    set target [expr {double([llength $members]) / $count}]
-    set domain_chains {}
-    set chain {}
-    set done  0
-    foreach unit $units {
-        lappend chain {*}$unit
-        if {[llength $domain_chains] < $count - 1 && $done + [llength $chain] >= $target * ([llength $domain_chains] + 1)} {
-            lappend domain_chains $chain
-            incr done [llength $chain]
-            set chain {}
-        }
-    }
-    lappend domain_chains $chain
-    foreach chain $domain_chains {
+    foreach chain [cut_chains [chain_units $ordered] [dict get $chain_count $domain]] {
         lappend chains $domain $chain
     }
 }
@@ -163,7 +58,6 @@ proc port_net {name} {
     return $net
 }
 
-set report [open $run_dir/scan_chains.txt w]
 set index 0
 set links 0
 foreach {domain chain} $chains {
@@ -194,11 +88,9 @@ foreach {domain chain} $chains {
     }
     $out connect $previous
 
-    puts $report [format "%2d %-6s %6d %s %s" $index $domain [llength $chain] \
-        [[lindex $chain 0] getName] [[lindex $chain end] getName]]
     incr index
 }
-close $report
+write_chain_report $chains $run_dir/scan_chains.txt
 puts "scan stitch: [expr {$index}] chains"
 
 save_stage 5_scan_stitch

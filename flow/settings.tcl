@@ -36,6 +36,11 @@ foreach {corner tag} {slow SS typical TT fast FF} {
 # swap to SDFH and SDFL stays one to one.
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*}
 
+# Hold repair behind the tree may use the delay cells, which the pattern
+# above bars. One of them stands for three to five buffers on a hold path.
+# They are RVT, the slowest flavour.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Scan twins for the swap after the floorplan
 set scan_twins {
     DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
@@ -102,10 +107,19 @@ set macro_block_layers  {M1 M2 M3 M4}
 set scan_excluded       {u_clocks.*}
 set scan_registers      {SDF[HL]x*}
 set scan_chain_count    16
-set scan_chains_core    14
-set scan_chains_pixel   1
+
+# Shift time follows the longest chain, so the 16 chains are shared out by
+# register count: 13 core, 2 pixel, 1 ring (about 815, 490 and 845).
+set scan_chains_core    13
+set scan_chains_pixel   2
 set scan_chains_ring    1
 set scan_band_height    20.0
+
+# Synchronizer stages, which a chain never separates from the stage after
+set synchronizer_registers {*_sync.*stage_q*}
+
+# Registers of one clock leaf are ordered in bands of this height (um)
+set scan_leaf_band_height 4.32
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -161,15 +175,24 @@ set clock_cluster_cells {u_clocks.u_*_tmux.* u_clocks.u_pix_gfmux.*}
 set clock_cluster_rise  2.16
 
 # The pixel and ring trees are delayed at their roots, in this order, to the
-# latest mean arrival among core_clk and the trees before them, within the
-# tolerance (ps), so that scan shift meets hold between the domains.
+# step (ps, SS) past the latest mean arrival among core_clk and the trees
+# before them, within the tolerance, so that scan shift meets hold between
+# the domains.
 set clock_delay_buffer  BUFx4_ASAP7_75t_L
 set clock_roots {
     pix_120   u_clocks.u_pix_gfmux.u_combine/Y
     ring_clk  u_clocks.u_ring_tmux.u_select/Y
 }
+set clock_balance_step      40
 set clock_balance_tolerance 10
 set clock_delay_limit   16
+
+# The cell that starts each domain's tree, for the hold repair record
+set clock_domain_roots {
+    core   u_clocks.u_core_tmux.u_select
+    pixel  u_clocks.u_pix_gfmux.u_combine
+    ring   u_clocks.u_ring_tmux.u_select
+}
 
 # Limits held by the clock report, in ps at SS
 set clock_limits {

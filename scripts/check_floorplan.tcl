@@ -323,7 +323,7 @@ proc sole_successor {inst} {
     while {$net ne "NULL"} {
         set loads {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
                 lappend loads $iterm
             }
         }
@@ -426,10 +426,14 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
         dict lappend domain_lengths $domain [llength $members]
     }
 
-    # A register that feeds one other register alone is followed by it, so a
-    # synchronizer's first stage feeds nothing but its second stage
+    # A synchronizer stage is followed by the register that it alone feeds,
+    # so a synchronizer's first stage feeds nothing but its second stage
     set position 0
     foreach inst $members {
+        if {![string match $synchronizer_registers [string map {\\ {}} [$inst getName]]]} {
+            incr position
+            continue
+        }
         set successor [sole_successor $inst]
         if {$successor ne "" && [clock_root [$successor findITerm CLK]] eq $domain} {
             set found [lsearch -exact $members $successor]
@@ -455,6 +459,13 @@ foreach {domain count} [list core $scan_chains_core pixel $scan_chains_pixel rin
     }
     verdict $ok chains/$domain "[llength $lengths] chains of {$lengths} registers, $count planned"
 }
+
+# Shift time follows the longest chain
+set lengths [concat {*}[dict values $domain_lengths]]
+set mean [expr {[tcl::mathop::+ {*}$lengths] / double([llength $lengths])}]
+set longest [tcl::mathfunc::max {*}$lengths]
+verdict [expr {$longest <= $mean * (1 + $check_chain_spread)}] chains/longest \
+    [format "longest %d registers, %.1f%% over the mean of %.1f" $longest [expr {100.0 * ($longest / $mean - 1)}] $mean]
 
 puts "check_floorplan: $failures failed"
 exit [expr {$failures > 0}]
