@@ -9,3 +9,9 @@
 # in the database, so it is turned off here, and the flow's own margins
 # stand in for it.
 set_signoff_aim -off
+
+# Hold repair pads endpoints that meet the margin narrowly, against the
+# coupling and variation that the aim foresees. Sign-off has no coupling
+# and takes variation from the derates, which every repair already sees, so
+# the padding only adds cells: repair ends that miss the margin alone.
+set ::hold_repair_options {-hold_missed_only}
