@@ -2,10 +2,15 @@
 # ----------------------------------------------------------------------------
 # kit_cells.sh  Run-time copy of the kit's cell models
 # ----------------------------------------------------------------------------
-# Usage: sim/kit_cells.sh OUTPUT SOURCE...
+# Usage: sim/kit_cells.sh [--timed] OUTPUT SOURCE...
 
 set -euo pipefail
 
+timed=0
+if [ "$1" = "--timed" ]; then
+  timed=1
+  shift
+fi
 output=$1
 shift
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
@@ -53,6 +58,11 @@ cells=$(grep -ho '\b[A-Za-z0-9]*_ASAP7_75t_[LRS]*\b' "$@" | sort -u | tr '\n' ' 
     }
   ' "$kit"/asap7sc7p5t_*_RVT_TT_*.v
 } > "$output"
+
+# Annotated runs take every delay from the SDF
+if [ "$timed" -eq 1 ]; then
+  exit 0
+fi
 
 # Flop and latch outputs get 20 ps. With every other cell at zero delay, data
 # launched at a clock edge would otherwise race that edge through a longer

@@ -17,9 +17,10 @@ SIM_DESIGN   = $(or $(NETLIST),$(RTL_LIST))
 SIM_LEVEL    = $(if $(NETLIST),netlist,rtl)
 GATE_NETLIST = $(or $(NETLIST),$(SIM_NETLIST))
 
-export SIM_RUN SIM_TOP SIM_DEFINE SIM_FILELIST SIM_GATES
+export SIM_RUN SIM_TOP SIM_DEFINE SIM_FILELIST SIM_GATES SIM_SDF_COMPLETE SIM_CHECK_ROWS
 
-.PHONY: switch-sim reset-sim scan-sim switch-sim-bad reset-sim-bad scan-sim-bad sim-checks
+.PHONY: switch-sim reset-sim scan-sim switch-sim-bad reset-sim-bad scan-sim-bad sim-checks \
+        switch-sim-sdf switch-sim-sdf-SS switch-sim-sdf-FF switch-sim-sdf-bad
 
 switch-sim: $(NETLIST)
 	sim/run.sh switch_sim $(SIM_DIR)/switch_$(SIM_LEVEL) $(SIM_DESIGN)
@@ -30,6 +31,59 @@ reset-sim: $(NETLIST)
 scan-sim: $(GATE_NETLIST)
 	sim/run.sh scan_sim $(SIM_DIR)/scan $(GATE_NETLIST) +chains=$(SCAN_CHAINS) \
 	    +polarity=$(SIM_DIR)/scan/chain_polarity.txt
+
+# ------------------------------------------------------------------------------
+# Switch runs with back-annotated delays
+# ------------------------------------------------------------------------------
+# The final netlist timed from the sign-off's parasitics: SS at the maximum of
+# each triple and FF at the minimum, with timing checks on.
+SDF_NETLIST  ?= $(or $(NETLIST),$(RUN)/final.v)
+SDF_SPEF_SS  ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+SDF_SPEF_FF  ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+SDF_DIR       = $(SIM_DIR)/sdf
+SDF_SIDE_SS   = max
+SDF_SIDE_FF   = min
+SDF_CORNER_SS = slow
+SDF_CORNER_FF = fast
+SDF_SCOPE     = switch_sim.dut
+SDF_SCRIPTS   = flow/write_sdf.tcl flow/settings.tcl constraints/environment.sdc sim/sdf_without_checks.sh
+
+# The source holds its blank over each switch, and the resets are asserted
+# before the clocks start, so that no check trips on the bench's own timing.
+SDF_PLUSARGS  = +hold_blank_data +reset_before_clocks
+
+# SDF, layout corner, netlist and SPEF. The synchronizer first stages' checks
+# are left out, because their data comes from another clock.
+define write_sdf
+	@mkdir -p $(dir $(1))
+	@env SDF_CORNER=$(2) SDF_NETLIST=$(3) SDF_SPEF=$(4) SDF_FILE=$(1:.sdf=.raw.sdf) \
+	    SDF_FIRST_STAGES=$(1:.sdf=_first_stages.txt) SDF_THREADS=$(SIM_THREADS) \
+	    $(LAYOUT_RUN) flow/write_sdf.tcl > $(1:.sdf=.log) 2>&1 || { tail -20 $(1:.sdf=.log); exit 1; }
+	@grep '^write_sdf:' $(1:.sdf=.log)
+	@sim/sdf_without_checks.sh $(1:.sdf=.raw.sdf) $(1:.sdf=_first_stages.txt) $(1)
+	@rm -f $(1:.sdf=.raw.sdf)
+endef
+
+$(SDF_DIR)/SS.sdf: $(SDF_NETLIST) $(SDF_SPEF_SS) $(SDF_SCRIPTS)
+	$(call write_sdf,$@,$(SDF_CORNER_SS),$(SDF_NETLIST),$(SDF_SPEF_SS))
+
+$(SDF_DIR)/FF.sdf: $(SDF_NETLIST) $(SDF_SPEF_FF) $(SDF_SCRIPTS)
+	$(call write_sdf,$@,$(SDF_CORNER_FF),$(SDF_NETLIST),$(SDF_SPEF_FF))
+
+SDF_RUNS = switch-sim-sdf-SS switch-sim-sdf-FF
+
+$(SDF_RUNS): SWITCH_CORNER = $(subst switch-sim-sdf-,,$@)
+$(SDF_RUNS): SWITCH_SDF = $(SDF_DIR)/$(SWITCH_CORNER).sdf
+$(SDF_RUNS): export SIM_CHECK_REPORT = $(SIM_DIR)/switch_sdf_$(SWITCH_CORNER)/checks.tsv
+$(SDF_RUNS): export SIM_GATES = $(call SIM_ANNOTATE,$(SDF_SIDE_$(SWITCH_CORNER)),$(SDF_SCOPE),$(SWITCH_SDF),$(SIM_CHECK_REPORT))
+$(SDF_RUNS): switch-sim-sdf-%: $(SDF_DIR)/%.sdf
+	sim/run.sh switch_sim $(SIM_DIR)/switch_sdf_$* $(SDF_NETLIST) $(SDF_PLUSARGS)
+
+# Both corners, the second also when the first fails
+switch-sim-sdf:
+	@failed=0; \
+	for corner in SS FF; do $(MAKE) --no-print-directory switch-sim-sdf-$$corner || failed=$$((failed + 1)); done; \
+	[ $$failed -eq 0 ] || { echo "switch-sim-sdf: $$failed corners failed"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Deliberate faults
@@ -64,6 +118,22 @@ scan-sim-bad: $(GATE_NETLIST)
 	@python3 tests/cases/scan_bad/skip_stage.py $(GATE_NETLIST) $(SCAN_CHAINS) $(SIM_DIR)/scan_bad/broken.v
 	$(call expect_failure,scan_sim,scan_bad,$(SIM_DIR)/scan_bad/broken.v,+chains=$(SCAN_CHAINS))
 
+# The glitch-free mux with its enables uncoupled, in the annotated run at SS.
+# Its SDF also names a cell that the netlist lacks, which the annotation
+# check must refuse.
+SDF_BAD_DIR = $(SIM_DIR)/switch_sdf_bad
+SDF_STRAY   = (CELL (CELLTYPE "BUFx2_ASAP7_75t_R") (INSTANCE no_such_instance) (DELAY (ABSOLUTE (IOPATH A Y (10::10) (10::10)))))
+
+switch-sim-sdf-bad: export SIM_CHECK_REPORT = $(SDF_BAD_DIR)/checks.tsv
+switch-sim-sdf-bad: SWITCH_SDF = $(SDF_BAD_DIR)/SS.sdf
+switch-sim-sdf-bad: export SIM_GATES = $(call SIM_ANNOTATE,$(SDF_SIDE_SS),$(SDF_SCOPE),$(SWITCH_SDF),$(SIM_CHECK_REPORT))
+switch-sim-sdf-bad: $(SDF_NETLIST) $(SDF_SPEF_SS) $(SDF_SCRIPTS)
+	@rm -rf $(SDF_BAD_DIR) && mkdir -p $(SDF_BAD_DIR)
+	@python3 tests/cases/switch_sdf_bad/uncouple_mux.py $(SDF_NETLIST) $(SDF_BAD_DIR)/uncoupled.v
+	$(call write_sdf,$(SDF_BAD_DIR)/SS.sdf,$(SDF_CORNER_SS),$(SDF_BAD_DIR)/uncoupled.v,$(SDF_SPEF_SS))
+	@sed -i '$$i\ $(SDF_STRAY)' $(SDF_BAD_DIR)/SS.sdf
+	$(call expect_failure,switch_sim,switch_sdf_bad,$(SDF_BAD_DIR)/uncoupled.v,$(SDF_PLUSARGS))
+
 # ------------------------------------------------------------------------------
 # All of them
 # ------------------------------------------------------------------------------
@@ -71,6 +141,7 @@ sim-checks: $(GATE_NETLIST)
 	@failed=0; \
 	for target in "switch-sim NETLIST=" "switch-sim NETLIST=$(GATE_NETLIST)" "reset-sim NETLIST=" \
 	              "reset-sim NETLIST=$(GATE_NETLIST)" "scan-sim NETLIST=$(GATE_NETLIST)" "switch-sim-bad" \
-	              "reset-sim-bad" "scan-sim-bad NETLIST=$(GATE_NETLIST)"; do \
+	              "reset-sim-bad" "scan-sim-bad NETLIST=$(GATE_NETLIST)" "switch-sim-sdf NETLIST=$(GATE_NETLIST)" \
+	              "switch-sim-sdf-bad NETLIST=$(GATE_NETLIST)"; do \
 	    $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); done; \
 	[ $$failed -eq 0 ] || { echo "sim-checks: $$failed targets failed"; exit 1; }

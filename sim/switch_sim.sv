@@ -19,6 +19,12 @@ module switch_sim;
   localparam int  RING_PS        = 20000;
   localparam int  RING_FAST_PS   = 2000;
   localparam real PHASE_LIMIT_NS = 1.684;
+  localparam real RESET_AHEAD_NS = 20.0;
+  localparam int  RATES[2]       = '{120, 90};
+
+  // A phase at a switch may differ from the steady clock's by the bench's
+  // resolution at each of its two edges
+  localparam real PHASE_MATCH_NS = 0.002;
 
   logic core_clk;
   logic pix_120;
@@ -62,10 +68,23 @@ module switch_sim;
   logic [15:0]  scan_in   = 16'h0000;
   logic [15:0]  scan_out;
 
+  logic [47:0]  source_data;
+  bit           hold_blank_data = 1'b0;
+  bit           hold_blank = 1'b0;
+  bit           reset_before_clocks = 1'b0;
+
   whewellite_rtc dut (.*);
   tb_axi_memory  u_axi (.*);
-  tb_video       u_video (.*);
+  tb_video       u_video (.*, .pixin_data(source_data));
   tb_ring_master u_ring (.*);
+
+  // The source follows the clock that it believes selected, which for a few
+  // periods of a switch is not the one that the block runs on. With
+  // +hold_blank_data its blank filler is held over that stretch, so that the
+  // annotated runs do not time it against the wrong clock.
+  always @(source_data or pixin_de or hold_blank) begin
+    if (!hold_blank || pixin_de) pixin_data = source_data;
+  end
 
   // ==========================================================================
   // Pixel mux monitor
@@ -98,6 +117,17 @@ module switch_sim;
   int   switch_rates[$];
   int   switch_pairs[$];
 
+  // Phases of whole periods: steady ones at each rate, and the irregular
+  // periods of the switches after the first steady one
+  real  period_high   = -1.0;
+  real  period_low    = -1.0;
+  real  steady_high[int];
+  real  steady_low[int];
+  int   steady_periods[int];
+  real  switch_high   = 1.0e9;
+  real  switch_low    = 1.0e9;
+  int   switch_periods = 0;
+
   function automatic int rate_of(real period_ns);
     if (period_ns > PIX120_PS / 1000.0 - 0.002 && period_ns < PIX120_PS / 1000.0 + 0.002) return 120;
     if (period_ns > PIX90_PS / 1000.0 - 0.002 && period_ns < PIX90_PS / 1000.0 + 0.002) return 90;
@@ -116,12 +146,16 @@ module switch_sim;
       last_level = 1'bx;
       last_clean = 1'b0;
       last_rise_ns = -1.0;
+      period_high  = -1.0;
+      period_low   = -1.0;
     end else if (mux_clock !== last_level) begin
       if (last_level === 1'b0 || last_level === 1'b1) begin
         if (last_clean) begin
           phase = now - last_edge_ns;
           if (last_level === 1'b1 && phase < shortest_high) shortest_high = phase;
           if (last_level === 1'b0 && phase < shortest_low) shortest_low = phase;
+          if (last_level === 1'b1) period_high = phase;
+          else period_low = phase;
           if (phase < PHASE_LIMIT_NS - 0.0001) begin
             short_phases++;
             if (first_short_ns < 0.0) first_short_ns = now;
@@ -129,6 +163,22 @@ module switch_sim;
         end
         if (mux_clock === 1'b1 && last_rise_ns >= 0.0) begin
           seen = rate_of(now - last_rise_ns);
+          if (period_high > 0.0 && period_low > 0.0) begin
+            if (seen != 0) begin
+              if (!steady_periods.exists(seen)) begin
+                steady_high[seen]    = period_high;
+                steady_low[seen]     = period_low;
+                steady_periods[seen] = 0;
+              end
+              if (period_high < steady_high[seen]) steady_high[seen] = period_high;
+              if (period_low < steady_low[seen]) steady_low[seen] = period_low;
+              steady_periods[seen]++;
+            end else if (rate != 0) begin
+              if (period_high < switch_high) switch_high = period_high;
+              if (period_low < switch_low) switch_low = period_low;
+              switch_periods++;
+            end
+          end
           if (seen == 0) begin
             if (now - last_rise_ns > longest_switch) longest_switch = now - last_rise_ns;
           end else if (rate == 0) begin
@@ -140,7 +190,11 @@ module switch_sim;
             switch_pairs.push_back(int'(u_video.output_pairs));
           end
         end
-        if (mux_clock === 1'b1) last_rise_ns = now;
+        if (mux_clock === 1'b1) begin
+          last_rise_ns = now;
+          period_high  = -1.0;
+          period_low   = -1.0;
+        end
         last_clean = 1'b1;
         toggles++;
       end
@@ -302,6 +356,16 @@ module switch_sim;
     wait ((u_video.drv_position >>> 16) == frame && (u_video.drv_position & 'hFFFF) >= line + 1);
   endtask
 
+  // Blank held from the COMMIT until the mux passes the new rate
+  task automatic open_switch();
+    hold_blank = hold_blank_data;
+  endtask
+
+  task automatic close_switch(input bit to_90);
+    if (hold_blank_data) wait (rate == (to_90 ? 90 : 120));
+    hold_blank = 1'b0;
+  endtask
+
   // The source follows the switch with a short blank of 36 periods of the new clock
   task automatic follow_switch(input bit to_90);
     u_video.wait_sent();
@@ -320,7 +384,22 @@ module switch_sim;
 
   task automatic report_items();
     bit    good;
+    bit    steady_seen;
+    bit    switch_good;
+    real   steady_min_high;
+    real   steady_min_low;
     string text;
+
+    // Steady clock, over the whole periods at either rate
+    steady_seen     = steady_periods.exists(120) && steady_periods.exists(90);
+    steady_min_high = 1.0e9;
+    steady_min_low  = 1.0e9;
+    foreach (steady_periods[seen]) begin
+      if (steady_high[seen] < steady_min_high) steady_min_high = steady_high[seen];
+      if (steady_low[seen] < steady_min_low) steady_min_low = steady_low[seen];
+    end
+    switch_good = steady_seen && switch_periods > 0 && switch_high >= steady_min_high - PHASE_MATCH_NS
+                  && switch_low >= steady_min_low - PHASE_MATCH_NS;
 
     good = toggles > 100 && unknown_after_start == 0 && shortest_high >= PHASE_LIMIT_NS - 0.0001
            && shortest_low >= PHASE_LIMIT_NS - 0.0001;
@@ -329,7 +408,27 @@ module switch_sim;
     if (short_phases > 0) text = {text, $sformatf(", %0d short phases, the first ending at %0.3f ns", short_phases,
                                                   first_short_ns)};
     if (unknown_after_start > 0) text = {text, $sformatf(", %0d changes to X after the start", unknown_after_start)};
+    if (!good && switch_good
+        && (steady_min_high < PHASE_LIMIT_NS - 0.0001 || steady_min_low < PHASE_LIMIT_NS - 0.0001)) begin
+      text = {text, "; the steady clock is as short, so the shortfall is the cells' duty-cycle distortion, not the switch"};
+    end
     item(good, "mux_phases", text);
+
+    text = "";
+    foreach (RATES[index]) begin
+      if (steady_periods.exists(RATES[index])) begin
+        text = {text, $sformatf("%s%0d Hz high %0.3f ns, low %0.3f ns over %0d periods", (text == "") ? "" : ", ",
+                                RATES[index], steady_high[RATES[index]], steady_low[RATES[index]],
+                                steady_periods[RATES[index]])};
+      end
+    end
+    item(steady_seen, "steady_phases", (text == "") ? "no whole period at a steady rate" : text);
+
+    text = $sformatf("shortest high %0.3f ns, low %0.3f ns over %0d irregular periods", switch_high, switch_low,
+                     switch_periods);
+    text = {text, $sformatf(", against the steady clock's high %0.3f ns and low %0.3f ns", steady_min_high,
+                            steady_min_low)};
+    item(switch_good, "switch_phases", text);
 
     // 120 to 90 after frame 1 and back after frame 3, each while no pair was due
     good = first_rate == 120 && frame_switches == 2 && pending_misses == 0 && longest_switch <= SWITCH_LIMIT_NS;
@@ -366,7 +465,7 @@ module switch_sim;
     good = finished && errors == 0 && u_axi.errors == 0 && u_ring.errors == 0;
     item(good, "state_and_ring", $sformatf("%0d state beats written, %0d read, %0d AXI, %0d ring and %0d harness errors%s",
                                            u_axi.w_count, u_axi.r_count, u_axi.errors, u_ring.errors, errors,
-                                           finished ? "" : ", scenario stopped by the watchdog"));
+                                           finished ? "" : ", scenario stopped before its end"));
     $display("END switch_sim at %0.1f ns", $realtime);
   endtask
 
@@ -384,6 +483,19 @@ module switch_sim;
     u_pix90_clock.phase_ps  = 2100;
     u_ring_clock.phase_ps   = 3700;
     u_scan_clock.phase_ps   = 2500;
+    hold_blank_data     = $test$plusargs("hold_blank_data");
+    reset_before_clocks = $test$plusargs("reset_before_clocks");
+
+    // A reset asserted while the clocks run reaches the synchronously reset
+    // registers at any point of their clock. With +reset_before_clocks it is
+    // asserted first, so that the annotated runs see no check trip while
+    // every register is still leaving X.
+    if (reset_before_clocks) begin
+      rst_core_n = 1'b0;
+      rst_pix_n  = 1'b0;
+      rst_ring_n = 1'b0;
+      #(RESET_AHEAD_NS);
+    end
     clocks_started = 1'b1;
 
     // Resets
@@ -412,17 +524,21 @@ module switch_sim;
     // COMMIT in mid-frame, switch to 90 Hz in the blank after the frame
     send_frame(1);
     wait_line(1, 5);
+    open_switch();
     commit_in_frame();
     follow_switch(1'b1);
     wait_busy_clear(1, "COMMIT_PENDING");
+    close_switch(1'b1);
 
     send_frame(2);
     send_frame(3);
     wait_line(3, 5);
     u_ring.write8(REG_CONTROL, plan[4].enable);
+    open_switch();
     commit_in_frame();
     follow_switch(1'b0);
     wait_busy_clear(1, "COMMIT_PENDING");
+    close_switch(1'b0);
     send_frame(4);
     u_video.wait_sent();
     u_video.wait_cycles(160);
@@ -430,10 +546,12 @@ module switch_sim;
 
     // More switches with no frame, at the phases that the clocks drift to
     for (int round = 0; round < 2 * IDLE_ROUNDS; round++) begin
+      open_switch();
       u_ring.write8(REG_CONTROL, plan[0].enable | ((1 - round % 2) << 1));
       u_ring.write8(REG_COMMIT, 1);
       wait_busy_clear(1, "COMMIT_PENDING");
       follow_switch(round % 2 == 0);
+      close_switch(round % 2 == 0);
     end
 
     // Drain, then STATUS over the ring
@@ -448,6 +566,14 @@ module switch_sim;
 
   initial begin
     #(300_000.0);
+    report_items();
+    $finish;
+  end
+
+  // A pixel clock that keeps turning X leaves nothing to learn from the rest
+  initial begin
+    wait (unknown_after_start >= 100);
+    report($sformatf("the mux output turned X %0d times, run stopped", unknown_after_start));
     report_items();
     $finish;
   end

@@ -1,0 +1,65 @@
+# ------------------------------------------------------------------------------
+# write_sdf.tcl  Delays of the routed netlist at one corner
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set corner $::env(SDF_CORNER)
+set sdf    $::env(SDF_FILE)
+set_thread_count $::env(SDF_THREADS)
+
+# ------------------------------------------------------------------------------
+# Netlist and the corner's libraries
+# ------------------------------------------------------------------------------
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib $lib_files($corner) {
+    read_liberty $lib
+}
+read_verilog $::env(SDF_NETLIST)
+link_design $design_top
+
+# Port drivers and loads only. The modes' case analysis would leave the arcs
+# that it turns off without a delay.
+read_sdc constraints/environment.sdc
+
+# ------------------------------------------------------------------------------
+# Parasitics and delays
+# ------------------------------------------------------------------------------
+read_spef $::env(SDF_SPEF)
+report_parasitic_annotation
+
+file mkdir [file dirname $sdf]
+write_sdf -divider . -digits 4 -compute_unused_arcs $sdf
+
+# ------------------------------------------------------------------------------
+# Synchronizer first stages
+# ------------------------------------------------------------------------------
+# Every synchronizer register carries _sync in its name. The first stage is
+# the one whose D input sees no other such register behind it, which holds
+# for the mux's enable stages and the first bit row of each rtc_sync.
+set first_stages {}
+foreach register [all_registers -cells] {
+    set name [get_full_name $register]
+    if {![string match *_sync* $name]} {
+        continue
+    }
+    set data [get_pins -of_objects $register -filter "name == D"]
+    set behind {}
+    foreach cell [get_fanin -to $data -startpoints_only -only_cells] {
+        set other [get_full_name $cell]
+        if {$other ne $name && [string match *_sync* $other]} {
+            lappend behind $other
+        }
+    }
+    if {[llength $behind] == 0} {
+        lappend first_stages $name
+    }
+}
+
+set list [open $::env(SDF_FIRST_STAGES) w]
+puts $list [join [lsort $first_stages] \n]
+close $list
+puts "write_sdf: [llength $first_stages] synchronizer first stages"
