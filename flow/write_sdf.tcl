@@ -63,3 +63,38 @@ set list [open $::env(SDF_FIRST_STAGES) w]
 puts $list [join [lsort $first_stages] \n]
 close $list
 puts "write_sdf: [llength $first_stages] synchronizer first stages"
+
+# ------------------------------------------------------------------------------
+# Constant outputs
+# ------------------------------------------------------------------------------
+# An output that a tie cell drives through buffers never switches. The
+# simulator leaves some of the sub-ps wires into such ports unapplied, so
+# their rows are taken out of the SDF with this list.
+proc tie_driven {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return 0
+        }
+        set master [get_property [get_cells -of_objects $driver] ref_name]
+        if {[string match TIE* $master]} {
+            return 1
+        }
+        if {![regexp {^(BUF|HB)} $master]} {
+            return 0
+        }
+        set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+    }
+    return 0
+}
+
+set constant_outputs {}
+foreach port [all_outputs] {
+    if {[tie_driven [get_nets -of_objects $port]]} {
+        lappend constant_outputs [get_full_name $port]
+    }
+}
+set list [open $::env(SDF_CONSTANT_OUTPUTS) w]
+puts $list [join [lsort $constant_outputs] \n]
+close $list
+puts "write_sdf: [llength $constant_outputs] constant outputs"

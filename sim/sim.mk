@@ -57,10 +57,11 @@ SDF_PLUSARGS  = +hold_blank_data +reset_before_clocks
 define write_sdf
 	@mkdir -p $(dir $(1))
 	@env SDF_CORNER=$(2) SDF_NETLIST=$(3) SDF_SPEF=$(4) SDF_FILE=$(1:.sdf=.raw.sdf) \
-	    SDF_FIRST_STAGES=$(1:.sdf=_first_stages.txt) SDF_THREADS=$(SIM_THREADS) \
+	    SDF_FIRST_STAGES=$(1:.sdf=_first_stages.txt) SDF_CONSTANT_OUTPUTS=$(1:.sdf=_constant_outputs.txt) \
+	    SDF_THREADS=$(SIM_THREADS) \
 	    $(LAYOUT_RUN) flow/write_sdf.tcl > $(1:.sdf=.log) 2>&1 || { tail -20 $(1:.sdf=.log); exit 1; }
 	@grep '^write_sdf:' $(1:.sdf=.log)
-	@sim/sdf_without_checks.sh $(1:.sdf=.raw.sdf) $(1:.sdf=_first_stages.txt) $(1)
+	@sim/sdf_without_checks.sh $(1:.sdf=.raw.sdf) $(1:.sdf=_first_stages.txt) $(1) $(1:.sdf=_constant_outputs.txt)
 	@rm -f $(1:.sdf=.raw.sdf)
 endef
 
