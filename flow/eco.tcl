@@ -10,13 +10,20 @@ read_constraints
 set block [ord::get_db_block]
 file mkdir $run_dir/reports
 
+# Hold counts the endpoints under the margin, because sign-off reads some
+# port paths a few ps lower than the flow does
 proc violations {} {
     dict create \
         setup       [sta::endpoint_violation_count max] \
-        hold        [sta::endpoint_violation_count min] \
+        hold        [hold_under_margin] \
         slew        [sta::max_slew_violation_count] \
         capacitance [sta::max_capacitance_violation_count] \
         fanout      [sta::max_fanout_violation_count]
+}
+
+proc hold_under_margin {} {
+    llength [find_timing_paths -path_delay min -slack_max $::route_hold_margin \
+        -group_path_count 1000000 -endpoint_path_count 1]
 }
 
 # Pins and places of each signal net, to find the nets that the repair
@@ -51,21 +58,12 @@ extract_for_timing $run_dir/10_eco_before.spef
 set before [violations]
 puts "eco: before $before"
 
-set left 0
-dict for {kind count} $before {
-    incr left $count
-}
-if {$left == 0} {
-    puts "eco: nothing left to repair"
-    save_stage 10_eco
-    exit
-}
-
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 # Cells that stand stay locked through legalization, so only new and resized
-# cells move.
+# cells move. The stage always runs through, since shift is only looked at
+# below; where nothing changes, no net is routed again.
 set old_shapes [net_shapes]
 set standing {}
 foreach inst [$block getInsts] {
@@ -84,6 +82,16 @@ if {[dict get $before setup] > 0} {
 }
 if {[dict get $before hold] > 0} {
     repair_hold $flow_mode $route_hold_margin $run_dir/reports/eco_hold_buffers.rpt
+}
+
+# Scan shift comes last, because its constraints replace the main mode's
+set_mode shift
+read_constraints shift
+read_spef $run_dir/10_eco_before.spef
+set shift_hold [hold_under_margin]
+puts "eco: shift hold under the margin at $shift_hold endpoints"
+if {$shift_hold > 0} {
+    repair_hold shift $route_hold_margin $run_dir/reports/eco_shift_hold_buffers.rpt
 }
 
 set locked {}
@@ -130,7 +138,7 @@ check_placement
 # Reports
 # ------------------------------------------------------------------------------
 extract_for_timing $run_dir/10_eco_after.spef
-puts "eco: after [violations]"
+puts "eco: after, shift [violations]"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
