@@ -485,7 +485,7 @@ timer-compare-bad:
 # ------------------------------------------------------------------------------
 # Records
 # ------------------------------------------------------------------------------
-.PHONY: worst-paths worst-paths-bad floorplan-picture
+.PHONY: worst-paths worst-paths-bad floorplan-picture hold-causes
 
 # Worst path per group of a sign-off run, re-timed in OpenROAD as sign-off
 # times it. The layout tool's timer puts the port budgets' reference pins and
@@ -512,6 +512,17 @@ worst-paths-bad:
 	        { echo "worst_paths failed $$name for another reason:"; cat $$log; exit 1; }; \
 	    cat $$log; done
 	@echo "worst_paths rejected the bad cases as expected"
+
+# Hold misses by class behind the tree, before hold repair, in the
+# functional mode and in shift, with the skew and derate shares
+HOLD_DB     ?= $(RUN)/7_cts_tree.odb
+HOLD_MARGIN ?= 5
+
+hold-causes: $(RUN)/7_cts.odb
+	@for mode in func120 shift; do \
+	    env HOLD_DB=$(HOLD_DB) HOLD_MODE=$$mode HOLD_MARGIN=$(HOLD_MARGIN) $(LAYOUT_RUN) scripts/hold_causes.tcl \
+	        > $(RUN)/logs/hold_causes_$$mode.log 2>&1 || { tail -5 $(RUN)/logs/hold_causes_$$mode.log; exit 1; }; \
+	    sed -n '/^hold_causes: mode/,$$p' $(RUN)/logs/hold_causes_$$mode.log; done
 
 # Floorplan picture of the final layout: macros, cells by unit, pins and the
 # clock cluster, drawn by KLayout from the DEF written with the database

@@ -279,6 +279,8 @@ report_worst_slack -min
 # ------------------------------------------------------------------------------
 repair_timing -setup -setup_margin $tree_setup_margin
 
+# The tree before hold repair, for the record of hold misses by cause
+write_db $run_dir/7_cts_tree.odb
 repair_hold $flow_mode $tree_hold_margin $run_dir/reports/cts_hold_buffers.rpt
 
 # ------------------------------------------------------------------------------
