@@ -90,3 +90,25 @@ the specification before the RTL was written.
    SR-5   After a ring reset the block wrote state to        high      ENABLE, 0 after reset and set through COMMIT; while   bench disabled
           default addresses                                            0 pixels pass unchanged and no AXI request is made
    =====  =================================================  ========  ====================================================  =========================================
+
+4 Changes after the review
+==========================
+
+Two changes to the plan's test and clock structure came from the layout
+runs, not from a review. They are listed below in the same form, with the run
+that showed the failing case.
+
+.. table:: Changes after the review
+
+   =====  =================================================  ========  ====================================================  =========================================
+   Id     Failing case                                       Severity  Fix                                                   Covered by
+   =====  =================================================  ========  ====================================================  =========================================
+   CR-1   Fourteen core chains, one pixel and one ring       medium    Chains allotted by register count: 13 core, 2         floorplan check (longest chain within
+          chain left the pixel chain at 976 registers,                 pixel, 1 ring; the ring's 844 registers are the       10% of the mean); scan shift simulation
+          26% over the mean of 777, so shift took 26%                  longest chain, 8.7% over the mean                     of every chain, run S4
+          longer than equal chains would (run S3)
+   CR-2   With the three trees balanced to 10 ps, the D      medium    The pixel tree is delayed 40 ps (SS) past core_clk    shift hold at sign-off; hold record by
+          paths between domains in scan shift launched                 and the ring tree 40 ps past the pixel tree, in the   class, runs S3 and S4
+          early and captured late: 346 hold misses at FF,              direction of most crossing paths; pixel insertion
+          mended by 900 buffers (run S3)                               stays under 420 ps
+   =====  =================================================  ========  ====================================================  =========================================

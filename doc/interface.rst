@@ -302,9 +302,9 @@ below.
 6 Scan
 ======
 
-Full scan uses 16 chains, none crossing a domain: 14 on core_clk, one on the
-pixel clock and one on ring_clk, of about equal length, from ``scan_in[i]`` to
-``scan_out[i]``. The scan flops have only an inverted output, so the polarity
+Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, none
+crossing a domain, allotted by register count: chains 0 to 12 on core_clk,
+13 and 14 on the pixel clock and 15 on ring_clk. The scan flops have only an inverted output, so the polarity
 of each chain is given with the netlist. The reset synchronizers and the
 glitch-free mux's flops are not on the chains. In shift mode (``scan_mode`` = 1,
 ``scan_en`` = 1) every register is clocked by scan_clk.
