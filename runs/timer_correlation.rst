@@ -175,20 +175,22 @@ lowers the hold WNS by 46 to 64 ps. Hold repair under it would pad
 sign-off meets, and it reads setup at SS 142 ps below sign-off. Under off,
 placed and plain, hold repair would pad no endpoint that sign-off meets.
 
-4 Recommendation
-================
+4 Choice
+========
 
-The plain setting is recommended for the stages after placement, with the
-route hold margin kept at 4 ps. Of the settings that add no hold repair on
-this layout, it predicts sign-off with the least hold optimism, and its
-setup pessimism stays within 0.4 ps of the present setting in the
-functional modes. The route hook and the margins were left as they are.
+The flow keeps the aim off after placement, with its own margins (15 and
+5 ps behind the tree, 10 and 4 ps after routing). Of the settings that add no
+hold repair that sign-off does not need, off reads setup with the least
+pessimism. The plain setting reads hold a fraction of a ps lower and cuts
+the endpoints read optimistic beyond the margin at TT, but every one of
+them has 15.8 ps or more of hold slack at sign-off, and it reads shift setup
+10 ps lower on average. Neither difference moves a repair on this layout.
+The plain setting remains the one to take if a later layout shows hold
+optimism at an endpoint near the margin.
 
-The gain over off is small. The aim's notes advise extra margin for a
-sign-off that reads a late and an early extraction, and warn that plain
-reads optimistic where sign-off has early tables for the clock cells. This
-sign-off reads one extraction and one library per corner, so neither case
-applies here.
+The placement setting (the aim as placement runs it) is kept for placement
+alone. Behind the tree it would pad 2,773 endpoints at FF in the functional
+modes and 1,843 in shift that sign-off meets.
 
 5 Not checked
 =============
