@@ -198,6 +198,7 @@ set clock_domain_roots {
 set clock_limits {
     core_clk  {skew 80  insertion 350}
     pixel     {skew 80  insertion 420}
+    ring_clk  {skew 80}
 }
 
 # ------------------------------------------------------------------------------

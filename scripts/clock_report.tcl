@@ -39,8 +39,8 @@ read_sdc constraints/$mode.sdc
 # and so are the glitch-free mux's own enable registers, which sit ahead of
 # the pixel tree on the raw refresh clocks.
 set pixel_clock [expr {$mode eq "func90" ? "pix_90" : "pix_120"}]
-set domain_of [dict create core_clk core_clk $pixel_clock pixel]
-set arrivals {core_clk {} pixel {}}
+set domain_of [dict create core_clk core_clk $pixel_clock pixel ring_clk ring_clk]
+set arrivals {core_clk {} pixel {} ring_clk {}}
 
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
@@ -72,7 +72,7 @@ foreach pin [all_registers -clock_pins] {
 # ------------------------------------------------------------------------------
 # Insertion is the latest arrival at a sink, skew the spread of the late
 # arrivals, both at SS with the constraints' derates.
-foreach domain {core_clk pixel} {
+foreach domain [dict keys $clock_limits] {
     set sinks [lsort -real -index 0 [dict get $arrivals $domain]]
     if {![llength $sinks]} {
         verdict 0 $domain/$mode/sinks "no sink reached"
@@ -82,11 +82,15 @@ foreach domain {core_clk pixel} {
     lassign [lindex $sinks end] last last_pin
     set skew [expr {$last - $first}]
     set skew_limit [dict get $clock_limits $domain skew]
-    set insertion_limit [dict get $clock_limits $domain insertion]
     verdict [expr {$skew <= $skew_limit}] $domain/$mode/skew \
         [format "%.1f ps (limit %s) over %d sinks, %s to %s" $skew $skew_limit [llength $sinks] $first_pin $last_pin]
-    verdict [expr {$last <= $insertion_limit}] $domain/$mode/insertion \
-        [format "%.1f ps (limit %s) at %s" $last $insertion_limit $last_pin]
+    if {[dict exists $clock_limits $domain insertion]} {
+        set insertion_limit [dict get $clock_limits $domain insertion]
+        verdict [expr {$last <= $insertion_limit}] $domain/$mode/insertion \
+            [format "%.1f ps (limit %s) at %s" $last $insertion_limit $last_pin]
+    } else {
+        puts [format "INFO %s/%s/insertion %.1f ps (no limit) at %s" $domain $mode $last $last_pin]
+    }
 }
 
 exit [expr {$failures > 0}]

@@ -5,4 +5,5 @@
 set clock_limits {
     core_clk  {skew 5   insertion 100}
     pixel     {skew 80  insertion 420}
+    ring_clk  {skew 1}
 }
