@@ -367,7 +367,8 @@ clock-insertion-bad: $(INSERTION_DB)
 # build/, so BUILD must be that folder.
 SIGNOFF_OUT     ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_FLAGS   ?=
-SIGNOFF_SCRIPTS := clock-report clock-report-bad check-floorplan "sim-checks NETLIST=$(RUN)/final.v" check-views check-views-bad
+SIGNOFF_SCRIPTS := clock-report clock-report-bad check-floorplan "sim-checks NETLIST=$(RUN)/final.v" \
+                   sim-checks-sdf check-views check-views-bad
 
 signoff:
 	@[ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] || \

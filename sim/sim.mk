@@ -19,7 +19,7 @@ GATE_NETLIST = $(or $(NETLIST),$(SIM_NETLIST))
 
 export SIM_RUN SIM_TOP SIM_DEFINE SIM_FILELIST SIM_GATES SIM_SDF_COMPLETE SIM_CHECK_ROWS
 
-.PHONY: switch-sim reset-sim scan-sim switch-sim-bad reset-sim-bad scan-sim-bad sim-checks \
+.PHONY: switch-sim reset-sim scan-sim switch-sim-bad reset-sim-bad scan-sim-bad sim-checks sim-checks-sdf \
         switch-sim-sdf switch-sim-sdf-SS switch-sim-sdf-FF switch-sim-sdf-bad
 
 switch-sim: $(NETLIST)
@@ -138,11 +138,19 @@ switch-sim-sdf-bad: $(SDF_NETLIST) $(SDF_SPEF_SS) $(SDF_SCRIPTS)
 # ------------------------------------------------------------------------------
 # All of them
 # ------------------------------------------------------------------------------
+# The zero-delay runs need only a netlist; CI runs them on the placed one
 sim-checks: $(GATE_NETLIST)
 	@failed=0; \
 	for target in "switch-sim NETLIST=" "switch-sim NETLIST=$(GATE_NETLIST)" "reset-sim NETLIST=" \
 	              "reset-sim NETLIST=$(GATE_NETLIST)" "scan-sim NETLIST=$(GATE_NETLIST)" "switch-sim-bad" \
-	              "reset-sim-bad" "scan-sim-bad NETLIST=$(GATE_NETLIST)" "switch-sim-sdf NETLIST=$(GATE_NETLIST)" \
-	              "switch-sim-sdf-bad NETLIST=$(GATE_NETLIST)"; do \
+	              "reset-sim-bad" "scan-sim-bad NETLIST=$(GATE_NETLIST)"; do \
 	    $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); done; \
 	[ $$failed -eq 0 ] || { echo "sim-checks: $$failed targets failed"; exit 1; }
+
+# The annotated runs need the final netlist and the sign-off's parasitics,
+# so they run after a whole sign-off run
+sim-checks-sdf: $(SDF_NETLIST)
+	@failed=0; \
+	for target in "switch-sim-sdf" "switch-sim-sdf-bad"; do \
+	    $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); done; \
+	[ $$failed -eq 0 ] || { echo "sim-checks-sdf: $$failed targets failed"; exit 1; }
