@@ -23,7 +23,39 @@ timer unless the stage is sign-off. Cells exclude taps.
    S1    sign-off, GDS       +33          0            -108 (2)   0         0         57270  34,292     First routed layout
    S2    routed, timing      +32          0            +7         0         0         58265  34,292     First routed layout
    S3    sign-off PASS       +34          0            +7         0         0         58240  34,292     FIFO grid and sign-off
+   R1    routed, trial       +4 (3)       0            -3 (3)     0         0         51184  34,292     Hold repair by class
+   R2    detail route        -117 (4)     -            -          0         -         51224  34,292     Hold repair by class
+   R3    routed, trial       +22 (3)      0            +1 (3)     0         0         51224  34,292     Hold repair by class
+   S4    sign-off FAIL       +26          0            -4 (2)     0         0         51224  34,292     Sign-off after the hold work
+   S5    sign-off PASS       +26          0            +1         0         0         51242  34,292     Sign-off after the hold work
+   S6    sign-off PASS (5)   +26          0            +1         0         0         51242  34,292     Sign-off after the hold work
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
 
 
-(2) Shift mode; the functional modes held +3 ps.
+(2) Shift mode; in S1 the functional modes held +3 ps, in S4 -1.5 ps.
+
+(3) The flow's own timer after detailed routing, before the ECO stage.
+
+(4) The flow stopped ahead of detailed routing: on global routes a scan_in
+port was still timed on core_clk while its chain had moved to the pixel
+domain, and hold cells on it broke that bound. The constraints were
+corrected for R3.
+
+(5) Clean ``make signoff`` with ``--record``; the own scripts passed but the
+annotated switch runs' mux phase (README, section 4).
+
+Cells count every placed instance but taps, fillers and macros. R1 to R3
+were built in scratch folders to judge the hold changes one by one: R1 held
+chains in tree order, delay cells and no padding, R2 and R3 added the
+stepped trees.
+
+Runs that analysed a layout without building one are listed below.
+
+.. table:: Analysis runs
+
+   ====  ==============================================  ==================================
+   Run   What                                            Record
+   ====  ==============================================  ==================================
+   T1    flow timer settings against sign-off, S3        Flow timer against sign-off
+   H1    hand-off views of the S3 layout, checked        Checked hand-off views
+   ====  ==============================================  ==================================

@@ -3,16 +3,16 @@ whewellite_rtc,bench_core_mpixels_per_s,1000
 whewellite_rtc,bench_mpixels_per_s,594
 whewellite_rtc,bench_workload_end_ns,84943
 whewellite_rtc,bench_workload_start_ns,34375
-whewellite_rtc,cell_area_um2,8920.8
+whewellite_rtc,cell_area_um2,8362.04
 whewellite_rtc,core_area_um2,34292.2
 whewellite_rtc,die_area_um2,35943.8
 whewellite_rtc,excepted_endpoints,6792
 whewellite_rtc,exceptions,12
-whewellite_rtc,hold_slack_ns,0.007321
+whewellite_rtc,hold_slack_ns,0.001403
 whewellite_rtc,max_delays_ns,1
 whewellite_rtc,period_ns,1
-whewellite_rtc,power_mw,58.4615
-whewellite_rtc,setup_slack_ns,0.034008
+whewellite_rtc,power_mw,58.1007
+whewellite_rtc,setup_slack_ns,0.026347
 whewellite_rtc,synth_cells,45592
 whewellite_rtc,timed_endpoints,79205
-whewellite_rtc,wire_length_um,361994
+whewellite_rtc,wire_length_um,334133

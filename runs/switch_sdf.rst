@@ -196,7 +196,44 @@ The violations are pulse-width checks on 249 registers and clock gates, 215
 of them in the pixel output unit, from 59.77 us on. The bench stops a run once the mux output has turned
 X 100 times, here at 60.5 us, because nothing after that is meaningful.
 
-7 Run times
+7 Final layout (run S6)
+=======================
+
+The annotated runs were repeated on the final netlist of run S6 by
+``make signoff`` (target ``sim-checks-sdf``), with the sign-off's parasitics
+of that run. The simulator left 6 of the 43 wires into the outputs that tie
+cells drive constant (the AXI profile's fixed fields) unapplied, so the SDF
+writer now lists those outputs and their wire rows are left out; every other
+row applied. The results match those of S3 to within 2 ps.
+
+.. table:: Phases at the mux output, run S6 (ns)
+
+   ================  ===============  ===============  ===============  ===============  ========
+   Run               Whole run        Steady 120 Hz    Steady 90 Hz     At switches      Verdict
+                     high / low       high / low       high / low       high / low
+   ================  ===============  ===============  ===============  ===============  ========
+   RTL               1.684 / 1.684    1.684 / 1.684    2.244 / 2.245    1.684 / 6.203    pass
+   Netlist, no SDF   1.684 / 1.684    1.684 / 1.684    2.244 / 2.245    1.684 / 6.203    pass
+   Netlist, SS max   1.695 / 1.669    1.695 / 1.669    2.251 / 2.234    1.699 / 6.194    fail
+   Netlist, FF min   1.687 / 1.679    1.687 / 1.679    2.246 / 2.240    1.689 / 6.201    fail
+   ================  ===============  ===============  ===============  ===============  ========
+
+At both corners the frames matched the model (2560 of 2560 pairs), STATUS
+read 00 with no ingress overflow or egress underflow, the annotation was
+complete and no timing check was violated. The deliberate fault was rejected
+again.
+
+Timing of the same layout (no derates, flow extraction) puts the duty-cycle
+distortion at the mux output at 13.8 ps at SS and 5.0 ps at FF, the falling
+edge later than the rising one: 2.5 ps from the port's clock buffer, 5.9 ps
+from the test mux, 1.0 ps from the clock gate and 4.7 ps from the OR cell at
+SS. Each of nine single cell swaps on that path (other drive strengths and
+threshold flavours of the OR cell, the test mux and the gate) left it
+between 11.8 and 17.8 ps at SS. Every cell of the path delays its falling
+output more than its rising one, so no choice among them meets a limit that
+needs zero distortion; the miss stays in the pending list.
+
+8 Run times
 ===========
 
 The times below are wall times on 4 threads for the S3 netlist.
@@ -213,7 +250,7 @@ The times below are wall times on 4 threads for the S3 netlist.
    ``make sim-checks``, all ten targets        2 min 46 s
    ==========================================  ========
 
-8 Not checked
+9 Not checked
 =============
 
 - The sign-off's SS, TT and FF parasitics are one extraction, so the two
@@ -231,4 +268,5 @@ The times below are wall times on 4 threads for the S3 netlist.
   releases the resets at one time only, so recovery and removal at a release
   near a clock edge were not exercised.
 - Scan shift and the test clock muxes were not simulated with delays.
-- The runs used the S3 snapshot, not the output of a fresh ``make signoff``.
+- Sections 2 to 6 used the S3 snapshot; section 7 the output of the whole
+  sign-off run S6.
