@@ -95,8 +95,9 @@ the specification before the RTL was written.
 ==========================
 
 Two changes to the plan's test and clock structure came from the layout
-runs, not from a review. They are listed below in the same form, with the run
-that showed the failing case.
+runs, and one difference in reset behaviour was found by reading the RTL
+against the plan, not by a review. They are listed below in the same form,
+with the run or reading that showed the failing case.
 
 .. table:: Changes after the review
 
@@ -111,4 +112,11 @@ that showed the failing case.
           paths between domains in scan shift launched                 and the ring tree 40 ps past the pixel tree, in the   class, runs S3 and S4
           early and captured late: 346 hold misses at FF,              direction of most crossing paths; pixel insertion
           mended by 900 buffers (run S3)                               stays under 420 ps
+   CR-3   The plan has the core and pixel domains reload     low       Kept as built: a ring reset alone leaves the core     not checked by the bench, which resets
+          the register file's defaults at the next frame               and pixel domains on their committed set until the    the ring alone only with the set sent
+          start after a ring reset alone; the RTL keeps                next COMMIT; both return to the defaults only when    again after it (listed in the README)
+          their committed set. Under the plan a ring reset             the ring reset overlaps a core or pixel reset. The
+          in 90 Hz video would move the refresh select to              specification states this
+          its default and switch the pixel clock in the
+          next blank
    =====  =================================================  ========  ====================================================  =========================================

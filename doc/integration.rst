@@ -49,10 +49,10 @@ shift mode scan_clk drives every tree through the test clock muxes. core_clk
 enters at the north centre. The refresh clocks, ring_clk and scan_clk enter on
 the south edge near its centre, below the test clock muxes and the
 glitch-free mux, which stand together just north of the macro row. The
-positions below are the pin centres of the S3 layout, from the block's
+positions below are the pin centres of the S6 layout, from the block's
 lower-left corner, as ``make clock-insertion`` prints them.
 
-.. table:: Clock entry pins (run S3)
+.. table:: Clock entry pins (run S6)
 
    ==========  =====  =====  =========  =========
    Pin         Side   Layer  x (um)     y (um)
@@ -80,41 +80,45 @@ registers and 9 SRAM clock pins on core_clk, 984 and 2 on the pixel clock,
 850 and none on ring_clk, and 12,445 and 11 on scan_clk.
 
 The table was produced by ``make clock-insertion`` on the routed database of
-run S3 and is renewed by the same target on a later run.
+run S6 and is renewed by the same target on a later run.
 
-.. table:: Clock arrival in ps, mean / min / max (run S3, make clock-insertion)
+.. table:: Clock arrival in ps, mean / min / max (run S6, make clock-insertion)
 
    ========  =======  ======  =======================  =======================
    Clock     Mode     Corner  Registers                SRAMs
    ========  =======  ======  =======================  =======================
-   core_clk  func120  SS      265.5 / 253.2 / 277.5    249.0 / 244.9 / 253.4
-   core_clk  func120  TT      198.5 / 188.3 / 212.2    186.6 / 182.6 / 189.6
-   core_clk  func120  FF      161.2 / 152.0 / 176.5    151.8 / 147.7 / 155.6
-   pix_120   func120  SS      277.6 / 272.1 / 282.0    269.4 / 267.6 / 271.2
-   pix_120   func120  TT      204.7 / 201.2 / 209.7    200.7 / 198.7 / 202.8
-   pix_120   func120  FF      163.8 / 159.6 / 169.3    162.1 / 159.9 / 164.2
-   ring_clk  func120  SS      289.3 / 285.1 / 292.4    none
-   ring_clk  func120  TT      213.8 / 210.8 / 216.1    none
-   ring_clk  func120  FF      170.4 / 168.0 / 172.6    none
-   core_clk  func90   SS      265.5 / 253.2 / 277.5    249.0 / 244.9 / 253.4
-   core_clk  func90   TT      198.5 / 188.3 / 212.2    186.6 / 182.6 / 189.6
-   core_clk  func90   FF      161.2 / 152.0 / 176.5    151.8 / 147.7 / 155.6
-   pix_90    func90   SS      275.2 / 269.6 / 279.6    266.9 / 265.1 / 268.8
-   pix_90    func90   TT      202.6 / 199.1 / 207.6    198.6 / 196.6 / 200.7
-   pix_90    func90   FF      161.9 / 157.7 / 167.4    160.1 / 158.0 / 162.3
-   ring_clk  func90   SS      289.3 / 285.1 / 292.4    none
-   ring_clk  func90   TT      213.8 / 210.8 / 216.1    none
-   ring_clk  func90   FF      170.4 / 168.0 / 172.6    none
-   scan_clk  shift    SS      305.5 / 291.5 / 320.2    290.6 / 283.2 / 307.4
-   scan_clk  shift    TT      223.2 / 212.2 / 236.0    212.6 / 206.5 / 224.7
-   scan_clk  shift    FF      176.9 / 167.4 / 191.8    168.7 / 163.0 / 177.8
+   core_clk  func120  SS      270.3 / 257.0 / 290.2    268.2 / 263.6 / 271.2
+   core_clk  func120  TT      202.6 / 192.4 / 219.4    201.1 / 199.8 / 203.4
+   core_clk  func120  FF      165.0 / 156.4 / 182.5    163.7 / 161.7 / 165.3
+   pix_120   func120  SS      307.7 / 304.8 / 310.0    299.7 / 299.2 / 300.1
+   pix_120   func120  TT      229.5 / 226.7 / 231.8    224.2 / 223.4 / 225.0
+   pix_120   func120  FF      185.3 / 182.2 / 188.2    181.3 / 179.8 / 182.8
+   ring_clk  func120  SS      351.3 / 347.2 / 355.2    none
+   ring_clk  func120  TT      260.7 / 257.5 / 263.8    none
+   ring_clk  func120  FF      208.4 / 205.6 / 210.8    none
+   core_clk  func90   SS      270.3 / 257.0 / 290.2    268.2 / 263.6 / 271.2
+   core_clk  func90   TT      202.6 / 192.4 / 219.4    201.1 / 199.8 / 203.4
+   core_clk  func90   FF      165.0 / 156.4 / 182.5    163.7 / 161.7 / 165.3
+   pix_90    func90   SS      304.7 / 301.9 / 307.0    296.7 / 296.3 / 297.1
+   pix_90    func90   TT      227.2 / 224.3 / 229.5    221.9 / 221.1 / 222.7
+   pix_90    func90   FF      183.1 / 180.0 / 186.1    179.2 / 177.7 / 180.7
+   ring_clk  func90   SS      351.3 / 347.2 / 355.2    none
+   ring_clk  func90   TT      260.7 / 257.5 / 263.8    none
+   ring_clk  func90   FF      208.4 / 205.6 / 210.8    none
+   scan_clk  shift    SS      312.6 / 291.2 / 386.8    307.7 / 297.8 / 331.9
+   scan_clk  shift    TT      228.9 / 212.9 / 281.9    225.4 / 220.3 / 243.4
+   scan_clk  shift    FF      181.6 / 168.7 / 221.0    178.9 / 174.0 / 193.2
    ========  =======  ======  =======================  =======================
 
-The pixel and ring trees are delayed at their roots to the core tree's mean
-arrival, so that scan shift meets hold between the domains. The specification's
-limits on skew and insertion (Whewellite-RTC Specification, section 11.3) are
-held by ``make clock-report`` on the late arrival at SS. Sign-off extracts
-its own parasitics, so its clock arrivals can differ from this table by a few
+The pixel tree is delayed at its root 40 ps (SS) past the core tree's mean
+arrival, and the ring tree 40 ps past the pixel tree, so that the shift
+paths between the domains meet hold. Most of them run from the pixel domain
+into the core and from the ring into both others. In shift mode scan_clk
+therefore reaches the three domains at different times, as the last rows
+show. Each domain's own tree holds the specification's limits on skew and
+insertion (Whewellite-RTC Specification, section 11.3), which
+``make clock-report`` checks on the late arrival at SS. Sign-off extracts its
+own parasitics, so its clock arrivals can differ from this table by a few
 picoseconds.
 
 2.3 Refresh switch
@@ -149,9 +153,16 @@ from 120 Hz to 90 Hz, the first part is 215.5 ns and 143.7 ns, about 0.36 us.
 At W = 2048, T_prefetch is 1.224 us plus the longest write-response and read
 latencies. A CONTROL write without COMMIT never moves the clock, and a COMMIT
 moves it only after the frame in progress has left. In the switch simulation
-of run S3 (``make switch-sim``, on the RTL and on the final netlist) no phase
-of the mux output was shorter than 1.684 ns, and the longest period during a
-switch was 12.526 ns against 31.428 ns for 4 periods of each clock.
+of run S6 (``make switch-sim``, on the RTL and on the final netlist without
+delays) no phase of the mux output was shorter than 1.684 ns, and the longest
+period during a switch was 12.526 ns against 31.428 ns for 4 periods of each
+clock. The same run on the final netlist with the sign-off's delays
+(``make switch-sim-sdf``) gave a shortest low phase of 1.669 ns at SS and
+1.679 ns at FF, because the clock cells ahead of the mux output delay the
+falling edge more than the rising one (13.8 ps at SS by timing). The clock
+without a switch has the same phases, and no switch shortens one. A pixel
+clock of exactly 50% duty cycle at the pins therefore reaches the pixel tree
+with a high phase some 1% longer than its low phase.
 
 3 Resets
 ========
@@ -194,7 +205,7 @@ configuration (W, H, OUT_DELAY, warp, schedule, STATE_BASE0, STATE_BASE1 and
 CONTROL) is written and committed. A ring reset alone later in operation
 leaves the core and pixel domains running on the set that they hold, but it
 returns every shadow register to its defaults, so the whole configuration must
-be written again before the next COMMIT. The reset simulation of run S3
+be written again before the next COMMIT. The reset simulation of run S6
 (``make reset-sim``, RTL and final netlist) held all three resets for 100 ns
 from an unknown state. Every control output was known from 60 ns after
 assertion, when the check starts, to the end of the run 4 us after release.
@@ -224,8 +235,8 @@ top uses part of the outside budget.
    ``pixout_*``                               pixel       1.347       1.796
    ``fs_vsync_in`` and ``fs_vsync_out``       pixel       1.684       2.245
    ``ring_in_*`` and ``ring_out_*``           ring_clk    10.000      10.000
-   ``scan_in`` and ``scan_out`` bits 0 to 13  core_clk    0.500       0.500
-   ``scan_in`` and ``scan_out`` bit 14        pixel       1.684       2.245
+   ``scan_in`` and ``scan_out`` bits 0 to 12  core_clk    0.500       0.500
+   ``scan_in`` and ``scan_out`` bits 13, 14   pixel       1.684       2.245
    ``scan_in`` and ``scan_out`` bit 15        ring_clk    10.000      10.000
    =========================================  ==========  ==========  ==========
 
@@ -295,33 +306,35 @@ runs on scan_clk, 100 MHz, and the resets must be held high while the chains
 shift. The scan flops have only an inverted output, so the polarity of a
 chain follows from its stitching and is given per build.
 
-The chains of run S3 are listed below, from the stitching stage's chain
+The chains are allotted by register count, 13 to the core, two to the pixel
+domain and one to the ring, so that no chain is more than 10% over the mean.
+The chains of run S6 are listed below, from the clock-tree stage's chain
 table and the scan simulation (``make scan-sim`` on the final netlist).
 
-.. table:: Scan chains (run S3)
+.. table:: Scan chains (run S6)
 
    =====  ======  ======  =============
    Chain  Domain  Length  Polarity
    =====  ======  ======  =============
-   0      core    758     non-inverting
-   1      core    757     inverting
-   2      core    758     non-inverting
-   3      core    757     inverting
-   4      core    758     non-inverting
-   5      core    757     inverting
-   6      core    771     inverting
-   7      core    744     non-inverting
-   8      core    758     non-inverting
-   9      core    764     non-inverting
-   10     core    751     inverting
-   11     core    757     inverting
-   12     core    758     non-inverting
-   13     core    757     inverting
-   14     pixel   976     non-inverting
+   0      core    816     non-inverting
+   1      core    816     non-inverting
+   2      core    816     non-inverting
+   3      core    816     non-inverting
+   4      core    815     inverting
+   5      core    816     non-inverting
+   6      core    816     non-inverting
+   7      core    816     non-inverting
+   8      core    815     inverting
+   9      core    816     non-inverting
+   10     core    816     non-inverting
+   11     core    816     non-inverting
+   12     core    815     inverting
+   13     pixel   488     non-inverting
+   14     pixel   488     non-inverting
    15     ring    844     non-inverting
    =====  ======  ======  =============
 
-The chains hold 12,425 registers. The scan simulation of run S3 shifted every
+The chains hold 12,425 registers. The scan simulation of run S6 shifted every
 chain through and found the pixel clock equal to scan_clk at every sample.
 Capture (``scan_mode`` = 1, ``scan_en`` = 0) is not a timed mode, so capture
 timing at scan_clk has not been analysed.
@@ -357,13 +370,13 @@ Specification, section 11.4).
 6.2 Static drop
 ---------------
 
-Sign-off of run S3 found a static drop of 1.68% (11.8 mV) on VDD and 1.37%
+Sign-off of run S6 found a static drop of 1.68% (11.8 mV) on VDD and 1.37%
 (9.6 mV) on VSS, both worst at the egress FIFO macro at the east edge,
 against the limit of 2% per rail. The figure is an estimate resting on these
 assumptions:
 
 - static analysis only, at TT and 0.7 V,
-- 58.5 mW in all, from the workload bench run in func120 on the final
+- 58.1 mW in all, from the workload bench run in func120 on the final
   netlist, without cell delays and without glitches,
 - each SRAM at its typical Liberty power for that activity plus the
   specification's figure (2.5 mW per 256 x 128 macro, 0.8 mW per 64 x 64
@@ -383,6 +396,13 @@ FF alike and derates the macros' cell delays by 10% either way instead of 5%
 hand-off Liberty views, and every slack and arrival that rests on them, are
 therefore estimates.
 
+The block's smallest hold slack at sign-off is 1.4 ps, at FF, on input port
+paths (run S6), and its smallest setup slack 26.3 ps at SS. The flow's timer
+reads those port paths up to about 2.6 ps more optimistic than sign-off,
+and timing of the block flat inside a top, with the top's wires beside it,
+can read hold a few ps lower again. The top should time the block flat
+before it relies on the views' hold margins at the ports.
+
 The analyses below were not run in sign-off, and the top must cover them
 where it needs them.
 
@@ -401,5 +421,8 @@ where it needs them.
    Dynamic drop                Not analysed. Only the static drop was computed, and
                                the block holds no decoupling cells.
    Scan capture timing         Not analysed (section 5).
-   Hand-off Liberty views      Written, not checked against the block's own timing.
+   Hand-off views              Checked by ``make check-views`` against the final
+                               layout and the block's own port timing (run H1 on
+                               the S3 layout, and in every ``make signoff``). Shift
+                               mode has no timing view.
    ==========================  ========================================================
