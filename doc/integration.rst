@@ -396,12 +396,12 @@ FF alike and derates the macros' cell delays by 10% either way instead of 5%
 hand-off Liberty views, and every slack and arrival that rests on them, are
 therefore estimates.
 
-The block's smallest hold slack at sign-off is 1.4 ps, at FF, on input port
-paths (run S6), and its smallest setup slack 26.3 ps at SS. The flow's timer
-reads those port paths up to about 2.6 ps more optimistic than sign-off,
-and timing of the block flat inside a top, with the top's wires beside it,
-can read hold a few ps lower again. The top should time the block flat
-before it relies on the views' hold margins at the ports.
+The block's smallest hold slack at sign-off is 1.4 ps, at FF, at an SRAM
+input (run S6). Its smallest hold slack at an input port is 5.7 ps (AXI) and
+its smallest setup slack 26.3 ps at SS, on the ARREADY input. Timing of the
+block flat inside a top, with the top's wires beside it, can read hold a few
+ps lower than the block alone, so the top should time the block flat before
+it relies on the views' hold margins at the ports.
 
 The analyses below were not run in sign-off, and the top must cover them
 where it needs them.

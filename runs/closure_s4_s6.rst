@@ -69,15 +69,16 @@ requirement states it: see the pending list and section 1.1 of the README.
    Power, workload (estimate)       58.5 mW     58.1 mW     58.1 mW
    ===============================  ==========  ==========  ==========
 
-The setup slack fell by 8 ps against S3: the worst path is an AXI READY to
-enable path (``make worst-paths`` lists it), and the placement differs from
-S3's after the new chain order. The hold slack at FF of 1.4 ps is small: an
+The setup slack fell by 8 ps against S3. The worst path is the ARREADY
+input to the AR slice's enables, which now carries a delay cell for the
+input's hold at FF (90 ps at SS, see the worst-path record). The hold slack at FF of 1.4 ps is small: an
 instance at the top that is timed flat, with its neighbours' wires, should
 keep it in view (see the integration notes).
 
 4 Not checked
 =============
 
-The ECO's margin is the flow's 4 ps; the smallest sign-off hold slack
-shows that the optimism of the flow's timer on port paths reaches about
-2.6 ps on this layout.
+The ECO's margin is the flow's 4 ps. The smallest sign-off hold slack,
+1.4 ps at an SRAM input, shows that the flow's timer read that endpoint
+2.6 ps more optimistic than sign-off. Whether a larger margin would be
+needed on another layout was not tried.
