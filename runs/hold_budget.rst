@@ -183,5 +183,7 @@ roots: see the clock report of the sign-off run in the table of runs.
 - The macro and port classes stand at their causes, as section 2 says.
 - The record counts each cell once; a cell that serves several classes is
   not split between them.
+- The misses are not split by gated and ungated leaves or by tree branch;
+  the skew column gives the whole clock share of each class.
 - The S3 rows of the later repairs come from the old record, which had no
   class for port, domain, crossing or padding.
