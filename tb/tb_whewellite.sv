@@ -852,6 +852,20 @@ module tb_whewellite;
       plan[frame].state_base0 = 'h0003_0000;
       plan[frame].state_base1 = 'h0003_1000;
     end
+
+    // Set held across a ring reset alone. Size, OUT_DELAY, pose, schedule and bases all differ from the defaults, so
+    // that a domain back on its defaults shows at the output.
+    for (int frame = 10; frame < 12; frame++) begin
+      plan[frame] = base_config(48, 8, 48);
+      plan[frame].u0          = 'h2000;
+      plan[frame].v0          = 'h1000;
+      plan[frame].b           = 'h10;
+      plan[frame].c           = s20(-'h10);
+      plan[frame].sched_base  = 140;
+      plan[frame].sched_slope = 3000;
+      plan[frame].state_base0 = 'h0005_0000;
+      plan[frame].state_base1 = 'h0005_2000;
+    end
   endfunction
 
   task automatic test_resets();
@@ -889,7 +903,8 @@ module tb_whewellite;
     // A packet whose first byte follows the reset's end is accepted (Interface Specification, Reset and packet boundaries)
     if (!ok) report("the packet in the first cycle after a ring reset was not accepted");
 
-    // The frame in progress keeps its configuration; the next needs the set again
+    // The frame in progress keeps its configuration. The set is written again because the register file lost it
+    // and a COMMIT sends the whole file.
     u_video.wait_sent();
     configure(plan[3]);
 
@@ -961,6 +976,26 @@ module tb_whewellite;
     // Correct frames after the resets
     send_frame(8);
     send_frame(9);
+
+    // Ring reset alone in mid-frame, and no set sent after it
+    u_video.wait_sent();
+    configure(plan[10]);
+    send_frame(10);
+    wait_line(10, 3);
+    pulse_reset(4, RESET_MIN_NS);
+    wait (u_ring.edges_out_of_reset == 2);
+    u_ring.read(REG_OUT_DELAY, 1, data, ok);
+    if (!ok) report("the packet in the first cycle after a ring reset alone was not accepted");
+
+    // The register file is back at its defaults (Specification, Resets)
+    value = int'(data[0]) & 'hFF;
+    if (value != reset_value(REG_OUT_DELAY, block_pixels)) begin
+      report($sformatf("OUT_DELAY reads %0d after a ring reset, expected its default %0d", value,
+                       reset_value(REG_OUT_DELAY, block_pixels)));
+    end
+
+    // The core and pixel domains run on the committed set until the next COMMIT (Specification, Resets)
+    send_frame(11);
     finish_run(0);
   endtask
 
