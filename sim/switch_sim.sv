@@ -128,6 +128,13 @@ module switch_sim;
   real  switch_low    = 1.0e9;
   int   switch_periods = 0;
 
+  // Figures of one reset case, cleared as its COMMIT is written
+  real  window_high    = 1.0e9;
+  real  window_low     = 1.0e9;
+  int   window_short   = 0;
+  int   window_unknown = 0;
+  real  window_longest = 0.0;
+
   function automatic int rate_of(real period_ns);
     if (period_ns > PIX120_PS / 1000.0 - 0.002 && period_ns < PIX120_PS / 1000.0 + 0.002) return 120;
     if (period_ns > PIX90_PS / 1000.0 - 0.002 && period_ns < PIX90_PS / 1000.0 + 0.002) return 90;
@@ -142,7 +149,10 @@ module switch_sim;
     int  seen;
     now = $realtime;
     if (mux_clock !== 1'b0 && mux_clock !== 1'b1) begin
-      if (toggles > 0) unknown_after_start++;
+      if (toggles > 0) begin
+        unknown_after_start++;
+        window_unknown++;
+      end
       last_level = 1'bx;
       last_clean = 1'b0;
       last_rise_ns = -1.0;
@@ -154,10 +164,13 @@ module switch_sim;
           phase = now - last_edge_ns;
           if (last_level === 1'b1 && phase < shortest_high) shortest_high = phase;
           if (last_level === 1'b0 && phase < shortest_low) shortest_low = phase;
+          if (last_level === 1'b1 && phase < window_high) window_high = phase;
+          if (last_level === 1'b0 && phase < window_low) window_low = phase;
           if (last_level === 1'b1) period_high = phase;
           else period_low = phase;
           if (phase < PHASE_LIMIT_NS - 0.0001) begin
             short_phases++;
+            window_short++;
             if (first_short_ns < 0.0) first_short_ns = now;
           end
         end
@@ -181,6 +194,7 @@ module switch_sim;
           end
           if (seen == 0) begin
             if (now - last_rise_ns > longest_switch) longest_switch = now - last_rise_ns;
+            if (now - last_rise_ns > window_longest) window_longest = now - last_rise_ns;
           end else if (rate == 0) begin
             rate       = seen;
             first_rate = seen;
@@ -289,13 +303,19 @@ module switch_sim;
     u_ring.write_bytes(REG_STATE_BASE1, settings.state_base1, 4);
   endtask
 
-  task automatic wait_busy_clear(input int mask, input string what);
+  task automatic poll_busy(input int mask, output bit cleared);
     int busy;
     busy = mask;
     for (int poll = 0; poll < 400 && (busy & mask) != 0; poll++) begin
       u_ring.read8(REG_BUSY, busy);
     end
-    if ((busy & mask) != 0) report($sformatf("BUSY.%s never cleared", what));
+    cleared = (busy & mask) == 0;
+  endtask
+
+  task automatic wait_busy_clear(input int mask, input string what);
+    bit cleared;
+    poll_busy(mask, cleared);
+    if (!cleared) report($sformatf("BUSY.%s never cleared", what));
   endtask
 
   // COMMIT in mid-frame stays pending until the frame has left
@@ -374,6 +394,240 @@ module switch_sim;
     u_video.wait_sent();
   endtask
 
+  // Switch with no frame
+  task automatic idle_switch(input bit to_90);
+    open_switch();
+    u_ring.write8(REG_CONTROL, plan[0].enable | (to_90 << 1));
+    u_ring.write8(REG_COMMIT, 1);
+    wait_busy_clear(1, "COMMIT_PENDING");
+    follow_switch(to_90);
+    close_switch(to_90);
+  endtask
+
+  // ==========================================================================
+  // Resets in a switch
+  // ==========================================================================
+
+  // A reset follows the stop of 120 Hz by at most 3.434 ns (low phase,
+  // margin, one poll and two steps), under the 4.489 ns that pix_90 needs
+  localparam int  RESET_ROUNDS       = 3;
+  localparam real RESET_MIN_NS       = 40.0;
+  localparam real STOP_MARGIN_NS     = 0.3;
+  localparam real RESET_STEP_NS      = 0.6;
+  localparam real POLL_NS            = 0.25;
+  localparam real CHANGEOVER_WAIT_NS = 5000.0;
+  localparam int  SETTLE_PERIODS     = 24;
+
+  typedef struct {
+    int     placed;
+    int     ended;
+    int     commits;
+    real    high;
+    real    low;
+    int     short_phases;
+    int     unknown;
+    real    longest;
+    real    shortest_pulse;
+    real    longest_pulse;
+    string  offsets;
+    string  phases;
+    string  rates;
+    string  other_periods;
+    int     frames;
+    longint pairs;
+    longint pixels;
+    int     video_errors;
+    int     beats;
+    int     other_errors;
+  } reset_case_t;
+
+  reset_case_t reset_cases[2];
+
+  function automatic void clear_case(inout reset_case_t record);
+    record = '{placed: 0, ended: 0, commits: 0, high: 1.0e9, low: 1.0e9, short_phases: 0, unknown: 0, longest: 0.0,
+               shortest_pulse: 1.0e9, longest_pulse: 0.0, offsets: "", phases: "", rates: "", other_periods: "",
+               frames: 0, pairs: 0, pixels: 0, video_errors: 0, beats: 0, other_errors: 0};
+  endfunction
+
+  function automatic void clear_window();
+    window_high    = 1.0e9;
+    window_low     = 1.0e9;
+    window_short   = 0;
+    window_unknown = 0;
+    window_longest = 0.0;
+  endfunction
+
+  // Resets change only away from the clock edges, so that every domain sees
+  // one order of reset and clock
+  function automatic bit near_edge(real now);
+    real margin;
+    margin = 0.002;
+    return (now - u_core_clock.last_edge < margin) || (u_core_clock.next_edge - now < margin)
+        || (now - u_pix120_clock.last_edge < margin) || (u_pix120_clock.next_edge - now < margin)
+        || (now - u_pix90_clock.last_edge < margin) || (u_pix90_clock.next_edge - now < margin)
+        || (now - u_ring_clock.last_edge < margin) || (u_ring_clock.next_edge - now < margin);
+  endfunction
+
+  task automatic step_off_edges();
+    while (near_edge($realtime)) #0.003;
+  endtask
+
+  // Pulse of the minimum length, and the phase of pix_90 at its assertion
+  task automatic pulse_reset(input bit with_ring, output real start_ns, output real length_ns, output real pix90_phase);
+    step_off_edges();
+    start_ns    = $realtime;
+    pix90_phase = start_ns - u_pix90_clock.last_edge + (pix_90 ? 0.0 : (PIX90_PS / 2) / 1000.0);
+    rst_pix_n   = 1'b0;
+    if (with_ring) rst_ring_n = 1'b0;
+    #(RESET_MIN_NS);
+    step_off_edges();
+    rst_pix_n  = 1'b1;
+    rst_ring_n = 1'b1;
+    length_ns  = $realtime - start_ns;
+  endtask
+
+  // The old clock has stopped at the mux output once its low phase runs past
+  // the margin with no whole period at another rate
+  task automatic wait_changeover(input real low_ns, input int first_change, output bit found, output real stop_ns);
+    real give_up_ns;
+    found      = 1'b0;
+    stop_ns    = -1.0;
+    give_up_ns = $realtime + CHANGEOVER_WAIT_NS;
+    while (!found && $realtime < give_up_ns) begin
+      #(POLL_NS);
+      if (mux_clock === 1'b0 && $realtime - last_edge_ns > low_ns + STOP_MARGIN_NS
+          && switch_rates.size() == first_change) begin
+        found   = 1'b1;
+        stop_ns = last_edge_ns;
+      end
+    end
+  endtask
+
+  // A 120 to 90 Hz switch with a reset asserted once 120 Hz has stopped at
+  // the mux output. pix_90 is enabled only at its second falling edge after
+  // that stop, so the reset is ahead of the new clock. A reset of the select
+  // there must bring back 120 Hz with no whole period at 90 Hz, and a pixel
+  // reset alone must reach 90 Hz with no whole period at 120 Hz.
+  task automatic reset_in_switch(input bit with_ring, input int round, inout reset_case_t record);
+    int    first_change;
+    int    end_rate;
+    int    other_rate;
+    int    periods;
+    int    other_periods;
+    bit    found;
+    bit    cleared;
+    bit    good;
+    real   period_ns;
+    real   stop_ns;
+    real   start_ns;
+    real   length_ns;
+    real   pix90_phase;
+    string rates;
+
+    end_rate   = with_ring ? 120 : 90;
+    other_rate = with_ring ? 90 : 120;
+    period_ns  = ((end_rate == 90) ? PIX90_PS : PIX120_PS) / 1000.0;
+    clear_window();
+    first_change = switch_rates.size();
+    rates        = $sformatf("%0d", rate);
+
+    // COMMIT and reset
+    open_switch();
+    u_ring.write8(REG_CONTROL, plan[0].enable | (1 << 1));
+    u_ring.write8(REG_COMMIT, 1);
+    wait_changeover((PIX120_PS - PIX120_PS / 2) / 1000.0, first_change, found, stop_ns);
+    other_periods = 0;
+    if (found) begin
+      #(round * RESET_STEP_NS);
+      other_periods = steady_periods.exists(other_rate) ? steady_periods[other_rate] : 0;
+      pulse_reset(with_ring, start_ns, length_ns, pix90_phase);
+      record.placed++;
+      if (length_ns < record.shortest_pulse) record.shortest_pulse = length_ns;
+      if (length_ns > record.longest_pulse) record.longest_pulse = length_ns;
+      record.offsets = {record.offsets, (record.offsets == "") ? "" : ", ", $sformatf("%0.3f", start_ns - stop_ns)};
+      record.phases  = {record.phases, (record.phases == "") ? "" : ", ", $sformatf("%0.3f", pix90_phase)};
+    end
+    wait (u_video.edges_out_of_reset >= 3 && u_ring.edges_out_of_reset >= 3);
+
+    // A pixel reset alone keeps the select, so the switch goes on
+    if (!with_ring) begin
+      poll_busy(1, cleared);
+      if (cleared) record.commits++;
+      follow_switch(1'b1);
+    end
+    close_switch(end_rate == 90);
+
+    // Settle on the rate that the case ends on
+    periods = steady_periods.exists(end_rate) ? steady_periods[end_rate] : 0;
+    #(SETTLE_PERIODS * period_ns);
+    good = found && rate == end_rate && $realtime - last_rise_ns < 2.0 * period_ns
+           && steady_periods.exists(end_rate) && steady_periods[end_rate] - periods >= SETTLE_PERIODS - 4;
+    other_periods = (steady_periods.exists(other_rate) ? steady_periods[other_rate] : 0) - other_periods;
+    good = good && other_periods == 0;
+    if (with_ring) good = good && switch_rates.size() == first_change;
+    else good = good && switch_rates.size() == first_change + 1;
+    record.other_periods = {record.other_periods, (record.other_periods == "") ? "" : ", ",
+                            $sformatf("%0d", other_periods)};
+    for (int index = first_change; index < switch_rates.size(); index++) begin
+      rates = {rates, $sformatf(" to %0d", switch_rates[index])};
+    end
+    if (switch_rates.size() == first_change) rates = {rates, " kept"};
+    if (good) record.ended++;
+    record.rates = {record.rates, (record.rates == "") ? "" : ", ", rates};
+
+    // Phases of the window
+    if (window_high < record.high) record.high = window_high;
+    if (window_low < record.low) record.low = window_low;
+    if (window_longest > record.longest) record.longest = window_longest;
+    record.short_phases += window_short;
+    record.unknown      += window_unknown;
+  endtask
+
+  // Configuration sent again, then frame 0 of the case. After the pixel reset
+  // it is the block's frame 0 again, with its target as state.
+  task automatic frame_after_reset(inout reset_case_t record);
+    longint pairs;
+    longint pixels;
+    int     video_errors;
+    int     other_errors;
+    pairs        = u_video.output_pairs;
+    pixels       = u_video.matched_pixels;
+    video_errors = u_video.errors;
+    other_errors = errors + u_axi.errors + u_ring.errors;
+
+    write_config(plan[0]);
+    u_video.expect_delay(plan[0].out_delay);
+    u_ring.write8(REG_COMMIT, 1);
+    wait_busy_clear(1, "COMMIT_PENDING");
+    send_frame(0);
+    u_video.wait_sent();
+    u_video.wait_cycles(160);
+    for (int cycle = 0; cycle < 2000 && !u_axi.idle(); cycle++) @(negedge core_clk);
+    record.beats += (u_axi.beats_written(0) > 0) ? u_axi.beats_written(0) : 0;
+    u_axi.final_check();
+
+    record.frames++;
+    record.pairs        += u_video.output_pairs - pairs;
+    record.pixels       += u_video.matched_pixels - pixels;
+    record.video_errors += u_video.errors - video_errors;
+    record.other_errors += errors + u_axi.errors + u_ring.errors - other_errors;
+  endtask
+
+  // Figures of the frames and switches before the reset cases
+  bit     scenario_done = 1'b0;
+  int     scenario_switches;
+  longint scenario_pairs;
+  longint scenario_pixels;
+  int     scenario_video_errors;
+
+  function automatic void end_scenario();
+    scenario_done         = 1'b1;
+    scenario_switches     = switch_rates.size();
+    scenario_pairs        = u_video.output_pairs;
+    scenario_pixels       = u_video.matched_pixels;
+    scenario_video_errors = u_video.errors;
+  endfunction
+
   // ==========================================================================
   // Items
   // ==========================================================================
@@ -382,6 +636,25 @@ module switch_sim;
     $display("%s %s: %s", good ? "PASS" : "FAIL", name, text);
   endtask
 
+  function automatic bit reset_phases_good(reset_case_t record);
+    return record.placed == RESET_ROUNDS && record.short_phases == 0 && record.unknown == 0
+           && record.high >= PHASE_LIMIT_NS - 0.0001 && record.low >= PHASE_LIMIT_NS - 0.0001
+           && record.longest <= SWITCH_LIMIT_NS;
+  endfunction
+
+  function automatic string reset_text(string resets, reset_case_t record);
+    string text;
+    text = $sformatf("%0d of %0d %s pulses of %0.3f to %0.3f ns", record.placed, RESET_ROUNDS, resets,
+                     record.shortest_pulse, record.longest_pulse);
+    text = {text, $sformatf(" at %s ns after 120 Hz stopped (pix_90 phase %s ns)", record.offsets, record.phases)};
+    text = {text, $sformatf(", rates %s", record.rates)};
+    text = {text, $sformatf(", shortest high %0.3f ns, low %0.3f ns, longest switch period %0.3f ns (limit %0.3f)",
+                            record.high, record.low, record.longest, SWITCH_LIMIT_NS)};
+    if (record.short_phases > 0) text = {text, $sformatf(", %0d short phases", record.short_phases)};
+    if (record.unknown > 0) text = {text, $sformatf(", %0d changes to X", record.unknown)};
+    return text;
+  endfunction
+
   task automatic report_items();
     bit    good;
     bit    steady_seen;
@@ -389,6 +662,8 @@ module switch_sim;
     real   steady_min_high;
     real   steady_min_low;
     string text;
+
+    if (!scenario_done) end_scenario();
 
     // Steady clock, over the whole periods at either rate
     steady_seen     = steady_periods.exists(120) && steady_periods.exists(90);
@@ -443,18 +718,18 @@ module switch_sim;
     if (pending_misses > 0) text = {text, $sformatf(", %0d mid-frame COMMITs not pending", pending_misses)};
     item(good, "switch_points", text);
 
-    good = frame_switches == 2 && switch_rates.size() == 2 + 2 * IDLE_ROUNDS;
-    for (int index = 2; index < switch_rates.size(); index++) begin
+    good = frame_switches == 2 && scenario_switches == 2 + 2 * IDLE_ROUNDS;
+    for (int index = 2; index < scenario_switches; index++) begin
       if (switch_rates[index] != (index % 2 ? 120 : 90) || switch_pairs[index] != FRAMES * PAIRS) good = 1'b0;
     end
     item(good, "idle_switches", $sformatf("%0d of %0d switches after the last frame, with the clocks at drifting phases",
-                                          switch_rates.size() - ((frame_switches < 0) ? switch_rates.size() : frame_switches),
+                                          scenario_switches - ((frame_switches < 0) ? scenario_switches : frame_switches),
                                           2 * IDLE_ROUNDS));
 
-    good = u_video.errors == 0 && u_video.output_pairs == FRAMES * PAIRS && u_video.matched_pixels == 2 * FRAMES * PAIRS;
+    good = scenario_video_errors == 0 && scenario_pairs == FRAMES * PAIRS && scenario_pixels == 2 * FRAMES * PAIRS;
     item(good, "frames_match", $sformatf("%0d of %0d pairs out, %0d of %0d pixels as the reference model, %0d video errors",
-                                         u_video.output_pairs, FRAMES * PAIRS, u_video.matched_pixels, 2 * FRAMES * PAIRS,
-                                         u_video.errors));
+                                         scenario_pairs, FRAMES * PAIRS, scenario_pixels, 2 * FRAMES * PAIRS,
+                                         scenario_video_errors));
 
     good = status == 0;
     if (status < 0) text = "STATUS was not read";
@@ -466,6 +741,31 @@ module switch_sim;
     item(good, "state_and_ring", $sformatf("%0d state beats written, %0d read, %0d AXI, %0d ring and %0d harness errors%s",
                                            u_axi.w_count, u_axi.r_count, u_axi.errors, u_ring.errors, errors,
                                            finished ? "" : ", scenario stopped before its end"));
+
+    // rst_pix_n alone in a switch to 90 Hz
+    good = reset_phases_good(reset_cases[0]) && reset_cases[0].ended == RESET_ROUNDS
+           && reset_cases[0].commits == RESET_ROUNDS;
+    text = {reset_text("rst_pix_n", reset_cases[0]),
+            $sformatf(", whole 120 Hz periods after the reset %s, 90 Hz reached with none in %0d",
+                      reset_cases[0].other_periods, reset_cases[0].ended)};
+    text = {text, $sformatf(", COMMIT acknowledged in %0d", reset_cases[0].commits)};
+    item(good, "pixel_reset_in_switch", text);
+
+    // rst_ring_n with rst_pix_n in a switch to 90 Hz, then frames again
+    good = reset_phases_good(reset_cases[1]) && reset_cases[1].ended == RESET_ROUNDS
+           && reset_cases[1].frames == RESET_ROUNDS && reset_cases[1].pairs == RESET_ROUNDS * PAIRS
+           && reset_cases[1].pixels == 2 * RESET_ROUNDS * PAIRS && reset_cases[1].video_errors == 0
+           && reset_cases[1].beats == RESET_ROUNDS * WIDTH * HEIGHT / 16 && reset_cases[1].other_errors == 0;
+    text = {reset_text("rst_ring_n with rst_pix_n", reset_cases[1]),
+            $sformatf(", whole 90 Hz periods after the reset %s, 120 Hz kept with none in %0d",
+                      reset_cases[1].other_periods, reset_cases[1].ended)};
+    text = {text, $sformatf("; after the configuration was sent again, %0d frames, %0d of %0d pairs out, %0d of %0d",
+                            reset_cases[1].frames, reset_cases[1].pairs, RESET_ROUNDS * PAIRS, reset_cases[1].pixels,
+                            2 * RESET_ROUNDS * PAIRS)};
+    text = {text, $sformatf(" pixels as the reference model, %0d of %0d state beats, %0d video and %0d other errors",
+                            reset_cases[1].beats, RESET_ROUNDS * WIDTH * HEIGHT / 16, reset_cases[1].video_errors,
+                            reset_cases[1].other_errors)};
+    item(good, "ring_pixel_reset_in_switch", text);
     $display("END switch_sim at %0.1f ns", $realtime);
   endtask
 
@@ -478,6 +778,8 @@ module switch_sim;
     $timeformat(-9, 1, " ns", 12);
     make_plan();
     load_case();
+    clear_case(reset_cases[0]);
+    clear_case(reset_cases[1]);
     u_core_clock.phase_ps   = 500;
     u_pix120_clock.phase_ps = 1300;
     u_pix90_clock.phase_ps  = 2100;
@@ -545,20 +847,24 @@ module switch_sim;
     frame_switches = switch_rates.size();
 
     // More switches with no frame, at the phases that the clocks drift to
-    for (int round = 0; round < 2 * IDLE_ROUNDS; round++) begin
-      open_switch();
-      u_ring.write8(REG_CONTROL, plan[0].enable | ((1 - round % 2) << 1));
-      u_ring.write8(REG_COMMIT, 1);
-      wait_busy_clear(1, "COMMIT_PENDING");
-      follow_switch(round % 2 == 0);
-      close_switch(round % 2 == 0);
-    end
+    for (int round = 0; round < 2 * IDLE_ROUNDS; round++) idle_switch(round % 2 == 0);
 
     // Drain, then STATUS over the ring
     for (int cycle = 0; cycle < 2000 && !u_axi.idle(); cycle++) @(negedge core_clk);
     u_ring.flush();
     u_ring.read8(REG_STATUS, status);
     u_axi.final_check();
+    end_scenario();
+
+    // Resets in a switch from 120 to 90 Hz, at drifting phases
+    for (int round = 0; round < RESET_ROUNDS; round++) begin
+      reset_in_switch(1'b0, round, reset_cases[0]);
+      idle_switch(1'b0);
+    end
+    for (int round = 0; round < RESET_ROUNDS; round++) begin
+      reset_in_switch(1'b1, round, reset_cases[1]);
+      frame_after_reset(reset_cases[1]);
+    end
     finished = 1'b1;
     report_items();
     $finish;
