@@ -9,10 +9,31 @@ DESIGN       := whewellite_rtc
 RUN          := $(BUILD)/$(DESIGN)
 
 RTL_LIST     := rtl/files.f
-RTL_FILES     = $(addprefix rtl/,$(shell sed -e 's|//.*||' $(RTL_LIST)))
+RTL_FILES     = $(addprefix $(dir $(RTL_LIST)),$(shell sed -e 's|//.*||' $(RTL_LIST)))
 SDC_FILES    := $(wildcard constraints/*.sdc)
 FLOW_COMMON  := flow/common.tcl flow/settings.tcl
 MODES        := func120 func90 shift
+
+# ------------------------------------------------------------------------------
+# Functional ECOs
+# ------------------------------------------------------------------------------
+# Each ECO edits the release's final database by its own script and builds
+# in a folder of its own, from a copy of the RTL with its patch applied.
+# ECO=name selects one; the release's build stays as it is.
+ECOS               := eco1
+ECO_PATCH_eco1     := eco/pixel_clock_mux.patch
+ECO_SCRIPT_eco1    := eco_pixel_clock
+ECO                ?=
+ECO_SCRIPT          = $(ECO_SCRIPT_$(ECO))
+BASE_RUN           := $(RUN)
+
+ifneq ($(ECO),)
+RUN                := $(BUILD)/$(DESIGN)_$(ECO)
+RTL_LIST           := $(RUN)/rtl/files.f
+SIGNOFF_OUT        ?= $(BUILD)/signoff/$(DESIGN)_$(ECO)
+VIEWS_DIR          ?= views/$(ECO)
+SCAN_CHAINS        ?= $(BASE_RUN)/scan_chains.txt
+endif
 
 include tools/tools.mk
 
@@ -143,10 +164,21 @@ $(RUN)/detail_route.stamp: $(RUN)/8_global_route.odb flow/detail_route.tcl $(ROU
 $(RUN)/9_route.odb: $(RUN)/detail_route.stamp
 	$(call route_stage,detail_route)
 
+# A functional ECO (ECO=name) replaces this stage by its own script, which
+# edits the release's final database; every later stage is shared.
+ifeq ($(ECO),)
 $(RUN)/eco.stamp: $(RUN)/9_route.odb flow/eco.tcl $(ROUTE_COMMON) $(SDC_FILES) FORCE
 	$(call stamp)
 $(RUN)/10_eco.odb: $(RUN)/eco.stamp
 	$(call route_stage,eco)
+else
+export ECO_BASE_DIR = $(BASE_RUN)
+export ECO_NETLIST  = $(RUN)/synth.v
+$(RUN)/eco.stamp: $(BASE_RUN)/final.odb $(RUN)/synth.v flow/$(ECO_SCRIPT).tcl $(ROUTE_COMMON) $(SDC_FILES) FORCE
+	$(call stamp,ECO=$(ECO))
+$(RUN)/10_eco.odb: $(RUN)/eco.stamp
+	$(call route_stage,$(ECO_SCRIPT))
+endif
 
 cts: $(RUN)/7_cts.odb
 global-route: $(RUN)/8_global_route.odb
@@ -223,9 +255,11 @@ handoff: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SDC) $(VIEW_LIBS)
 
 # The abstract and timing views for the committed folder views/, as the
 # sign-off configuration's [[rebuilt]] entries compare them
+VIEWS_DIR ?= views
+
 views: $(HANDOFF)/$(DESIGN).lef $(VIEW_LIBS)
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $^ $(VIEWS_DIR)/
 
 # ------------------------------------------------------------------------------
 # Checks of the hand-off views
@@ -325,6 +359,37 @@ clock-report-bad: $(RUN)/final.odb
 	    { echo "expected failure $$item not reported"; exit 1; }; done
 	@echo "clock_report rejected the tightened limits as expected"
 
+# Duty-cycle distortion of each pixel clock from its port to the mux output,
+# by the timer at each corner, from the final netlist and parasitics. The
+# report measures and fails only where it cannot; the phase limit is held by
+# the annotated switch runs.
+.PHONY: clock-duty clock-duty-bad
+DUTY_CORNERS := slow typical fast
+DUTY_TIMER   ?= sta -no_splash -exit
+
+clock-duty: $(RUN)/final.odb scripts/clock_duty.tcl
+	@mkdir -p $(RUN)/reports $(RUN)/logs
+	@for corner in $(DUTY_CORNERS); do \
+	    env DUTY_CORNER=$$corner DUTY_NETLIST=$(RUN)/final.v DUTY_SPEF=$(RUN)/final.spef \
+	        DUTY_REPORT=$(RUN)/reports/clock_duty_$$corner.txt $(DUTY_TIMER) scripts/clock_duty.tcl \
+	        > $(RUN)/logs/clock_duty_$$corner.log 2>&1; status=$$?; \
+	    grep -E '^(mux_output|FAIL)' $(RUN)/logs/clock_duty_$$corner.log; \
+	    [ $$status -eq 0 ] || { echo "FAIL clock_duty $$corner, see $(RUN)/logs/clock_duty_$$corner.log"; failed=1; }; \
+	done; exit $${failed:-0}
+
+# The report must fail on a netlist whose mux output cell is missing
+clock-duty-bad: $(RUN)/final.odb scripts/clock_duty.tcl
+	@mkdir -p $(RUN)/logs
+	sed -e 's/u_pix_gfmux\.u_combine /u_pix_gfmux.u_missing /' $(RUN)/final.v > $(RUN)/clock_duty_bad.v
+	@if env DUTY_CORNER=slow DUTY_NETLIST=$(RUN)/clock_duty_bad.v DUTY_SPEF=$(RUN)/final.spef \
+	    DUTY_REPORT=$(RUN)/logs/clock_duty_bad.txt $(DUTY_TIMER) scripts/clock_duty.tcl \
+	    > $(RUN)/logs/clock_duty_bad.log 2>&1; then \
+	    echo "clock_duty passed a netlist without the mux output"; exit 1; fi
+	@grep -E '^FAIL' $(RUN)/logs/clock_duty_bad.log
+	@grep -q '^FAIL pix_120/slow: no path' $(RUN)/logs/clock_duty_bad.log || \
+	    { echo "clock_duty failed for another reason"; exit 1; }
+	@echo "clock_duty rejected the netlist without the mux output as expected"
+
 # Clock arrival per clock, mode and corner for the integration notes, from a
 # routed database and its parasitics
 .PHONY: clock-insertion clock-insertion-bad
@@ -366,21 +431,64 @@ clock-insertion-bad: $(INSERTION_DB)
 # runs even if one before failed. The configuration reads its files under
 # build/, so BUILD must be that folder.
 SIGNOFF_OUT     ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_CONFIG  := signoff/$(DESIGN)$(if $(ECO),_$(ECO)).toml
 SIGNOFF_FLAGS   ?=
-SIGNOFF_SCRIPTS := clock-report clock-report-bad check-floorplan "sim-checks NETLIST=$(RUN)/final.v" \
+
+# The ECO leaves floorplan, pins and chains as they are, so its layout skips
+# the floorplan check, which reads the placed database.
+ifeq ($(ECO),)
+SIGNOFF_SCRIPTS := clock-report clock-report-bad clock-duty check-floorplan "sim-checks NETLIST=$(RUN)/final.v" \
                    sim-checks-sdf check-views check-views-bad
+else
+SIGNOFF_SCRIPTS := clock-report clock-report-bad clock-duty clock-duty-bad "sim-checks NETLIST=$(RUN)/final.v" \
+                   sim-checks-sdf check-views check-views-bad
+endif
+
+.PHONY: signoff-run signoff-scripts $(ECOS)
 
 signoff:
 	@[ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] || \
 	    { echo "make signoff needs BUILD=build, which the sign-off configuration reads"; exit 1; }
-	rm -rf $(RUN)
-	$(MAKE) BUILD=$(BUILD) final handoff
+	rm -rf $(RUN) $(foreach eco,$(ECOS),$(BUILD)/$(DESIGN)_$(eco))
+	$(MAKE) BUILD=$(BUILD) final handoff $(ECOS)
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(RUN)/logs/signoff.log 2>&1 || status=1; \
-	tail -40 $(RUN)/logs/signoff.log; \
+	for eco in "" $(ECOS); do \
+	    $(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$$eco signoff-run || status=1; \
+	    $(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$$eco signoff-scripts || status=1; done; \
+	exit $$status
+
+# The sign-off command on the release or on ECO=name, and the project's own
+# scripts on the same layout. Every script runs even if one before failed.
+signoff-run:
+	@mkdir -p $(RUN)/logs
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(RUN)/logs/signoff.log 2>&1 || status=1; \
+	tail -40 $(RUN)/logs/signoff.log; exit $$status
+
+signoff-scripts:
+	@status=0; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || { echo "FAIL $$target"; status=1; }; done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# ECO builds
+# ------------------------------------------------------------------------------
+# The patched RTL copy, then the ECO's synthesis (the reference of its
+# equivalence), its layout from the release's final database and its
+# hand-off views
+define eco_rules
+$(BUILD)/$(DESIGN)_$(1)/rtl/files.f: $(RTL_LIST) $(RTL_FILES) $(ECO_PATCH_$(1))
+	rm -rf $$(@D) && mkdir -p $$(dir $$(@D)) && cp -r rtl $$(@D)
+	patch -s -p1 -d $$(dir $$(@D)) < $(ECO_PATCH_$(1))
+
+$(1): final $(BUILD)/$(DESIGN)_$(1)/rtl/files.f
+	$$(MAKE) --no-print-directory ECO=$(1) synth final handoff
+endef
+
+ifeq ($(ECO),)
+$(foreach eco,$(ECOS),$(eval $(call eco_rules,$(eco))))
+endif
 
 # ------------------------------------------------------------------------------
 # Checks
