@@ -5,8 +5,10 @@
 
 SIM_THREADS ?= 4
 
-# Poppy compiles and runs in one step, in four states, with registers from X
-SIM_RUN      = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps
+# Poppy compiles and runs in one step, in four states, with registers from X.
+# Files without a timescale (netlists, cells) take SIM_PRECISION.
+SIM_PRECISION ?= 1ps
+SIM_RUN      = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/$(SIM_PRECISION)
 SIM_TOP      = --top
 SIM_DEFINE   = +define+
 SIM_FILELIST = -F
