@@ -21,9 +21,17 @@ foreach lib $lib_files($corner) {
 read_verilog $::env(SDF_NETLIST)
 link_design $design_top
 
-# Port drivers and loads only. The modes' case analysis would leave the arcs
-# that it turns off without a delay.
+# Port drivers and loads only, as the switch runs change the refresh mode.
 read_sdc constraints/environment.sdc
+
+# The annotated runs are functional, so scan_mode and scan_en stay 0. Held
+# so, their static nets give no slew to the cells of the clock path, whose
+# output slew the timer otherwise takes as the worst over all inputs: the
+# test select's then read 1.9 ps more distortion at SS than its clock edge
+# has. Arcs that the constants turn off keep their delays, which
+# -compute_unused_arcs writes.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
 # Parasitics and delays

@@ -73,6 +73,11 @@ $(SDF_DIR)/FF.sdf: $(SDF_NETLIST) $(SDF_SPEF_FF) $(SDF_SCRIPTS)
 
 SDF_RUNS = switch-sim-sdf-SS switch-sim-sdf-FF
 
+# The SDF gives delays to 0.1 ps. At a 1 ps precision each cell and wire
+# delay of the clock path is rounded on its own, which moved the mux output
+# phases by up to 2 ps, more than the distortion that they measure.
+$(SDF_RUNS) switch-sim-sdf-bad: SIM_PRECISION = 100fs
+
 $(SDF_RUNS): SWITCH_CORNER = $(subst switch-sim-sdf-,,$@)
 $(SDF_RUNS): SWITCH_SDF = $(SDF_DIR)/$(SWITCH_CORNER).sdf
 $(SDF_RUNS): export SIM_CHECK_REPORT = $(SIM_DIR)/switch_sdf_$(SWITCH_CORNER)/checks.tsv

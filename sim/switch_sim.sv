@@ -648,7 +648,7 @@ module switch_sim;
                      record.shortest_pulse, record.longest_pulse);
     text = {text, $sformatf(" at %s ns after 120 Hz stopped (pix_90 phase %s ns)", record.offsets, record.phases)};
     text = {text, $sformatf(", rates %s", record.rates)};
-    text = {text, $sformatf(", shortest high %0.3f ns, low %0.3f ns, longest switch period %0.3f ns (limit %0.3f)",
+    text = {text, $sformatf(", shortest high %0.4f ns, low %0.4f ns, longest switch period %0.3f ns (limit %0.3f)",
                             record.high, record.low, record.longest, SWITCH_LIMIT_NS)};
     if (record.short_phases > 0) text = {text, $sformatf(", %0d short phases", record.short_phases)};
     if (record.unknown > 0) text = {text, $sformatf(", %0d changes to X", record.unknown)};
@@ -678,7 +678,7 @@ module switch_sim;
 
     good = toggles > 100 && unknown_after_start == 0 && shortest_high >= PHASE_LIMIT_NS - 0.0001
            && shortest_low >= PHASE_LIMIT_NS - 0.0001;
-    text = $sformatf("shortest high %0.3f ns, low %0.3f ns over %0d edges, limit %0.3f ns", shortest_high, shortest_low,
+    text = $sformatf("shortest high %0.4f ns, low %0.4f ns over %0d edges, limit %0.3f ns", shortest_high, shortest_low,
                      toggles, PHASE_LIMIT_NS);
     if (short_phases > 0) text = {text, $sformatf(", %0d short phases, the first ending at %0.3f ns", short_phases,
                                                   first_short_ns)};
@@ -692,16 +692,16 @@ module switch_sim;
     text = "";
     foreach (RATES[index]) begin
       if (steady_periods.exists(RATES[index])) begin
-        text = {text, $sformatf("%s%0d Hz high %0.3f ns, low %0.3f ns over %0d periods", (text == "") ? "" : ", ",
+        text = {text, $sformatf("%s%0d Hz high %0.4f ns, low %0.4f ns over %0d periods", (text == "") ? "" : ", ",
                                 RATES[index], steady_high[RATES[index]], steady_low[RATES[index]],
                                 steady_periods[RATES[index]])};
       end
     end
     item(steady_seen, "steady_phases", (text == "") ? "no whole period at a steady rate" : text);
 
-    text = $sformatf("shortest high %0.3f ns, low %0.3f ns over %0d irregular periods", switch_high, switch_low,
+    text = $sformatf("shortest high %0.4f ns, low %0.4f ns over %0d irregular periods", switch_high, switch_low,
                      switch_periods);
-    text = {text, $sformatf(", against the steady clock's high %0.3f ns and low %0.3f ns", steady_min_high,
+    text = {text, $sformatf(", against the steady clock's high %0.4f ns and low %0.4f ns", steady_min_high,
                             steady_min_low)};
     item(switch_good, "switch_phases", text);
 
