@@ -16,7 +16,7 @@ diff -ruN a/rtl/files.f b/rtl/files.f
 diff -ruN a/rtl/rtc_balanced_clock_mux.sv b/rtl/rtc_balanced_clock_mux.sv
 --- a/rtl/rtc_balanced_clock_mux.sv
 +++ b/rtl/rtc_balanced_clock_mux.sv
-@@ -0,0 +1,42 @@
+@@ -0,0 +1,43 @@
 +// ----------------------------------------------------------------------------
 +// rtc_balanced_clock_mux.sv  Test clock select with matched edges
 +// ----------------------------------------------------------------------------
@@ -32,27 +32,28 @@ diff -ruN a/rtl/rtc_balanced_clock_mux.sv b/rtl/rtc_balanced_clock_mux.sv
 +  logic pass_n;
 +  logic test_n;
 +
-+  // Each edge of a passes two like NAND stages, once rising and once falling,
-+  // so that the cells' rise and fall delays cancel and the clock keeps its
-+  // duty cycle.
++  // Each edge of a passes two NAND stages, once rising and once falling, so
++  // that the cells' rise and fall delays cancel and the clock keeps its duty
++  // cycle. Sizes and flavours are chosen from the timer's rise and fall
++  // delays at SS, TT and FF, with the glitch-free mux's stages behind them.
 +  INVx1_ASAP7_75t_L u_invert (
 +    .A (sel),
 +    .Y (sel_n)
 +  );
 +
-+  NAND2x1_ASAP7_75t_L u_pass (
++  NAND2xp5_ASAP7_75t_SL u_pass (
 +    .A (a),
 +    .B (sel_n),
 +    .Y (pass_n)
 +  );
 +
-+  NAND2x1_ASAP7_75t_L u_test (
++  NAND2xp5_ASAP7_75t_SL u_test (
 +    .A (b),
 +    .B (sel),
 +    .Y (test_n)
 +  );
 +
-+  NAND2x1_ASAP7_75t_L u_select (
++  NAND2x2_ASAP7_75t_SL u_select (
 +    .A (pass_n),
 +    .B (test_n),
 +    .Y (y)
@@ -95,7 +96,7 @@ diff -ruN a/rtl/rtc_glitchfree_mux.sv b/rtl/rtc_glitchfree_mux.sv
  
    // Reset steers the select to input 0 through the synchronizers, so that
    // the output keeps running and never glitches while the reset acts.
-@@ -37,26 +38,28 @@
+@@ -37,26 +38,29 @@
    end
  
    // Scan mode passes input 0 whatever the enables hold
@@ -108,10 +109,11 @@ diff -ruN a/rtl/rtc_glitchfree_mux.sv b/rtl/rtc_glitchfree_mux.sv
 -    .test_enable (scan_mode),
 -    .gclk        (gated0)
 +  // Gates and combine are NAND stages in matched pairs, so that each clock
-+  // edge passes a like cell once rising and once falling and the duty cycle
-+  // is kept. An enable changes only while its clock is low, when the gate
-+  // output is held high, so the output never glitches.
-+  NAND2x1_ASAP7_75t_L u_gate0 (
++  // edge passes one of them rising and the other falling and the duty cycle
++  // is kept. Sizes and flavours are chosen from the timer's rise and fall
++  // delays at SS, TT and FF. An enable changes only while its clock is low,
++  // when the gate output is held high, so the output never glitches.
++  NAND2x1_ASAP7_75t_SL u_gate0 (
 +    .A (clk0),
 +    .B (pass0),
 +    .Y (gated0_n)
@@ -122,7 +124,7 @@ diff -ruN a/rtl/rtc_glitchfree_mux.sv b/rtl/rtc_glitchfree_mux.sv
 -    .enable      (pass1),
 -    .test_enable (1'b0),
 -    .gclk        (gated1)
-+  NAND2x1_ASAP7_75t_L u_gate1 (
++  NAND2x1_ASAP7_75t_SL u_gate1 (
 +    .A (clk1),
 +    .B (pass1),
 +    .Y (gated1_n)
@@ -132,7 +134,7 @@ diff -ruN a/rtl/rtc_glitchfree_mux.sv b/rtl/rtc_glitchfree_mux.sv
 -  OR2x2_ASAP7_75t_L u_combine (
 -    .A (gated0),
 -    .B (gated1),
-+  NAND2x1_ASAP7_75t_L u_combine (
++  NAND2xp67_ASAP7_75t_L u_combine (
 +    .A (gated0_n),
 +    .B (gated1_n),
      .Y (clk_out)

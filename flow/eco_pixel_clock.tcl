@@ -33,8 +33,10 @@ proc synthesized_masters {netlist} {
 }
 set eco_masters [synthesized_masters $::env(ECO_NETLIST)]
 
-# The gate 0 enable is logic that synthesis maps freely; one NAND2 serves
-set enable_master NAND2x1_ASAP7_75t_R
+# The gate 0 enable is logic that synthesis maps freely. One strong NAND2
+# beside the gate keeps its edges as sharp as the clock's, so that the gate's
+# output slew, which the timer takes over both inputs, is the clock's.
+set enable_master NAND2x2_ASAP7_75t_L
 
 proc master_of {name} {
     if {![dict exists $::eco_masters $name]} {
@@ -212,7 +214,7 @@ foreach select $test_selects {
 }
 
 # Enable of gate 0: enable0_q or scan_mode
-add_cell $mux.u_pass0 $enable_master [dict get $places enable0] \
+add_cell $mux.u_pass0 $enable_master [dict get $places gate0] \
     [list A [dict get $nets enable0 qn] B [dict get $nets u_clocks.u_pix120_tmux select_n] \
           Y [dict get $nets gate0 enable]]
 

@@ -27,8 +27,9 @@ except = [
     # clock gates and combine: two ICG and the OR2 become three NAND2
     "u_clocks.u_pix_gfmux.u_gate0.u_icg", "u_clocks.u_pix_gfmux.u_gate1.u_icg",
     "u_clocks.u_pix_gfmux.u_gate0", "u_clocks.u_pix_gfmux.u_gate1", "u_clocks.u_pix_gfmux.u_combine",
-    # gate enables: the inverter of enable0_q and the tie of the unused test enable go, one NAND2 comes
-    "_051278_", "u_clocks.u_pix_gfmux.u_gate1.u_icg_3794", "u_clocks.u_pix_gfmux.u_pass0",
+    # gate enables: the inverter of enable0_q and the tie of the unused test enable go; the NAND2
+    # that takes the inverter's part (u_pix_gfmux.u_pass0) is new logic and needs no entry
+    "_051278_", "u_clocks.u_pix_gfmux.u_gate1.u_icg_3794",
 ]
 reason = "release 1.0's final layout; the ECO replaces the cells of the two pixel clock paths up to the glitch-free mux output by matched NAND2 stages, and changes nothing else"
 
@@ -37,8 +38,10 @@ reason = "release 1.0's final layout; the ECO replaces the cells of the two pixe
 # ------------------------------------------------------------------------------
 # Seven NAND2 cells are added, three take the place and name of the two AO22
 # test selects and the OR2 combine, and the two clock gates, the gate
-# enable's inverter and a tie cell are removed. No standing cell moves, and
-# only the nets whose pins change are routed again.
+# enable's inverter and a tie cell are removed. No standing cell moves. The
+# 18 nets whose pins change are routed again, and the count allows two more,
+# for the net of the removed tie cell and a neighbour whose tracks the router
+# needs (one, _049375_, in run E3).
 [[goal]]
 figure = "cells_added"
 max    = 7
@@ -54,6 +57,10 @@ max    = 3
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 20
 
 # ------------------------------------------------------------------------------
 # Modes
