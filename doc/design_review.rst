@@ -95,9 +95,10 @@ the specification before the RTL was written.
 ==========================
 
 Two changes to the plan's test and clock structure came from the layout
-runs, and one difference in reset behaviour was found by reading the RTL
-against the plan, not by a review. They are listed below in the same form,
-with the run or reading that showed the failing case.
+runs, one difference in reset behaviour was found by a bench check, and one
+change to the pixel clock mux came after release as a functional ECO. They
+are listed below in the same form, with the run that showed the failing
+case.
 
 .. table:: Changes after the review
 
@@ -112,11 +113,22 @@ with the run or reading that showed the failing case.
           paths between domains in scan shift launched                 and the ring tree 40 ps past the pixel tree, in the   class, runs S3 and S4
           early and captured late: 346 hold misses at FF,              direction of most crossing paths; pixel insertion
           mended by 900 buffers (run S3)                               stays under 420 ps
-   CR-3   The plan has the core and pixel domains reload     low       Kept as built: a ring reset alone leaves the core     not checked by the bench, which resets
-          the register file's defaults at the next frame               and pixel domains on their committed set until the    the ring alone only with the set sent
-          start after a ring reset alone; the RTL keeps                next COMMIT; both return to the defaults only when    again after it (listed in the README)
-          their committed set. Under the plan a ring reset             the ring reset overlaps a core or pixel reset. The
-          in 90 Hz video would move the refresh select to              specification states this
-          its default and switch the pixel clock in the
-          next blank
+   CR-3   The plan has the core and pixel domains reload     medium    None in the RTL. The specification keeps the core     bench resets: a ring reset alone in
+          the register file's defaults at the next frame               and pixel domains on the committed set until the      mid-frame, then a frame with no new set
+          start after a ring reset alone, and the                      next COMMIT. The RTL follows the plan: the ring       against the model; it fails (387 errors,
+          specification keeps their committed set. The                 node sends its register file again after every        all on that frame) and is listed in
+          RTL sends the defaults again after every ring                reset of the ring crossing, the ring reset            signoff/pending
+          reset, so the next frame runs on them (ENABLE 0,             included. The difference is open: either the RTL
+          OUT_DELAY 64). By reading, a ring reset alone                or the specification must change
+          in 90 Hz video would also return the refresh
+          select to 120 Hz in the next blank (not run)
+   CR-4   The release's pixel clock path (AO22 test          medium    ECO 1: each pixel clock passes a NAND2 test select    scan shift through the new test select:
+          select, clock gate, OR2 combine) delays the                  pair and a NAND2 gate and combine pair, so every      scan simulation of the ECO netlist,
+          falling edge 14.6 ps more than the rising one                edge passes one cell of a pair rising and the other   every chain; switch at drifting clock
+          at SS, so the annotated switch runs show a low               falling; sizes and flavours chosen from the timer's   phases: switch simulation, 24 switches
+          phase of 1.669 ns against 1.684 ns (run S6)                  rise and fall delays at SS, TT and FF. The enables    without frames; reset during a switch:
+                                                                       come from the falling-edge registers as before and    switch simulation, pixel reset alone and
+                                                                       change only while the gated clock is low              ring with pixel reset, three rounds each;
+                                                                                                                             all on RTL, zero-delay and annotated
+                                                                                                                             netlists of run S7
    =====  =================================================  ========  ====================================================  =========================================
