@@ -105,8 +105,8 @@ proc remove_cell {inst} {
     odb::dbInst_destroy $inst
 }
 
-# Pins and places of each signal net, to find the nets that the change
-# touched
+# Pins, masters and places of each signal net, to find the nets that the
+# change touched. A cell replaced under its name has new pin shapes.
 proc net_shapes {} {
     set shapes {}
     foreach net [[ord::get_db_block] getNets] {
@@ -116,7 +116,8 @@ proc net_shapes {} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins [$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]
         }
         dict set shapes [$net getName] [lsort $pins]
     }

@@ -39,9 +39,9 @@ reason = "release 1.0's final layout; the ECO replaces the cells of the two pixe
 # Seven NAND2 cells are added, three take the place and name of the two AO22
 # test selects and the OR2 combine, and the two clock gates, the gate
 # enable's inverter and a tie cell are removed. No standing cell moves. The
-# 18 nets whose pins change are routed again, and the count allows two more,
-# for the net of the removed tie cell and a neighbour whose tracks the router
-# needs (one, _049375_, in run E3).
+# 19 nets whose pins change are routed again (those of the cells replaced
+# under their names included); the count allows the net of the removed tie
+# cell and two neighbours whose tracks the detailed router takes.
 [[goal]]
 figure = "cells_added"
 max    = 7
@@ -60,7 +60,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 20
+max    = 22
 
 # ------------------------------------------------------------------------------
 # Modes
