@@ -130,5 +130,5 @@ case.
                                                                        come from the falling-edge registers as before and    switch simulation, pixel reset alone and
                                                                        change only while the gated clock is low              ring with pixel reset, three rounds each;
                                                                                                                              all on RTL, zero-delay and annotated
-                                                                                                                             netlists of run S7
+                                                                                                                             netlists of run S8
    =====  =================================================  ========  ====================================================  =========================================

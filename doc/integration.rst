@@ -18,7 +18,13 @@ specification (Whewellite-RTC Specification) and the interface specification
 (Whewellite-RTC Interface Specification). These notes give what the top needs
 beyond them and beyond the hand-off views.
 
-The hand-off views are built by ``make handoff`` and are listed below.
+Release 1.1 hands off the layout of ECO 1, which replaces the cells of the
+two pixel clock paths up to the glitch-free mux output in release 1.0's
+layout and changes nothing else: ports, pins, outline, placement and clock
+tree are release 1.0's. Its hand-off views are built by ``make eco1`` under
+``build/whewellite_rtc_eco1/handoff``, and its abstract and Liberty views
+are committed in ``views/eco1/``. Release 1.0's views stay in ``views/``. The
+views are listed below.
 
 .. table:: Hand-off views
 
@@ -80,7 +86,12 @@ registers and 9 SRAM clock pins on core_clk, 984 and 2 on the pixel clock,
 850 and none on ring_clk, and 12,445 and 11 on scan_clk.
 
 The table was produced by ``make clock-insertion`` on the routed database of
-run S6 and is renewed by the same target on a later run.
+run S6 and is renewed by the same target on a later run. ECO 1 changes only
+the cells ahead of the pixel tree. By the clock report of run S8 its latest
+pixel register arrival at SS is 330.9 ps in func120 and 322.7 ps in func90,
+against 333.4 ps and 331.0 ps for the release 1.0 layout, and every other
+clock is unchanged. ``make ECO=eco1 clock-insertion`` gives ECO 1's whole
+table.
 
 .. table:: Clock arrival in ps, mean / min / max (run S6, make clock-insertion)
 
@@ -153,16 +164,27 @@ from 120 Hz to 90 Hz, the first part is 215.5 ns and 143.7 ns, about 0.36 us.
 At W = 2048, T_prefetch is 1.224 us plus the longest write-response and read
 latencies. A CONTROL write without COMMIT never moves the clock, and a COMMIT
 moves it only after the frame in progress has left. In the switch simulation
-of run S6 (``make switch-sim``, on the RTL and on the final netlist without
-delays) no phase of the mux output was shorter than 1.684 ns, and the longest
-period during a switch was 12.526 ns against 31.428 ns for 4 periods of each
-clock. The same run on the final netlist with the sign-off's delays
-(``make switch-sim-sdf``) gave a shortest low phase of 1.669 ns at SS and
-1.679 ns at FF, because the clock cells ahead of the mux output delay the
-falling edge more than the rising one (13.8 ps at SS by timing). The clock
-without a switch has the same phases, and no switch shortens one. A pixel
-clock of exactly 50% duty cycle at the pins therefore reaches the pixel tree
-with a high phase some 1% longer than its low phase.
+of run S8 (``make switch-sim``, on the RTL and on the final netlist without
+delays, release 1.0 and ECO 1 alike) no phase of the mux output was shorter
+than 1.684 ns, and the longest period during a switch was 12.527 ns against
+31.428 ns for 4 periods of each clock. A pixel reset alone during a switch
+let it finish, and a ring reset together with a pixel reset held the mux on
+120 Hz, in both cases with no short phase.
+
+The clock cells ahead of the mux output delay one edge more than the other.
+With the sign-off's delays (``make switch-sim-sdf``) the shortest phases of
+run S8 are given below, and the timer's distortion from pin to mux output
+(``make clock-duty``) beside them. A pixel clock of exactly 50% duty cycle at
+the pins reaches the pixel tree with its phases that far apart.
+
+.. table:: Mux output phases with delays (run S8)
+
+   ==========  =====================  =====================  =========================
+   Layout      SS high / low (ns)     FF high / low (ns)     Distortion SS / TT / FF
+   ==========  =====================  =====================  =========================
+   ECO 1       1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
+   Release     1.6928 / 1.6711        1.6865 / 1.6795        +14.5 / +8.6 / +3.0 ps
+   ==========  =====================  =====================  =========================
 
 3 Resets
 ========
@@ -184,8 +206,9 @@ Specification, section 8.5). The rules below apply at the top.
    Release                          in any order
    Ring with core or pixel reset    refresh select back to 120 Hz, the pixel domain's
                                     configuration back to its defaults
-   Ring reset alone                 register file back to its defaults, the running
-                                    configuration kept until the next COMMIT
+   Ring reset alone                 register file back to its defaults, and the core
+                                    and pixel domains take the defaults at the next
+                                    point between frames (see below)
    Core or pixel reset alone        configuration and refresh select kept
    Tables                           never reset
    ``scan_mode`` = 1                synchronizers bypassed, the inputs act directly
@@ -203,9 +226,15 @@ settles from the falling edges of each.
 After power-up, the three tables are loaded over the ring, and the whole
 configuration (W, H, OUT_DELAY, warp, schedule, STATE_BASE0, STATE_BASE1 and
 CONTROL) is written and committed. A ring reset alone later in operation
-leaves the core and pixel domains running on the set that they hold, but it
-returns every shadow register to its defaults, so the whole configuration must
-be written again before the next COMMIT. The reset simulation of run S6
+returns every shadow register to its defaults, and the ring node then sends
+the defaults to the core and pixel domains, which take them at the next
+point between frames: the next frame runs with ENABLE 0 and OUT_DELAY 64.
+The specification keeps the committed set until the next COMMIT instead.
+The bench checks the specification's rule and fails on this (review table,
+CR-3), and the difference is open. By reading the RTL, not by a run, the
+refresh select then also returns to 120 Hz in the next blank. The top should
+therefore write and commit the whole configuration again at once after a
+ring reset, and treat the frame that follows as lost. The reset simulation of run S6
 (``make reset-sim``, RTL and final netlist) held all three resets for 100 ns
 from an unknown state. Every control output was known from 60 ns after
 assertion, when the check starts, to the end of the run 4 us after release.

@@ -29,6 +29,12 @@ timer unless the stage is sign-off. Cells exclude taps.
    S4    sign-off FAIL       +26          0            -4 (2)     0         0         51224  34,292     Sign-off after the hold work
    S5    sign-off PASS       +26          0            +1         0         0         51242  34,292     Sign-off after the hold work
    S6    sign-off PASS (5)   +26          0            +1         0         0         51242  34,292     Sign-off after the hold work
+   E2    ECO 1 attempt 2     +26          0            +1         0         0         51245  34,292     ECO 1
+   S7    sign-off OPEN (6)   +26          0            +1         0         0         51242  34,292     ECO 1
+   S7    ECO 1, FAIL (7)     +26          0            +1         0         0         51245  34,292     ECO 1
+   S8    sign-off OPEN (6)   +26          0            +1         0         0         51242  34,292     ECO 1
+   S8    ECO 1, FAIL (8)     +26          0            +1         0         0         51245  34,292     ECO 1
+   S9    ECO 1 sign-off      +26          0            +1         0         0         51245  34,292     ECO 1
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
 
 
@@ -43,6 +49,21 @@ corrected for R3.
 
 (5) Clean ``make signoff`` with ``--record``; the own scripts passed but the
 annotated switch runs' mux phase (README, section 4).
+
+(6) Clean ``make signoff`` with ``--record`` of release 1.0's layout and of
+ECO 1. Open: the resets run's ring-reset frame and the checks that need
+every run to pass, and the annotated switch runs' mux phase.
+
+(7) ECO 1's configuration: the goal on nets routed again missed (21 against
+20).
+
+(8) ECO 1's configuration: the rebuilt check failed on a view committed
+before the ECO stage's last change. S9 ran ECO 1's configuration alone with
+the renewed views and ``--record``.
+
+E2 is attempt 2 of ECO 1, on the ECO stage before each replaced cell kept its
+place: its sign-off failed the frozen check (record ECO 1). Its annotated
+runs were made on the corrected placement.
 
 Cells count every placed instance but taps, fillers and macros. R1 to R3
 were built in scratch folders to judge the hold changes one by one: R1 held
