@@ -26,8 +26,8 @@ read_sdc constraints/environment.sdc
 
 # The annotated runs are functional, so scan_mode and scan_en stay 0. Held
 # so, their static nets give no slew to the cells of the clock path, whose
-# output slew the timer otherwise takes as the worst over all inputs: the
-# test select's then read 1.9 ps more distortion at SS than its clock edge
+# output slew the timer otherwise takes as the worst over all inputs, so
+# that the test select's cells took a slower slew than their clock edge
 # has. Arcs that the constants turn off keep their delays, which
 # -compute_unused_arcs writes.
 set_case_analysis 0 [get_ports scan_mode]

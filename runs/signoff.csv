@@ -16,3 +16,20 @@ whewellite_rtc,setup_slack_ns,0.026347
 whewellite_rtc,synth_cells,45592
 whewellite_rtc,timed_endpoints,79205
 whewellite_rtc,wire_length_um,334133
+whewellite_rtc_eco1,bench_core_mpixels_per_s,1000
+whewellite_rtc_eco1,bench_mpixels_per_s,594
+whewellite_rtc_eco1,bench_workload_end_ns,84943
+whewellite_rtc_eco1,bench_workload_start_ns,34375
+whewellite_rtc_eco1,cell_area_um2,8361.97
+whewellite_rtc_eco1,core_area_um2,34292.2
+whewellite_rtc_eco1,die_area_um2,35943.8
+whewellite_rtc_eco1,excepted_endpoints,6792
+whewellite_rtc_eco1,exceptions,12
+whewellite_rtc_eco1,hold_slack_ns,0.001403
+whewellite_rtc_eco1,max_delays_ns,1
+whewellite_rtc_eco1,period_ns,1
+whewellite_rtc_eco1,power_mw,58.101
+whewellite_rtc_eco1,setup_slack_ns,0.026337
+whewellite_rtc_eco1,synth_cells,45977
+whewellite_rtc_eco1,timed_endpoints,79204
+whewellite_rtc_eco1,wire_length_um,334132
