@@ -279,10 +279,15 @@ module tb_axi_memory
     end
   endfunction
 
-  function automatic void final_check();
+  // Frames whose writes are over are checked and dropped, so that a miss is reported with its own scenario
+  function automatic void retire_frames();
     while (write_frames.size() > 0) begin
       finish_frame(write_frames.pop_front());
     end
+  endfunction
+
+  function automatic void final_check();
+    retire_frames();
     if (!idle()) begin
       report("transfers still open at the end of the run");
     end

@@ -110,10 +110,12 @@ module tb_video
 
   bit trace;
 
-  // A ring reset returns the pixel domain's set, OUT_DELAY included, to its defaults once no frame is in progress
+  // A ring reset that overlaps a pixel or core reset returns the pixel domain's set, OUT_DELAY included, to its
+  // defaults. A ring reset alone leaves the set as it is.
   localparam int DEFAULT_DELAY = 64;
   int  frame_in_progress;
   bit  default_pending;
+  bit  joint_reset;
   int  quiet_slots;
 
   // Table reload rule: per colour and cell, once the new word shows
@@ -124,6 +126,10 @@ module tb_video
   // Cells that hold the second table set's word, and colour values in which the two sets differ
   bit cell_alt[3][256];
   int cell_differs[3][256];
+
+  // Colour values of a mixed frame that showed the old or the new word, per colour and cell
+  int cell_old[3][256];
+  int cell_new[3][256];
 
   // OUT_DELAY change. The cycle at which the block takes the new D cannot be seen, so every start cycle that fits the
   // outputs so far is kept, together with the case that the change has not happened yet.
@@ -138,6 +144,7 @@ module tb_video
     write_pointer      = 0;
     frame_in_progress  = -1;
     default_pending    = 1'b0;
+    joint_reset        = 1'b0;
     quiet_slots        = 0;
     trace              = $test$plusargs("trace");
     job_active         = 1'b0;
@@ -207,6 +214,8 @@ module tb_video
         new_seen[colour][grid_cell]     = 1'b0;
         cell_alt[colour][grid_cell]     = 1'b0;
         cell_differs[colour][grid_cell] = 0;
+        cell_old[colour][grid_cell]     = 0;
+        cell_new[colour][grid_cell]     = 0;
       end
     end
   endfunction
@@ -450,6 +459,11 @@ module tb_video
   // Rising edge: reset count and acceptance of the slot just sampled
   // ==========================================================================
 
+  // Kept until the next rising edge, because the overlap can be shorter than a pixel period
+  always @(rst_ring_n or rst_pix_n or rst_core_n) begin
+    if (!rst_ring_n && (!rst_pix_n || !rst_core_n)) joint_reset = 1'b1;
+  end
+
   initial begin
     int last;
     forever begin
@@ -465,7 +479,10 @@ module tb_video
       end else if (edges_out_of_reset < 1000) begin
         edges_out_of_reset++;
       end
-      if (!rst_ring_n) default_pending = 1'b1;
+      if (joint_reset) begin
+        default_pending = 1'b1;
+        joint_reset     = 1'b0;
+      end
       if (default_pending && frame_in_progress < 0 && quiet_slots >= 128) begin
         delay = DEFAULT_DELAY;
         default_pending = 1'b0;
@@ -546,12 +563,14 @@ module tb_video
                            colour, value, old_value, new_value));
         end else if (old_value !== new_value && value === new_value) begin
           new_seen[colour][grid_cell] = 1'b1;
+          cell_new[colour][grid_cell]++;
           new_words++;
         end else if (old_value !== new_value && new_seen[colour][grid_cell]) begin
           good = 1'b0;
           report($sformatf("frame %0d pair %0d pixel %0d colour %0d used the old word of cell %0d after the new one",
                            frame, index, half, colour, grid_cell));
         end else if (old_value !== new_value) begin
+          cell_old[colour][grid_cell]++;
           old_words++;
         end
       end
