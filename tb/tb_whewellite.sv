@@ -187,6 +187,22 @@ module tb_whewellite;
     else if (core_edges_after_pix < 1000) core_edges_after_pix++;
   end
 
+  // Output edges against the rising edges of pix_90, while a case runs at 90 Hz
+  bit  watch_pix_90 = 1'b0;
+  int  edges_on_pix_90 = 0;
+  int  edges_off_pix_90 = 0;
+  real worst_pix_90_ns = 0.0;
+
+  always @(pixout_de) begin
+    real offset;
+    if (watch_pix_90) begin
+      offset = $realtime - u_pix90_clock.last_edge;
+      if (pix_90 === 1'b1 && offset < 0.5) edges_on_pix_90++;
+      else edges_off_pix_90++;
+      if (pix_90 === 1'b1 && offset > worst_pix_90_ns) worst_pix_90_ns = offset;
+    end
+  end
+
   // ==========================================================================
   // Run state
   // ==========================================================================
@@ -351,6 +367,33 @@ module tb_whewellite;
 
   // Shortest reset of the specification (Resets): 40 ns
   localparam real RESET_MIN_NS = 40.0;
+
+  // Two pulses of the shortest length, the second starting one ring period after the first, so that they overlap
+  // for one ring period
+  task automatic staggered_reset(input int first, input int second);
+    real period_ns;
+    period_ns = u_ring_clock.period_ps / 1000.0;
+    step_off_edges();
+    if ($test$plusargs("trace")) $display("%0t bench: reset %0d, then %0d", $realtime, first, second);
+    if (first & 1) rst_core_n = 1'b0;
+    if (first & 2) rst_pix_n  = 1'b0;
+    if (first & 4) rst_ring_n = 1'b0;
+    #(period_ns);
+    step_off_edges();
+    if (second & 1) rst_core_n = 1'b0;
+    if (second & 2) rst_pix_n  = 1'b0;
+    if (second & 4) rst_ring_n = 1'b0;
+    #(RESET_MIN_NS - period_ns);
+    step_off_edges();
+    if (first & 1) rst_core_n = 1'b1;
+    if (first & 2) rst_pix_n  = 1'b1;
+    if (first & 4) rst_ring_n = 1'b1;
+    #(period_ns);
+    step_off_edges();
+    if (second & 1) rst_core_n = 1'b1;
+    if (second & 2) rst_pix_n  = 1'b1;
+    if (second & 4) rst_ring_n = 1'b1;
+  endtask
 
   task automatic wait_out_of_reset();
     wait (u_video.edges_out_of_reset >= 3 && u_ring.edges_out_of_reset >= 3 && u_axi.edges_out_of_reset >= 3);
@@ -868,14 +911,217 @@ module tb_whewellite;
     end
   endfunction
 
+  // Frame at the register defaults: W and H 2048, ENABLE 0 and D 64. Its one line passes unchanged, and a pixel
+  // reset then abandons the frame, because the other 2047 lines never come.
+  localparam int DEFAULT_FRAME = 12;
+
+  function automatic void plan_default_frame();
+    logic [47:0] pair;
+    int unsigned fill;
+    plan[DEFAULT_FRAME] = base_config((int'(reset_value(REG_WIDTH + 1, 0)) & 'hFF) << 8,
+                                      (int'(reset_value(REG_HEIGHT + 1, 0)) & 'hFF) << 8,
+                                      int'(reset_value(REG_OUT_DELAY, 0)));
+    plan[DEFAULT_FRAME].enable     = int'(reset_value(REG_CONTROL, 0)) & 1;
+    info_width[DEFAULT_FRAME]      = plan[DEFAULT_FRAME].width;
+    info_height[DEFAULT_FRAME]     = 1;
+    info_delay[DEFAULT_FRAME]      = plan[DEFAULT_FRAME].out_delay;
+    info_enable[DEFAULT_FRAME]     = plan[DEFAULT_FRAME].enable;
+    info_refresh[DEFAULT_FRAME]    = 0;
+    info_use_state[DEFAULT_FRAME]  = 0;
+    info_write_base[DEFAULT_FRAME] = 0;
+    info_read_base[DEFAULT_FRAME]  = 0;
+    u_video.frame_width[DEFAULT_FRAME]  = plan[DEFAULT_FRAME].width;
+    u_video.frame_height[DEFAULT_FRAME] = 1;
+    fill = 32'h1357_9BDF;
+    for (int index = 0; index < plan[DEFAULT_FRAME].width / 2; index++) begin
+      fill        = xorshift(fill);
+      pair[47:32] = fill[15:0];
+      fill        = xorshift(fill);
+      pair[31:0]  = fill;
+      u_video.pairs_in[DEFAULT_FRAME * MAX_PAIRS + index]  = pair;
+      u_video.pairs_out[DEFAULT_FRAME * MAX_PAIRS + index] = pair;
+    end
+  endfunction
+
+  // Register file and both domains at their defaults (Specification, Resets)
+  task automatic expect_defaults(input string after);
+    frame_timing_t timing;
+    read_span(REG_CONTROL, 7);
+    expect_status(0, after);
+    timing = timing_of(DEFAULT_FRAME);
+    timing.lines = 1;
+    send_frame_as(DEFAULT_FRAME, timing, plan[DEFAULT_FRAME].out_delay, -1, 1'b0);
+    u_video.wait_sent();
+    pulse_reset(2, RESET_MIN_NS);
+    wait_out_of_reset();
+  endtask
+
+  // Table words launched just ahead of a ring reset. Each goes to its own colour and diagonal cell, which a frame
+  // without state reads, and holds one value in all its drive bytes, so that every pixel of the cell shows that value
+  // if the word landed whole. The next-state bytes are kept, so the state written is the model's either way.
+  localparam int LAUNCHES = 10;
+
+  int         launch_colour[LAUNCHES];
+  int         launch_cell[LAUNCHES];
+  logic [7:0] launch_drive[LAUNCHES];
+  real        launch_offset_ns[LAUNCHES];
+
+  // Five offsets over the core cycles after the edge that takes the last byte, and five after the next ring edge
+  function automatic void plan_launches();
+    real steps_ns[5];
+    steps_ns = '{0.5, 1.5, 2.5, 3.5, 5.0};
+    for (int launch = 0; launch < LAUNCHES; launch++) begin
+      launch_colour[launch]    = launch % 3;
+      launch_cell[launch]      = 17 * ((7 * launch + 1) % 16);
+      launch_drive[launch]     = 8'(16 * (launch_cell[launch] / 17) + 136);
+      launch_offset_ns[launch] = (launch / 5) * u_ring_clock.period_ps / 1000.0 + steps_ns[launch % 5];
+    end
+  endfunction
+
+  function automatic logic [127:0] launch_word(int launch);
+    logic [127:0] word;
+    word = table_main[256 * launch_colour[launch] + launch_cell[launch]];
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int corner = 0; corner < 4; corner++) word[8 * (8 * phase + corner) +: 8] = launch_drive[launch];
+    end
+    return word;
+  endfunction
+
+  task automatic launch_then_ring_reset(input int launch);
+    logic [127:0] word;
+    byte          data[];
+    int           packet;
+    word = launch_word(launch);
+    data = new[16];
+    for (int index = 0; index < 16; index++) data[index] = byte'(word >> (8 * index));
+    u_ring.write8(REG_TABLE_SELECT, launch_colour[launch]);
+    u_ring.write8(REG_TABLE_ADDR, launch_cell[launch]);
+    packet = u_ring.send(8'd0, CMD_WRITE, REG_TABLE_DATA, data);
+
+    // The last byte is driven at a falling edge and taken at the next rising edge
+    do begin
+      @(negedge ring_clk);
+      #0.1;
+    end while (u_ring.last_driven.packet != packet || u_ring.last_driven.position != 19);
+    #(u_ring_clock.period_ps / 2000.0 - 0.1 + launch_offset_ns[launch]);
+    pulse_reset(4, RESET_MIN_NS);
+    wait_out_of_reset();
+  endtask
+
+  // Pairs of a frame without state with every launched word in place
+  function automatic void expect_launched(int frame);
+    logic [47:0] pair;
+    logic [7:0]  target;
+    for (int index = 0; index < plan[frame].width * plan[frame].height / 2; index++) begin
+      pair = u_video.pairs_out[frame * MAX_PAIRS + index];
+      for (int value = 0; value < 6; value++) begin
+        target = u_video.pairs_in[frame * MAX_PAIRS + index][8 * value +: 8];
+        for (int launch = 0; launch < LAUNCHES; launch++) begin
+          if (value % 3 == launch_colour[launch] && 17 * (int'(target) >> 4) == launch_cell[launch]) begin
+            pair[8 * value +: 8] = launch_drive[launch];
+          end
+        end
+      end
+      u_video.pairs_alt[frame * MAX_PAIRS + index] = pair;
+    end
+  endfunction
+
+  // A word in flight at a ring reset is lost or lands whole, and the table never holds a mix (Specification, Resets)
+  function automatic void check_launches(int frame);
+    int old_count;
+    int new_count;
+    for (int launch = 0; launch < LAUNCHES; launch++) begin
+      old_count = u_video.cell_old[launch_colour[launch]][launch_cell[launch]];
+      new_count = u_video.cell_new[launch_colour[launch]][launch_cell[launch]];
+      if (old_count + new_count == 0) begin
+        report($sformatf("frame %0d shows neither word of table launch %0d", frame, launch));
+      end else if (old_count != 0 && new_count != 0) begin
+        report($sformatf("table launch %0d: %0d colour values from the old word and %0d from the new", launch,
+                         old_count, new_count));
+      end
+      $display("table launch %0d, colour %0d cell %0d, ring reset %0.1f ns after its edge: %s (%0d values)", launch,
+               launch_colour[launch], launch_cell[launch], launch_offset_ns[launch],
+               (new_count != 0) ? "landed" : "lost", old_count + new_count);
+    end
+  endfunction
+
+  // Frame 11 at 120 Hz with a COMMIT of set 4 at 90 Hz in mid-frame, a ring reset starting the given number of pixel
+  // clocks after its last pair has left, then frames 4 and 5 at 90 Hz
+  task automatic ring_at_switch(input int after_last, input string name);
+    frame_config_t settings;
+    start_case(plan[10]);
+    send_frame(10);
+    settings = plan[4];
+    settings.refresh_90 = 1;
+    program_config(settings);
+    u_ring.flush();
+    send_frame(11);
+    wait_line(11, 3);
+    commit();
+    expect_commit_pending();
+    wait_line(11, plan[11].height);
+    u_video.wait_cycles(plan[11].out_delay + after_last);
+    pulse_reset(4, RESET_MIN_NS);
+    follow_switch(1'b1);
+    watch_pix_90 = 1'b1;
+    send_frame(4);
+    send_frame(5);
+    u_video.wait_sent();
+    watch_pix_90 = 1'b0;
+    check_pix_90(name);
+    close_case(name);
+  endtask
+
+  // Start of a case: a pixel reset abandons any frame in progress and the case's set is committed, so that a case
+  // does not inherit the miss of an earlier one. Neither changes the set that a correct design holds.
+  int case_mark = 0;
+
+  task automatic start_case(input frame_config_t settings);
+    settle();
+    pulse_reset(2, RESET_MIN_NS);
+    wait_out_of_reset();
+    if (settings.refresh_90 != u_video.refresh_90) begin
+      program_config(settings);
+      commit();
+      follow_switch(settings.refresh_90 != 0);
+      wait_commit_taken();
+    end else begin
+      configure(settings);
+    end
+    case_mark = total_errors();
+  endtask
+
+  task automatic close_case(input string name);
+    settle();
+    u_axi.retire_frames();
+    $display("case %s: %0d errors", name, total_errors() - case_mark);
+    case_mark = total_errors();
+  endtask
+
+  // Every output edge since the last check came on a rising edge of pix_90, so the select held the 90 Hz clock
+  // (Specification, Resets)
+  function automatic void check_pix_90(string name);
+    $display("%s: %0d output edges on pix_90, %0d off it, latest %0.3f ns after its edge", name, edges_on_pix_90,
+             edges_off_pix_90, worst_pix_90_ns);
+    if (edges_on_pix_90 == 0) report($sformatf("%s: no output edge was seen at 90 Hz", name));
+    if (edges_off_pix_90 != 0) report($sformatf("%s: %0d output edges were off the rising edges of pix_90", name,
+                                                edges_off_pix_90));
+    edges_on_pix_90  = 0;
+    edges_off_pix_90 = 0;
+    worst_pix_90_ns  = 0.0;
+  endfunction
+
   task automatic test_resets();
     byte data[];
     bit  ok;
     int  handshakes;
     int  value;
+    frame_config_t settings;
     plan_resets();
     start_run(1'b1);
+    plan_default_frame();
     u_ring_clock.period_ps = 20000;
+    plan_launches();
     configure(plan[0]);
     send_frame(0);
     send_frame(1);
@@ -979,6 +1225,7 @@ module tb_whewellite;
 
     // Ring reset alone in mid-frame, and no set sent after it
     u_video.wait_sent();
+    case_mark = total_errors();
     configure(plan[10]);
     send_frame(10);
     wait_line(10, 3);
@@ -993,9 +1240,144 @@ module tb_whewellite;
       report($sformatf("OUT_DELAY reads %0d after a ring reset, expected its default %0d", value,
                        reset_value(REG_OUT_DELAY, block_pixels)));
     end
+    read_all_registers();
+    expect_status(0, "after a ring reset alone");
 
     // The core and pixel domains run on the committed set until the next COMMIT (Specification, Resets)
     send_frame(11);
+    close_case("ring_alone_120");
+
+    // From here the case's frames are sent again. Frames 10 and 11 run on set 10, frames 4 and 5 on set 4. A frame
+    // that its case lists without state follows a reset or a change of size and bases, and its frame number has the
+    // parity that the case gives, so that it reads and writes the same buffers.
+
+    // Ring reset alone, then a pixel reset alone: the frame after them runs on the committed set
+    start_case(plan[10]);
+    pulse_reset(4, RESET_MIN_NS);
+    wait_out_of_reset();
+    read_span(REG_CONTROL, 7);
+    pulse_reset(2, RESET_MIN_NS);
+    wait_out_of_reset();
+    send_frame(10);
+    close_case("ring_then_pixel");
+
+    // Ring reset alone, then a core reset alone
+    start_case(plan[10]);
+    pulse_reset(4, RESET_MIN_NS);
+    wait_out_of_reset();
+    read_span(REG_CONTROL, 7);
+    pulse_reset(1, RESET_MIN_NS);
+    wait_out_of_reset();
+    send_frame(10);
+    close_case("ring_then_core");
+
+    // Ring reset alone between the copy of a COMMIT and its acknowledge: the set is still taken at the next point
+    // between frames (Specification, Resets)
+    start_case(plan[10]);
+    send_frame(10);
+    program_config(plan[4]);
+    u_ring.flush();
+    send_frame(11);
+    wait_line(11, 3);
+    commit();
+    expect_commit_pending();
+    if (u_video.frame_in_progress != 11) report("frame 11 ended before the ring reset meant for its COMMIT");
+    pulse_reset(4, RESET_MIN_NS);
+    wait_out_of_reset();
+    send_frame(4);
+    close_case("ring_before_acknowledge");
+
+    // Ring reset alone with a second COMMIT deferred behind the first: the first set is taken, the second abandoned
+    // (Interface Specification, Ordering rules)
+    start_case(plan[4]);
+    send_frame(4);
+    program_config(plan[10]);
+    u_ring.flush();
+    send_frame(5);
+    wait_line(5, 3);
+    commit();
+    expect_commit_pending();
+    u_ring.write8(REG_OUT_DELAY, plan[10].out_delay + 8);
+    u_ring.write8(REG_SCHED_BASE, plan[10].sched_base + 30);
+    commit();
+    expect_commit_pending();
+    if (u_video.frame_in_progress != 5) report("frame 5 ended before the ring reset meant for its COMMITs");
+    pulse_reset(4, RESET_MIN_NS);
+    wait_out_of_reset();
+    send_frame(10);
+    send_frame(11);
+    close_case("ring_with_deferred_commit");
+
+    // Ring reset alone from two pixel clocks before the last pair of a frame leaves, with a COMMIT of REFRESH_90
+    // copied: the set is still taken between frames and the clock switches
+    ring_at_switch(-2, "ring_before_switch");
+
+    // Ring reset alone in the blank in which the select changes, from one pixel clock after the last pair has left.
+    // It lasts longer than the switch, which takes at most 4 periods of each clock (Specification, Refresh switch).
+    ring_at_switch(1, "ring_in_switch");
+
+    // Ring reset alone in mid-frame at 90 Hz: the select keeps pix_90 through the blank after it
+    settings = plan[10];
+    settings.refresh_90 = 1;
+    start_case(settings);
+    watch_pix_90 = 1'b1;
+    send_frame(10);
+    wait_line(10, 3);
+    pulse_reset(4, RESET_MIN_NS);
+    wait_out_of_reset();
+    send_frame(11);
+    u_video.wait_sent();
+    watch_pix_90 = 1'b0;
+    check_pix_90("ring_alone_90");
+    close_case("ring_alone_90");
+
+    // Table words launched just ahead of ring resets, then the set sent again, so that the check does not depend on
+    // the configuration rule
+    start_case(settings);
+    watch_pix_90 = 1'b1;
+    for (int launch = 0; launch < LAUNCHES; launch++) launch_then_ring_reset(launch);
+    configure(settings);
+    u_video.clear_cells();
+    expect_launched(10);
+    u_video.frame_mixed[10] = 1'b1;
+    send_frame(10);
+    u_video.wait_sent();
+    u_video.frame_mixed[10] = 1'b0;
+    check_launches(10);
+    for (int launch = 0; launch < LAUNCHES; launch++) begin
+      load_word(launch_colour[launch], launch_cell[launch],
+                table_main[256 * launch_colour[launch] + launch_cell[launch]]);
+    end
+    wait_tables_idle();
+    send_frame(11);
+    u_video.wait_sent();
+    watch_pix_90 = 1'b0;
+    check_pix_90("ring_at_table_launch");
+    close_case("ring_at_table_launch");
+
+    // Ring and pixel resets together: both domains return to their defaults, and the clock to pix_120
+    pulse_reset(6, RESET_MIN_NS);
+    u_video.refresh_90 = 1'b0;
+    wait_out_of_reset();
+    expect_defaults("after a ring and pixel reset");
+    configure(plan[10]);
+    send_frame(10);
+    close_case("ring_with_pixel");
+
+    // Ring reset ending one ring period before the pixel reset ends, then one after; they overlap for one period
+    staggered_reset(4, 2);
+    wait_out_of_reset();
+    expect_defaults("after a ring reset ending before the pixel reset");
+    configure(plan[10]);
+    send_frame(10);
+    close_case("ring_ends_first");
+    staggered_reset(2, 4);
+    wait_out_of_reset();
+    expect_defaults("after a ring reset ending after the pixel reset");
+    configure(plan[10]);
+    send_frame(10);
+    send_frame(11);
+    close_case("ring_ends_last");
     finish_run(0);
   endtask
 
@@ -1061,8 +1443,8 @@ module tb_whewellite;
         pulse_reset(2, RESET_MIN_NS);
         wait_commit_taken();
       end else begin
-        // A ring reset returns the set to its defaults, so the bench sends it again; the pixel reset after it
-        // numbers the check frame 0 again
+        // A ring reset returns the register file to its defaults, so the bench sends the set again. The pixel reset
+        // after it numbers the check frame 0 again.
         pulse_reset(4, RESET_MIN_NS);
         wait_out_of_reset();
         pulse_reset(2, RESET_MIN_NS);
