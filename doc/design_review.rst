@@ -95,8 +95,9 @@ the specification before the RTL was written.
 ==========================
 
 Two changes to the plan's test and clock structure came from the layout
-runs, one difference in reset behaviour was found by a bench check, and one
-change to the pixel clock mux came after release as a functional ECO. They
+runs, one difference in reset behaviour was found by a bench check, one
+change to the pixel clock mux came after release as a functional ECO, and a
+reset hazard was found by a script before the second ECO. They
 are listed below in the same form, with the run that showed the failing
 case.
 
@@ -113,15 +114,14 @@ case.
           paths between domains in scan shift launched                 and the ring tree 40 ps past the pixel tree, in the   class, runs S3 and S4
           early and captured late: 346 hold misses at FF,              direction of most crossing paths; pixel insertion
           mended by 900 buffers (run S3)                               stays under 420 ps
-   CR-3   The plan has the core and pixel domains reload     medium    None in the RTL. The specification keeps the core     bench resets: a ring reset alone in
-          the register file's defaults at the next frame               and pixel domains on the committed set until the      mid-frame, then a frame with no new set
-          start after a ring reset alone, and the                      next COMMIT. The RTL follows the plan: the ring       against the model; it fails (387 errors,
-          specification keeps their committed set. The                 node sends its register file again after every        all on that frame) and is listed in
-          RTL sends the defaults again after every ring                reset of the ring crossing, the ring reset            signoff/pending
-          reset, so the next frame runs on them (ENABLE 0,             included. The difference is open: either the RTL
-          OUT_DELAY 64). By reading, a ring reset alone                or the specification must change
-          in 90 Hz video would also return the refresh
-          select to 120 Hz in the next blank (not run)
+   CR-3   The plan has the core and pixel domains reload     medium    ECO 2: the ring node sends no set after a ring        bench resets on the RTL and netlists of
+          the register file's defaults at the next frame               reset, and after a core or pixel reset alone only     ECO 2: ring reset alone at 120 and 90
+          start after a ring reset alone, and the                      a set that was still open. The committed set of       Hz, ring then pixel reset, ring with
+          specification keeps their committed set. The                 the domains and the refresh select stay until the     pixel reset; release 1.0 and ECO 1 keep
+          RTL sends the defaults again after every ring                next COMMIT                                           failing it (signoff/pending)
+          reset, so the next frame runs on them (ENABLE 0,
+          OUT_DELAY 64), and in 90 Hz video the refresh
+          select returns to 120 Hz
    CR-4   The release's pixel clock path (AO22 test          medium    ECO 1: each pixel clock passes a NAND2 test select    scan shift through the new test select:
           select, clock gate, OR2 combine) delays the                  pair and a NAND2 gate and combine pair, so every      scan simulation of the ECO netlist,
           falling edge 14.6 ps more than the rising one                edge passes one cell of a pair rising and the other   every chain; switch at drifting clock
@@ -131,4 +131,55 @@ case.
                                                                        change only while the gated clock is low              ring with pixel reset, three rounds each;
                                                                                                                              all on RTL, zero-delay and annotated
                                                                                                                              netlists of run S8
+   CR-5   Every reset synchronizer clears in mid-cycle,      high      ECO 2: each synchronizer bit holds its output with a  reset reach check (make reset-reach): no
+          and the logic behind it resets synchronously.                register until the next edge, so the logic takes the  kept group reached on ECO 2's netlist,
+          A fall just before an edge reaches kept state:               fall only at an edge; release timing is unchanged     68 on ECO 1's; bench and gate-level runs
+          the pixel set's clock gate, the table macros'                                                                      of ECO 2
+          inputs, the AXI master's open transfers across
+          a pixel reset, the ring's pending COMMIT and
+          STATUS (68 groups on ECO 1's netlist; seen as a
+          setup miss at u_sampler.u_init_gate in run S8)
    =====  =================================================  ========  ====================================================  =========================================
+
+5 Review of the reset change
+============================
+
+The change of ECO 2 (CR-3 and CR-5) was reviewed before its patch, from the
+requirements, the specification's clock and reset sections and the planned
+RTL, by working the reset cases through it edge by edge and in short
+simulations of the changed units. A first plan gave each unit a registered
+copy of its reset where kept state used it. It was replaced by the held
+synchronizers after RR-1, and its other findings no longer apply. The faults
+found in the plan that was built are RR-2 to RR-6.
+
+.. table:: Review of the reset change
+
+   =====  =================================================  ========  ====================================================  =========================================
+   Id     Failing case                                       Severity  Fix                                                   Covered by
+   =====  =================================================  ========  ====================================================  =========================================
+   RR-1   First plan: STATUS is masked by the registered     medium    Plan replaced: the held synchronizers keep the        bench resets: AXI write error around a
+          copy one ring edge longer, so an AXI write                   release's timing, so every mask ends where it did     pixel reset, swept over a ring period
+          error flagged just after a pixel reset ends is
+          lost (12 to 24 of 40 release phases)
+   RR-2   A 40 ns reset that falls just before a ring edge   high      Minimum reset length raised to 60 ns (specification,  bench reset_sweep and resets at 60 ns;
+          clears the ring's end of the COMMIT and table                Resets), which keeps the cleared end visible before   the fall swept over a ring period
+          toggles only as the other end leaves reset, so               the other end leaves reset
+          the pixel domain takes the defaults or the core
+          writes the held table word again (18 and 84 of
+          244 phases)
+   RR-3   In the first ring cycle of a ring reset a byte     medium    The specification defines a domain's reset from its   bench: ring_out_valid and VALID checked
+          is still accepted and forwarded, and AXI VALID               second edge after the input falls, and the ports      from the second edge after each fall
+          can rise in the first core cycle of rst_core_n               idle from that edge. VALID rising in the first
+                                                                       cycle is outside AXI's reset rule and is listed
+                                                                       in the integration notes
+   RR-4   The held register samples a chain that clears      low       None. It has the rest of a core cycle (about 0.6 ns   reasoned; gate-level runs with random
+          asynchronously, so it can go metastable and let             after its clock to output) to resolve, as the         start states
+          the fall reach the logic late in the cycle                   synchronizers' own second stage has
+   RR-5   After a pixel or core reset alone with the         low       None in the RTL. The specification allows the set     bench resets: COMMIT after a pixel
+          handshake closed, the set is sent again in 27 of             to be sent and taken again with the same content      reset taken
+          160 phases
+   RR-6   The pixel domain can take a pending set at its     low       None in the RTL. The specification states that a      bench resets: COMMIT then ring reset
+          first edge after a ring reset falls                          set may still be taken at that edge and is            in the same frame
+                                                                       abandoned after it
+   =====  =================================================  ========  ====================================================  =========================================
+

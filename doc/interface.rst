@@ -118,6 +118,10 @@ AR, AW and W use forward register slices: the output registers load whenever
 the raw READY input is high or VALID is low. VALID never falls before its
 handshake, and the payload does not change while VALID waits. Every other AXI
 output comes straight from a register, and every input goes straight into one.
+``rst_core_n`` is the port's ARESETn. ARVALID, AWVALID and WVALID are low from
+the second rising edge of core_clk after it falls until the reset ends
+(specification, Resets), so the interconnect must keep its side of the port
+in reset at least that long, which the minimum reset length ensures.
 
 2.4 Errors
 ----------
@@ -164,8 +168,9 @@ register changes nothing, and a read of no register returns 0x00.
 3.2 Reset and packet boundaries
 -------------------------------
 
-While the ring domain is in reset, ``ring_out_valid`` is low and input bytes
-are ignored. A packet that is in progress when a reset ends is ignored whole,
+The ring domain is in reset from the second rising edge of ring_clk after
+``rst_ring_n`` falls (specification, Resets). While it is in reset,
+``ring_out_valid`` is low and input bytes are ignored. A packet that is in progress when a reset ends is ignored whole,
 and the node waits for ``ring_in_valid`` to fall before it takes a new packet.
 A packet whose first byte arrives in the first cycle after the reset ends is
 accepted. The reset ends at the second rising edge of ring_clk after
@@ -288,9 +293,13 @@ below.
    table launch while a table word is in   The new launch is dropped and STATUS.TABLE_OVERRUN is set.
    flight
    ring access during a core or pixel      Register reads and writes work. A table word launched while the
-   reset                                   core is in reset, or in flight when it enters reset, is lost. A
-                                           COMMIT waits and is taken after the reset, between frames.
-   ring access during a ring reset         No byte is accepted or forwarded.
+   reset                                   core is in reset is lost, and one in flight when the reset starts
+                                           is either written whole or lost. A COMMIT waits and is taken after
+                                           the reset, between frames.
+   ring access during a ring reset         From the second rising edge of ring_clk after rst_ring_n falls until the
+                                           reset ends, no byte is accepted or forwarded.
+   COMMIT and a ring reset                 A set that the pixel domain has not taken when the reset starts is
+                                           abandoned. The domains keep the set that they hold.
    STATUS event and clearing write in      The bit stays set.
    one cycle
    AXI error responses                     Section 2.4.

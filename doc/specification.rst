@@ -491,9 +491,13 @@ Three modes are timed.
 Each domain has an active-low reset input: ``rst_core_n``, ``rst_pix_n`` and
 ``rst_ring_n``. Assertion is asynchronous. Each input passes a two-stage
 synchronizer in every domain that shares a crossing with its own, and the
-synchronized resets act synchronously. A reset ends, in a domain, at the
-second rising edge of that domain's clock after the input rises. scan_mode
-bypasses the synchronizers.
+synchronized resets act synchronously. The synchronizer clears at once but
+holds its output until the next rising edge of the domain's clock, so no
+register or clock gate enable sees the fall between two edges. The domain's
+registers take their reset values at the second rising edge after the input
+falls, and from that edge its ports are idle. A reset ends, in a domain, at
+the second rising edge of that domain's clock after the input rises.
+scan_mode bypasses the synchronizers.
 
 .. table:: Effect of each reset
 
@@ -509,10 +513,10 @@ bypasses the synchronizers.
                 buffer and discards the data of every read issued before the
                 reset. The next frame's first read waits until no read or
                 write is outstanding.
-   rst_ring_n   The register file returns to its defaults. A table write in
-                flight is lost. The core and pixel domains keep the
-                configuration that they hold and run on it until the next
-                COMMIT is taken.
+   rst_ring_n   The register file returns to its defaults. A table word in
+                flight is either written whole or lost. The core and pixel
+                domains keep the configuration that they hold and run on
+                it until the next COMMIT is taken.
    ===========  ===============================================================
 
 A reset of one domain alone keeps the pixel domain's configuration and the
@@ -521,11 +525,25 @@ defaults only while ``rst_ring_n`` is low together with ``rst_pix_n`` or
 ``rst_core_n``, as at power-up. After a core or pixel reset, processing
 restarts with the next accepted frame.
 A COMMIT pending when such a reset starts is taken after it ends, at the next
-point between frames. Table contents are never reset.
+point between frames, and a set already taken may be sent and taken again
+with the same content, BUSY.COMMIT_PENDING reading 1 until then. A ring
+reset sends no configuration. A COMMIT that the
+pixel domain has not taken when a ring reset starts is abandoned with the
+register file, one held over from an earlier core or pixel reset included,
+although the pixel domain may still take it at its first edge after the fall.
+A core or pixel reset alone after a ring reset leaves the domains on the set
+that they hold. The register file then reads its defaults, and the next
+COMMIT takes the whole shadow set, so every shadow register must be written
+again before it. Resets that overlap at the inputs by less than 1 ns, or are
+apart by less than 1 ns, may be taken either as together or as alone. Table
+contents are never reset.
 
-Each reset input must stay low for at least 40 ns, two periods of ring_clk,
-the slowest clock that every reset reaches. Assertion is asynchronous at every
-synchronizer, and release takes two edges of each domain's clock, so every
+Each reset input must stay low for at least 60 ns, three periods of ring_clk,
+the slowest clock that every reset reaches. The ring domain clears its end of
+each crossing at its second edge after the input falls, up to 41 ns after the
+fall with the 1 ns allowed from the port to the synchronizer, and the other
+end leaves reset two of its own edges after the input rises. The 60 ns keep
+the cleared end visible to the other end before it leaves reset, and every
 domain sees its reset for at least two of its own edges.
 
 9 Tables and interpolation
