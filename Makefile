@@ -17,22 +17,31 @@ MODES        := func120 func90 shift
 # ------------------------------------------------------------------------------
 # Functional ECOs
 # ------------------------------------------------------------------------------
-# Each ECO edits the release's final database by its own script and builds
-# in a folder of its own, from a copy of the RTL with its patch applied.
-# ECO=name selects one; the release's build stays as it is.
-ECOS               := eco1
-ECO_PATCH_eco1     := eco/pixel_clock_mux.patch
+# Each ECO edits the final database of the build before it by its own
+# script and builds in a folder of its own, from a copy of the RTL with its
+# patches applied in order. ECO=name selects one; the builds before it stay
+# as they are. Neither ECO adds a scan register, so both keep the release's
+# chains.
+ECOS               := eco1 eco2
+ECO_PATCHES_eco1   := eco/pixel_clock_mux.patch
 ECO_SCRIPT_eco1    := eco_pixel_clock
+ECO_BASE_eco1      :=
+ECO_PATCHES_eco2   := eco/pixel_clock_mux.patch eco/ring_reset.patch
+ECO_SCRIPT_eco2    := eco_ring_reset
+ECO_BASE_eco2      := eco1
+ECO_SCRIPTS_eco2   := reset-reach reset-reach-bad mux-enable-timing mux-enable-timing-bad
 ECO                ?=
 ECO_SCRIPT          = $(ECO_SCRIPT_$(ECO))
+RELEASE_RUN        := $(RUN)
 BASE_RUN           := $(RUN)
 
 ifneq ($(ECO),)
 RUN                := $(BUILD)/$(DESIGN)_$(ECO)
+BASE_RUN           := $(BUILD)/$(DESIGN)$(if $(ECO_BASE_$(ECO)),_$(ECO_BASE_$(ECO)))
 RTL_LIST           := $(RUN)/rtl/files.f
 SIGNOFF_OUT        ?= $(BUILD)/signoff/$(DESIGN)_$(ECO)
 VIEWS_DIR          ?= views/$(ECO)
-SCAN_CHAINS        ?= $(BASE_RUN)/scan_chains.txt
+SCAN_CHAINS        ?= $(RELEASE_RUN)/scan_chains.txt
 endif
 
 include tools/tools.mk
@@ -390,6 +399,74 @@ clock-duty-bad: $(RUN)/final.odb scripts/clock_duty.tcl
 	    { echo "clock_duty failed for another reason"; exit 1; }
 	@echo "clock_duty rejected the netlist without the mux output as expected"
 
+# Clock gating checks at the enables of the pixel mux's NAND gates, by the
+# timer at the slow and fast corner with the enable registers left free.
+# The netlist and parasitics are read as they stand, so that no layout stage
+# is started.
+.PHONY: mux-enable-timing mux-enable-timing-bad
+MUX_ENABLE_CORNERS := slow fast
+MUX_ENABLE_TIMER   ?= sta -no_splash -exit
+
+mux-enable-timing: $(RUN)/final.v $(RUN)/final.spef scripts/mux_enable_timing.tcl
+	@mkdir -p $(RUN)/reports $(RUN)/logs
+	@for corner in $(MUX_ENABLE_CORNERS); do \
+	    env MUX_CORNER=$$corner MUX_NETLIST=$(RUN)/final.v MUX_SPEF=$(RUN)/final.spef \
+	        MUX_REPORT=$(RUN)/reports/mux_enable_timing_$$corner.txt $(MUX_ENABLE_TIMER) \
+	        scripts/mux_enable_timing.tcl > $(RUN)/logs/mux_enable_timing_$$corner.log 2>&1; status=$$?; \
+	    grep -E '^(gate|FAIL) ' $(RUN)/logs/mux_enable_timing_$$corner.log; \
+	    [ $$status -eq 0 ] || { echo "FAIL mux_enable_timing $$corner, see $(RUN)/logs/mux_enable_timing_$$corner.log"; failed=1; }; \
+	done; exit $${failed:-0}
+
+# Registers and clock gate enables that each synchronized reset reaches
+# within one cycle, classed against the state that the specification keeps
+# across that reset. A kept group reached in mid-cycle fails.
+.PHONY: reset-reach reset-reach-bad
+REACH_CLASSES := tests/cases/reset_reach/classes.txt
+
+reset-reach: $(RUN)/final.v scripts/reset_reach.tcl $(REACH_CLASSES)
+	@mkdir -p $(RUN)/reports $(RUN)/logs
+	@env REACH_NETLIST=$(RUN)/final.v REACH_CLASSES=$(REACH_CLASSES) REACH_REPORT=$(RUN)/reports/reset_reach.txt \
+	    $(DUTY_TIMER) scripts/reset_reach.tcl > $(RUN)/logs/reset_reach.log 2>&1; status=$$?; \
+	    grep -E '^(held|sources|FAIL)' $(RUN)/logs/reset_reach.log; exit $$status
+
+# The check must fail on the netlist with its held registers renamed, which
+# leaves every synchronizer's fall free to reach the kept state
+reset-reach-bad: $(RUN)/final.v scripts/reset_reach.tcl $(REACH_CLASSES)
+	@mkdir -p $(RUN)/logs
+	sed -e 's/\.held_q/.loose_q/g' $(RUN)/final.v > $(RUN)/reset_reach_bad.v
+	@if env REACH_NETLIST=$(RUN)/reset_reach_bad.v REACH_CLASSES=$(REACH_CLASSES) \
+	    REACH_REPORT=$(RUN)/logs/reset_reach_bad.txt $(DUTY_TIMER) scripts/reset_reach.tcl \
+	    > $(RUN)/logs/reset_reach_bad.log 2>&1; then \
+	    echo "reset_reach passed a netlist without held registers"; exit 1; fi
+	@grep -q '^held registers 0$$' $(RUN)/logs/reset_reach_bad.log && \
+	    grep -q '^FAIL [0-9]* register groups that keep state' $(RUN)/logs/reset_reach_bad.log && \
+	    ! grep '^FAIL' $(RUN)/logs/reset_reach_bad.log | grep -v 'register groups that keep state' || \
+	    { echo "reset_reach failed for another reason"; exit 1; }
+	@grep -c FAULT $(RUN)/logs/reset_reach_bad.txt | sed 's/^/reset_reach: kept groups reached without held registers: /'
+	@echo "reset_reach rejected the netlist without held registers as expected"
+
+# One broken netlist (case $(1)) must fail, and every failure must match $(2)
+define mux_enable_bad
+	@if env MUX_CORNER=slow MUX_NETLIST=$(RUN)/mux_enable_$(1).v MUX_SPEF=$(RUN)/final.spef \
+	    MUX_REPORT=$(RUN)/logs/mux_enable_$(1).txt $(MUX_ENABLE_TIMER) scripts/mux_enable_timing.tcl \
+	    > $(RUN)/logs/mux_enable_$(1).log 2>&1; then \
+	    echo "mux_enable_timing passed $(RUN)/mux_enable_$(1).v"; exit 1; fi
+	@grep -E '^FAIL' $(RUN)/logs/mux_enable_$(1).log || true
+	@grep -Eq '$(2)' $(RUN)/logs/mux_enable_$(1).log && \
+	    ! grep -E '^FAIL' $(RUN)/logs/mux_enable_$(1).log | grep -Evq '$(2)' || \
+	    { echo "mux_enable_timing failed for another reason on mux_enable_$(1).v"; exit 1; }
+endef
+
+# The checks must fail with gate 0's enable pin left open (no check found)
+# and with enable 0's register on the rising edge (negative hold slack)
+mux-enable-timing-bad: $(RUN)/final.v $(RUN)/final.spef scripts/mux_enable_timing.tcl
+	@mkdir -p $(RUN)/logs
+	sed -e '/u_pix_gfmux\.u_gate0 /{n;s/\.B([^)]*)/.B()/}' $(RUN)/final.v > $(RUN)/mux_enable_open.v
+	sed -e '/u_pix_gfmux\.enable0_q\$$_DFF_N_ /s/DFFLQN/DFFHQN/' $(RUN)/final.v > $(RUN)/mux_enable_rise.v
+	$(call mux_enable_bad,open,^FAIL u_gate0 slow: no clock gating (setup|hold) check$$)
+	$(call mux_enable_bad,rise,^FAIL u_gate0 slow: hold slack -[0-9.]+ ps is negative$$)
+	@echo "mux_enable_timing rejected the open enable and the rising-edge enable register as expected"
+
 # Clock arrival per clock, mode and corner for the integration notes, from a
 # routed database and its parasitics
 .PHONY: clock-insertion clock-insertion-bad
@@ -441,7 +518,7 @@ SIGNOFF_SCRIPTS := clock-report clock-report-bad clock-duty check-floorplan "sim
                    sim-checks-sdf check-views check-views-bad
 else
 SIGNOFF_SCRIPTS := clock-report clock-report-bad clock-duty clock-duty-bad "sim-checks NETLIST=$(RUN)/final.v" \
-                   sim-checks-sdf check-views check-views-bad
+                   sim-checks-sdf check-views check-views-bad $(ECO_SCRIPTS_$(ECO))
 endif
 
 .PHONY: signoff-run signoff-scripts $(ECOS)
@@ -478,11 +555,11 @@ signoff-scripts:
 # equivalence), its layout from the release's final database and its
 # hand-off views
 define eco_rules
-$(BUILD)/$(DESIGN)_$(1)/rtl/files.f: $(RTL_LIST) $(RTL_FILES) $(ECO_PATCH_$(1))
+$(BUILD)/$(DESIGN)_$(1)/rtl/files.f: $(RTL_LIST) $(RTL_FILES) $(ECO_PATCHES_$(1))
 	rm -rf $$(@D) && mkdir -p $$(dir $$(@D)) && cp -r rtl $$(@D)
-	patch -s -p1 -d $$(dir $$(@D)) < $(ECO_PATCH_$(1))
+	for patch in $(ECO_PATCHES_$(1)); do patch -s -p1 -d $$(dir $$(@D)) < $$$$patch || exit 1; done
 
-$(1): final $(BUILD)/$(DESIGN)_$(1)/rtl/files.f
+$(1): final $(ECO_BASE_$(1)) $(BUILD)/$(DESIGN)_$(1)/rtl/files.f
 	$$(MAKE) --no-print-directory ECO=$(1) synth final handoff
 endef
 

@@ -23,8 +23,8 @@ module reset_sim;
   tb_clock #(.PERIOD_PS(20000)) u_ring_clock   (.start(clocks_started), .clock(ring_clk));
   tb_clock #(.PERIOD_PS(10000)) u_scan_clock   (.start(clocks_started), .clock(scan_clk));
 
-  // The resets are held 100 ns, against the 40 ns minimum. By 60 ns every
-  // domain has seen three edges of its clock in reset.
+  // The resets are held 100 ns, against the 60 ns minimum. By 60 ns every
+  // domain has taken its reset at an edge of its clock.
   localparam real START_NS   = 1.4;
   localparam real ASSERT_NS  = 5.0;
   localparam real ACTED_NS   = ASSERT_NS + 60.0;

@@ -411,7 +411,7 @@ module switch_sim;
   // A reset follows the stop of 120 Hz by at most 3.434 ns (low phase,
   // margin, one poll and two steps), under the 4.489 ns that pix_90 needs
   localparam int  RESET_ROUNDS       = 3;
-  localparam real RESET_MIN_NS       = 40.0;
+  localparam real RESET_MIN_NS       = 60.0;
   localparam real STOP_MARGIN_NS     = 0.3;
   localparam real RESET_STEP_NS      = 0.6;
   localparam real POLL_NS            = 0.25;

@@ -1,0 +1,226 @@
+# ------------------------------------------------------------------------------
+# whewellite_rtc_eco2.toml  Sign-off of the ring reset ECO
+# ------------------------------------------------------------------------------
+
+include = "signoff/whewellite_rtc.limits.toml"
+design  = "eco/design_eco2.json"
+
+# The RTL with both patches is synthesized again as the reference of
+# equivalence; the layout is the first ECO's final database with this ECO
+# applied.
+[files]
+synth = "build/whewellite_rtc_eco2/synth.v"
+def   = "build/whewellite_rtc_eco2/final.def"
+gds   = "build/whewellite_rtc_eco2/final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen against the first ECO
+# ------------------------------------------------------------------------------
+# Ports, pins, outline, placement and clock tree stay as the first ECO left
+# them. The clock tree gains the ten held synchronizer registers, and the
+# commit send register's old next-state logic loses two cells.
+[frozen]
+start  = "build/whewellite_rtc_eco1/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # held registers on the clock leaves of their synchronizers
+    "u_clocks.u_core_reset_sync.g_reset.g_bit*.held_q*",
+    "u_clocks.u_pixel_reset_sync.g_reset.g_bit*.held_q*",
+    "u_clocks.u_ring_reset_sync.g_reset.g_bit*.held_q*",
+    # the two gates that formed u_ring.commit_send_q's next state alone
+    "_081963_", "_081964_",
+]
+reason = "the first ECO's final layout; this ECO adds a held register with an inverter and an AND gate to each reset synchronizer bit, and replaces the next-state logic of the ring node's commit send register, and changes nothing else"
+
+# ------------------------------------------------------------------------------
+# ECO plan
+# ------------------------------------------------------------------------------
+# Ten held registers, ten inverters and ten AND gates, one of each for every
+# synchronizer bit, and the 17 cells of the commit send register's next
+# state from the synthesized netlist are added. Two old cells that fed only
+# that register are removed. Nothing is resized and no standing cell moves.
+# 75 nets are routed again: the 30 nets of the held registers, the 10
+# last-stage outputs, 5 clock leaves, the 17 nets inside the copied logic,
+# the 4 register outputs and 3 old nets that it joins, the outputs of the 4
+# port buffers to which it connects, and the 2 nets removed with the old
+# cells.
+[[goal]]
+figure = "cells_added"
+max    = 47
+
+[[goal]]
+figure = "cells_removed"
+max    = 2
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 75
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func120"
+sdc  = ["constraints/func120.sdc"]
+
+[[mode]]
+name = "func90"
+sdc  = ["constraints/func90.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ------------------------------------------------------------------------------
+# The scan ports carry half a scan_clk period in shift mode, as the interface
+# specification gives them; in the functional modes scan_out is driven by the
+# last register of a chain and is held to half a pixel or core period too.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func120", "func90"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# ------------------------------------------------------------------------------
+# Power workload
+# ------------------------------------------------------------------------------
+# The power run keeps the ring clock at its own period through the table load,
+# and the window covers the frames alone.
+[power]
+workload = "test=workload +ring_fast_ps=20000"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# ------------------------------------------------------------------------------
+# Scan, added in layout
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arid", "axi_arsize", "axi_arburst", "axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb", "axi_wlast"]
+reason = "fixed by the block's AXI profile: ID 0, 16-byte beats, INCR bursts, single-beat writes with all strobes (interface specification, AXI4 master)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rid", "axi_bid"]
+reason = "every request uses ID 0 and responses return in order, so the response IDs carry nothing"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.write_gray_q", "u_ingress.read_gray_q", "u_egress.write_gray_q", "u_egress.read_gray_q"]
+reason = "registered 7-bit Gray pointers of the two FIFOs, two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pixel_in.frame_toggle", "u_pixel_in.commit_ack_toggle", "u_ring.commit_req_toggle", "u_ring.table_req_toggle", "u_tables.table_ack_toggle", "u_frame.core_event_toggle", "u_pixel_in.pix_event_toggle"]
+reason = "toggles of the frame start, the configuration and table handshakes and the status events, two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_pix_n", "rst_ring_n"]
+to     = ["u_clocks.u_core_reset_sync.g_reset.g_bit[*].stage_q", "u_clocks.u_pixel_reset_sync.g_reset.g_bit[*].stage_q", "u_clocks.u_ring_reset_sync.g_reset.g_bit[*].stage_q"]
+modes  = ["func120", "func90"]
+reason = "reset inputs, asserted asynchronously and released through two-stage synchronizers in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_pix_n", "rst_ring_n"]
+to     = ["u_clocks.u_pix_gfmux.enable0_sync_q", "u_clocks.u_pix_gfmux.enable1_sync_q"]
+modes  = ["func120", "func90"]
+reason = "the refresh select's reset rule steers the glitch-free mux to the 120 Hz input through its own enable synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_ring_n"]
+to     = ["u_ring.*"]
+modes  = ["func120", "func90"]
+reason = "assertion of the ring reset reaches the ring registers through the reset synchronizer's asynchronous clear; release is synchronized"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_ring.table_data", "u_ring.table_addr", "u_ring.table_colour"]
+to       = ["u_tables.*"]
+reason   = "table word held by the ring node from its request toggle until the acknowledge; the write enable follows the request synchronizer"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_ring.commit_config"]
+to       = ["u_pixel_in.pix_config", "u_pixel_out.*"]
+reason   = "committed set held by the ring node until the pixel domain acknowledges; the copy is enabled by the request synchronizer"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_pixel_in.pix_config"]
+to       = ["u_frame.*"]
+reason   = "the pixel domain holds its set from between frames until the frame has left; the core copies it on the synchronized frame-start toggle"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# make ECO=eco2 views copies the abstract and the timing views into
+# views/eco2/; each committed copy must equal the one that the build writes.
+[[rebuilt]]
+committed = "views/eco2/whewellite_rtc.lef"
+built     = "build/whewellite_rtc_eco2/handoff/whewellite_rtc.lef"
+
+[[rebuilt]]
+committed = "views/eco2/whewellite_rtc_func120_slow.lib"
+built     = "build/whewellite_rtc_eco2/handoff/whewellite_rtc_func120_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco2/whewellite_rtc_func120_typical.lib"
+built     = "build/whewellite_rtc_eco2/handoff/whewellite_rtc_func120_typical.lib"
+
+[[rebuilt]]
+committed = "views/eco2/whewellite_rtc_func120_fast.lib"
+built     = "build/whewellite_rtc_eco2/handoff/whewellite_rtc_func120_fast.lib"
+
+[[rebuilt]]
+committed = "views/eco2/whewellite_rtc_func90_slow.lib"
+built     = "build/whewellite_rtc_eco2/handoff/whewellite_rtc_func90_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco2/whewellite_rtc_func90_typical.lib"
+built     = "build/whewellite_rtc_eco2/handoff/whewellite_rtc_func90_typical.lib"
+
+[[rebuilt]]
+committed = "views/eco2/whewellite_rtc_func90_fast.lib"
+built     = "build/whewellite_rtc_eco2/handoff/whewellite_rtc_func90_fast.lib"
