@@ -52,6 +52,7 @@ module tb_axi_memory
   localparam int READY_RANDOM   = 3;
 
   int          ready_mode;
+  bit          aw_hold;
   bit          w_hold;
   int          read_latency;
   int          write_latency;
@@ -107,7 +108,9 @@ module tb_axi_memory
 
   longint cycle;
   int     edges_out_of_reset;
+  int     edges_in_reset;
   bit     armed;
+  bit     started;
   int     errors;
 
   int     read_beat;
@@ -138,6 +141,7 @@ module tb_axi_memory
 
   initial begin
     ready_mode       = READY_HIGH;
+    aw_hold          = 1'b0;
     w_hold           = 1'b0;
     read_latency     = 40;
     write_latency    = 20;
@@ -147,7 +151,9 @@ module tb_axi_memory
     random_state     = 32'h1234_5678;
     cycle              = 0;
     edges_out_of_reset = 0;
+    edges_in_reset     = 0;
     armed              = 1'b0;
+    started            = 1'b0;
     errors             = 0;
     read_beat      = 0;
     read_gap_until = 0;
@@ -299,10 +305,13 @@ module tb_axi_memory
 
   always @(posedge core_clk) begin
     if (!rst_core_n) begin
+      if (edges_in_reset < 1000) edges_in_reset++;
       edges_out_of_reset = 0;
       armed = 1'b1;
-    end else if (edges_out_of_reset < 1000) begin
-      edges_out_of_reset++;
+    end else begin
+      edges_in_reset = 0;
+      if (edges_out_of_reset < 1000) edges_out_of_reset++;
+      if (edges_out_of_reset >= 3) started = 1'b1;
     end
   end
 
@@ -401,6 +410,7 @@ module tb_axi_memory
   always @(negedge core_clk) begin
     bit ar_handshake, aw_handshake, w_handshake, r_handshake, b_handshake;
     bit in_reset;
+    bit entering;
     logic [48:0]  ar_now;
     logic [48:0]  aw_now;
     logic [144:0] w_now;
@@ -411,6 +421,7 @@ module tb_axi_memory
 
     cycle++;
     in_reset = !armed || edges_out_of_reset < 3;
+    entering = edges_in_reset == 1 || (!started && edges_in_reset == 2);
 
     // Handshakes at the rising edge just passed
     ar_handshake = !in_reset && prev_arvalid === 1'b1 && axi_arready;
@@ -434,9 +445,13 @@ module tb_axi_memory
     end
 
     if (armed && in_reset) begin
-      // No request while the AXI port is in reset (Interface Specification, Request channels)
-      if (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0) begin
-        report("a VALID output is not low while rst_core_n resets the AXI port");
+      // No request from the second edge after the fall until the reset ends. In the first cycle any value is allowed,
+      // and at the start of a run in the first two (Interface Specification, Request channels).
+      if (!entering && (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0)) begin
+        report($sformatf("VALID is not low while rst_core_n resets the AXI port (AR %b AW %b W %b, edge %0d %s)",
+                         axi_arvalid, axi_awvalid, axi_wvalid,
+                         (edges_in_reset == 0) ? edges_out_of_reset : edges_in_reset,
+                         (edges_in_reset == 0) ? "after the rise" : "after the fall"));
       end
     end else if (armed) begin
       // Known outputs after reset
@@ -563,7 +578,7 @@ module tb_axi_memory
 
     // Slave outputs, away from the sampling edge
     axi_arready = ready_bit(0);
-    axi_awready = ready_bit(1);
+    axi_awready = ready_bit(1) && !aw_hold;
     axi_wready  = ready_bit(2) && !w_hold;
 
     if (!rst_core_n) begin

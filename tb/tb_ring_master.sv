@@ -61,7 +61,9 @@ module tb_ring_master
 
   // Ring reset tracking
   int  edges_out_of_reset;
+  int  edges_in_reset;
   bit  armed;
+  bit  started;
   bit  skipping;
   bit  packet_broken;
   bit  trace;
@@ -77,7 +79,9 @@ module tb_ring_master
     errors             = 0;
     block_pixels       = 8;
     edges_out_of_reset = 0;
+    edges_in_reset     = 0;
     armed              = 1'b0;
+    started            = 1'b0;
     skipping           = 1'b0;
     packet_broken      = 1'b0;
     trace              = $test$plusargs("trace_ring");
@@ -109,15 +113,17 @@ module tb_ring_master
   // Reset count in the ring domain
   // ==========================================================================
 
+  // The node takes a fall at its next edge and is in reset from the second (Specification, Resets)
   always @(posedge ring_clk) begin
     if (!rst_ring_n) begin
-      if (edges_out_of_reset != 0 || !armed) begin
-        reset_model();
-      end
+      if (edges_in_reset < 1000) edges_in_reset++;
+      if (edges_in_reset == 2) reset_model();
       edges_out_of_reset = 0;
       armed = 1'b1;
-    end else if (edges_out_of_reset < 1000) begin
-      edges_out_of_reset++;
+    end else begin
+      edges_in_reset = 0;
+      if (edges_out_of_reset < 1000) edges_out_of_reset++;
+      if (edges_out_of_reset >= 3) started = 1'b1;
     end
   end
 
@@ -131,15 +137,20 @@ module tb_ring_master
     byte        expect_data;
     byte        care;
     bit         execute;
+    bit         in_reset;
+    bit         entering;
     int         address;
     int         slot;
 
-    // What the node does with the byte sampled at the last rising edge
+    // What the node does with the byte sampled at the last rising edge. At the first edge after the fall the node
+    // still runs, or may already be idle. At the start of a run the second edge is allowed the same.
     entry        = last_driven;
     expect_valid = 1'b0;
     expect_data  = 8'h00;
     care         = 8'h00;
-    if (!armed || edges_out_of_reset < 3) begin
+    in_reset     = !armed || edges_out_of_reset < 3;
+    entering     = armed && (edges_in_reset == 1 || (!started && edges_in_reset == 2));
+    if (in_reset && !entering) begin
       if (entry.valid) begin
         skipping      = 1'b1;
         packet_broken = 1'b1;
@@ -176,10 +187,18 @@ module tb_ring_master
         end
       endcase
     end
+    if (entering && entry.valid) begin
+      skipping      = 1'b1;
+      packet_broken = 1'b1;
+    end
 
-    // Node output, one cycle after the byte went in (Interface Specification, Packets)
-    if (armed && edges_out_of_reset < 3 && ring_out_valid !== 1'b0) begin
-      report("ring_out_valid is not low while the ring domain is in reset");
+    // Node output, one cycle after the byte went in (Interface Specification, Packets; Reset and packet boundaries)
+    if (entering && (ring_out_valid === 1'b0 || !started)) begin
+      // Idle early, or not yet reset after power-up
+    end else if (armed && in_reset && !entering && ring_out_valid !== 1'b0) begin
+      report($sformatf("ring_out_valid is not low while the ring domain is in reset (edge %0d %s)",
+                       (edges_in_reset == 0) ? edges_out_of_reset : edges_in_reset,
+                       (edges_in_reset == 0) ? "after the rise" : "after the fall"));
     end else if (armed && ring_out_valid !== expect_valid) begin
       report($sformatf("ring_out_valid is %b, expected %b (packet %0d byte %0d)", ring_out_valid,
                        expect_valid, entry.packet, entry.position));

@@ -365,11 +365,11 @@ module tb_whewellite;
     if (which & 4) rst_ring_n = 1'b1;
   endtask
 
-  // Shortest reset of the specification (Resets): 40 ns
-  localparam real RESET_MIN_NS = 40.0;
+  // Shortest reset of the specification (Resets): three ring periods
+  localparam real RESET_MIN_NS = 60.0;
 
   // Two pulses of the shortest length, the second starting one ring period after the first, so that they overlap
-  // for one ring period
+  // for all but one ring period
   task automatic staggered_reset(input int first, input int second);
     real period_ns;
     period_ns = u_ring_clock.period_ps / 1000.0;
@@ -1186,7 +1186,15 @@ module tb_whewellite;
     expect_commit_pending();
     wait_line(5, 6);
     u_axi.allow_truncation(5, 1'b0);
+
+    // A state write waits at the port as the core reset falls, so that AWVALID and WVALID are high into it
+    u_axi.aw_hold = 1'b1;
+    u_axi.w_hold  = 1'b1;
+    for (int cycle = 0; cycle < 2000 && axi_awvalid !== 1'b1; cycle++) @(negedge core_clk);
+    if (axi_awvalid !== 1'b1) report("no state write waited at the port ahead of the core reset");
     pulse_reset(1, RESET_MIN_NS);
+    u_axi.aw_hold = 1'b0;
+    u_axi.w_hold  = 1'b0;
 
     // A COMMIT pending across a core reset is taken at the next point between frames (Specification, Resets)
     u_video.wait_sent();
@@ -1364,7 +1372,7 @@ module tb_whewellite;
     send_frame(10);
     close_case("ring_with_pixel");
 
-    // Ring reset ending one ring period before the pixel reset ends, then one after; they overlap for one period
+    // Ring reset ending one ring period before the pixel reset ends, then one after
     staggered_reset(4, 2);
     wait_out_of_reset();
     expect_defaults("after a ring reset ending before the pixel reset");
