@@ -110,6 +110,9 @@ module tb_video
 
   bit trace;
 
+  // Output checks are held while the bench probes which pixel clock runs
+  bit hold_checks;
+
   // A ring reset that overlaps a pixel or core reset returns the pixel domain's set, OUT_DELAY included, to its
   // defaults. A ring reset alone leaves the set as it is.
   localparam int DEFAULT_DELAY = 64;
@@ -147,6 +150,7 @@ module tb_video
     joint_reset        = 1'b0;
     quiet_slots        = 0;
     trace              = $test$plusargs("trace");
+    hold_checks        = 1'b0;
     job_active         = 1'b0;
     job_position       = 0;
     open_jobs          = 0;
@@ -589,7 +593,7 @@ module tb_video
       now = $realtime;
 
       // Output of the last rising edge against the input D clocks earlier (Specification, Output and the constant delay)
-      if (armed && edges_out_of_reset >= 3) begin
+      if (armed && edges_out_of_reset >= 3 && !hold_checks) begin
         expected = due_slot();
         if (pixout_de !== expected.de || fs_vsync_out !== expected.vsync) begin
           report($sformatf("pixout_de %b fs_vsync_out %b, expected %b %b at delay %0d (frame %0d pair %0d)", pixout_de,

@@ -193,6 +193,12 @@ module tb_whewellite;
   int  edges_off_pix_90 = 0;
   real worst_pix_90_ns = 0.0;
 
+  // Output edges of a probe, counted against the rising edges of each pixel clock
+  bit probing = 1'b0;
+  int probe_edges = 0;
+  int probe_on_pix_90 = 0;
+  int probe_on_pix_120 = 0;
+
   always @(pixout_de) begin
     real offset;
     if (watch_pix_90) begin
@@ -200,6 +206,11 @@ module tb_whewellite;
       if (pix_90 === 1'b1 && offset < 0.5) edges_on_pix_90++;
       else edges_off_pix_90++;
       if (pix_90 === 1'b1 && offset > worst_pix_90_ns) worst_pix_90_ns = offset;
+    end
+    if (probing) begin
+      probe_edges++;
+      if (pix_90 === 1'b1 && $realtime - u_pix90_clock.last_edge < 0.5) probe_on_pix_90++;
+      if (pix_120 === 1'b1 && $realtime - u_pix120_clock.last_edge < 0.5) probe_on_pix_120++;
     end
   end
 
@@ -352,8 +363,11 @@ module tb_whewellite;
   endtask
 
   // Reset pulse of the given inputs: 1 core, 2 pixel, 4 ring
+  real reset_fall_ns = 0.0;
+
   task automatic pulse_reset(input int which, input real length_ns);
     step_off_edges();
+    reset_fall_ns = $realtime;
     if ($test$plusargs("trace")) $display("%0t bench: reset %0d for %0.1f ns", $realtime, which, length_ns);
     if (which & 1) rst_core_n = 1'b0;
     if (which & 2) rst_pix_n  = 1'b0;
@@ -1045,10 +1059,37 @@ module tb_whewellite;
     end
   endfunction
 
-  // Frame 11 at 120 Hz with a COMMIT of set 4 at 90 Hz in mid-frame, a ring reset starting the given number of pixel
-  // clocks after its last pair has left, then frames 4 and 5 at 90 Hz
-  task automatic ring_at_switch(input int after_last, input string name);
+  // Which clock drives the pixel domain, from the output edges of stray lines, which are not processed. The video
+  // checks are held meanwhile, because the bench knows neither the clock nor the delay.
+  task automatic probe_pixel_clock(output bit on_pix_90);
+    probe_edges      = 0;
+    probe_on_pix_90  = 0;
+    probe_on_pix_120 = 0;
+    u_video.hold_checks = 1'b1;
+    u_video.queue_idle(40);
+    u_video.wait_sent();
+    probing = 1'b1;
+    u_video.queue_stray(64, 4, 4);
+    u_video.queue_idle(200);
+    u_video.wait_sent();
+    probing = 1'b0;
+    u_video.clear_history();
+    u_video.hold_checks = 1'b0;
+    on_pix_90 = probe_edges > 0 && probe_on_pix_90 == probe_edges;
+    if (probe_edges == 0 || (probe_on_pix_90 == probe_edges) == (probe_on_pix_120 == probe_edges)) begin
+      report($sformatf("%0d output edges of the probe, %0d on pix_90 and %0d on pix_120", probe_edges, probe_on_pix_90,
+                       probe_on_pix_120));
+    end
+  endtask
+
+  // Frame 11 at 120 Hz with a COMMIT of set 4 at 90 Hz in mid-frame, and a ring reset starting the given number of
+  // pixel clocks after its last pair has left. A probe then shows whether the set was taken. If it was, frames 4 and 5
+  // follow at 90 Hz. If not, a pixel reset numbers the frames from 0 again and frames 10 and 11 follow on the held set,
+  // so that a later load also shows.
+  task automatic ring_at_switch(input int after_last, input bit may_abandon, input string name);
     frame_config_t settings;
+    bit            switched;
+    string         outcome;
     start_case(plan[10]);
     send_frame(10);
     settings = plan[4];
@@ -1062,14 +1103,109 @@ module tb_whewellite;
     wait_line(11, plan[11].height);
     u_video.wait_cycles(plan[11].out_delay + after_last);
     pulse_reset(4, RESET_MIN_NS);
-    follow_switch(1'b1);
-    watch_pix_90 = 1'b1;
-    send_frame(4);
-    send_frame(5);
     u_video.wait_sent();
-    watch_pix_90 = 1'b0;
-    check_pix_90(name);
+    probe_pixel_clock(switched);
+    outcome = switched ? "taken" : "abandoned";
+    $display("%s: last pair out %0.1f ns after the fall, set %s", name, u_video.last_end_ns - reset_fall_ns, outcome);
+    if (!switched && !may_abandon) report($sformatf("%s: the set taken before the ring reset was lost", name));
+    if (switched) begin
+      u_video.refresh_90 = 1'b1;
+      watch_pix_90 = 1'b1;
+      send_frame(4);
+      send_frame(5);
+      u_video.wait_sent();
+      watch_pix_90 = 1'b0;
+      check_pix_90(name);
+    end else begin
+      pulse_reset(2, RESET_MIN_NS);
+      wait_out_of_reset();
+      send_frame(10);
+      send_frame(11);
+    end
     close_case(name);
+  endtask
+
+  // The source is inside the frame and has a line or more still to send
+  function automatic bit in_mid_frame(int frame);
+    return (u_video.drv_position >>> 16) == frame && (u_video.drv_position & 'hFFFF) < plan[frame].height;
+  endfunction
+
+  // Resets whose fall is swept over one ring period
+  localparam int RING_PHASES = 8;
+
+  function automatic real phase_ns(int phase);
+    return 0.5 + phase * u_ring_clock.period_ps / 1000.0 / RING_PHASES;
+  endfunction
+
+  // READY low across a pixel reset, raised this long after its end
+  localparam real READY_AFTER_NS = 3.0;
+
+  // AXI write error just after a pixel reset with writes waiting in the buffer across it: the error is flagged at
+  // every phase of the fall (review finding RR-1)
+  task automatic write_error_at_pixel_reset();
+    int value;
+    int latency;
+    start_case(plan[10]);
+    latency = u_axi.write_latency;
+    u_axi.write_latency = 1;
+    for (int phase = 0; phase < RING_PHASES; phase++) begin
+      clear_status(8'hFF);
+      u_ring.flush();
+      send_frame(10);
+      wait_line(10, 2);
+      u_axi.aw_hold = 1'b1;
+      u_axi.w_hold  = 1'b1;
+      for (int cycle = 0; cycle < 2000; cycle++) begin
+        if (axi_awvalid === 1'b1 && u_axi.b_queue.size() == 0 && !axi_bvalid) break;
+        @(negedge core_clk);
+      end
+      if (axi_awvalid !== 1'b1) report("no state write waited in the buffer ahead of the pixel reset");
+      u_axi.allow_truncation(10, 1'b0);
+      @(posedge ring_clk);
+      #(phase_ns(phase));
+      pulse_reset(2, RESET_MIN_NS);
+      #(READY_AFTER_NS);
+      u_axi.write_error_beat = u_axi.write_index;
+      u_axi.aw_hold = 1'b0;
+      u_axi.w_hold  = 1'b0;
+      u_video.wait_sent();
+      read_register(REG_STATUS, value);
+      $display("write_error_at_pixel_reset: fall %4.1f ns after a ring edge, STATUS %02h", phase_ns(phase), value);
+      if (value != 1 << ST_AXI_WRITE_ERROR) begin
+        report($sformatf("STATUS %02h after a write error at a pixel reset %0.1f ns after a ring edge, expected %02h",
+                         value, phase_ns(phase), 1 << ST_AXI_WRITE_ERROR));
+      end
+    end
+    u_axi.write_error_beat = -1;
+    u_axi.write_latency = latency;
+    clear_status(8'hFF);
+    close_case("write_error_at_pixel_reset");
+  endtask
+
+  // Ring reset alone between frames with no COMMIT open, the fall swept over a ring period. The shadow size and delay
+  // written before it differ from the set held, so that a load of them or of the defaults shows in the next frame.
+  task automatic ring_between_frames();
+    int mark;
+    start_case(plan[10]);
+    for (int phase = 0; phase < RING_PHASES; phase++) begin
+      if (phase > 0 && phase % 2 == 0) begin
+        pulse_reset(2, RESET_MIN_NS);
+        wait_out_of_reset();
+      end
+      mark = total_errors();
+      u_ring.write8(REG_OUT_DELAY, plan[4].out_delay);
+      u_ring.write_bytes(REG_WIDTH, plan[4].width | (plan[4].height << 16), 4);
+      u_ring.flush();
+      @(posedge ring_clk);
+      #(phase_ns(phase));
+      pulse_reset(4, RESET_MIN_NS);
+      wait_out_of_reset();
+      send_frame(10 + phase % 2);
+      u_video.wait_sent();
+      $display("ring_between_frames: fall %4.1f ns after a ring edge, frame %0d, %0d errors", phase_ns(phase),
+               10 + phase % 2, total_errors() - mark);
+    end
+    close_case("ring_between_frames");
   endtask
 
   // Start of a case: a pixel reset abandons any frame in progress and the case's set is committed, so that a case
@@ -1279,50 +1415,47 @@ module tb_whewellite;
     send_frame(10);
     close_case("ring_then_core");
 
-    // Ring reset alone between the copy of a COMMIT and its acknowledge: the set is still taken at the next point
-    // between frames (Specification, Resets)
+    // Ring reset alone in mid-frame between the copy of a COMMIT and its acknowledge: the set is abandoned and the
+    // next frame runs on the set held (Interface Specification, Ordering rules)
     start_case(plan[10]);
-    send_frame(10);
     program_config(plan[4]);
     u_ring.flush();
-    send_frame(11);
-    wait_line(11, 3);
+    send_frame(10);
+    wait_line(10, 3);
     commit();
     expect_commit_pending();
-    if (u_video.frame_in_progress != 11) report("frame 11 ended before the ring reset meant for its COMMIT");
+    if (!in_mid_frame(10)) report("frame 10 was no longer in mid-frame at the ring reset meant for its COMMIT");
     pulse_reset(4, RESET_MIN_NS);
     wait_out_of_reset();
-    send_frame(4);
+    send_frame(11);
     close_case("ring_before_acknowledge");
 
-    // Ring reset alone with a second COMMIT deferred behind the first: the first set is taken, the second abandoned
-    // (Interface Specification, Ordering rules)
+    // Ring reset alone in mid-frame with a second COMMIT deferred behind the first: both sets are abandoned
     start_case(plan[4]);
-    send_frame(4);
     program_config(plan[10]);
     u_ring.flush();
-    send_frame(5);
-    wait_line(5, 3);
+    send_frame(4);
+    wait_line(4, 3);
     commit();
     expect_commit_pending();
     u_ring.write8(REG_OUT_DELAY, plan[10].out_delay + 8);
     u_ring.write8(REG_SCHED_BASE, plan[10].sched_base + 30);
     commit();
     expect_commit_pending();
-    if (u_video.frame_in_progress != 5) report("frame 5 ended before the ring reset meant for its COMMITs");
+    if (!in_mid_frame(4)) report("frame 4 was no longer in mid-frame at the ring reset meant for its COMMITs");
     pulse_reset(4, RESET_MIN_NS);
     wait_out_of_reset();
-    send_frame(10);
-    send_frame(11);
+    send_frame(5);
     close_case("ring_with_deferred_commit");
 
     // Ring reset alone from two pixel clocks before the last pair of a frame leaves, with a COMMIT of REFRESH_90
-    // copied: the set is still taken between frames and the clock switches
-    ring_at_switch(-2, "ring_before_switch");
+    // copied. The pixel domain may take the set at its first edge after the fall, or the set is abandoned.
+    ring_at_switch(-2, 1'b1, "ring_before_switch");
 
-    // Ring reset alone in the blank in which the select changes, from one pixel clock after the last pair has left.
-    // It lasts longer than the switch, which takes at most 4 periods of each clock (Specification, Refresh switch).
-    ring_at_switch(1, "ring_in_switch");
+    // Ring reset alone in the blank in which the select changes, from one pixel clock after the last pair has left,
+    // so the set has been taken. It lasts longer than the switch, which takes at most 4 periods of each clock
+    // (Specification, Refresh switch).
+    ring_at_switch(1, 1'b0, "ring_in_switch");
 
     // Ring reset alone in mid-frame at 90 Hz: the select keeps pix_90 through the blank after it
     settings = plan[10];
@@ -1386,6 +1519,18 @@ module tb_whewellite;
     send_frame(10);
     send_frame(11);
     close_case("ring_ends_last");
+
+    // A COMMIT after a ring reset alone takes the whole shadow set, here the register defaults (Specification, Resets)
+    start_case(plan[10]);
+    pulse_reset(4, RESET_MIN_NS);
+    wait_out_of_reset();
+    commit();
+    wait_commit_taken();
+    expect_defaults("after a COMMIT that followed a ring reset alone");
+    close_case("commit_after_ring");
+
+    write_error_at_pixel_reset();
+    ring_between_frames();
     finish_run(0);
   endtask
 
