@@ -67,10 +67,21 @@ foreach register [all_registers -cells] {
     }
 }
 
+# Every register of a reset synchronizer takes as its D a stage that the
+# reset clears at once, at any point of the cycle, so its checks are left
+# out as well. Whether such a register resolves in time is not a question
+# the simulator's unknown value can answer.
+foreach register [all_registers -cells] {
+    set name [get_full_name $register]
+    if {[string match u_clocks.u_*_reset_sync.* $name] && $name ni $first_stages} {
+        lappend first_stages $name
+    }
+}
+
 set list [open $::env(SDF_FIRST_STAGES) w]
 puts $list [join [lsort $first_stages] \n]
 close $list
-puts "write_sdf: [llength $first_stages] synchronizer first stages"
+puts "write_sdf: [llength $first_stages] synchronizer registers without checks"
 
 # ------------------------------------------------------------------------------
 # Constant outputs

@@ -66,7 +66,7 @@ awk -v list="$list" -v constants="$constants" '
   }
 ' "$sdf" > "$output.partial"
 mv "$output.partial" "$output"
-echo "$(basename "$output"): checks of $(grep -c . "$list") synchronizer first stages left out, list $list"
+echo "$(basename "$output"): checks of $(grep -c . "$list") synchronizer registers left out, list $list"
 if [ "$constants" != /dev/null ]; then
   echo "$(basename "$output"): wires into $(grep -c . "$constants") constant outputs left out, list $constants"
 fi

@@ -52,8 +52,10 @@ SDF_SCRIPTS   = flow/write_sdf.tcl flow/settings.tcl constraints/environment.sdc
 # before the clocks start, so that no check trips on the bench's own timing.
 SDF_PLUSARGS  = +hold_blank_data +reset_before_clocks
 
-# SDF, layout corner, netlist and SPEF. The synchronizer first stages' checks
-# are left out, because their data comes from another clock.
+# SDF, layout corner, netlist and SPEF. The checks of the synchronizers' first
+# stages are left out, because their data comes from another clock, and so
+# are those of every reset synchronizer register, whose data the reset
+# clears in mid-cycle.
 define write_sdf
 	@mkdir -p $(dir $(1))
 	@env SDF_CORNER=$(2) SDF_NETLIST=$(3) SDF_SPEF=$(4) SDF_FILE=$(1:.sdf=.raw.sdf) \
