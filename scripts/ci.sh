@@ -53,6 +53,11 @@ step units      units
 step function   signoff run signoff/whewellite_rtc.toml --only lock,design,bench,coverage,mutants \
                   -j "$THREADS" --out build/signoff/ci-function
 
+# Function of the RTL with both ECO patches applied
+step function-eco2 bash -c "make build/whewellite_rtc_eco2/rtl/files.f && \
+                  signoff run signoff/whewellite_rtc_eco2.toml --only lock,design,bench,coverage,mutants \
+                  -j $THREADS --out build/signoff/ci-function-eco2"
+
 # Flow through placement with its checks, the early sign-off, equivalence
 step flow       make THREADS="$THREADS" ci-flow
 step early      signoff run signoff/whewellite_rtc.toml --early build/whewellite_rtc/placed.def \
