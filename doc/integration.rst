@@ -18,13 +18,15 @@ specification (Whewellite-RTC Specification) and the interface specification
 (Whewellite-RTC Interface Specification). These notes give what the top needs
 beyond them and beyond the hand-off views.
 
-Release 1.1 hands off the layout of ECO 1, which replaces the cells of the
-two pixel clock paths up to the glitch-free mux output in release 1.0's
-layout and changes nothing else: ports, pins, outline, placement and clock
-tree are release 1.0's. Its hand-off views are built by ``make eco1`` under
-``build/whewellite_rtc_eco1/handoff``, and its abstract and Liberty views
-are committed in ``views/eco1/``. Release 1.0's views stay in ``views/``. The
-views are listed below.
+Release 1.2 hands off the layout of ECO 2, which adds a held register to
+each reset synchronizer bit and changes the ring node's commit send logic in
+ECO 1's layout, and changes nothing else: ports, pins, outline and placement
+are release 1.0's, and the clock tree gains only the ten held registers. ECO 1
+replaced the cells of the two pixel clock paths up to the glitch-free mux
+output. ECO 2's hand-off views are built by ``make eco2`` under
+``build/whewellite_rtc_eco2/handoff``, and its abstract and Liberty views are
+committed in ``views/eco2/``. Release 1.0's views stay in ``views/`` and ECO
+1's in ``views/eco1/``. The views are listed below.
 
 .. table:: Hand-off views
 
@@ -191,24 +193,27 @@ the pins reaches the pixel tree with its phases that far apart.
 
 ``rst_core_n``, ``rst_pix_n`` and ``rst_ring_n`` are active low. Each is
 asserted asynchronously and released through a two-stage synchronizer in
-every domain that it reaches, so a reset ends in a domain at the second
-rising edge of that domain's clock after the input rises (Whewellite-RTC
-Specification, section 8.5). The rules below apply at the top.
+every domain that it reaches. From release 1.2 each synchronizer holds its
+output until the next edge of its clock, so a domain's registers take their
+reset values at the second rising edge after the input falls, and a reset
+ends in a domain at the second rising edge after the input rises
+(Whewellite-RTC Specification, section 8.5). The rules below apply at the
+top.
 
 .. table:: Reset rules
 
    ===============================  ===========================================================
    Case                             Rule or effect
    ===============================  ===========================================================
-   Any reset input                  low for at least 40 ns, with every functional clock running
+   Any reset input                  low for at least 60 ns, with every functional clock running
    Power-up                         all three inputs low together, with core_clk, pix_120,
                                     pix_90 and ring_clk running
    Release                          in any order
    Ring with core or pixel reset    refresh select back to 120 Hz, the pixel domain's
                                     configuration back to its defaults
-   Ring reset alone                 register file back to its defaults, and the core
-                                    and pixel domains take the defaults at the next
-                                    point between frames (see below)
+   Ring reset alone                 register file back to its defaults; the core and
+                                    pixel domains keep their set and the refresh
+                                    select (release 1.2; see below for 1.0 and 1.1)
    Core or pixel reset alone        configuration and refresh select kept
    Tables                           never reset
    ``scan_mode`` = 1                synchronizers bypassed, the inputs act directly
@@ -225,17 +230,25 @@ settles from the falling edges of each.
 
 After power-up, the three tables are loaded over the ring, and the whole
 configuration (W, H, OUT_DELAY, warp, schedule, STATE_BASE0, STATE_BASE1 and
-CONTROL) is written and committed. A ring reset alone later in operation
-returns every shadow register to its defaults, and the ring node then sends
-the defaults to the core and pixel domains, which take them at the next
-point between frames: the next frame runs with ENABLE 0 and OUT_DELAY 64.
-The specification keeps the committed set until the next COMMIT instead.
-The bench checks the specification's rule and fails on this (review table,
-CR-3), and the difference is open. By reading the RTL, not by a run, the
-refresh select then also returns to 120 Hz in the next blank. The top should
-therefore write and commit the whole configuration again at once after a
-ring reset, and treat the frame that follows as lost. The reset simulation of run S6
-(``make reset-sim``, RTL and final netlist) held all three resets for 100 ns
+CONTROL) is written and committed. In release 1.2 a ring reset alone later
+in operation returns every shadow register to its defaults and sends
+nothing: the core and pixel domains run on the set that they hold, and a
+COMMIT that the pixel domain had not taken is abandoned. The next COMMIT
+takes the whole shadow set, so the top must write every shadow register
+again before it. In releases 1.0 and 1.1 the ring node sent the defaults
+after a ring reset alone, and the domains took them at the next point
+between frames (ENABLE 0, OUT_DELAY 64, refresh select back to 120 Hz); a
+top using those releases must write and commit the whole configuration
+again at once after a ring reset and treat the frame that follows as lost.
+
+ARVALID, AWVALID and WVALID can still be high, and a ring byte can still be
+taken, in the first cycle of the domain's clock after its reset falls. They
+are idle from the second edge. The interconnect shares ``rst_core_n`` as its
+ARESETn and is in reset by then, but AXI's own rule that VALID is low
+throughout reset is met only from that edge.
+
+The reset simulation of run S10 (``make reset-sim``, RTL and final netlist
+of each layout) held all three resets for 100 ns
 from an unknown state. Every control output was known from 60 ns after
 assertion, when the check starts, to the end of the run 4 us after release.
 

@@ -35,6 +35,12 @@ timer unless the stage is sign-off. Cells exclude taps.
    S8    sign-off OPEN (6)   +26          0            +1         0         0         51242  34,292     ECO 1
    S8    ECO 1, FAIL (8)     +26          0            +1         0         0         51245  34,292     ECO 1
    S9    ECO 1 sign-off      +26          0            +1         0         0         51245  34,292     ECO 1
+   E3    ECO 2, FAIL (9)     +27          0            +1         0         0         51290  34,292     ECO 2
+   E4    ECO 2 layout (10)   +26          0            +1         0         0         51290  34,292     ECO 2
+   S10   sign-off OPEN (11)  +26          0            +1         0         0         51242  34,292     ECO 2
+   S10   ECO 1, OPEN (11)    +26          0            +1         0         0         51245  34,292     ECO 2
+   S10   ECO 2, FAIL (12)    +26          0            +1         0         0         51290  34,292     ECO 2
+   S11   ECO 2 sign-off      +26          0            +1         0         0         51290  34,292     ECO 2
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
 
 
@@ -60,6 +66,21 @@ every run to pass, and the annotated switch runs' mux phase.
 (8) ECO 1's configuration: the rebuilt check failed on a view committed
 before the ECO stage's last change. S9 ran ECO 1's configuration alone with
 the renewed views and ``--record``.
+
+(9) ECO 2's first sign-off, before the testbench followed the revised
+reset specification: the goal on nets routed again missed (75 against 73,
+the plan had left out the two removed nets), the copied logic met two reset
+ports ahead of their buffers, and the bench's port checks failed.
+
+(10) ECO 2's stage taking ports after their buffers; every check but the
+bench's was run, and all passed.
+
+(11) Clean ``make signoff`` with ``--record`` of release 1.0's layout, ECO 1
+and ECO 2. Release 1.0 and ECO 1 are open on their resets rows only, and
+the annotated switch runs' mux phase is open for all three.
+
+(12) ECO 2's configuration: mutants 24 of 30 caught (80%, against 85%).
+S11 ran it alone after the bench gained tests for the survivors.
 
 E2 is attempt 2 of ECO 1, on the ECO stage before each replaced cell kept its
 place: its sign-off failed the frozen check (record ECO 1). Its annotated

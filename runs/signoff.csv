@@ -33,3 +33,20 @@ whewellite_rtc_eco1,setup_slack_ns,0.026337
 whewellite_rtc_eco1,synth_cells,45977
 whewellite_rtc_eco1,timed_endpoints,79204
 whewellite_rtc_eco1,wire_length_um,334132
+whewellite_rtc_eco2,bench_core_mpixels_per_s,1000
+whewellite_rtc_eco2,bench_mpixels_per_s,594
+whewellite_rtc_eco2,bench_workload_end_ns,84943
+whewellite_rtc_eco2,bench_workload_start_ns,34375
+whewellite_rtc_eco2,cell_area_um2,8367.78
+whewellite_rtc_eco2,core_area_um2,34292.2
+whewellite_rtc_eco2,die_area_um2,35943.8
+whewellite_rtc_eco2,excepted_endpoints,6808
+whewellite_rtc_eco2,exceptions,12
+whewellite_rtc_eco2,hold_slack_ns,0.001403
+whewellite_rtc_eco2,max_delays_ns,1
+whewellite_rtc_eco2,period_ns,1
+whewellite_rtc_eco2,power_mw,58.1079
+whewellite_rtc_eco2,setup_slack_ns,0.026308
+whewellite_rtc_eco2,synth_cells,45477
+whewellite_rtc_eco2,timed_endpoints,79242
+whewellite_rtc_eco2,wire_length_um,334331
