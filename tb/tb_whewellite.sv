@@ -1109,7 +1109,9 @@ module tb_whewellite;
     $display("%s: last pair out %0.1f ns after the fall, set %s", name, u_video.last_end_ns - reset_fall_ns, outcome);
     if (!switched && !may_abandon) report($sformatf("%s: the set taken before the ring reset was lost", name));
     if (switched) begin
+      // Idle slots first, so that no slot of the frame is driven on the old clock while the checker moves to pix_90
       u_video.refresh_90 = 1'b1;
+      u_video.queue_idle(4);
       watch_pix_90 = 1'b1;
       send_frame(4);
       send_frame(5);
@@ -1335,6 +1337,10 @@ module tb_whewellite;
     // A COMMIT pending across a core reset is taken at the next point between frames (Specification, Resets)
     u_video.wait_sent();
     wait_commit_taken();
+
+    // The core reset abandoned frame 5, so its later pairs were not processed. None of them may enter the ingress FIFO
+    // or owe an output slot its pair (Specification, Input frame; Resets).
+    expect_status(0, "after the rest of a frame abandoned by a core reset");
 
     // Register reads and writes work during a core reset (Interface Specification, Ordering rules); then a vsync in the
     // first pixel cycle after it ends
