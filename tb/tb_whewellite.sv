@@ -1184,6 +1184,45 @@ module tb_whewellite;
     close_case("write_error_at_pixel_reset");
   endtask
 
+  // COMMIT taken at a ring edge, then a core reset falling before the next ring edge, at four phases. The copy is made
+  // at the COMMIT, and the ring domain clears its end of the crossing only at its second edge after the fall, so the
+  // set sent after the reset is set 4. An OUT_DELAY written during the reset changes the shadow alone, and frame 4
+  // would show it (Interface Specification, COMMIT; Specification, Resets).
+  localparam int COMMIT_PHASES = 4;
+
+  task automatic commit_at_core_reset();
+    byte data[];
+    int  packet;
+    real offset_ns;
+    data    = new[1];
+    data[0] = 8'h01;
+    for (int phase = 0; phase < COMMIT_PHASES; phase++) begin
+      start_case(plan[10]);
+      program_config(plan[4]);
+      u_ring.flush();
+      offset_ns = 0.5 + phase * u_ring_clock.period_ps / 1000.0 / COMMIT_PHASES;
+      packet = u_ring.send(8'd0, CMD_WRITE, REG_COMMIT, data);
+
+      // The data byte is driven at a falling edge and taken at the next rising edge
+      do begin
+        @(negedge ring_clk);
+        #0.1;
+      end while (u_ring.last_driven.packet != packet || u_ring.last_driven.position != 4);
+      #(u_ring_clock.period_ps / 2000.0 - 0.1 + offset_ns);
+      fork
+        pulse_reset(1, 600.0);
+        begin
+          #60;
+          u_ring.write8(REG_OUT_DELAY, plan[10].out_delay);
+          u_ring.flush();
+        end
+      join
+      wait_commit_taken();
+      send_frame(4);
+      close_case($sformatf("commit_at_core_reset, fall %0.1f ns after the COMMIT", offset_ns));
+    end
+  endtask
+
   // Ring reset alone between frames with no COMMIT open, the fall swept over a ring period. The shadow size and delay
   // written before it differ from the set held, so that a load of them or of the defaults shows in the next frame.
   task automatic ring_between_frames();
@@ -1535,6 +1574,7 @@ module tb_whewellite;
     expect_defaults("after a COMMIT that followed a ring reset alone");
     close_case("commit_after_ring");
 
+    commit_at_core_reset();
     write_error_at_pixel_reset();
     ring_between_frames();
     finish_run(0);
