@@ -9,6 +9,7 @@ module tb_video
 (
   input  logic        pix_120,
   input  logic        pix_90,
+  input  logic        scan_clk,
   input  logic        rst_core_n,
   input  logic        rst_pix_n,
   input  logic        rst_ring_n,
@@ -77,8 +78,9 @@ module tb_video
   history_t history[128];
   int       write_pointer;
 
-  // Refresh mode that the bench believes the mux selects
+  // Refresh mode that the bench believes the mux selects, and scan_mode, in which scan_clk runs the pixel tree
   bit refresh_90;
+  bit on_scan_clock;
   int delay;
 
   // Position of the source, frame in the upper half and line + 1 in the lower, set in one assignment
@@ -155,6 +157,7 @@ module tb_video
     job_position       = 0;
     open_jobs          = 0;
     refresh_90         = 1'b0;
+    on_scan_clock      = 1'b0;
     delay              = 64;
     drv_position       = -1;
     cycle              = 0;
@@ -358,16 +361,18 @@ module tb_video
   endfunction
 
   // ==========================================================================
-  // Pixel clock as selected by the refresh mode
+  // Pixel clock as selected by the refresh mode and scan_mode
   // ==========================================================================
 
   task automatic wait_rise();
-    if (refresh_90) @(posedge pix_90);
+    if (on_scan_clock) @(posedge scan_clk);
+    else if (refresh_90) @(posedge pix_90);
     else @(posedge pix_120);
   endtask
 
   task automatic wait_fall();
-    if (refresh_90) @(negedge pix_90);
+    if (on_scan_clock) @(negedge scan_clk);
+    else if (refresh_90) @(negedge pix_90);
     else @(negedge pix_120);
   endtask
 

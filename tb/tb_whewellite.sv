@@ -28,7 +28,7 @@ module tb_whewellite;
   tb_clock #(.PERIOD_PS(4489))  u_pix90_clock  (.start(clocks_started), .clock(pix_90));
   tb_clock #(.PERIOD_PS(20000)) u_ring_clock   (.start(clocks_started), .clock(ring_clk));
 
-  // scan_clk runs at its period, with scan_mode held at 0
+  // scan_clk runs at its period. scan_mode is 0 except in the scan case of the switch run.
   tb_clock #(.PERIOD_PS(10000)) u_scan_clock   (.start(clocks_started), .clock(scan_clk));
 
   // ==========================================================================
@@ -159,6 +159,7 @@ module tb_whewellite;
   tb_video u_video (
     .pix_120      (pix_120),
     .pix_90       (pix_90),
+    .scan_clk     (scan_clk),
     .rst_core_n   (rst_core_n),
     .rst_pix_n    (rst_pix_n),
     .rst_ring_n   (rst_ring_n),
@@ -198,6 +199,7 @@ module tb_whewellite;
   int probe_edges = 0;
   int probe_on_pix_90 = 0;
   int probe_on_pix_120 = 0;
+  int probe_on_scan = 0;
 
   always @(pixout_de) begin
     real offset;
@@ -211,6 +213,7 @@ module tb_whewellite;
       probe_edges++;
       if (pix_90 === 1'b1 && $realtime - u_pix90_clock.last_edge < 0.5) probe_on_pix_90++;
       if (pix_120 === 1'b1 && $realtime - u_pix120_clock.last_edge < 0.5) probe_on_pix_120++;
+      if (scan_clk === 1'b1 && $realtime - u_scan_clock.last_edge < 0.5) probe_on_scan++;
     end
   end
 
@@ -894,7 +897,68 @@ module tb_whewellite;
     wait_commit_taken();
 
     send_frame(4);
+
+    // The select moves to pix_90 for the scan case
+    u_video.wait_sent();
+    u_ring.write8(REG_CONTROL, plan[4].enable | 2);
+    commit();
+    follow_switch(1'b1);
+    wait_commit_taken();
+    scan_clock_case();
     finish_run(0);
+  endtask
+
+  // scan_mode 1 makes every test clock mux pass scan_clk and the pixel mux pass its 120 Hz branch, whatever the select
+  // holds (Specification, Clocks). The mode is entered and left with the core and pixel resets low, which keep the
+  // select and the pixel domain's set, OUT_DELAY included (Specification, Resets). Stray lines, which are not
+  // processed, then leave at the delay in scan_clk periods.
+  task automatic scan_clock_case();
+    bit on_pix_90;
+    settle();
+    step_off_edges();
+    rst_core_n = 1'b0;
+    rst_pix_n  = 1'b0;
+    #(RESET_MIN_NS);
+    step_off_edges();
+    scan_mode = 1'b1;
+    u_video.on_scan_clock = 1'b1;
+    #(RESET_MIN_NS);
+    step_off_edges();
+    rst_core_n = 1'b1;
+    rst_pix_n  = 1'b1;
+
+    // The AXI port now runs on scan_clk, which its checker does not follow, and it stays idle
+    u_axi.armed = 1'b0;
+    wait_out_of_reset();
+
+    probe_edges   = 0;
+    probe_on_scan = 0;
+    probing = 1'b1;
+    u_video.queue_stray(240, 16, 4);
+    u_video.queue_idle(plan[4].out_delay + 20);
+    u_video.wait_sent();
+    probing = 1'b0;
+    $display("scan_mode: %0d output edges, %0d on scan_clk", probe_edges, probe_on_scan);
+    if (probe_edges == 0 || probe_on_scan != probe_edges) begin
+      report($sformatf("scan_mode: %0d output edges, %0d of them on scan_clk", probe_edges, probe_on_scan));
+    end
+
+    step_off_edges();
+    rst_core_n = 1'b0;
+    rst_pix_n  = 1'b0;
+    #(RESET_MIN_NS);
+    step_off_edges();
+    scan_mode = 1'b0;
+    u_video.on_scan_clock = 1'b0;
+    #(RESET_MIN_NS);
+    step_off_edges();
+    rst_core_n = 1'b1;
+    rst_pix_n  = 1'b1;
+    wait_out_of_reset();
+
+    // The select still holds pix_90
+    probe_pixel_clock(on_pix_90);
+    if (!on_pix_90) report("the pixel clock left pix_90 across scan_mode and a core and pixel reset");
   endtask
 
   // ==========================================================================
