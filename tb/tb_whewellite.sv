@@ -28,7 +28,7 @@ module tb_whewellite;
   tb_clock #(.PERIOD_PS(4489))  u_pix90_clock  (.start(clocks_started), .clock(pix_90));
   tb_clock #(.PERIOD_PS(20000)) u_ring_clock   (.start(clocks_started), .clock(ring_clk));
 
-  // scan_clk runs at its period, with scan_mode held at 0
+  // scan_clk runs at its period. scan_mode is 0 except in the scan case of the switch run.
   tb_clock #(.PERIOD_PS(10000)) u_scan_clock   (.start(clocks_started), .clock(scan_clk));
 
   // ==========================================================================
@@ -159,6 +159,7 @@ module tb_whewellite;
   tb_video u_video (
     .pix_120      (pix_120),
     .pix_90       (pix_90),
+    .scan_clk     (scan_clk),
     .rst_core_n   (rst_core_n),
     .rst_pix_n    (rst_pix_n),
     .rst_ring_n   (rst_ring_n),
@@ -198,6 +199,7 @@ module tb_whewellite;
   int probe_edges = 0;
   int probe_on_pix_90 = 0;
   int probe_on_pix_120 = 0;
+  int probe_on_scan = 0;
 
   always @(pixout_de) begin
     real offset;
@@ -211,6 +213,7 @@ module tb_whewellite;
       probe_edges++;
       if (pix_90 === 1'b1 && $realtime - u_pix90_clock.last_edge < 0.5) probe_on_pix_90++;
       if (pix_120 === 1'b1 && $realtime - u_pix120_clock.last_edge < 0.5) probe_on_pix_120++;
+      if (scan_clk === 1'b1 && $realtime - u_scan_clock.last_edge < 0.5) probe_on_scan++;
     end
   end
 
@@ -894,7 +897,68 @@ module tb_whewellite;
     wait_commit_taken();
 
     send_frame(4);
+
+    // The select moves to pix_90 for the scan case
+    u_video.wait_sent();
+    u_ring.write8(REG_CONTROL, plan[4].enable | 2);
+    commit();
+    follow_switch(1'b1);
+    wait_commit_taken();
+    scan_clock_case();
     finish_run(0);
+  endtask
+
+  // scan_mode 1 makes every test clock mux pass scan_clk and the pixel mux pass its 120 Hz branch, whatever the select
+  // holds (Specification, Clocks). The mode is entered and left with the core and pixel resets low, which keep the
+  // select and the pixel domain's set, OUT_DELAY included (Specification, Resets). Stray lines, which are not
+  // processed, then leave at the delay in scan_clk periods.
+  task automatic scan_clock_case();
+    bit on_pix_90;
+    settle();
+    step_off_edges();
+    rst_core_n = 1'b0;
+    rst_pix_n  = 1'b0;
+    #(RESET_MIN_NS);
+    step_off_edges();
+    scan_mode = 1'b1;
+    u_video.on_scan_clock = 1'b1;
+    #(RESET_MIN_NS);
+    step_off_edges();
+    rst_core_n = 1'b1;
+    rst_pix_n  = 1'b1;
+
+    // The AXI port now runs on scan_clk, which its checker does not follow, and it stays idle
+    u_axi.armed = 1'b0;
+    wait_out_of_reset();
+
+    probe_edges   = 0;
+    probe_on_scan = 0;
+    probing = 1'b1;
+    u_video.queue_stray(240, 16, 4);
+    u_video.queue_idle(plan[4].out_delay + 20);
+    u_video.wait_sent();
+    probing = 1'b0;
+    $display("scan_mode: %0d output edges, %0d on scan_clk", probe_edges, probe_on_scan);
+    if (probe_edges == 0 || probe_on_scan != probe_edges) begin
+      report($sformatf("scan_mode: %0d output edges, %0d of them on scan_clk", probe_edges, probe_on_scan));
+    end
+
+    step_off_edges();
+    rst_core_n = 1'b0;
+    rst_pix_n  = 1'b0;
+    #(RESET_MIN_NS);
+    step_off_edges();
+    scan_mode = 1'b0;
+    u_video.on_scan_clock = 1'b0;
+    #(RESET_MIN_NS);
+    step_off_edges();
+    rst_core_n = 1'b1;
+    rst_pix_n  = 1'b1;
+    wait_out_of_reset();
+
+    // The select still holds pix_90
+    probe_pixel_clock(on_pix_90);
+    if (!on_pix_90) report("the pixel clock left pix_90 across scan_mode and a core and pixel reset");
   endtask
 
   // ==========================================================================
@@ -1109,7 +1173,9 @@ module tb_whewellite;
     $display("%s: last pair out %0.1f ns after the fall, set %s", name, u_video.last_end_ns - reset_fall_ns, outcome);
     if (!switched && !may_abandon) report($sformatf("%s: the set taken before the ring reset was lost", name));
     if (switched) begin
+      // Idle slots first, so that no slot of the frame is driven on the old clock while the checker moves to pix_90
       u_video.refresh_90 = 1'b1;
+      u_video.queue_idle(4);
       watch_pix_90 = 1'b1;
       send_frame(4);
       send_frame(5);
@@ -1180,6 +1246,45 @@ module tb_whewellite;
     u_axi.write_latency = latency;
     clear_status(8'hFF);
     close_case("write_error_at_pixel_reset");
+  endtask
+
+  // COMMIT taken at a ring edge, then a core reset falling before the next ring edge, at four phases. The copy is made
+  // at the COMMIT, and the ring domain clears its end of the crossing only at its second edge after the fall, so the
+  // set sent after the reset is set 4. An OUT_DELAY written during the reset changes the shadow alone, and frame 4
+  // would show it (Interface Specification, COMMIT; Specification, Resets).
+  localparam int COMMIT_PHASES = 4;
+
+  task automatic commit_at_core_reset();
+    byte data[];
+    int  packet;
+    real offset_ns;
+    data    = new[1];
+    data[0] = 8'h01;
+    for (int phase = 0; phase < COMMIT_PHASES; phase++) begin
+      start_case(plan[10]);
+      program_config(plan[4]);
+      u_ring.flush();
+      offset_ns = 0.5 + phase * u_ring_clock.period_ps / 1000.0 / COMMIT_PHASES;
+      packet = u_ring.send(8'd0, CMD_WRITE, REG_COMMIT, data);
+
+      // The data byte is driven at a falling edge and taken at the next rising edge
+      do begin
+        @(negedge ring_clk);
+        #0.1;
+      end while (u_ring.last_driven.packet != packet || u_ring.last_driven.position != 4);
+      #(u_ring_clock.period_ps / 2000.0 - 0.1 + offset_ns);
+      fork
+        pulse_reset(1, 600.0);
+        begin
+          #60;
+          u_ring.write8(REG_OUT_DELAY, plan[10].out_delay);
+          u_ring.flush();
+        end
+      join
+      wait_commit_taken();
+      send_frame(4);
+      close_case($sformatf("commit_at_core_reset, fall %0.1f ns after the COMMIT", offset_ns));
+    end
   endtask
 
   // Ring reset alone between frames with no COMMIT open, the fall swept over a ring period. The shadow size and delay
@@ -1335,6 +1440,10 @@ module tb_whewellite;
     // A COMMIT pending across a core reset is taken at the next point between frames (Specification, Resets)
     u_video.wait_sent();
     wait_commit_taken();
+
+    // The core reset abandoned frame 5, so its later pairs were not processed. None of them may enter the ingress FIFO
+    // or owe an output slot its pair (Specification, Input frame; Resets).
+    expect_status(0, "after the rest of a frame abandoned by a core reset");
 
     // Register reads and writes work during a core reset (Interface Specification, Ordering rules); then a vsync in the
     // first pixel cycle after it ends
@@ -1529,6 +1638,7 @@ module tb_whewellite;
     expect_defaults("after a COMMIT that followed a ring reset alone");
     close_case("commit_after_ring");
 
+    commit_at_core_reset();
     write_error_at_pixel_reset();
     ring_between_frames();
     finish_run(0);
