@@ -157,14 +157,14 @@ found in the plan that was built are RR-2 to RR-6.
    =====  =================================================  ========  ====================================================  =========================================
    Id     Failing case                                       Severity  Fix                                                   Covered by
    =====  =================================================  ========  ====================================================  =========================================
-   RR-1   First plan: STATUS is masked by the registered     medium    Plan replaced: the held synchronizers keep the        bench resets: AXI write error around a
-          copy one ring edge longer, so an AXI write                   release's timing, so every mask ends where it did     pixel reset, swept over a ring period
+   RR-1   First plan: STATUS is masked by the registered     medium    Plan replaced: the held synchronizers keep the        bench resets: AXI write error at a
+          copy one ring edge longer, so an AXI write                   release's timing, so every mask ends where it did     pixel reset, fall at 8 ring phases
           error flagged just after a pixel reset ends is
           lost (12 to 24 of 40 release phases)
-   RR-2   A 40 ns reset that falls just before a ring edge   high      Minimum reset length raised to 60 ns (specification,  bench reset_sweep and resets at 60 ns;
-          clears the ring's end of the COMMIT and table                Resets), which keeps the cleared end visible before   the fall swept over a ring period
+   RR-2   A 40 ns reset that falls just before a ring edge   high      Minimum reset length raised to 60 ns (specification,  bench resets: ring reset alone between
+          clears the ring's end of the COMMIT and table                Resets), which keeps the cleared end visible before   frames, fall at 8 ring phases; every
           toggles only as the other end leaves reset, so               the other end leaves reset
-          the pixel domain takes the defaults or the core
+          the pixel domain takes the defaults or the core                                                                    reset at 60 ns
           writes the held table word again (18 and 84 of
           244 phases)
    RR-3   In the first ring cycle of a ring reset a byte     medium    The specification defines a domain's reset from its   bench: ring_out_valid and VALID checked
@@ -173,13 +173,13 @@ found in the plan that was built are RR-2 to RR-6.
                                                                        cycle is outside AXI's reset rule and is listed
                                                                        in the integration notes
    RR-4   The held register samples a chain that clears      low       None. It has the rest of a core cycle (about 0.6 ns   reasoned; gate-level runs with random
-          asynchronously, so it can go metastable and let             after its clock to output) to resolve, as the         start states
+          asynchronously, so it can go metastable and let              after its clock to output) to resolve, as the         start states
           the fall reach the logic late in the cycle                   synchronizers' own second stage has
-   RR-5   After a pixel or core reset alone with the         low       None in the RTL. The specification allows the set     bench resets: COMMIT after a pixel
-          handshake closed, the set is sent again in 27 of             to be sent and taken again with the same content      reset taken
+   RR-5   After a pixel or core reset alone with the         low       None in the RTL. The specification allows the set     bench resets: COMMIT copied just
+          handshake closed, the set is sent again in 27 of             to be sent and taken again with the same content      before a core reset, 4 phases
           160 phases
-   RR-6   The pixel domain can take a pending set at its     low       None in the RTL. The specification states that a      bench resets: COMMIT then ring reset
-          first edge after a ring reset falls                          set may still be taken at that edge and is            in the same frame
+   RR-6   The pixel domain can take a pending set at its     low       None in the RTL. The specification states that a      bench resets: ring reset between a
+          first edge after a ring reset falls                          set may still be taken at that edge and is            COMMIT's copy and its acknowledge
                                                                        abandoned after it
    =====  =================================================  ========  ====================================================  =========================================
 

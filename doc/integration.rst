@@ -166,8 +166,8 @@ from 120 Hz to 90 Hz, the first part is 215.5 ns and 143.7 ns, about 0.36 us.
 At W = 2048, T_prefetch is 1.224 us plus the longest write-response and read
 latencies. A CONTROL write without COMMIT never moves the clock, and a COMMIT
 moves it only after the frame in progress has left. In the switch simulation
-of run S8 (``make switch-sim``, on the RTL and on the final netlist without
-delays, release 1.0 and ECO 1 alike) no phase of the mux output was shorter
+of run S10 (``make switch-sim``, on the RTL and on the final netlist without
+delays, release 1.0, ECO 1 and ECO 2 alike) no phase of the mux output was shorter
 than 1.684 ns, and the longest period during a switch was 12.527 ns against
 31.428 ns for 4 periods of each clock. A pixel reset alone during a switch
 let it finish, and a ring reset together with a pixel reset held the mux on
@@ -175,15 +175,16 @@ let it finish, and a ring reset together with a pixel reset held the mux on
 
 The clock cells ahead of the mux output delay one edge more than the other.
 With the sign-off's delays (``make switch-sim-sdf``) the shortest phases of
-run S8 are given below, and the timer's distortion from pin to mux output
+run S10 are given below, and the timer's distortion from pin to mux output
 (``make clock-duty``) beside them. A pixel clock of exactly 50% duty cycle at
 the pins reaches the pixel tree with its phases that far apart.
 
-.. table:: Mux output phases with delays (run S8)
+.. table:: Mux output phases with delays (run S10)
 
    ==========  =====================  =====================  =========================
    Layout      SS high / low (ns)     FF high / low (ns)     Distortion SS / TT / FF
    ==========  =====================  =====================  =========================
+   ECO 2       1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
    ECO 1       1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
    Release     1.6928 / 1.6711        1.6865 / 1.6795        +14.5 / +8.6 / +3.0 ps
    ==========  =====================  =====================  =========================
