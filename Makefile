@@ -467,6 +467,78 @@ mux-enable-timing-bad: $(RUN)/final.v $(RUN)/final.spef scripts/mux_enable_timin
 	$(call mux_enable_bad,rise,^FAIL u_gate0 slow: hold slack -[0-9.]+ ps is negative$$)
 	@echo "mux_enable_timing rejected the open enable and the rising-edge enable register as expected"
 
+# Worst setup and hold slack at every cell of the final netlist, in each mode
+# at SS and FF, with the sign-off's parasitics and register libraries
+.PHONY: cell-slack power-breakdown power-breakdown-bad
+SLACK_DIR     = $(RUN)/slack
+SLACK_TABLES  = $(foreach mode,$(MODES),$(foreach corner,SS FF,$(SLACK_DIR)/$(mode)_$(corner).tsv))
+SLACK_TIMER  ?= sta -no_splash -exit
+
+$(SLACK_DIR)/%.tsv: $(RUN)/final.v scripts/cell_slack.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	@view=$*; corner=$${view##*_}; env SLACK_MODE=$${view%_*} SLACK_CORNER=$$([ $$corner = SS ] && echo slow || echo fast) \
+	    SLACK_SIGNOFF=$(SIGNOFF_OUT) SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef SLACK_NETLIST=$(RUN)/final.v \
+	    SLACK_TABLE=$@ $(SLACK_TIMER) scripts/cell_slack.tcl > $(@:.tsv=.log) 2>&1 || { tail -5 $(@:.tsv=.log); exit 1; }
+	@grep '^cell_slack:' $(@:.tsv=.log)
+
+cell-slack: $(SLACK_TABLES)
+
+# Sign-off power of the final layout by cell class, unit and flavour, with
+# the slack of each class. The stage databases tell which repair added a
+# cell, and the release's synthesized netlist which cells repair sized up.
+BREAKDOWN_ECOS_eco1 := eco1
+BREAKDOWN_ECOS_eco2 := eco1 eco2
+BREAKDOWN_ECOS_eco3 := eco1 eco2 eco3
+BREAKDOWN_STAGES     = global_place=$(RELEASE_RUN)/4_global_place.def place_repair=$(RELEASE_RUN)/6_placed.def \
+                       cts=$(RELEASE_RUN)/7_cts.def global_route=$(RELEASE_RUN)/8_global_route.def \
+                       route=$(RELEASE_RUN)/9_route.def eco=$(RELEASE_RUN)/10_eco.def \
+                       $(foreach eco,$(BREAKDOWN_ECOS_$(ECO)),$(eco)=$(BUILD)/$(DESIGN)_$(eco)/10_eco.def)
+BREAKDOWN_MACROS    := fakeram_256x128=2.5 fakeregfile_64x64=0.8
+BREAKDOWN_DESIGN     = $(if $(ECO),eco/design_$(ECO).json,design.json)
+BREAKDOWN_ARGS       = --report $(SIGNOFF_OUT)/report.json --netlist $(RUN)/final.v --synth $(RELEASE_RUN)/synth.v \
+                       --design $(BREAKDOWN_DESIGN) $(addprefix --stage-def ,$(BREAKDOWN_STAGES)) \
+                       $(foreach table,$(SLACK_TABLES),--slack $(basename $(notdir $(table)))=$(table)) \
+                       $(addprefix --macro-mw ,$(BREAKDOWN_MACROS))
+
+power-breakdown: $(SLACK_TABLES) scripts/power_breakdown.py
+	@mkdir -p $(RUN)/reports
+	python3 scripts/power_breakdown.py --power $(SIGNOFF_OUT)/power/instances.tsv $(BREAKDOWN_ARGS) \
+	    --output $(RUN)/reports/power_breakdown.rst
+
+# The breakdown must stop on a power table with an unparsed line
+power-breakdown-bad: $(SLACK_TABLES) scripts/power_breakdown.py
+	@mkdir -p $(RUN)/logs
+	sed -e '100s/\t[^\t]*$$/\tnot_a_number/' $(SIGNOFF_OUT)/power/instances.tsv > $(RUN)/power_breakdown_bad.tsv
+	@if python3 scripts/power_breakdown.py --power $(RUN)/power_breakdown_bad.tsv $(BREAKDOWN_ARGS) \
+	    --output $(RUN)/logs/power_breakdown_bad.rst > $(RUN)/logs/power_breakdown_bad.log 2>&1; then \
+	    echo "power_breakdown passed a power table with an unparsed line"; exit 1; fi
+	@cat $(RUN)/logs/power_breakdown_bad.log
+	@grep -qF -- "$$(grep -v '^#' tests/cases/power_breakdown_bad/expected_failure.txt)" $(RUN)/logs/power_breakdown_bad.log || \
+	    { echo "power_breakdown failed for another reason"; exit 1; }
+	@echo "power_breakdown rejected the power table with an unparsed line as expected"
+
+# Leakage of the final netlist at SS, 100 C, by the timer's power report,
+# as an estimate beside the sign-off's power at TT
+.PHONY: leakage leakage-bad
+LEAKAGE_TIMER ?= sta -no_splash -exit
+
+leakage: $(RUN)/final.v scripts/leakage.tcl
+	@mkdir -p $(RUN)/reports $(RUN)/logs
+	@env LEAKAGE_CORNER=slow LEAKAGE_NETLIST=$(RUN)/final.v LEAKAGE_REPORT=$(RUN)/reports/leakage_SS.txt \
+	    $(LEAKAGE_TIMER) scripts/leakage.tcl > $(RUN)/logs/leakage.log 2>&1 || \
+	    { tail -5 $(RUN)/logs/leakage.log; echo "FAIL leakage, see $(RUN)/logs/leakage.log"; exit 1; }
+	@cat $(RUN)/reports/leakage_SS.txt
+
+# The report must fail on a netlist with a cell that no library holds
+leakage-bad: $(RUN)/final.v scripts/leakage.tcl
+	@mkdir -p $(RUN)/logs
+	sed -e '0,/ INVx2_ASAP7_75t_R /s// INVx2_MISSING /' $(RUN)/final.v > $(RUN)/leakage_bad.v
+	@if env LEAKAGE_CORNER=slow LEAKAGE_NETLIST=$(RUN)/leakage_bad.v LEAKAGE_REPORT=$(RUN)/logs/leakage_bad.txt \
+	    $(LEAKAGE_TIMER) scripts/leakage.tcl > $(RUN)/logs/leakage_bad.log 2>&1; then \
+	    echo "leakage passed a netlist with an unknown cell"; exit 1; fi
+	@grep -q 'INVx2_MISSING' $(RUN)/logs/leakage_bad.log || { echo "leakage failed for another reason"; exit 1; }
+	@echo "leakage rejected the netlist with an unknown cell as expected"
+
 # Clock arrival per clock, mode and corner for the integration notes, from a
 # routed database and its parasitics
 .PHONY: clock-insertion clock-insertion-bad
