@@ -500,10 +500,12 @@ BREAKDOWN_ARGS       = --report $(SIGNOFF_OUT)/report.json --netlist $(RUN)/fina
                        $(foreach table,$(SLACK_TABLES),--slack $(basename $(notdir $(table)))=$(table)) \
                        $(addprefix --macro-mw ,$(BREAKDOWN_MACROS))
 
+BREAKDOWN_OUTPUT    ?= $(RUN)/reports/power_breakdown.rst
+
 power-breakdown: $(SLACK_TABLES) scripts/power_breakdown.py
-	@mkdir -p $(RUN)/reports
+	@mkdir -p $(dir $(BREAKDOWN_OUTPUT))
 	python3 scripts/power_breakdown.py --power $(SIGNOFF_OUT)/power/instances.tsv $(BREAKDOWN_ARGS) \
-	    --output $(RUN)/reports/power_breakdown.rst
+	    --output $(BREAKDOWN_OUTPUT)
 
 # The breakdown must stop on a power table with an unparsed line
 power-breakdown-bad: $(SLACK_TABLES) scripts/power_breakdown.py
