@@ -183,3 +183,41 @@ found in the plan that was built are RR-2 to RR-6.
                                                                        abandoned after it
    =====  =================================================  ========  ====================================================  =========================================
 
+
+6 Review of the macro clock gating
+==================================
+
+The change of ECO 3 was reviewed before its patch, from the sign-off power
+breakdown of ECO 2, the planned RTL and the layout plan as first written, in
+which each gate replaced the macro's leaf buffer alone. The review ran the
+bench's twelve runs on the gated RTL with the macro accesses logged at each
+macro's clock, the old and gated SRAM wrappers side by side in four-state and
+two-state simulation, and the timer on ECO 2's netlist with the leaf buffers
+replaced by gates of each master.
+
+.. table:: Review of the macro clock gating
+
+   =====  =================================================  ========  ====================================================  =========================================
+   Id     Failing case                                       Severity  Fix                                                   Covered by
+   =====  =================================================  ========  ====================================================  =========================================
+   MG-1   A gate in place of the leaf buffer alone delays    high      The gate replaces the last two buffers of the         sign-off hold at FF in every mode; the
+          the macro clock, by 2 ps at FF for the fastest               branch, which serve the macro pin alone, and its      ECO stage's table of slack and arrival
+          LVT master and by about 49 ps for the ICGx1                  master is chosen by the timer to move the clock       at each macro
+          that the wrapper names, so hold fails at the                 arrival least while every macro pin keeps its slack
+          macro inputs (1.4 ps today at u_window.u_bank1)
+   MG-2   The egress FIFO's enable shares were given         low       The plan gives the egress write at 24.3% of core_clk  power of ECO 3's sign-off
+          swapped, so the saving read 17.9 instead of                  and the read at 81.8% of the pixel clock, and the
+          19.1 mW                                                      saving as 19.1 mW
+   MG-3   With the gate enables tied high the bench still    low       A power_mw goal of 40.0 mW in ECO 3's sign-off        goals of ECO 3's sign-off
+          passes, so nothing checks that the gates save                configuration
+          power
+   MG-4   The frozen table must release the replaced         low       The frozen table lists the gates, the removed         frozen and equiv of ECO 3's sign-off
+          buffers, and a gate enable taken at a scan                   buffers and the macros; each enable is the net on
+          register's inverted output would invert it                   the macro's own enable pin
+   =====  =================================================  ========  ====================================================  =========================================
+
+Cases worked through without a fault: back-to-back, sparse and idle
+accesses and a read just after a write to the same address; the first
+cycles from unknown and from random states; each reset alone and together;
+scan shift and capture; the gate enable's timing; the two-clock register
+file; setup from the macro outputs and the macro's minimum period.
