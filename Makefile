@@ -20,9 +20,9 @@ MODES        := func120 func90 shift
 # Each ECO edits the final database of the build before it by its own
 # script and builds in a folder of its own, from a copy of the RTL with its
 # patches applied in order. ECO=name selects one; the builds before it stay
-# as they are. Neither ECO adds a scan register, so both keep the release's
+# as they are. No ECO adds a scan register, so each keeps the release's
 # chains.
-ECOS               := eco1 eco2
+ECOS               := eco1 eco2 eco3
 ECO_PATCHES_eco1   := eco/pixel_clock_mux.patch
 ECO_SCRIPT_eco1    := eco_pixel_clock
 ECO_BASE_eco1      :=
@@ -30,6 +30,10 @@ ECO_PATCHES_eco2   := eco/pixel_clock_mux.patch eco/ring_reset.patch
 ECO_SCRIPT_eco2    := eco_ring_reset
 ECO_BASE_eco2      := eco1
 ECO_SCRIPTS_eco2   := reset-reach reset-reach-bad mux-enable-timing mux-enable-timing-bad
+ECO_PATCHES_eco3   := eco/pixel_clock_mux.patch eco/ring_reset.patch eco/macro_clock_gate.patch
+ECO_SCRIPT_eco3    := eco_power
+ECO_BASE_eco3      := eco2
+ECO_SCRIPTS_eco3   := $(ECO_SCRIPTS_eco2) leakage leakage-bad
 ECO                ?=
 ECO_SCRIPT          = $(ECO_SCRIPT_$(ECO))
 RELEASE_RUN        := $(RUN)
@@ -595,18 +599,34 @@ SIGNOFF_SCRIPTS := clock-report clock-report-bad clock-duty clock-duty-bad "sim-
                    sim-checks-sdf check-views check-views-bad $(ECO_SCRIPTS_$(ECO))
 endif
 
-.PHONY: signoff-run signoff-scripts $(ECOS)
+.PHONY: signoff-run signoff-scripts $(ECOS) $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
+
+# The four sign-off runs take about 12 GB each, so they go two at a time,
+# each with its own scripts after it and with half the threads.
+SIGNOFF_JOBS    ?= 2
+SIGNOFF_THREADS ?= 7
+SIGNOFF_CONFIGS := release $(ECOS)
 
 signoff:
 	@[ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] || \
 	    { echo "make signoff needs BUILD=build, which the sign-off configuration reads"; exit 1; }
-	rm -rf $(RUN) $(foreach eco,$(ECOS),$(BUILD)/$(DESIGN)_$(eco))
+	rm -rf $(RUN) $(foreach eco,$(ECOS),$(BUILD)/$(DESIGN)_$(eco)) $(BUILD)/signoff/status
 	$(MAKE) BUILD=$(BUILD) final handoff $(ECOS)
-	@status=0; \
-	for eco in "" $(ECOS); do \
-	    $(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$$eco signoff-run || status=1; \
-	    $(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$$eco signoff-scripts || status=1; done; \
+	@mkdir -p $(BUILD)/signoff/status
+	-@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) BUILD=$(BUILD) THREADS=$(SIGNOFF_THREADS) \
+	    $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	    cat $(BUILD)/signoff/status/$$config.log 2>/dev/null || echo "no log of $$config"; \
+	    grep -qx 0 $(BUILD)/signoff/status/$$config.status 2>/dev/null || status=1; done; \
 	exit $$status
+
+# One configuration's sign-off run and scripts, its log and its status
+signoff-config-%:
+	@eco=$(filter-out release,$*); status=0; \
+	{ $(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$$eco signoff-run || status=1; \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$$eco signoff-scripts || status=1; \
+	} > $(BUILD)/signoff/status/$*.log 2>&1; \
+	echo $$status > $(BUILD)/signoff/status/$*.status; echo "sign-off of $* ended with status $$status"
 
 # The sign-off command on the release or on ECO=name, and the project's own
 # scripts on the same layout. Every script runs even if one before failed.

@@ -53,10 +53,15 @@ step units      units
 step function   signoff run signoff/whewellite_rtc.toml --only lock,design,bench,coverage,mutants \
                   -j "$THREADS" --out build/signoff/ci-function
 
-# Function of the RTL with both ECO patches applied
+# Function of the RTL with the first two ECO patches applied
 step function-eco2 bash -c "make build/whewellite_rtc_eco2/rtl/files.f && \
                   signoff run signoff/whewellite_rtc_eco2.toml --only lock,design,bench,coverage,mutants \
                   -j $THREADS --out build/signoff/ci-function-eco2"
+
+# Function of the RTL with the macro clock gates of the third ECO
+step function-eco3 bash -c "make build/whewellite_rtc_eco3/rtl/files.f && \
+                  signoff run signoff/whewellite_rtc_eco3.toml --only lock,design,bench,coverage,mutants \
+                  -j $THREADS --out build/signoff/ci-function-eco3"
 
 # Flow through placement with its checks, the early sign-off, equivalence
 step flow       make THREADS="$THREADS" ci-flow
