@@ -179,7 +179,8 @@ proc clock_arrivals {pin_name} {
 # ------------------------------------------------------------------------------
 # Each gate that synthesis names in a macro wrapper replaces the last two
 # buffers of the tree branch that clocks the macro's pin alone: it stands
-# where the upper one stood and drives the leaf's net. One gate is slower
+# where the leaf stood, and the tree net that fed the upper one reaches it
+# along the removed branch. One gate is slower
 # than one buffer by 14 to 53 ps at SS, which cost up to 9 ps of hold at the
 # macro inputs in a first run that replaced the leaf alone. Its enable is
 # the net on the macro pin that synthesis joins to the gate's enable, and
@@ -263,7 +264,7 @@ foreach gate $gates {
     set test_net   [pin_net [find_instance [dict get $gate test_source]] SE]
     set removed    "[[$upper getMaster] getName] [[$leaf getMaster] getName]"
 
-    set location [$upper getLocation]
+    set location [$leaf getLocation]
     remove_cell $leaf
     remove_cell $upper
     lappend eco_nets_removed [$middle_net getName]
