@@ -50,3 +50,20 @@ whewellite_rtc_eco2,setup_slack_ns,0.026308
 whewellite_rtc_eco2,synth_cells,45477
 whewellite_rtc_eco2,timed_endpoints,79242
 whewellite_rtc_eco2,wire_length_um,334331
+whewellite_rtc_eco3,bench_core_mpixels_per_s,1000
+whewellite_rtc_eco3,bench_mpixels_per_s,594
+whewellite_rtc_eco3,bench_workload_end_ns,84943
+whewellite_rtc_eco3,bench_workload_start_ns,34375
+whewellite_rtc_eco3,cell_area_um2,8366.08
+whewellite_rtc_eco3,core_area_um2,34292.2
+whewellite_rtc_eco3,die_area_um2,35943.8
+whewellite_rtc_eco3,excepted_endpoints,6808
+whewellite_rtc_eco3,exceptions,12
+whewellite_rtc_eco3,hold_slack_ns,0.00243
+whewellite_rtc_eco3,max_delays_ns,1
+whewellite_rtc_eco3,period_ns,1
+whewellite_rtc_eco3,power_mw,38.8607
+whewellite_rtc_eco3,setup_slack_ns,0.025939
+whewellite_rtc_eco3,synth_cells,45378
+whewellite_rtc_eco3,timed_endpoints,79275
+whewellite_rtc_eco3,wire_length_um,334509
