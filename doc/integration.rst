@@ -18,15 +18,18 @@ specification (Whewellite-RTC Specification) and the interface specification
 (Whewellite-RTC Interface Specification). These notes give what the top needs
 beyond them and beyond the hand-off views.
 
-Release 1.2 hands off the layout of ECO 2, which adds a held register to
-each reset synchronizer bit and changes the ring node's commit send logic in
-ECO 1's layout, and changes nothing else: ports, pins, outline and placement
-are release 1.0's, and the clock tree gains only the ten held registers. ECO 1
-replaced the cells of the two pixel clock paths up to the glitch-free mux
-output. ECO 2's hand-off views are built by ``make eco2`` under
-``build/whewellite_rtc_eco2/handoff``, and its abstract and Liberty views are
-committed in ``views/eco2/``. Release 1.0's views stay in ``views/`` and ECO
-1's in ``views/eco1/``. The views are listed below.
+Release 1.3 hands off the layout of ECO 3. ECO 3 gates the clock of each
+SRAM macro, and each port clock of the two FIFO macros, by the access enable
+that the macro samples, with a clock gate in place of the two buffers of the
+tree branch that clocked that macro pin alone. It changes nothing else in ECO
+2's layout: ports, pins, outline and placement are release 1.0's. ECO 2 added
+a held register to each reset synchronizer bit and changed the ring node's
+commit send logic, and ECO 1 replaced the cells of the two pixel clock paths
+up to the glitch-free mux output. ECO 3's hand-off views are built by ``make
+eco3`` under ``build/whewellite_rtc_eco3/handoff``, and its abstract and
+Liberty views are committed in ``views/eco3/``. Release 1.0's views stay in
+``views/``, ECO 1's in ``views/eco1/`` and ECO 2's in ``views/eco2/``. The
+views are listed below.
 
 .. table:: Hand-off views
 
@@ -94,6 +97,14 @@ pixel register arrival at SS is 330.9 ps in func120 and 322.7 ps in func90,
 against 333.4 ps and 331.0 ps for the release 1.0 layout, and every other
 clock is unchanged. ``make ECO=eco1 clock-insertion`` gives ECO 1's whole
 table.
+
+ECO 3 moves the clock of the nine macros, and of the registers below the
+six tree nets that now feed the gates along the removed branches. Timed one
+corner at a time on the final netlists of run S13, each macro clock pin comes
+between 3.2 ps earlier and 1.5 ps later than in ECO 2 at SS, and 1.6 to 5.3
+ps earlier at FF. Registers come up to 4.7 ps later at SS and 3.0 ps later at
+FF (u_ingress.u_ram.rdata), 1,088 of them by more than 0.5 ps at SS.
+``make ECO=eco3 clock-insertion`` gives ECO 3's whole table.
 
 .. table:: Clock arrival in ps, mean / min / max (run S6, make clock-insertion)
 
@@ -166,8 +177,8 @@ from 120 Hz to 90 Hz, the first part is 215.5 ns and 143.7 ns, about 0.36 us.
 At W = 2048, T_prefetch is 1.224 us plus the longest write-response and read
 latencies. A CONTROL write without COMMIT never moves the clock, and a COMMIT
 moves it only after the frame in progress has left. In the switch simulation
-of run S10 (``make switch-sim``, on the RTL and on the final netlist without
-delays, release 1.0, ECO 1 and ECO 2 alike) no phase of the mux output was shorter
+of run S13 (``make switch-sim``, on the RTL and on the final netlist without
+delays, release 1.0 and each ECO alike) no phase of the mux output was shorter
 than 1.684 ns, and the longest period during a switch was 12.527 ns against
 31.428 ns for 4 periods of each clock. A pixel reset alone during a switch
 let it finish, and a ring reset together with a pixel reset held the mux on
@@ -175,15 +186,16 @@ let it finish, and a ring reset together with a pixel reset held the mux on
 
 The clock cells ahead of the mux output delay one edge more than the other.
 With the sign-off's delays (``make switch-sim-sdf``) the shortest phases of
-run S10 are given below, and the timer's distortion from pin to mux output
+run S13 are given below, and the timer's distortion from pin to mux output
 (``make clock-duty``) beside them. A pixel clock of exactly 50% duty cycle at
 the pins reaches the pixel tree with its phases that far apart.
 
-.. table:: Mux output phases with delays (run S10)
+.. table:: Mux output phases with delays (run S13)
 
    ==========  =====================  =====================  =========================
    Layout      SS high / low (ns)     FF high / low (ns)     Distortion SS / TT / FF
    ==========  =====================  =====================  =========================
+   ECO 3       1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
    ECO 2       1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
    ECO 1       1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
    Release     1.6928 / 1.6711        1.6865 / 1.6795        +14.5 / +8.6 / +3.0 ps
@@ -410,20 +422,44 @@ The M9 pins run from y = 2.151 um to 153.369 um. Below M8 the block has
 straps on M5, M6 and M7 and rails on M1 and M2 (Whewellite-RTC
 Specification, section 11.4).
 
-6.2 Static drop
----------------
+6.2 Workload power and static drop
+----------------------------------
 
-Sign-off of run S6 found a static drop of 1.68% (11.8 mV) on VDD and 1.37%
-(9.6 mV) on VSS, both worst at the egress FIFO macro at the east edge,
-against the limit of 2% per rail. The figure is an estimate resting on these
-assumptions:
+Sign-off of run S13 gives ECO 3 a workload power of 38.9 mW at TT, against
+58.1 mW for ECO 2 and the earlier layouts. The workload bench runs in
+func120 on the final netlist. ECO 3 gates each macro clock by the macro's
+access enable, so the macros' clock pins toggle only in cycles with an
+access. The split is given below.
+
+.. table:: Workload power at TT, run S13 (mW)
+
+   ==============================  ======  ======
+   Part                            ECO 2   ECO 3
+   ==============================  ======  ======
+   Macros, Liberty power           27.05    7.99
+   Macros, specification's figure  19.10   19.10
+   Registers                        6.36    6.36
+   Clock tree and clock gates       3.55    3.37
+   Other logic                      2.05    2.05
+   Total                           58.11   38.86
+   ==============================  ======  ======
+
+The macros' Liberty models charge their clock energy on every edge whatever
+the enable. A real macro spends less in a cycle without access, so the
+saving in silicon is smaller than these figures show. The macros' fixed
+figures (2.5 mW per 256 x 128 macro, 0.8 mW per 64 x 64 macro) are the
+specification's and do not change.
+
+The static drop of ECO 3 is 0.90% (6.3 mV) on VDD and 0.71% (5.0 mV) on
+VSS, both worst at the egress FIFO macro at the east edge, against the limit
+of 2% per rail (ECO 2: 1.68% and 1.37%). The figure is an estimate resting
+on these assumptions:
 
 - static analysis only, at TT and 0.7 V,
-- 58.1 mW in all, from the workload bench run in func120 on the final
-  netlist, without cell delays and without glitches,
-- each SRAM at its typical Liberty power for that activity plus the
-  specification's figure (2.5 mW per 256 x 128 macro, 0.8 mW per 64 x 64
-  macro), which is added on top,
+- the workload power above, from the bench run without cell delays and
+  without glitches,
+- each SRAM at its Liberty power for that activity plus the specification's
+  figure, which is added on top,
 - ideal sources on the M9 pin shapes, 10 for VDD and 11 for VSS.
 
 The top's own drop from its bumps to these pins adds to the block's, so the
@@ -439,9 +475,10 @@ FF alike and derates the macros' cell delays by 10% either way instead of 5%
 hand-off Liberty views, and every slack and arrival that rests on them, are
 therefore estimates.
 
-The block's smallest hold slack at sign-off is 1.4 ps, at FF, at an SRAM
-input (run S6). Its smallest hold slack at an input port is 5.7 ps (AXI) and
-its smallest setup slack 26.3 ps at SS, on the ARREADY input. Timing of the
+The block's smallest hold slack at sign-off is 2.4 ps in ECO 3, at FF, at
+an SRAM input (run S13; 1.4 ps in the earlier layouts). Its smallest hold
+slack at an input port is 5.7 ps (AXI, run S6) and its smallest setup slack
+25.9 ps at SS in ECO 3, on the ARREADY input (26.3 ps before). Timing of the
 block flat inside a top, with the top's wires beside it, can read hold a few
 ps lower than the block alone, so the top should time the block flat before
 it relies on the views' hold margins at the ports.

@@ -656,6 +656,12 @@ A FIFO macro writes one cycle after its request register, so each Gray
 pointer counts a write or a read only from the edge at which the macro
 performs it.
 
+From release 1.3 each macro clock pin, and each port clock of a FIFO macro,
+passes a clock gate enabled by the registered request that the macro samples
+(ce_in, wen_in or ren_in), so the macro is clocked only in cycles with an
+access. A macro acts on an edge only when that enable is high, so its
+accesses are unchanged. In shift mode scan_en opens the gates.
+
 11.2 Floorplan
 --------------
 
@@ -677,6 +683,7 @@ and M8 and M9 carry the top's grid.
 ----------------
 
 core_clk enters at the north centre. Its tree includes the SRAM clock pins,
+through their clock gates from release 1.3,
 with at most 80 ps of skew and 350 ps of insertion at SS. pix_120 and pix_90
 enter at the south centre. One pixel tree leaves the glitch-free mux and
 branches west to the ingress FIFO and the pixel input registers and east to

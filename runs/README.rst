@@ -41,6 +41,15 @@ timer unless the stage is sign-off. Cells exclude taps.
    S10   ECO 1, OPEN (11)    +26          0            +1         0         0         51245  34,292     ECO 2
    S10   ECO 2, FAIL (12)    +26          0            +1         0         0         51290  34,292     ECO 2
    S11   ECO 2 sign-off      +26          0            +1         0         0         51290  34,292     ECO 2
+   S12   ECO 2 sign-off      +26          0            +1         0         0         51290  34,292     ECO 3
+   E5    ECO 3 stage (13)    +23 (3)      0            -3 (3)     0         0         51290  34,292     ECO 3
+   E6    ECO 3, FAIL (14)    +23 (3)      0            +3 (3)     0         0         51279  34,292     ECO 3
+   E7    ECO 3, FAIL (15)    +27          0            +2         0         0         51279  34,292     ECO 3
+   E8    ECO 3 (16)          +26          0            +2         0         0         51279  34,292     ECO 3
+   S13   sign-off OPEN (17)  +26          0            +1         0         0         51242  34,292     ECO 3
+   S13   ECO 1, OPEN (17)    +26          0            +1         0         0         51245  34,292     ECO 3
+   S13   ECO 2 sign-off      +26          0            +1         0         0         51290  34,292     ECO 3
+   S13   ECO 3 sign-off      +26          0            +2         0         0         51279  34,292     ECO 3
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
 
 
@@ -81,6 +90,24 @@ the annotated switch runs' mux phase is open for all three.
 
 (12) ECO 2's configuration: mutants 24 of 30 caught (80%, against 85%).
 S11 ran it alone after the bench gained tests for the survivors.
+
+(13) ECO 3's stage with each gate in place of the leaf buffer alone; the
+flow's timer found hold at the macro inputs 3.4 ps short. No sign-off was
+run.
+
+(14) ECO 3's configuration, stopped after the frozen check failed on the
+macros' clock pins, which its table did not yet except.
+
+(15) ECO 3's configuration: 50 nets routed again against the goal of 47,
+and no record row yet; every other check passed.
+
+(16) ECO 3's configuration with ``--only frozen,slack,electrical,routing,goals``.
+
+(17) Clean ``make signoff`` with ``--record`` at commit fc29f6c of release
+1.0's layout, ECO 1, ECO 2 and ECO 3, run two configurations at a time.
+Release 1.0 and ECO 1 are open on their resets rows only, ECO 2 and ECO 3
+give SIGNOFF PASS, and the annotated switch runs' mux phase is open for all
+four.
 
 E2 is attempt 2 of ECO 1, on the ECO stage before each replaced cell kept its
 place: its sign-off failed the frozen check (record ECO 1). Its annotated
