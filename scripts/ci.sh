@@ -53,15 +53,26 @@ step units      units
 step function   signoff run signoff/whewellite_rtc.toml --only lock,design,bench,coverage,mutants \
                   -j "$THREADS" --out build/signoff/ci-function
 
-# Function of the RTL with the first two ECO patches applied
-step function-eco2 bash -c "make build/whewellite_rtc_eco2/rtl/files.f && \
-                  signoff run signoff/whewellite_rtc_eco2.toml --only lock,design,bench,coverage,mutants \
-                  -j $THREADS --out build/signoff/ci-function-eco2"
+# Function of the RTL copies of ECO 2 and ECO 3, side by side with half the
+# threads each
+eco_function() {
+  make "build/whewellite_rtc_$1/rtl/files.f" &&
+    signoff run "signoff/whewellite_rtc_$1.toml" --only lock,design,bench,coverage,mutants \
+      -j "$(( THREADS > 1 ? THREADS / 2 : 1 ))" --out "build/signoff/ci-function-$1"
+}
 
-# Function of the RTL with the macro clock gates of the third ECO
-step function-eco3 bash -c "make build/whewellite_rtc_eco3/rtl/files.f && \
-                  signoff run signoff/whewellite_rtc_eco3.toml --only lock,design,bench,coverage,mutants \
-                  -j $THREADS --out build/signoff/ci-function-eco3"
+eco_functions() {
+  local status=0 eco
+  eco_function eco2 > build/ci/function-eco2.log 2>&1 &
+  local second=$!
+  eco_function eco3 > build/ci/function-eco3.log 2>&1 || { status=1; tail -20 build/ci/function-eco3.log; }
+  wait "$second" || { status=1; tail -20 build/ci/function-eco2.log; }
+  for eco in eco2 eco3; do
+    tail -1 "build/ci/function-$eco.log"
+  done
+  return $status
+}
+step function-ecos eco_functions
 
 # Flow through placement with its checks, the early sign-off, equivalence
 step flow       make THREADS="$THREADS" ci-flow
