@@ -41,13 +41,19 @@ if {[llength $gates]} {
 }
 puts "clock gates kept: [llength $gates]"
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# A speed grade's constraints read the shared ones, one folder up
+set sdc_folders [list -read_dir /opt/signoff]
+if {[file normalize $sdc_dir] ne [file normalize constraints]} {
+    lappend sdc_folders -read_dir [file normalize constraints]
+}
+read_sdc {*}$sdc_folders $::env(SYNTH_SDC)
 
 # gatesyn does not carry the case analysis on the pixel mux's enable
 # registers through its clock gates, so pix_90 would reach the pixel
 # registers beside pix_120 and the crossing bound between the two would cap
 # every pixel path at 1 ns. The gate of the unused input is cut here instead.
-set_disable_timing -from CLK -to GCLK [get_cells u_clocks.u_pix_gfmux.u_gate1.u_icg]
+lassign $synth_unused_pixel_gate gate from to
+set_disable_timing -from $from -to $to [get_cells $gate]
 
 # ------------------------------------------------------------------------------
 # Build
