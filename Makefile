@@ -10,6 +10,7 @@ RUN          := $(BUILD)/$(DESIGN)
 
 RTL_LIST     := rtl/files.f
 RTL_FILES     = $(addprefix $(dir $(RTL_LIST)),$(shell sed -e 's|//.*||' $(RTL_LIST)))
+SDC_DIR      := constraints
 SDC_FILES    := $(wildcard constraints/*.sdc)
 FLOW_COMMON  := flow/common.tcl flow/settings.tcl
 MODES        := func120 func90 shift
@@ -47,6 +48,35 @@ SIGNOFF_OUT        ?= $(BUILD)/signoff/$(DESIGN)_$(ECO)
 VIEWS_DIR          ?= views/$(ECO)
 SCAN_CHAINS        ?= $(RELEASE_RUN)/scan_chains.txt
 endif
+
+# ------------------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------------------
+# A speed grade is release 1.3's function, the RTL with all three ECO patches,
+# synthesized and laid out afresh by the same stage scripts, with its own
+# constraints folder and settings and in a build folder of its own.
+# GRADE=number selects one.
+GRADES             := 1050
+GRADE_PATCHES_1050 := $(ECO_PATCHES_eco3)
+GRADE_SCRIPTS      := clock-duty-bad $(ECO_SCRIPTS_eco3)
+GRADE              ?=
+GRADE_SETTINGS     :=
+
+ifneq ($(GRADE),)
+RUN                := $(BUILD)/$(DESIGN)_$(GRADE)
+RELEASE_RUN        := $(RUN)
+BASE_RUN           := $(RUN)
+RTL_LIST           := $(RUN)/rtl/files.f
+SDC_DIR            := constraints/grade$(GRADE)
+SDC_FILES          += $(wildcard $(SDC_DIR)/*.sdc)
+GRADE_SETTINGS     := flow/grade$(GRADE).tcl
+FLOW_COMMON        += $(GRADE_SETTINGS)
+SIGNOFF_OUT        ?= $(BUILD)/signoff/$(DESIGN)_$(GRADE)
+VIEWS_DIR          ?= views/grade$(GRADE)
+SIM_CORE_PERIOD    := $(shell awk '$$1 == "set" && $$2 == "rtc_core_period" { print $$3 / 1000 }' $(SDC_DIR)/grade.sdc)
+endif
+
+export SDC_DIR GRADE_SETTINGS
 
 include tools/tools.mk
 
@@ -94,7 +124,7 @@ $(RUN)/synth.v: $(RUN)/synth.stamp
 	@rm -rf $(RUN)/synth
 	@/usr/bin/time -f 'synth: %e s wall, %M KB peak' -o $(RUN)/logs/synth.time \
 	    env SYNTH_DIR=$(RUN)/synth RTL_FILES="$(RTL_FILES)" RTL_PARAMETERS="BLOCK_PIXELS=$(BLOCK_PIXELS)" \
-	    SYNTH_SDC=constraints/func120.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_RUN) \
+	    SYNTH_SDC=$(SDC_DIR)/func120.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_RUN) \
 	    > $(RUN)/logs/synth.log 2>&1 || { tail -20 $(RUN)/logs/synth.log; exit 1; }
 	@cat $(RUN)/logs/synth.time
 	cp $(RUN)/synth/synth.v $@
@@ -240,7 +270,8 @@ VIEW_MODES   := func120 func90
 VIEW_CORNERS := slow typical fast
 VIEW_NAMES    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 VIEW_LIBS     = $(foreach view,$(VIEW_NAMES),$(HANDOFF)/$(DESIGN)_$(view).lib)
-VIEW_SDC      = $(HANDOFF)/view_constraints/func120.sdc
+VIEW_SDC_DIR  = $(HANDOFF)/view_constraints$(if $(GRADE),/grade$(GRADE))
+VIEW_SDC      = $(VIEW_SDC_DIR)/func120.sdc
 HANDOFF_SDC   = $(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 
 $(HANDOFF)/$(DESIGN).lef: $(RUN)/final.odb $(RUN)/final.gds flow/handoff.tcl $(LAYOUT_COMMON)
@@ -250,17 +281,20 @@ $(HANDOFF)/$(DESIGN).lef: $(RUN)/final.odb $(RUN)/final.gds flow/handoff.tcl $(L
 
 $(HANDOFF)/$(DESIGN)_%.sdc: $(RUN)/final.odb $(VIEW_SDC) flow/handoff_sdc.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(HANDOFF)
-	env HANDOFF_MODE=$* VIEW_SDC_DIR=$(HANDOFF)/view_constraints $(LAYOUT_RUN) flow/handoff_sdc.tcl \
+	env HANDOFF_MODE=$* VIEW_SDC_DIR=$(VIEW_SDC_DIR) $(LAYOUT_RUN) flow/handoff_sdc.tcl \
 	    > $(RUN)/logs/handoff_sdc_$*.log 2>&1 || { tail -20 $(RUN)/logs/handoff_sdc_$*.log; exit 1; }
 
 $(VIEW_SDC): $(SDC_FILES)
-	@rm -rf $(@D) && mkdir -p $(@D)
-	for file in $(SDC_FILES); do sed -e '/set_driving_cell/d' -e '/set_load/d' $$file > $(@D)/$$(basename $$file); done
+	@rm -rf $(HANDOFF)/view_constraints && mkdir -p $(HANDOFF)/view_constraints $(@D)
+	for file in $(wildcard constraints/*.sdc); do \
+	    sed -e '/set_driving_cell/d' -e '/set_load/d' $$file > $(HANDOFF)/view_constraints/$$(basename $$file); done
+	$(if $(GRADE),for file in $(wildcard $(SDC_DIR)/*.sdc); do \
+	    sed -e '/set_driving_cell/d' -e '/set_load/d' $$file > $(@D)/$$(basename $$file); done)
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(RUN)/final.odb $(VIEW_SDC) flow/timing_view.tcl $(LAYOUT_COMMON)
 	@echo "view $*"
 	@/usr/bin/time -f 'view $*: %e s wall, %M KB peak' -o $(RUN)/logs/view_$*.time \
-	    env VIEW=$* VIEW_SDC_DIR=$(HANDOFF)/view_constraints VIEW_LIB=$@ \
+	    env VIEW=$* VIEW_SDC_DIR=$(VIEW_SDC_DIR) VIEW_LIB=$@ \
 	    $(LAYOUT_RUN) flow/timing_view.tcl > $(RUN)/logs/view_$*.log 2>&1 || { tail -20 $(RUN)/logs/view_$*.log; exit 1; }
 	@cat $(RUN)/logs/view_$*.time
 
@@ -523,6 +557,45 @@ power-breakdown-bad: $(SLACK_TABLES) scripts/power_breakdown.py
 	    { echo "power_breakdown failed for another reason"; exit 1; }
 	@echo "power_breakdown rejected the power table with an unparsed line as expected"
 
+# Setup and hold by path group of the data flow (ports, crossings, macro
+# reads and inputs, the encoder, registers by clock) in each mode at SS and
+# FF: the final netlist with the sign-off's parasitics, or with GROUPS_DB a
+# placed database with ideal clocks and estimated wires.
+.PHONY: path-groups path-groups-bad
+GROUPS_DB      ?=
+GROUPS_NAME    ?= $(if $(GROUPS_DB),$(basename $(notdir $(GROUPS_DB))),final)
+GROUPS_OUT     ?= $(RUN)/reports/path_groups
+GROUPS_SIGNOFF ?= $(SIGNOFF_OUT)
+
+# One report: database, mode, corner (slow or fast), report file
+define path_groups
+	env LAYOUT_HOOK=$(wildcard $(LAYOUT_HOOK)) GROUPS_MODE=$(2) GROUPS_CORNER=$(3) GROUPS_REPORT=$(4) \
+	    $(if $(1),GROUPS_DB=$(1),GROUPS_NETLIST=$(RUN)/final.v GROUPS_SIGNOFF=$(GROUPS_SIGNOFF) GROUPS_PROPAGATED=1 \
+	    GROUPS_SPEF=$(GROUPS_SIGNOFF)/parasitics/$(if $(filter slow,$(3)),SS,FF).spef) \
+	    $(LAYOUT_RUN) scripts/path_groups.tcl > $(4:.txt=.log) 2>&1
+endef
+
+path-groups:
+	@mkdir -p $(GROUPS_OUT)
+	@for mode in $(MODES); do for corner in slow fast; do \
+	    report=$(GROUPS_OUT)/$(GROUPS_NAME)_$${mode}_$$corner.txt; \
+	    $(call path_groups,$(GROUPS_DB),$$mode,$$corner,$$report) || { tail -5 $${report%.txt}.log; failed=1; continue; }; \
+	    cat $$report; done; done; exit $${failed:-0}
+
+# The report must stop where no constrained path is left: constraints that
+# define no clock
+path-groups-bad: $(RUN)/final.v
+	@mkdir -p $(RUN)/logs $(RUN)/path_groups_bad
+	echo 'set_load 5 [all_outputs]' > $(RUN)/path_groups_bad/func120.sdc
+	@if env SDC_DIR=$(RUN)/path_groups_bad GROUPS_MODE=func120 GROUPS_CORNER=slow \
+	    GROUPS_REPORT=$(RUN)/logs/path_groups_bad.txt GROUPS_NETLIST=$(RUN)/final.v \
+	    GROUPS_SPEF=$(GROUPS_SIGNOFF)/parasitics/SS.spef \
+	    $(LAYOUT_RUN) scripts/path_groups.tcl > $(RUN)/logs/path_groups_bad.log 2>&1; then \
+	    echo "path_groups passed constraints without clocks"; exit 1; fi
+	@grep -q 'path_groups: no timed setup path in func120 at slow' $(RUN)/logs/path_groups_bad.log || \
+	    { tail -5 $(RUN)/logs/path_groups_bad.log; echo "path_groups failed for another reason"; exit 1; }
+	@echo "path_groups rejected constraints without clocks as expected"
+
 # Leakage of the final netlist at SS, 100 C, by the timer's power report,
 # as an estimate beside the sign-off's power at TT
 .PHONY: leakage leakage-bad
@@ -586,32 +659,35 @@ clock-insertion-bad: $(INSERTION_DB)
 # runs even if one before failed. The configuration reads its files under
 # build/, so BUILD must be that folder.
 SIGNOFF_OUT     ?= $(BUILD)/signoff/$(DESIGN)
-SIGNOFF_CONFIG  := signoff/$(DESIGN)$(if $(ECO),_$(ECO)).toml
+SIGNOFF_CONFIG  := signoff/$(DESIGN)$(if $(ECO),_$(ECO))$(if $(GRADE),_$(GRADE)).toml
 SIGNOFF_FLAGS   ?=
 
 # The ECO leaves floorplan, pins and chains as they are, so its layout skips
 # the floorplan check, which reads the placed database.
 ifeq ($(ECO),)
 SIGNOFF_SCRIPTS := clock-report clock-report-bad clock-duty check-floorplan "sim-checks NETLIST=$(RUN)/final.v" \
-                   sim-checks-sdf check-views check-views-bad
+                   sim-checks-sdf check-views check-views-bad $(if $(GRADE),$(GRADE_SCRIPTS))
 else
 SIGNOFF_SCRIPTS := clock-report clock-report-bad clock-duty clock-duty-bad "sim-checks NETLIST=$(RUN)/final.v" \
                    sim-checks-sdf check-views check-views-bad $(ECO_SCRIPTS_$(ECO))
 endif
 
-.PHONY: signoff-run signoff-scripts $(ECOS) $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
+GRADE_BUILDS    := $(addprefix grade,$(GRADES))
+SIGNOFF_CONFIGS := release $(ECOS) $(GRADE_BUILDS)
 
-# The four sign-off runs take about 12 GB each, so they go two at a time,
-# each with its own scripts after it and with half the threads.
+.PHONY: signoff-run signoff-scripts $(ECOS) $(GRADE_BUILDS) $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
+
+# The sign-off runs take about 12 GB each, so they go two at a time, each
+# with its own scripts after it and with half the threads.
 SIGNOFF_JOBS    ?= 2
 SIGNOFF_THREADS ?= 7
-SIGNOFF_CONFIGS := release $(ECOS)
 
 signoff:
 	@[ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] || \
 	    { echo "make signoff needs BUILD=build, which the sign-off configuration reads"; exit 1; }
-	rm -rf $(RUN) $(foreach eco,$(ECOS),$(BUILD)/$(DESIGN)_$(eco)) $(BUILD)/signoff/status
-	$(MAKE) BUILD=$(BUILD) final handoff $(ECOS)
+	rm -rf $(RUN) $(foreach eco,$(ECOS),$(BUILD)/$(DESIGN)_$(eco)) $(foreach grade,$(GRADES),$(BUILD)/$(DESIGN)_$(grade)) \
+	    $(BUILD)/signoff/status
+	$(MAKE) BUILD=$(BUILD) final handoff $(ECOS) $(GRADE_BUILDS)
 	@mkdir -p $(BUILD)/signoff/status
 	-@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) BUILD=$(BUILD) THREADS=$(SIGNOFF_THREADS) \
 	    $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
@@ -622,9 +698,9 @@ signoff:
 
 # One configuration's sign-off run and scripts, its log and its status
 signoff-config-%:
-	@eco=$(filter-out release,$*); status=0; \
-	{ $(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$$eco signoff-run || status=1; \
-	  $(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$$eco signoff-scripts || status=1; \
+	@case $* in release) build=;; grade*) build=GRADE=$(patsubst grade%,%,$*);; *) build=ECO=$*;; esac; status=0; \
+	{ $(MAKE) --no-print-directory BUILD=$(BUILD) $$build signoff-run || status=1; \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD) $$build signoff-scripts || status=1; \
 	} > $(BUILD)/signoff/status/$*.log 2>&1; \
 	echo $$status > $(BUILD)/signoff/status/$*.status; echo "sign-off of $* ended with status $$status"
 
@@ -657,8 +733,19 @@ $(1): final $(ECO_BASE_$(1)) $(BUILD)/$(DESIGN)_$(1)/rtl/files.f
 	$$(MAKE) --no-print-directory ECO=$(1) synth final handoff
 endef
 
-ifeq ($(ECO),)
+# The grade's RTL copy, then its whole flow and hand-off views
+define grade_rules
+$(BUILD)/$(DESIGN)_$(1)/rtl/files.f: $(RTL_LIST) $(RTL_FILES) $(GRADE_PATCHES_$(1))
+	rm -rf $$(@D) && mkdir -p $$(dir $$(@D)) && cp -r rtl $$(@D)
+	for patch in $(GRADE_PATCHES_$(1)); do patch -s -p1 -d $$(dir $$(@D)) < $$$$patch || exit 1; done
+
+grade$(1): $(BUILD)/$(DESIGN)_$(1)/rtl/files.f
+	$$(MAKE) --no-print-directory GRADE=$(1) final handoff
+endef
+
+ifeq ($(ECO)$(GRADE),)
 $(foreach eco,$(ECOS),$(eval $(call eco_rules,$(eco))))
+$(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
 endif
 
 # ------------------------------------------------------------------------------
@@ -703,7 +790,7 @@ $(RUN)/reports/placed.png: $(RUN)/6_placed.odb flow/picture.tcl
 picture: $(RUN)/reports/placed.png
 
 early: $(RUN)/placed.def
-	signoff run signoff/$(DESIGN).toml --early $(RUN)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RUN)/placed.def
 
 clean:
 	rm -rf $(RUN)

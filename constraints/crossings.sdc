@@ -12,7 +12,7 @@ foreach from {core_clk pix_120 pix_90 ring_clk} {
 
         # Asynchronous crossing: bounded by one core period, clock latency
         # ignored because the two trees are unrelated.
-        set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+        set_max_delay $rtc_core_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
 
         # Asynchronous crossing: a hold check between unrelated clocks has no
         # meaning, and the synchronizer absorbs any arrival.

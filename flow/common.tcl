@@ -48,7 +48,7 @@ proc read_constraints {{mode ""}} {
     if {$mode eq ""} {
         set mode $::flow_mode
     }
-    read_sdc constraints/$mode.sdc
+    read_sdc $::sdc_dir/$mode.sdc
     source $::platform_dir/setRC.tcl
     if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
         source $::env(LAYOUT_HOOK)

@@ -17,6 +17,12 @@ set tech_lef        $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs       [lmap flavour {L R SL} { file join $lef_dir asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
 set macro_lefs      [lmap master $sram_masters { file join $lef_dir $master.lef }]
 
+# Constraints by mode; a speed grade's build names its own folder
+set sdc_dir         constraints
+if {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne ""} {
+    set sdc_dir $::env(SDC_DIR)
+}
+
 # Liberty by corner. Registers come from the LVT library alone, so flops and
 # clock gates stay LVT. The SRAM views are typical only and are read last.
 foreach {corner tag} {slow SS typical TT fast FF} {
@@ -40,6 +46,9 @@ set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*}
 # above bars. One of them stands for three to five buffers on a hold path.
 # They are RVT, the slowest flavour.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Clock arc of the pixel mux's unused input, cut in synthesis: cell, from, to
+set synth_unused_pixel_gate {u_clocks.u_pix_gfmux.u_gate1.u_icg CLK GCLK}
 
 # Scan twins for the swap after the floorplan
 set scan_twins {
@@ -237,3 +246,12 @@ set check_aspect_tolerance      0.02
 set check_chain_spread          0.10
 set check_centre_tolerance      10.0
 set check_slvt_share            0.35
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+# A speed grade's build names a settings file of its own, which overrides
+# values above.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}

@@ -28,7 +28,7 @@ read_spef $::env(SLACK_SPEF)
 
 # The mode's own constraints, read as sign-off reads them on a routed block
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
         set_propagated_clock $clock

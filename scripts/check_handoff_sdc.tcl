@@ -30,7 +30,7 @@ foreach lib $lib_files(slow) {
 }
 read_verilog $::env(SDC_NETLIST)
 link_design $design_top
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 write_sdc $work/block_$mode.sdc
 
 # Commands of a written SDC, continuation lines joined, comments dropped and

@@ -104,10 +104,20 @@ foreach path [glob constraints/*.sdc] {
     close $copy
 }
 
+# A speed grade's folder sets its period and then reads the copies above
+set view_sdc_dir $work/constraints
+if {[file normalize $sdc_dir] ne [file normalize constraints]} {
+    set view_sdc_dir $work/constraints/[file tail $sdc_dir]
+    file mkdir $view_sdc_dir
+    foreach path [glob $sdc_dir/*.sdc] {
+        file copy -force $path $view_sdc_dir
+    }
+}
+
 proc at_mean_arrival {clock} {
     list -clock $clock -reference_pin [get_pins u_outside_$clock/Y]
 }
-read_sdc $work/constraints/$mode.sdc
+read_sdc $view_sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0

@@ -18,7 +18,7 @@ link_design $design_top
 # would hold the release's clock gates open, and the timer then passes no
 # rising edge through them.
 set constraints_dir constraints
-source constraints/clocks.sdc
+source $sdc_dir/clocks.sdc
 source constraints/environment.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(DUTY_SPEF)

@@ -30,7 +30,7 @@ foreach lib $lib_files(slow) {
 read_db $::env(CLOCK_DB)
 read_spef $::env(CLOCK_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 
 # ------------------------------------------------------------------------------
 # Sinks by domain

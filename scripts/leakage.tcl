@@ -28,7 +28,7 @@ if {[llength $unknown]} {
 # Leakage needs no activity, but the timer's power report wants a clock; the
 # state-dependent tables are taken at its default duty.
 set constraints_dir constraints
-source constraints/clocks.sdc
+source $sdc_dir/clocks.sdc
 
 sta::redirect_string_begin
 report_power -digits 6

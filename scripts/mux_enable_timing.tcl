@@ -17,7 +17,7 @@ link_design $design_top
 # enable registers stay free of case analysis, so that their paths reach the
 # gates and both pixel clocks pass the mux.
 set constraints_dir constraints
-source constraints/clocks.sdc
+source $sdc_dir/clocks.sdc
 source constraints/environment.sdc
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]

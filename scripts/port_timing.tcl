@@ -16,7 +16,7 @@ read_verilog $::env(PORT_NETLIST)
 link_design $design_top
 read_spef $::env(PORT_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 
 # Early and late arrival of a clock's rising edge at a pin
 proc rise_arrival {pin clock} {

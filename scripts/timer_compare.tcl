@@ -24,7 +24,7 @@ read_db $::env(TIMER_DB)
 
 # Constraints and hook in the order of the layout stages
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 source $platform_dir/setRC.tcl
 if {$hook ne ""} {
     source $hook

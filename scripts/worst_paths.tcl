@@ -53,7 +53,7 @@ foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner \
     set ::$name $value
     set ::env($name) $value
 }
-source constraints/$mode.sdc
+source $sdc_dir/$mode.sdc
 
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} {

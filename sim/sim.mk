@@ -13,6 +13,10 @@ SCAN_CHAINS ?= $(RUN)/scan_chains.txt
 # A netlist given here replaces the RTL in switch-sim and reset-sim
 NETLIST     ?=
 
+# A speed grade runs the core clock at its own period (ns)
+SIM_CORE_PERIOD ?=
+SIM_PERIOD   = $(if $(SIM_CORE_PERIOD),+period_ns=$(SIM_CORE_PERIOD))
+
 SIM_DESIGN   = $(or $(NETLIST),$(RTL_LIST))
 SIM_LEVEL    = $(if $(NETLIST),netlist,rtl)
 GATE_NETLIST = $(or $(NETLIST),$(SIM_NETLIST))
@@ -23,10 +27,10 @@ export SIM_RUN SIM_TOP SIM_DEFINE SIM_FILELIST SIM_GATES SIM_SDF_COMPLETE SIM_CH
         switch-sim-sdf switch-sim-sdf-SS switch-sim-sdf-FF switch-sim-sdf-bad
 
 switch-sim: $(NETLIST)
-	sim/run.sh switch_sim $(SIM_DIR)/switch_$(SIM_LEVEL) $(SIM_DESIGN)
+	sim/run.sh switch_sim $(SIM_DIR)/switch_$(SIM_LEVEL) $(SIM_DESIGN) $(SIM_PERIOD)
 
 reset-sim: $(NETLIST)
-	sim/run.sh reset_sim $(SIM_DIR)/reset_$(SIM_LEVEL) $(SIM_DESIGN)
+	sim/run.sh reset_sim $(SIM_DIR)/reset_$(SIM_LEVEL) $(SIM_DESIGN) $(SIM_PERIOD)
 
 scan-sim: $(GATE_NETLIST)
 	sim/run.sh scan_sim $(SIM_DIR)/scan $(GATE_NETLIST) +chains=$(SCAN_CHAINS) \
@@ -85,7 +89,7 @@ $(SDF_RUNS): SWITCH_SDF = $(SDF_DIR)/$(SWITCH_CORNER).sdf
 $(SDF_RUNS): export SIM_CHECK_REPORT = $(SIM_DIR)/switch_sdf_$(SWITCH_CORNER)/checks.tsv
 $(SDF_RUNS): export SIM_GATES = $(call SIM_ANNOTATE,$(SDF_SIDE_$(SWITCH_CORNER)),$(SDF_SCOPE),$(SWITCH_SDF),$(SIM_CHECK_REPORT))
 $(SDF_RUNS): switch-sim-sdf-%: $(SDF_DIR)/%.sdf
-	sim/run.sh switch_sim $(SIM_DIR)/switch_sdf_$* $(SDF_NETLIST) $(SDF_PLUSARGS)
+	sim/run.sh switch_sim $(SIM_DIR)/switch_sdf_$* $(SDF_NETLIST) $(SDF_PLUSARGS) $(SIM_PERIOD)
 
 # Both corners, the second also when the first fails
 switch-sim-sdf:

@@ -32,6 +32,7 @@ module switch_sim;
   logic ring_clk;
   logic scan_clk;
   bit   clocks_started = 1'b0;
+  real  core_period_ns;
 
   tb_clock #(.PERIOD_PS(1000))      u_core_clock   (.start(clocks_started), .clock(core_clk));
   tb_clock #(.PERIOD_PS(PIX120_PS)) u_pix120_clock (.start(clocks_started), .clock(pix_120));
@@ -781,6 +782,8 @@ module switch_sim;
     clear_case(reset_cases[0]);
     clear_case(reset_cases[1]);
     u_core_clock.phase_ps   = 500;
+    if ($value$plusargs("period_ns=%f", core_period_ns)) u_core_clock.period_ps = int'(core_period_ns * 1000.0);
+    $display("core clock period %0d ps", u_core_clock.period_ps);
     u_pix120_clock.phase_ps = 1300;
     u_pix90_clock.phase_ps  = 2100;
     u_ring_clock.phase_ps   = 3700;

@@ -1,0 +1,8 @@
+# ------------------------------------------------------------------------------
+# grade.sdc  Core period of the 1.05 GHz speed grade
+# ------------------------------------------------------------------------------
+# The shared constraints take the core period, its uncertainty and the
+# crossing bound from this value. The AXI budgets stay at 650 ps, because
+# the interconnect's port registers do not move.
+
+set rtc_core_period 952
