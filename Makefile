@@ -73,10 +73,12 @@ GRADE_SETTINGS     := flow/grade$(GRADE).tcl
 FLOW_COMMON        += $(GRADE_SETTINGS)
 SIGNOFF_OUT        ?= $(BUILD)/signoff/$(DESIGN)_$(GRADE)
 VIEWS_DIR          ?= views/grade$(GRADE)
+PIN_TEMPLATE       := $(BUILD)/$(DESIGN)/1_floorplan.def
 SIM_CORE_PERIOD    := $(shell awk '$$1 == "set" && $$2 == "rtc_core_period" { print $$3 / 1000 }' $(SDC_DIR)/grade.sdc)
 endif
 
-export SDC_DIR GRADE_SETTINGS
+PIN_TEMPLATE       ?=
+export SDC_DIR GRADE_SETTINGS PIN_TEMPLATE
 
 include tools/tools.mk
 
@@ -134,7 +136,7 @@ synth: $(RUN)/synth.v
 # ------------------------------------------------------------------------------
 # Layout stages
 # ------------------------------------------------------------------------------
-$(RUN)/floorplan.stamp: $(RUN)/synth.v flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
+$(RUN)/floorplan.stamp: $(RUN)/synth.v flow/floorplan.tcl $(LAYOUT_COMMON) $(PIN_TEMPLATE) FORCE
 	$(call stamp)
 $(RUN)/1_floorplan.odb: $(RUN)/floorplan.stamp
 	$(call layout_stage,floorplan)
@@ -739,7 +741,7 @@ $(BUILD)/$(DESIGN)_$(1)/rtl/files.f: $(RTL_LIST) $(RTL_FILES) $(GRADE_PATCHES_$(
 	rm -rf $$(@D) && mkdir -p $$(dir $$(@D)) && cp -r rtl $$(@D)
 	for patch in $(GRADE_PATCHES_$(1)); do patch -s -p1 -d $$(dir $$(@D)) < $$$$patch || exit 1; done
 
-grade$(1): $(BUILD)/$(DESIGN)_$(1)/rtl/files.f
+grade$(1): $(BUILD)/$(DESIGN)_$(1)/rtl/files.f $(RUN)/1_floorplan.odb
 	$$(MAKE) --no-print-directory GRADE=$(1) final handoff
 endef
 

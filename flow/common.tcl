@@ -261,8 +261,28 @@ proc write_hold_record {mode margin endpoints before path} {
 proc repair_hold {mode margin path} {
     set endpoints [hold_endpoints $margin]
     set before [instance_names]
+    set kept [port_cells $::hold_kept_ports]
+    if {[llength $kept]} {
+        set_dont_touch $kept
+    }
     repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+    if {[llength $kept]} {
+        unset_dont_touch $kept
+    }
     write_hold_record $mode $margin $endpoints $before $path
+}
+
+# The cells on the nets of the ports that match the patterns: each port's
+# own buffer
+proc port_cells {patterns} {
+    set cells {}
+    foreach name [port_bits $patterns] {
+        set net [[[ord::get_db_block] findBTerm $name] getNet]
+        foreach iterm [$net getITerms] {
+            lappend cells [get_cells [plain_name [[$iterm getInst] getName]]]
+        }
+    }
+    return $cells
 }
 
 # In scan shift every register runs on scan_clk, so the paths between the
@@ -311,6 +331,28 @@ proc is_scan_excluded {name} {
         }
     }
     return 0
+}
+
+# Signal pins of a DEF, each one rectangle on one layer placed upright:
+# name, layer, width, height, centre (um) and placement status
+proc template_pins {def_file} {
+    set stream [open $def_file]
+    set text [read $stream]
+    close $stream
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+        error "template_pins: no PINS section in $def_file"
+    }
+    set pins {}
+    foreach {all name layer x1 y1 x2 y2 status x y} [regexp -all -inline -- \
+            {- (\S+) \+ NET \S+[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $section] {
+        lappend pins $name $layer [expr {($x2 - $x1) / 1000.0}] [expr {($y2 - $y1) / 1000.0}] \
+            [expr {$x / 1000.0}] [expr {$y / 1000.0}] $status
+    }
+    set count [regexp -all -- {\n\s*- } $section]
+    if {[llength $pins] / 7 != $count} {
+        error "template_pins: [expr {[llength $pins] / 7}] of $count pins of $def_file read"
+    }
+    return $pins
 }
 
 # Port bits matching the patterns, bus by bus in pattern order, each bus in

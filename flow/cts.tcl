@@ -60,6 +60,43 @@ while {[llength $nets]} {
 if {[llength $scan_clock_buffers]} {
     remove_buffers {*}$scan_clock_buffers
 }
+
+# So do pairs of inverters on that wire: the loads of the second move to the
+# port buffer's net, and both inverters and the net between them go.
+set port_net [[$port_buffer findITerm Y] getNet]
+set inverter_pairs 0
+foreach iterm [$port_net getITerms] {
+    set first [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^INV} [[$first getMaster] getName]]} {
+        continue
+    }
+    set middle [[$first findITerm Y] getNet]
+    set loads {}
+    foreach load [$middle getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads $load
+        }
+    }
+    if {[llength $loads] != 1 || ![regexp {^INV} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set second [[lindex $loads 0] getInst]
+    set outer [[$second findITerm Y] getNet]
+    foreach load [$outer getITerms] {
+        if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $port_net
+        }
+    }
+    odb::dbInst_destroy $first
+    odb::dbInst_destroy $second
+    odb::dbNet_destroy $middle
+    odb::dbNet_destroy $outer
+    incr inverter_pairs
+}
+if {$inverter_pairs} {
+    puts "cts: $inverter_pairs inverter pairs taken off the scan_clk wire"
+}
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -74,6 +111,14 @@ estimate_parasitics -placement
 # which leaves scan_clk without a tree in shift. Each clock keeps one mux,
 # and its tree starts there.
 set_dont_touch [get_cells $clock_mux_cells]
+set path_masters {}
+foreach inst [$block getInsts] {
+    foreach pattern $clock_path_cells {
+        if {[string match $pattern [$inst getName]]} {
+            dict set path_masters [$inst getName] [$inst getMaster]
+        }
+    }
+}
 
 # One tree per clock source: core_clk behind its test mux with the SRAM
 # clock pins among its sinks, the pixel tree behind the glitch-free mux,
@@ -115,6 +160,19 @@ foreach {clock root} $clock_roots {
 }
 if {[llength $delay_buffers]} {
     set_dont_touch $delay_buffers
+}
+
+# Cells of the clock path whose masters were chosen for the duty cycle get
+# those masters back, and no repair changes them after the tree. This comes
+# after the balance, which is measured through the functional path and
+# serves scan shift, which does not pass these cells.
+dict for {name master} $path_masters {
+    set inst [$block findInst $name]
+    if {[$inst getMaster] ne $master} {
+        puts "cts: $name back from [[$inst getMaster] getName] to [$master getName]"
+        $inst swapMaster $master
+    }
+    set_dont_touch [get_cells $name]
 }
 
 # ------------------------------------------------------------------------------

@@ -153,16 +153,30 @@ foreach pin $pins_south_centre offset {-1.0 1.0} {
 
 set west_end [expr {$centre_x - 2.0}]
 set east_end [expr {$centre_x + 2.0}]
-foreach {patterns region} [list \
-        $pins_north_west "top:$core_llx-$west_end" \
-        $pins_north_east "top:$east_end-$core_urx" \
-        $pins_west       "left:*" \
-        $pins_east       "right:*" \
-        $pins_south      "bottom:*"] {
-    set names [port_bits $patterns]
-    set_io_pin_constraint -region $region -pin_names $names
-    set_io_pin_constraint -group -order -pin_names $names
+if {[info exists ::env(PIN_TEMPLATE)] && $::env(PIN_TEMPLATE) ne ""} {
+    # A speed grade takes every pin where the released floorplan has it, so
+    # that either grade fits one spot of the chip. The pin placer's choice
+    # depends on the netlist and would move whole groups.
+    foreach {name layer width height x y status} [template_pins $::env(PIN_TEMPLATE)] {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        if {$status eq "PLACED"} {
+            foreach bpin [[$block findBTerm $name] getBPins] {
+                $bpin setPlacementStatus PLACED
+            }
+        }
+    }
+} else {
+    foreach {patterns region} [list \
+            $pins_north_west "top:$core_llx-$west_end" \
+            $pins_north_east "top:$east_end-$core_urx" \
+            $pins_west       "left:*" \
+            $pins_east       "right:*" \
+            $pins_south      "bottom:*"] {
+        set names [port_bits $patterns]
+        set_io_pin_constraint -region $region -pin_names $names
+        set_io_pin_constraint -group -order -pin_names $names
+    }
+    place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns
 }
-place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns
 
 save_stage 1_floorplan

@@ -175,6 +175,9 @@ set clock_root_buffer   BUFx16f_ASAP7_75t_L
 set clock_max_skew      40
 set clock_wire_layer    M5
 set clock_trunk_layers  M5-M6
+# Clock path cells that keep the masters of the netlist through the tree
+# and every repair after it
+set clock_path_cells    {}
 set pixel_mux           u_clocks.u_pix_gfmux
 set clock_mux_cells     {u_clocks.u_*_tmux.u_select u_clocks.u_pix_gfmux.u_combine}
 
@@ -214,6 +217,10 @@ set clock_limits {
 # Timing repair after the tree
 # ------------------------------------------------------------------------------
 # Margins for the wires still to come and for sign-off's own extraction
+# Ports whose own buffers hold repair leaves alone, so that it adds delay
+# on the branches that miss and not on the buffer that all of them share
+set hold_kept_ports     {}
+
 set tree_setup_margin   15
 set tree_hold_margin    5
 set route_setup_margin  10

@@ -74,10 +74,28 @@ eco_functions() {
 }
 step function-ecos eco_functions
 
-# Flow through placement with its checks, the early sign-off, equivalence
+# Flow through placement with its checks, for the release and the 1.05 GHz
+# speed grade, and the speed grade's lock
 step flow       make THREADS="$THREADS" ci-flow
-step early      signoff run signoff/whewellite_rtc.toml --early build/whewellite_rtc/placed.def \
-                  -j "$THREADS" --out build/signoff/ci-early
+step flow-1050  bash -c "make build/whewellite_rtc_1050/rtl/files.f && make GRADE=1050 THREADS=$THREADS ci-flow"
+step lock-1050  signoff run signoff/whewellite_rtc_1050.toml --only lock --out build/signoff/ci-lock-1050
+
+# Early sign-off of both placed databases, side by side with half the
+# threads each
+early_checks() {
+  local half=$(( THREADS > 1 ? THREADS / 2 : 1 )) status=0
+  signoff run signoff/whewellite_rtc_1050.toml --early build/whewellite_rtc_1050/placed.def \
+    -j "$half" --out build/signoff/ci-early-1050 > build/ci/early-1050.log 2>&1 &
+  local second=$!
+  signoff run signoff/whewellite_rtc.toml --early build/whewellite_rtc/placed.def \
+    -j "$half" --out build/signoff/ci-early > build/ci/early-release.log 2>&1 || { status=1; tail -20 build/ci/early-release.log; }
+  wait "$second" || { status=1; tail -20 build/ci/early-1050.log; }
+  for level in release 1050; do
+    tail -1 "build/ci/early-$level.log"
+  done
+  return $status
+}
+step early      early_checks
 step equivalence make THREADS="$THREADS" equiv
 
 # Own simulations: refresh switch, four-state reset, scan shift, and their
