@@ -679,10 +679,10 @@ SIGNOFF_CONFIGS := release $(ECOS) $(GRADE_BUILDS)
 
 .PHONY: signoff-run signoff-scripts $(ECOS) $(GRADE_BUILDS) $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
 
-# The sign-off runs take about 12 GB each, so they go two at a time, each
-# with its own scripts after it and with half the threads.
-SIGNOFF_JOBS    ?= 2
-SIGNOFF_THREADS ?= 7
+# The sign-off runs take about 12 GB each, so they go three at a time, each
+# with its own scripts after it and with a third of the threads.
+SIGNOFF_JOBS    ?= 3
+SIGNOFF_THREADS ?= 5
 
 signoff:
 	@[ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] || \
