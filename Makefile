@@ -677,7 +677,9 @@ endif
 GRADE_BUILDS    := $(addprefix grade,$(GRADES))
 SIGNOFF_CONFIGS := release $(ECOS) $(GRADE_BUILDS)
 
-.PHONY: signoff-run signoff-scripts $(ECOS) $(GRADE_BUILDS) $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
+# The configurations' runs come from a pattern rule, which make applies to
+# no phony target, so they are not listed here.
+.PHONY: signoff-run signoff-scripts $(ECOS) $(GRADE_BUILDS)
 
 # The sign-off runs take about 12 GB each, so they go three at a time, each
 # with its own scripts after it and with a third of the threads.
