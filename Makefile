@@ -681,10 +681,11 @@ SIGNOFF_CONFIGS := release $(ECOS) $(GRADE_BUILDS)
 # no phony target, so they are not listed here.
 .PHONY: signoff-run signoff-scripts $(ECOS) $(GRADE_BUILDS)
 
-# The sign-off runs take about 12 GB each, so they go three at a time, each
-# with its own scripts after it and with a third of the threads.
-SIGNOFF_JOBS    ?= 3
-SIGNOFF_THREADS ?= 5
+# The sign-off runs take about 12 GB each, so they go two at a time, each
+# with its own scripts after it and with half the threads. Three at a time
+# ran out of memory in run S14.
+SIGNOFF_JOBS    ?= 2
+SIGNOFF_THREADS ?= 7
 
 signoff:
 	@[ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] || \
