@@ -18,18 +18,19 @@ specification (Whewellite-RTC Specification) and the interface specification
 (Whewellite-RTC Interface Specification). These notes give what the top needs
 beyond them and beyond the hand-off views.
 
-Release 1.3 hands off the layout of ECO 3. ECO 3 gates the clock of each
-SRAM macro, and each port clock of the two FIFO macros, by the access enable
-that the macro samples, with a clock gate in place of the two buffers of the
-tree branch that clocked that macro pin alone. It changes nothing else in ECO
-2's layout: ports, pins, outline and placement are release 1.0's. ECO 2 added
-a held register to each reset synchronizer bit and changed the ring node's
-commit send logic, and ECO 1 replaced the cells of the two pixel clock paths
-up to the glitch-free mux output. ECO 3's hand-off views are built by ``make
-eco3`` under ``build/whewellite_rtc_eco3/handoff``, and its abstract and
-Liberty views are committed in ``views/eco3/``. Release 1.0's views stay in
-``views/``, ECO 1's in ``views/eco1/`` and ECO 2's in ``views/eco2/``. The
-views are listed below.
+Release 1.4 hands off two speed grades (section 1.1): ECO 3's layout at 1.0
+GHz, as release 1.3 did, and a layout of its own at 1.05 GHz. ECO 3 gates the
+clock of each SRAM macro, and each port clock of the two FIFO macros, by the
+access enable that the macro samples, with a clock gate in place of the two
+buffers of the tree branch that clocked that macro pin alone. It changes
+nothing else in ECO 2's layout: ports, pins, outline and placement are
+release 1.0's. ECO 2 added a held register to each reset synchronizer bit and
+changed the ring node's commit send logic, and ECO 1 replaced the cells of
+the two pixel clock paths up to the glitch-free mux output. ECO 3's hand-off
+views are built by ``make eco3`` under ``build/whewellite_rtc_eco3/handoff``,
+and its abstract and Liberty views are committed in ``views/eco3/``. Release
+1.0's views stay in ``views/``, ECO 1's in ``views/eco1/`` and ECO 2's in
+``views/eco2/``. The views are listed below.
 
 .. table:: Hand-off views
 
@@ -47,6 +48,50 @@ views are listed below.
 
 The Liberty views are written from the constraints without the port driver,
 so their arcs start and end at the pins.
+
+1.1 Speed grades
+----------------
+
+Release 1.4 adds a speed grade at 1.05 GHz beside release 1.3's 1.0 GHz
+layout. Both hold the same function (release 1.3's RTL), outline, pins and
+macro sites, and their abstracts are the same file, so chip integration
+can place either grade in the same spot. The speed grade is a layout of
+its own, synthesized at 952 ps and built by the release's flow with its
+own constraints (``constraints/grade1050``) and settings
+(``flow/grade1050.tcl``). Its views are built by ``make grade1050`` under
+``build/whewellite_rtc_1050/handoff`` and committed in ``views/grade1050/``.
+The two grades compare as follows, from run S13 for release 1.3 and from
+run G3 for the speed grade.
+
+.. table:: The two speed grades
+
+   ==================================  ==================  ==================
+   Item                                1.0 GHz (ECO 3)     1.05 GHz
+   ==================================  ==================  ==================
+   core_clk period, setup uncertainty  1.000 ns, 30 ps     0.952 ns, 29 ps
+   AXI budget outside, in and out      0.650 ns            0.650 ns
+   AXI time inside the block           0.350 ns            0.302 ns
+   Crossing and reset bound            1.000 ns            0.952 ns
+   Other port budgets                  as section 4.1      as section 4.1
+   Worst setup, SS                     +25.9 ps            +20.2 ps
+   Worst hold, FF                      +2.4 ps             +1.4 ps
+   core_clk latest arrival, SS         314.8 ps            326.9 ps
+   Pixel latest arrival, SS, func120   331.0 ps            376.4 ps
+   Workload power, TT                  38.9 mW             39.2 mW
+   Abstract (LEF)                      views/eco3          views/grade1050,
+                                                           the same file
+   Liberty, SDC, netlist, SPEF         views/eco3 and      views/grade1050 and
+                                       its build folder    its build folder
+   ==================================  ==================  ==================
+
+The integrator must take the Liberty views, SDC, netlist and SPEF of the
+grade that is placed: the cells, the clock trees and every arc differ
+between the two layouts. The clock arrivals in section 2.2 are those of
+release 1.0's layout; ``make GRADE=1050 clock-insertion`` gives the speed
+grade's table, whose core and pixel trees arrive later, so the top's
+balance of the block's clock entries must follow the grade. The annotated
+refresh switch of the speed grade gives a shortest 120 Hz phase of
+1.6823 ns at SS, 1.1 ps shorter than release 1.3's (section 2.3).
 
 2 Clocks
 ========
@@ -190,11 +235,12 @@ run S13 are given below, and the timer's distortion from pin to mux output
 (``make clock-duty``) beside them. A pixel clock of exactly 50% duty cycle at
 the pins reaches the pixel tree with its phases that far apart.
 
-.. table:: Mux output phases with delays (run S13)
+.. table:: Mux output phases with delays (runs S13 and G3)
 
    ==========  =====================  =====================  =========================
    Layout      SS high / low (ns)     FF high / low (ns)     Distortion SS / TT / FF
    ==========  =====================  =====================  =========================
+   1.05 GHz    1.6823 / 1.6857        1.6841 / 1.6839        +0.2 / -0.0 / -0.4 ps
    ECO 3       1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
    ECO 2       1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
    ECO 1       1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps

@@ -440,6 +440,11 @@ The table below gives the clocks. Each source port carries the clock's name.
    scan_clk    100 MHz     10.0         every register, in shift mode only
    ==========  ==========  ===========  ==========================================
 
+A speed grade of the same RTL and footprint runs core_clk at 1050 MHz
+(0.952 ns). Its setup uncertainty is 29 ps, and its crossing and reset
+bounds are one core period of that grade. The AXI budgets stay at 0.65 ns,
+and every other clock and budget is as above.
+
 Each of core_clk, pix_120, pix_90 and ring_clk passes a test clock mux that
 selects scan_clk when ``scan_mode`` is 1. The two pixel branches then meet in
 one glitch-free mux whose enables are synchronized on the falling edge of each

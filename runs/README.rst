@@ -50,6 +50,17 @@ timer unless the stage is sign-off. Cells exclude taps.
    S13   ECO 1, OPEN (17)    +26          0            +1         0         0         51245  34,292     ECO 3
    S13   ECO 2 sign-off      +26          0            +1         0         0         51290  34,292     ECO 3
    S13   ECO 3 sign-off      +26          0            +2         0         0         51279  34,292     ECO 3
+   G0    1.05 GHz, FAIL (18) +30          0            +2         0         0         50708  34,292     1.05 GHz speed grade
+   G1    global route (19)   -154         -            -          0         -         -      34,292     1.05 GHz speed grade
+   G2    global route (19)   -109         -            -          0         -         -      34,292     1.05 GHz speed grade
+   G3    1.05 GHz (20)       +20          0            +1         0         0         51980  34,292     1.05 GHz speed grade
+   G4    routed, trial (21)  +24 (3)      0            +4 (3)     0         -         -      34,292     1.05 GHz speed grade
+   G5    routed, trial (21)  +15 (3)      0            +4 (3)     0         -         -      34,292     1.05 GHz speed grade
+   S14   sign-off OPEN (22)  +26          0            +1         0         0         51242  34,292     1.05 GHz speed grade
+   S14   ECO 1, OPEN (22)    +26          0            +1         0         0         51245  34,292     1.05 GHz speed grade
+   S14   ECO 2 sign-off      +26          0            +1         0         0         51290  34,292     1.05 GHz speed grade
+   S14   ECO 3 sign-off      +26          0            +2         0         0         51279  34,292     1.05 GHz speed grade
+   S14   1.05 GHz sign-off   +20          0            +1         0         0         51980  34,292     1.05 GHz speed grade
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
 
 
@@ -109,6 +120,29 @@ Release 1.0 and ECO 1 are open on their resets rows only, ECO 2 and ECO 3
 give SIGNOFF PASS, and the annotated switch runs' mux phase is open for all
 four.
 
+(18) The speed grade's first build, with the release's flow and the grade's
+constraints alone: the frozen check failed on 551 pins that the pin placer
+had moved, the reset bound of 1 ns on the grade's limit of 0.952 ns, and
+the record row. Every other check passed.
+
+(19) Detailed routing refused to start on global routes under -20 ps (G1
+-154.1 ps, G2 -108.9 ps).
+
+(20) The speed grade's configuration without ``--record``: every check
+passed but the record row.
+
+(21) Copies of G3 with the driver of the 120 Hz gate's enable resized (G4
+NAND2x2 LVT, G5 NAND2x2 RVT), judged by the annotated switch runs, whose SS
+runs lost frames. No sign-off was run to its end.
+
+(22) Clean ``make signoff`` with ``--record`` at commit 2e1b82d of release
+1.0's layout, ECO 1, ECO 2, ECO 3 and the 1.05 GHz speed grade, three
+configurations at a time. ECO 1's run was killed for memory after 181 s,
+and its configuration was run again alone on the same build with
+``--record``. Release 1.0 and ECO 1 are open on their resets rows only;
+ECO 2, ECO 3 and the speed grade give SIGNOFF PASS. Every layout equals
+the one before it: release 1.0 and the ECOs S13's, the speed grade G3's.
+
 E2 is attempt 2 of ECO 1, on the ECO stage before each replaced cell kept its
 place: its sign-off failed the frozen check (record ECO 1). Its annotated
 runs were made on the corrected placement.
@@ -127,4 +161,6 @@ Runs that analysed a layout without building one are listed below.
    ====  ==============================================  ==================================
    T1    flow timer settings against sign-off, S3        Flow timer against sign-off
    H1    hand-off views of the S3 layout, checked        Checked hand-off views
+   M1    ECO 3's final netlist and G0's placement timed  1.05 GHz speed grade
+         at 952 ps by path group (make path-groups)
    ====  ==============================================  ==================================

@@ -16,6 +16,23 @@ whewellite_rtc,setup_slack_ns,0.026347
 whewellite_rtc,synth_cells,45592
 whewellite_rtc,timed_endpoints,79205
 whewellite_rtc,wire_length_um,334133
+whewellite_rtc_1050,bench_core_mpixels_per_s,1000
+whewellite_rtc_1050,bench_mpixels_per_s,594
+whewellite_rtc_1050,bench_workload_end_ns,84943
+whewellite_rtc_1050,bench_workload_start_ns,34375
+whewellite_rtc_1050,cell_area_um2,8410.56
+whewellite_rtc_1050,core_area_um2,34292.2
+whewellite_rtc_1050,die_area_um2,35943.8
+whewellite_rtc_1050,excepted_endpoints,6812
+whewellite_rtc_1050,exceptions,12
+whewellite_rtc_1050,hold_slack_ns,0.001414
+whewellite_rtc_1050,max_delays_ns,0.952
+whewellite_rtc_1050,period_ns,0.952
+whewellite_rtc_1050,power_mw,39.1542
+whewellite_rtc_1050,setup_slack_ns,0.020222
+whewellite_rtc_1050,synth_cells,45887
+whewellite_rtc_1050,timed_endpoints,79277
+whewellite_rtc_1050,wire_length_um,327743
 whewellite_rtc_eco1,bench_core_mpixels_per_s,1000
 whewellite_rtc_eco1,bench_mpixels_per_s,594
 whewellite_rtc_eco1,bench_workload_end_ns,84943
