@@ -9,6 +9,11 @@ set -u
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
+# The sign-off command's own runs (bench, mutants, early checks) may take
+# every core but one; the flow keeps its pinned count so that its results
+# repeat.
+cores=$(nproc)
+CHECK_THREADS=${CHECK_THREADS:-$(( cores > 1 ? cores - 1 : 1 ))}
 mkdir -p build/ci
 passed=0
 failed=0
@@ -51,14 +56,14 @@ step units      units
 
 # Function: lock, design, bench, coverage and mutants
 step function   signoff run signoff/whewellite_rtc.toml --only lock,design,bench,coverage,mutants \
-                  -j "$THREADS" --out build/signoff/ci-function
+                  -j "$CHECK_THREADS" --out build/signoff/ci-function
 
 # Function of the RTL copies of ECO 2 and ECO 3, side by side with half the
 # threads each
 eco_function() {
   make "build/whewellite_rtc_$1/rtl/files.f" &&
     signoff run "signoff/whewellite_rtc_$1.toml" --only lock,design,bench,coverage,mutants \
-      -j "$(( THREADS > 1 ? THREADS / 2 : 1 ))" --out "build/signoff/ci-function-$1"
+      -j "$(( CHECK_THREADS > 1 ? CHECK_THREADS / 2 : 1 ))" --out "build/signoff/ci-function-$1"
 }
 
 eco_functions() {
@@ -75,15 +80,14 @@ eco_functions() {
 step function-ecos eco_functions
 
 # Flow through placement with its checks, for the release and the 1.05 GHz
-# speed grade, and the speed grade's lock
+# speed grade
 step flow       make THREADS="$THREADS" ci-flow
 step flow-1050  bash -c "make build/whewellite_rtc_1050/rtl/files.f && make GRADE=1050 THREADS=$THREADS ci-flow"
-step lock-1050  signoff run signoff/whewellite_rtc_1050.toml --only lock --out build/signoff/ci-lock-1050
 
-# Early sign-off of both placed databases, side by side with half the
-# threads each
+# Early sign-off of both placed databases, each with its lock check, side by
+# side with half the threads each
 early_checks() {
-  local half=$(( THREADS > 1 ? THREADS / 2 : 1 )) status=0
+  local half=$(( CHECK_THREADS > 1 ? CHECK_THREADS / 2 : 1 )) status=0
   signoff run signoff/whewellite_rtc_1050.toml --early build/whewellite_rtc_1050/placed.def \
     -j "$half" --out build/signoff/ci-early-1050 > build/ci/early-1050.log 2>&1 &
   local second=$!
