@@ -6,7 +6,7 @@
 # DESIGN is an RTL file list (.f) or a gate-level netlist. SIM_RUN, SIM_TOP,
 # SIM_DEFINE, SIM_FILELIST and SIM_GATES name the simulator, as sim/sim.mk
 # sets them. An annotated run also sets SIM_CHECK_REPORT, SIM_CHECK_ROWS and
-# SIM_SDF_COMPLETE.
+# SIM_SDF_COMPLETE. SIM_EXTRA_SOURCES adds files, such as a trace module.
 
 set -uo pipefail
 
@@ -57,7 +57,7 @@ drivers=(tb/tb_pkg.sv tb/tb_clock.sv tb/tb_ring_master.sv tb/tb_axi_memory.sv tb
 # Run
 start=$(date +%s.%N)
 # shellcheck disable=SC2086
-$SIM_RUN "$output/kit_cells.v" "${design_options[@]}" tb/models/*.sv "${drivers[@]}" "sim/$harness.sv" \
+$SIM_RUN "$output/kit_cells.v" "${design_options[@]}" tb/models/*.sv "${drivers[@]}" ${SIM_EXTRA_SOURCES:-} "sim/$harness.sv" \
   $SIM_TOP "$harness" "$@" > "$log" 2>&1
 status=$?
 end=$(date +%s.%N)

@@ -24,7 +24,8 @@ GATE_NETLIST = $(or $(NETLIST),$(SIM_NETLIST))
 export SIM_RUN SIM_TOP SIM_DEFINE SIM_FILELIST SIM_GATES SIM_SDF_COMPLETE SIM_CHECK_ROWS
 
 .PHONY: switch-sim reset-sim scan-sim switch-sim-bad reset-sim-bad scan-sim-bad sim-checks sim-checks-sdf \
-        switch-sim-sdf switch-sim-sdf-SS switch-sim-sdf-FF switch-sim-sdf-bad
+        switch-sim-sdf switch-sim-sdf-SS switch-sim-sdf-FF switch-sim-sdf-bad switch-trace-SS switch-trace-FF \
+        switch-sim-inject switch-sim-inject-bad
 
 switch-sim: $(NETLIST)
 	sim/run.sh switch_sim $(SIM_DIR)/switch_$(SIM_LEVEL) $(SIM_DESIGN) $(SIM_PERIOD)
@@ -54,7 +55,9 @@ SDF_SCRIPTS   = flow/write_sdf.tcl flow/settings.tcl constraints/environment.sdc
 
 # The source holds its blank over each switch, and the resets are asserted
 # before the clocks start, so that no check trips on the bench's own timing.
-SDF_PLUSARGS  = +hold_blank_data +reset_before_clocks
+# The AXI memory samples on core_clk delayed by the core insertion limit,
+# 350 ps, as the interconnect's port registers are clocked.
+SDF_PLUSARGS  = +hold_blank_data +reset_before_clocks +axi_clock_delay_ns=0.35
 
 # SDF, layout corner, netlist and SPEF. The checks of the synchronizers' first
 # stages are left out, because their data comes from another clock, and so
@@ -90,6 +93,37 @@ $(SDF_RUNS): export SIM_CHECK_REPORT = $(SIM_DIR)/switch_sdf_$(SWITCH_CORNER)/ch
 $(SDF_RUNS): export SIM_GATES = $(call SIM_ANNOTATE,$(SDF_SIDE_$(SWITCH_CORNER)),$(SDF_SCOPE),$(SWITCH_SDF),$(SIM_CHECK_REPORT))
 $(SDF_RUNS): switch-sim-sdf-%: $(SDF_DIR)/%.sdf
 	sim/run.sh switch_sim $(SIM_DIR)/switch_sdf_$* $(SDF_NETLIST) $(SDF_PLUSARGS) $(SIM_PERIOD)
+
+# ------------------------------------------------------------------------------
+# Edge traces of the annotated runs
+# ------------------------------------------------------------------------------
+# Every change at the pins of the chosen cells (sim/trace_cells.py) between
+# TRACE_FROM_NS and TRACE_TO_NS, written to trace.txt beside the run's log.
+# The default takes the pixel clock path: both test muxes, the glitch-free
+# mux with its enable registers and drivers, the cones of its select and
+# reset term, and the reset synchronizers. TRACE_EXTRA adds selections.
+TRACE_FROM_NS ?= 0
+TRACE_TO_NS   ?= 1e12
+TRACE_SELECT  ?= 'u_clocks\.u_pix(120|90)_tmux\..*' 'u_clocks\.u_pix_gfmux\..*' \
+                 driver:u_clocks.u_pix_gfmux.u_gate0/B driver:u_clocks.u_pix_gfmux.u_gate1/B \
+                 'cone:u_clocks.u_pix_gfmux.enable0_sync_q$$_DFF_N_/D:6' \
+                 'cone:u_clocks.u_pix_gfmux.enable1_sync_q$$_DFF_N_/D:6' 'u_clocks\.u_\w+_reset_sync\..*'
+TRACE_EXTRA   ?=
+TRACE_RUNS     = switch-trace-SS switch-trace-FF
+
+$(TRACE_RUNS): SIM_PRECISION = 100fs
+$(TRACE_RUNS): SWITCH_CORNER = $(subst switch-trace-,,$@)
+$(TRACE_RUNS): SWITCH_SDF = $(SDF_DIR)/$(SWITCH_CORNER).sdf
+$(TRACE_RUNS): export SIM_CHECK_REPORT = $(SIM_DIR)/switch_trace_$(SWITCH_CORNER)/checks.tsv
+$(TRACE_RUNS): export SIM_GATES = $(call SIM_ANNOTATE,$(SDF_SIDE_$(SWITCH_CORNER)),$(SDF_SCOPE),$(SWITCH_SDF),$(SIM_CHECK_REPORT))
+$(TRACE_RUNS): export SIM_EXTRA_SOURCES = $(SIM_DIR)/switch_trace_$(SWITCH_CORNER)/trace_cells.sv
+$(TRACE_RUNS): switch-trace-%: $(SDF_DIR)/%.sdf sim/trace_cells.py
+	@mkdir -p $(SIM_DIR)/switch_trace_$*
+	python3 sim/trace_cells.py $(SDF_NETLIST) $(SIM_EXTRA_SOURCES) $(TRACE_SELECT) $(TRACE_EXTRA)
+	-sim/run.sh switch_sim $(SIM_DIR)/switch_trace_$* $(SDF_NETLIST) $(SDF_PLUSARGS) $(SIM_PERIOD) \
+	    $(SIM_DEFINE)TRACE_CELLS +trace_file=$(SIM_DIR)/switch_trace_$*/trace.txt \
+	    +trace_from_ns=$(TRACE_FROM_NS) +trace_to_ns=$(TRACE_TO_NS)
+	@wc -l $(SIM_DIR)/switch_trace_$*/trace.txt
 
 # Both corners, the second also when the first fails
 switch-sim-sdf:
@@ -145,6 +179,26 @@ switch-sim-sdf-bad: $(SDF_NETLIST) $(SDF_SPEF_SS) $(SDF_SCRIPTS)
 	$(call write_sdf,$(SDF_BAD_DIR)/SS.sdf,$(SDF_CORNER_SS),$(SDF_BAD_DIR)/uncoupled.v,$(SDF_SPEF_SS))
 	@sed -i '$$i\ $(SDF_STRAY)' $(SDF_BAD_DIR)/SS.sdf
 	$(call expect_failure,switch_sim,switch_sdf_bad,$(SDF_BAD_DIR)/uncoupled.v,$(SDF_PLUSARGS))
+
+# The core's copy of the pixel set is replaced by unknown or random values
+# whenever it is taken in a reset, and the ports must stay clean (item
+# port_values; the other items are switch-sim's). Replaced at a real frame
+# start instead, the run must fail on the ports.
+INJECT_MODES = unknown random
+
+switch-sim-inject:
+	@failed=0; \
+	for mode in $(INJECT_MODES); do \
+	    mkdir -p $(SIM_DIR)/switch_inject_$$mode; \
+	    sim/run.sh switch_sim $(SIM_DIR)/switch_inject_$$mode $(RTL_LIST) +inject_set=$$mode $(SIM_PERIOD) \
+	        > $(SIM_DIR)/switch_inject_$$mode/items.txt; \
+	    grep -E '^(PASS|FAIL) (port_values|switch_sim)' $(SIM_DIR)/switch_inject_$$mode/items.txt; \
+	    grep -q '^PASS port_values:' $(SIM_DIR)/switch_inject_$$mode/items.txt || failed=1; done; \
+	exit $$failed
+
+switch-sim-inject-bad:
+	@rm -rf $(SIM_DIR)/switch_inject_bad && mkdir -p $(SIM_DIR)/switch_inject_bad
+	$(call expect_failure,switch_sim,switch_inject_bad,$(RTL_LIST),+inject_set=start $(SIM_PERIOD))
 
 # ------------------------------------------------------------------------------
 # All of them

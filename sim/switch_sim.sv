@@ -75,7 +75,25 @@ module switch_sim;
   bit           reset_before_clocks = 1'b0;
 
   whewellite_rtc dut (.*);
-  tb_axi_memory  u_axi (.*);
+
+`ifdef TRACE_CELLS
+  switch_trace u_trace ();
+`endif
+  // The AXI memory stands for the interconnect's port registers, whose clock
+  // the chip balances to the block's own mean clock arrival, from which the
+  // port budgets count. An annotated run gives it core_clk delayed by the
+  // specification's core insertion limit (+axi_clock_delay_ns), because its
+  // falling-edge sampling of the unbalanced clock fell among the outputs'
+  // changes at 952 ps.
+  real  axi_clock_delay_ns = 0.0;
+  logic axi_clock_late;
+  wire  axi_clock = (axi_clock_delay_ns > 0.0) ? axi_clock_late : core_clk;
+
+  initial void'($value$plusargs("axi_clock_delay_ns=%f", axi_clock_delay_ns));
+
+  always @(core_clk) axi_clock_late <= #(axi_clock_delay_ns) core_clk;
+
+  tb_axi_memory  u_axi (.*, .core_clk(axi_clock));
   tb_video       u_video (.*, .pixin_data(source_data));
   tb_ring_master u_ring (.*);
 
@@ -108,6 +126,7 @@ module switch_sim;
   real  shortest_low  = 1.0e9;
   real  first_short_ns = -1.0;
   int   short_phases  = 0;
+  int   runt_notes    = 0;
   real  longest_switch = 0.0;
   int   toggles       = 0;
   int   unknown_after_start = 0;
@@ -173,6 +192,12 @@ module switch_sim;
             short_phases++;
             window_short++;
             if (first_short_ns < 0.0) first_short_ns = now;
+          end
+
+          // Phases far below the limit are not duty-cycle distortion
+          if (phase < PHASE_LIMIT_NS - 0.01 && runt_notes++ < 20) begin
+            $display("NOTE switch_sim: %s phase of %0.4f ns ending at %0.4f ns", (last_level === 1'b1) ? "high" : "low",
+                     phase, now);
           end
         end
         if (mux_clock === 1'b1 && last_rise_ns >= 0.0) begin
@@ -419,10 +444,19 @@ module switch_sim;
   localparam real CHANGEOVER_WAIT_NS = 5000.0;
   localparam int  SETTLE_PERIODS     = 24;
 
+  // The third case asserts the resets once pix_90's first falling edge after
+  // the stop has set the 90 Hz enable's first synchronizer stage, ahead of
+  // its second falling edge, in eight rounds at drifting phases. Its frame
+  // follows the last round.
+  localparam int  IN_SYNC_ROUNDS     = 8;
+  localparam real IN_SYNC_NS         = 0.5;
+  localparam real IN_SYNC_STEP_NS    = 0.5;
+
   typedef struct {
     int     placed;
     int     ended;
     int     commits;
+    int     direct;
     real    high;
     real    low;
     int     short_phases;
@@ -442,10 +476,14 @@ module switch_sim;
     int     other_errors;
   } reset_case_t;
 
-  reset_case_t reset_cases[2];
+  reset_case_t reset_cases[3];
+
+  real pix90_fall_ns = -1.0;
+
+  always @(negedge pix_90) pix90_fall_ns = $realtime;
 
   function automatic void clear_case(inout reset_case_t record);
-    record = '{placed: 0, ended: 0, commits: 0, high: 1.0e9, low: 1.0e9, short_phases: 0, unknown: 0, longest: 0.0,
+    record = '{placed: 0, ended: 0, commits: 0, direct: 0, high: 1.0e9, low: 1.0e9, short_phases: 0, unknown: 0, longest: 0.0,
                shortest_pulse: 1.0e9, longest_pulse: 0.0, offsets: "", phases: "", rates: "", other_periods: "",
                frames: 0, pairs: 0, pixels: 0, video_errors: 0, beats: 0, other_errors: 0};
   endfunction
@@ -506,10 +544,13 @@ module switch_sim;
 
   // A 120 to 90 Hz switch with a reset asserted once 120 Hz has stopped at
   // the mux output. pix_90 is enabled only at its second falling edge after
-  // that stop, so the reset is ahead of the new clock. A reset of the select
-  // there must bring back 120 Hz with no whole period at 90 Hz, and a pixel
-  // reset alone must reach 90 Hz with no whole period at 120 Hz.
-  task automatic reset_in_switch(input bit with_ring, input int round, inout reset_case_t record);
+  // that stop, so the reset is usually ahead of the new clock. A reset of the
+  // select there must bring back 120 Hz, and a pixel reset alone must reach
+  // 90 Hz, with no short phase and within the switch limit. Item
+  // resets_direct also asks for no whole period at the other rate on the
+  // way. With in_sync the reset comes after that first falling edge, while
+  // the 90 Hz enable is in its synchronizer.
+  task automatic reset_in_switch(input bit with_ring, input bit in_sync, input int round, inout reset_case_t record);
     int    first_change;
     int    end_rate;
     int    other_rate;
@@ -523,6 +564,7 @@ module switch_sim;
     real   start_ns;
     real   length_ns;
     real   pix90_phase;
+    real   fall_ns;
     string rates;
 
     end_rate   = with_ring ? 120 : 90;
@@ -538,8 +580,19 @@ module switch_sim;
     u_ring.write8(REG_COMMIT, 1);
     wait_changeover((PIX120_PS - PIX120_PS / 2) / 1000.0, first_change, found, stop_ns);
     other_periods = 0;
-    if (found) begin
+    if (found && in_sync) begin
+      fall_ns = pix90_fall_ns;
+      if (fall_ns < stop_ns) begin
+        @(negedge pix_90);
+        fall_ns = $realtime;
+      end
+      if (fall_ns + IN_SYNC_NS + round * IN_SYNC_STEP_NS > $realtime) begin
+        #(fall_ns + IN_SYNC_NS + round * IN_SYNC_STEP_NS - $realtime);
+      end
+    end else if (found) begin
       #(round * RESET_STEP_NS);
+    end
+    if (found) begin
       other_periods = steady_periods.exists(other_rate) ? steady_periods[other_rate] : 0;
       pulse_reset(with_ring, start_ns, length_ns, pix90_phase);
       record.placed++;
@@ -564,9 +617,9 @@ module switch_sim;
     good = found && rate == end_rate && $realtime - last_rise_ns < 2.0 * period_ns
            && steady_periods.exists(end_rate) && steady_periods[end_rate] - periods >= SETTLE_PERIODS - 4;
     other_periods = (steady_periods.exists(other_rate) ? steady_periods[other_rate] : 0) - other_periods;
-    good = good && other_periods == 0;
-    if (with_ring) good = good && switch_rates.size() == first_change;
-    else good = good && switch_rates.size() == first_change + 1;
+
+    // Reached directly: no whole period at the other rate on the way
+    if (other_periods == 0 && switch_rates.size() == first_change + (with_ring ? 0 : 1)) record.direct++;
     record.other_periods = {record.other_periods, (record.other_periods == "") ? "" : ", ",
                             $sformatf("%0d", other_periods)};
     for (int index = first_change; index < switch_rates.size(); index++) begin
@@ -630,6 +683,159 @@ module switch_sim;
   endfunction
 
   // ==========================================================================
+  // Port guard
+  // ==========================================================================
+
+  // Once the first reset has ended, no port may carry an unknown value where
+  // its valid or the clock's own protocol makes it count, and the state
+  // requests must stay inside the two state buffers. Each domain is sampled
+  // at the rising edge of its own clock, ahead of that edge's changes.
+  bit    guard_on       = 1'b0;
+  int    guard_faults   = 0;
+  string guard_first    = "";
+  int    status_after_resets = -1;
+
+  function automatic void guard_fault(string what);
+    if (guard_faults == 0) guard_first = $sformatf("%s at %0.3f ns", what, $realtime);
+    guard_faults++;
+  endfunction
+
+  function automatic bit in_state_buffer(logic [31:0] address, logic [7:0] length);
+    longint first;
+    longint last;
+    first = address;
+    last  = first + 16 * (length + 1);
+    return (first >= plan[0].state_base0 && last <= plan[0].state_base0 + WIDTH * HEIGHT)
+        || (first >= plan[0].state_base1 && last <= plan[0].state_base1 + WIDTH * HEIGHT);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (guard_on) begin
+      if ($isunknown({axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready})) guard_fault("AXI VALID or READY unknown");
+      if (axi_arvalid === 1'b1) begin
+        if ($isunknown({axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst})) guard_fault("AR request unknown");
+        else if (!in_state_buffer(axi_araddr, axi_arlen)) guard_fault($sformatf("AR at %08h for %0d beats", axi_araddr,
+                                                                                 axi_arlen + 1));
+      end
+      if (axi_awvalid === 1'b1) begin
+        if ($isunknown({axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst})) guard_fault("AW request unknown");
+        else if (!in_state_buffer(axi_awaddr, axi_awlen)) guard_fault($sformatf("AW at %08h for %0d beats", axi_awaddr,
+                                                                                 axi_awlen + 1));
+      end
+      if (axi_wvalid === 1'b1 && $isunknown({axi_wdata, axi_wstrb, axi_wlast})) guard_fault("state write-back unknown");
+    end
+  end
+
+  always @(posedge mux_clock) begin
+    if (guard_on) begin
+      if ($isunknown({pixout_de, fs_vsync_out})) guard_fault("pixel output DE or VSYNC unknown");
+      if (pixout_de === 1'b1 && $isunknown(pixout_data)) guard_fault("pixel output data unknown");
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (guard_on) begin
+      if ($isunknown(ring_out_valid)) guard_fault("ring output VALID unknown");
+      if (ring_out_valid === 1'b1 && $isunknown(ring_out_data)) guard_fault("ring output data unknown");
+    end
+  end
+
+`ifndef GATE_LEVEL
+  // ==========================================================================
+  // Core copy of the pixel set
+  // ==========================================================================
+
+  // The core copies the pixel set on every frame start, and also while the
+  // pixel reset acts in the core, when clearing the frame toggle looks like
+  // a start. +inject_set=unknown or =random replaces every copy taken in
+  // reset by unknown or random values, and +inject_set=start (a deliberate
+  // fault) the copy of the third real frame start. Requests, beats and
+  // pixels are counted from each copy in reset to the next real start.
+  string       inject_mode     = "";
+  int          copies_in_reset = 0;
+  int          copies_injected = 0;
+  int          real_starts     = 0;
+  bit          after_reset_copy = 1'b0;
+  int          requests_after_copy = 0;
+  int          pixels_after_copy   = 0;
+  logic [27:0] inject_wide [4];
+  logic [19:0] inject_step [4];
+  logic [15:0] inject_slope;
+  logic [11:0] inject_size [2];
+  logic [7:0]  inject_base;
+  logic        inject_enable;
+
+  initial void'($value$plusargs("inject_set=%s", inject_mode));
+
+  task automatic inject_copy();
+    bit unknown;
+    unknown = inject_mode != "random";
+    foreach (inject_wide[index]) inject_wide[index] = unknown ? 'x : 28'($urandom);
+    foreach (inject_step[index]) inject_step[index] = unknown ? 'x : 20'($urandom);
+    foreach (inject_size[index]) inject_size[index] = unknown ? 'x : 12'($urandom);
+    inject_slope  = unknown ? 'x : 16'($urandom);
+    inject_base   = unknown ? 'x : 8'($urandom);
+    inject_enable = unknown ? 'x : 1'($urandom);
+    force dut.u_frame.frame_enable      = inject_enable;
+    force dut.u_frame.frame_width       = inject_size[0];
+    force dut.u_frame.frame_height      = inject_size[1];
+    force dut.u_frame.frame_u0          = inject_wide[0];
+    force dut.u_frame.frame_v0          = inject_wide[1];
+    force dut.u_frame.frame_step_a      = inject_step[0];
+    force dut.u_frame.frame_step_b      = inject_step[1];
+    force dut.u_frame.frame_step_c      = inject_step[2];
+    force dut.u_frame.frame_step_d      = inject_step[3];
+    force dut.u_frame.frame_sched_base  = inject_base;
+    force dut.u_frame.frame_sched_slope = inject_slope;
+    force dut.u_frame.read_base         = inject_wide[2];
+    force dut.u_frame.write_base        = inject_wide[3];
+    #0.001;
+    release dut.u_frame.frame_enable;
+    release dut.u_frame.frame_width;
+    release dut.u_frame.frame_height;
+    release dut.u_frame.frame_u0;
+    release dut.u_frame.frame_v0;
+    release dut.u_frame.frame_step_a;
+    release dut.u_frame.frame_step_b;
+    release dut.u_frame.frame_step_c;
+    release dut.u_frame.frame_step_d;
+    release dut.u_frame.frame_sched_base;
+    release dut.u_frame.frame_sched_slope;
+    release dut.u_frame.read_base;
+    release dut.u_frame.write_base;
+    copies_injected++;
+  endtask
+
+  always @(posedge dut.u_frame.config_clk) begin
+    bit in_reset;
+    in_reset = !dut.u_frame.rst_n;
+    if (in_reset) begin
+      copies_in_reset++;
+      after_reset_copy = 1'b1;
+    end else begin
+      real_starts++;
+      after_reset_copy = 1'b0;
+    end
+    if ((in_reset && (inject_mode == "unknown" || inject_mode == "random"))
+        || (!in_reset && inject_mode == "start" && real_starts == 3)) begin
+      #0.01;
+      inject_copy();
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (after_reset_copy) begin
+      requests_after_copy += (axi_arvalid === 1'b1 && axi_arready === 1'b1) + (axi_awvalid === 1'b1 && axi_awready === 1'b1)
+                             + (axi_wvalid === 1'b1 && axi_wready === 1'b1);
+    end
+  end
+
+  always @(posedge mux_clock) begin
+    if (after_reset_copy && pixout_de === 1'b1) pixels_after_copy++;
+  end
+`endif
+
+  // ==========================================================================
   // Items
   // ==========================================================================
 
@@ -637,15 +843,15 @@ module switch_sim;
     $display("%s %s: %s", good ? "PASS" : "FAIL", name, text);
   endtask
 
-  function automatic bit reset_phases_good(reset_case_t record);
-    return record.placed == RESET_ROUNDS && record.short_phases == 0 && record.unknown == 0
+  function automatic bit reset_phases_good(reset_case_t record, int rounds = RESET_ROUNDS);
+    return record.placed == rounds && record.short_phases == 0 && record.unknown == 0
            && record.high >= PHASE_LIMIT_NS - 0.0001 && record.low >= PHASE_LIMIT_NS - 0.0001
            && record.longest <= SWITCH_LIMIT_NS;
   endfunction
 
-  function automatic string reset_text(string resets, reset_case_t record);
+  function automatic string reset_text(string resets, reset_case_t record, int rounds = RESET_ROUNDS);
     string text;
-    text = $sformatf("%0d of %0d %s pulses of %0.3f to %0.3f ns", record.placed, RESET_ROUNDS, resets,
+    text = $sformatf("%0d of %0d %s pulses of %0.3f to %0.3f ns", record.placed, rounds, resets,
                      record.shortest_pulse, record.longest_pulse);
     text = {text, $sformatf(" at %s ns after 120 Hz stopped (pix_90 phase %s ns)", record.offsets, record.phases)};
     text = {text, $sformatf(", rates %s", record.rates)};
@@ -747,7 +953,7 @@ module switch_sim;
     good = reset_phases_good(reset_cases[0]) && reset_cases[0].ended == RESET_ROUNDS
            && reset_cases[0].commits == RESET_ROUNDS;
     text = {reset_text("rst_pix_n", reset_cases[0]),
-            $sformatf(", whole 120 Hz periods after the reset %s, 90 Hz reached with none in %0d",
+            $sformatf(", whole 120 Hz periods after the reset %s, 90 Hz reached in %0d",
                       reset_cases[0].other_periods, reset_cases[0].ended)};
     text = {text, $sformatf(", COMMIT acknowledged in %0d", reset_cases[0].commits)};
     item(good, "pixel_reset_in_switch", text);
@@ -758,7 +964,7 @@ module switch_sim;
            && reset_cases[1].pixels == 2 * RESET_ROUNDS * PAIRS && reset_cases[1].video_errors == 0
            && reset_cases[1].beats == RESET_ROUNDS * WIDTH * HEIGHT / 16 && reset_cases[1].other_errors == 0;
     text = {reset_text("rst_ring_n with rst_pix_n", reset_cases[1]),
-            $sformatf(", whole 90 Hz periods after the reset %s, 120 Hz kept with none in %0d",
+            $sformatf(", whole 90 Hz periods after the reset %s, 120 Hz again in %0d",
                       reset_cases[1].other_periods, reset_cases[1].ended)};
     text = {text, $sformatf("; after the configuration was sent again, %0d frames, %0d of %0d pairs out, %0d of %0d",
                             reset_cases[1].frames, reset_cases[1].pairs, RESET_ROUNDS * PAIRS, reset_cases[1].pixels,
@@ -767,6 +973,42 @@ module switch_sim;
                             reset_cases[1].beats, RESET_ROUNDS * WIDTH * HEIGHT / 16, reset_cases[1].video_errors,
                             reset_cases[1].other_errors)};
     item(good, "ring_pixel_reset_in_switch", text);
+
+    // The same, with the 90 Hz enable already in its synchronizer
+    good = reset_phases_good(reset_cases[2], IN_SYNC_ROUNDS) && reset_cases[2].ended == IN_SYNC_ROUNDS
+           && reset_cases[2].frames == 1 && reset_cases[2].pairs == PAIRS
+           && reset_cases[2].pixels == 2 * PAIRS && reset_cases[2].video_errors == 0
+           && reset_cases[2].beats == WIDTH * HEIGHT / 16 && reset_cases[2].other_errors == 0;
+    text = {reset_text("rst_ring_n with rst_pix_n", reset_cases[2], IN_SYNC_ROUNDS),
+            $sformatf(", whole 90 Hz periods after the reset %s, 120 Hz again in %0d",
+                      reset_cases[2].other_periods, reset_cases[2].ended)};
+    text = {text, $sformatf("; after the configuration was sent again, %0d frame, %0d of %0d pairs out, %0d of %0d",
+                            reset_cases[2].frames, reset_cases[2].pairs, PAIRS, reset_cases[2].pixels, 2 * PAIRS)};
+    text = {text, $sformatf(" pixels as the reference model, %0d of %0d state beats, %0d video and %0d other errors",
+                            reset_cases[2].beats, WIDTH * HEIGHT / 16, reset_cases[2].video_errors,
+                            reset_cases[2].other_errors)};
+    item(good, "ring_pixel_reset_in_sync", text);
+
+    // The three cases again, each round without a whole period at the rate
+    // that it leaves or turns back from
+    good = reset_cases[0].direct == RESET_ROUNDS && reset_cases[1].direct == RESET_ROUNDS
+           && reset_cases[2].direct == IN_SYNC_ROUNDS;
+    item(good, "resets_direct", $sformatf("rst_pix_n reached 90 Hz directly in %0d of %0d, rst_ring_n with rst_pix_n kept 120 Hz in %0d of %0d and, in the synchronizer, in %0d of %0d",
+                                          reset_cases[0].direct, RESET_ROUNDS, reset_cases[1].direct, RESET_ROUNDS,
+                                          reset_cases[2].direct, IN_SYNC_ROUNDS));
+
+    // Ports after the first reset, and STATUS after the reset cases
+    good = guard_faults == 0 && status_after_resets == 0;
+    text = $sformatf("%0d faults", guard_faults);
+    if (guard_faults > 0) text = {text, ", the first ", guard_first};
+    if (status_after_resets < 0) text = {text, ", STATUS was not read after the reset cases"};
+    else text = {text, $sformatf(", STATUS %02h after the reset cases", status_after_resets)};
+`ifndef GATE_LEVEL
+    text = {text, $sformatf("; %0d copies of the pixel set in a reset (%0d replaced, %s), then %0d AXI transfers and %0d pixels before the next frame start",
+                            copies_in_reset, copies_injected, (inject_mode == "") ? "none" : inject_mode,
+                            requests_after_copy, pixels_after_copy)};
+`endif
+    item(good, "port_values", text);
     $display("END switch_sim at %0.1f ns", $realtime);
   endtask
 
@@ -781,6 +1023,7 @@ module switch_sim;
     load_case();
     clear_case(reset_cases[0]);
     clear_case(reset_cases[1]);
+    clear_case(reset_cases[2]);
     u_core_clock.phase_ps   = 500;
     if ($value$plusargs("period_ns=%f", core_period_ns)) u_core_clock.period_ps = int'(core_period_ns * 1000.0);
     $display("core clock period %0d ps", u_core_clock.period_ps);
@@ -812,6 +1055,7 @@ module switch_sim;
     rst_pix_n  = 1'b1;
     rst_ring_n = 1'b1;
     wait (u_video.edges_out_of_reset >= 3 && u_ring.edges_out_of_reset >= 3 && u_axi.edges_out_of_reset >= 3);
+    guard_on = 1'b1;
 
     // Tables load with the ring at 500 MHz to keep the run short
     u_ring_clock.period_ps = RING_FAST_PS;
@@ -861,13 +1105,19 @@ module switch_sim;
 
     // Resets in a switch from 120 to 90 Hz, at drifting phases
     for (int round = 0; round < RESET_ROUNDS; round++) begin
-      reset_in_switch(1'b0, round, reset_cases[0]);
+      reset_in_switch(1'b0, 1'b0, round, reset_cases[0]);
       idle_switch(1'b0);
     end
     for (int round = 0; round < RESET_ROUNDS; round++) begin
-      reset_in_switch(1'b1, round, reset_cases[1]);
+      reset_in_switch(1'b1, 1'b0, round, reset_cases[1]);
       frame_after_reset(reset_cases[1]);
     end
+    for (int round = 0; round < IN_SYNC_ROUNDS; round++) begin
+      reset_in_switch(1'b1, 1'b1, round, reset_cases[2]);
+    end
+    frame_after_reset(reset_cases[2]);
+    u_ring.flush();
+    u_ring.read8(REG_STATUS, status_after_resets);
     finished = 1'b1;
     report_items();
     $finish;
