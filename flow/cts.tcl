@@ -175,6 +175,19 @@ dict for {name master} $path_masters {
     set_dont_touch [get_cells $name]
 }
 
+foreach {pin master_name} $clock_enable_masters {
+    lassign [split $pin /] name term
+    set net [[[$block findInst $name] findITerm $term] getNet]
+    set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }]
+    if {[llength $drivers] != 1} {
+        error "cts: $pin has [llength $drivers] drivers"
+    }
+    set driver [lindex $drivers 0]
+    puts "cts: [$driver getName], driver of $pin, from [[$driver getMaster] getName] to $master_name"
+    $driver swapMaster [[ord::get_db] findMaster $master_name]
+    set_dont_touch [get_cells [plain_name [$driver getName]]]
+}
+
 # ------------------------------------------------------------------------------
 # Scan chains in tree order
 # ------------------------------------------------------------------------------

@@ -178,6 +178,9 @@ set clock_trunk_layers  M5-M6
 # Clock path cells that keep the masters of the netlist through the tree
 # and every repair after it
 set clock_path_cells    {}
+# Enable pins of those cells whose drivers get a master of their own after
+# the tree, as pairs of pin and master
+set clock_enable_masters {}
 set pixel_mux           u_clocks.u_pix_gfmux
 set clock_mux_cells     {u_clocks.u_*_tmux.u_select u_clocks.u_pix_gfmux.u_combine}
 
@@ -257,8 +260,10 @@ set check_slvt_share            0.35
 # ------------------------------------------------------------------------------
 # Speed grade
 # ------------------------------------------------------------------------------
-# A speed grade's build names a settings file of its own, which overrides
-# values above.
-if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
-    source $::env(GRADE_SETTINGS)
+# A speed grade's build names settings files of its own, which override
+# values above in their order.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    foreach settings_file $::env(GRADE_SETTINGS) {
+        source $settings_file
+    }
 }
