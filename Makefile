@@ -23,7 +23,7 @@ MODES        := func120 func90 shift
 # patches applied in order. ECO=name selects one; the builds before it stay
 # as they are. No ECO adds a scan register, so each keeps the release's
 # chains.
-ECOS               := eco1 eco2 eco3
+ECOS               := eco1 eco2 eco3 eco4
 ECO_PATCHES_eco1   := eco/pixel_clock_mux.patch
 ECO_SCRIPT_eco1    := eco_pixel_clock
 ECO_BASE_eco1      :=
@@ -35,6 +35,10 @@ ECO_PATCHES_eco3   := eco/pixel_clock_mux.patch eco/ring_reset.patch eco/macro_c
 ECO_SCRIPT_eco3    := eco_power
 ECO_BASE_eco3      := eco2
 ECO_SCRIPTS_eco3   := $(ECO_SCRIPTS_eco2) leakage leakage-bad
+ECO_PATCHES_eco4   := $(ECO_PATCHES_eco3) eco/mux_handover.patch
+ECO_SCRIPT_eco4    := eco_mux_handover
+ECO_BASE_eco4      := eco3
+ECO_SCRIPTS_eco4   := $(ECO_SCRIPTS_eco3) mux-handover-timing mux-handover-timing-bad
 ECO                ?=
 ECO_SCRIPT          = $(ECO_SCRIPT_$(ECO))
 RELEASE_RUN        := $(RUN)
@@ -55,30 +59,42 @@ endif
 # A speed grade is release 1.3's function, the RTL with all three ECO patches,
 # synthesized and laid out afresh by the same stage scripts, with its own
 # constraints folder and settings and in a build folder of its own.
-# GRADE=number selects one.
+# GRADE=number selects one. A functional ECO of the grade (GRADE=number
+# ECO=name) edits the grade's final database with that ECO's script and
+# patch, in a folder of its own.
 GRADES             := 1050
 GRADE_PATCHES_1050 := $(ECO_PATCHES_eco3)
 GRADE_SCRIPTS      := clock-duty-bad $(ECO_SCRIPTS_eco3)
+GRADE_ECOS         := eco4
 GRADE              ?=
 GRADE_SETTINGS     :=
 
+# ENABLE_DRIVER=flavour (L or R) gives the driver of the 120 Hz gate's enable
+# a NAND2x2 of that flavour, as the first ECO drove it, in a build folder of
+# its own. It is a trial of the grade's clock path, not a release.
+ENABLE_DRIVER      ?=
+GRADE_VARIANT       = $(if $(ENABLE_DRIVER),_driver_$(ENABLE_DRIVER))
+
 ifneq ($(GRADE),)
-RUN                := $(BUILD)/$(DESIGN)_$(GRADE)
-RELEASE_RUN        := $(RUN)
-BASE_RUN           := $(RUN)
-RTL_LIST           := $(RUN)/rtl/files.f
+GRADE_RUN          := $(BUILD)/$(DESIGN)_$(GRADE)
+RUN                := $(GRADE_RUN)$(GRADE_VARIANT)$(if $(ECO),_$(ECO))
+RELEASE_RUN        := $(GRADE_RUN)$(GRADE_VARIANT)
+BASE_RUN           := $(RELEASE_RUN)
+RTL_LIST           := $(if $(ECO),$(RUN),$(GRADE_RUN))/rtl/files.f
+SCAN_CHAINS        := $(RELEASE_RUN)/scan_chains.txt
 SDC_DIR            := constraints/grade$(GRADE)
 SDC_FILES          += $(wildcard $(SDC_DIR)/*.sdc)
-GRADE_SETTINGS     := flow/grade$(GRADE).tcl
+GRADE_SETTINGS     := flow/grade$(GRADE).tcl $(if $(ENABLE_DRIVER),flow/grade$(GRADE)_driver.tcl)
 FLOW_COMMON        += $(GRADE_SETTINGS)
-SIGNOFF_OUT        ?= $(BUILD)/signoff/$(DESIGN)_$(GRADE)
-VIEWS_DIR          ?= views/grade$(GRADE)
+SIGNOFF_OUT        := $(BUILD)/signoff/$(DESIGN)_$(GRADE)$(GRADE_VARIANT)$(if $(ECO),_$(ECO))
+SIGNOFF_VARS       := $(if $(ENABLE_DRIVER),-D run=$(RUN))
+VIEWS_DIR          := views/grade$(GRADE)$(if $(ECO),_$(ECO))
 PIN_TEMPLATE       := $(BUILD)/$(DESIGN)/1_floorplan.def
 SIM_CORE_PERIOD    := $(shell awk '$$1 == "set" && $$2 == "rtc_core_period" { print $$3 / 1000 }' $(SDC_DIR)/grade.sdc)
 endif
 
 PIN_TEMPLATE       ?=
-export SDC_DIR GRADE_SETTINGS PIN_TEMPLATE
+export SDC_DIR GRADE_SETTINGS PIN_TEMPLATE ENABLE_DRIVER
 
 include tools/tools.mk
 
@@ -485,6 +501,37 @@ reset-reach-bad: $(RUN)/final.v scripts/reset_reach.tcl $(REACH_CLASSES)
 	@grep -c FAULT $(RUN)/logs/reset_reach_bad.txt | sed 's/^/reset_reach: kept groups reached without held registers: /'
 	@echo "reset_reach rejected the netlist without held registers as expected"
 
+# The busy crossings of the fourth ECO's mux hand-over against their bound,
+# in each refresh mode at SS and FF. The base layout, whose mux has no
+# hand-over, must fail.
+.PHONY: mux-handover-timing mux-handover-timing-bad
+HANDOVER_RUNS = $(foreach mode,func120 func90,$(foreach corner,slow fast,$(mode)_$(corner)))
+
+define mux_handover_timing
+	@mkdir -p $(RUN)/logs
+	@failed=0; for run in $(HANDOVER_RUNS); do \
+	    env HANDOVER_MODE=$${run%_*} HANDOVER_CORNER=$${run##*_} HANDOVER_NETLIST=$(1)/final.v \
+	        HANDOVER_SPEF=$(1)/final.spef $(LAYOUT_RUN) scripts/mux_handover_timing.tcl \
+	        > $(RUN)/logs/mux_handover_$(2)$$run.log 2>&1 || failed=1; \
+	    grep -E '^(handover|FAIL) ' $(RUN)/logs/mux_handover_$(2)$$run.log || \
+	        { echo "FAIL handover $$run: no result, see $(RUN)/logs/mux_handover_$(2)$$run.log"; failed=1; }; \
+	done; exit $$failed
+endef
+
+mux-handover-timing: $(RUN)/final.v $(RUN)/final.spef scripts/mux_handover_timing.tcl
+	$(call mux_handover_timing,$(RUN),)
+
+mux-handover-timing-bad: $(BASE_RUN)/final.v $(BASE_RUN)/final.spef scripts/mux_handover_timing.tcl
+	@if $(MAKE) --no-print-directory mux-handover-timing-base > $(RUN)/logs/mux_handover_bad.log 2>&1; then \
+	    cat $(RUN)/logs/mux_handover_bad.log; echo "mux_handover_timing passed $(BASE_RUN)/final.v"; exit 1; fi
+	@grep -E '^FAIL handover' $(RUN)/logs/mux_handover_bad.log
+	@grep -Eq '^FAIL handover [a-z0-9]+ [a-z]+: 0 busy registers' $(RUN)/logs/mux_handover_bad.log || \
+	    { echo "mux_handover_timing failed for another reason on $(BASE_RUN)/final.v"; exit 1; }
+	@echo "mux_handover_timing rejected the base layout's mux as expected"
+
+mux-handover-timing-base:
+	$(call mux_handover_timing,$(BASE_RUN),base_)
+
 # One broken netlist (case $(1)) must fail, and every failure must match $(2)
 define mux_enable_bad
 	@if env MUX_CORNER=slow MUX_NETLIST=$(RUN)/mux_enable_$(1).v MUX_SPEF=$(RUN)/final.spef \
@@ -661,25 +708,28 @@ clock-insertion-bad: $(INSERTION_DB)
 # runs even if one before failed. The configuration reads its files under
 # build/, so BUILD must be that folder.
 SIGNOFF_OUT     ?= $(BUILD)/signoff/$(DESIGN)
-SIGNOFF_CONFIG  := signoff/$(DESIGN)$(if $(ECO),_$(ECO))$(if $(GRADE),_$(GRADE)).toml
+SIGNOFF_CONFIG  := signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO)).toml
 SIGNOFF_FLAGS   ?=
 
 # The ECO leaves floorplan, pins and chains as they are, so its layout skips
 # the floorplan check, which reads the placed database.
 ifeq ($(ECO),)
 SIGNOFF_SCRIPTS := clock-report clock-report-bad clock-duty check-floorplan "sim-checks NETLIST=$(RUN)/final.v" \
-                   sim-checks-sdf check-views check-views-bad $(if $(GRADE),$(GRADE_SCRIPTS))
+                   switch-sim-inject switch-sim-inject-bad sim-checks-sdf check-views check-views-bad \
+                   $(if $(GRADE),$(GRADE_SCRIPTS))
 else
 SIGNOFF_SCRIPTS := clock-report clock-report-bad clock-duty clock-duty-bad "sim-checks NETLIST=$(RUN)/final.v" \
-                   sim-checks-sdf check-views check-views-bad $(ECO_SCRIPTS_$(ECO))
+                   switch-sim-inject switch-sim-inject-bad sim-checks-sdf check-views check-views-bad \
+                   $(ECO_SCRIPTS_$(ECO))
 endif
 
 GRADE_BUILDS    := $(addprefix grade,$(GRADES))
-SIGNOFF_CONFIGS := release $(ECOS) $(GRADE_BUILDS)
+GRADE_ECO_BUILDS := $(foreach grade,$(GRADES),$(foreach eco,$(GRADE_ECOS),grade$(grade)_$(eco)))
+SIGNOFF_CONFIGS := release $(ECOS) $(GRADE_BUILDS) $(GRADE_ECO_BUILDS)
 
 # The configurations' runs come from a pattern rule, which make applies to
 # no phony target, so they are not listed here.
-.PHONY: signoff-run signoff-scripts $(ECOS) $(GRADE_BUILDS)
+.PHONY: signoff-run signoff-scripts $(ECOS) $(GRADE_BUILDS) $(GRADE_ECO_BUILDS)
 
 # The sign-off runs take about 12 GB each, so they go two at a time, each
 # with its own scripts after it and with half the threads. Three at a time
@@ -691,8 +741,8 @@ signoff:
 	@[ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] || \
 	    { echo "make signoff needs BUILD=build, which the sign-off configuration reads"; exit 1; }
 	rm -rf $(RUN) $(foreach eco,$(ECOS),$(BUILD)/$(DESIGN)_$(eco)) $(foreach grade,$(GRADES),$(BUILD)/$(DESIGN)_$(grade)) \
-	    $(BUILD)/signoff/status
-	$(MAKE) BUILD=$(BUILD) final handoff $(ECOS) $(GRADE_BUILDS)
+	    $(foreach build,$(GRADE_ECO_BUILDS),$(BUILD)/$(DESIGN)_$(patsubst grade%,%,$(build))) $(BUILD)/signoff/status
+	$(MAKE) BUILD=$(BUILD) final handoff $(ECOS) $(GRADE_BUILDS) $(GRADE_ECO_BUILDS)
 	@mkdir -p $(BUILD)/signoff/status
 	-@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) BUILD=$(BUILD) THREADS=$(SIGNOFF_THREADS) \
 	    $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
@@ -703,7 +753,8 @@ signoff:
 
 # One configuration's sign-off run and scripts, its log and its status
 signoff-config-%:
-	@case $* in release) build=;; grade*) build=GRADE=$(patsubst grade%,%,$*);; *) build=ECO=$*;; esac; status=0; \
+	@case $* in release) build=;; grade*_*) grade=$(patsubst grade%,%,$*); build="GRADE=$${grade%%_*} ECO=$${grade#*_}";; \
+	    grade*) build=GRADE=$(patsubst grade%,%,$*);; *) build=ECO=$*;; esac; status=0; \
 	{ $(MAKE) --no-print-directory BUILD=$(BUILD) $$build signoff-run || status=1; \
 	  $(MAKE) --no-print-directory BUILD=$(BUILD) $$build signoff-scripts || status=1; \
 	} > $(BUILD)/signoff/status/$*.log 2>&1; \
@@ -714,7 +765,7 @@ signoff-config-%:
 signoff-run:
 	@mkdir -p $(RUN)/logs
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(RUN)/logs/signoff.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(RUN)/logs/signoff.log 2>&1 || status=1; \
 	tail -40 $(RUN)/logs/signoff.log; exit $$status
 
 signoff-scripts:
@@ -748,9 +799,22 @@ grade$(1): $(BUILD)/$(DESIGN)_$(1)/rtl/files.f $(RUN)/1_floorplan.odb
 	$$(MAKE) --no-print-directory GRADE=$(1) final handoff
 endef
 
+# The grade's ECO: its RTL copy with the ECO's patches, then the ECO's
+# synthesis at the grade's period and its layout from the grade's final
+# database
+define grade_eco_rules
+$(BUILD)/$(DESIGN)_$(1)_$(2)/rtl/files.f: $(RTL_LIST) $(RTL_FILES) $(ECO_PATCHES_$(2))
+	rm -rf $$(@D) && mkdir -p $$(dir $$(@D)) && cp -r rtl $$(@D)
+	for patch in $(ECO_PATCHES_$(2)); do patch -s -p1 -d $$(dir $$(@D)) < $$$$patch || exit 1; done
+
+grade$(1)_$(2): grade$(1) $(BUILD)/$(DESIGN)_$(1)_$(2)/rtl/files.f
+	$$(MAKE) --no-print-directory GRADE=$(1) ECO=$(2) synth final handoff
+endef
+
 ifeq ($(ECO)$(GRADE),)
 $(foreach eco,$(ECOS),$(eval $(call eco_rules,$(eco))))
 $(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
+$(foreach grade,$(GRADES),$(foreach eco,$(GRADE_ECOS),$(eval $(call grade_eco_rules,$(grade),$(eco)))))
 endif
 
 # ------------------------------------------------------------------------------

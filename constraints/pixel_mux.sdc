@@ -24,3 +24,17 @@ foreach {register value} [list \
         set_case_analysis [expr {!$value}] [get_pins -of_objects $cell -filter "name == QN"]
     }
 }
+
+# The fourth ECO's mux hands its inputs over through a select and a busy
+# register each. Where both first stages set together, the second stage of
+# the faster input must see the other input's busy within the 1.121 ns
+# between the two refresh periods, so each busy crossing is held to 500 ps.
+# Earlier layouts have no select register, and nothing is added for them.
+if {[llength [get_cells -quiet u_clocks.u_pix_gfmux.select_seen*]]} {
+    set busy_registers [get_cells -quiet u_clocks.u_pix_gfmux.busy*]
+    if {[llength $busy_registers] != 2} {
+        error "pixel_mux.sdc: [llength $busy_registers] busy registers in the mux hand-over, where two are expected"
+    }
+    set_max_delay 500 -ignore_clock_latency -from $busy_registers \
+        -to [get_cells {u_clocks.u_pix_gfmux.enable* u_clocks.u_pix_gfmux.busy*}]
+}

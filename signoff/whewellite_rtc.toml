@@ -136,7 +136,7 @@ reason   = "committed set held by the ring node until the pixel domain acknowled
 scheme   = "qualified"
 from     = ["u_pixel_in.pix_config"]
 to       = ["u_frame.*"]
-reason   = "the pixel domain holds its set from between frames until the frame has left; the core copies it on the synchronized frame-start toggle"
+reason   = "the pixel domain holds its set from between frames until the frame has left, and the core copies it on the synchronized frame-start toggle; while a pixel reset acts in the core the copy is also taken, every cycle, as the reset clears the frame-start state, and the pixel domain may return its set to the defaults under that copy; the core uses no value so taken before the copy of the next frame start (switch run item port_values with every such copy replaced by unknown and by random values, make switch-sim-inject)"
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -5,12 +5,16 @@
 include = "signoff/whewellite_rtc_1050.limits.toml"
 design  = "design_1050.json"
 
+# The build folder; a trial of the grade's clock path names its own
+[vars]
+run = "build/whewellite_rtc_1050"
+
 # Release 1.3's RTL, all three ECO patches applied, synthesized at 952 ps and
 # laid out afresh by the release's stage scripts
 [files]
-synth = "build/whewellite_rtc_1050/synth.v"
-def   = "build/whewellite_rtc_1050/final.def"
-gds   = "build/whewellite_rtc_1050/final.gds"
+synth = "$run/synth.v"
+def   = "$run/final.def"
+gds   = "$run/final.gds"
 
 # ------------------------------------------------------------------------------
 # Footprint frozen against release 1.3
@@ -156,37 +160,38 @@ reason   = "committed set held by the ring node until the pixel domain acknowled
 scheme   = "qualified"
 from     = ["u_pixel_in.pix_config"]
 to       = ["u_frame.*"]
-reason   = "the pixel domain holds its set from between frames until the frame has left; the core copies it on the synchronized frame-start toggle"
+reason   = "the pixel domain holds its set from between frames until the frame has left, and the core copies it on the synchronized frame-start toggle; while a pixel reset acts in the core the copy is also taken, every cycle, as the reset clears the frame-start state, and the pixel domain may return its set to the defaults under that copy; the core uses no value so taken before the copy of the next frame start (switch run item port_values with every such copy replaced by unknown and by random values, make switch-sim-inject)"
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# make ECO=eco3 views copies the abstract and the timing views into
-# views/grade1050/; each committed copy must equal the one that the build writes.
+# make GRADE=1050 views copies the abstract and the timing views into
+# views/grade1050/; each committed copy must equal the one that the build
+# writes.
 [[rebuilt]]
 committed = "views/grade1050/whewellite_rtc.lef"
-built     = "build/whewellite_rtc_1050/handoff/whewellite_rtc.lef"
+built     = "$run/handoff/whewellite_rtc.lef"
 
 [[rebuilt]]
 committed = "views/grade1050/whewellite_rtc_func120_slow.lib"
-built     = "build/whewellite_rtc_1050/handoff/whewellite_rtc_func120_slow.lib"
+built     = "$run/handoff/whewellite_rtc_func120_slow.lib"
 
 [[rebuilt]]
 committed = "views/grade1050/whewellite_rtc_func120_typical.lib"
-built     = "build/whewellite_rtc_1050/handoff/whewellite_rtc_func120_typical.lib"
+built     = "$run/handoff/whewellite_rtc_func120_typical.lib"
 
 [[rebuilt]]
 committed = "views/grade1050/whewellite_rtc_func120_fast.lib"
-built     = "build/whewellite_rtc_1050/handoff/whewellite_rtc_func120_fast.lib"
+built     = "$run/handoff/whewellite_rtc_func120_fast.lib"
 
 [[rebuilt]]
 committed = "views/grade1050/whewellite_rtc_func90_slow.lib"
-built     = "build/whewellite_rtc_1050/handoff/whewellite_rtc_func90_slow.lib"
+built     = "$run/handoff/whewellite_rtc_func90_slow.lib"
 
 [[rebuilt]]
 committed = "views/grade1050/whewellite_rtc_func90_typical.lib"
-built     = "build/whewellite_rtc_1050/handoff/whewellite_rtc_func90_typical.lib"
+built     = "$run/handoff/whewellite_rtc_func90_typical.lib"
 
 [[rebuilt]]
 committed = "views/grade1050/whewellite_rtc_func90_fast.lib"
-built     = "build/whewellite_rtc_1050/handoff/whewellite_rtc_func90_fast.lib"
+built     = "$run/handoff/whewellite_rtc_func90_fast.lib"
