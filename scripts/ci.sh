@@ -58,7 +58,7 @@ step units      units
 step function   signoff run signoff/whewellite_rtc.toml --only lock,design,bench,coverage,mutants \
                   -j "$CHECK_THREADS" --out build/signoff/ci-function
 
-# Function of the RTL copies of ECO 2 and ECO 3, side by side with half the
+# Function of the RTL copies of ECO 3 and ECO 4, side by side with half the
 # threads each
 eco_function() {
   make "build/whewellite_rtc_$1/rtl/files.f" &&
@@ -68,11 +68,11 @@ eco_function() {
 
 eco_functions() {
   local status=0 eco
-  eco_function eco2 > build/ci/function-eco2.log 2>&1 &
+  eco_function eco3 > build/ci/function-eco3.log 2>&1 &
   local second=$!
-  eco_function eco3 > build/ci/function-eco3.log 2>&1 || { status=1; tail -20 build/ci/function-eco3.log; }
-  wait "$second" || { status=1; tail -20 build/ci/function-eco2.log; }
-  for eco in eco2 eco3; do
+  eco_function eco4 > build/ci/function-eco4.log 2>&1 || { status=1; tail -20 build/ci/function-eco4.log; }
+  wait "$second" || { status=1; tail -20 build/ci/function-eco3.log; }
+  for eco in eco3 eco4; do
     tail -1 "build/ci/function-$eco.log"
   done
   return $status
@@ -102,9 +102,18 @@ early_checks() {
 step early      early_checks
 step equivalence make THREADS="$THREADS" equiv
 
-# Own simulations: refresh switch, four-state reset, scan shift, and their
-# deliberately broken cases
-step simulations make THREADS="$THREADS" sim-checks
+# Own simulations of the release: refresh switch, four-state reset, scan
+# shift, and their deliberately broken cases. The release's pixel mux lacks
+# the fourth ECO's coupling, so its switch runs stand apart.
+placed=build/whewellite_rtc/6_placed.v
+step switch      bash -c "make switch-sim NETLIST= && make switch-sim NETLIST=$placed"
+step simulations bash -c "make reset-sim NETLIST= && make reset-sim NETLIST=$placed && make scan-sim NETLIST=$placed \
+                   && make switch-sim-bad && make reset-sim-bad && make scan-sim-bad NETLIST=$placed"
+
+# The same runs on the RTL of ECO 4, with the pixel set replaced in resets
+step switch-eco4      bash -c "make build/whewellite_rtc_eco4/rtl/files.f && make ECO=eco4 switch-sim NETLIST="
+step simulations-eco4 bash -c "make build/whewellite_rtc_eco4/rtl/files.f && make ECO=eco4 reset-sim NETLIST= \
+                   && make ECO=eco4 switch-sim-inject && make ECO=eco4 switch-sim-inject-bad"
 
 echo "ci: $passed passed, $failed failed, $open open"
 echo "$passed passed, $failed failed"
