@@ -221,3 +221,71 @@ accesses and a read just after a write to the same address; the first
 cycles from unknown and from random states; each reset alone and together;
 scan shift and capture; the gate enable's timing; the two-clock register
 file; setup from the macro outputs and the macro's minimum period.
+
+7 Review of the mux hand-over
+=============================
+
+The change of ECO 4 was reviewed before its patch, from the failing case
+of the switch runs (SW-1), the current mux and each planned RTL, in three
+rounds. The review built behavioural models of the mux with clock-to-output
+delays and skews, drove them with random select reversals and joint resets
+against both clocks, worked directed cases edge by edge, proved the
+exclusion of the two enables with SymbiYosys without delays, and checked a
+race model that lets a register take an old or new value where it samples
+a change. Each check was seen to fail on the current mux or on a mutant.
+The first plan was replaced after MX-1 and MX-2, the second after MX-4.
+The plan that was built passed every run of the third round: no overlap, no
+phase under 1.684 ns and no stuck output over 200 seeds in each timing
+model, 13,616 edge-aligned reset pulses and all 256 start states, and the
+timed formal model at 0.5 and 1.0 ns busy crossings.
+
+.. table:: Review of the mux hand-over
+
+   =====  =================================================  ========  ====================================================  =========================================
+   Id     Failing case                                       Severity  Fix                                                   Covered by
+   =====  =================================================  ========  ====================================================  =========================================
+   SW-1   A joint ring and pixel reset turns the select      high      The mux hands its inputs over through a select and a  switch runs, case
+          back after pix_90's first falling edge in a                  busy register each (ECO 4 and the speed grade's ECO   ring_pixel_reset_in_sync, on the RTL, the
+          switch from 120 to 90 Hz: enable 1 is in its                 4)                                                    netlists and with delays
+          first stage, enable 0's first stage sees enable 1
+          low, and both enables rise; 0.3250 ns low phase
+          on the RTL, 0.1427 ns on trial layout G4
+   MX-1   First plan: each first stage took both stages of   high      Plan replaced: the other side is seen through one     review's timed random harness and
+          the other side through one gate; at the second               busy register                                         directed case
+          pix_90 fall enable1_sync_q falls 15 ps before
+          enable1_q rises, and a pix_120 fall inside that
+          glitch sets enable 0 (20/35 ps model: 0.588 ns
+          low phase, 61 of 200 seeds)
+   MX-2   Both first stages sample the turned-back select    medium    Each second stage holds its enable off while the      review's race model and directed case
+          at nearly the same time, each before the other's             other side is busy
+          change shows, and both set (overlap 2.257 ns at
+          30 ps clock-to-output)
+   MX-3   The crossings between the two halves were bounded  low       The busy crossings are held to 500 ps (constraints,   make mux-handover-timing
+          only by one core period, which widens the windows            pixel mux)
+          of MX-1 and MX-2
+   MX-4   Second plan: the select was sampled in two         medium    The select is sampled once per side                   review's timed formal model with
+          registers per side, the first stage and busy,                (select_seen*_q), feeding both                        metastable choices; directed case
+          which a select pulse at a clock edge can set
+          apart, so a side starts without telling the other
+   MX-5   The hold-off works only while a busy change        low       500 ps bound; the two refresh periods must differ by  make mux-handover-timing: 338 ps slack at
+          reaches the other side within T1 - T0 = 1.121 ns             more than it (integration notes)                      SS
+   MX-6   A joint reset that turns a switch back may now     low       None: every phase stays whole and the switch within   switch item resets_direct, which fails
+          let the new input finish one or two whole pix_90             its limit                                             and is listed
+          periods, and pix_120 returns about one pix_90
+          period later than before
+   MX-7   From an unknown state the mux settles in 20.2 ns   low       The reset must stay low for four pix_90 periods once  four-state reset simulation
+          instead of 12.1 ns                                           both clocks run; the specified minimum is 60 ns
+   MX-8   A bound keyed on matching names would vanish       low       The bound is keyed on the select registers and stops  make mux-handover-timing and its bad case
+          without a message if synthesis renamed the busy              without two busy registers; the timing script fails
+          registers                                                    without them
+   MX-9   A select register that resolves late from          low       None; no failure rate was computed                    not covered
+          metastability could still split its two loads
+   =====  =================================================  ========  ====================================================  =========================================
+
+Cases worked through without a fault: switches with the select held in
+both directions (longest low phase 11.21 ns from 120 to 90 Hz and 8.43 ns
+back, against 31.43 ns), repeated reversals, power-up from every start
+state, the enables' timing to the gates, which the change leaves as it was,
+and scan_mode by reading only. Not checked by the review: synthesis,
+gate-level or delayed runs of the change, which the project's own runs
+then covered, and a failure rate of the new crossings.
