@@ -18,19 +18,23 @@ specification (Whewellite-RTC Specification) and the interface specification
 (Whewellite-RTC Interface Specification). These notes give what the top needs
 beyond them and beyond the hand-off views.
 
-Release 1.4 hands off two speed grades (section 1.1): ECO 3's layout at 1.0
-GHz, as release 1.3 did, and a layout of its own at 1.05 GHz. ECO 3 gates the
-clock of each SRAM macro, and each port clock of the two FIFO macros, by the
-access enable that the macro samples, with a clock gate in place of the two
-buffers of the tree branch that clocked that macro pin alone. It changes
-nothing else in ECO 2's layout: ports, pins, outline and placement are
-release 1.0's. ECO 2 added a held register to each reset synchronizer bit and
+Release 1.5 hands off two speed grades (section 1.1): ECO 4's layout at
+1.0 GHz and the speed grade's ECO 4 at 1.05 GHz. ECO 4 changes only the
+pixel clock's glitch-free mux: each input samples the select in one
+register and tells the other input through one busy register that its
+enable is set or on its way, so that a joint ring and pixel reset in the
+middle of a refresh switch can no longer set both enables (section 2.4).
+It adds 16 cells (18 in the speed grade), removes 5 and moves none, so
+ports, pins, outline and placement are those of ECO 3's layout and of the
+speed grade's. ECO 3 gated the clock of each SRAM macro by its access
+enable, ECO 2 added a held register to each reset synchronizer bit and
 changed the ring node's commit send logic, and ECO 1 replaced the cells of
-the two pixel clock paths up to the glitch-free mux output. ECO 3's hand-off
-views are built by ``make eco3`` under ``build/whewellite_rtc_eco3/handoff``,
-and its abstract and Liberty views are committed in ``views/eco3/``. Release
-1.0's views stay in ``views/``, ECO 1's in ``views/eco1/`` and ECO 2's in
-``views/eco2/``. The views are listed below.
+the two pixel clock paths up to the glitch-free mux output. ECO 4's hand-off
+views are built by ``make eco4`` under ``build/whewellite_rtc_eco4/handoff``
+and the speed grade's ECO 4's by ``make grade1050_eco4``; their abstract and
+Liberty views are committed in ``views/eco4/`` and ``views/grade1050_eco4/``.
+Earlier releases' views stay in ``views/``, ``views/eco1/`` to
+``views/eco3/`` and ``views/grade1050/``. The views are listed below.
 
 .. table:: Hand-off views
 
@@ -246,6 +250,45 @@ the pins reaches the pixel tree with its phases that far apart.
    ECO 1       1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
    Release     1.6928 / 1.6711        1.6865 / 1.6795        +14.5 / +8.6 / +3.0 ps
    ==========  =====================  =====================  =========================
+
+2.4 Changes to the pixel clock path
+-----------------------------------
+
+The pixel clock path runs from the two pixel clock pins through the test
+muxes and the glitch-free mux to the root of the pixel tree. A top or a
+later ECO that resizes, re-buffers or moves its cells must keep the
+following, each of which a script of the project checks on the routed
+block.
+
+.. table:: Pixel clock path rules
+
+   ==========================================  ==========================================
+   Rule                                        Check
+   ==========================================  ==========================================
+   Each enable of the mux changes only while   ``make mux-enable-timing``: gating setup
+   its gate's clock input is low               and hold at both gates, SS and FF
+   The six mux registers and the four of the   ``make mux-handover-timing``: every busy
+   hand-over stay together, and each busy      crossing within 500 ps in both refresh
+   crossing arrives within 500 ps              modes, SS and FF
+   The two refresh clocks keep periods that    by the frequencies, 1.121 ns apart at
+   differ by more than that bound              297 and 222.75 MHz
+   The gates, the combine and the pass gates   ``make clock-duty`` and the annotated
+   keep the masters chosen for the duty        switch runs
+   cycle, and so do the enable drivers
+   The mux registers stay off the scan         ``make scan-sim``
+   chains
+   ==========================================  ==========================================
+
+The enable drivers count in the duty cycle through the annotation only. In
+the speed grade's trial with ECO 1's NAND2x2 (LVT) driver the shortest
+annotated phase at SS moved from 1.6823 to 1.6833 ns, and the timer's
+distortion did not change. The AXI port registers of the interconnect must
+be clocked as the port budgets assume, at the block's mean core clock
+arrival: a register that samples the block's AXI outputs on the falling edge
+of an unbalanced core_clk sees them change around that edge at a 952 ps
+period, as the bench's memory
+model did (run record Lost frames, mux runt and the pixel set at a reset,
+section 3).
 
 3 Resets
 ========

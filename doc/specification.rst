@@ -453,6 +453,17 @@ than half a period of the faster clock (1.684 ns). The mux output drives the
 single pixel tree. In scan_mode the mux passes the 120 Hz branch, which then
 carries scan_clk, whatever its select holds.
 
+From release 1.5 each source samples the select in one register of its own
+and tells the other source through one busy register that its enable is set
+or on its way. A source enables only while the other is not busy, and its
+second enable stage holds off while the other is busy, so the two enables
+are never high together, also when a joint ring and pixel reset turns the
+select back in the middle of a switch. The busy crossings must arrive within
+500 ps, well inside the 1.121 ns between the two refresh periods. Such a
+reset returns the mux to 120 Hz after the new source has passed at most two
+whole periods. From an unknown state the mux settles within four pix_90
+periods of the reset once both clocks run, inside the minimum reset length.
+
 8.2 Refresh switch
 ------------------
 
