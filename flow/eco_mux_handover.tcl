@@ -320,6 +320,159 @@ puts "eco: [copy_cones $roots] cells copied for the next states of the mux regis
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
+# Beside their anchors the new cells sat under standing M2 wires, and the
+# router moved standing nets to reach their pins. They go instead to the
+# nearest stack of rows that holds no standing cell and no standing wire or
+# via on M1 or M2, two sites apart.
+set anchors {}
+foreach stage {enable0_sync_q enable0_q enable1_sync_q enable1_q} {
+    lappend anchors [find_instance [synth_register $stage]]
+}
+set ax 0.0
+set ay 0.0
+foreach inst $anchors {
+    lassign [$inst getLocation] x y
+    set ax [expr {$ax + $x / double([llength $anchors])}]
+    set ay [expr {$ay + $y / double([llength $anchors])}]
+}
+set search [expr {40 * $dbu}]
+set sx0 [expr {$ax - $search}]
+set sx1 [expr {$ax + $search}]
+set sy0 [expr {$ay - $search}]
+set sy1 [expr {$ay + $search}]
+
+# Rows near the mux as {x0 y0 x1 y1 orient site}
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $sy0 && [$box yMin] < $sy1 && [$box xMax] > $sx0 && [$box xMin] < $sx1} {
+        lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$row getOrient] [[$row getSite] getWidth]]
+    }
+}
+set rows [lsort -integer -index 1 $rows]
+lassign [lindex $rows 0] - row_y0 - row_y1 - site_width
+
+# Standing cells, and wires and vias on M1 and M2 grown by the M2 pitch
+set pitch [[[ord::get_db_tech] findLayer M2] getPitch]
+set boxes {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $sx0 && [$box xMin] < $sx1 && [$box yMax] > $sy0 && [$box yMin] < $sy1} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set itr   [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $itr begin $wire
+    while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [[$shape getVia] getTechVia]
+            }
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M1 M2}} {
+                continue
+            }
+        } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
+            continue
+        }
+        if {[$shape xMax] > $sx0 && [$shape xMin] < $sx1 && [$shape yMax] > $sy0 && [$shape yMin] < $sy1} {
+            lappend boxes [list [expr {[$shape xMin] - $pitch}] [expr {[$shape yMin] - $pitch}] \
+                [expr {[$shape xMax] + $pitch}] [expr {[$shape yMax] + $pitch}]]
+        }
+    }
+}
+
+# Area of the new cells: four rows, each as long as a quarter of the cells
+# with their gaps and three of the widest cell to spare
+set gap [expr {2 * $site_width}]
+set new_insts {}
+set cells_length 0
+foreach name $eco_added {
+    set inst [$block findInst $name]
+    lappend new_insts [list $inst [[$inst getMaster] getWidth]]
+    set cells_length [expr {$cells_length + [[$inst getMaster] getWidth] + $gap}]
+}
+set new_insts [lsort -integer -decreasing -index 1 $new_insts]
+set n_rows 4
+set width [expr {int(ceil(double($cells_length) / $n_rows)) + 3 * [lindex $new_insts 0 1]}]
+set sites [expr {int(ceil(double($width) / $site_width))}]
+
+# Nearest clear area, on rows that lie on top of each other with one site grid
+set area {}
+set best inf
+for {set first 0} {$first + $n_rows <= [llength $rows]} {incr first} {
+    set stack [lrange $rows $first [expr {$first + $n_rows - 1}]]
+    lassign [lindex $stack 0] left bottom right
+    set top $bottom
+    set stacked 1
+    foreach row $stack {
+        lassign $row rx0 ry0 rx1 ry1
+        if {$ry0 != $top || $rx0 != $left} {
+            set stacked 0
+            break
+        }
+        set top $ry1
+        set right [expr {min($right, $rx1)}]
+    }
+    if {!$stacked} {
+        continue
+    }
+    for {set x [expr {$left + $site_width}]} {$x + ($sites + 1) * $site_width <= $right} {incr x $site_width} {
+        set x1 [expr {$x + $sites * $site_width}]
+        set distance [expr {hypot(($x + $x1) / 2.0 - $ax, ($bottom + $top) / 2.0 - $ay)}]
+        if {$distance >= $best || $distance > $search} {
+            continue
+        }
+        set clear 1
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$bx0 < $x1 && $bx1 > $x && $by0 < $top && $by1 > $bottom} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            set area {}
+            foreach row $stack {
+                lappend area [list $x [lindex $row 1] [lindex $row 4]]
+            }
+            set best $distance
+        }
+    }
+}
+if {$area eq {}} {
+    error "eco: no clear area of $n_rows rows within 40 um of the mux registers"
+}
+
+# Registers first, then the logic, row by row
+set row 0
+lassign [lindex $area 0] x y orient
+set row_end [expr {$x + $width}]
+foreach entry $new_insts {
+    lassign $entry inst cell_width
+    if {$x + $cell_width > $row_end} {
+        incr row
+        if {$row >= $n_rows} {
+            error "eco: the new cells do not fit the clear area"
+        }
+        lassign [lindex $area $row] x y orient
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    set x [expr {$x + $cell_width + $gap}]
+}
+lassign [lindex $area 0] x y
+puts [format "eco: new cells in %d rows of %.3f um from %.3f %.3f, %.1f um from the mux registers" \
+    $n_rows [expr {double($width) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [expr {$best / $dbu}]]
+
 # Standing cells stay locked, so only the new cells move.
 set locked {}
 foreach inst [$block getInsts] {
