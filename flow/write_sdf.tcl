@@ -47,10 +47,16 @@ write_sdf -divider . -digits 4 -compute_unused_arcs $sdf
 # ------------------------------------------------------------------------------
 # Every synchronizer register carries _sync in its name. The first stage is
 # the one whose D input sees no other such register behind it, which holds
-# for the mux's enable stages and the first bit row of each rtc_sync.
+# for the mux's enable stages and the first bit row of each rtc_sync. ECO 4's
+# mux samples the select in a select_seen register on each side, ahead of
+# the enable stages, so those are first stages as well.
 set first_stages {}
 foreach register [all_registers -cells] {
     set name [get_full_name $register]
+    if {[string match u_clocks.u_pix_gfmux.select_seen* $name]} {
+        lappend first_stages $name
+        continue
+    }
     if {![string match *_sync* $name]} {
         continue
     }
