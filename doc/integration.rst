@@ -56,46 +56,47 @@ so their arcs start and end at the pins.
 1.1 Speed grades
 ----------------
 
-Release 1.4 adds a speed grade at 1.05 GHz beside release 1.3's 1.0 GHz
-layout. Both hold the same function (release 1.3's RTL), outline, pins and
-macro sites, and their abstracts are the same file, so chip integration
-can place either grade in the same spot. The speed grade is a layout of
-its own, synthesized at 952 ps and built by the release's flow with its
-own constraints (``constraints/grade1050``) and settings
-(``flow/grade1050.tcl``). Its views are built by ``make grade1050`` under
-``build/whewellite_rtc_1050/handoff`` and committed in ``views/grade1050/``.
-The two grades compare as follows, from run S13 for release 1.3 and from
-run G3 for the speed grade.
+Release 1.5 hands off two speed grades, ECO 4's layout at 1.0 GHz and the
+speed grade's ECO 4 at 1.05 GHz. Both hold the same function (ECO 4's
+RTL), outline, pins and macro sites, and their abstracts are the same file,
+so chip integration can place either grade in the same spot. The speed
+grade is a layout of its own, synthesized at 952 ps and built by the
+release's flow with its own constraints (``constraints/grade1050``) and
+settings (``flow/grade1050.tcl``). ECO 4 is the same patch and ECO stage on
+each grade's routed database. The two grades compare as follows, from run
+S16.
 
-.. table:: The two speed grades
+.. table:: The two speed grades (run S16)
 
    ==================================  ==================  ==================
-   Item                                1.0 GHz (ECO 3)     1.05 GHz
+   Item                                1.0 GHz (ECO 4)     1.05 GHz (ECO 4)
    ==================================  ==================  ==================
    core_clk period, setup uncertainty  1.000 ns, 30 ps     0.952 ns, 29 ps
    AXI budget outside, in and out      0.650 ns            0.650 ns
    AXI time inside the block           0.350 ns            0.302 ns
    Crossing and reset bound            1.000 ns            0.952 ns
    Other port budgets                  as section 4.1      as section 4.1
-   Worst setup, SS                     +25.9 ps            +20.2 ps
+   Worst setup, SS                     +26.8 ps            +20.3 ps
    Worst hold, FF                      +2.4 ps             +1.4 ps
-   core_clk latest arrival, SS         314.8 ps            326.9 ps
-   Pixel latest arrival, SS, func120   331.0 ps            376.4 ps
+   core_clk latest arrival, SS         314.8 ps            327.0 ps
+   Pixel latest arrival, SS, func120   330.9 ps            376.6 ps
    Workload power, TT                  38.9 mW             39.2 mW
-   Abstract (LEF)                      views/eco3          views/grade1050,
+   Busy crossings of the mux, least    328.2 ps            334.1 ps
+   slack against 500 ps, SS
+   Abstract (LEF)                      views/eco4          views/grade1050_eco4,
                                                            the same file
-   Liberty, SDC, netlist, SPEF         views/eco3 and      views/grade1050 and
-                                       its build folder    its build folder
+   Liberty, SDC, netlist, SPEF         views/eco4 and      views/grade1050_eco4
+                                       its build folder    and its build folder
    ==================================  ==================  ==================
 
 The integrator must take the Liberty views, SDC, netlist and SPEF of the
 grade that is placed: the cells, the clock trees and every arc differ
 between the two layouts. The clock arrivals in section 2.2 are those of
-release 1.0's layout; ``make GRADE=1050 clock-insertion`` gives the speed
-grade's table, whose core and pixel trees arrive later, so the top's
-balance of the block's clock entries must follow the grade. The annotated
-refresh switch of the speed grade gives a shortest 120 Hz phase of
-1.6823 ns at SS, 1.1 ps shorter than release 1.3's (section 2.3).
+release 1.0's layout; ``make GRADE=1050 ECO=eco4 clock-insertion`` gives
+the speed grade's table, whose core and pixel trees arrive later, so the
+top's balance of the block's clock entries must follow the grade. The
+annotated refresh switch gives a shortest 120 Hz phase of 1.6837 ns at SS
+in ECO 4 and 1.6825 ns in the speed grade's ECO 4 (section 2.3).
 
 2 Clocks
 ========
@@ -226,12 +227,14 @@ from 120 Hz to 90 Hz, the first part is 215.5 ns and 143.7 ns, about 0.36 us.
 At W = 2048, T_prefetch is 1.224 us plus the longest write-response and read
 latencies. A CONTROL write without COMMIT never moves the clock, and a COMMIT
 moves it only after the frame in progress has left. In the switch simulation
-of run S13 (``make switch-sim``, on the RTL and on the final netlist without
-delays, release 1.0 and each ECO alike) no phase of the mux output was shorter
-than 1.684 ns, and the longest period during a switch was 12.527 ns against
-31.428 ns for 4 periods of each clock. A pixel reset alone during a switch
-let it finish, and a ring reset together with a pixel reset held the mux on
-120 Hz, in both cases with no short phase.
+of ECO 4 in run S16 (``make switch-sim``, on the RTL and on the final netlist
+without delays) no phase of the mux output was shorter than 1.684 ns, and the
+longest period during a switch was 12.927 ns against 31.428 ns for 4 periods
+of each clock. A pixel reset alone during a switch lets it finish. A ring
+reset together with a pixel reset returns the mux to 120 Hz, after one whole
+90 Hz period where the 90 Hz enable had already set, with no short phase.
+The mux of release 1.0 to ECO 3 and of the speed grade without its ECO 4
+can give a runt in that case (section 2.4).
 
 The clock cells ahead of the mux output delay one edge more than the other.
 With the sign-off's delays (``make switch-sim-sdf``) the shortest phases of
@@ -239,26 +242,27 @@ run S13 are given below, and the timer's distortion from pin to mux output
 (``make clock-duty``) beside them. A pixel clock of exactly 50% duty cycle at
 the pins reaches the pixel tree with its phases that far apart.
 
-.. table:: Mux output phases with delays (runs S13 and G3)
+.. table:: Mux output phases with delays (runs S13, G3 and S16)
 
-   ==========  =====================  =====================  =========================
-   Layout      SS high / low (ns)     FF high / low (ns)     Distortion SS / TT / FF
-   ==========  =====================  =====================  =========================
-   1.05 GHz    1.6823 / 1.6857        1.6841 / 1.6839        +0.2 / -0.0 / -0.4 ps
-   ECO 3       1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
-   ECO 2       1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
-   ECO 1       1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
-   Release     1.6928 / 1.6711        1.6865 / 1.6795        +14.5 / +8.6 / +3.0 ps
-   ==========  =====================  =====================  =========================
+   ============  =====================  =====================  =========================
+   Layout        SS high / low (ns)     FF high / low (ns)     Distortion SS / TT / FF
+   ============  =====================  =====================  =========================
+   Grade ECO 4   1.6825 / 1.6855        1.6840 / 1.6840        +0.2 / -0.0 / -0.4 ps
+   1.05 GHz      1.6823 / 1.6857        1.6841 / 1.6839        +0.2 / -0.0 / -0.4 ps
+   ECO 4         1.6837 / 1.6843        1.6836 / 1.6844        +0.0 / -0.2 / +0.0 ps
+   ECO 3         1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
+   ECO 2         1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
+   ECO 1         1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
+   Release       1.6928 / 1.6711        1.6865 / 1.6795        +14.5 / +8.6 / +3.0 ps
+   ============  =====================  =====================  =========================
 
 2.4 Changes to the pixel clock path
 -----------------------------------
 
 The pixel clock path runs from the two pixel clock pins through the test
 muxes and the glitch-free mux to the root of the pixel tree. A top or a
-later ECO that resizes, re-buffers or moves its cells must keep the
-following, each of which a script of the project checks on the routed
-block.
+later ECO that resizes, re-buffers or moves its cells must keep the rules
+below, each with the check that holds the routed block to it.
 
 .. table:: Pixel clock path rules
 
@@ -267,9 +271,9 @@ block.
    ==========================================  ==========================================
    Each enable of the mux changes only while   ``make mux-enable-timing``: gating setup
    its gate's clock input is low               and hold at both gates, SS and FF
-   The six mux registers and the four of the   ``make mux-handover-timing``: every busy
-   hand-over stay together, and each busy      crossing within 500 ps in both refresh
-   crossing arrives within 500 ps              modes, SS and FF
+   Each busy crossing of the mux's hand-over   ``make mux-handover-timing``: every busy
+   arrives within 500 ps                       crossing within 500 ps in both refresh
+                                               modes, SS and FF
    The two refresh clocks keep periods that    by the frequencies, 1.121 ns apart at
    differ by more than that bound              297 and 222.75 MHz
    The gates, the combine and the pass gates   ``make clock-duty`` and the annotated
@@ -282,13 +286,14 @@ block.
 The enable drivers count in the duty cycle through the annotation only. In
 the speed grade's trial with ECO 1's NAND2x2 (LVT) driver the shortest
 annotated phase at SS moved from 1.6823 to 1.6833 ns, and the timer's
-distortion did not change. The AXI port registers of the interconnect must
-be clocked as the port budgets assume, at the block's mean core clock
-arrival: a register that samples the block's AXI outputs on the falling edge
-of an unbalanced core_clk sees them change around that edge at a 952 ps
-period, as the bench's memory
-model did (run record Lost frames, mux runt and the pixel set at a reset,
-section 3).
+distortion did not change.
+
+The AXI port registers of the interconnect must be clocked as the port
+budgets assume, at the block's mean core clock arrival. A register that
+samples the block's AXI outputs on the falling edge of an unbalanced
+core_clk sees them change around that edge at a 952 ps period, as the
+bench's memory model did (run record Lost frames, mux runt and the pixel
+set at a reset, section 3).
 
 3 Resets
 ========
@@ -564,10 +569,11 @@ FF alike and derates the macros' cell delays by 10% either way instead of 5%
 hand-off Liberty views, and every slack and arrival that rests on them, are
 therefore estimates.
 
-The block's smallest hold slack at sign-off is 2.4 ps in ECO 3, at FF, at
-an SRAM input (run S13; 1.4 ps in the earlier layouts). Its smallest hold
-slack at an input port is 5.7 ps (AXI, run S6) and its smallest setup slack
-25.9 ps at SS in ECO 3, on the ARREADY input (26.3 ps before). Timing of the
+The block's smallest hold slack at sign-off is 2.4 ps in ECO 4 and ECO 3,
+at FF, at an SRAM input (run S16; 1.4 ps in the earlier layouts and in the
+speed grade). Its smallest hold slack at an input port is 5.7 ps (AXI, run
+S6) and its smallest setup slack 26.8 ps at SS in ECO 4, on the ARREADY
+input (25.9 ps in ECO 3). Timing of the
 block flat inside a top, with the top's wires beside it, can read hold a few
 ps lower than the block alone, so the top should time the block flat before
 it relies on the views' hold margins at the ports.

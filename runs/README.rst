@@ -50,7 +50,7 @@ timer unless the stage is sign-off. Cells exclude taps.
    S13   ECO 1, OPEN (17)    +26          0            +1         0         0         51245  34,292     ECO 3
    S13   ECO 2 sign-off      +26          0            +1         0         0         51290  34,292     ECO 3
    S13   ECO 3 sign-off      +26          0            +2         0         0         51279  34,292     ECO 3
-   G0    1.05 GHz, FAIL (18) +30          0            +2         0         0         50708  34,292     1.05 GHz speed grade
+   G0    1.05 GHz FAIL (18)  +30          0            +2         0         0         50708  34,292     1.05 GHz speed grade
    G1    global route (19)   -154         -            -          0         -         -      34,292     1.05 GHz speed grade
    G2    global route (19)   -109         -            -          0         -         -      34,292     1.05 GHz speed grade
    G3    1.05 GHz (20)       +20          0            +1         0         0         51980  34,292     1.05 GHz speed grade
@@ -61,6 +61,23 @@ timer unless the stage is sign-off. Cells exclude taps.
    S14   ECO 2 sign-off      +26          0            +1         0         0         51290  34,292     1.05 GHz speed grade
    S14   ECO 3 sign-off      +26          0            +2         0         0         51279  34,292     1.05 GHz speed grade
    S14   1.05 GHz sign-off   +20          0            +1         0         0         51980  34,292     1.05 GHz speed grade
+   S15   sign-off OPEN (23)  +26          0            +1         0         0         51242  34,292     Lost frames, mux runt and the pixel set at a reset
+   S15   ECO 1, OPEN (23)    +26          0            +1         0         0         51245  34,292     Lost frames, mux runt and the pixel set at a reset
+   S15   ECO 2 sign-off      +26          0            +1         0         0         51290  34,292     Lost frames, mux runt and the pixel set at a reset
+   S15   ECO 3 sign-off      +26          0            +2         0         0         51279  34,292     Lost frames, mux runt and the pixel set at a reset
+   S15   1.05 GHz sign-off   +20          0            +1         0         0         51980  34,292     Lost frames, mux runt and the pixel set at a reset
+   E9    ECO 4, FAIL (24)    +26          0            +1         0         0         51290  34,292     Lost frames, mux runt and the pixel set at a reset
+   G6    grade ECO 4 (24)    +20          0            +1         0         0         51993  34,292     Lost frames, mux runt and the pixel set at a reset
+   E10   ECO 4 stage (25)    -            -            -          0         4         -      34,292     Lost frames, mux runt and the pixel set at a reset
+   E11   ECO 4 (26)          +27          0            +2         0         0         51290  34,292     Lost frames, mux runt and the pixel set at a reset
+   G7    grade ECO 4 (26)    +20          0            +1         0         0         51993  34,292     Lost frames, mux runt and the pixel set at a reset
+   S16   sign-off OPEN (27)  +26          0            +1         0         0         51242  34,292     Lost frames, mux runt and the pixel set at a reset
+   S16   ECO 1, OPEN (27)    +26          0            +1         0         0         51245  34,292     Lost frames, mux runt and the pixel set at a reset
+   S16   ECO 2 sign-off      +26          0            +1         0         0         51290  34,292     Lost frames, mux runt and the pixel set at a reset
+   S16   ECO 3 sign-off      +26          0            +2         0         0         51279  34,292     Lost frames, mux runt and the pixel set at a reset
+   S16   ECO 4 sign-off      +27          0            +2         0         0         51290  34,292     Lost frames, mux runt and the pixel set at a reset
+   S16   1.05 GHz sign-off   +20          0            +1         0         0         51980  34,292     Lost frames, mux runt and the pixel set at a reset
+   S16   1.05 GHz ECO 4      +20          0            +1         0         0         51993  34,292     Lost frames, mux runt and the pixel set at a reset
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
 
 
@@ -143,6 +160,34 @@ and its configuration was run again alone on the same build with
 ECO 2, ECO 3 and the speed grade give SIGNOFF PASS. Every layout equals
 the one before it: release 1.0 and the ECOs S13's, the speed grade G3's.
 
+(23) Clean ``make signoff`` with ``--record`` at commit f77a192 of release
+1.0's layout, ECO 1 to ECO 4, the speed grade and its ECO 4, two
+configurations at a time. Release 1.0 and ECO 1 are open on their resets
+rows only, and ECO 2, ECO 3 and the speed grade give SIGNOFF PASS. Every
+earlier layout equals the one before it by checksum.
+
+(24) ECO 4's first stage, with the new cells beside the enable registers,
+signed off in run S15: only the goal on nets routed again failed (35
+against 33, and 36 against 35 for the speed grade's), because the router
+moved standing wires to reach the new cells.
+
+(25) The same stage with every standing wire held fixed: detailed routing
+ended with 4 M2 violations after 22 rounds, and no sign-off was run.
+
+(26) The stage with the new cells in the nearest rows clear of standing
+wiring, signed off without ``--record``: every check passed, and the goal
+rows of ``signoff/pending`` were removed.
+
+(27) Clean ``make signoff`` with ``--record`` at commit ad6a2b3 from a
+fresh clone, two configurations at a time. Release 1.0 and ECO 1 are open
+on their resets rows only; ECO 2, ECO 3, ECO 4, the speed grade and its
+ECO 4 give SIGNOFF PASS. Release 1.0, ECO 1 to ECO 3 and the speed grade
+equal S15's layouts by 65 checksums of netlists, DEF, Liberty, LEF and
+hand-off SDC, and both ECO 4 layouts equal those of E11 and G7. In the
+fresh clone the lock check found no lock to compare with and was not
+applicable; ``signoff run --only lock`` on the same commit passed for all
+seven configurations.
+
 E2 is attempt 2 of ECO 1, on the ECO stage before each replaced cell kept its
 place: its sign-off failed the frozen check (record ECO 1). Its annotated
 runs were made on the corrected placement.
@@ -163,4 +208,18 @@ Runs that analysed a layout without building one are listed below.
    H1    hand-off views of the S3 layout, checked        Checked hand-off views
    M1    ECO 3's final netlist and G0's placement timed  1.05 GHz speed grade
          at 952 ps by path group (make path-groups)
+   W1    G4's annotated switch runs, SS and FF, with     Lost frames, mux runt and the pixel set at a reset
+         its own sign-off parasitics, 1.4's harness
+   W2    G5's, with its own and with the flow's          Lost frames, mux runt and the pixel set at a reset
+         parasitics
+   W3    G4 and G5 with only the AXI memory's clock      Lost frames, mux runt and the pixel set at a reset
+         delayed by 350 ps
+   W4    case ring_pixel_reset_in_sync on the RTL of     Lost frames, mux runt and the pixel set at a reset
+         release 1.0 to ECO 3, without delays
+   W5    annotated runs of the new case, delayed AXI     Lost frames, mux runt and the pixel set at a reset
+         memory; G4's edge trace (make switch-trace-SS)
+   W6    pixel set replaced in a reset on the grade's    Lost frames, mux runt and the pixel set at a reset
+         RTL (make switch-sim-inject)
+   W7    edge trace of the copy in a reset, ECO 3 at FF  Lost frames, mux runt and the pixel set at a reset
+         and the grade at SS
    ====  ==============================================  ==================================

@@ -45,11 +45,11 @@ whewellite_rtc_1050_eco4,exceptions,13
 whewellite_rtc_1050_eco4,hold_slack_ns,0.001414
 whewellite_rtc_1050_eco4,max_delays_ns,1.452
 whewellite_rtc_1050_eco4,period_ns,0.952
-whewellite_rtc_1050_eco4,power_mw,39.1559
-whewellite_rtc_1050_eco4,setup_slack_ns,0.020018
+whewellite_rtc_1050_eco4,power_mw,39.156
+whewellite_rtc_1050_eco4,setup_slack_ns,0.02026
 whewellite_rtc_1050_eco4,synth_cells,45906
 whewellite_rtc_1050_eco4,timed_endpoints,79289
-whewellite_rtc_1050_eco4,wire_length_um,327882
+whewellite_rtc_1050_eco4,wire_length_um,327893
 whewellite_rtc_eco1,bench_core_mpixels_per_s,1000
 whewellite_rtc_eco1,bench_mpixels_per_s,594
 whewellite_rtc_eco1,bench_workload_end_ns,84943
@@ -110,11 +110,11 @@ whewellite_rtc_eco4,core_area_um2,34292.2
 whewellite_rtc_eco4,die_area_um2,35943.8
 whewellite_rtc_eco4,excepted_endpoints,6848
 whewellite_rtc_eco4,exceptions,13
-whewellite_rtc_eco4,hold_slack_ns,0.001232
+whewellite_rtc_eco4,hold_slack_ns,0.00243
 whewellite_rtc_eco4,max_delays_ns,1.5
 whewellite_rtc_eco4,period_ns,1
-whewellite_rtc_eco4,power_mw,38.8623
-whewellite_rtc_eco4,setup_slack_ns,0.026313
+whewellite_rtc_eco4,power_mw,38.8627
+whewellite_rtc_eco4,setup_slack_ns,0.026817
 whewellite_rtc_eco4,synth_cells,45579
 whewellite_rtc_eco4,timed_endpoints,79287
-whewellite_rtc_eco4,wire_length_um,334515
+whewellite_rtc_eco4,wire_length_um,334600

@@ -201,17 +201,20 @@ which the other layouts' rounds did not.
 
 No timing margin protects a layout, because the window is the whole pix_90
 period between its first and second falling edges after the stop. The new
-case gave these shortest low phases with delays (run W5 and run S15).
+case gave the shortest low phases below with delays (run W5 for G4, run
+S15 for the released layouts), so every released layout reaches the runt.
 
 .. table:: Shortest mux output low phase of the case in the synchronizer
 
    ===============  ==========================  ==========================
    Layout           SS (ns)                     FF (ns)
    ===============  ==========================  ==========================
-   G3 (released)    0.3296                      see run S15
+   Release 1.0      0.3143                      0.3222
+   ECO 1            0.3279                      0.3268
+   ECO 2            0.3279                      0.3268
+   ECO 3            0.3279                      0.3268
+   G3 (released)    0.3296                      0.3270
    G4               0.2947 (and 0.4647)         not run
-   ECO 3            see run S15                 0.3268
-   ECO 1, ECO 2     see run S15                 see run S15
    ===============  ==========================  ==========================
 
 5 Core copy of the pixel set at a reset
@@ -310,8 +313,9 @@ sampled in two registers per side (MX-4). The third plan, built here,
 registers the select once per side.
 
 In a joint reset during a switch, the input that has set its enable now
-finishes one period before the mux returns to 120 Hz. The phases stay at
-1.684 ns or more and the switch within its limit, and the harness item
+finishes one period before the mux returns to 120 Hz. Every phase is then
+as long as the steady clock's and the switch stays within its limit, and
+the harness item
 ``resets_direct``, which asks for no whole period at the other rate, fails
 on the fourth ECO and is listed.
 
@@ -319,20 +323,97 @@ on the fourth ECO and is listed.
 -------------
 
 ``flow/eco_mux_handover.tcl`` runs on the base's final database with the
-patched RTL's synthesized netlist. It adds the two busy registers with
-synthesis's master on the enable registers' clock nets, copies the next
-state of the six registers that the patch touches from the synthesized
-netlist, once for shared cells, and sweeps the old logic. Standing cells are
-locked for the legalization, and only changed nets are routed again.
+patched RTL's synthesized netlist. It adds the four new registers
+(``select_seen*_q`` and ``busy*_q``) with synthesis's master on the enable
+registers' clock nets, copies the next states of the mux's eight registers
+from the synthesized netlist, once for cells that two of them share (12
+cells on the 1.0 GHz layout, 14 on the grade's), and sweeps the five cells
+of the old logic. Standing cells are locked for the legalization, and only
+the nets whose pins changed are routed again.
 
-.. table:: ECO stage changes
+In the first stage (runs E9 and G6, signed off in run S15) the new cells
+were legalized beside the enable registers, under standing M2 wires. The
+router's first pass ended with two M2 spacing violations, and it cleared
+them by moving standing wires: two nets on the 1.0 GHz layout
+(``_011313_``, ``_046634_``) and one on the grade's (``_012256_``). Each
+configuration then missed its goal on nets routed again, which the plan
+sets from the nets whose pins change.
 
-   ===============  =========  =======  =====  =====  =========
-   Layout           Added      Removed  Moved  Nets   DRC
-   ===============  =========  =======  =====  =====  =========
-   ECO 4 (1.0 GHz)  16 (18)    5  0        -      0
-   Grade ECO 4      16 (18)    5  0        -      0
-   ===============  =========  =======  =====  =====  =========
+.. code-block:: text
+
+   S15 whewellite_rtc_eco4       fail nets_rerouted: 35 (at most 33)
+   S15 whewellite_rtc_1050_eco4  fail nets_rerouted: 36 (at most 35)
+
+Holding every standing wire fixed (run E10) left four M2 violations after
+22 rounds (two end-of-line keep-outs, one end-of-line spacing, one short),
+so the cells had to move, not the wires. The stage now puts the new cells
+in the nearest stack of four rows that holds no standing cell and no wire
+or via on M1 or M2, two sites apart: 11.6 um from the enable registers on
+the 1.0 GHz layout and 6.6 um on the grade's. The router's first pass then
+has no violation and no standing wire moves (runs E11 and G7).
+
+.. table:: ECO stage changes, by sign-off's frozen check
+
+   ===============  =====  =====  =======  =====  ===========  ===
+   Layout           Run    Added  Removed  Moved  Nets (goal)  DRC
+   ===============  =====  =====  =======  =====  ===========  ===
+   ECO 4 (1.0 GHz)  E9     16     5        0      35 (33)      0
+   ECO 4 (1.0 GHz)  E11    16     5        0      33 (33)      0
+   Grade ECO 4      G6     18     5        0      36 (35)      0
+   Grade ECO 4      G7     18     5        0      35 (35)      0
+   ===============  =====  =====  =======  =====  ===========  ===
+
+6.3 Before and after
+--------------------
+
+The table below sets each ECO 4 against its base, from run S16 (clean
+``make signoff`` with ``--record``). The shortest low phase of the
+case in the synchronizer is the runt where one occurs. The mux phase is
+the shortest over the whole annotated run, and its shortfall against
+1.684 ns is the clock cells' duty-cycle distortion, which ECO 4 does not
+touch.
+
+.. table:: ECO 4 against its base (run S16)
+
+   ======================================  ==============  ==============  ==============  ==============
+   Figure                                  ECO 3           ECO 4           Grade (G3)      Grade ECO 4
+   ======================================  ==============  ==============  ==============  ==============
+   Case in the synchronizer, shortest      0.3250          1.6840          0.3250          1.6840
+   low phase, RTL (ns)
+   Same, annotated SS / FF (ns)            0.3279 /        1.6843 /        0.3296 /        1.6855 /
+                                           0.3268          1.6844          0.3270          1.6840
+   Shortest mux phase, annotated SS / FF   1.6834 /        1.6837 /        1.6823 /        1.6825 /
+   (ns)                                    1.6838          1.6836          1.6839          1.6840
+   Timing-check violations, SS / FF        0 / 8           0 / 0           7 / 0           0 / 0
+   Pixels as the model, SS and FF          5120 of 5120    5120 of 5120    5120 of 5120    5120 of 5120
+   Setup slack, SS (ps)                    +25.9           +26.8           +20.2           +20.3
+   Hold slack, FF (ps)                     +2.4            +2.4            +1.4            +1.4
+   Workload power, TT (mW)                 38.86           38.86           39.15           39.16
+   Busy crossing, least slack, SS (ps)     no busy path    328.2           no busy path    334.1
+   Gate enable hold at FF, 120 / 90 Hz     143.7 / 151.9   140.4 / 152.4   131.7 / 134.2   129.7 / 133.3
+   gate (ps)
+   ======================================  ==============  ==============  ==============  ==============
+
+The violations that remain in the bases are those at the core's copy of
+the pixel set (section 5). ECO 4's layouts have none, and the grade ECO 4's
+SS run had one in run G7, a hold check at ``select_seen1_q``: that
+register samples the select from the core domain and is a first stage of
+its crossing, which the SDF writer had missed, because it named first
+stages by ``_sync`` alone. Its checks are now left out as every first
+stage's are.
+
+6.4 Switch phase
+----------------
+
+With the bench's AXI memory clocked as the interconnect is, G4's driver of
+the 120 Hz gate's enable (NAND2x2 LVT) loses no frame, and its runt is the
+mux's, which ECO 4 removes. Its shortest annotated phase at SS, 1.6833 ns,
+is still 0.1 ps short of release 1.3's 1.6834 ns and short of 1.684 ns.
+Neither cause found here bears on the clock cells' duty-cycle distortion,
+so no fourth attempt at it was made, and the grade keeps its driver. ECO 4
+changed the loads on the enable registers' outputs, which drive the gates,
+and the shortest phase moved with them to 1.6837 ns at SS on the 1.0 GHz
+layout and 1.6825 ns on the grade's (run S16).
 
 7 Not checked
 =============
@@ -343,3 +424,12 @@ locked for the legalization, and only changed nets are routed again.
   annotated switch runs.
 - G4's and G5's layouts were not signed off; only their parasitics were
   extracted.
+- The annotated SS runs of release 1.0 and ECO 1 report 12 setup
+  violations at the ring node's pixel-domain clock gates, at
+  ``u_sampler.rows_ok`` and at ``u_frame.credit_ok``, between 88.2 and
+  90.5 us, in the part of the run that holds the joint reset cases. They
+  were not traced. Neither layout is handed off.
+- The clear area for ECO 4's new cells is searched within 40 um of the
+  enable registers. A layout with no such area would stop the stage, and
+  the search does not weigh the busy crossings' timing, which the
+  hand-over check measures afterwards.
