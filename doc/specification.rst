@@ -722,3 +722,75 @@ most. The first synthesis counts the cells per unit, and BLOCK_PIXELS is then
 set within 8 to 32 to come nearest the planned size. The first placements gave
 37,040 cells at L = 8 (run P1) and 48,455 at L = 16 (run P2), taps aside, so
 BLOCK_PIXELS is 16.
+
+11.6 Spare cells
+----------------
+
+From release 1.6 both layouts hold spare cells, so that a later fix can be
+made in metal and vias alone. They are about 1% of the final cells, 669 of
+51,968 placed cells other than fill and taps. They stand in clusters, each a
+fixed mix of cells in one or more pieces. A piece is one row of cells two
+sites apart, with its own tie cells, in the free span of a row nearest to
+the cluster's anchor. A free span holds no standing cell and no standing
+wire or via on M1 or M2, so no standing wire moves when the spares are
+placed and their ties routed. Every input of a spare is tied low, but for
+the set and reset of the reset flop, which are tied high. Every output is
+open. Each spare is marked dont_touch.
+
+The mixes are given below. The library has no two-input mux cell, so AO22x1
+with a spare inverter serves as one.
+
+.. table:: Spare mixes
+
+   =======  ======  =================================================================
+   Kind     Cells   Masters
+   =======  ======  =================================================================
+   full     17      INVx1, INVx4, BUFx2, BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2,
+                    AOI21x1, OAI21x1, XOR2xp5, AO22x1 (RVT), SDFHx1 and
+                    DFFASRHQNx1 (LVT), TIEHIx1, two TIELOx1, in two pieces
+   channel  23      the cells of a full cluster in eight pieces of one or two cells,
+                    each with a TIELOx1
+   axi      21      a full cluster with two more BUFx4 and two more AND2x2 in SLVT
+   route    4       two BUFx4 and one AND2x2 in SLVT, and a TIELOx1
+   =======  ======  =================================================================
+
+The clusters below are placed. A grid covers the standard-cell area so that
+every register lies within 25 um of a cluster: seven columns in two rows
+across the north band, two points in each 16 um channel of the macro row,
+and three in each of two columns of the centre gap. The channels have only
+short free spans beside the macro pins, so their clusters and one in the
+centre gap come in pieces of one or two cells. Further clusters stand beside
+the AXI handshake pins, the pixel input and output pins, the ring, frame sync
+and reset pins, the pixel clock mux, where ECO 1 and ECO 4 landed, the reset
+synchronizers, where ECO 2 landed, and the FIFO macro clock gates, where
+ECO 3 landed. Route clusters of SLVT buffers stand about 45 um apart on the
+way from the rst_core_n pin north through the centre gap to the AXI VALID
+ports, so that a cut of VALID by the raw reset can be made in metal within
+the 302 ps of the speed grade (section 8.5).
+
+.. table:: Spare clusters
+
+   ===============  ========  ======  ============================================================
+   Clusters         Kind      Count   Anchor
+   ===============  ========  ======  ============================================================
+   grid_01-14       full      14      north band, x from 17.3 to 211.7 um, y 102.0 and 135.5
+   grid_15-20       channel   6       channels at x 26.9, 76.3 and 204.2 um, y 21.0 and 63.0
+   grid_21-26       full      6       centre gap at x 116.5 and 147.3 um, y 15, 43 and 71,
+                                      grid_22 as a channel cluster
+   axi_read         axi       1       AR and R handshake pins
+   axi_write        axi       1       AW, W and B handshake pins
+   pixel_in         full      1       pixin pins
+   pixel_out        full      1       pixout pins
+   ring             full      1       ring, frame sync and reset pins
+   pixel_mux        full      1       glitch-free mux registers
+   reset_sync       full      1       reset synchronizer registers
+   fifo_in          full      1       ingress FIFO macro clock gates
+   fifo_out         full      1       egress FIFO macro clock gates
+   route_01-06      route     6       x 141 um at y 6, 48, 92 and 134, then y 146 at x 100 and 62
+   ===============  ========  ======  ============================================================
+
+On both layouts every register lies within 25 um of a cluster's centroid.
+The farthest is 23.8 um away on the 1.0 GHz layout and 24.1 um on the speed
+grade's (make spare-check). Every cluster's centroid lies within 25 um of its
+anchor. The pin anchors lie on the die edge, beyond the FIFO macros at the
+west and east edges, so those clusters stand up to 22 um inside.
