@@ -25,7 +25,14 @@ export SIM_RUN SIM_TOP SIM_DEFINE SIM_FILELIST SIM_GATES SIM_SDF_COMPLETE SIM_CH
 
 .PHONY: switch-sim reset-sim scan-sim switch-sim-bad reset-sim-bad scan-sim-bad sim-checks sim-checks-sdf \
         switch-sim-sdf switch-sim-sdf-SS switch-sim-sdf-FF switch-sim-sdf-bad switch-trace-SS switch-trace-FF \
-        switch-sim-inject switch-sim-inject-bad
+        switch-sim-inject switch-sim-inject-bad switch-sim-handover-bad
+
+# The mux of these ECOs hands its inputs over, and a joint reset in a switch
+# is judged by item resets_handover in place of resets_direct
+HANDOVER_ECOS := eco4 eco5 eco6
+
+switch-sim switch-sim-sdf-SS switch-sim-sdf-FF switch-sim-inject: \
+    SIM_PERIOD += $(if $(filter $(ECO),$(HANDOVER_ECOS)),+handover_mux)
 
 switch-sim: $(NETLIST)
 	sim/run.sh switch_sim $(SIM_DIR)/switch_$(SIM_LEVEL) $(SIM_DESIGN) $(SIM_PERIOD)
@@ -152,6 +159,20 @@ switch-sim-bad:
 	@cp -r rtl $(SIM_DIR)/switch_bad/src/
 	@patch -s -d $(SIM_DIR)/switch_bad/src -p1 < tests/cases/switch_bad/uncoupled_mux.patch
 	$(call expect_failure,switch_sim,switch_bad,$(SIM_DIR)/switch_bad/src/rtl/files.f)
+
+# The release RTL judged by the hand-over rule. Its mux lets both enables
+# rise in a joint reset while the 90 Hz enable is in its synchronizer, so
+# item resets_handover must fail.
+HANDOVER_BAD_DIR = $(SIM_DIR)/switch_handover_bad
+
+switch-sim-handover-bad:
+	@rm -rf $(HANDOVER_BAD_DIR) && mkdir -p $(HANDOVER_BAD_DIR)
+	@if sim/run.sh switch_sim $(HANDOVER_BAD_DIR) rtl/files.f +handover_mux > $(HANDOVER_BAD_DIR)/items.txt; then \
+	    cat $(HANDOVER_BAD_DIR)/items.txt; echo "FAIL $@: switch_sim passed on the release RTL"; exit 1; fi
+	@grep -q '^FAIL resets_handover:' $(HANDOVER_BAD_DIR)/items.txt || \
+	    { cat $(HANDOVER_BAD_DIR)/items.txt; echo "FAIL $@: resets_handover was not reported"; exit 1; }
+	@grep '^FAIL ' $(HANDOVER_BAD_DIR)/items.txt | sed 's/^FAIL /  rejected: /'
+	@echo "PASS $@: switch_sim rejected the release RTL with +handover_mux"
 
 reset-sim-bad:
 	@rm -rf $(SIM_DIR)/reset_bad && mkdir -p $(SIM_DIR)/reset_bad/src

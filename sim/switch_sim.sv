@@ -149,11 +149,17 @@ module switch_sim;
   int   switch_periods = 0;
 
   // Figures of one reset case, cleared as its COMMIT is written
-  real  window_high    = 1.0e9;
-  real  window_low     = 1.0e9;
-  int   window_short   = 0;
-  int   window_unknown = 0;
-  real  window_longest = 0.0;
+  real  window_high        = 1.0e9;
+  real  window_low         = 1.0e9;
+  int   window_short       = 0;
+  int   window_unknown     = 0;
+  real  window_longest     = 0.0;
+  int   window_pix90_highs = 0;
+  real  window_return_ns   = -1.0;
+
+  // A high phase longer than midway between the two clocks' high phases
+  // is one of pix_90
+  localparam real PIX90_HIGH_MIN_NS = (PIX120_PS + PIX90_PS) / 4000.0;
 
   function automatic int rate_of(real period_ns);
     if (period_ns > PIX120_PS / 1000.0 - 0.002 && period_ns < PIX120_PS / 1000.0 + 0.002) return 120;
@@ -188,6 +194,7 @@ module switch_sim;
           if (last_level === 1'b0 && phase < window_low) window_low = phase;
           if (last_level === 1'b1) period_high = phase;
           else period_low = phase;
+          if (last_level === 1'b1 && phase > PIX90_HIGH_MIN_NS) window_pix90_highs++;
           if (phase < PHASE_LIMIT_NS - 0.0001) begin
             short_phases++;
             window_short++;
@@ -202,6 +209,7 @@ module switch_sim;
         end
         if (mux_clock === 1'b1 && last_rise_ns >= 0.0) begin
           seen = rate_of(now - last_rise_ns);
+          if (seen != 120) window_return_ns = now;
           if (period_high > 0.0 && period_low > 0.0) begin
             if (seen != 0) begin
               if (!steady_periods.exists(seen)) begin
@@ -443,6 +451,7 @@ module switch_sim;
   localparam real POLL_NS            = 0.25;
   localparam real CHANGEOVER_WAIT_NS = 5000.0;
   localparam int  SETTLE_PERIODS     = 24;
+  localparam int  HANDOVER_PERIODS   = 2;
 
   // The third case asserts the resets once pix_90's first falling edge after
   // the stop has set the 90 Hz enable's first synchronizer stage, ahead of
@@ -457,6 +466,9 @@ module switch_sim;
     int     ended;
     int     commits;
     int     direct;
+    int     handed_over;
+    real    earliest_return;
+    real    latest_return;
     real    high;
     real    low;
     int     short_phases;
@@ -468,6 +480,7 @@ module switch_sim;
     string  phases;
     string  rates;
     string  other_periods;
+    string  pix90_highs;
     int     frames;
     longint pairs;
     longint pixels;
@@ -483,17 +496,20 @@ module switch_sim;
   always @(negedge pix_90) pix90_fall_ns = $realtime;
 
   function automatic void clear_case(inout reset_case_t record);
-    record = '{placed: 0, ended: 0, commits: 0, direct: 0, high: 1.0e9, low: 1.0e9, short_phases: 0, unknown: 0, longest: 0.0,
+    record = '{placed: 0, ended: 0, commits: 0, direct: 0, handed_over: 0, earliest_return: 1.0e9, latest_return: 0.0,
+               high: 1.0e9, low: 1.0e9, short_phases: 0, unknown: 0, longest: 0.0,
                shortest_pulse: 1.0e9, longest_pulse: 0.0, offsets: "", phases: "", rates: "", other_periods: "",
-               frames: 0, pairs: 0, pixels: 0, video_errors: 0, beats: 0, other_errors: 0};
+               pix90_highs: "", frames: 0, pairs: 0, pixels: 0, video_errors: 0, beats: 0, other_errors: 0};
   endfunction
 
   function automatic void clear_window();
-    window_high    = 1.0e9;
-    window_low     = 1.0e9;
-    window_short   = 0;
-    window_unknown = 0;
-    window_longest = 0.0;
+    window_high        = 1.0e9;
+    window_low         = 1.0e9;
+    window_short       = 0;
+    window_unknown     = 0;
+    window_longest     = 0.0;
+    window_pix90_highs = 0;
+    window_return_ns   = -1.0;
   endfunction
 
   // Resets change only away from the clock edges, so that every domain sees
@@ -622,6 +638,19 @@ module switch_sim;
     if (other_periods == 0 && switch_rates.size() == first_change + (with_ring ? 0 : 1)) record.direct++;
     record.other_periods = {record.other_periods, (record.other_periods == "") ? "" : ", ",
                             $sformatf("%0d", other_periods)};
+
+    // Handed over: a joint reset lets pix_90 pass at most HANDOVER_PERIODS
+    // periods before 120 Hz is back. Each pix_90 high phase at the output
+    // counts as one period, because its gate closes only in the low phase.
+    if (with_ring) begin
+      if (good && window_pix90_highs <= HANDOVER_PERIODS) record.handed_over++;
+      record.pix90_highs = {record.pix90_highs, (record.pix90_highs == "") ? "" : ", ",
+                            $sformatf("%0d", window_pix90_highs)};
+      if (found && window_return_ns > stop_ns) begin
+        if (window_return_ns - stop_ns < record.earliest_return) record.earliest_return = window_return_ns - stop_ns;
+        if (window_return_ns - stop_ns > record.latest_return) record.latest_return = window_return_ns - stop_ns;
+      end
+    end
     for (int index = first_change; index < switch_rates.size(); index++) begin
       rates = {rates, $sformatf(" to %0d", switch_rates[index])};
     end
@@ -740,6 +769,37 @@ module switch_sim;
     end
   end
 
+  // ==========================================================================
+  // Pixel mux enables
+  // ==========================================================================
+
+  // A netlist keeps the enable registers' names, with inverted outputs
+`ifdef GATE_LEVEL
+  wire mux_enable0 = ~dut.\u_clocks.u_pix_gfmux.enable0_q$_DFF_N_ .QN;
+  wire mux_enable1 = ~dut.\u_clocks.u_pix_gfmux.enable1_q$_DFF_N_ .QN;
+`else
+  wire mux_enable0 = dut.u_clocks.u_pix_gfmux.enable0_q;
+  wire mux_enable1 = dut.u_clocks.u_pix_gfmux.enable1_q;
+`endif
+
+  int  enables_together    = 0;
+  real enables_together_ns = -1.0;
+  real enables_since_ns    = -1.0;
+  real enables_longest_ns  = 0.0;
+
+  always @(mux_enable0 or mux_enable1) begin
+    if (guard_on && mux_enable0 === 1'b1 && mux_enable1 === 1'b1) begin
+      if (enables_since_ns < 0.0) begin
+        if (enables_together == 0) enables_together_ns = $realtime;
+        enables_together++;
+        enables_since_ns = $realtime;
+      end
+    end else if (enables_since_ns >= 0.0) begin
+      if ($realtime - enables_since_ns > enables_longest_ns) enables_longest_ns = $realtime - enables_since_ns;
+      enables_since_ns = -1.0;
+    end
+  end
+
 `ifndef GATE_LEVEL
   // ==========================================================================
   // Core copy of the pixel set
@@ -843,6 +903,18 @@ module switch_sim;
     $display("%s %s: %s", good ? "PASS" : "FAIL", name, text);
   endtask
 
+  // With +handover_mux (ECO 4 and later) resets_handover decides and
+  // resets_direct is information, otherwise the other way round. A line of
+  // information starts with INFO, so that sim/run.sh does not count it.
+  bit handover_mux;
+
+  initial handover_mux = $test$plusargs("handover_mux");
+
+  task automatic rule_item(input bit decides, input bit good, input string name, input string text);
+    if (decides) item(good, name, text);
+    else $display("INFO %s: %s, %s", name, good ? "met" : "not met", text);
+  endtask
+
   function automatic bit reset_phases_good(reset_case_t record, int rounds = RESET_ROUNDS);
     return record.placed == rounds && record.short_phases == 0 && record.unknown == 0
            && record.high >= PHASE_LIMIT_NS - 0.0001 && record.low >= PHASE_LIMIT_NS - 0.0001
@@ -868,6 +940,11 @@ module switch_sim;
     bit    switch_good;
     real   steady_min_high;
     real   steady_min_low;
+    real   joint_high;
+    real   joint_low;
+    real   joint_longest;
+    real   joint_earliest;
+    real   joint_latest;
     string text;
 
     if (!scenario_done) end_scenario();
@@ -993,9 +1070,44 @@ module switch_sim;
     // that it leaves or turns back from
     good = reset_cases[0].direct == RESET_ROUNDS && reset_cases[1].direct == RESET_ROUNDS
            && reset_cases[2].direct == IN_SYNC_ROUNDS;
-    item(good, "resets_direct", $sformatf("rst_pix_n reached 90 Hz directly in %0d of %0d, rst_ring_n with rst_pix_n kept 120 Hz in %0d of %0d and, in the synchronizer, in %0d of %0d",
-                                          reset_cases[0].direct, RESET_ROUNDS, reset_cases[1].direct, RESET_ROUNDS,
-                                          reset_cases[2].direct, IN_SYNC_ROUNDS));
+    rule_item(!handover_mux, good, "resets_direct", $sformatf("rst_pix_n reached 90 Hz directly in %0d of %0d, rst_ring_n with rst_pix_n kept 120 Hz in %0d of %0d and, in the synchronizer, in %0d of %0d",
+                                                              reset_cases[0].direct, RESET_ROUNDS, reset_cases[1].direct,
+                                                              RESET_ROUNDS, reset_cases[2].direct, IN_SYNC_ROUNDS));
+
+    // The same cases under the hand-over rule: the pixel reset alone as
+    // above, a joint reset back at 120 Hz after pix_90 has passed at most
+    // HANDOVER_PERIODS periods, every phase whole, and the two enables never
+    // high together
+    good = reset_cases[0].direct == RESET_ROUNDS
+           && reset_phases_good(reset_cases[1]) && reset_cases[1].handed_over == RESET_ROUNDS
+           && reset_phases_good(reset_cases[2], IN_SYNC_ROUNDS) && reset_cases[2].handed_over == IN_SYNC_ROUNDS
+           && enables_together == 0;
+    joint_high     = (reset_cases[1].high < reset_cases[2].high) ? reset_cases[1].high : reset_cases[2].high;
+    joint_low      = (reset_cases[1].low < reset_cases[2].low) ? reset_cases[1].low : reset_cases[2].low;
+    joint_longest  = (reset_cases[1].longest > reset_cases[2].longest) ? reset_cases[1].longest : reset_cases[2].longest;
+    joint_earliest = (reset_cases[1].earliest_return < reset_cases[2].earliest_return) ? reset_cases[1].earliest_return
+                                                                                       : reset_cases[2].earliest_return;
+    joint_latest   = (reset_cases[1].latest_return > reset_cases[2].latest_return) ? reset_cases[1].latest_return
+                                                                                   : reset_cases[2].latest_return;
+    text = $sformatf("rst_pix_n reached 90 Hz directly in %0d of %0d", reset_cases[0].direct, RESET_ROUNDS);
+    text = {text, $sformatf(", rst_ring_n with rst_pix_n back at 120 Hz after %s pix_90 periods in %0d of %0d",
+                            reset_cases[1].pix90_highs, reset_cases[1].handed_over, RESET_ROUNDS)};
+    text = {text, $sformatf(" and, in the synchronizer, after %s in %0d of %0d (at most %0d)", reset_cases[2].pix90_highs,
+                            reset_cases[2].handed_over, IN_SYNC_ROUNDS, HANDOVER_PERIODS)};
+    text = {text, $sformatf(", shortest high %0.4f ns, low %0.4f ns (limit %0.3f), longest switch period %0.3f ns (limit %0.3f)",
+                            joint_high, joint_low, PHASE_LIMIT_NS, joint_longest, SWITCH_LIMIT_NS)};
+    if (reset_cases[1].short_phases + reset_cases[2].short_phases > 0) begin
+      text = {text, $sformatf(", %0d short phases", reset_cases[1].short_phases + reset_cases[2].short_phases)};
+    end
+    if (reset_cases[1].unknown + reset_cases[2].unknown > 0) begin
+      text = {text, $sformatf(", %0d changes to X", reset_cases[1].unknown + reset_cases[2].unknown)};
+    end
+    if (joint_latest > 0.0) text = {text, $sformatf(", 120 Hz back %0.3f to %0.3f ns after it stopped", joint_earliest,
+                                                    joint_latest)};
+    text = {text, $sformatf(", mux enables high together %0d times", enables_together)};
+    if (enables_together > 0) text = {text, $sformatf(", the first at %0.3f ns, the longest for %0.3f ns",
+                                                      enables_together_ns, enables_longest_ns)};
+    rule_item(handover_mux, good, "resets_handover", text);
 
     // Ports after the first reset, and STATUS after the reset cases
     good = guard_faults == 0 && status_after_resets == 0;
