@@ -289,3 +289,61 @@ state, the enables' timing to the gates, which the change leaves as it was,
 and scan_mode by reading only. Not checked by the review: synthesis,
 gate-level or delayed runs of the change, which the project's own runs
 then covered, and a failure rate of the new crossings.
+
+9 Review of the AXI VALID cut
+=============================
+
+The change of release 1.6 that cuts ARVALID, AWVALID and WVALID with the raw
+core reset (ECO 6) was reviewed once before its patch, from the
+specification, the interface specification, the integration notes, the
+constraints and the RTL of ECO 4. The review worked the fall of the reset at
+every phase of the core cycle, the release, the AXI rules, the scan modes,
+the sign-off checks and the route length of the floorplan. Its route figures
+rest on placement estimates, not extraction. Its findings are listed below.
+
+.. table:: Review of the AXI VALID cut
+
+   =====  =================================================  ========  ====================================================  =========================================
+   Id     Failing case                                       Severity  Fix                                                   Covered by
+   =====  =================================================  ========  ====================================================  =========================================
+   VC-1   From the rst_core_n pin on the south edge to the   high      The spare plan puts six SLVT route clusters about 45  sign-off slack of the path delay group at
+          ARVALID pin at the north-west is about 254 um;               um apart from the pin north through the centre gap    SS in both refresh modes, both grades;
+          tapped from the existing reset buffers, or                   and then west, and the cut is taken from the          make axi-reset-sim item bound
+          through RVT buffers at the first spare plan's                rst_core_n port net itself, not from the reset tree
+          route points, the path took an estimated 405 to
+          545 ps at SS against 350 ps (302 ps in the grade)
+   VC-2   Each VALID register's net also feeds internal      medium    The gate stands between the port's output buffer and  sign-off equiv and frozen
+          logic, so a gate on that net would gate ar_load              the pin, so only the buffer's output net and the
+          and write_issue too and break equivalence                    port net change
+   VC-3   The bench's AXI memory treats reset from its       medium    An annotated run of the project's own checks every    make axi-reset-sim (fails on the layout
+          first rising edge after the fall, so it never                pin against the bound at every sample and every       before the change, make
+          checks the cut, and it can report a VALID taken              pulse; the locked bench is kept as it is and passes   axi-reset-sim-bad); sign-off bench
+          low before that edge as withdrawn                            on the patched RTL
+   VC-4   The timing views and the view check might not      medium    The views carry a combinational arc from rst_core_n   hand-off Liberty of ECO 6; integration
+          carry the new arc from rst_core_n to the VALID               to each VALID pin; the integration notes give its     notes, Resets
+          pins, and the guarantee is relative to the fall              delay and ask the top to keep the skew from the
+          at this block's pin                                          block's pin to the interconnect's ARESETn within the
+                                                                       bound's margin
+   VC-5   The pin now falls at any phase, so an              low       None in the block; the integration notes ask the      integration notes, Resets
+          interconnect that takes ARESETn through its own              interconnect to ignore the port from the fall, or to
+          synchronizer can sample VALID as it changes at               clear its capture asynchronously, and list the case
+          its first edge, and AW can be taken without W
+   VC-6   The interface specification (request channels),    low       Restated with the cut and its bound; the comment of   reading
+          the specification (Resets) and the integration               the shared reset constraints is kept, because the
+          notes say VALID is low only from the second edge             released layouts rebuild from that file byte for
+                                                                       byte
+   VC-7   A reset pulse shorter than two core cycles,        low       None; the minimum reset length excludes it, and the   not covered by a run
+          outside the 60 ns minimum, drops a waiting VALID,            integration notes say so
+          lets it rise between edges and fall at the second
+          edge without a handshake
+   =====  =================================================  ========  ====================================================  =========================================
+
+Cases worked through without a fault: the release after at least 60 ns,
+when every VALID register is low and a pin rises only with its register;
+READY high at the first edge with the pin already low, after which the reset
+clears the whole master; the payload, whose registers are unchanged; shift
+mode, where the resets are held high, and capture with rst_core_n low, where
+the bypass resets the master; the chains, which take each VALID register's
+QN ahead of the gate; the output budget, which loses about 31 ps by the
+estimate; and hold, which the gate can only lengthen. Not checked by the
+review: extraction of the route, and simulation of VC-5 and VC-7.
