@@ -240,3 +240,8 @@ sim-checks-sdf: $(SDF_NETLIST)
 	for target in "switch-sim-sdf" "switch-sim-sdf-bad"; do \
 	    $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); done; \
 	[ $$failed -eq 0 ] || { echo "sim-checks-sdf: $$failed targets failed"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# AXI VALIDs at core resets
+# ------------------------------------------------------------------------------
+include sim/axi_reset.mk
