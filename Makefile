@@ -23,7 +23,7 @@ MODES        := func120 func90 shift
 # patches applied in order. ECO=name selects one; the builds before it stay
 # as they are. No ECO adds a scan register, so each keeps the release's
 # chains.
-ECOS               := eco1 eco2 eco3 eco4
+ECOS               := eco1 eco2 eco3 eco4 eco5 eco6
 ECO_PATCHES_eco1   := eco/pixel_clock_mux.patch
 ECO_SCRIPT_eco1    := eco_pixel_clock
 ECO_BASE_eco1      :=
@@ -39,6 +39,16 @@ ECO_PATCHES_eco4   := $(ECO_PATCHES_eco3) eco/mux_handover.patch
 ECO_SCRIPT_eco4    := eco_mux_handover
 ECO_BASE_eco4      := eco3
 ECO_SCRIPTS_eco4   := $(ECO_SCRIPTS_eco3) mux-handover-timing mux-handover-timing-bad
+ECO_PATCHES_eco5   := $(ECO_PATCHES_eco4)
+ECO_SCRIPT_eco5    := eco_spares
+ECO_BASE_eco5      := eco4
+ECO_INPUTS_eco5    := flow/spare_plan.txt
+ECO_SCRIPTS_eco5   := $(ECO_SCRIPTS_eco4) spare-check spare-check-bad mux-slew-table mux-slew-table-bad
+ECO_PATCHES_eco6   := $(ECO_PATCHES_eco5) eco/axi_valid_reset.patch
+ECO_SCRIPT_eco6    := eco_axi_valid
+ECO_BASE_eco6      := eco5
+ECO_INPUTS_eco6    := flow/spare_plan.txt
+ECO_SCRIPTS_eco6   := $(ECO_SCRIPTS_eco5) axi-reset-sim axi-reset-sim-bad
 ECO                ?=
 ECO_SCRIPT          = $(ECO_SCRIPT_$(ECO))
 RELEASE_RUN        := $(RUN)
@@ -65,7 +75,7 @@ endif
 GRADES             := 1050
 GRADE_PATCHES_1050 := $(ECO_PATCHES_eco3)
 GRADE_SCRIPTS      := clock-duty-bad $(ECO_SCRIPTS_eco3)
-GRADE_ECOS         := eco4
+GRADE_ECOS         := eco4 eco5 eco6
 GRADE              ?=
 GRADE_SETTINGS     :=
 
@@ -79,7 +89,7 @@ ifneq ($(GRADE),)
 GRADE_RUN          := $(BUILD)/$(DESIGN)_$(GRADE)
 RUN                := $(GRADE_RUN)$(GRADE_VARIANT)$(if $(ECO),_$(ECO))
 RELEASE_RUN        := $(GRADE_RUN)$(GRADE_VARIANT)
-BASE_RUN           := $(RELEASE_RUN)
+BASE_RUN           := $(RELEASE_RUN)$(if $(filter $(ECO_BASE_$(ECO)),$(GRADE_ECOS)),_$(ECO_BASE_$(ECO)))
 RTL_LIST           := $(if $(ECO),$(RUN),$(GRADE_RUN))/rtl/files.f
 SCAN_CHAINS        := $(RELEASE_RUN)/scan_chains.txt
 SDC_DIR            := constraints/grade$(GRADE)
@@ -235,7 +245,7 @@ $(RUN)/10_eco.odb: $(RUN)/eco.stamp
 else
 export ECO_BASE_DIR = $(BASE_RUN)
 export ECO_NETLIST  = $(RUN)/synth.v
-$(RUN)/eco.stamp: $(BASE_RUN)/final.odb $(RUN)/synth.v flow/$(ECO_SCRIPT).tcl $(ROUTE_COMMON) $(SDC_FILES) FORCE
+$(RUN)/eco.stamp: $(BASE_RUN)/final.odb $(RUN)/synth.v flow/$(ECO_SCRIPT).tcl $(ECO_INPUTS_$(ECO)) $(ROUTE_COMMON) $(SDC_FILES) FORCE
 	$(call stamp,ECO=$(ECO))
 $(RUN)/10_eco.odb: $(RUN)/eco.stamp
 	$(call route_stage,$(ECO_SCRIPT))
@@ -502,9 +512,10 @@ reset-reach-bad: $(RUN)/final.v scripts/reset_reach.tcl $(REACH_CLASSES)
 	@echo "reset_reach rejected the netlist without held registers as expected"
 
 # The busy crossings of the fourth ECO's mux hand-over against their bound,
-# in each refresh mode at SS and FF. The base layout, whose mux has no
-# hand-over, must fail.
+# in each refresh mode at SS and FF. The layout before the fourth ECO,
+# whose mux has no hand-over, must fail.
 .PHONY: mux-handover-timing mux-handover-timing-bad
+HANDOVER_BAD_RUN = $(if $(GRADE),$(RELEASE_RUN),$(BUILD)/$(DESIGN)_eco3)
 HANDOVER_RUNS = $(foreach mode,func120 func90,$(foreach corner,slow fast,$(mode)_$(corner)))
 
 define mux_handover_timing
@@ -521,16 +532,46 @@ endef
 mux-handover-timing: $(RUN)/final.v $(RUN)/final.spef scripts/mux_handover_timing.tcl
 	$(call mux_handover_timing,$(RUN),)
 
-mux-handover-timing-bad: $(BASE_RUN)/final.v $(BASE_RUN)/final.spef scripts/mux_handover_timing.tcl
+mux-handover-timing-bad: $(HANDOVER_BAD_RUN)/final.v $(HANDOVER_BAD_RUN)/final.spef scripts/mux_handover_timing.tcl
 	@if $(MAKE) --no-print-directory mux-handover-timing-base > $(RUN)/logs/mux_handover_bad.log 2>&1; then \
-	    cat $(RUN)/logs/mux_handover_bad.log; echo "mux_handover_timing passed $(BASE_RUN)/final.v"; exit 1; fi
+	    cat $(RUN)/logs/mux_handover_bad.log; echo "mux_handover_timing passed $(HANDOVER_BAD_RUN)/final.v"; exit 1; fi
 	@grep -E '^FAIL handover' $(RUN)/logs/mux_handover_bad.log
 	@grep -Eq '^FAIL handover [a-z0-9]+ [a-z]+: 0 busy registers' $(RUN)/logs/mux_handover_bad.log || \
-	    { echo "mux_handover_timing failed for another reason on $(BASE_RUN)/final.v"; exit 1; }
+	    { echo "mux_handover_timing failed for another reason on $(HANDOVER_BAD_RUN)/final.v"; exit 1; }
 	@echo "mux_handover_timing rejected the base layout's mux as expected"
 
 mux-handover-timing-base:
-	$(call mux_handover_timing,$(BASE_RUN),base_)
+	$(call mux_handover_timing,$(HANDOVER_BAD_RUN),base_)
+
+# Spare cells of the layout against the spare plan: every planned cluster
+# with its mix, each near its anchor, every register within reach of one,
+# spare inputs on their tie nets and outputs open. The fourth ECO's layout
+# has no spares and must fail.
+.PHONY: spare-check spare-check-bad
+SPARE_PLAN := flow/spare_plan.txt
+SPARE_BAD  := tests/cases/spare_check_bad
+SPARE_BAD_RUN = $(if $(GRADE),$(RELEASE_RUN)_eco4,$(BUILD)/$(DESIGN)_eco4)
+
+spare-check: $(RUN)/final.def scripts/spare_check.py $(SPARE_PLAN)
+	@mkdir -p $(RUN)/reports $(RUN)/logs
+	@python3 scripts/spare_check.py --plan $(SPARE_PLAN) --def $(RUN)/final.def \
+	    --report $(RUN)/reports/spare_check.txt > $(RUN)/logs/spare_check.log 2>&1; status=$$?; \
+	    grep -E '^(spares|largest|PASS|FAIL)' $(RUN)/logs/spare_check.log || tail -5 $(RUN)/logs/spare_check.log; \
+	    exit $$status
+
+spare-check-bad: $(SPARE_BAD_RUN)/final.def scripts/spare_check.py $(SPARE_PLAN) $(SPARE_BAD)/expected_failures.txt
+	@mkdir -p $(RUN)/logs
+	@if python3 scripts/spare_check.py --plan $(SPARE_PLAN) --def $(SPARE_BAD_RUN)/final.def \
+	    --report $(RUN)/logs/spare_check_bad.txt > $(RUN)/logs/spare_check_bad.log 2>&1; then \
+	    echo "spare_check passed a layout without spares"; exit 1; fi
+	@grep -E '^FAIL' $(RUN)/logs/spare_check_bad.log
+	@for item in $$(grep -v '^#' $(SPARE_BAD)/expected_failures.txt); do \
+	    grep -q "^FAIL $$item:" $(RUN)/logs/spare_check_bad.log || \
+	    { echo "expected failure $$item not reported"; exit 1; }; done
+	@sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(RUN)/logs/spare_check_bad.log | \
+	    grep -vxF "$$(grep -v '^#' $(SPARE_BAD)/expected_failures.txt)" && \
+	    { echo "spare_check failed for another reason"; exit 1; } || true
+	@echo "spare_check rejected the layout without spares as expected"
 
 # One broken netlist (case $(1)) must fail, and every failure must match $(2)
 define mux_enable_bad
@@ -807,7 +848,7 @@ $(BUILD)/$(DESIGN)_$(1)_$(2)/rtl/files.f: $(RTL_LIST) $(RTL_FILES) $(ECO_PATCHES
 	rm -rf $$(@D) && mkdir -p $$(dir $$(@D)) && cp -r rtl $$(@D)
 	for patch in $(ECO_PATCHES_$(2)); do patch -s -p1 -d $$(dir $$(@D)) < $$$$patch || exit 1; done
 
-grade$(1)_$(2): grade$(1) $(BUILD)/$(DESIGN)_$(1)_$(2)/rtl/files.f
+grade$(1)_$(2): grade$(1) $(if $(filter $(ECO_BASE_$(2)),$(GRADE_ECOS)),grade$(1)_$(ECO_BASE_$(2))) $(BUILD)/$(DESIGN)_$(1)_$(2)/rtl/files.f
 	$$(MAKE) --no-print-directory GRADE=$(1) ECO=$(2) synth final handoff
 endef
 
@@ -980,3 +1021,44 @@ test: ci
 ci:
 	scripts/ci.sh
 include sim/sim.mk
+
+# ------------------------------------------------------------------------------
+# Pixel mux slews in the annotated runs
+# ------------------------------------------------------------------------------
+# Clock arcs of both mux branches as the annotated runs' SDF gives them,
+# beside the same arcs with the mode's enables held by case analysis, and the
+# input that sets each output slew. Each phase summed from the SDF must equal
+# the switch run's steady phase, so the runs come first. The layout tool
+# writes the SDF, so it times the table too. The simulator rounds each delay
+# to 1 fs and then to the annotated runs' 100 fs.
+.PHONY: mux-slew-table mux-slew-table-bad
+SLEW_TIMER ?= $(LAYOUT_RUN)
+SLEW_STEPS ?= 0.001 0.1
+SLEW_MODES := func120 func90
+
+mux-slew-table: $(SDF_DIR)/SS.sdf $(SDF_DIR)/FF.sdf scripts/mux_slew_table.tcl
+	@mkdir -p $(RUN)/reports $(RUN)/logs
+	@failed=0; for run in SS:slow:$(SDF_SPEF_SS) FF:fast:$(SDF_SPEF_FF); do \
+	    corner=$${run%%:*}; rest=$${run#*:}; lib=$${rest%%:*}; spef=$${rest#*:}; \
+	    for mode in $(SLEW_MODES); do \
+	        name=mux_slew_$${corner}_$$mode; \
+	        env SLEW_CORNER=$$lib SLEW_MODE=$$mode SLEW_NETLIST=$(SDF_NETLIST) SLEW_SPEF=$$spef \
+	            SLEW_SDF=$(SDF_DIR)/$$corner.sdf SLEW_SIM_LOG=$(SIM_DIR)/switch_sdf_$$corner/switch_sim.log \
+	            SLEW_SIM_STEPS="$(SLEW_STEPS)" SLEW_REPORT=$(RUN)/reports/$$name.txt \
+	            $(SLEW_TIMER) scripts/mux_slew_table.tcl > $(RUN)/logs/$$name.log 2>&1 || failed=1; \
+	        grep -E '^(distortion|PASS|FAIL) ' $(RUN)/logs/$$name.log || \
+	            { echo "FAIL mux_slew_table $$corner $$mode: no result, see $(RUN)/logs/$$name.log"; failed=1; }; \
+	    done; done; exit $$failed
+
+# The table must fail on a netlist without the mux's combine cell
+mux-slew-table-bad: $(SDF_DIR)/SS.sdf scripts/mux_slew_table.tcl
+	@mkdir -p $(RUN)/logs
+	sed -e 's/u_pix_gfmux\.u_combine /u_pix_gfmux.u_missing /' $(SDF_NETLIST) > $(RUN)/mux_slew_bad.v
+	@if env SLEW_CORNER=slow SLEW_MODE=func120 SLEW_NETLIST=$(RUN)/mux_slew_bad.v SLEW_SPEF=$(SDF_SPEF_SS) \
+	    SLEW_SDF=$(SDF_DIR)/SS.sdf SLEW_REPORT=$(RUN)/logs/mux_slew_bad.txt $(SLEW_TIMER) scripts/mux_slew_table.tcl \
+	    > $(RUN)/logs/mux_slew_bad.log 2>&1; then \
+	    echo "mux_slew_table passed a netlist without the combine cell"; exit 1; fi
+	@grep -E '^FAIL' $(RUN)/logs/mux_slew_bad.log
+	@grep -q '^FAIL func120/slow/max: no cell u_clocks.u_pix_gfmux.u_combine ' $(RUN)/logs/mux_slew_bad.log || \
+	    { echo "mux_slew_table failed for another reason"; exit 1; }
+	@echo "mux_slew_table rejected the netlist without the combine cell as expected"
