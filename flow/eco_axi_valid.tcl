@@ -116,29 +116,33 @@ set east [new_net eco6_reset_east]
 # ------------------------------------------------------------------------------
 # Gates
 # ------------------------------------------------------------------------------
-# Each VALID port net is split at its output buffer: the buffer drives the
-# gate's A, and the gate drives the port.
+# Each gate stands ahead of its port's output buffer, so that the port keeps
+# a buffer between it and the logic: the gate takes the buffer's input net,
+# which the VALID register also drives into the master's own logic, and
+# drives the buffer's input.
 set gates {}
 foreach {port cluster reset} [list axi_arvalid axi_read $west axi_awvalid axi_write $east axi_wvalid axi_write $east] {
     set port_net [[$block findBTerm $port] getNet]
-    set driver ""
+    set buffer ""
     foreach iterm [$port_net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver $iterm
+            set buffer [$iterm getInst]
         }
     }
-    if {$driver eq ""} {
-        error "eco: port $port has no driver"
+    if {$buffer eq "" || ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+        error "eco: port $port is not driven by a buffer"
     }
+    set buffer_input [$buffer findITerm A]
+    set valid [$buffer_input getNet]
     set gate [take_spare $cluster AND2x2_ASAP7_75t_SL]
-    set valid [new_net eco6_${port}_q]
-    $driver disconnect
-    $driver connect $valid
+    set gated [new_net eco6_${port}_gated]
+    $buffer_input disconnect
     [$gate findITerm A] connect $valid
     [$gate findITerm B] connect $reset
-    [$gate findITerm Y] connect $port_net
+    [$gate findITerm Y] connect $gated
+    $buffer_input connect $gated
     lappend gates $port [$gate getName]
-    puts "eco: $port gated by [$gate getName] after [[$driver getInst] getName]"
+    puts "eco: $port gated by [$gate getName] ahead of [$buffer getName]"
 }
 
 # ------------------------------------------------------------------------------

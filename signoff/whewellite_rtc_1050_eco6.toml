@@ -27,17 +27,19 @@ gds   = "$run/final.gds"
 start  = "build/whewellite_rtc_1050_eco5/final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-reason = "the speed grade's fifth ECO's final layout; this ECO cuts the three AXI request VALID outputs with the raw rst_core_n through spare gates and buffers that the fifth ECO placed, by new wires on M1 (vias to the spare pins) to M7 only; no cell is added, moved, removed or resized"
+reason = "the speed grade's fifth ECO's final layout; this ECO cuts the three AXI request VALID outputs with the raw rst_core_n through spare gates and buffers that the fifth ECO placed, a gate ahead of each port's output buffer, by new wires on M1 (vias to the spare pins) to M7 only; no cell is added, moved, removed or resized"
 
 # ------------------------------------------------------------------------------
 # ECO plan
 # ------------------------------------------------------------------------------
 # Ten spares are joined: six SLVT buffers of the route clusters and one of
 # the write cluster carry rst_core_n from its port net to three SLVT AND2
-# gates, one between each VALID port and its output buffer. 22 nets are
-# routed: seven new reset nets, the three nets from the output buffers to
-# the gates, the three port nets, the rst_core_n port net and the eight tie
-# nets that the used spares leave. The workload power stays within the goal.
+# gates, one ahead of each VALID port's output buffer, so that each port
+# keeps its buffer. 22 nets are routed: seven new reset nets, the three new
+# nets from the gates to the buffers, the three VALID register nets that
+# now feed the gates in place of the buffers, the rst_core_n port net and
+# the eight tie nets that the used spares leave. The workload power stays
+# within the goal.
 [[goal]]
 figure = "power_mw"
 max    = 41.9
