@@ -33,10 +33,8 @@ def register(prefix):
     return found[0]
 
 
-# Each first stage loads the AND of its select and the other side's inverted
-# enable (QN). That input is tied to 1, so both sides may be on at once.
-edits = []
-for stage, other in (('enable0_sync_q', 'enable1_q'), ('enable1_sync_q', 'enable0_q')):
+# Older mux: the AND input of the other side's enable
+def coupled_pins(stage, other):
     gate = drivers.get(instances[register(stage)][1]['D'])
     while gate is not None and re.match(r'(BUF|HB)', instances[gate][0]):
         gate = drivers.get(instances[gate][1]['A'])
@@ -47,13 +45,92 @@ for stage, other in (('enable0_sync_q', 'enable1_q'), ('enable1_sync_q', 'enable
     coupled = [pin for pin, net in pins.items() if net == other_net]
     if len(coupled) != 1 or not (cell.startswith('AND') or (cell.startswith('OA') and coupled[0].startswith('B'))):
         sys.exit(f'uncouple_mux: {gate} ({cell}) does not AND {other} into {stage}')
-    edits.append((gate, coupled[0]))
     print(f'{stage}: {gate} ({cell}) pin {coupled[0]} tied to 1 in place of {other}')
+    return [(gate, coupled[0], '1')]
+
+
+# Nets that carry busy's QN, with their idle values
+def never_busy(busy):
+    values = {instances[register(busy)][1]['QN']: 1}
+    pending = list(values)
+    while pending:
+        net = pending.pop()
+        for cell, pins, *_ in instances.values():
+            if pins.get('A') != net or 'Y' not in pins or len(pins) != 2:
+                continue
+            if re.match(r'(BUF|HB)', cell):
+                values[pins['Y']] = values[net]
+            elif cell.startswith('INV'):
+                values[pins['Y']] = 1 - values[net]
+            else:
+                continue
+            pending.append(pins['Y'])
+    return values
+
+
+# Gates from the mux's registers or leaves to D
+def next_state_cone(name, leaves):
+    gates = []
+    pending = [instances[name][1]['D']]
+    while pending:
+        net = pending.pop()
+        if net in leaves or re.fullmatch(r"1'b[01]", net):
+            continue
+        gate = drivers.get(net)
+        if gate is None:
+            sys.exit(f'uncouple_mux: the next state of {name} reads undriven net {net}')
+        cell, pins = instances[gate][:2]
+        if 'CLK' in pins:
+            if not gate.startswith(mux):
+                sys.exit(f'uncouple_mux: the next state of {name} reads {gate} outside the mux')
+            continue
+        if gate not in gates:
+            gates.append(gate)
+            pending += [net for pin, net in pins.items() if pin != 'Y']
+    return gates
+
+
+# Hand-over mux: inputs that read the other busy
+def handover_pins(side, other):
+    leaves = never_busy(f'busy{other}_q')
+    found = []
+    for stage in (f'enable{side}_sync_q', f'enable{side}_q', f'busy{side}_q'):
+        name = register(stage)
+        reads = [(gate, pin, str(leaves[net])) for gate in next_state_cone(name, leaves)
+                 for pin, net in instances[gate][1].items() if pin != 'Y' and net in leaves]
+        if not reads:
+            sys.exit(f'uncouple_mux: the next state of {stage} does not read busy{other}_q')
+        for gate, pin, value in reads:
+            if (gate, pin, value) not in found:
+                found.append((gate, pin, value))
+                print(f'{stage}: {gate} ({instances[gate][0]}) pin {pin} tied to {value} in place of busy{other}_q')
+    return found
+
+
+# The older mux ANDs each first stage with the other side's inverted enable
+# (QN). That input is tied to 1, so both sides may be on at once.
+#
+# The hand-over mux holds each side's enable and busy registers off while the
+# other side's busy register is set. Input 0's side (pix_120, the faster
+# clock) has every such input tied to its idle value, so its enable rises
+# while input 1 still passes. Freeing both sides also gives runts, but one of
+# them ends a period of exactly the 120 Hz period, which the bench counts as
+# steady, so switch_phases then passes.
+edits = []
+if any(name.startswith(mux + 'busy0_q$') for name in instances):
+    edits += handover_pins(0, 1)
+else:
+    edits += coupled_pins('enable0_sync_q', 'enable1_q') + coupled_pins('enable1_sync_q', 'enable0_q')
 
 # Edits from the end of the file, so that earlier offsets hold
-for gate, pin in sorted(edits, key=lambda edit: instances[edit[0]][2], reverse=True):
+ties = {}
+for gate, pin, value in edits:
+    ties.setdefault(gate, []).append((pin, value))
+for gate in sorted(ties, key=lambda gate: instances[gate][2], reverse=True):
     start, end = instances[gate][2:4]
-    body = re.sub(r'\.' + pin + r'\([^()]*\)', '.' + pin + "(1'b1)", text[start:end])
+    body = text[start:end]
+    for pin, value in ties[gate]:
+        body = re.sub(r'\.' + pin + r'\([^()]*\)', f".{pin}(1'b{value})", body)
     text = text[:start] + body + text[end:]
 
 with open(output_path, 'w') as output:
