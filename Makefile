@@ -545,16 +545,18 @@ mux-handover-timing-base:
 
 # Spare cells of the layout against the spare plan: every planned cluster
 # with its mix, each near its anchor, every register within reach of one,
-# spare inputs on their tie nets and outputs open. The fourth ECO's layout
-# has no spares and must fail.
+# spare inputs on their tie nets and outputs open, but for those that a
+# metal-only ECO took. The fourth ECO's layout has no spares and must fail.
 .PHONY: spare-check spare-check-bad
 SPARE_PLAN := flow/spare_plan.txt
 SPARE_BAD  := tests/cases/spare_check_bad
 SPARE_BAD_RUN = $(if $(GRADE),$(RELEASE_RUN)_eco4,$(BUILD)/$(DESIGN)_eco4)
+# A metal-only ECO names the spares that it took in its record
+SPARE_USED    = $(if $(filter eco6,$(ECO)),--used $(RUN)/reports/eco_changes.txt)
 
 spare-check: $(RUN)/final.def scripts/spare_check.py $(SPARE_PLAN)
 	@mkdir -p $(RUN)/reports $(RUN)/logs
-	@python3 scripts/spare_check.py --plan $(SPARE_PLAN) --def $(RUN)/final.def \
+	@python3 scripts/spare_check.py --plan $(SPARE_PLAN) --def $(RUN)/final.def $(SPARE_USED) \
 	    --report $(RUN)/reports/spare_check.txt > $(RUN)/logs/spare_check.log 2>&1; status=$$?; \
 	    grep -E '^(spares|largest|PASS|FAIL)' $(RUN)/logs/spare_check.log || tail -5 $(RUN)/logs/spare_check.log; \
 	    exit $$status

@@ -325,6 +325,23 @@ def read_def(path, cell_anchors):
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
+# Spares named in the 'spares_used' section of an ECO's record, one a line
+# below the section's header
+def read_used(path):
+    names = set()
+    section = False
+    with open(path) as record:
+        for line in record:
+            if not line.startswith(" "):
+                section = line.split()[:1] == ["spares_used"]
+                continue
+            if section:
+                names.add(line.strip())
+    if not names:
+        raise InputError("used", f"no spares_used section in {path}")
+    return names
+
+
 def check(arguments, output):
     verdicts = []
 
@@ -336,6 +353,7 @@ def check(arguments, output):
 
     limits, mix, clusters = read_plan(arguments.plan)
     planned = {cluster["name"]: cluster for cluster in clusters}
+    used = read_used(arguments.used) if arguments.used else set()
     cell_anchors = {c["name"]: c["patterns"] for c in clusters if c["anchor"] == "cells"}
 
     design = read_def(arguments.def_file, cell_anchors)
@@ -490,11 +508,18 @@ def check(arguments, output):
     pins_on_nets = defaultdict(set)
     for inst, pin in design["spare_pins"]:
         pins_on_nets[inst].add(pin)
+    used_faults = []
     for cluster, members in sorted(found.items()):
         numbered = planned[cluster]["numbered"] if cluster in planned else []
         for number, (name, master, _) in sorted(members.items()):
             if number >= len(numbered):
                 tie_faults.append(f"{name} has no piece in the plan")
+                continue
+            # A spare that a later ECO took drives a net and has left its tie net
+            if name in used:
+                outputs = [pin for pin, direction in pins[master].items() if direction == "OUTPUT"]
+                if not any(design["spare_pins"].get((name, pin)) for pin in outputs):
+                    used_faults.append(f"{name} is listed as used but drives no net")
                 continue
             piece = numbered[number][1]
             stem = f"spare_{cluster}_{piece}" if piece else f"spare_{cluster}"
@@ -532,7 +557,11 @@ def check(arguments, output):
         if net not in design["spare_nets"]:
             tie_faults.append(f"{net} missing")
 
+    unknown_used = sorted(used - {name for members in found.values() for name, _, _ in members.values()})
+    used_faults += [f"{name} is listed as used but is no placed spare" for name in unknown_used]
+
     say()
+    say(f"spares used by a later ECO {len(used)}: {listed(sorted(used), 12)}")
     say(f"spare inputs {inputs_checked} checked, tie faults {len(tie_faults)}")
     say(f"spare outputs {outputs_checked} checked, {len(output_faults)} on a net")
     for fault in tie_faults[:20]:
@@ -595,6 +624,11 @@ def check(arguments, output):
                 + (f", {counted(len(tie_faults), 'fault')}: {listed(tie_faults, 3)}" if tie_faults else ", all on their tie net"))
         verdict("outputs", not output_faults, f"{outputs_checked} outputs checked"
                 + (f", {len(output_faults)} on a net: {listed(output_faults, 3)}" if output_faults else ", none on a net"))
+    if arguments.used:
+        verdict("used", not used_faults and bool(used),
+                f"{len(used)} spares taken by the ECO ({listed(sorted(used), 4)})"
+                + (f", {counted(len(used_faults), 'fault')}: {listed(used_faults, 3)}" if used_faults else "")
+                if used else "the ECO record names no used spare")
     if design["unreadable"]:
         verdicts.append(f"FAIL def: spares unreadable: {listed(design['unreadable'])}")
 
@@ -609,6 +643,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--lef", nargs="+", help="cell LEFs, by default those of the flow settings")
+    parser.add_argument("--used", help="record of a metal-only ECO whose 'spares_used' section names the spares it took")
     arguments = parser.parse_args()
 
     output = []
