@@ -269,8 +269,9 @@ timed formal model at 0.5 and 1.0 ns busy crossings.
           apart, so a side starts without telling the other
    MX-5   The hold-off works only while a busy change        low       500 ps bound; the two refresh periods must differ by  make mux-handover-timing: 338 ps slack at
           reaches the other side within T1 - T0 = 1.121 ns             more than it (integration notes)                      SS
-   MX-6   A joint reset that turns a switch back may now     low       None: every phase stays whole and the switch within   switch item resets_direct, which fails
-          let the new input finish one or two whole pix_90             its limit                                             and is listed
+   MX-6   A joint reset that turns a switch back may now     low       None: every phase stays whole and the switch within   switch item resets_handover from release
+          let the new input finish one or two whole pix_90             its limit                                             1.6 (review finding SP-5); before it,
+                                                                                                                             resets_direct failed and was listed
           periods, and pix_120 returns about one pix_90
           period later than before
    MX-7   From an unknown state the mux settles in 20.2 ns   low       The reset must stay low for four pix_90 periods once  four-state reset simulation
@@ -289,6 +290,50 @@ state, the enables' timing to the gates, which the change leaves as it was,
 and scan_mode by reading only. Not checked by the review: synthesis,
 gate-level or delayed runs of the change, which the project's own runs
 then covered, and a failure rate of the new crossings.
+
+8 Review of the release 1.6 plan
+================================
+
+The plan of release 1.6, spare cells as the last base-layer change and then
+a metal-only change that cuts the AXI VALID outputs with the raw core reset,
+was reviewed once before it was taken up, from the requirements, the plan
+and the block's documents, hunting faults at limits, errors and mode changes
+and against the budgets. Its findings and their cover are listed below.
+
+.. table:: Review of the release 1.6 plan
+
+   =====  =================================================  ========  ====================================================  =========================================
+   Id     Failing case                                       Severity  Fix                                                   Covered by
+   =====  =================================================  ========  ====================================================  =========================================
+   SP-1   rst_core_n falls 100 ps before core edge E1 and    high      The specification states what E1 can see (VALID       make axi-reset-sim on ECO 6 of both
+          the gated path takes 150 to 200 ps, so the                   high, or a pulse shorter than the bound) and that     grades: latest fall 307.7 ps at SS against 350 ps (ECO 6) and 273.6 ps against 302 ps (grade ECO 6), 0 pulses, every sample from the second edge low; make axi-reset-sim-bad
+          interconnect, sampling 650 ps before E1, still               VALID is low from E2; the check runs on the           fails on ECO 5
+          sees VALID high, and a VALID register rising at              annotated final netlists at SS and FF with the fall
+          E1 gives a pulse of tens of picoseconds while                at twelve phases of the cycle, sampling at the pins
+          ARESETn is low; a once-per-cycle zero-delay check            650 ps before each edge, with a pulse-width item
+          sees neither
+   SP-2   A false path on the reset-to-VALID path leaves     high      The path is bounded by the reset ports' maximum       sign-off slack at SS: rst_core_n to
+          its delay free, and at 400 ps E2 too sees VALID              delay of one core period, which with the 650 ps       ARVALID +26.7 ps against 350 ps (ECO 6)
+          high                                                         output delay leaves 350 ps (302 ps in the grade),     and +14.7 ps against 302 ps (the speed
+                                                                       reported by the timer at SS; the spare plan puts      grade's ECO 6), both modes
+                                                                       SLVT buffers on the route
+   SP-3   ring_out_valid cut by the raw rst_ring_n falls     medium    Only the AXI VALID outputs, whose receiver shares     specification, section 8.5, and
+          inside the next node's 10 ns input window, where             the reset, are cut asynchronously; the ring and       integration notes, Resets
+          a byte can be taken and not forwarded or a clock             pixel ports keep their cut at the second clock edge
+          gate's latch can go metastable; the pixel outputs
+          to the late warp are alike
+   SP-4   FF hold has 2.4 ps (1.4 ps in the grade) at an     medium    Only the changed nets are routed and every other      sign-off hold at FF: +2.4 ps before and
+          SRAM input, and a metal-only route that also                 wire is held, in ECO 5 as in ECO 6; FF hold is        after ECO 6, +1.4 ps before and after in
+          moves neighbours and clock trunks could take it              reported before and after                             the speed grade (run S17)
+          below zero, where no base-layer cell can repair
+          it
+   SP-5   resets_direct asks for no whole period at the      medium    Switch item resets_handover checks the rule as it     switch runs, item resets_handover: passes
+          other rate in a joint reset during a switch,                 now reads and decides on ECO 4 and later layouts;     on the RTL and zero-delay netlists of ECO
+          where the specification allows up to two since               resets_direct still runs there and is printed as      4 to ECO 6 of both grades; make
+          the mux hand-over (MX-6), so the switch run could            information, and keeps deciding on the earlier        switch-sim-handover-bad fails on the
+          not pass on ECO 4 and later even at 1.684 ns                 layouts                                               release RTL
+   =====  =================================================  ========  ====================================================  =========================================
+
 
 9 Review of the AXI VALID cut
 =============================

@@ -18,23 +18,27 @@ specification (Whewellite-RTC Specification) and the interface specification
 (Whewellite-RTC Interface Specification). These notes give what the top needs
 beyond them and beyond the hand-off views.
 
-Release 1.5 hands off two speed grades (section 1.1): ECO 4's layout at
-1.0 GHz and the speed grade's ECO 4 at 1.05 GHz. ECO 4 changes only the
-pixel clock's glitch-free mux: each input samples the select in one
-register and tells the other input through one busy register that its
-enable is set or on its way, so that a joint ring and pixel reset in the
-middle of a refresh switch can no longer set both enables (section 2.4).
-It adds 16 cells (18 in the speed grade), removes 5 and moves none, so
-ports, pins, outline and placement are those of ECO 3's layout and of the
-speed grade's. ECO 3 gated the clock of each SRAM macro by its access
-enable, ECO 2 added a held register to each reset synchronizer bit and
-changed the ring node's commit send logic, and ECO 1 replaced the cells of
-the two pixel clock paths up to the glitch-free mux output. ECO 4's hand-off
-views are built by ``make eco4`` under ``build/whewellite_rtc_eco4/handoff``
-and the speed grade's ECO 4's by ``make grade1050_eco4``; their abstract and
-Liberty views are committed in ``views/eco4/`` and ``views/grade1050_eco4/``.
-Earlier releases' views stay in ``views/``, ``views/eco1/`` to
-``views/eco3/`` and ``views/grade1050/``. The views are listed below.
+Release 1.6 hands off two speed grades (section 1.1): ECO 6's layout at
+1.0 GHz and the speed grade's ECO 6 at 1.05 GHz. ECO 5 added 669 spare
+cells to each layout (section 8) and gave the speed grade's pixel mux
+enable gate the SLVT flavour of its footprint; it moved no cell and no
+standing wire. ECO 6 cuts ARVALID, AWVALID and WVALID with the raw
+``rst_core_n`` through ten of those spares, in metal and vias alone
+(section 3). Ports, pins, outline and placement are therefore those of
+ECO 4's layouts. ECO 4 changed only the pixel clock's glitch-free mux: each
+input samples the select in one register and tells the other input through
+one busy register that its enable is set or on its way, so that a joint
+ring and pixel reset in the middle of a refresh switch can no longer set
+both enables (section 2.4). ECO 3 gated the clock of each SRAM macro by its
+access enable, ECO 2 added a held register to each reset synchronizer bit
+and changed the ring node's commit send logic, and ECO 1 replaced the cells
+of the two pixel clock paths up to the glitch-free mux output. ECO 6's
+hand-off views are built by ``make eco6`` under
+``build/whewellite_rtc_eco6/handoff`` and the speed grade's ECO 6's by
+``make grade1050_eco6``; their abstract and Liberty views are committed in
+``views/eco6/`` and ``views/grade1050_eco6/``. Earlier releases' views stay
+in ``views/``, ``views/eco1/`` to ``views/eco4/``, ``views/grade1050/`` and
+``views/grade1050_eco4/``. The views are listed below.
 
 .. table:: Hand-off views
 
@@ -56,47 +60,51 @@ so their arcs start and end at the pins.
 1.1 Speed grades
 ----------------
 
-Release 1.5 hands off two speed grades, ECO 4's layout at 1.0 GHz and the
-speed grade's ECO 4 at 1.05 GHz. Both hold the same function (ECO 4's
+Release 1.6 hands off two speed grades, ECO 6's layout at 1.0 GHz and the
+speed grade's ECO 6 at 1.05 GHz. Both hold the same function (ECO 6's
 RTL), outline, pins and macro sites, and their abstracts are the same file,
 so chip integration can place either grade in the same spot. The speed
 grade is a layout of its own, synthesized at 952 ps and built by the
 release's flow with its own constraints (``constraints/grade1050``) and
-settings (``flow/grade1050.tcl``). ECO 4 is the same patch and ECO stage on
-each grade's routed database. The two grades compare as follows, from run
-S16.
+settings (``flow/grade1050.tcl``). ECO 4 to ECO 6 are the same patches and
+ECO stages on each grade's routed database. The two grades compare as
+follows, from run S17.
 
-.. table:: The two speed grades (run S16)
+.. table:: The two speed grades (run S17)
 
    ==================================  ==================  ==================
-   Item                                1.0 GHz (ECO 4)     1.05 GHz (ECO 4)
+   Item                                1.0 GHz (ECO 6)     1.05 GHz (ECO 6)
    ==================================  ==================  ==================
    core_clk period, setup uncertainty  1.000 ns, 30 ps     0.952 ns, 29 ps
    AXI budget outside, in and out      0.650 ns            0.650 ns
    AXI time inside the block           0.350 ns            0.302 ns
    Crossing and reset bound            1.000 ns            0.952 ns
    Other port budgets                  as section 4.1      as section 4.1
-   Worst setup, SS                     +26.8 ps            +20.3 ps
+   Worst setup, SS                     +26.3 ps            +14.7 ps, on
+                                                           rst_core_n to
+                                                           ARVALID
    Worst hold, FF                      +2.4 ps             +1.4 ps
-   core_clk latest arrival, SS         314.8 ps            327.0 ps
-   Pixel latest arrival, SS, func120   330.9 ps            376.6 ps
+   rst_core_n to ARVALID, SS           323.3 ps, +26.7 ps  287.3 ps, +14.7 ps
+   core_clk latest arrival, SS         314.8 ps            327.1 ps
+   Pixel latest arrival, SS, func120   330.9 ps            376.3 ps
    Workload power, TT                  38.9 mW             39.2 mW
-   Busy crossings of the mux, least    328.2 ps            334.1 ps
+   Busy crossings of the mux, least    328.1 ps            334.1 ps
    slack against 500 ps, SS
-   Abstract (LEF)                      views/eco4          views/grade1050_eco4,
+   Spare cells                         669 (section 8)     669 (section 8)
+   Abstract (LEF)                      views/eco6          views/grade1050_eco6,
                                                            the same file
-   Liberty, SDC, netlist, SPEF         views/eco4 and      views/grade1050_eco4
+   Liberty, SDC, netlist, SPEF         views/eco6 and      views/grade1050_eco6
                                        its build folder    and its build folder
    ==================================  ==================  ==================
 
 The integrator must take the Liberty views, SDC, netlist and SPEF of the
 grade that is placed: the cells, the clock trees and every arc differ
 between the two layouts. The clock arrivals in section 2.2 are those of
-release 1.0's layout; ``make GRADE=1050 ECO=eco4 clock-insertion`` gives
+release 1.0's layout; ``make GRADE=1050 ECO=eco6 clock-insertion`` gives
 the speed grade's table, whose core and pixel trees arrive later, so the
 top's balance of the block's clock entries must follow the grade. The
 annotated refresh switch gives a shortest 120 Hz phase of 1.6837 ns at SS
-in ECO 4 and 1.6825 ns in the speed grade's ECO 4 (section 2.3).
+in ECO 6 and 1.6831 ns in the speed grade's ECO 6 (section 2.3).
 
 2 Clocks
 ========
@@ -227,7 +235,7 @@ from 120 Hz to 90 Hz, the first part is 215.5 ns and 143.7 ns, about 0.36 us.
 At W = 2048, T_prefetch is 1.224 us plus the longest write-response and read
 latencies. A CONTROL write without COMMIT never moves the clock, and a COMMIT
 moves it only after the frame in progress has left. In the switch simulation
-of ECO 4 in run S16 (``make switch-sim``, on the RTL and on the final netlist
+of ECO 4 in run S16 and of ECO 5 and ECO 6 in run S17 (``make switch-sim``, on the RTL and on the final netlist
 without delays) no phase of the mux output was shorter than 1.684 ns, and the
 longest period during a switch was 12.927 ns against 31.428 ns for 4 periods
 of each clock. A pixel reset alone during a switch lets it finish. A ring
@@ -242,11 +250,13 @@ run S13 are given below, and the timer's distortion from pin to mux output
 (``make clock-duty``) beside them. A pixel clock of exactly 50% duty cycle at
 the pins reaches the pixel tree with its phases that far apart.
 
-.. table:: Mux output phases with delays (runs S13, G3 and S16)
+.. table:: Mux output phases with delays (runs S13, G3, S16 and S17)
 
    ============  =====================  =====================  =========================
    Layout        SS high / low (ns)     FF high / low (ns)     Distortion SS / TT / FF
    ============  =====================  =====================  =========================
+   Grade ECO 6   1.6831 / 1.6849        1.6840 / 1.6840        +0.2 / -0.0 / -0.4 ps
+   ECO 6         1.6837 / 1.6843        1.6836 / 1.6844        +0.0 / -0.2 / +0.0 ps
    Grade ECO 4   1.6825 / 1.6855        1.6840 / 1.6840        +0.2 / -0.0 / -0.4 ps
    1.05 GHz      1.6823 / 1.6857        1.6841 / 1.6839        +0.2 / -0.0 / -0.4 ps
    ECO 4         1.6837 / 1.6843        1.6836 / 1.6844        +0.0 / -0.2 / +0.0 ps
@@ -286,7 +296,10 @@ below, each with the check that holds the routed block to it.
 The enable drivers count in the duty cycle through the annotation only. In
 the speed grade's trial with ECO 1's NAND2x2 (LVT) driver the shortest
 annotated phase at SS moved from 1.6823 to 1.6833 ns, and the timer's
-distortion did not change.
+distortion did not change. ECO 5 gave the speed grade's enable gate, an RVT
+NAND2x1, the SLVT flavour of its footprint, which moved that phase from
+1.6825 to 1.6831 ns (run record Spare cells, the mux's annotated slews and
+the VALID cut, section 3).
 
 The AXI port registers of the interconnect must be clocked as the port
 budgets assume, at the block's mean core clock arrival. A register that
@@ -348,11 +361,28 @@ between frames (ENABLE 0, OUT_DELAY 64, refresh select back to 120 Hz); a
 top using those releases must write and commit the whole configuration
 again at once after a ring reset and treat the frame that follows as lost.
 
-ARVALID, AWVALID and WVALID can still be high, and a ring byte can still be
-taken, in the first cycle of the domain's clock after its reset falls. They
-are idle from the second edge. The interconnect shares ``rst_core_n`` as its
-ARESETn and is in reset by then, but AXI's own rule that VALID is low
-throughout reset is met only from that edge.
+Up to release 1.5 ARVALID, AWVALID and WVALID can still be high, and a ring
+byte can still be taken, in the first cycle of the domain's clock after its
+reset falls. They are idle from the second edge. The interconnect shares
+``rst_core_n`` as its ARESETn and is in reset by then, but AXI's own rule
+that VALID is low throughout reset is met only from that edge.
+
+From release 1.6 (ECO 6) the three VALID pins are gated by ``rst_core_n``
+itself. Each falls within 350 ps of the fall at the block's pin (302 ps in
+the speed grade), as the timer reports at SS, so an interconnect that
+samples 650 ps before each core edge sees VALID low from its second edge
+after the fall. The hand-off views carry the arc from ``rst_core_n`` to
+each VALID pin. The top must bring ARESETn to the interconnect no earlier
+than the fall at this block's pin less the arc's margin, and must time the
+arc as a path from the reset source. At the interconnect's first edge after
+the fall VALID can still be high, or a pulse shorter than the bound, and it
+can be falling as the edge samples it, so AW can be seen without W. The
+interconnect must take no transfer from the port once ARESETn has fallen,
+or clear its capture registers asynchronously. A pulse on ``rst_core_n``
+shorter than two core cycles, outside the 60 ns minimum, would drop a
+waiting VALID and let it rise again between edges. The ring and pixel
+outputs keep their cut at the second clock edge, because their receivers do
+not share the reset (specification, section 8.5).
 
 The reset simulation of run S10 (``make reset-sim``, RTL and final netlist
 of each layout) held all three resets for 100 ns
@@ -569,11 +599,13 @@ FF alike and derates the macros' cell delays by 10% either way instead of 5%
 hand-off Liberty views, and every slack and arrival that rests on them, are
 therefore estimates.
 
-The block's smallest hold slack at sign-off is 2.4 ps in ECO 4 and ECO 3,
-at FF, at an SRAM input (run S16; 1.4 ps in the earlier layouts and in the
-speed grade). Its smallest hold slack at an input port is 5.7 ps (AXI, run
-S6) and its smallest setup slack 26.8 ps at SS in ECO 4, on the ARREADY
-input (25.9 ps in ECO 3). Timing of the
+The block's smallest hold slack at sign-off is 2.4 ps in ECO 6, ECO 5, ECO 4
+and ECO 3, at FF, at an SRAM input (runs S16 and S17; 1.4 ps in the earlier
+layouts and in the speed grade). ECO 6's new wires left it as it was. Its
+smallest hold slack at an input port is 5.7 ps (AXI, run S6) and its
+smallest setup slack 26.3 ps at SS in ECO 6, on the ARREADY input (26.8 ps
+in ECO 4), with the new path from ``rst_core_n`` to ARVALID at 26.7 ps; in
+the speed grade's ECO 6 that path is the worst at 14.7 ps. Timing of the
 block flat inside a top, with the top's wires beside it, can read hold a few
 ps lower than the block alone, so the top should time the block flat before
 it relies on the views' hold margins at the ports.
@@ -601,3 +633,28 @@ where it needs them.
                                the S3 layout, and in every ``make signoff``). Shift
                                mode has no timing view.
    ==========================  ========================================================
+
+8 Spare cells
+=============
+
+From release 1.6 both layouts hold 669 spare cells in 41 clusters (ECO 5,
+specification section 11.6), so a later fix can be made in metal and vias
+alone. Every spare is named ``spare_<cluster>_<nn>``, numbered from 00 in
+the order of its kind's mix, and is marked dont_touch. Its inputs sit on the
+tie net of its piece, ``spare_<cluster>_<piece>_tie_lo`` (the set and reset
+of the reset flop on ``spare_<cluster>_<piece>_tie_hi``), and its outputs are
+open. ``make spare-check`` lists every cluster with its place, its cells by
+master and the distance from each register to the nearest cluster, in
+``build/<layout>/reports/spare_check.txt``; the placement stage writes the
+map of clusters and pieces to ``reports/spare_map.txt``.
+
+A spare is used as ECO 6 uses ten of them (``flow/eco_axi_valid.tcl``): its
+inputs are taken off the tie net and joined to the new nets, its output
+drives the new load, and only the nets whose pins changed are routed again,
+with every other wire held. The tie nets that lose a pin are among those
+nets. ECO 6 took six SLVT buffers of the route clusters, one SLVT buffer and
+two SLVT AND2 gates of axi_write and one SLVT AND2 of axi_read. Every other
+spare is free. A fix that needs a flop takes SDFHx1 (no reset) or
+DFFASRHQNx1 (asynchronous set and reset), whose clock pin must then join a
+leaf net of the clock tree. That changes the tree's load, so the skew and
+hold of that leaf must be checked again.

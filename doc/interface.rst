@@ -118,10 +118,21 @@ AR, AW and W use forward register slices: the output registers load whenever
 the raw READY input is high or VALID is low. VALID never falls before its
 handshake, and the payload does not change while VALID waits. Every other AXI
 output comes straight from a register, and every input goes straight into one.
-``rst_core_n`` is the port's ARESETn. ARVALID, AWVALID and WVALID are low from
-the second rising edge of core_clk after it falls until the reset ends
+``rst_core_n`` is the port's ARESETn. The VALID registers clear at the second
+rising edge of core_clk after it falls and stay low until the reset ends
 (specification, Resets), so the interconnect must keep its side of the port
 in reset at least that long, which the minimum reset length ensures.
+
+From release 1.6 ARVALID, AWVALID and WVALID are also gated by ``rst_core_n``
+itself, so each pin is low within 350 ps of the fall at the block's pin
+(302 ps in the speed grade) and stays low until the reset ends. The
+interconnect samples the pins 650 ps before each core edge, so it sees VALID
+low from its second edge after the fall. At its first edge after the fall it
+can still see VALID high, or a pulse shorter than the bound where a VALID
+register rises at that edge, and it must take no transfer at that edge. The
+other AXI outputs keep their registered values until the second rising edge.
+Up to release 1.5 the three pins were low only from the second rising edge
+after the fall.
 
 2.4 Errors
 ----------

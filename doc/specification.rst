@@ -515,6 +515,25 @@ falls, and from that edge its ports are idle. A reset ends, in a domain, at
 the second rising edge of that domain's clock after the input rises.
 scan_mode bypasses the synchronizers.
 
+From release 1.6 the AXI request VALID outputs are also gated by
+``rst_core_n`` itself, so each is low within one core period less the
+650 ps AXI output delay of the fall (350 ps, and 302 ps in the speed grade),
+as a master with asynchronously cleared VALID registers would be. The path
+is bounded by the reset ports' maximum delay, never a false path. The
+interconnect shares the reset as its ARESETn, so it is in reset when the cut
+arrives. At its first edge after the fall it can still see VALID high, or a
+pulse shorter than the bound where a VALID register rises at that edge, and
+from its second edge it sees VALID low. The ring and pixel outputs keep their
+cut at the second clock edge, and the ring input ignores bytes from that
+edge, because their receivers do not share the reset. Cut at an arbitrary
+time, ring_out_valid would fall inside the next node's 10 ns input window,
+whose accept drives a clock gate's enable and two registers, so a byte could
+be taken and not forwarded, or the latch could go metastable. The next node
+can be the other eye's instance, reset alone. The pixel outputs to the late
+warp are alike. In shift mode the resets are held high, so the gate passes
+VALID. In a capture cycle with ``rst_core_n`` low the pins fall at once
+rather than at the second edge.
+
 .. table:: Effect of each reset
 
    ===========  ===============================================================

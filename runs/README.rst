@@ -78,6 +78,15 @@ timer unless the stage is sign-off. Cells exclude taps.
    S16   ECO 4 sign-off      +27          0            +2         0         0         51290  34,292     Lost frames, mux runt and the pixel set at a reset
    S16   1.05 GHz sign-off   +20          0            +1         0         0         51980  34,292     Lost frames, mux runt and the pixel set at a reset
    S16   1.05 GHz ECO 4      +20          0            +1         0         0         51993  34,292     Lost frames, mux runt and the pixel set at a reset
+   E12   ECO 5 (28)          +27          0            +2         0         0         51959  34,292     Spare cells, the mux's annotated slews and the VALID cut
+   G8    grade ECO 5 (28)    +21          0            +1         0         0         52662  34,292     Spare cells, the mux's annotated slews and the VALID cut
+   E13   ECO 6, halted (29)  +26          0            +2         0         0         51959  34,292     Spare cells, the mux's annotated slews and the VALID cut
+   E14   ECO 6 (30)          +26          0            +2         0         0         51959  34,292     Spare cells, the mux's annotated slews and the VALID cut
+   G9    grade ECO 6 (30)    +15          0            +1         0         0         52662  34,292     Spare cells, the mux's annotated slews and the VALID cut
+   S17   ECO 5 sign-off      +27          0            +2         0         0         51959  34,292     Spare cells, the mux's annotated slews and the VALID cut
+   S17   ECO 6 sign-off      +26          0            +2         0         0         51959  34,292     Spare cells, the mux's annotated slews and the VALID cut
+   S17   1.05 GHz ECO 5      +21          0            +1         0         0         52662  34,292     Spare cells, the mux's annotated slews and the VALID cut
+   S17   1.05 GHz ECO 6      +15          0            +1         0         0         52662  34,292     Spare cells, the mux's annotated slews and the VALID cut
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
 
 
@@ -188,6 +197,19 @@ fresh clone the lock check found no lock to compare with and was not
 applicable; ``signoff run --only lock`` on the same commit passed for all
 seven configurations.
 
+(28) The spare stage on the fourth ECO's final database of each grade: 669
+spares in 41 clusters, 153 tie nets routed, no standing wire moved; in the
+speed grade the mux's enable gate took the SLVT flavour of its footprint,
+and the router renewed the pin access of its two nets.
+
+(29) ECO 6 with each gate between its output buffer and the pin. Its
+sign-off failed the electrical check (three ports meeting logic with no
+buffer between) and was stopped; the speed grade's run, also started, was
+stopped with it.
+
+(30) ECO 6 with each gate ahead of the port's output buffer: ten spares
+joined, 22 nets routed, every other wire held.
+
 E2 is attempt 2 of ECO 1, on the ECO stage before each replaced cell kept its
 place: its sign-off failed the frozen check (record ECO 1). Its annotated
 runs were made on the corrected placement.
@@ -222,4 +244,17 @@ Runs that analysed a layout without building one are listed below.
          RTL (make switch-sim-inject)
    W7    edge trace of the copy in a reset, ECO 3 at FF  Lost frames, mux runt and the pixel set at a reset
          and the grade at SS
+   W8    annotated mux slews of both ECO 4 layouts       Spare cells, the mux's annotated
+         beside the timer's, SS and FF                   slews and the VALID cut
+         (make mux-slew-table)
+   W9    master swaps of the mux's enable path on        Spare cells, the mux's annotated
+         netlist copies, predicted by the table, three   slews and the VALID cut
+         annotated at SS
+   W10   annotated reset runs on ECO 4's netlist and on  Spare cells, the mux's annotated
+         a copy with the three gates inserted by hand    slews and the VALID cut
+   W11   ECO 6 trial routes, timed after extraction:     Spare cells, the mux's annotated
+         from the reset tree with RVT buffers, and from  slews and the VALID cut
+         the pin with SLVT buffers
+   W12   all eleven layouts rebuilt from a clean clone   Spare cells, the mux's annotated
+         and compared with the build of S16 and S17      slews and the VALID cut
    ====  ==============================================  ==================================

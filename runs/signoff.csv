@@ -50,6 +50,40 @@ whewellite_rtc_1050_eco4,setup_slack_ns,0.02026
 whewellite_rtc_1050_eco4,synth_cells,45906
 whewellite_rtc_1050_eco4,timed_endpoints,79289
 whewellite_rtc_1050_eco4,wire_length_um,327893
+whewellite_rtc_1050_eco5,bench_core_mpixels_per_s,1000
+whewellite_rtc_1050_eco5,bench_mpixels_per_s,594
+whewellite_rtc_1050_eco5,bench_workload_end_ns,84943
+whewellite_rtc_1050_eco5,bench_workload_start_ns,34375
+whewellite_rtc_1050_eco5,cell_area_um2,8487.92
+whewellite_rtc_1050_eco5,core_area_um2,34292.2
+whewellite_rtc_1050_eco5,die_area_um2,35943.8
+whewellite_rtc_1050_eco5,excepted_endpoints,6852
+whewellite_rtc_1050_eco5,exceptions,13
+whewellite_rtc_1050_eco5,hold_slack_ns,0.001407
+whewellite_rtc_1050_eco5,max_delays_ns,1.452
+whewellite_rtc_1050_eco5,period_ns,0.952
+whewellite_rtc_1050_eco5,power_mw,39.1569
+whewellite_rtc_1050_eco5,setup_slack_ns,0.021055
+whewellite_rtc_1050_eco5,synth_cells,45906
+whewellite_rtc_1050_eco5,timed_endpoints,79289
+whewellite_rtc_1050_eco5,wire_length_um,328263
+whewellite_rtc_1050_eco6,bench_core_mpixels_per_s,1000
+whewellite_rtc_1050_eco6,bench_mpixels_per_s,594
+whewellite_rtc_1050_eco6,bench_workload_end_ns,84943
+whewellite_rtc_1050_eco6,bench_workload_start_ns,34375
+whewellite_rtc_1050_eco6,cell_area_um2,8487.92
+whewellite_rtc_1050_eco6,core_area_um2,34292.2
+whewellite_rtc_1050_eco6,die_area_um2,35943.8
+whewellite_rtc_1050_eco6,excepted_endpoints,6864
+whewellite_rtc_1050_eco6,exceptions,13
+whewellite_rtc_1050_eco6,hold_slack_ns,0.001407
+whewellite_rtc_1050_eco6,max_delays_ns,1.452
+whewellite_rtc_1050_eco6,period_ns,0.952
+whewellite_rtc_1050_eco6,power_mw,39.1573
+whewellite_rtc_1050_eco6,setup_slack_ns,0.014685
+whewellite_rtc_1050_eco6,synth_cells,45045
+whewellite_rtc_1050_eco6,timed_endpoints,79289
+whewellite_rtc_1050_eco6,wire_length_um,328679
 whewellite_rtc_eco1,bench_core_mpixels_per_s,1000
 whewellite_rtc_eco1,bench_mpixels_per_s,594
 whewellite_rtc_eco1,bench_workload_end_ns,84943
@@ -118,3 +152,37 @@ whewellite_rtc_eco4,setup_slack_ns,0.026817
 whewellite_rtc_eco4,synth_cells,45579
 whewellite_rtc_eco4,timed_endpoints,79287
 whewellite_rtc_eco4,wire_length_um,334600
+whewellite_rtc_eco5,bench_core_mpixels_per_s,1000
+whewellite_rtc_eco5,bench_mpixels_per_s,594
+whewellite_rtc_eco5,bench_workload_end_ns,84943
+whewellite_rtc_eco5,bench_workload_start_ns,34375
+whewellite_rtc_eco5,cell_area_um2,8443.34
+whewellite_rtc_eco5,core_area_um2,34292.2
+whewellite_rtc_eco5,die_area_um2,35943.8
+whewellite_rtc_eco5,excepted_endpoints,6848
+whewellite_rtc_eco5,exceptions,13
+whewellite_rtc_eco5,hold_slack_ns,0.002431
+whewellite_rtc_eco5,max_delays_ns,1.5
+whewellite_rtc_eco5,period_ns,1
+whewellite_rtc_eco5,power_mw,38.8635
+whewellite_rtc_eco5,setup_slack_ns,0.026817
+whewellite_rtc_eco5,synth_cells,45579
+whewellite_rtc_eco5,timed_endpoints,79287
+whewellite_rtc_eco5,wire_length_um,334971
+whewellite_rtc_eco6,bench_core_mpixels_per_s,1000
+whewellite_rtc_eco6,bench_mpixels_per_s,594
+whewellite_rtc_eco6,bench_workload_end_ns,84943
+whewellite_rtc_eco6,bench_workload_start_ns,34375
+whewellite_rtc_eco6,cell_area_um2,8443.34
+whewellite_rtc_eco6,core_area_um2,34292.2
+whewellite_rtc_eco6,die_area_um2,35943.8
+whewellite_rtc_eco6,excepted_endpoints,6860
+whewellite_rtc_eco6,exceptions,13
+whewellite_rtc_eco6,hold_slack_ns,0.002431
+whewellite_rtc_eco6,max_delays_ns,1.5
+whewellite_rtc_eco6,period_ns,1
+whewellite_rtc_eco6,power_mw,38.8639
+whewellite_rtc_eco6,setup_slack_ns,0.02631
+whewellite_rtc_eco6,synth_cells,45547
+whewellite_rtc_eco6,timed_endpoints,79287
+whewellite_rtc_eco6,wire_length_um,335351

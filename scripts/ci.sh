@@ -58,8 +58,8 @@ step units      units
 step function   signoff run signoff/whewellite_rtc.toml --only lock,design,bench,coverage,mutants \
                   -j "$CHECK_THREADS" --out build/signoff/ci-function
 
-# Function of the RTL copies of ECO 3 and ECO 4, side by side with half the
-# threads each
+# Function of the RTL copies of ECO 4 and ECO 6, side by side with half the
+# threads each. ECO 6 holds every patch; ECO 5 has ECO 4's RTL.
 eco_function() {
   make "build/whewellite_rtc_$1/rtl/files.f" &&
     signoff run "signoff/whewellite_rtc_$1.toml" --only lock,design,bench,coverage,mutants \
@@ -68,11 +68,11 @@ eco_function() {
 
 eco_functions() {
   local status=0 eco
-  eco_function eco3 > build/ci/function-eco3.log 2>&1 &
+  eco_function eco6 > build/ci/function-eco6.log 2>&1 &
   local second=$!
   eco_function eco4 > build/ci/function-eco4.log 2>&1 || { status=1; tail -20 build/ci/function-eco4.log; }
-  wait "$second" || { status=1; tail -20 build/ci/function-eco3.log; }
-  for eco in eco3 eco4; do
+  wait "$second" || { status=1; tail -20 build/ci/function-eco6.log; }
+  for eco in eco4 eco6; do
     tail -1 "build/ci/function-$eco.log"
   done
   return $status
@@ -110,10 +110,11 @@ step switch      bash -c "make switch-sim NETLIST= && make switch-sim NETLIST=$p
 step simulations bash -c "make reset-sim NETLIST= && make reset-sim NETLIST=$placed && make scan-sim NETLIST=$placed \
                    && make switch-sim-bad && make reset-sim-bad && make scan-sim-bad NETLIST=$placed"
 
-# The same runs on the RTL of ECO 4, with the pixel set replaced in resets
+# The same runs on the RTL of ECO 4, with the pixel set replaced in resets,
+# and the hand-over item seen to fail on the release RTL
 step switch-eco4      bash -c "make build/whewellite_rtc_eco4/rtl/files.f && make ECO=eco4 switch-sim NETLIST="
 step simulations-eco4 bash -c "make build/whewellite_rtc_eco4/rtl/files.f && make ECO=eco4 reset-sim NETLIST= \
-                   && make ECO=eco4 switch-sim-inject && make ECO=eco4 switch-sim-inject-bad"
+                   && make ECO=eco4 switch-sim-inject && make ECO=eco4 switch-sim-inject-bad && make switch-sim-handover-bad"
 
 echo "ci: $passed passed, $failed failed, $open open"
 echo "$passed passed, $failed failed"

@@ -20,6 +20,8 @@ UNITS = [
 OTHER_COLOUR = 0xc8c8c8
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|\w+_delay\d+$)")
+SPARE = re.compile(r"^spare_")
+SPARE_COLOUR = 0x000000
 
 # Pin groups by name, in legend order
 PIN_GROUPS = [
@@ -192,6 +194,8 @@ def main():
             continue
         if CLOCK_TREE.match(name):
             key = "clock_tree"
+        elif SPARE.match(name):
+            key = "spare"
         else:
             key = unit_of.get(name, "other")
         box(key, x, y, x + width, y + height)
@@ -232,7 +236,8 @@ def main():
     row = top - 2.0
     step = 5.2
     entries = [(unit, colour, unit) for unit, colour in UNITS]
-    entries += [("clock_tree", 0x555555, "clock tree buffers"), ("other", OTHER_COLOUR, "unassigned")]
+    entries += [("clock_tree", 0x555555, "clock tree buffers"), ("spare", SPARE_COLOUR, "spare cells"),
+                ("other", OTHER_COLOUR, "unassigned")]
     entries += [("pins_" + title, colour, "pins " + title) for title, _, colour in PIN_GROUPS]
     for key, _, label in entries:
         box(key, legend_x, row - 3.0, legend_x + 3.0, row)
@@ -252,7 +257,7 @@ def main():
     view.max_hier()
 
     colours = {unit: colour for unit, colour in UNITS}
-    colours.update({"clock_tree": 0x555555, "other": OTHER_COLOUR})
+    colours.update({"clock_tree": 0x555555, "spare": SPARE_COLOUR, "other": OTHER_COLOUR})
     colours.update({"pins_" + title: colour for title, _, colour in PIN_GROUPS})
     for key, layer_index in layer_of.items():
         info = layout.get_info(layer_index)
