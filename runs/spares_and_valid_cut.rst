@@ -265,10 +265,12 @@ grade.
 5 Not checked
 =============
 
-- The seven earlier configurations were not signed off again. Their layouts
-  were rebuilt from a clean clone at commit 969fa9d and compared with run
-  S16's: 91 of 98 files are the same bytes, and the seven GDS files differ
-  only in the time stamps of their library and structure headers.
+- The seven earlier configurations were not signed off again. All eleven
+  layouts were rebuilt from a clean clone at commit 969fa9d (run W12) and
+  compared with the builds of runs S16 and S17: 143 of 154 files (netlists,
+  DEF, SPEF, LEF, Liberty and hand-off SDC) are the same bytes, and the
+  eleven GDS files differ only in the time stamps of their library and
+  structure headers.
 - ``make signoff`` with ``--record`` was not run whole from a clean checkout
   in this release; the four new configurations were signed off one by one
   on the build of run S17.
