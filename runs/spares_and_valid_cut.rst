@@ -183,6 +183,23 @@ costs nothing at FF and moves no wire.
    Grade ECO 6      1.6831 ns          1.6840 ns
    ===============  ==============  ==============
 
+The enable, hand-over and tree checks stay within their limits before and
+after ECO 5, as the table below gives (runs S16 and S17).
+
+.. table:: Mux and tree checks before and after ECO 5 (runs S16 and S17)
+
+   ======================================  ==============  ==============  ==============  ==============
+   Check                                   ECO 4           ECO 6           Grade ECO 4     Grade ECO 6
+   ======================================  ==============  ==============  ==============  ==============
+   Gate 0 / gate 1 enable hold, FF         140.4 / 152.4   140.4 / 152.4   129.7 / 133.3   126.5 / 133.3
+   Busy crossings, least slack, SS         328.2 ps        328.1 ps        334.1 ps        334.1 ps
+   Pixel skew / insertion, func120, SS     10.6 / 330.9    10.6 / 330.9    13.5 / 376.6    13.5 / 376.3
+   Timer's distortion, SS / TT / FF (ps)   +0.0/-0.2/+0.0  +0.0/-0.2/+0.0  +0.2/-0.0/-0.4  +0.2/-0.0/-0.4
+   ======================================  ==============  ==============  ==============  ==============
+
+The SLVT enable gate takes 3.2 ps of the speed grade's gate 0 enable hold
+at FF, of 126.5 ps left.
+
 The phase reaches 1.684 ns at neither corner of both grades, so
 ``switch-sim-sdf`` stays open. What limits it is the SDF's one slew a pin:
 the enable's static arc sets the gate's output slew on the maximum side at
