@@ -1,8 +1,8 @@
 # ------------------------------------------------------------------------------
 # axi.sdc  AXI4 master ports on core_clk
 # ------------------------------------------------------------------------------
-# The interconnect's port registers sit across the die, so 650 ps of the
-# 1 ns cycle are spent outside the block on every AXI input and output.
+# The interconnect's port registers sit across the die, so 650 ps of each
+# core cycle are spent outside the block on every AXI input and output.
 
 set outside [at_mean_arrival core_clk]
 set axi_inputs  [get_ports axi_* -filter "direction == input"]

@@ -19,15 +19,15 @@ foreach {register value} [list \
         set_case_analysis $value [get_pins -of_objects $cell -filter "name == Q"]
     } else {
         # The mux's enable registers select the mode's refresh clock, so the
-        # pixel tree carries exactly one of the two. The kit's registers have
-        # only QN, which carries the inverted value.
+        # pixel tree carries exactly one of the two. The mapped registers
+        # have only QN, which carries the inverted value.
         set_case_analysis [expr {!$value}] [get_pins -of_objects $cell -filter "name == QN"]
     }
 }
 
 # The fourth ECO's mux hands its inputs over through a select and a busy
 # register each. Where both first stages set together, the second stage of
-# the faster input must see the other input's busy within the 1.121 ns
+# the faster input must see the other input's busy within the 1.122 ns
 # between the two refresh periods, so each busy crossing is held to 500 ps.
 # Earlier layouts have no select register, and nothing is added for them.
 if {[llength [get_cells -quiet u_clocks.u_pix_gfmux.select_seen*]]} {
