@@ -27,12 +27,14 @@ export SIM_RUN SIM_TOP SIM_DEFINE SIM_FILELIST SIM_GATES SIM_SDF_COMPLETE SIM_CH
         switch-sim-sdf switch-sim-sdf-SS switch-sim-sdf-FF switch-sim-sdf-bad switch-trace-SS switch-trace-FF \
         switch-sim-inject switch-sim-inject-bad switch-sim-handover-bad
 
-# The mux of these ECOs hands its inputs over, and a joint reset in a switch
-# is judged by item resets_handover in place of resets_direct
+# The mux of these ECOs and of every derivative hands its inputs over, and a
+# joint reset in a switch is judged by item resets_handover in place of
+# resets_direct
 HANDOVER_ECOS := eco4 eco5 eco6
 
-switch-sim switch-sim-sdf-SS switch-sim-sdf-FF switch-sim-inject: \
-    SIM_PERIOD += $(if $(filter $(ECO),$(HANDOVER_ECOS)),+handover_mux)
+switch-sim switch-sim-sdf-SS switch-sim-sdf-FF switch-sim-sdf-bad switch-sim-inject switch-sim-inject-bad \
+    switch-trace-SS switch-trace-FF: \
+    SIM_PERIOD += $(if $(or $(filter $(ECO),$(HANDOVER_ECOS)),$(DERIVATIVE)),+handover_mux)
 
 switch-sim: $(NETLIST)
 	sim/run.sh switch_sim $(SIM_DIR)/switch_$(SIM_LEVEL) $(SIM_DESIGN) $(SIM_PERIOD)
@@ -199,7 +201,7 @@ switch-sim-sdf-bad: $(SDF_NETLIST) $(SDF_SPEF_SS) $(SDF_SCRIPTS)
 	@python3 tests/cases/switch_sdf_bad/uncouple_mux.py $(SDF_NETLIST) $(SDF_BAD_DIR)/uncoupled.v
 	$(call write_sdf,$(SDF_BAD_DIR)/SS.sdf,$(SDF_CORNER_SS),$(SDF_BAD_DIR)/uncoupled.v,$(SDF_SPEF_SS))
 	@sed -i '$$i\ $(SDF_STRAY)' $(SDF_BAD_DIR)/SS.sdf
-	$(call expect_failure,switch_sim,switch_sdf_bad,$(SDF_BAD_DIR)/uncoupled.v,$(SDF_PLUSARGS))
+	$(call expect_failure,switch_sim,switch_sdf_bad,$(SDF_BAD_DIR)/uncoupled.v,$(SDF_PLUSARGS) $(SIM_PERIOD))
 
 # The core's copy of the pixel set is replaced by unknown or random values
 # whenever it is taken in a reset, and the ports must stay clean (item
