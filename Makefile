@@ -103,6 +103,34 @@ PIN_TEMPLATE       := $(BUILD)/$(DESIGN)/1_floorplan.def
 SIM_CORE_PERIOD    := $(shell awk '$$1 == "set" && $$2 == "rtc_core_period" { print $$3 / 1000 }' $(SDC_DIR)/grade.sdc)
 endif
 
+# ------------------------------------------------------------------------------
+# Derivatives
+# ------------------------------------------------------------------------------
+# A derivative is the sixth ECO's function laid out afresh on an outline of
+# its own, with the 1.0 GHz constraints, its own settings and spare plan and
+# a build folder of its own. DERIVATIVE=name selects one. OUTLINE=name
+# builds one of the derivative's candidate outlines in a folder of its own,
+# for the outline study.
+DERIVATIVES          := compact
+DERIVATIVE_PATCHES   := $(ECO_PATCHES_eco6)
+DERIVATIVE_SCRIPTS   := check-floorplan-bad check-floorplan-die-bad mux-sites mux-sites-bad $(ECO_SCRIPTS_eco6)
+DERIVATIVE           ?=
+OUTLINE              ?=
+
+ifneq ($(DERIVATIVE),)
+DERIVATIVE_RUN     := $(BUILD)/$(DESIGN)_$(DERIVATIVE)
+RUN                := $(DERIVATIVE_RUN)$(if $(OUTLINE),_outline_$(OUTLINE))
+RELEASE_RUN        := $(RUN)
+BASE_RUN           := $(BUILD)/$(DESIGN)_eco5
+RTL_LIST           := $(DERIVATIVE_RUN)/rtl/files.f
+GRADE_SETTINGS     := flow/$(DERIVATIVE).tcl
+FLOW_COMMON        += $(GRADE_SETTINGS)
+SIGNOFF_OUT        := $(BUILD)/signoff/$(DESIGN)_$(DERIVATIVE)
+VIEWS_DIR          := views/$(DERIVATIVE)
+SPARE_PLAN         := flow/$(DERIVATIVE)_spare_plan.txt
+export OUTLINE
+endif
+
 PIN_TEMPLATE       ?=
 export SDC_DIR GRADE_SETTINGS PIN_TEMPLATE ENABLE_DRIVER
 
@@ -118,7 +146,7 @@ export THREADS
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place placed-def check-constraints check-floorplan \
-        check-floorplan-bad ci-flow equiv picture early clean FORCE
+        check-floorplan-bad check-floorplan-die-bad ci-flow equiv picture early clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -187,7 +215,10 @@ $(RUN)/scan_stitch.stamp: $(RUN)/4_global_place.odb flow/scan_stitch.tcl $(LAYOU
 $(RUN)/5_scan_stitch.odb: $(RUN)/scan_stitch.stamp
 	$(call layout_stage,scan_stitch)
 
-$(RUN)/place_repair.stamp: $(RUN)/5_scan_stitch.odb flow/place_repair.tcl $(LAYOUT_COMMON) $(SDC_FILES) FORCE
+# A derivative places its spare cells at the end of this stage
+PLACE_SPARES = $(if $(DERIVATIVE),flow/place_spares.tcl $(SPARE_PLAN))
+
+$(RUN)/place_repair.stamp: $(RUN)/5_scan_stitch.odb flow/place_repair.tcl $(PLACE_SPARES) $(LAYOUT_COMMON) $(SDC_FILES) FORCE
 	$(call stamp)
 $(RUN)/6_placed.odb: $(RUN)/place_repair.stamp
 	$(call layout_stage,place_repair)
@@ -548,7 +579,7 @@ mux-handover-timing-base:
 # spare inputs on their tie nets and outputs open, but for those that a
 # metal-only ECO took. The fourth ECO's layout has no spares and must fail.
 .PHONY: spare-check spare-check-bad
-SPARE_PLAN := flow/spare_plan.txt
+SPARE_PLAN ?= flow/spare_plan.txt
 SPARE_BAD  := tests/cases/spare_check_bad
 SPARE_BAD_RUN = $(if $(GRADE),$(RELEASE_RUN)_eco4,$(BUILD)/$(DESIGN)_eco4)
 # A metal-only ECO names the spares that it took in its record
@@ -574,6 +605,29 @@ spare-check-bad: $(SPARE_BAD_RUN)/final.def scripts/spare_check.py $(SPARE_PLAN)
 	    grep -vxF "$$(grep -v '^#' $(SPARE_BAD)/expected_failures.txt)" && \
 	    { echo "spare_check failed for another reason"; exit 1; } || true
 	@echo "spare_check rejected the layout without spares as expected"
+
+# Free sites beside the pixel mux's gates, enable drivers and combine cell,
+# at least the four that a NAND2x1 needs to become a NAND2x2. ECO 6's
+# layout, placed without room for them, must fail.
+.PHONY: mux-sites mux-sites-bad
+MUX_SITES_NEEDED := 4
+MUX_SITES_BAD_RUN = $(BUILD)/$(DESIGN)_eco6
+
+mux-sites: $(RUN)/final.def scripts/mux_sites.tcl
+	@mkdir -p $(RUN)/logs
+	@env SITES_DEF=$(RUN)/final.def SITES_NEEDED=$(MUX_SITES_NEEDED) $(LAYOUT_RUN) scripts/mux_sites.tcl \
+	    > $(RUN)/logs/mux_sites.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL)' $(RUN)/logs/mux_sites.log || tail -5 $(RUN)/logs/mux_sites.log; exit $$status
+
+mux-sites-bad: $(MUX_SITES_BAD_RUN)/final.def scripts/mux_sites.tcl
+	@mkdir -p $(RUN)/logs
+	@if env SITES_DEF=$(MUX_SITES_BAD_RUN)/final.def SITES_NEEDED=$(MUX_SITES_NEEDED) $(LAYOUT_RUN) \
+	    scripts/mux_sites.tcl > $(RUN)/logs/mux_sites_bad.log 2>&1; then \
+	    echo "mux_sites passed $(MUX_SITES_BAD_RUN)/final.def"; exit 1; fi
+	@grep -E '^FAIL' $(RUN)/logs/mux_sites_bad.log
+	@grep -q '^FAIL u_clocks.u_pix_gfmux.u_combine: 0 free sites left, 0 right' $(RUN)/logs/mux_sites_bad.log || \
+	    { echo "mux_sites failed for another reason"; exit 1; }
+	@echo "mux_sites rejected ECO 6's mux as expected"
 
 # One broken netlist (case $(1)) must fail, and every failure must match $(2)
 define mux_enable_bad
@@ -751,7 +805,7 @@ clock-insertion-bad: $(INSERTION_DB)
 # runs even if one before failed. The configuration reads its files under
 # build/, so BUILD must be that folder.
 SIGNOFF_OUT     ?= $(BUILD)/signoff/$(DESIGN)
-SIGNOFF_CONFIG  := signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO)).toml
+SIGNOFF_CONFIG  := signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))$(if $(DERIVATIVE),_$(DERIVATIVE)).toml
 SIGNOFF_FLAGS   ?=
 
 # The ECO leaves floorplan, pins and chains as they are, so its layout skips
@@ -759,7 +813,7 @@ SIGNOFF_FLAGS   ?=
 ifeq ($(ECO),)
 SIGNOFF_SCRIPTS := clock-report clock-report-bad clock-duty check-floorplan "sim-checks NETLIST=$(RUN)/final.v" \
                    switch-sim-inject switch-sim-inject-bad sim-checks-sdf check-views check-views-bad \
-                   $(if $(GRADE),$(GRADE_SCRIPTS))
+                   $(if $(GRADE),$(GRADE_SCRIPTS)) $(if $(DERIVATIVE),$(DERIVATIVE_SCRIPTS))
 else
 SIGNOFF_SCRIPTS := clock-report clock-report-bad clock-duty clock-duty-bad "sim-checks NETLIST=$(RUN)/final.v" \
                    switch-sim-inject switch-sim-inject-bad sim-checks-sdf check-views check-views-bad \
@@ -768,11 +822,11 @@ endif
 
 GRADE_BUILDS    := $(addprefix grade,$(GRADES))
 GRADE_ECO_BUILDS := $(foreach grade,$(GRADES),$(foreach eco,$(GRADE_ECOS),grade$(grade)_$(eco)))
-SIGNOFF_CONFIGS := release $(ECOS) $(GRADE_BUILDS) $(GRADE_ECO_BUILDS)
+SIGNOFF_CONFIGS := release $(ECOS) $(GRADE_BUILDS) $(GRADE_ECO_BUILDS) $(DERIVATIVES)
 
 # The configurations' runs come from a pattern rule, which make applies to
 # no phony target, so they are not listed here.
-.PHONY: signoff-run signoff-scripts $(ECOS) $(GRADE_BUILDS) $(GRADE_ECO_BUILDS)
+.PHONY: signoff-run signoff-scripts $(ECOS) $(GRADE_BUILDS) $(GRADE_ECO_BUILDS) $(DERIVATIVES)
 
 # The sign-off runs take about 12 GB each, so they go two at a time, each
 # with its own scripts after it and with half the threads. Three at a time
@@ -784,8 +838,9 @@ signoff:
 	@[ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] || \
 	    { echo "make signoff needs BUILD=build, which the sign-off configuration reads"; exit 1; }
 	rm -rf $(RUN) $(foreach eco,$(ECOS),$(BUILD)/$(DESIGN)_$(eco)) $(foreach grade,$(GRADES),$(BUILD)/$(DESIGN)_$(grade)) \
-	    $(foreach build,$(GRADE_ECO_BUILDS),$(BUILD)/$(DESIGN)_$(patsubst grade%,%,$(build))) $(BUILD)/signoff/status
-	$(MAKE) BUILD=$(BUILD) final handoff $(ECOS) $(GRADE_BUILDS) $(GRADE_ECO_BUILDS)
+	    $(foreach build,$(GRADE_ECO_BUILDS),$(BUILD)/$(DESIGN)_$(patsubst grade%,%,$(build))) \
+	    $(foreach derivative,$(DERIVATIVES),$(BUILD)/$(DESIGN)_$(derivative)) $(BUILD)/signoff/status
+	$(MAKE) BUILD=$(BUILD) final handoff $(ECOS) $(GRADE_BUILDS) $(GRADE_ECO_BUILDS) $(DERIVATIVES)
 	@mkdir -p $(BUILD)/signoff/status
 	-@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) BUILD=$(BUILD) THREADS=$(SIGNOFF_THREADS) \
 	    $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
@@ -796,7 +851,7 @@ signoff:
 
 # One configuration's sign-off run and scripts, its log and its status
 signoff-config-%:
-	@case $* in release) build=;; grade*_*) grade=$(patsubst grade%,%,$*); build="GRADE=$${grade%%_*} ECO=$${grade#*_}";; \
+	@case $* in release) build=;; $(subst $(space),|,$(DERIVATIVES))) build=DERIVATIVE=$*;; grade*_*) grade=$(patsubst grade%,%,$*); build="GRADE=$${grade%%_*} ECO=$${grade#*_}";; \
 	    grade*) build=GRADE=$(patsubst grade%,%,$*);; *) build=ECO=$*;; esac; status=0; \
 	{ $(MAKE) --no-print-directory BUILD=$(BUILD) $$build signoff-run || status=1; \
 	  $(MAKE) --no-print-directory BUILD=$(BUILD) $$build signoff-scripts || status=1; \
@@ -854,7 +909,18 @@ grade$(1)_$(2): grade$(1) $(if $(filter $(ECO_BASE_$(2)),$(GRADE_ECOS)),grade$(1
 	$$(MAKE) --no-print-directory GRADE=$(1) ECO=$(2) synth final handoff
 endef
 
-ifeq ($(ECO)$(GRADE),)
+# A derivative's RTL copy, then its whole flow and hand-off views
+define derivative_rules
+$(BUILD)/$(DESIGN)_$(1)/rtl/files.f: $(RTL_LIST) $(RTL_FILES) $(DERIVATIVE_PATCHES)
+	rm -rf $$(@D) && mkdir -p $$(dir $$(@D)) && cp -r rtl $$(@D)
+	for patch in $(DERIVATIVE_PATCHES); do patch -s -p1 -d $$(dir $$(@D)) < $$$$patch || exit 1; done
+
+$(1): $(BUILD)/$(DESIGN)_$(1)/rtl/files.f
+	$$(MAKE) --no-print-directory DERIVATIVE=$(1) final handoff
+endef
+
+ifeq ($(ECO)$(GRADE)$(DERIVATIVE),)
+$(foreach derivative,$(DERIVATIVES),$(eval $(call derivative_rules,$(derivative))))
 $(foreach eco,$(ECOS),$(eval $(call eco_rules,$(eco))))
 $(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
 $(foreach grade,$(GRADES),$(foreach eco,$(GRADE_ECOS),$(eval $(call grade_eco_rules,$(grade),$(eco)))))
@@ -889,6 +955,52 @@ check-floorplan-bad: $(RUN)/6_placed.odb
 	    grep -q "^FAIL $$item" $(RUN)/logs/check_floorplan_bad.log || \
 	    { echo "expected failure $$item not reported"; exit 1; }; done
 	@echo "check_floorplan rejected the broken floorplan as expected"
+
+# A derivative's floorplan must stop on its core written as a utilization,
+# which the floorplan rounds up to a die over the goal
+DIE_BAD := tests/cases/floorplan_die_bad
+
+check-floorplan-die-bad: $(RUN)/synth.v $(DIE_BAD)/utilization.tcl
+	@rm -rf $(RUN)/floorplan_die_bad && mkdir -p $(RUN)/floorplan_die_bad
+	cp $(RUN)/synth.v $(RUN)/floorplan_die_bad/synth.v
+	@if env GRADE_SETTINGS="$(GRADE_SETTINGS) $(DIE_BAD)/utilization.tcl" RUN_DIR=$(RUN)/floorplan_die_bad \
+	    $(LAYOUT_RUN) flow/floorplan.tcl > $(RUN)/logs/floorplan_die_bad.log 2>&1; then \
+	    echo "the floorplan passed a core written as a utilization"; exit 1; fi
+	@grep -E 'floorplan: (cells|die)' $(RUN)/logs/floorplan_die_bad.log
+	@grep -qE "floorplan: die of [0-9]+ um2 is over the goal of [0-9]+ um2" $(RUN)/logs/floorplan_die_bad.log || \
+	    { tail -5 $(RUN)/logs/floorplan_die_bad.log; echo "the floorplan failed for another reason"; exit 1; }
+	@echo "the floorplan stopped the core written as a utilization as expected"
+
+# Outline study of a derivative: each candidate outline placed and routed
+# globally in a folder of its own, with its floorplan check. A candidate
+# that stops on the way is reported with the stage's last words.
+.PHONY: outline-study outline-study-bad
+STUDY_OUTLINES = $(shell echo 'source flow/settings.tcl; puts [dict keys $$compact_outlines]' | \
+                 env GRADE_SETTINGS=$(GRADE_SETTINGS) tclsh)
+STUDY_REPORT   = $(DERIVATIVE_RUN)_outline_study.txt
+
+outline-study:
+	@[ -n "$(DERIVATIVE)" ] || { echo "outline-study needs DERIVATIVE"; exit 1; }
+	@for outline in $(STUDY_OUTLINES); do \
+	    folder=$(DERIVATIVE_RUN)_outline_$$outline; mkdir -p $$folder; rm -f $$folder/study_stop.txt; \
+	    echo "outline $$outline"; \
+	    $(MAKE) --no-print-directory DERIVATIVE=$(DERIVATIVE) OUTLINE=$$outline global-route > $$folder/study.log 2>&1 || \
+	        { grep -ohE '(floorplan|place_spares|detail route): .*' $$folder/logs/*.log | tail -1 > $$folder/study_stop.txt; \
+	          [ -s $$folder/study_stop.txt ] || tail -1 $$folder/study.log > $$folder/study_stop.txt; continue; }; \
+	    $(MAKE) --no-print-directory DERIVATIVE=$(DERIVATIVE) OUTLINE=$$outline check-floorplan \
+	        > $$folder/study_floorplan.txt 2>&1 || true; \
+	done
+	python3 scripts/outline_study.py $(foreach outline,$(STUDY_OUTLINES),--outline $(outline)=$(DERIVATIVE_RUN)_outline_$(outline)) \
+	    | tee $(STUDY_REPORT)
+
+# The study must stop on a folder that holds neither a route nor a stop
+outline-study-bad:
+	@mkdir -p $(RUN)/logs $(RUN)/outline_study_bad
+	@if python3 scripts/outline_study.py --outline empty=$(RUN)/outline_study_bad > $(RUN)/logs/outline_study_bad.log 2>&1; then \
+	    echo "outline_study passed an empty folder"; exit 1; fi
+	@grep -q '^FAIL outline_study: .*outline_study_bad/6_placed.def' $(RUN)/logs/outline_study_bad.log || \
+	    { cat $(RUN)/logs/outline_study_bad.log; echo "outline_study failed for another reason"; exit 1; }
+	@echo "outline_study rejected the empty folder as expected"
 
 ci-flow: check-constraints check-floorplan check-floorplan-bad placed-def
 

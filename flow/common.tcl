@@ -296,6 +296,28 @@ proc repair_shift_hold {estimate margin report} {
     repair_hold shift $margin $report
 }
 
+# Free sites beside the pixel mux's gates and enable drivers, where the
+# settings ask for them, so that a later ECO can size one up in place
+proc pad_pixel_mux {} {
+    if {![info exists ::pixel_mux_padding] || $::pixel_mux_padding == 0} {
+        return
+    }
+    set block [ord::get_db_block]
+    set names {}
+    foreach gate {u_gate0 u_gate1} {
+        set inst [$block findInst $::pixel_mux.$gate]
+        lappend names [$inst getName]
+        foreach iterm [[[$inst findITerm B] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend names [[$iterm getInst] getName]
+            }
+        }
+    }
+    lappend names $::pixel_mux.u_combine
+    set_placement_padding -instances [get_cells [lmap name $names { plain_name $name }]] \
+        -left $::pixel_mux_padding -right $::pixel_mux_padding
+}
+
 proc save_stage {stage} {
     write_db $::run_dir/$stage.odb
     write_def $::run_dir/$stage.def
@@ -378,9 +400,10 @@ proc port_bits {patterns} {
     return $names
 }
 
-# Scan registers keep their kind through repair, which may resize them
+# Scan registers keep their kind through repair, which may resize them.
+# Spare flops stay off the chains.
 proc is_scan_register {inst} {
-    expr {[string match $::scan_registers [[$inst getMaster] getName]]}
+    expr {[string match $::scan_registers [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
 }
 
 # ------------------------------------------------------------------------------

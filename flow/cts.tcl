@@ -38,6 +38,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Where the settings ask, the drivers of the mux gates' enables join the
+# cluster too. Placement pulls them towards their other input, scan_mode's
+# wide net, and their long wires then slow the enables' slews, which the
+# annotated runs take at the gates' outputs.
+if {[info exists clock_cluster_enables] && $clock_cluster_enables} {
+    foreach gate {u_gate0 u_gate1} {
+        foreach iterm [[[[$block findInst $pixel_mux.$gate] findITerm B] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getInst] setLocation $cluster_x $cluster_y
+                puts "cts: [[$iterm getInst] getName], driver of $gate/B, joins the clock cluster"
+            }
+        }
+    }
+}
+
 # The buffers that placement's repair put between the scan_clk port buffer
 # and the muxes go. Repair after the tree buffers the one wire to the
 # cluster again.
@@ -97,6 +112,7 @@ foreach iterm [$port_net getITerms] {
 if {$inverter_pairs} {
     puts "cts: $inverter_pairs inverter pairs taken off the scan_clk wire"
 }
+pad_pixel_mux
 detailed_placement
 
 # ------------------------------------------------------------------------------

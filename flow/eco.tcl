@@ -103,6 +103,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+pad_pixel_mux
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

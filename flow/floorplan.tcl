@@ -56,6 +56,12 @@ if {$core_height - $ram_height < $logic_band_min} {
     error "floorplan: logic band of [expr {$core_height - $ram_height}] um is under $logic_band_min um"
 }
 
+# A derivative's die must stay within its goal
+set die_area [expr {($core_width + 2 * $core_margin) * ($core_height + 2 * $core_margin)}]
+if {[info exists floorplan_die_max] && $die_area > $floorplan_die_max} {
+    error [format "floorplan: die of %.0f um2 is over the goal of %.0f um2" $die_area $floorplan_die_max]
+}
+
 set core_llx $core_margin
 set core_lly $core_margin
 set core_urx [expr {$core_llx + $core_width}]

@@ -43,6 +43,18 @@ report_tns
 # Scan shift
 # ------------------------------------------------------------------------------
 repair_shift_hold -global_routing $route_hold_margin $run_dir/reports/global_route_shift_hold_buffers.rpt
+
+# Shift hold cells on a D pin can push a functional crossing past its bound,
+# which shift mode does not time. Where the settings ask, setup is repaired
+# again in the main mode, keeping every buffer; the ECO stage repairs shift
+# hold once more on the routed wires.
+if {[info exists route_setup_after_shift] && $route_setup_after_shift} {
+    read_constraints
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal -skip_size_down
+    report_worst_slack -max
+}
+pad_pixel_mux
 detailed_placement
 global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_repaired.rpt
 check_placement

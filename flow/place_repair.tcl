@@ -19,6 +19,11 @@ detailed_placement
 optimize_mirroring
 check_placement
 
+# A derivative places its spare cells with the standard cells
+if {[info exists spare_plan]} {
+    source [file join [file dirname [info script]] place_spares.tcl]
+}
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------

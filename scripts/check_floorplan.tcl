@@ -43,6 +43,14 @@ set aspect [expr {$width / $height}]
 verdict [expr {abs($aspect - $core_aspect) <= $check_aspect_tolerance * $core_aspect}] aspect \
     [format "%.3f (width %.2f, height %.2f um, target %.2f)" $aspect $width $height $core_aspect]
 
+# A derivative's die against its goal
+if {[info exists floorplan_die_max]} {
+    set die_box [$block getDieArea]
+    set die_area [expr {[um [$die_box dx]] * [um [$die_box dy]]}]
+    verdict [expr {$die_area <= $floorplan_die_max}] die_area \
+        [format "%.0f um2 (%.2f x %.2f um, at most %.0f)" $die_area [um [$die_box dx]] [um [$die_box dy]] $floorplan_die_max]
+}
+
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -375,9 +383,10 @@ proc scan_reach {net} {
     list $inputs $ports
 }
 
+# Spare flops are tied off and stay off the chains
 set scan_cells {}
 foreach inst [$block getInsts] {
-    if {[string match $scan_registers [[$inst getMaster] getName]]} {
+    if {[string match $scan_registers [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         dict set scan_cells [$inst getName] $inst
     }
 }
