@@ -84,17 +84,26 @@ step function-ecos eco_functions
 step flow       make THREADS="$THREADS" ci-flow
 step flow-1050  bash -c "make build/whewellite_rtc_1050/rtl/files.f && make GRADE=1050 THREADS=$THREADS ci-flow"
 
-# Early sign-off of both placed databases, each with its lock check, side by
-# side with half the threads each
+# The compact derivative through placement, with its floorplan check and the
+# stop on a core written as a utilization
+step flow-compact bash -c "make build/whewellite_rtc_compact/rtl/files.f && make DERIVATIVE=compact THREADS=$THREADS ci-flow \
+                  && make DERIVATIVE=compact check-floorplan-die-bad"
+
+# Early sign-off of the three placed databases, each with its lock check,
+# side by side with a third of the threads each
 early_checks() {
-  local half=$(( CHECK_THREADS > 1 ? CHECK_THREADS / 2 : 1 )) status=0
+  local third=$(( CHECK_THREADS > 2 ? CHECK_THREADS / 3 : 1 )) status=0
   signoff run signoff/whewellite_rtc_1050.toml --early build/whewellite_rtc_1050/placed.def \
-    -j "$half" --out build/signoff/ci-early-1050 > build/ci/early-1050.log 2>&1 &
+    -j "$third" --out build/signoff/ci-early-1050 > build/ci/early-1050.log 2>&1 &
   local second=$!
+  signoff run signoff/whewellite_rtc_compact.toml --early build/whewellite_rtc_compact/placed.def \
+    -j "$third" --out build/signoff/ci-early-compact > build/ci/early-compact.log 2>&1 &
+  local third_job=$!
   signoff run signoff/whewellite_rtc.toml --early build/whewellite_rtc/placed.def \
-    -j "$half" --out build/signoff/ci-early > build/ci/early-release.log 2>&1 || { status=1; tail -20 build/ci/early-release.log; }
+    -j "$third" --out build/signoff/ci-early > build/ci/early-release.log 2>&1 || { status=1; tail -20 build/ci/early-release.log; }
   wait "$second" || { status=1; tail -20 build/ci/early-1050.log; }
-  for level in release 1050; do
+  wait "$third_job" || { status=1; tail -20 build/ci/early-compact.log; }
+  for level in release 1050 compact; do
     tail -1 "build/ci/early-$level.log"
   done
   return $status
