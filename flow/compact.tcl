@@ -30,6 +30,9 @@ if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
 set core_frozen_size    [dict get $compact_outlines $compact_outline]
 set floorplan_die_max   28755
 
+# The south pins keep release 1.0's order, east of the pixel clock pins
+set pins_south_after_centre 1
+
 # Placed utilization that the floorplan check holds: cells, taps, spares
 # and macros over the core of outline a
 set core_utilization    0.69

@@ -46,9 +46,37 @@ if {[info exists clock_cluster_enables] && $clock_cluster_enables} {
     foreach gate {u_gate0 u_gate1} {
         foreach iterm [[[[$block findInst $pixel_mux.$gate] findITerm B] getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
-                [$iterm getInst] setLocation $cluster_x $cluster_y
-                puts "cts: [[$iterm getInst] getName], driver of $gate/B, joins the clock cluster"
+                set driver [$iterm getInst]
             }
+        }
+        $driver setLocation $cluster_x $cluster_y
+        puts "cts: [$driver getName], driver of $gate/B, joins the clock cluster"
+
+        # An input from a wide net that an inverter drives gets a copy of
+        # that inverter beside the driver. The move would otherwise stretch
+        # the net, which scan_mode holds constant, past the slew limit.
+        foreach input [$driver getITerms] {
+            set net [$input getNet]
+            if {![$input isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] <= 3} {
+                continue
+            }
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} {
+                    set source [$load getInst]
+                }
+            }
+            if {![regexp {^INV} [[$source getMaster] getName]]} {
+                continue
+            }
+            set copy [odb::dbInst_create $block [$source getMaster] pixel_mux_${gate}_enable_inverter]
+            set copy_net [odb::dbNet_create $block pixel_mux_${gate}_enable_input]
+            [$copy findITerm A] connect [[$source findITerm A] getNet]
+            [$copy findITerm Y] connect $copy_net
+            $input disconnect
+            $input connect $copy_net
+            $copy setLocation $cluster_x $cluster_y
+            $copy setPlacementStatus PLACED
+            puts "cts: [$copy getName], a copy of [$source getName], drives [$driver getName]/[[$input getMTerm] getName]"
         }
     }
 }

@@ -172,12 +172,19 @@ if {[info exists ::env(PIN_TEMPLATE)] && $::env(PIN_TEMPLATE) ne ""} {
         }
     }
 } else {
+    # Where the settings ask, the south group stays east of the pixel clock
+    # pins, as release 1.0's pin placer put it, so that the edge keeps its
+    # order on a narrower die
+    set south_region "bottom:*"
+    if {[info exists pins_south_after_centre] && $pins_south_after_centre} {
+        set south_region "bottom:[expr {$south_centre_x + 2.0}]-$core_urx"
+    }
     foreach {patterns region} [list \
             $pins_north_west "top:$core_llx-$west_end" \
             $pins_north_east "top:$east_end-$core_urx" \
             $pins_west       "left:*" \
             $pins_east       "right:*" \
-            $pins_south      "bottom:*"] {
+            $pins_south      $south_region] {
         set names [port_bits $patterns]
         set_io_pin_constraint -region $region -pin_names $names
         set_io_pin_constraint -group -order -pin_names $names
