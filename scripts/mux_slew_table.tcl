@@ -339,7 +339,10 @@ proc slew_source {cell edge} {
             set distance $gap
         }
     }
-    if {$best eq {} || $distance > 0.01} {
+    # A cell with one input arc needs no match. The delay report gives a
+    # buffer at the port the maximum input slew on both sides, which put
+    # the compact's pix_90 buffer 0.012 ps off its pin slew at FF.
+    if {$best eq {} || ($distance > 0.01 && [dict size [dict get $::arc_slews $cell]] > 1)} {
         fail "no arc of $cell gives its $edge output slew of $pin_slew ps"
     }
     set name [get_property [get_pins $best] lib_pin_name]
