@@ -77,7 +77,9 @@ set pixel_mux_padding   4
 # hold fix on one input does not slow every functional path through it
 set hold_kept_ports {axi_*}
 
-# Shift hold takes about 800 cells on crossing D pins at the tree stage
-# here (24 in release 1.0, 558 in the speed grade), and those at global
-# route can break a functional crossing's one-period bound
+# Shift hold cells on crossing D pins can break a functional crossing's
+# one-period bound, which shift mode does not time. With the south pins
+# beside the pixel clock pins, shift hold took 809 such cells at the tree
+# stage, and four more at global route put a ring-to-pixel crossing 44 ps
+# past the bound.
 set route_setup_after_shift 1
