@@ -1120,11 +1120,12 @@ hold-causes: $(RUN)/7_cts.odb
 FLOORPLAN_DB  ?= $(RUN)/final.odb
 FLOORPLAN_DEF ?= $(FLOORPLAN_DB:.odb=.def)
 FLOORPLAN_RUN ?=
+FLOORPLAN_PNG ?= runs/floorplan.png
 PYTHON_EXE    ?= python3
 PICTURE_LEFS   = $(shell echo 'source flow/settings.tcl; puts [join [concat $$cell_lefs $$macro_lefs]]' | tclsh)
 
 floorplan-picture: $(FLOORPLAN_DB) scripts/floorplan_picture.py
-	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOORPLAN_DEF) --lef $(PICTURE_LEFS) --png runs/floorplan.png \
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOORPLAN_DEF) --lef $(PICTURE_LEFS) --png $(FLOORPLAN_PNG) \
 	    --title "$(strip $(DESIGN) $(if $(FLOORPLAN_RUN),run $(FLOORPLAN_RUN)))"
 
 # ------------------------------------------------------------------------------

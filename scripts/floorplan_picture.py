@@ -21,6 +21,7 @@ OTHER_COLOUR = 0xc8c8c8
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|\w+_delay\d+$)")
 SPARE = re.compile(r"^spare_")
+CLUSTER = re.compile(r"^u_clocks\.u_(\w+_tmux|pix_gfmux)\.")
 SPARE_COLOUR = 0x000000
 
 # Pin groups by name, in legend order
@@ -199,7 +200,7 @@ def main():
         else:
             key = unit_of.get(name, "other")
         box(key, x, y, x + width, y + height)
-        if name.startswith("u_clocks."):
+        if CLUSTER.match(name):
             cell_box = db.DBox(x, y, x + width, y + height)
             clock_cluster = cell_box if clock_cluster is None else clock_cluster + cell_box
 
@@ -215,7 +216,7 @@ def main():
 
     # Clock cluster
     if clock_cluster is None:
-        sys.exit("floorplan_picture: no u_clocks cells placed")
+        sys.exit("floorplan_picture: no clock mux cells placed")
     cluster = clock_cluster.enlarged(db.DVector(1.5, 1.5))
     box("cluster", cluster.left, cluster.bottom, cluster.right, cluster.top)
     text("label", "clock cluster", cluster.left, cluster.top + 2.0)
