@@ -87,6 +87,13 @@ timer unless the stage is sign-off. Cells exclude taps.
    S17   ECO 6 sign-off      +26          0            +2         0         0         51959  34,292     Spare cells, the mux's annotated slews and the VALID cut
    S17   1.05 GHz ECO 5      +21          0            +1         0         0         52662  34,292     Spare cells, the mux's annotated slews and the VALID cut
    S17   1.05 GHz ECO 6      +15          0            +1         0         0         52662  34,292     Spare cells, the mux's annotated slews and the VALID cut
+   C1    outline study (31)  +28 (32)     0            +4 (32)    0 (33)    -         -      26,902     Compact derivative
+   C2    global route (34)   -44 (35)     -            -          0         -         -      26,041     Compact derivative
+   C3    routed, outline b   +30 (3)      0            -          0         0         -      26,041     Compact derivative
+   C4    compact (36)        -            -            -          0         0         51729  26,902     Compact derivative
+   S18   compact, FAIL (36)  +35          0            +2         0         0         51729  26,902     Compact derivative
+   C5    compact (37)        +31 (3)      0            -4 (3)     0         0         51905  26,902     Compact derivative
+   S19   compact sign-off    +38          0            +3         0         0         51905  26,902     Compact derivative
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
 
 
@@ -100,7 +107,7 @@ domain, and hold cells on it broke that bound. The constraints were
 corrected for R3.
 
 (5) Clean ``make signoff`` with ``--record``; the own scripts passed but the
-annotated switch runs' mux phase (README, section 4).
+annotated switch runs' mux phase (Whewellite-RTC Release Notes, section 2).
 
 (6) Clean ``make signoff`` with ``--record`` of release 1.0's layout and of
 ECO 1. Open: the resets run's ring-reset frame and the checks that need
@@ -210,6 +217,29 @@ stopped with it.
 (30) ECO 6 with each gate ahead of the port's output buffer: ten spares
 joined, 22 nets routed, every other wire held.
 
+(31) The compact's three candidate outlines through global route, each in a
+folder of its own (``make DERIVATIVE=compact outline-study``); outline c
+stopped at spare placement. The figures are outline a's.
+
+(32) The flow's timer on global routes; outline b gave +28 and +4 ps too.
+
+(33) 19 gcell edges of outline a over the router's adjusted capacity, all
+with free tracks; detailed routing on that outline left no violation.
+
+(34) The first build, on outline b: the entry check of detailed routing
+stopped at -44.4 ps on a ring-to-pixel crossing, after shift hold cells on
+its D pin. Setup is now repaired again after shift hold.
+
+(35) Setup slack on global routes as the entry check read it.
+
+(36) Outline a with the enable drivers in the clock cluster, and the south
+pins beside the pixel clock pins. S18 failed frozen (five south pins out of
+release 1.0's order) and electrical (12 pins of scan_mode's inverted net
+over the slew limit at SS); every other check passed.
+
+(37) The south pins east of the pixel clock pins and an inverter copy for
+each moved enable driver, at commit 2dd7645; S19 gave SIGNOFF PASS.
+
 E2 is attempt 2 of ECO 1, on the ECO stage before each replaced cell kept its
 place: its sign-off failed the frozen check (record ECO 1). Its annotated
 runs were made on the corrected placement.
@@ -257,4 +287,11 @@ Runs that analysed a layout without building one are listed below.
          the pin with SLVT buffers
    W12   all eleven layouts rebuilt from a clean clone   Spare cells, the mux's annotated
          and compared with the build of S16 and S17      slews and the VALID cut
+   W13   all twelve layouts rebuilt from a clean clone   Compact derivative
+         at 2dd7645 and compared with the builds of
+         S16, S17 and S19: 156 of 168 files the same,
+         the GDS files but for their time stamps
+   W14   the compact's annotated mux slews, SS and FF,   Compact derivative
+         on the flow's extraction, with master swaps
+         on netlist copies (ten trials)
    ====  ==============================================  ==================================

@@ -52,7 +52,7 @@ Run S5 gave SIGNOFF PASS with 29 checks; ``--record`` renewed
 and run S6 (``make signoff`` with ``--record`` from a clean build, commit
 5fa5c03) repeated the layout, the views and the figures. Of the project's own
 scripts only the annotated switch runs fail, on the mux phase as the
-requirement states it: see the pending list and section 1.1 of the README.
+requirement states it: see the pending list, row switch-sim-sdf.
 
 .. table:: Before and after
 

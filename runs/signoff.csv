@@ -84,6 +84,23 @@ whewellite_rtc_1050_eco6,setup_slack_ns,0.014685
 whewellite_rtc_1050_eco6,synth_cells,45045
 whewellite_rtc_1050_eco6,timed_endpoints,79289
 whewellite_rtc_1050_eco6,wire_length_um,328679
+whewellite_rtc_compact,bench_core_mpixels_per_s,1000
+whewellite_rtc_compact,bench_mpixels_per_s,594
+whewellite_rtc_compact,bench_workload_end_ns,84943
+whewellite_rtc_compact,bench_workload_start_ns,34375
+whewellite_rtc_compact,cell_area_um2,8430.65
+whewellite_rtc_compact,core_area_um2,26901.8
+whewellite_rtc_compact,die_area_um2,28366.8
+whewellite_rtc_compact,excepted_endpoints,6864
+whewellite_rtc_compact,exceptions,13
+whewellite_rtc_compact,hold_slack_ns,0.002744
+whewellite_rtc_compact,max_delays_ns,1.5
+whewellite_rtc_compact,period_ns,1
+whewellite_rtc_compact,power_mw,38.8344
+whewellite_rtc_compact,setup_slack_ns,0.037641
+whewellite_rtc_compact,synth_cells,45547
+whewellite_rtc_compact,timed_endpoints,79289
+whewellite_rtc_compact,wire_length_um,331583
 whewellite_rtc_eco1,bench_core_mpixels_per_s,1000
 whewellite_rtc_eco1,bench_mpixels_per_s,594
 whewellite_rtc_eco1,bench_workload_end_ns,84943
