@@ -373,10 +373,9 @@ rest on placement estimates, not extraction. Its findings are listed below.
           interconnect that takes ARESETn through its own              interconnect to ignore the port from the fall, or to
           synchronizer can sample VALID as it changes at               clear its capture asynchronously, and list the case
           its first edge, and AW can be taken without W
-   VC-6   The interface specification (request channels),    low       Restated with the cut and its bound; the comment of   reading
-          the specification (Resets) and the integration               the shared reset constraints is kept, because the
-          notes say VALID is low only from the second edge             released layouts rebuild from that file byte for
-                                                                       byte
+   VC-6   The interface specification (request channels),    low       Restated with the cut and its bound; from release     reading; the layouts rebuild byte for
+          the specification (Resets) and the integration               1.7 the comments of the shared reset constraints      byte with the new comments
+          notes say VALID is low only from the second edge             state the cut too, and their commands are unchanged
    VC-7   A reset pulse shorter than two core cycles,        low       None; the minimum reset length excludes it, and the   not covered by a run
           outside the 60 ns minimum, drops a waiting VALID,            integration notes say so
           lets it rise between edges and fall at the second
@@ -392,3 +391,30 @@ the bypass resets the master; the chains, which take each VALID register's
 QN ahead of the gate; the output budget, which loses about 31 ps by the
 estimate; and hold, which the gate can only lengthen. Not checked by the
 review: extraction of the route, and simulation of VC-5 and VC-7.
+
+10 Review of the compact derivative
+===================================
+
+The plan of release 1.7, ECO 6's function laid out afresh on at most 80% of
+release 1.0's die with the mux enables and the spare cells designed in, was
+reviewed once before work began, from the requirements, the plan, the locked
+limits and the block's documents, with its budgets worked again. Macros,
+rows, pins, AXI, clock trees, static IR drop and power were found to fit.
+Its findings are listed below.
+
+.. table:: Review of the compact derivative
+
+   =====  =================================================  ========  ====================================================  =========================================
+   Id     Failing case                                       Severity  Fix                                                   Covered by
+   =====  =================================================  ========  ====================================================  =========================================
+   CD-1   At 54% utilization the core is 34,229 um2 and the  high      The 54% rule set release 1.0's outline, which both    the compact's floorplan check (item
+          die 35,944 um2, 125% of the goal, while at the               grades keep; the compact's outline follows its die    utilization, held to the compact's own
+          largest core under the goal placed utilization               goal, and its floorplan check holds the compact's     69%); the README's targets table,
+          is 68.7%, so the floorplan check (0.54, tolerance            own utilization (specification, Compact derivative)   utilization row
+          0.03) and the README's utilization row fail
+   CD-2   A 1.5:1 core of 27,280 um2 entered as a            medium    The compact's core is written as a fixed size on the  the compact's floorplan stage and check
+          utilization is rounded up to 204.34 x 136.08 um,             floorplan grid; the floorplan stops on a die over     (item die_area); make DERIVATIVE=compact
+          a 29,295 um2 die, 1.9% over the goal, and nothing            28,755 um2, and the floorplan check holds the die     check-floorplan-die-bad, which writes the
+          checks the die before sign-off                               to it, so CI stops the error at the floorplan         core as a utilization of 0.678 and sees
+                                                                                                                             the floorplan stop at a 29,295 um2 die
+   =====  =================================================  ========  ====================================================  =========================================

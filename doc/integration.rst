@@ -11,15 +11,17 @@ Whewellite-RTC Integration Notes
 
 ``whewellite_rtc`` is hardened once and placed twice on the display
 processor, one instance per eye. The die is 231.12 x 155.52 um, the outline
-frozen at RTL freeze. Signals are routed on M2 to M7, and M8 and M9 are left
-to the top's supply grid. The block has one supply, five clock inputs and
+frozen at RTL freeze, and 205.20 x 138.24 um for the compact derivative.
+Signals are routed on M2 to M7, and M8 and M9 are left to the top's supply
+grid. The block has one supply, five clock inputs and
 three reset inputs. Function, registers and port lists are given in the
 specification (Whewellite-RTC Specification) and the interface specification
 (Whewellite-RTC Interface Specification). These notes give what the top needs
 beyond them and beyond the hand-off views.
 
-Release 1.6 hands off two speed grades (section 1.1): ECO 6's layout at
-1.0 GHz and the speed grade's ECO 6 at 1.05 GHz. ECO 5 added 669 spare
+Release 1.7 hands off three layouts: ECO 6's at 1.0 GHz and the speed
+grade's ECO 6 at 1.05 GHz (section 1.1), and the compact derivative, ECO 6's
+function at 1.0 GHz on a smaller die (section 1.2). ECO 5 added 669 spare
 cells to each layout (section 8) and gave the speed grade's pixel mux
 enable gate the SLVT flavour of its footprint; it moved no cell and no
 standing wire. ECO 6 cuts ARVALID, AWVALID and WVALID with the raw
@@ -105,6 +107,69 @@ the speed grade's table, whose core and pixel trees arrive later, so the
 top's balance of the block's clock entries must follow the grade. The
 annotated refresh switch gives a shortest 120 Hz phase of 1.6837 ns at SS
 in ECO 6 and 1.6831 ns in the speed grade's ECO 6 (section 2.3).
+
+1.2 Compact derivative
+----------------------
+
+Release 1.7 adds a compact derivative, ECO 6's function at 1.0 GHz on a
+205.20 x 138.24 um die (28,367 um2, 79% of the grades' 35,944 um2). It is a
+layout of its own, synthesized and built afresh by the release's flow with
+the 1.0 GHz constraints and its own settings (``flow/compact.tcl``), and it
+is built by ``make compact``. Its ports, their edges and their order along
+each edge are those of both grades, and sign-off holds them to release 1.0's
+layout. The pins stand at other places, because the die is 25.92 um
+narrower and 17.28 um lower. The compact and the 1.0 GHz grade compare as
+follows, from runs S17 and S19.
+
+.. table:: The 1.0 GHz grade and the compact derivative
+
+   ==================================  ==================  ==================
+   Item                                1.0 GHz (ECO 6)     Compact
+   ==================================  ==================  ==================
+   Die                                 231.12 x 155.52 um  205.20 x 138.24 um
+   Core origin and size                2.16, 2.16 um;      2.16, 2.16 um;
+                                       226.80 x 151.20 um  200.88 x 133.92 um
+   core_clk pin, north edge            x = 115.548 um      x = 102.588 um
+   pix_120 and pix_90 pins, south      x = 130.908 and     x = 117.948 and
+                                       132.924 um          119.964 um
+   ring_clk and scan_clk pins, south   x = 139.596 and     x = 121.164 and
+                                       141.708 um          123.276 um
+   AR and R pins, north                x = 38.316 to       x = 46.092 to
+                                       56.268 um           64.044 um
+   AW, W and B pins, north             x = 144.684 to      x = 139.980 to
+                                       164.364 um          159.660 um
+   pixin pins, west                    y = 96.300 to       y = 96.684 to
+                                       100.908 um          101.292 um
+   pixout pins, east                   y = 89.964 to       y = 90.252 to
+                                       94.572 um           94.860 um
+   M9 straps (supply pins)             VSS x = 4.16 +      VSS x = 4.16 +
+                                       21.6 k, k = 0-10;   21.6 k, k = 0-9;
+                                       VDD x = 14.96 +     VDD x = 14.96 +
+                                       21.6 k, k = 0-9     21.6 k, k = 0-8
+   M8 straps                           VSS y = 4.16 +      VSS y = 4.16 +
+                                       21.6 k, k = 0-6;    21.6 k, k = 0-6;
+                                       VDD y = 14.96 +     VDD y = 14.96 +
+                                       21.6 k, k = 0-6     21.6 k, k = 0-5
+   Worst setup, SS                     +26.3 ps            +37.6 ps
+   Worst hold, FF                      +2.4 ps             +2.7 ps
+   rst_core_n to ARVALID, SS           323.3 ps            282.6 ps, +67.4 ps
+   core_clk latest arrival, SS         314.8 ps            297.6 ps
+   Pixel latest arrival, SS, func120   330.9 ps            330.3 ps
+   Workload power, TT                  38.9 mW             38.8 mW
+   Static IR drop                      see section 6.2     0.82%
+   Spare cells                         669 (section 8)     605 in 33 clusters
+   Abstract and Liberty                views/eco6          views/compact
+   ==================================  ==================  ==================
+
+The M9 pins run from y = 2.151 um to 136.089 um. The abstract, Liberty
+views, SDC, netlist and SPEF are the compact's own (``views/compact`` and
+``build/whewellite_rtc_compact/handoff``), and none of the grades' views
+serves it: cells, trees and arcs differ. The spare plan is
+``flow/compact_spare_plan.txt``, and the spares stand where the plan puts
+them (``build/whewellite_rtc_compact/reports/spare_map.txt``). Its pixel
+mux has four free sites beside each gate, enable driver and the combine
+cell for a later ECO. The annotated refresh switch gives a shortest 120 Hz
+phase of 1.6836 ns (low phase) at SS and 1.6840 ns at FF (section 2.3).
 
 2 Clocks
 ========
@@ -637,9 +702,10 @@ where it needs them.
 8 Spare cells
 =============
 
-From release 1.6 both layouts hold 669 spare cells in 41 clusters (ECO 5,
-specification section 11.6), so a later fix can be made in metal and vias
-alone. Every spare is named ``spare_<cluster>_<nn>``, numbered from 00 in
+From release 1.6 both grades hold 669 spare cells in 41 clusters (ECO 5,
+specification section 11.6), and from release 1.7 the compact derivative
+holds 605 in 33 clusters of its own plan (specification section 11.7), so a
+later fix can be made in metal and vias alone. Every spare is named ``spare_<cluster>_<nn>``, numbered from 00 in
 the order of its kind's mix, and is marked dont_touch. Its inputs sit on the
 tie net of its piece, ``spare_<cluster>_<piece>_tie_lo`` (the set and reset
 of the reset flop on ``spare_<cluster>_<piece>_tie_hi``), and its outputs are

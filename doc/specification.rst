@@ -813,3 +813,92 @@ The farthest is 23.8 um away on the 1.0 GHz layout and 24.1 um on the speed
 grade's (make spare-check). Every cluster's centroid lies within 25 um of its
 anchor. The pin anchors lie on the die edge, beyond the FIFO macros at the
 west and east edges, so those clusters stand up to 22 um inside.
+
+11.7 Compact derivative
+-----------------------
+
+From release 1.7 a compact derivative holds ECO 6's function on at most 80%
+of release 1.0's die, 28,755 um2 of 35,944 um2. Its RTL is ECO 6's, with
+every patch applied in order, synthesized afresh at 1.0 GHz and laid out
+afresh with the 1.0 GHz constraints, so scan, clock gating, modes, crossings,
+the mux hand-over, the macro clock gates and the VALID cut at a reset are
+those of ECO 6. Every target of the 1.0 GHz grade applies, with the die goal
+in place of release 1.0's outline. The 54% utilization rule fixed release
+1.0's outline, which both grades keep. The compact's outline is set by its
+die goal instead, at about 69% placed utilization of cells, taps, spares and
+macros, and its floorplan check holds that figure.
+
+The core is written as a fixed size on the floorplan's grid of 0.432 um
+across and 2.16 um up, because a utilization is rounded up to that grid and
+a 1.5:1 core of 27,280 um2 so entered becomes a 29,295 um2 die. The
+floorplan stops on a die over the goal. The macro row needs 181.04 um with
+its 16 um channels, and the logic band above the 84 um macros must be at
+least 45 um high, so three 1.5:1 cores fit. They are compared below from
+the measured areas and the geometry of the macro row.
+
+.. table:: Candidate outlines
+
+   =======  ================  ==========  ===========  =============  ==========  ==========================
+   Outline  Core (um)         Die (um2)   Logic band   Centre gap     Core        Window banks' east edge
+                                          (um)         (um)           centre (um) against the core centre
+   =======  ================  ==========  ===========  =============  ==========  ==========================
+   a        200.88 x 133.92   28,367      49.92        35.84          102.60      1.56 um west
+   b        197.64 x 131.76   27,483      47.76        32.60          100.98      0.06 um east
+   c        194.40 x 129.60   26,613      45.60        29.36          99.36       1.68 um east
+   =======  ================  ==========  ===========  =============  ==========  ==========================
+
+The window banks fill their pairs from the west core edge, so their east
+edge stands at 101.04 um on every outline. The floorplan puts the window
+banks west of the core centre and the table banks east of it, with the
+clock cluster and the pixel clock pins in the gap between them, and only
+outline a keeps that order. The cells take 7,812 um2 at synthesis, counted
+at their scan twins' size, and the macros 10,300 um2. On outline a the
+cells, taps and spares fill 49.6% of the rows' free area at placement and
+51.4% in the final layout, where cells and macros take 70.0% of the core.
+The routing demand at the macro pins, the 512-bit window reads and the
+384-bit table words, leaves by the 16 um channels, which are the same on
+every outline. Each outline was placed and routed globally by the flow
+(make DERIVATIVE=compact outline-study). Outline a routed with 19 gcell edges
+over the router's adjusted capacity, all in the channels of the window
+banks and all with free tracks, and met setup by 27.5 ps at global route.
+Outline b routed with 3 such edges and the same slack but breaks the order
+of the macro row, and outline c stops at the placement of its spare cells,
+which find no free span near the pixel output pins. Outline a is the compact's outline.
+
+Against release 1.0's floorplan the following moved, each because the core
+is 25.92 um narrower and 17.28 um lower. The macro row keeps its order,
+orientations and channels, flush with the south and west core edges, so the
+window banks and the ingress FIFO stand where they stood. The table banks
+and the egress FIFO move west with the east edge, and the centre gap narrows
+from 61.76 to 35.84 um. The logic band narrows from 67.20 to 49.92 um. The
+pins keep their sides and order. core_clk enters at the north centre and the
+pixel clocks at the south centre of the gap, so these entry points move with
+the centres. The power grid keeps its structure, with the top's straps on M8
+and M9 at the 21.6 um pitch from the same offset, so it has fewer straps.
+
+The pixel mux is designed in from the annotated slew table of release 1.6.
+The driver of each gate's enable is placed with the clock cluster, because
+placement had pulled it 35 um north towards its other input, scan_mode's
+wide net, where its wire slowed the enable to 63 ps at SS against the
+clock's 24 ps. It takes the master of that gate's clock driver, NAND2x2 in
+SLVT (NOR2x2 for the 90 Hz enable, which is a NOR). Four free sites are left
+on each side of the gates, their enable drivers and the combine cell, so
+that a later ECO can size one of them up in place (make mux-sites). On the final
+netlist with sign-off's parasitics (run S19) the annotated switch runs give
+both phases 1.6840 ns at FF. At SS the low phase is 1.6836 ns, 0.3 ps short
+of the limit. There the clock path's own distortion is +0.37 ps by the timer
+with the enables held, and the enables take 0.24 ps of it away, so the
+shortfall lies in the clock cells' own balance.
+
+The spare cells follow section 11.6 with the compact's own plan: 605
+spares, 1.17% of 51,738 placed cells other than fill and taps, in 33
+clusters. Seven columns in two rows cover the logic band, two points each of
+the three 16 um channels and four points the centre gap, and further
+clusters stand at the AXI handshake pins, the pixel and ring pins, the
+reset synchronizers, the FIFO macro clock gates and the clock cluster. The
+VALID cut is in the RTL, so the route clusters are not needed. The spares
+are placed with the standard cells before the clock tree, each piece in the
+free span nearest its anchor, fixed, tied and marked dont_touch, and the
+spare flops stay off the scan chains. Every register lies within 25 um of a
+cluster, the farthest 24.3 um away.
+
