@@ -268,7 +268,7 @@ timed formal model at 0.5 and 1.0 ns busy crossings.
           which a select pulse at a clock edge can set
           apart, so a side starts without telling the other
    MX-5   The hold-off works only while a busy change        low       500 ps bound; the two refresh periods must differ by  make mux-handover-timing: 338 ps slack at
-          reaches the other side within T1 - T0 = 1.121 ns             more than it (integration notes)                      SS
+          reaches the other side within T1 - T0 = 1.122 ns             more than it (integration notes)                      SS
    MX-6   A joint reset that turns a switch back may now     low       None: every phase stays whole and the switch within   switch item resets_handover from release
           let the new input finish one or two whole pix_90             its limit                                             1.6 (review finding SP-5); before it,
                                                                                                                              resets_direct failed and was listed

@@ -349,7 +349,7 @@ below, each with the check that holds the routed block to it.
    Each busy crossing of the mux's hand-over   ``make mux-handover-timing``: every busy
    arrives within 500 ps                       crossing within 500 ps in both refresh
                                                modes, SS and FF
-   The two refresh clocks keep periods that    by the frequencies, 1.121 ns apart at
+   The two refresh clocks keep periods that    by the frequencies, 1.122 ns apart at
    differ by more than that bound              297 and 222.75 MHz
    The gates, the combine and the pass gates   ``make clock-duty`` and the annotated
    keep the masters chosen for the duty        switch runs

@@ -459,7 +459,7 @@ or on its way. A source enables only while the other is not busy, and its
 second enable stage holds off while the other is busy, so the two enables
 are never high together, also when a joint ring and pixel reset turns the
 select back in the middle of a switch. The busy crossings must arrive within
-500 ps, well inside the 1.121 ns between the two refresh periods. Such a
+500 ps, well inside the 1.122 ns between the two refresh periods. Such a
 reset returns the mux to 120 Hz after the new source has passed at most two
 whole periods. From an unknown state the mux settles within four pix_90
 periods of the reset once both clocks run, inside the minimum reset length.
@@ -643,7 +643,9 @@ therefore changes the cells for later pixels of the same frame.
 ============
 
 Every crossing uses one of the schemes below. Data-path delay on each is
-bounded at one core period (1.0 ns).
+bounded at one core period (1.0 ns, and 0.952 ns in the speed grade). From
+ECO 4 on, the busy crossings of the glitch-free mux are bounded at 500 ps
+instead (section 8.1).
 
 .. table:: Crossings
 

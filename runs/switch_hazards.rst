@@ -301,7 +301,7 @@ patches. Each side of the mux samples the select once
 for the other side's busy to be low, and each second stage holds its enable
 off while the other side is busy, which ends the one race left where both
 first stages set together. The busy crossings are bounded at 500 ps in
-``constraints/pixel_mux.sdc``, well within the 1.121 ns between the two
+``constraints/pixel_mux.sdc``, well within the 1.122 ns between the two
 periods that the hold-off needs.
 
 The change was reviewed three times before its patch (review table,
