@@ -840,14 +840,14 @@ the measured areas and the geometry of the macro row.
 
 .. table:: Candidate outlines
 
-   =======  ================  ==========  ===========  =============  ==========  ==========================
-   Outline  Core (um)         Die (um2)   Logic band   Centre gap     Core        Window banks' east edge
-                                          (um)         (um)           centre (um) against the core centre
-   =======  ================  ==========  ===========  =============  ==========  ==========================
-   a        200.88 x 133.92   28,367      49.92        35.84          102.60      1.56 um west
-   b        197.64 x 131.76   27,483      47.76        32.60          100.98      0.06 um east
-   c        194.40 x 129.60   26,613      45.60        29.36          99.36       1.68 um east
-   =======  ================  ==========  ===========  =============  ==========  ==========================
+   =======  ===============  =========  ==========  ==========  ===========  =======================
+   Outline  Core (um)        Die (um2)  Logic band  Centre gap  Core centre  Window banks' east edge
+                                        (um)        (um)        (um)         against the core centre
+   =======  ===============  =========  ==========  ==========  ===========  =======================
+   a        200.88 x 133.92  28,367     49.92       35.84       102.60       1.56 um west
+   b        197.64 x 131.76  27,483     47.76       32.60       100.98       0.06 um east
+   c        194.40 x 129.60  26,613     45.60       29.36       99.36        1.68 um east
+   =======  ===============  =========  ==========  ==========  ===========  =======================
 
 The window banks fill their pairs from the west core edge, so their east
 edge stands at 101.04 um on every outline. The floorplan puts the window
