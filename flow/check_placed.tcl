@@ -40,7 +40,22 @@ foreach {item pattern} {
 } {
     set count 0
     regexp $pattern $text -> count
-    verdict [expr {$count == 0}] $item/$mode "$count found"
+    if {$item ne "unclocked" || $count == 0} {
+        verdict [expr {$count == 0}] $item/$mode "$count found"
+        continue
+    }
+
+    # Spare flops have their clocks tied low, so they are left out
+    set listed {}
+    regexp {unclocked register/latch pins?\.\n((?:  \S+\n?)*)} $text -> listed
+    set pins [regexp -all -inline {\S+} $listed]
+    if {[llength $pins] != $count} {
+        verdict 0 $item/$mode "$count found, [llength $pins] of them listed"
+        continue
+    }
+    set others [lsearch -all -inline -not -glob $pins spare_*]
+    verdict [expr {![llength $others]}] $item/$mode \
+        "[llength $others] found, [expr {$count - [llength $others]}] spare flops tied off"
 }
 
 # Setup slack of the mode on estimated wires, for the record
