@@ -11,8 +11,8 @@ Compact derivative
 
 Release 1.7 lays ECO 6's function out afresh at 1.0 GHz on a 200.88 x
 133.92 um core, a 28,367 um2 die against the goal of 28,755 um2 (80% of
-release 1.0's 35,944 um2). Run C1 compared the outlines, runs C2 to C5 built the layout, and run S19
-signed it off on commit 2dd7645. The figures below are from S19 unless a
+release 1.0's 35,944 um2). Run C1 compared the outlines, runs C2 to C5
+built the layout, and run S19 signed it off on commit 2dd7645. The figures below are from S19 unless a
 run is named.
 
 .. table:: Results of the compact derivative (run S19)
@@ -56,12 +56,12 @@ given below.
                                                                                                              pixel_out within 30 um
    =======  ===============  =========  =====  ===========  ===========  ======  ===========  =============  ============================
 
-Outline a is the compact's outline. Outline b routed with no gcell over the
-router's adjusted capacity and met setup with more slack, but its window
-banks reach 0.06 um past the core centre, against the macro row's order,
-and outline c stopped at spare placement. On outline a the gcells over the
-adjusted capacity lie in the 16 um channel between the first two window
-banks, at the feet of their pins, and all have free tracks. Detailed
+Outline a is the compact's outline. Outline b routed with 3 gcell edges
+over the router's adjusted capacity and the same slack at global route, but
+its window banks reach 0.06 um past the core centre, against the macro
+row's order, and outline c stopped at spare placement. On outline a the
+gcells over the adjusted capacity lie in the two channels of the window
+banks' pairs, at the feet of their pins, and all have free tracks. Detailed
 routing left no router violation. No bin of 10.8 um is over 63% full,
 because the placer spreads the cells to its density of 0.60.
 
@@ -71,12 +71,12 @@ because the placer spreads the cells to its density of 0.60.
 The floorplan script and its settings are those of release 1.0, with the
 core written as a fixed size and a die bound (``flow/compact.tcl``). What
 moved against release 1.0 is given in the specification, section 11.7.
-The study's first builds put the south pins next to the pixel clock pins,
+The first builds put the south pins next to the pixel clock pins,
 because the pin placer followed the narrower die, and sign-off's frozen
 check failed on five pins of the south edge out of release 1.0's order. The
 south group now stays east of the pixel clock pins, as in release 1.0.
-With the south pins there, shift hold took 809 cells on crossing D pins at
-the tree stage, and four more at global route put a ring-to-pixel crossing
+While the south pins stood there, shift hold took 809 cells on crossing D
+pins at the tree stage, and four more at global route put a ring-to-pixel crossing
 44 ps past its one-period bound. Setup is now repaired again after shift
 hold at global route, keeping every buffer. Once the pins stood in release
 1.0's order, shift hold took 19 cells on crossing D pins at the tree stage.
@@ -114,10 +114,12 @@ are given below.
 With the drivers in the cluster, the enable still sets gate0's falling
 output slew at SS (14.0 against 13.1 ps), and at FF it sets both of gate0's
 output slews from below (7.3 / 7.0 against 10.1 / 7.3 ps). The combine cell's
-rising slew at FF comes from the idle branch. By the timer with the enables
-held, the clock path's own distortion is +0.09 ps at SS and -0.04 ps at FF,
-which the simulator's rounding of each delay to 0.1 ps makes 0.0 and
--0.2 ps. So the FF phase is short even if no enable set a slew. Drivers of
+rising slew at FF comes from the idle branch. On the flow's extraction, by the
+timer with the enables held, the clock path's own distortion is +0.09 ps at
+SS and -0.04 ps at FF, which the simulator's rounding of each delay to
+0.1 ps makes 0.0 and -0.2 ps, so there the FF phase is short even if no
+enable set a slew. On sign-off's parasitics the same figures are +0.37 and
++0.14 ps (section 7). Drivers of
 other sizes and flavours, and other flavours of the combine cell, were
 tried on the same netlist and parasitics, with the SDF written again and
 the table summed, before any change to the layout. The distortion at the
@@ -144,13 +146,15 @@ passes with at most 0.1 ps either way.
 No trial passes at both corners, so the layout keeps the first row, the
 masters of the clock drivers, and the combine cell of the netlist. The
 90 Hz driver changes nothing in func120. The sign-off run's figures are in
-section 6.
+section 7.
 
 5 Closure
 =========
 
-The layout met setup at every stage, and the entry check of detailed
-routing saw +27.5 ps on the global routes. The hold cells by class and
+Setup on the flow's estimates was -5.9 ps after placement and -61.6 ps
+after the tree was built, +34.2 ps after the tree stage's repair, and
++27.5 ps on the global routes, where the entry check of detailed routing
+read it. The hold cells by class and
 stage are given below (``reports/*_hold_buffers.rpt`` of the build).
 
 .. table:: Hold cells by stage and class (run C5)
