@@ -56,6 +56,10 @@ module tb_axi_memory
   bit          w_hold;
   int          read_latency;
   int          write_latency;
+
+  // Each read burst takes read_latency plus a draw from 0 to read_spread cycles, from its own sequence
+  int          read_spread;
+  int unsigned spread_state;
   int          beat_spacing;
   int          read_error_beat;
   int          write_error_beat;
@@ -145,6 +149,8 @@ module tb_axi_memory
     w_hold           = 1'b0;
     read_latency     = 40;
     write_latency    = 20;
+    read_spread      = 0;
+    spread_state     = 32'h5EED_0A11;
     beat_spacing     = 0;
     read_error_beat  = -1;
     write_error_beat = -1;
@@ -319,6 +325,12 @@ module tb_axi_memory
   // Transfers
   // ==========================================================================
 
+  function automatic int burst_latency();
+    if (read_spread <= 0) return read_latency;
+    spread_state = xorshift(spread_state);
+    return read_latency + int'(spread_state % (read_spread + 1));
+  endfunction
+
   function automatic void store_write(int unsigned address, logic [127:0] data);
     bit done;
     memory[address >> 4] = data;
@@ -478,10 +490,12 @@ module tb_axi_memory
 
     // Read requests
     if (ar_handshake) begin
+      int latency;
       ar_count++;
+      latency           = burst_latency();
       burst.address     = prev_ar[44:13];
       burst.length      = prev_ar[12:5];
-      burst.first_cycle = cycle - 1 + ((read_latency - burst.length > 1) ? read_latency - burst.length : 1);
+      burst.first_cycle = cycle - 1 + ((latency - burst.length > 1) ? latency - burst.length : 1);
       read_queue.push_back(burst);
 
       // Fixed AR fields (Interface Specification, Ports)

@@ -38,6 +38,10 @@ module tb_video
   bit frame_lossy_ok[MAX_FRAMES];
   bit frame_live[MAX_FRAMES];
 
+  // Pairs after this index of a frame were sent once the frame had lost a pair to an ingress overflow, MAX_PAIRS when
+  // no loss is known
+  int lost_after[MAX_FRAMES];
+
   // ==========================================================================
   // Source slots and delay history
   // ==========================================================================
@@ -86,6 +90,9 @@ module tb_video
   // Position of the source, frame in the upper half and line + 1 in the lower, set in one assignment
   int     drv_position;
   longint cycle;
+
+  // Index of the last pair of the current frame that the source has sent, -1 before its first
+  int     drv_index;
 
   // Reset count in the pixel domain
   int edges_out_of_reset;
@@ -160,6 +167,7 @@ module tb_video
     on_scan_clock      = 1'b0;
     delay              = 64;
     drv_position       = -1;
+    drv_index          = -1;
     cycle              = 0;
     edges_out_of_reset = 0;
     armed              = 1'b0;
@@ -197,6 +205,7 @@ module tb_video
       frame_by_cell[frame]  = 1'b0;
       frame_late_ok[frame]  = 1'b0;
       frame_lossy_ok[frame] = 1'b0;
+      lost_after[frame]     = MAX_PAIRS;
     end
     clear_history();
     clear_cells();
@@ -620,6 +629,15 @@ module tb_video
             late_pairs++;
             if (first_late_ns < 0.0) first_late_ns = now;
             last_late_ns = now;
+          end else if (frame_lossy_ok[expected.frame] && expected.index > lost_after[expected.frame]) begin
+            // Once a pair of a frame is lost to an ingress overflow, every later pair of the frame leaves as zero
+            // (Specification, Output and the constant delay)
+            if (pixout_data !== 48'h0) begin
+              report($sformatf("frame %0d pair %0d is %012h (the model's pair is %012h), expected zero: it came after a pair of the frame was lost",
+                               expected.frame, expected.index, pixout_data, pairs_out[base]));
+            end else begin
+              lossy_pairs++;
+            end
           end else if (frame_lossy_ok[expected.frame] && pixout_data === 48'h0 && pairs_out[base] !== 48'h0) begin
             // A pair lost to an ingress overflow, or late behind the lost ones, leaves as zero (Interface
             // Specification, Status)
@@ -662,6 +680,8 @@ module tb_video
       write_pointer = (write_pointer + 1) % 128;
       quiet_slots   = (slot.de || slot.vsync) ? 0 : (quiet_slots < 128) ? quiet_slots + 1 : quiet_slots;
       drv_position  = (slot.frame << 16) | ((slot.line + 1) & 'hFFFF);
+      if (slot.start) drv_index = -1;
+      else if (slot.de && slot.frame >= 0) drv_index = slot.index;
       pixin_de      = slot.de;
       fs_vsync_in   = slot.vsync;
       if (slot.de && slot.frame >= 0) begin

@@ -1021,6 +1021,88 @@ module tb_whewellite;
     end
   endfunction
 
+  // Frame of the checks at the end of a reset: ENABLE 0, W 32, H 8, D 40. With ENABLE 0 every pixel passes unchanged
+  // (Specification, State validity), so the bench makes the frame's pairs itself.
+  localparam int EDGE_FRAME = 13;
+
+  function automatic void plan_edge_frame();
+    logic [47:0] pair;
+    int unsigned fill;
+    plan[EDGE_FRAME] = base_config(32, 8, 40);
+    plan[EDGE_FRAME].enable     = 0;
+    plan[EDGE_FRAME].sched_base = 60;
+    info_width[EDGE_FRAME]      = plan[EDGE_FRAME].width;
+    info_height[EDGE_FRAME]     = plan[EDGE_FRAME].height;
+    info_delay[EDGE_FRAME]      = plan[EDGE_FRAME].out_delay;
+    info_enable[EDGE_FRAME]     = 0;
+    info_refresh[EDGE_FRAME]    = 0;
+    info_use_state[EDGE_FRAME]  = 0;
+    info_write_base[EDGE_FRAME] = 0;
+    info_read_base[EDGE_FRAME]  = 0;
+    u_video.frame_width[EDGE_FRAME]  = plan[EDGE_FRAME].width;
+    u_video.frame_height[EDGE_FRAME] = plan[EDGE_FRAME].height;
+    fill = 32'h2468_ACE1;
+    for (int index = 0; index < plan[EDGE_FRAME].width * plan[EDGE_FRAME].height / 2; index++) begin
+      fill        = xorshift(fill);
+      pair[47:32] = fill[15:0];
+      fill        = xorshift(fill);
+      pair[31:0]  = fill;
+      u_video.pairs_in[EDGE_FRAME * MAX_PAIRS + index]  = pair;
+      u_video.pairs_out[EDGE_FRAME * MAX_PAIRS + index] = pair;
+    end
+  endfunction
+
+  // A core or pixel reset input (1 core, 2 pixel) low for more than the shortest reset rises half a pixel period before
+  // pixel clock edge r, so that the reset ends in the pixel domain at edge r + 1, and the frame's vsync is sampled at
+  // edge r + sampled (Specification, Resets). A vsync sampled at r + 1 falls in the reset: no port takes a transfer
+  // while the logic behind it is in reset, so it starts nothing. Its pairs are outside any frame and leave as zero
+  // (Specification, Input frame), and fs_vsync_out shows no pulse for it, since both outputs stay low for D clocks after
+  // the reset ends (Specification, Output and the constant delay). A vsync sampled at r + 2 starts a frame whose pairs
+  // pass unchanged, and it shows on fs_vsync_out D clocks later. The video checker follows both rules.
+  task automatic vsync_at_reset_end(input int which, input int sampled);
+    frame_timing_t timing;
+    int            accepted;
+    int            mark;
+    string         name;
+    timing = timing_of(EDGE_FRAME);
+    timing.line_gap = 4;
+    u_video.wait_sent();
+    mark = total_errors();
+    step_off_edges();
+    if (which & 1) rst_core_n = 1'b0;
+    if (which & 2) rst_pix_n  = 1'b0;
+    #(RESET_MIN_NS + 10.0);
+
+    // The source drives a slot at each falling edge of the pixel clock, sampled at the next rising edge
+    @(negedge pix_120);
+    step_off_edges();
+    if (which & 1) rst_core_n = 1'b1;
+    if (which & 2) rst_pix_n  = 1'b1;
+    for (int slot = 1; slot < sampled; slot++) begin
+      @(negedge pix_120);
+      step_off_edges();
+    end
+    accepted = u_video.frames_accepted;
+    send_frame_as(EDGE_FRAME, timing, plan[EDGE_FRAME].out_delay, -1, 1'b0);
+
+    // The edge that samples the vsync, counted from the rise: edge r counts 1
+    wait (fs_vsync_in === 1'b1);
+    @(posedge pix_120);
+    #0.01;
+    if (u_video.edges_out_of_reset != sampled + 1) begin
+      report($sformatf("the vsync was sampled at pixel edge %0d after the reset rose, meant for edge %0d",
+                       u_video.edges_out_of_reset - 1, sampled));
+    end
+    u_video.wait_sent();
+    name = (which == 1) ? "core" : "pixel";
+    $display("vsync_at_reset_end: %s reset, vsync at edge r + %0d, %0d frames accepted, %0d errors", name, sampled,
+             u_video.frames_accepted - accepted, total_errors() - mark);
+    if ((u_video.frames_accepted - accepted) != ((sampled >= 2) ? 1 : 0)) begin
+      report($sformatf("reset %0d, vsync at edge r + %0d: the video model accepted %0d frames", which, sampled,
+                       u_video.frames_accepted - accepted));
+    end
+  endtask
+
   // Register file and both domains at their defaults (Specification, Resets)
   task automatic expect_defaults(input string after);
     frame_timing_t timing;
@@ -1361,6 +1443,7 @@ module tb_whewellite;
     plan_resets();
     start_run(1'b1);
     plan_default_frame();
+    plan_edge_frame();
     u_ring_clock.period_ps = 20000;
     plan_launches();
     configure(plan[0]);
@@ -1641,6 +1724,17 @@ module tb_whewellite;
     commit_at_core_reset();
     write_error_at_pixel_reset();
     ring_between_frames();
+
+    // vsync at the edge where a pixel or a core reset ends, and at the edge after it, with no video before. The set's
+    // D applies to the slots outside any frame too, and the delay line is empty as the set is taken.
+    start_case(plan[EDGE_FRAME]);
+    u_video.delay = plan[EDGE_FRAME].out_delay;
+    vsync_at_reset_end(2, 1);
+    vsync_at_reset_end(2, 2);
+    vsync_at_reset_end(1, 1);
+    vsync_at_reset_end(1, 2);
+    expect_status(0, "after vsyncs at the end of a reset");
+    close_case("vsync_at_reset_end");
     finish_run(0);
   endtask
 
@@ -2076,6 +2170,17 @@ module tb_whewellite;
     plan[8].d           = 0;
     plan[8].sched_base  = 40;
     plan[8].sched_slope = 0;
+
+    // Frames 11 and 12: the base row moves five rows a line, so that lines wait for their rows (Specification, Fetch
+    // order), and every pair depends on its position through the state and the backlight phase of its row
+    for (int frame = 11; frame < 13; frame++) begin
+      plan[frame] = base_config(80, 50, 43);
+      plan[frame].d           = 'h14000;
+      plan[frame].sched_base  = 55;
+      plan[frame].sched_slope = 12605;
+      plan[frame].state_base0 = 'h0008_0000;
+      plan[frame].state_base1 = 'h0009_0000;
+    end
   endfunction
 
   // Read latency of the late frame beyond its lead-in
@@ -2083,6 +2188,60 @@ module tb_whewellite;
 
   // Read latency of the overflow frame beyond its lead-in, several lines of input
   localparam real OVERFLOW_ROWS_NS = 1500.0;
+
+  // Read latency of each burst of the frame whose lines wait for their rows: 60 to 180 ns
+  localparam int STEEP_READ_NS   = 60;
+  localparam int STEEP_SPREAD_NS = 120;
+
+  // Frame 12 reads the state of frame 11 with a pose whose base row moves five rows a line. Each line waits for its
+  // rows, the ingress FIFO overflows and pairs are lost. Every pair leaves exact or zero, and once a pair of the frame
+  // is lost every later pair of the frame leaves as zero (Specification, Output and the constant delay; Interface
+  // Specification, Status). STATUS is read while the frame arrives, and every pair sent after INGRESS_OVERFLOW reads
+  // 1 came after the loss.
+  task automatic lost_pair_ends_frame();
+    frame_timing_t timing;
+    int            status;
+    bit            lost;
+    int            zero_before;
+    u_video.wait_sent();
+    line_gap = 4;
+    u_axi.read_latency = STEEP_READ_NS;
+    configure(plan[11]);
+    send_frame(11);
+    u_video.wait_sent();
+    expect_status(0, "after the frame ahead of the steep pose");
+
+    // First pair at T_prefetch for the longest read latency
+    u_axi.read_latency = STEEP_READ_NS + STEEP_SPREAD_NS;
+    timing = timing_of(12);
+    u_axi.read_latency = STEEP_READ_NS;
+    u_axi.read_spread  = STEEP_SPREAD_NS;
+    u_video.frame_lossy_ok[12] = 1'b1;
+    zero_before = u_video.lossy_pairs;
+    send_frame_as(12, timing, plan[12].out_delay, -1, 1'b0);
+    u_axi.allow_damage(12);
+    lost = 1'b0;
+    while (!lost && !((u_video.drv_position >>> 16) == 12 && (u_video.drv_position & 'hFFFF) > plan[12].height)) begin
+      read_register(REG_STATUS, status);
+      if ((status & (1 << ST_INGRESS_OVERFLOW)) != 0) begin
+        lost = 1'b1;
+        if ((u_video.drv_position >>> 16) == 12) u_video.lost_after[12] = u_video.drv_index;
+      end
+    end
+    u_video.wait_sent();
+    u_axi.read_spread = 0;
+    read_register(REG_STATUS, status);
+    $display("frame 12: %0d pairs zero, INGRESS_OVERFLOW read 1 after pair %0d was sent, STATUS %02h at the end",
+             u_video.lossy_pairs - zero_before, u_video.lost_after[12], status);
+    if (!lost || u_video.lost_after[12] >= plan[12].width * plan[12].height / 2 - 1) begin
+      report("frame 12 lost no pair while it arrived, so no pair was checked against a loss");
+    end
+    if ((status & ~(1 << ST_EGRESS_UNDERFLOW)) != (1 << ST_INGRESS_OVERFLOW)) begin
+      report($sformatf("STATUS is %02h after the ingress FIFO overflowed, expected %02h with or without %02h", status,
+                       1 << ST_INGRESS_OVERFLOW, 1 << ST_EGRESS_UNDERFLOW));
+    end
+    clear_status((1 << ST_INGRESS_OVERFLOW) | (1 << ST_EGRESS_UNDERFLOW));
+  endtask
 
   task automatic test_axi_latency();
     real           line_ns;
@@ -2189,6 +2348,8 @@ module tb_whewellite;
     configure(plan[9]);
     send_frame(9);
     send_frame(10);
+
+    lost_pair_ends_frame();
     finish_run(0);
   endtask
 
@@ -2440,9 +2601,68 @@ module tb_whewellite;
       plan[frame].state_base0 = 'h0011_0000;
       plan[frame].state_base1 = 'h0012_0000;
     end
+
+    // Frames 7 to 11, numbered 0 to 4 after a pixel reset: a state buffer base moves between frames 1 and 2, the other
+    // between frames 2 and 3, and frame 4 keeps the set of frame 3. The second buffer's rows cross a 4 KB boundary.
+    for (int frame = 7; frame < 12; frame++) begin
+      plan[frame] = base_config(64, 8, 40);
+      plan[frame].sched_base  = 70;
+      plan[frame].sched_slope = 900;
+      plan[frame].state_base0 = (frame >= 9) ? 'h0020_1A30 : 'h0010_1A30;
+      plan[frame].state_base1 = (frame >= 10) ? 'h0090_AF30 : 'h0080_AF30;
+    end
   endfunction
 
   localparam int CUT_LINES = 3;
+
+  // Read latency of the frames whose state buffers move
+  localparam int MOVE_READ_NS = 60;
+
+  // Frame n reads state only if frames n and n - 1 have the same W, H, STATE_BASE0 and STATE_BASE1. A frame whose set
+  // moved a base between them reads no state and uses each pixel's target, so it issues no read request and every
+  // pair is the model's for target as state (Specification, State validity).
+  task automatic moved_state_base_frame(input int frame, input string what);
+    int mark;
+    int reads;
+    u_video.wait_sent();
+    mark  = total_errors();
+    reads = u_axi.ar_count;
+    send_frame(frame);
+    u_video.wait_sent();
+    $display("moved_state_base: frame %0d (%s), %0d read requests, %0d errors", frame - 7, what, u_axi.ar_count - reads,
+             total_errors() - mark);
+  endtask
+
+  task automatic moved_state_base();
+    int reads;
+    settle();
+    pulse_reset(2, RESET_MIN_NS);
+    wait_out_of_reset();
+    line_gap = 4;
+    u_axi.read_latency = MOVE_READ_NS;
+    configure(plan[7]);
+    moved_state_base_frame(7, "after a pixel reset");
+
+    // Frame 1 reads the state of frame 0 and writes the buffer at STATE_BASE0
+    moved_state_base_frame(8, "set unchanged");
+
+    // STATE_BASE0 moves: frame 2 reads no state (it would read the buffer at STATE_BASE0)
+    u_ring.write_bytes(REG_STATE_BASE0, plan[9].state_base0, 4);
+    commit();
+    wait_commit_taken();
+    moved_state_base_frame(9, "STATE_BASE0 moved");
+
+    // STATE_BASE1 moves: frame 3, odd, reads no state (it would read the buffer at STATE_BASE1)
+    u_ring.write_bytes(REG_STATE_BASE1, plan[10].state_base1, 4);
+    commit();
+    wait_commit_taken();
+    moved_state_base_frame(10, "STATE_BASE1 moved");
+
+    // With the set unchanged, frame 4 reads what frame 3 wrote at the moved STATE_BASE0
+    reads = u_axi.ar_count;
+    moved_state_base_frame(11, "set unchanged");
+    if (u_axi.ar_count == reads) report("frame 4 after the moved bases issued no read request");
+  endtask
 
   task automatic test_write_stall();
     frame_timing_t timing;
@@ -2503,6 +2723,8 @@ module tb_whewellite;
 
     // The committed set applies to frame 6, which reads the state of frame 5
     send_frame(6);
+
+    moved_state_base();
     finish_run(0);
   endtask
 

@@ -1,0 +1,64 @@
+# ---------------------------------------------------------------------------
+# case_frames.py  Frames that gen_cases.py appends to a case
+# ---------------------------------------------------------------------------
+#
+# A case's own frames come from its case.json. The frames below follow them,
+# in the same form, so that a run can take later checks without a change to
+# the frames and files that it had before. Each list is keyed by the case
+# folder's name. The state memory of the model runs on from the case's last
+# frame.
+
+IDENTITY = {"enable": 1, "refresh_90": 0, "out_delay": 64, "width": 64, "height": 16,
+            "u0": 0, "v0": 0, "a": 0x04000, "b": 0, "c": 0, "d": 0x04000,
+            "sched_base": 0, "sched_slope": 0,
+            "state_base0": 0x00000000, "state_base1": 0x00400000}
+
+
+def config(**changes):
+    settings = dict(IDENTITY)
+    settings.update(changes)
+    return settings
+
+
+def frame(settings, number, use_state, image_seed, kind="random"):
+    return {"config": settings, "image": {"kind": kind, "seed": image_seed},
+            "frame_number": number, "use_state": use_state, "tables": "main"}
+
+
+# write_stall, frames 7 to 11: a change of a state buffer base between frames
+# (Specification, State validity). A pixel reset numbers frame 7 as frame 0.
+# Frame 1 writes the buffer at STATE_BASE0, which then moves, so frame 2 reads
+# no state. Frame 2 writes the buffer at STATE_BASE1, which then moves, so
+# frame 3 reads none either. Frame 4 has the set of frame 3 and reads the state
+# that frame 3 wrote at the new STATE_BASE0.
+def write_stall():
+    first = config(out_delay=40, width=64, height=8, sched_base=70, sched_slope=900,
+                   state_base0=0x00101A30, state_base1=0x0080AF30)
+    moved0 = dict(first, state_base0=0x00201A30)
+    moved1 = dict(moved0, state_base1=0x0090AF30)
+    return [frame(first, 0, False, 1108),
+            frame(first, 1, True, 1109),
+            frame(moved0, 2, False, 1110),
+            frame(moved1, 3, False, 1111),
+            frame(moved1, 4, True, 1112)]
+
+
+# axi_latency, frames 11 and 12: a pose whose base row moves five rows a line
+# (Specification, Fetch order), so that lines wait for their rows and the
+# ingress FIFO overflows in frame 12. Frame 11 changes the size, so it uses its
+# target, and writes the state that frame 12 reads.
+def axi_latency():
+    steep = config(out_delay=43, width=80, height=50, d=0x14000, sched_base=55, sched_slope=12605,
+                   state_base0=0x00080000, state_base1=0x00090000)
+    return [frame(steep, 11, False, 712),
+            frame(steep, 12, True, 713)]
+
+
+FRAMES = {
+    "write_stall": write_stall,
+    "axi_latency": axi_latency,
+}
+
+
+def added_frames(name):
+    return FRAMES[name]() if name in FRAMES else []
