@@ -297,9 +297,10 @@ The blank at a switch therefore lasts at least OUT_DELAY periods of the old
 clock and 32 periods of the new one up to the vsync rise, and T_prefetch more
 up to the first ``pixin_de``. At the reset value OUT_DELAY = 64 and a switch
 from 120 Hz to 90 Hz, the first part is 215.5 ns and 143.7 ns, about 0.36 us.
-At W = 2048, T_prefetch is 1.224 us plus the longest write-response and read
-latencies. A CONTROL write without COMMIT never moves the clock, and a COMMIT
-moves it only after the frame in progress has left. In the switch simulation
+At W = 2048, T_prefetch is 1.224 us plus the longest write-response latency
+and four times the longest read latency. A CONTROL write without COMMIT never
+moves the clock, and a COMMIT moves it only after the frame in progress has
+left. In the switch simulation
 of ECO 4 in run S16 and of ECO 5 and ECO 6 in run S17 (``make switch-sim``, on the RTL and on the final netlist
 without delays) no phase of the mux output was shorter than 1.684 ns, and the
 longest period during a switch was 12.927 ns against 31.428 ns for 4 periods

@@ -152,23 +152,25 @@ The ring carries packets of bytes. A packet is a run of cycles with
 
 .. table:: Packet bytes
 
-   ======  ========  ====================================================================
+   ======  ========  =============================================================================
    Byte    Name      Content
-   ======  ========  ====================================================================
+   ======  ========  =============================================================================
    0       HOP       hop count
    1       CMD       bit 7 DONE, bits [1:0]: 1 write, 2 read, other bits passed unchanged
    2       ADDR_HI   register address [15:8]
    3       ADDR_LO   register address [7:0]
-   4 ..    DATA      one or more data bytes, for addresses ADDR, ADDR + 1, ...
-   ======  ========  ====================================================================
+   4 ..    DATA      one or more data bytes, for addresses ADDR, ADDR + 1, ... modulo 2^16
+   ======  ========  =============================================================================
 
 Every node forwards every byte one ring_clk cycle later. A node forwards a
 HOP other than 0 as HOP - 1, and HOP = 0 unchanged. A node that receives
 HOP = 0 with DONE clear executes the packet: it forwards it with DONE set,
 writes each data byte to its register (write), or replaces each data byte with
-the register's value (read). A packet with DONE set is never executed, and
-since an executed packet carries HOP = 0, it passes every later node
-unchanged. The two instances on the processor therefore need no strap.
+the register's value (read). A packet whose CMD bits [1:0] are 0 or 3 is
+executed without effect. It leaves with DONE set and its data unchanged, and
+sets no STATUS bit. A packet with DONE set is never executed, and since an
+executed packet carries HOP = 0, it passes every later node unchanged. The
+two instances on the processor therefore need no strap.
 
 The CMD byte has left the node before the address arrives, so an access to no
 register, or a write to a read-only register, is reported in STATUS.RING_ERROR
@@ -205,7 +207,10 @@ field's width read as 0. "Shadow" registers take effect only through COMMIT
    0x0000           ID              R       0x57         block identifier
    0x0001           VERSION         R       0x01
    0x0002           STATUS          R/W1C   0x00         sticky event flags (section 4.2)
-   0x0003           BUSY            R       0x00         bit 0 COMMIT_PENDING, bit 1 TABLE_BUSY
+   0x0003           BUSY            R       0x00         bit 0 COMMIT_PENDING, bit 1 TABLE_BUSY,
+                                                         1 from a table launch until its word is
+                                                         written into the table and the core's
+                                                         acknowledge has reached the ring domain
    0x0004           COMMIT          W       (none)       any write requests a commit
    0x0010           CONTROL         RW sh.  0x00         bit 0 ENABLE, bit 1 REFRESH_90
    0x0011           OUT_DELAY       RW sh.  64           output delay D in pixel clocks, 32..127
@@ -222,7 +227,7 @@ field's width read as 0. "Shadow" registers take effect only through COMMIT
    0x0032..0x0033   SCHED_SLOPE     RW sh.  0            phase step per row, in 1/256
    0x0040..0x0043   STATE_BASE0     RW sh.  0x00000000   state buffer 0, bits [3:0] read 0
    0x0044..0x0047   STATE_BASE1     RW sh.  0x00400000   state buffer 1, bits [3:0] read 0
-   0x0100           TABLE_SELECT    RW      0            colour: 0 blue, 1 green, 2 red
+   0x0100           TABLE_SELECT    RW      0            2 bits, colour: 0 blue, 1 green, 2 red
    0x0101           TABLE_ADDR      RW      0            table word address {i, j}
    0x0110..0x011F   TABLE_DATA      RW      0            staged table word, byte 0 first
    ===============  ==============  ======  ===========  =======================================
@@ -254,8 +259,12 @@ not supported.
    ===  =================  ===============================================================
 
 Writing 1 to a bit clears it. An event and a clearing write in the same cycle
-leave the bit set. Events that the core or pixel domain report while the ring
-domain is in reset are lost.
+leave the bit set. Bits 0 to 2 are set at most 65 core cycles plus 3 ring
+clocks after the AXI handshake of the error response or the drop of the beat,
+and bits 3 to 5 at most 33 pixel clocks plus 3 ring clocks after the pixel
+clock edge at which the pair or vsync enters the input registers or the slot
+enters the output registers. Events that the core or pixel domain report while
+the ring domain is in reset are lost.
 
 4.3 COMMIT
 ----------
@@ -265,7 +274,10 @@ whole shadow set takes effect. If no earlier set is pending, the ring domain
 copies the shadow set into the committed set at once and sends it to the pixel
 domain. Otherwise the request waits, and the copy is made when the earlier set
 has been acknowledged, with the shadow values of that moment. BUSY.COMMIT_PENDING
-is 1 from the request until the pixel domain has acknowledged.
+is 1 from the request until the pixel domain has acknowledged. With no earlier
+set pending and the pixel domain between frames, the pixel domain takes the set
+at most 2 ring clocks plus 3 pixel clocks after the ring clock edge that takes
+the COMMIT data byte.
 
 The pixel domain takes a pending set only between frames (specification,
 section Clocks, modes and resets). The core copies the pixel domain's set at
@@ -303,10 +315,12 @@ below.
    write responses of frame n - 1          returned.
    table launch while a table word is in   The new launch is dropped and STATUS.TABLE_OVERRUN is set.
    flight
-   ring access during a core or pixel      Register reads and writes work. A table word launched while the
-   reset                                   core is in reset is lost, and one in flight when the reset starts
-                                           is either written whole or lost. A COMMIT waits and is taken after
-                                           the reset, between frames.
+   ring access during a core or pixel      Register reads and writes work. A table word launched from the
+   reset                                   second rising edge of ring_clk after the reset input falls until
+                                           the reset ends in the ring domain is lost and sets no
+                                           STATUS.TABLE_OVERRUN. One launched earlier, or in flight when the
+                                           reset starts, is either written whole or lost. A COMMIT waits and
+                                           is taken after the reset, between frames.
    ring access during a ring reset         From the second rising edge of ring_clk after rst_ring_n falls until the
                                            reset ends, no byte is accepted or forwarded.
    COMMIT and a ring reset                 A set that the pixel domain has not taken when the reset starts is
@@ -316,7 +330,10 @@ below.
    AXI error responses                     Section 2.4.
    pixel reset with AXI transfers open     Accepted writes complete, read data of reads issued before the
                                            reset is discarded, and no new read is issued until none is
-                                           outstanding.
+                                           outstanding. An error response to a discarded read sets no flag if
+                                           it arrives while rst_pix_n is low and sets STATUS.AXI_READ_ERROR
+                                           if it arrives after the reset has ended in the ring domain. In
+                                           between it may do either.
    ======================================  ==================================================================
 
 6 Scan

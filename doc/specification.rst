@@ -66,7 +66,8 @@ pixel at even x and bits [47:24] the pixel at x + 1.
 ---------------
 
 A frame starts at a rising edge of ``fs_vsync_in``, as sampled by the pixel
-clock. It then carries H lines. A line is a run of exactly W/2 pixel clocks
+clock. A level held high across the end of a reset is not a rising edge. The
+frame then carries H lines. A line is a run of exactly W/2 pixel clocks
 with ``pixin_de`` high. W and H are the configured width and height. The
 source must keep the timing below. Its figures are in pixel clocks except
 where stated.
@@ -96,10 +97,10 @@ the register OUT_DELAY. While ``pixout_de`` is high, ``pixout_data`` carries
 the processed pair of the input pair that arrived D clocks earlier, or zero
 for a pair that was not processed. A processed pair that has not reached the
 egress FIFO by its slot leaves as zero, sets STATUS.EGRESS_UNDERFLOW, and is
-discarded when it arrives, so later pairs keep their slots. While ``pixout_de``
-is low,
-``pixout_data`` is zero. After a pixel reset ends, both outputs are low for D
-clocks and then follow the inputs.
+discarded when it arrives, so later pairs keep their slots. A pair lost to an
+ingress overflow leaves as zero, and so does every later pair of its frame.
+While ``pixout_de`` is low, ``pixout_data`` is zero. After a pixel or core
+reset ends, both outputs are low for D clocks and then follow the inputs.
 
 A new D takes effect between frames (section 8.3). When D grows, both outputs
 stay low for the difference, so that no slot leaves twice.
@@ -285,10 +286,11 @@ Row r of the state buffer starts at byte address STATE_BASE + r*W and is
 W/16 beats long. The fetcher reads rows in INCR bursts of 16-byte beats
 (ARSIZE = 4), each at most 16 beats and never crossing a 4 KB boundary, with
 ARID = 0. At most 16 bursts are outstanding. While the sampler works on line
-y, the fetcher loads every row of R(y + 1) that the window lacks, lowest row
-first, into slot r mod 8 as soon as that slot holds no row of R(y). When the
-last pixel of line y has read the window, the slots of rows outside R(y + 1)
-are released.
+y, the fetcher loads every row of R(y + 1) that the window lacks into slot
+r mod 8 as soon as that slot holds no row of R(y), the lowest row whose slot is
+free first, so a row whose slot still holds a row of R(y) does not hold back
+the rows above it. When the last pixel of line y has read the window, the
+slots of rows outside R(y + 1) are released.
 
 When base(y + 1) = base(y) + 1, exactly one new row is loaded a whole line
 ahead, and no line waits for a row as long as the read latency meets the
@@ -304,11 +306,14 @@ input pair must follow the vsync rise by at least:
 
 .. code-block:: none
 
-   T_prefetch = t_B + t_R + (W/2 + 200) ns
+   T_prefetch = t_B + k * t_R + (W/2 + 200) ns
 
 where t_B is the longest write-response latency (from the handshake of the last
 W beat to BVALID) and t_R the longest read latency (from the AR handshake to
-the last beat of the burst).
+the last beat of the burst). With at most 16 bursts outstanding, each group
+of 16 bursts of R(0) returns one read latency after the group before, so
+k = ceil(N/16), where N, the number of bursts of R(0), is at most
+7 * (ceil(W/256) + 1). At W = 2048, N is at most 63 and k = 4.
 
 During a frame, a line never waits for the window if
 
