@@ -51,6 +51,11 @@ ECO_INPUTS_eco6    := flow/spare_plan.txt
 ECO_SCRIPTS_eco6   := $(ECO_SCRIPTS_eco5) axi-reset-sim axi-reset-sim-bad
 ECO                ?=
 ECO_SCRIPT          = $(ECO_SCRIPT_$(ECO))
+
+# The hand-off RTL: release 1.0's RTL with every ECO patch and the port
+# fixes, in order. The ECO layouts keep their own patches, so that make
+# still rebuilds them as released.
+HANDOFF_PATCHES    := $(ECO_PATCHES_eco6) eco/port_fixes.patch
 RELEASE_RUN        := $(RUN)
 BASE_RUN           := $(RUN)
 
@@ -76,8 +81,15 @@ GRADES             := 1050
 GRADE_PATCHES_1050 := $(ECO_PATCHES_eco3)
 GRADE_SCRIPTS      := clock-duty-bad $(ECO_SCRIPTS_eco3)
 GRADE_ECOS         := eco4 eco5 eco6
-GRADE              ?=
 GRADE_SETTINGS     :=
+
+# A derivative at a speed grade's period takes that grade's constraints and
+# settings
+DERIVATIVE_GRADE_full1050 := 1050
+ifneq ($(DERIVATIVE_GRADE_$(DERIVATIVE)),)
+GRADE              := $(DERIVATIVE_GRADE_$(DERIVATIVE))
+endif
+GRADE              ?=
 
 # ENABLE_DRIVER=flavour (L or R) gives the driver of the 120 Hz gate's enable
 # a NAND2x2 of that flavour, as the first ECO drove it, in a build folder of
@@ -106,14 +118,26 @@ endif
 # ------------------------------------------------------------------------------
 # Derivatives
 # ------------------------------------------------------------------------------
-# A derivative is the sixth ECO's function laid out afresh on an outline of
-# its own, with the 1.0 GHz constraints, its own settings and spare plan and
-# a build folder of its own. DERIVATIVE=name selects one. OUTLINE=name
-# builds one of the derivative's candidate outlines in a folder of its own,
-# for the outline study.
-DERIVATIVES          := compact
-DERIVATIVE_PATCHES   := $(ECO_PATCHES_eco6)
-DERIVATIVE_SCRIPTS   := check-floorplan-bad check-floorplan-die-bad mux-sites mux-sites-bad $(ECO_SCRIPTS_eco6)
+# A derivative is the hand-off RTL laid out afresh by the same stage
+# scripts, with derivative.tcl and its own settings and spare plan, in a
+# build folder of its own: full at 1.0 GHz and full1050 at 1.05 GHz on
+# release 1.0's outline, and compact at 1.0 GHz on an outline of its own.
+# DERIVATIVE=name selects one. OUTLINE=name builds one of the compact's
+# candidate outlines in a folder of its own, for the outline study.
+# Release 1.0's layout stands beside them as the reference of their ports
+# and pin order and as the bad input of several checks.
+DERIVATIVES          := full full1050 compact
+DERIVATIVE_PATCHES   := $(HANDOFF_PATCHES)
+# mux-sites-bad needs ECO 6's layout (make eco6), so make signoff leaves it
+# out; it failed as required in runs S19 and S20.
+DERIVATIVE_SCRIPTS   := check-floorplan-bad mux-sites $(ECO_SCRIPTS_eco6)
+DERIVATIVE_SCRIPTS_compact := check-floorplan-die-bad
+DERIVATIVE_SPARES_full     := flow/full_spare_plan.txt
+DERIVATIVE_SPARES_full1050 := flow/full_spare_plan.txt
+DERIVATIVE_SPARES_compact  := flow/compact_spare_plan.txt
+# The full-size layouts take every pin from release 1.0's floorplan
+DERIVATIVE_PINS_full       := release
+DERIVATIVE_PINS_full1050   := release
 DERIVATIVE           ?=
 OUTLINE              ?=
 
@@ -121,13 +145,16 @@ ifneq ($(DERIVATIVE),)
 DERIVATIVE_RUN     := $(BUILD)/$(DESIGN)_$(DERIVATIVE)
 RUN                := $(DERIVATIVE_RUN)$(if $(OUTLINE),_outline_$(OUTLINE))
 RELEASE_RUN        := $(RUN)
-BASE_RUN           := $(BUILD)/$(DESIGN)_eco5
+BASE_RUN           := $(BUILD)/$(DESIGN)
 RTL_LIST           := $(DERIVATIVE_RUN)/rtl/files.f
-GRADE_SETTINGS     := flow/$(DERIVATIVE).tcl
-FLOW_COMMON        += $(GRADE_SETTINGS)
+SCAN_CHAINS        := $(RUN)/scan_chains.txt
+GRADE_SETTINGS     := $(if $(GRADE),flow/grade$(GRADE).tcl) flow/derivative.tcl flow/$(DERIVATIVE).tcl
+FLOW_COMMON        := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS)
 SIGNOFF_OUT        := $(BUILD)/signoff/$(DESIGN)_$(DERIVATIVE)
+SIGNOFF_VARS       :=
 VIEWS_DIR          := views/$(DERIVATIVE)
-SPARE_PLAN         := flow/$(DERIVATIVE)_spare_plan.txt
+SPARE_PLAN         := $(DERIVATIVE_SPARES_$(DERIVATIVE))
+PIN_TEMPLATE       := $(if $(DERIVATIVE_PINS_$(DERIVATIVE)),$(BUILD)/$(DESIGN)/1_floorplan.def)
 export OUTLINE
 endif
 
@@ -544,9 +571,10 @@ reset-reach-bad: $(RUN)/final.v scripts/reset_reach.tcl $(REACH_CLASSES)
 
 # The busy crossings of the fourth ECO's mux hand-over against their bound,
 # in each refresh mode at SS and FF. The layout before the fourth ECO,
-# whose mux has no hand-over, must fail.
+# whose mux has no hand-over, must fail; for a derivative that is release
+# 1.0's layout.
 .PHONY: mux-handover-timing mux-handover-timing-bad
-HANDOVER_BAD_RUN = $(if $(GRADE),$(RELEASE_RUN),$(BUILD)/$(DESIGN)_eco3)
+HANDOVER_BAD_RUN = $(if $(DERIVATIVE),$(BUILD)/$(DESIGN),$(if $(GRADE),$(RELEASE_RUN),$(BUILD)/$(DESIGN)_eco3))
 HANDOVER_RUNS = $(foreach mode,func120 func90,$(foreach corner,slow fast,$(mode)_$(corner)))
 
 define mux_handover_timing
@@ -577,11 +605,12 @@ mux-handover-timing-base:
 # Spare cells of the layout against the spare plan: every planned cluster
 # with its mix, each near its anchor, every register within reach of one,
 # spare inputs on their tie nets and outputs open, but for those that a
-# metal-only ECO took. The fourth ECO's layout has no spares and must fail.
+# metal-only ECO took. The fourth ECO's layout has no spares and must fail;
+# for a derivative release 1.0's layout serves.
 .PHONY: spare-check spare-check-bad
 SPARE_PLAN ?= flow/spare_plan.txt
 SPARE_BAD  := tests/cases/spare_check_bad
-SPARE_BAD_RUN = $(if $(GRADE),$(RELEASE_RUN)_eco4,$(BUILD)/$(DESIGN)_eco4)
+SPARE_BAD_RUN = $(if $(DERIVATIVE),$(BUILD)/$(DESIGN),$(if $(GRADE),$(RELEASE_RUN)_eco4,$(BUILD)/$(DESIGN)_eco4))
 # A metal-only ECO names the spares that it took in its record
 SPARE_USED    = $(if $(filter eco6,$(ECO)),--used $(RUN)/reports/eco_changes.txt)
 
@@ -805,15 +834,19 @@ clock-insertion-bad: $(INSERTION_DB)
 # runs even if one before failed. The configuration reads its files under
 # build/, so BUILD must be that folder.
 SIGNOFF_OUT     ?= $(BUILD)/signoff/$(DESIGN)
-SIGNOFF_CONFIG  := signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))$(if $(DERIVATIVE),_$(DERIVATIVE)).toml
+SIGNOFF_CONFIG  := signoff/$(DESIGN)$(if $(DERIVATIVE),_$(DERIVATIVE),$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))).toml
 SIGNOFF_FLAGS   ?=
 
 # The ECO leaves floorplan, pins and chains as they are, so its layout skips
 # the floorplan check, which reads the placed database.
-ifeq ($(ECO),)
+ifneq ($(DERIVATIVE),)
+SIGNOFF_SCRIPTS := clock-report clock-report-bad clock-duty clock-duty-bad check-floorplan "sim-checks NETLIST=$(RUN)/final.v" \
+                   switch-sim-inject switch-sim-inject-bad sim-checks-sdf check-views check-views-bad \
+                   $(DERIVATIVE_SCRIPTS) $(DERIVATIVE_SCRIPTS_$(DERIVATIVE))
+else ifeq ($(ECO),)
 SIGNOFF_SCRIPTS := clock-report clock-report-bad clock-duty check-floorplan "sim-checks NETLIST=$(RUN)/final.v" \
                    switch-sim-inject switch-sim-inject-bad sim-checks-sdf check-views check-views-bad \
-                   $(if $(GRADE),$(GRADE_SCRIPTS)) $(if $(DERIVATIVE),$(DERIVATIVE_SCRIPTS))
+                   $(if $(GRADE),$(GRADE_SCRIPTS))
 else
 SIGNOFF_SCRIPTS := clock-report clock-report-bad clock-duty clock-duty-bad "sim-checks NETLIST=$(RUN)/final.v" \
                    switch-sim-inject switch-sim-inject-bad sim-checks-sdf check-views check-views-bad \
@@ -822,7 +855,12 @@ endif
 
 GRADE_BUILDS    := $(addprefix grade,$(GRADES))
 GRADE_ECO_BUILDS := $(foreach grade,$(GRADES),$(foreach eco,$(GRADE_ECOS),grade$(grade)_$(eco)))
-SIGNOFF_CONFIGS := release $(ECOS) $(GRADE_BUILDS) $(GRADE_ECO_BUILDS) $(DERIVATIVES)
+# Release 1.8 hands off the three derivatives. Release 1.0 and the layouts
+# of releases 1.1 to 1.7 (ECO 1 to ECO 6, the speed grade and its ECOs)
+# keep their rules and sign-off configurations, so that make still rebuilds
+# them, but make signoff builds only release 1.0, the reference of the
+# derivatives' ports and pin order.
+SIGNOFF_CONFIGS := $(DERIVATIVES)
 
 # The configurations' runs come from a pattern rule, which make applies to
 # no phony target, so they are not listed here.
@@ -837,10 +875,8 @@ SIGNOFF_THREADS ?= 7
 signoff:
 	@[ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] || \
 	    { echo "make signoff needs BUILD=build, which the sign-off configuration reads"; exit 1; }
-	rm -rf $(RUN) $(foreach eco,$(ECOS),$(BUILD)/$(DESIGN)_$(eco)) $(foreach grade,$(GRADES),$(BUILD)/$(DESIGN)_$(grade)) \
-	    $(foreach build,$(GRADE_ECO_BUILDS),$(BUILD)/$(DESIGN)_$(patsubst grade%,%,$(build))) \
-	    $(foreach derivative,$(DERIVATIVES),$(BUILD)/$(DESIGN)_$(derivative)) $(BUILD)/signoff/status
-	$(MAKE) BUILD=$(BUILD) final handoff $(ECOS) $(GRADE_BUILDS) $(GRADE_ECO_BUILDS) $(DERIVATIVES)
+	rm -rf $(RUN) $(foreach derivative,$(DERIVATIVES),$(BUILD)/$(DESIGN)_$(derivative)) $(BUILD)/signoff/status
+	$(MAKE) BUILD=$(BUILD) final $(DERIVATIVES)
 	@mkdir -p $(BUILD)/signoff/status
 	-@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) BUILD=$(BUILD) THREADS=$(SIGNOFF_THREADS) \
 	    $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
@@ -851,7 +887,7 @@ signoff:
 
 # One configuration's sign-off run and scripts, its log and its status
 signoff-config-%:
-	@case $* in release) build=;; $(subst $(space),|,$(DERIVATIVES))) build=DERIVATIVE=$*;; grade*_*) grade=$(patsubst grade%,%,$*); build="GRADE=$${grade%%_*} ECO=$${grade#*_}";; \
+	@case $* in release) build=;; full|full1050|compact) build=DERIVATIVE=$*;; grade*_*) grade=$(patsubst grade%,%,$*); build="GRADE=$${grade%%_*} ECO=$${grade#*_}";; \
 	    grade*) build=GRADE=$(patsubst grade%,%,$*);; *) build=ECO=$*;; esac; status=0; \
 	{ $(MAKE) --no-print-directory BUILD=$(BUILD) $$build signoff-run || status=1; \
 	  $(MAKE) --no-print-directory BUILD=$(BUILD) $$build signoff-scripts || status=1; \
@@ -915,7 +951,7 @@ $(BUILD)/$(DESIGN)_$(1)/rtl/files.f: $(RTL_LIST) $(RTL_FILES) $(DERIVATIVE_PATCH
 	rm -rf $$(@D) && mkdir -p $$(dir $$(@D)) && cp -r rtl $$(@D)
 	for patch in $(DERIVATIVE_PATCHES); do patch -s -p1 -d $$(dir $$(@D)) < $$$$patch || exit 1; done
 
-$(1): $(BUILD)/$(DESIGN)_$(1)/rtl/files.f
+$(1): $(BUILD)/$(DESIGN)_$(1)/rtl/files.f $(if $(DERIVATIVE_PINS_$(1)),$(RUN)/1_floorplan.odb)
 	$$(MAKE) --no-print-directory DERIVATIVE=$(1) final handoff
 endef
 

@@ -72,6 +72,21 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# The scan_en and scan_mode trees are constant in every mode, so the timer
+# gives them no slew and no repair reaches them after placement. Where the
+# settings ask for it, they are repaired first with their case analysis
+# taken off, as sign-off checks their slews, and the main mode's case
+# analysis is then set again.
+if {[info exists route_test_slews] && $route_test_slews} {
+    set test_ports [get_ports {scan_en scan_mode}]
+    unset_case_analysis $test_ports
+    puts "eco: test nets, slew violations before [sta::max_slew_violation_count]"
+    repair_design
+    puts "eco: test nets, slew violations after [sta::max_slew_violation_count]"
+    report_check_types -max_slew -violators > $run_dir/reports/eco_test_slews.rpt
+    set_case_analysis 0 $test_ports
+}
+
 # Each repair runs only for what is left, so that cells on paths that meet
 # keep their sizes and wires.
 if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {

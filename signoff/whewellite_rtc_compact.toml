@@ -5,8 +5,8 @@
 include = "signoff/whewellite_rtc_compact.limits.toml"
 design  = "design_compact.json"
 
-# The RTL with all five patches, synthesized at 1.0 GHz and laid out afresh
-# on the compact outline
+# Release 1.0's RTL with every patch of eco/, synthesized at 1.0 GHz and
+# laid out afresh on the compact outline
 [files]
 synth = "build/whewellite_rtc_compact/synth.v"
 def   = "build/whewellite_rtc_compact/final.def"
@@ -167,7 +167,7 @@ reason   = "the pixel domain holds its set from between frames until the frame h
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# make ECO=eco6 views copies the abstract and the timing views into
+# make DERIVATIVE=compact views copies the abstract and the timing views into
 # views/compact/; each committed copy must equal the one that the build writes.
 [[rebuilt]]
 committed = "views/compact/whewellite_rtc.lef"

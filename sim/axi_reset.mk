@@ -36,10 +36,11 @@ axi-reset-sim:
 # ------------------------------------------------------------------------------
 # The base layout's netlist and parasitics at SS. Its VALIDs clear only at the
 # second core edge after the fall, so the run must fail on item bound, with
-# every case placed and covered.
+# every case placed and covered. A derivative takes release 1.0's layout
+# with the flow's parasitics, since release 1.0 is no longer signed off.
 AXI_RESET_BAD_NETLIST ?= $(BASE_RUN)/final.v
 AXI_RESET_BAD_SIGNOFF ?= $(BUILD)/signoff/$(notdir $(BASE_RUN))
-AXI_RESET_BAD_SPEF     = $(AXI_RESET_BAD_SIGNOFF)/parasitics/SS.spef
+AXI_RESET_BAD_SPEF    ?= $(if $(DERIVATIVE),$(BASE_RUN)/final.spef,$(AXI_RESET_BAD_SIGNOFF)/parasitics/SS.spef)
 AXI_RESET_BAD_DIR      = $(SIM_DIR)/axi_reset_bad
 
 axi-reset-sim-bad: export SIM_CHECK_REPORT = $(AXI_RESET_BAD_DIR)/checks.tsv
