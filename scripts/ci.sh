@@ -54,35 +54,18 @@ step model      python3 model/test_model.py
 step fifo       bash -c 'tests/fifo/run.sh && tests/fifo/run_mutant.sh'
 step units      units
 
-# Function: lock, design, bench, coverage and mutants
-step function   signoff run signoff/whewellite_rtc.toml --only lock,design,bench,coverage,mutants \
-                  -j "$CHECK_THREADS" --out build/signoff/ci-function
+# Function of the hand-off RTL, release 1.0's RTL with every patch of eco/:
+# lock, design, bench, coverage and mutants
+step function   bash -c "make build/whewellite_rtc_full/rtl/files.f && \
+                  signoff run signoff/whewellite_rtc_full.toml --only lock,design,bench,coverage,mutants \
+                  -j $CHECK_THREADS --out build/signoff/ci-function"
 
-# Function of the RTL copies of ECO 4 and ECO 6, side by side with half the
-# threads each. ECO 6 holds every patch; ECO 5 has ECO 4's RTL.
-eco_function() {
-  make "build/whewellite_rtc_$1/rtl/files.f" &&
-    signoff run "signoff/whewellite_rtc_$1.toml" --only lock,design,bench,coverage,mutants \
-      -j "$(( CHECK_THREADS > 1 ? CHECK_THREADS / 2 : 1 ))" --out "build/signoff/ci-function-$1"
-}
-
-eco_functions() {
-  local status=0 eco
-  eco_function eco6 > build/ci/function-eco6.log 2>&1 &
-  local second=$!
-  eco_function eco4 > build/ci/function-eco4.log 2>&1 || { status=1; tail -20 build/ci/function-eco4.log; }
-  wait "$second" || { status=1; tail -20 build/ci/function-eco6.log; }
-  for eco in eco4 eco6; do
-    tail -1 "build/ci/function-$eco.log"
-  done
-  return $status
-}
-step function-ecos eco_functions
-
-# Flow through placement with its checks, for the release and the 1.05 GHz
-# speed grade
-step flow       make THREADS="$THREADS" ci-flow
-step flow-1050  bash -c "make build/whewellite_rtc_1050/rtl/files.f && make GRADE=1050 THREADS=$THREADS ci-flow"
+# The full-size layouts through placement with their checks, at 1.0 GHz and
+# at 1.05 GHz, each with its pins from release 1.0's floorplan
+step flow       bash -c "make THREADS=$THREADS floorplan && make build/whewellite_rtc_full/rtl/files.f \
+                  && make DERIVATIVE=full THREADS=$THREADS ci-flow"
+step flow-1050  bash -c "make THREADS=$THREADS floorplan && make build/whewellite_rtc_full1050/rtl/files.f \
+                  && make DERIVATIVE=full1050 THREADS=$THREADS ci-flow"
 
 # The compact derivative through placement, with its floorplan check and the
 # stop on a core written as a utilization
@@ -93,37 +76,34 @@ step flow-compact bash -c "make build/whewellite_rtc_compact/rtl/files.f && make
 # side by side with a third of the threads each
 early_checks() {
   local third=$(( CHECK_THREADS > 2 ? CHECK_THREADS / 3 : 1 )) status=0
-  signoff run signoff/whewellite_rtc_1050.toml --early build/whewellite_rtc_1050/placed.def \
+  signoff run signoff/whewellite_rtc_full1050.toml --early build/whewellite_rtc_full1050/placed.def \
     -j "$third" --out build/signoff/ci-early-1050 > build/ci/early-1050.log 2>&1 &
   local second=$!
   signoff run signoff/whewellite_rtc_compact.toml --early build/whewellite_rtc_compact/placed.def \
     -j "$third" --out build/signoff/ci-early-compact > build/ci/early-compact.log 2>&1 &
   local third_job=$!
-  signoff run signoff/whewellite_rtc.toml --early build/whewellite_rtc/placed.def \
-    -j "$third" --out build/signoff/ci-early > build/ci/early-release.log 2>&1 || { status=1; tail -20 build/ci/early-release.log; }
+  signoff run signoff/whewellite_rtc_full.toml --early build/whewellite_rtc_full/placed.def \
+    -j "$third" --out build/signoff/ci-early > build/ci/early-full.log 2>&1 || { status=1; tail -20 build/ci/early-full.log; }
   wait "$second" || { status=1; tail -20 build/ci/early-1050.log; }
   wait "$third_job" || { status=1; tail -20 build/ci/early-compact.log; }
-  for level in release 1050 compact; do
+  for level in full 1050 compact; do
     tail -1 "build/ci/early-$level.log"
   done
   return $status
 }
 step early      early_checks
-step equivalence make THREADS="$THREADS" equiv
+step equivalence make DERIVATIVE=full THREADS="$THREADS" equiv
 
-# Own simulations of the release: refresh switch, four-state reset, scan
-# shift, and their deliberately broken cases. The release's pixel mux lacks
-# the fourth ECO's coupling, so its switch runs stand apart.
-placed=build/whewellite_rtc/6_placed.v
-step switch      bash -c "make switch-sim NETLIST= && make switch-sim NETLIST=$placed"
-step simulations bash -c "make reset-sim NETLIST= && make reset-sim NETLIST=$placed && make scan-sim NETLIST=$placed \
-                   && make switch-sim-bad && make reset-sim-bad && make scan-sim-bad NETLIST=$placed"
-
-# The same runs on the RTL of ECO 4, with the pixel set replaced in resets,
-# and the hand-over item seen to fail on the release RTL
-step switch-eco4      bash -c "make build/whewellite_rtc_eco4/rtl/files.f && make ECO=eco4 switch-sim NETLIST="
-step simulations-eco4 bash -c "make build/whewellite_rtc_eco4/rtl/files.f && make ECO=eco4 reset-sim NETLIST= \
-                   && make ECO=eco4 switch-sim-inject && make ECO=eco4 switch-sim-inject-bad && make switch-sim-handover-bad"
+# Own simulations of the hand-off RTL and the full-size placed netlist:
+# refresh switch, four-state reset, scan shift, the pixel set replaced in
+# resets, and their deliberately broken cases. The broken switch and reset
+# cases patch release 1.0's RTL, and the hand-over item is seen to fail on it.
+placed=build/whewellite_rtc_full/6_placed.v
+step switch      bash -c "make DERIVATIVE=full switch-sim NETLIST= && make DERIVATIVE=full switch-sim NETLIST=$placed"
+step simulations bash -c "make DERIVATIVE=full reset-sim NETLIST= && make DERIVATIVE=full reset-sim NETLIST=$placed \
+                   && make DERIVATIVE=full scan-sim NETLIST=$placed && make switch-sim-bad && make reset-sim-bad \
+                   && make DERIVATIVE=full scan-sim-bad NETLIST=$placed && make DERIVATIVE=full switch-sim-inject \
+                   && make DERIVATIVE=full switch-sim-inject-bad && make switch-sim-handover-bad"
 
 echo "ci: $passed passed, $failed failed, $open open"
 echo "$passed passed, $failed failed"
