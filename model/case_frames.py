@@ -43,15 +43,18 @@ def write_stall():
             frame(moved1, 4, True, 1112)]
 
 
-# axi_latency, frames 11 and 12: a pose whose base row moves five rows a line
+# axi_latency, frames 11 to 13: a pose whose base row moves five rows a line
 # (Specification, Fetch order), so that lines wait for their rows and the
 # ingress FIFO overflows in frame 12. Frame 11 changes the size, so it uses its
-# target, and writes the state that frame 12 reads.
+# target, and writes the state that frame 12 reads. Frame 12 loses pairs, so
+# frame 13 uses its target although the set is the same (Specification, State
+# validity).
 def axi_latency():
     steep = config(out_delay=43, width=80, height=50, d=0x14000, sched_base=55, sched_slope=12605,
                    state_base0=0x00080000, state_base1=0x00090000)
     return [frame(steep, 11, False, 712),
-            frame(steep, 12, True, 713)]
+            frame(steep, 12, True, 713),
+            frame(steep, 13, False, 714)]
 
 
 FRAMES = {

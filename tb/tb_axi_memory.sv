@@ -65,6 +65,20 @@ module tb_axi_memory
   int          write_error_beat;
   int unsigned random_state;
 
+  // Read latency by address: a burst that starts at or above a step's address takes the latency of the last such step
+  typedef struct {
+    int unsigned from;
+    int          latency;
+  } latency_step_t;
+
+  latency_step_t latency_steps[$];
+
+  // A burst that reads hold_address returns no data while hold_reads is set
+  bit          hold_reads;
+  int unsigned hold_address;
+  int          held_bursts;
+  real         held_data_ns;
+
   // ==========================================================================
   // State
   // ==========================================================================
@@ -73,6 +87,7 @@ module tb_axi_memory
     int unsigned address;
     int          length;
     longint      first_cycle;
+    bit          held;
   } burst_t;
 
   typedef struct {
@@ -155,6 +170,10 @@ module tb_axi_memory
     read_error_beat  = -1;
     write_error_beat = -1;
     random_state     = 32'h1234_5678;
+    hold_reads       = 1'b0;
+    hold_address     = 0;
+    held_bursts      = 0;
+    held_data_ns     = -1.0;
     cycle              = 0;
     edges_out_of_reset = 0;
     edges_in_reset     = 0;
@@ -226,9 +245,10 @@ module tb_axi_memory
                              input int unsigned write_to, input int bytes, input bit truncatable);
     write_frame_t entry;
 
-    // Writes of an earlier frame that was cut short end before this frame's
+    // Writes of an earlier frame that was cut short end before this frame's. A frame that lost pairs can still be
+    // writing its last beats after the next vsync, in order at its own base, so it stays open.
     foreach (write_frames[index]) begin
-      if (write_frames[index].truncatable) write_frames[index].closed = 1'b1;
+      if (write_frames[index].truncatable && !write_frames[index].damaged) write_frames[index].closed = 1'b1;
     end
     read_frame        = frame;
     read_enabled      = enable;
@@ -325,7 +345,10 @@ module tb_axi_memory
   // Transfers
   // ==========================================================================
 
-  function automatic int burst_latency();
+  function automatic int burst_latency(int unsigned address);
+    for (int step = latency_steps.size() - 1; step >= 0; step--) begin
+      if (address >= latency_steps[step].from) return latency_steps[step].latency;
+    end
     if (read_spread <= 0) return read_latency;
     spread_state = xorshift(spread_state);
     return read_latency + int'(spread_state % (read_spread + 1));
@@ -492,10 +515,13 @@ module tb_axi_memory
     if (ar_handshake) begin
       int latency;
       ar_count++;
-      latency           = burst_latency();
       burst.address     = prev_ar[44:13];
       burst.length      = prev_ar[12:5];
+      latency           = burst_latency(burst.address);
       burst.first_cycle = cycle - 1 + ((latency - burst.length > 1) ? latency - burst.length : 1);
+      burst.held        = hold_reads && hold_address >= burst.address
+                          && hold_address < burst.address + 16 * (burst.length + 1);
+      if (burst.held) held_bursts++;
       read_queue.push_back(burst);
 
       // Fixed AR fields (Interface Specification, Ports)
@@ -601,8 +627,10 @@ module tb_axi_memory
     end else begin
       if (!axi_rvalid || r_handshake) begin
         axi_rvalid = 1'b0;
-        if (read_queue.size() > 0 && cycle >= read_queue[0].first_cycle + read_beat && cycle >= read_gap_until) begin
+        if (read_queue.size() > 0 && cycle >= read_queue[0].first_cycle + read_beat && cycle >= read_gap_until
+            && !(read_queue[0].held && hold_reads)) begin
           burst      = read_queue[0];
+          if (burst.held && held_data_ns < 0.0) held_data_ns = $realtime;
           axi_rvalid = 1'b1;
           axi_rdata  = memory.exists((burst.address >> 4) + read_beat) ? memory[(burst.address >> 4) + read_beat] : '0;
           axi_rlast  = read_beat == burst.length;

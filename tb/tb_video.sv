@@ -117,6 +117,9 @@ module tb_video
   // Pairs that came out as zero in a frame that lost pairs to an ingress overflow
   int  lossy_pairs;
 
+  // Pairs of each frame whose two pixels both matched
+  int  exact_pairs[MAX_FRAMES];
+
   bit trace;
 
   // Output checks are held while the bench probes which pixel clock runs
@@ -206,6 +209,7 @@ module tb_video
       frame_late_ok[frame]  = 1'b0;
       frame_lossy_ok[frame] = 1'b0;
       lost_after[frame]     = MAX_PAIRS;
+      exact_pairs[frame]    = 0;
     end
     clear_history();
     clear_cells();
@@ -601,6 +605,7 @@ module tb_video
     slot_t    slot;
     int       base;
     real      now;
+    longint   matched_before;
     forever begin
       wait_fall();
       cycle++;
@@ -643,10 +648,12 @@ module tb_video
             // Specification, Status)
             lossy_pairs++;
           end else begin
+            matched_before = matched_pixels;
             check_pixel(expected.frame, expected.index, 0, pixout_data[23:0], pairs_out[base][23:0],
                         pairs_alt[base][23:0], pairs_in[base][23:0]);
             check_pixel(expected.frame, expected.index, 1, pixout_data[47:24], pairs_out[base][47:24],
                         pairs_alt[base][47:24], pairs_in[base][47:24]);
+            if (matched_pixels == matched_before + 2) exact_pairs[expected.frame]++;
           end
           output_pairs++;
           if (expected.index == frame_width[expected.frame] * frame_height[expected.frame] / 2 - 1

@@ -2171,9 +2171,9 @@ module tb_whewellite;
     plan[8].sched_base  = 40;
     plan[8].sched_slope = 0;
 
-    // Frames 11 and 12: the base row moves five rows a line, so that lines wait for their rows (Specification, Fetch
+    // Frames 11 to 13: the base row moves five rows a line, so that lines wait for their rows (Specification, Fetch
     // order), and every pair depends on its position through the state and the backlight phase of its row
-    for (int frame = 11; frame < 13; frame++) begin
+    for (int frame = 11; frame < 14; frame++) begin
       plan[frame] = base_config(80, 50, 43);
       plan[frame].d           = 'h14000;
       plan[frame].sched_base  = 55;
@@ -2193,16 +2193,62 @@ module tb_whewellite;
   localparam int STEEP_READ_NS   = 60;
   localparam int STEEP_SPREAD_NS = 120;
 
-  // Frame 12 reads the state of frame 11 with a pose whose base row moves five rows a line. Each line waits for its
-  // rows, the ingress FIFO overflows and pairs are lost. Every pair leaves exact or zero, and once a pair of the frame
-  // is lost every later pair of the frame leaves as zero (Specification, Output and the constant delay; Interface
-  // Specification, Status). STATUS is read while the frame arrives, and every pair sent after INGRESS_OVERFLOW reads
-  // 1 came after the loss.
-  task automatic lost_pair_ends_frame();
+  // Frame 12 reads row 8, the first row asked for once line 0 is done, late. Read data returns in order, so the rows
+  // of line 2 wait behind it. Every later row returns quickly, and the lines are longer than the shortest, so that
+  // the core catches up with the source well before line 10.
+  localparam int STEEP_LINE_GAP = 16;
+  localparam int SLOW_ROW       = 8;
+  localparam int SLOW_READ_NS   = 1000;
+  localparam int QUICK_READ_NS  = 10;
+
+  // Row 49 opens this many pixel clocks after the last pair of frame 12 is sent. The pair's ingress write takes 3
+  // (Specification, Output and the constant delay).
+  localparam int HOLD_AFTER_LAST = 16;
+
+  // INGRESS_OVERFLOW is cleared as the source sends this pair of frame 12, counted back from the last
+  localparam int CLEAR_BEFORE_LAST = 16;
+
+  // Shortest source timing of the input rules for a read latency of read_ns (Specification, Input frame; Frame start
+  // and latency bounds)
+  function automatic frame_timing_t shortest_timing(int frame, int read_ns);
     frame_timing_t timing;
+    int            bursts;
+    real           prefetch_ns;
+    bursts      = 7 * ((plan[frame].width + 255) / 256 + 1);
+    prefetch_ns = u_axi.write_latency + (bursts + 15) / 16 * read_ns + plan[frame].width / 2 + 200;
+    timing.vsync_high = 1;
+    timing.lead_in    = int'($ceil(prefetch_ns / pixel_period_ns(frame)));
+    if (timing.lead_in < 64) timing.lead_in = 64;
+    timing.line_gap   = 4;
+    timing.tail       = plan[frame].out_delay + 31;
+    timing.lines      = plan[frame].height;
+    return timing;
+  endfunction
+
+  // Frame 12 reads the state of frame 11 with a pose whose base row moves five rows a line, so that its lines wait for
+  // their rows. Line 2 waits long, the ingress FIFO overflows and pairs are lost, and the core then catches up, so
+  // that pairs processed after the loss reach their slots. From line 10 on every pixel samples row 49 alone
+  // (Specification, Window base row), and that row is held until the frame has been sent, so the ingress FIFO fills
+  // again and stays full to the end of the frame and the last pair is lost. Once a pair of the frame is lost every
+  // later pair leaves as zero (Specification, Output and the constant delay; Interface Specification, Status). STATUS
+  // is read while the frame arrives, and every pair sent after INGRESS_OVERFLOW reads 1 came after the loss.
+  //
+  // Frame 13 follows at the shortest timing with the same set. It reads no state, because frame 12 lost pairs
+  // (Specification, State validity), and every pair is exact.
+  task automatic lost_pair_ends_frame(input int normal_latency);
+    frame_timing_t timing;
+    frame_timing_t next_timing;
     int            status;
     bit            lost;
     int            zero_before;
+    int            pairs;
+    int            last_pair;
+    int            beats;
+    int            reads_before;
+    real           last_pair_ns;
+    real           clear_ns;
+    int            packet;
+    byte           data[];
     u_video.wait_sent();
     line_gap = 4;
     u_axi.read_latency = STEEP_READ_NS;
@@ -2211,36 +2257,128 @@ module tb_whewellite;
     u_video.wait_sent();
     expect_status(0, "after the frame ahead of the steep pose");
 
-    // First pair at T_prefetch for the longest read latency
+    // First pair at T_prefetch for the longest read latency, next vsync at the shortest gap
     u_axi.read_latency = STEEP_READ_NS + STEEP_SPREAD_NS;
     timing = timing_of(12);
+    timing.line_gap = STEEP_LINE_GAP;
+    timing.tail     = plan[12].out_delay + 31;
+    next_timing = shortest_timing(13, normal_latency);
+
+    // Read latency by row
     u_axi.read_latency = STEEP_READ_NS;
     u_axi.read_spread  = STEEP_SPREAD_NS;
+    u_axi.latency_steps.delete();
+    u_axi.latency_steps.push_back('{from: info_read_base[12] + SLOW_ROW * plan[12].width, latency: SLOW_READ_NS});
+    u_axi.latency_steps.push_back('{from: info_read_base[12] + (SLOW_ROW + 1) * plan[12].width,
+                                    latency: QUICK_READ_NS});
+    u_axi.hold_address = info_read_base[12] + (plan[12].height - 1) * plan[12].width;
+    u_axi.hold_reads   = 1'b1;
+
+    pairs     = plan[12].width * plan[12].height / 2;
+    last_pair = pairs - 1;
     u_video.frame_lossy_ok[12] = 1'b1;
-    zero_before = u_video.lossy_pairs;
+    zero_before  = u_video.lossy_pairs;
+    reads_before = 0;
+    last_pair_ns = -1.0;
+    clear_ns     = -1.0;
     send_frame_as(12, timing, plan[12].out_delay, -1, 1'b0);
     u_axi.allow_damage(12);
-    lost = 1'b0;
-    while (!lost && !((u_video.drv_position >>> 16) == 12 && (u_video.drv_position & 'hFFFF) > plan[12].height)) begin
-      read_register(REG_STATUS, status);
-      if ((status & (1 << ST_INGRESS_OVERFLOW)) != 0) begin
-        lost = 1'b1;
-        if ((u_video.drv_position >>> 16) == 12) u_video.lost_after[12] = u_video.drv_index;
+    fork
+      // Row 49 opens after the last pair
+      begin
+        wait ((u_video.drv_position >>> 16) == 12 && u_video.drv_index == last_pair);
+        last_pair_ns = $realtime;
+        u_video.wait_cycles(HOLD_AFTER_LAST);
+        u_axi.hold_reads = 1'b0;
       end
-    end
-    u_video.wait_sent();
-    u_axi.read_spread = 0;
+
+      // Frame 13 right behind frame 12
+      begin
+        u_video.wait_sent();
+        u_axi.read_spread  = 0;
+        u_axi.read_latency = normal_latency;
+        u_axi.latency_steps.delete();
+        reads_before = u_axi.ar_count;
+        do_frame(13, next_timing, plan[13].out_delay, -1, 1'b0);
+      end
+
+      // STATUS while frame 12 arrives, then INGRESS_OVERFLOW cleared over its last pairs
+      begin
+        lost = 1'b0;
+        while (!lost
+               && !((u_video.drv_position >>> 16) == 12 && (u_video.drv_position & 'hFFFF) > plan[12].height)) begin
+          read_register(REG_STATUS, status);
+          if ((status & (1 << ST_INGRESS_OVERFLOW)) != 0) begin
+            lost = 1'b1;
+            if ((u_video.drv_position >>> 16) == 12) u_video.lost_after[12] = u_video.drv_index;
+          end
+        end
+        wait ((u_video.drv_position >>> 16) != 12 || u_video.drv_index >= last_pair - CLEAR_BEFORE_LAST);
+        data    = new[1];
+        data[0] = 1 << ST_INGRESS_OVERFLOW;
+        packet  = u_ring.send(8'd0, CMD_WRITE, REG_STATUS, data);
+        u_ring.wait_packet(packet);
+        clear_ns = u_ring.last_byte_time(packet) + u_ring_clock.period_ps / 2000.0;
+      end
+    join
+
+    // Every event of frame 12 is in STATUS within 33 pixel clocks and 3 ring clocks of its last slot (Interface
+    // Specification, Status), long before the middle of frame 13's lead-in
+    u_video.wait_cycles(next_timing.lead_in / 2);
     read_register(REG_STATUS, status);
     $display("frame 12: %0d pairs zero, INGRESS_OVERFLOW read 1 after pair %0d was sent, STATUS %02h at the end",
              u_video.lossy_pairs - zero_before, u_video.lost_after[12], status);
-    if (!lost || u_video.lost_after[12] >= plan[12].width * plan[12].height / 2 - 1) begin
+    $display("frame 12: last pair sent at %0.1f ns, INGRESS_OVERFLOW cleared at %0.1f ns, row %0d read at %0.1f ns",
+             last_pair_ns, clear_ns, plan[12].height - 1, u_axi.held_data_ns);
+    if (!lost || u_video.lost_after[12] >= last_pair) begin
       report("frame 12 lost no pair while it arrived, so no pair was checked against a loss");
     end
     if ((status & ~(1 << ST_EGRESS_UNDERFLOW)) != (1 << ST_INGRESS_OVERFLOW)) begin
       report($sformatf("STATUS is %02h after the ingress FIFO overflowed, expected %02h with or without %02h", status,
                        1 << ST_INGRESS_OVERFLOW, 1 << ST_EGRESS_UNDERFLOW));
     end
-    clear_status((1 << ST_INGRESS_OVERFLOW) | (1 << ST_EGRESS_UNDERFLOW));
+
+    // Every pair after the first loss leaves as zero, lost or not, so the ports show the loss of the last pair only
+    // through STATUS. A lost last pair sets INGRESS_OVERFLOW after the clear.
+    if (last_pair_ns < 0.0 || clear_ns < 0.0 || clear_ns + u_ring_clock.period_ps / 1000.0 >= last_pair_ns) begin
+      report($sformatf("the clear of INGRESS_OVERFLOW landed at %0.1f ns, not before frame 12's last pair at %0.1f ns",
+                       clear_ns, last_pair_ns));
+    end else if ((status & (1 << ST_INGRESS_OVERFLOW)) == 0) begin
+      report("INGRESS_OVERFLOW stayed clear after a clear that landed before frame 12's last pair, so the last pair was not lost");
+    end
+    if (u_axi.held_bursts == 0 || u_axi.held_data_ns < last_pair_ns) begin
+      report($sformatf("row %0d of frame 12 was asked for in %0d bursts and read at %0.1f ns, not after the last pair",
+                       plan[12].height - 1, u_axi.held_bursts, u_axi.held_data_ns));
+    end
+
+    // Clear before frame 13's first pair
+    data    = new[1];
+    data[0] = (1 << ST_INGRESS_OVERFLOW) | (1 << ST_EGRESS_UNDERFLOW);
+    packet  = u_ring.send(8'd0, CMD_WRITE, REG_STATUS, data);
+    u_ring.wait_packet(packet);
+    if (u_video.drv_position != (13 << 16)) begin
+      report("the STATUS clear ahead of frame 13 landed after its first pair was sent");
+    end
+
+    // Frame 13 starts and ends
+    u_video.wait_sent();
+    beats = plan[13].width * plan[13].height / 16;
+    for (int cycle = 0; cycle < 4000 && u_axi.beats_written(13) < beats; cycle++) @(negedge core_clk);
+    $display("frame 13: %0d of %0d pairs exact, %0d of %0d state beats written, %0d read requests",
+             u_video.exact_pairs[13], pairs, u_axi.beats_written(13), beats, u_axi.ar_count - reads_before);
+    if (u_video.exact_pairs[13] == 0 && u_axi.beats_written(13) <= 0) begin
+      report("the block never started frame 13 after frame 12 lost its last pair: no pair came out processed and no state beat was written");
+    end else if (u_video.exact_pairs[13] != pairs) begin
+      report($sformatf("frame 13 after the lost last pair: %0d of %0d pairs exact", u_video.exact_pairs[13], pairs));
+    end
+    if (u_axi.beats_written(13) != beats) begin
+      report($sformatf("frame 13 wrote %0d of %0d state beats", u_axi.beats_written(13), beats));
+    end
+    if (u_axi.ar_count != reads_before) begin
+      report($sformatf("frame 13 sent %0d read requests, but it reads no state after frame 12 lost pairs",
+                       u_axi.ar_count - reads_before));
+    end
+    expect_status(0, "after frame 13, which follows the lost last pair");
   endtask
 
   task automatic test_axi_latency();
@@ -2349,7 +2487,7 @@ module tb_whewellite;
     send_frame(9);
     send_frame(10);
 
-    lost_pair_ends_frame();
+    lost_pair_ends_frame(bound_ns);
     finish_run(0);
   endtask
 
