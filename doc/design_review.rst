@@ -418,3 +418,39 @@ Its findings are listed below.
           checks the die before sign-off                               to it, so CI stops the error at the floorplan         core as a utilization of 0.678 and sees
                                                                                                                              the floorplan stop at a 29,295 um2 die
    =====  =================================================  ========  ====================================================  =========================================
+
+11 Review of the port fixes
+===========================
+
+The three mends of release 1.8, the state bases in the state decision, the
+frame mark and the blank pairs after an ingress loss, and the vsync at the
+end of a reset, were reviewed once as a plan, from the requirements, the
+specification and the interface specification, with each mend worked through
+concrete cases at the clock edges. The base comparison was found exact for
+both parities of n, for swapped and single moved bases, ENABLE 0, a skipped
+frame number and a reset. The vsync rule was found right at pixel, core and
+joint resets and for a level held across the reset's end. Its findings are
+listed below.
+
+.. table:: Review of the port fixes
+
+   =====  =================================================  ========  ====================================================  =========================================
+   Id     Failing case                                       Severity  Fix                                                   Covered by
+   =====  =================================================  ========  ====================================================  =========================================
+   PF-1   An output underflow that lasts longer than a       high      None in release 1.8. The core counts frame starts     not covered by a run; listed in the
+          frame (W 32, H 64, base rows jumping 8 a line                from the toggle, as every release has, and takes a    README's open items and the release
+          from line 60, t_R 3 us) keeps frame k in the                 second start before the first began as a frame        notes
+          core while frames k + 1 and k + 2 are accepted.              without pairs. Frame starts that travel with the
+          Pairs of k + 1 stand in the ingress FIFO, and the            pairs through the ingress FIFO would settle it, and
+          core takes them as the first pairs of k + 2 at               that is a change of the architecture beyond the
+          wrong positions. With k + 1 without pairs, the               three mends
+          pairs of k + 2 carry k's mark and are taken as
+          lines 64 and later of frame k
+   PF-2   A frame whose last pair is lost leaves the         medium    The RTL begins the next frame 40 core cycles after    run axi_latency: frame 12 loses its last
+          encoder's last block partial, and by the words of            the last pixel and the encoder discards a partial     pair, and frame 13 must start, read no
+          the specification (Frame start in the core) the              block at the frame start, so no frame waits; the      state and leave exact
+          next frame waits for its last beat for ever                  specification says so
+   PF-3   The plan does not say whether a vsync rejected at  low       None needed: the rise is not taken, so STATUS is      run resets, case vsync_at_reset_end:
+          the edge where a reset ends sets SYNC_ERROR                  not set, which the specification's rule on a level    STATUS reads 0 after the four vsyncs
+                                                                       held across a reset's end implies
+   =====  =================================================  ========  ====================================================  =========================================

@@ -149,14 +149,20 @@ also hold the issue for one cycle when its buffer would otherwise overflow.
 ---------------------------
 
 The pixel domain sends an accepted frame start to the core through a toggle
-synchronizer. The core begins the new frame once every pair of the previous
-frame has reached the egress FIFO and its encoder has written its last beat,
-which after an output underflow can be later than the event. It then copies
-the frame's configuration from the pixel domain, which holds it unchanged until the frame has left the output. It
-then decides whether the frame reads state (section 4.3), clears the window,
-and loads the window rows of line 0 (section 6.5). Frame numbers n count from
-0 after a core or pixel reset, and every accepted frame advances n, whether
-ENABLE is set or not.
+synchronizer, and every pair that it writes into the ingress FIFO carries the
+toggle's value as its frame mark. A pair whose mark differs from that of the
+frame in progress belongs to the next frame. The core begins the new frame
+once every pair of the previous frame that reached the core has reached the
+egress FIFO and 40 core cycles have passed since the last of them left the
+pipeline, in which the encoder hands on its last block. After an output
+underflow this can be later than the event. A block that the frame's last
+pixels leave incomplete, as after a lost last pair, is discarded by the
+encoder at the frame start. The core then copies the frame's configuration
+from the pixel domain, which holds it unchanged until the frame has left the
+output. It then decides whether the frame reads state (section 4.3), clears
+the window, and loads the window rows of line 0 (section 6.5). Frame numbers
+n count from 0 after a core or pixel reset, and every accepted frame advances
+n, whether ENABLE is set or not.
 
 4.3 State validity
 ------------------
@@ -824,12 +830,12 @@ west and east edges, so those clusters stand up to 22 um inside.
 11.7 Compact derivative
 -----------------------
 
-From release 1.7 a compact derivative holds ECO 6's function on at most 80%
-of release 1.0's die, 28,755 um2 of 35,944 um2. Its RTL is ECO 6's, with
-every patch applied in order, synthesized afresh at 1.0 GHz and laid out
-afresh with the 1.0 GHz constraints, so scan, clock gating, modes, crossings,
-the mux hand-over, the macro clock gates and the VALID cut at a reset are
-those of ECO 6. Every target of the 1.0 GHz grade applies, with the die goal
+From release 1.7 a compact derivative holds the block's function on at most
+80% of release 1.0's die, 28,755 um2 of 35,944 um2. Its RTL is the hand-off
+RTL of section 11.8, synthesized afresh at 1.0 GHz and laid out afresh with
+the 1.0 GHz constraints, so scan, clock gating, modes, crossings, the mux
+hand-over, the macro clock gates and the VALID cut at a reset are those of
+the full-size layouts. Every target of the 1.0 GHz grade applies, with the die goal
 in place of release 1.0's outline. The 54% utilization rule fixed release
 1.0's outline, which both grades keep. The compact's outline is set by its
 die goal instead, at about 69% placed utilization of cells, taps, spares and
@@ -898,7 +904,7 @@ with the enables held, and the enables take 0.24 ps of it away, so the
 shortfall lies in the clock cells' own balance.
 
 The spare cells follow section 11.6 with the compact's own plan: 605
-spares, 1.17% of 51,738 placed cells other than fill and taps, in 33
+spares, 1.17% of 51,730 final cells other than fill and taps, in 33
 clusters. Seven columns in two rows cover the logic band, two points each of
 the three 16 um channels and four points the centre gap, and further
 clusters stand at the AXI handshake pins, the pixel and ring pins, the
@@ -907,5 +913,42 @@ VALID cut is in the RTL, so the route clusters are not needed. The spares
 are placed with the standard cells before the clock tree, each piece in the
 free span nearest its anchor, fixed, tied and marked dont_touch, and the
 spare flops stay off the scan chains. Every register lies within 25 um of a
-cluster, the farthest 24.3 um away.
+cluster, the farthest 21.6 um away.
 
+
+11.8 Full-size layouts
+----------------------
+
+From release 1.8 the hand-off RTL is release 1.0's RTL with every patch of
+the ECOs applied in order, then the port fixes of release 1.8 (sections
+3.3, 4.2, 4.3 and 8.5). It is laid out afresh at 1.0 GHz and, with the speed
+grade's constraints, at 1.05 GHz, by the same stage scripts as release 1.0,
+and on the compact outline of section 11.7. The two full-size layouts keep
+release 1.0's outline, macro sites and power grid, and take every pin from
+release 1.0's floorplan, so the block stands in the same spot of the top with
+the same pins as every earlier release. The pixel mux, its enable drivers in
+the clock cluster and their free sites follow section 11.7.
+
+The spare cells follow section 11.6 with the clusters of ECO 5's plan but
+for the route clusters, which the VALID cut in the RTL makes unnecessary.
+The pixel mux's cluster is anchored in the centre gap above the macro row,
+where the clock tree stage moves the clock cluster. The spares are placed
+before the clock tree as in section 11.7. Their counts are given below.
+
+.. table:: Spare cells by layout
+
+   ============  ======  ========  ============  ===========================
+   Layout        Spares  Clusters  Final cells   Farthest register (um)
+   ============  ======  ========  ============  ===========================
+   1.0 GHz       645     35        52,921        23.8
+   1.05 GHz      645     35        51,917        22.5
+   Compact       605     33        51,730        21.6
+   ============  ======  ========  ============  ===========================
+
+The scan_en and scan_mode trees are held constant by case analysis in every
+mode, so the flow's timer gives them no slew after placement, which builds
+them by load and fanout. Sign-off checks their slews all the same, and on
+the first full-size layouts found 30 pins at 0.338 ns and 23 at 0.359 ns
+against the 0.32 ns limit, each behind an INVx1 of the tree. The last layout
+stage therefore repairs both trees with their case analysis taken off, and
+then sets it again.
