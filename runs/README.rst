@@ -94,6 +94,15 @@ timer unless the stage is sign-off. Cells exclude taps.
    S18   compact, FAIL (36)  +35          0            +2         0         0         51729  26,902     Compact derivative
    C5    compact (37)        +31 (3)      0            -4 (3)     0         0         51905  26,902     Compact derivative
    S19   compact sign-off    +38          0            +3         0         0         51905  26,902     Compact derivative
+   F1    full FAIL (38)      +43          0            +1         0         0         52596  34,292     Port fixes and release 1.8 layouts
+   F2    full1050 FAIL (39)  +25          0            +2         0         0         51917  34,292     Port fixes and release 1.8 layouts
+   F3    full, trial (40)    +36 (3)      0            +4 (3)     0         0         52927  34,292     Port fixes and release 1.8 layouts
+   F4    full                +36 (3)      0            +4 (3)     0         0         52921  34,292     Port fixes and release 1.8 layouts
+   F5    full1050            +17 (3)      0            +4 (3)     0         0         51917  34,292     Port fixes and release 1.8 layouts
+   F6    compact             +40 (3)      0            +5 (3)     0         0         51730  26,902     Port fixes and release 1.8 layouts
+   S20   full sign-off       +40          0            +2         0         0         52921  34,292     Port fixes and release 1.8 layouts
+   S20   full1050 sign-off   +25          0            +2         0         0         51917  34,292     Port fixes and release 1.8 layouts
+   S20   compact sign-off    +39          0            +3         0         0         51730  26,902     Port fixes and release 1.8 layouts
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
 
 
@@ -239,6 +248,13 @@ over the slew limit at SS); every other check passed.
 
 (37) The south pins east of the pixel clock pins and an inverter copy for
 each moved enable driver, at commit 2dd7645; S19 gave SIGNOFF PASS.
+(38) The hand-off RTL at 1.0 GHz with its pins placed by rule: sign-off
+failed frozen pins (551 off release 1.0's places) and electrical (30
+scan_en pins at 0.338 ns against 0.32 ns).
+(39) The hand-off RTL at 1.05 GHz: sign-off failed electrical (23 scan_en
+pins at 0.359 ns).
+(40) A scratch build with the scan_en and scan_mode trees repaired at the
+last stage and the pins from release 1.0's floorplan.
 
 E2 is attempt 2 of ECO 1, on the ECO stage before each replaced cell kept its
 place: its sign-off failed the frozen check (record ECO 1). Its annotated
@@ -294,4 +310,13 @@ Runs that analysed a layout without building one are listed below.
    W14   the compact's annotated mux slews, SS and FF,   Compact derivative
          on the flow's extraction, with master swaps
          on netlist copies (ten trials)
+   W15   the cases of the port fixes on ECO 6's RTL and  Port fixes and release 1.8 layouts
+         on the hand-off RTL (tb/run.sh)
+   W16   first sign-off runs of F4 and F5, with the      Port fixes and release 1.8 layouts
+         bench changed during the run
+   W17   the bad inputs of the hand-over, spare,         Port fixes and release 1.8 layouts
+         VALID-cut and mux-sites checks
+   W18   sign-off's gate-level runs of the release 1.8   Port fixes and release 1.8 layouts
+         bench on ECO 6's and the speed grade ECO 6's
+         netlists
    ====  ==============================================  ==================================
