@@ -9,38 +9,59 @@ Whewellite-RTC Integration Notes
 1 Block
 =======
 
-``whewellite_rtc`` is hardened once and placed twice on the display
-processor, one instance per eye. The die is 231.12 x 155.52 um, the outline
-frozen at RTL freeze, and 205.20 x 138.24 um for the compact derivative.
+``whewellite_rtc`` is placed twice on the display processor, one instance
+per eye. Release 1.8 hands it off in three layouts of one RTL, and the top
+places one of them. The two full-size layouts keep the 231.12 x 155.52 um die
+frozen at RTL freeze, and the compact layout has a 205.20 x 138.24 um die.
 Signals are routed on M2 to M7, and M8 and M9 are left to the top's supply
-grid. The block has one supply, five clock inputs and
-three reset inputs. Function, registers and port lists are given in the
-specification (Whewellite-RTC Specification) and the interface specification
+grid. The block has one supply, five clock inputs and three reset inputs.
+Function, registers and port lists are given in the specification
+(Whewellite-RTC Specification) and the interface specification
 (Whewellite-RTC Interface Specification). These notes give what the top needs
 beyond them and beyond the hand-off views.
 
-Release 1.7 hands off three layouts: ECO 6's at 1.0 GHz and the speed
-grade's ECO 6 at 1.05 GHz (section 1.1), and the compact derivative, ECO 6's
-function at 1.0 GHz on a smaller die (section 1.2). ECO 5 added 669 spare
-cells to each layout (section 8) and gave the speed grade's pixel mux
-enable gate the SLVT flavour of its footprint; it moved no cell and no
-standing wire. ECO 6 cuts ARVALID, AWVALID and WVALID with the raw
-``rst_core_n`` through ten of those spares, in metal and vias alone
-(section 3). Ports, pins, outline and placement are therefore those of
-ECO 4's layouts. ECO 4 changed only the pixel clock's glitch-free mux: each
-input samples the select in one register and tells the other input through
-one busy register that its enable is set or on its way, so that a joint
-ring and pixel reset in the middle of a refresh switch can no longer set
-both enables (section 2.4). ECO 3 gated the clock of each SRAM macro by its
-access enable, ECO 2 added a held register to each reset synchronizer bit
-and changed the ring node's commit send logic, and ECO 1 replaced the cells
-of the two pixel clock paths up to the glitch-free mux output. ECO 6's
-hand-off views are built by ``make eco6`` under
-``build/whewellite_rtc_eco6/handoff`` and the speed grade's ECO 6's by
-``make grade1050_eco6``; their abstract and Liberty views are committed in
-``views/eco6/`` and ``views/grade1050_eco6/``. Earlier releases' views stay
-in ``views/``, ``views/eco1/`` to ``views/eco4/``, ``views/grade1050/`` and
-``views/grade1050_eco4/``. The views are listed below.
+Every layout holds the hand-off RTL, which is release 1.0's RTL with the
+patches of ECO 1 to ECO 6 and the port fixes of release 1.8 applied in order
+(Whewellite-RTC Specification, section 11.8). ECO 5 changed only its layout
+and has no patch. The changes against release 1.0 are listed below.
+
+.. table:: Hand-off RTL against release 1.0
+
+   ==========  ====================================================================
+   Patch       Change
+   ==========  ====================================================================
+   ECO 1       new cells in the two pixel clock paths up to the glitch-free mux
+               output
+   ECO 2       a held register in each reset synchronizer bit, and changed commit
+               send logic in the ring node
+   ECO 3       the clock of each SRAM macro gated by its access enable
+   ECO 4       the glitch-free mux's hand-over through one busy register per input
+               (sections 2.3 and 2.4)
+   ECO 6       ARVALID, AWVALID and WVALID cut by the raw ``rst_core_n``
+               (section 3)
+   Port fixes  the state decision also compares both state buffer bases
+               (section 4.3), every pair of a frame after a pair lost to an ingress
+               overflow leaves as zero, with the frame toggle in each ingress FIFO
+               word as its frame mark (section 4.2), and a vsync sampled at the
+               edge where a reset ends starts nothing (section 3)
+   ==========  ====================================================================
+
+Each layout is built by its own make target, with its own sign-off
+configuration, as given below. Its abstract and Liberty views are committed
+in its views folder, and its GDS, netlist, SPEF and SDC are written to its
+hand-off folder.
+
+.. table:: Release 1.8 layouts
+
+   ========  ========  =================  ==============  ======================================
+   Layout    core_clk  Target             Views           Hand-off folder
+   ========  ========  =================  ==============  ======================================
+   full      1.0 GHz   ``make full``      views/full      build/whewellite_rtc_full/handoff
+   full1050  1.05 GHz  ``make full1050``  views/full1050  build/whewellite_rtc_full1050/handoff
+   compact   1.0 GHz   ``make compact``   views/compact   build/whewellite_rtc_compact/handoff
+   ========  ========  =================  ==============  ======================================
+
+Each layout's views are listed below.
 
 .. table:: Hand-off views
 
@@ -59,72 +80,67 @@ in ``views/``, ``views/eco1/`` to ``views/eco4/``, ``views/grade1050/`` and
 The Liberty views are written from the constraints without the port driver,
 so their arcs start and end at the pins.
 
+The views of earlier releases stay in ``views/`` (release 1.0),
+``views/eco1/`` to ``views/eco4/``, ``views/eco6/``, ``views/grade1050/``,
+``views/grade1050_eco4/`` and ``views/grade1050_eco6/`` as those releases'
+hand-off. Their RTL lacks the port fixes, and ``make signoff`` no longer
+signs their layouts off.
+
 1.1 Speed grades
 ----------------
 
-Release 1.6 hands off two speed grades, ECO 6's layout at 1.0 GHz and the
-speed grade's ECO 6 at 1.05 GHz. Both hold the same function (ECO 6's
-RTL), outline, pins and macro sites, and their abstracts are the same file,
-so chip integration can place either grade in the same spot. The speed
-grade is a layout of its own, synthesized at 952 ps and built by the
-release's flow with its own constraints (``constraints/grade1050``) and
-settings (``flow/grade1050.tcl``). ECO 4 to ECO 6 are the same patches and
-ECO stages on each grade's routed database. The two grades compare as
-follows, from run S17.
+The two full-size layouts are the block's speed grades, full at 1.0 GHz and
+full1050 at 1.05 GHz. Both keep release 1.0's outline, macro sites and power
+grid and take every pin from release 1.0's floorplan. Their abstracts are
+one file, the same as that of ECO 6 and of the speed grade's ECO 6, so chip
+integration can place either grade in the spot of those layouts with the
+same pins. full1050 is synthesized at 952 ps and laid out with the speed
+grade's constraints (``constraints/grade1050``) and settings
+(``flow/grade1050.tcl``). The compact layout runs at the 1.0 GHz grade
+(section 1.2). The three layouts compare as follows, from run S20.
 
-.. table:: The two speed grades (run S17)
+.. table:: Release 1.8 layouts (run S20)
 
-   ==================================  ==================  ==================
-   Item                                1.0 GHz (ECO 6)     1.05 GHz (ECO 6)
-   ==================================  ==================  ==================
-   core_clk period, setup uncertainty  1.000 ns, 30 ps     0.952 ns, 29 ps
-   AXI budget outside, in and out      0.650 ns            0.650 ns
-   AXI time inside the block           0.350 ns            0.302 ns
-   Crossing and reset bound            1.000 ns            0.952 ns
-   Other port budgets                  as section 4.1      as section 4.1
-   Worst setup, SS                     +26.3 ps            +14.7 ps, on
-                                                           rst_core_n to
-                                                           ARVALID
-   Worst hold, FF                      +2.4 ps             +1.4 ps
-   rst_core_n to ARVALID, SS           323.3 ps, +26.7 ps  287.3 ps, +14.7 ps
-   core_clk latest arrival, SS         314.8 ps            327.1 ps
-   Pixel latest arrival, SS, func120   330.9 ps            376.3 ps
-   Workload power, TT                  38.9 mW             39.2 mW
-   Busy crossings of the mux, least    328.1 ps            334.1 ps
-   slack against 500 ps, SS
-   Spare cells                         669 (section 8)     669 (section 8)
-   Abstract (LEF)                      views/eco6          views/grade1050_eco6,
-                                                           the same file
-   Liberty, SDC, netlist, SPEF         views/eco6 and      views/grade1050_eco6
-                                       its build folder    and its build folder
-   ==================================  ==================  ==================
+   ========================================  ===================  ===================  ===================
+   Item                                      1.0 GHz (full)       1.05 GHz (full1050)  Compact
+   ========================================  ===================  ===================  ===================
+   core_clk period, setup uncertainty        1.000 ns, 30 ps      0.952 ns, 29 ps      1.000 ns, 30 ps
+   AXI budget outside, in and out            0.650 ns             0.650 ns             0.650 ns
+   AXI time inside the block                 0.350 ns             0.302 ns             0.350 ns
+   Crossing and reset bound                  1.000 ns             0.952 ns             1.000 ns
+   Other port budgets                        as section 4.1       as section 4.1       as section 4.1
+   Worst setup, SS                           +40.4 ps             +24.8 ps             +38.5 ps
+   Worst hold, FF                            +2.3 ps              +2.4 ps              +2.7 ps
+   rst_core_n to a VALID pin, SS, worst      176.3 ps (WVALID)    197.7 ps (WVALID)    263.9 ps (ARVALID)
+   core_clk skew / latest arrival, SS        27.3 / 304.5 ps      27.0 / 306.8 ps      30.3 / 312.2 ps
+   Pixel skew / latest arrival, SS, func120  13.0 / 363.6 ps      10.8 / 374.6 ps      16.4 / 364.2 ps
+   Pixel skew / latest arrival, SS, func90   13.0 / 354.7 ps      10.8 / 368.9 ps      16.4 / 357.7 ps
+   ring_clk skew, SS                         7.1 ps               7.4 ps               8.0 ps
+   Workload power, TT                        39.14 mW             39.27 mW             39.13 mW
+   Static IR drop, TT                        0.90%                0.89%                0.82%
+   ========================================  ===================  ===================  ===================
 
-The integrator must take the Liberty views, SDC, netlist and SPEF of the
-grade that is placed: the cells, the clock trees and every arc differ
-between the two layouts. The clock arrivals in section 2.2 are those of
-release 1.0's layout; ``make GRADE=1050 ECO=eco6 clock-insertion`` gives
-the speed grade's table, whose core and pixel trees arrive later, so the
-top's balance of the block's clock entries must follow the grade. The
-annotated refresh switch gives a shortest 120 Hz phase of 1.6837 ns at SS
-in ECO 6 and 1.6831 ns in the speed grade's ECO 6 (section 2.3).
+Each grade is judged against its own period, uncertainty and bounds. The
+integrator must take the Liberty views, SDC, netlist and SPEF of the layout
+that is placed, because the cells, the clock trees and every arc differ
+between the layouts.
 
-1.2 Compact derivative
-----------------------
+1.2 Compact layout
+------------------
 
-Release 1.7 adds a compact derivative, ECO 6's function at 1.0 GHz on a
-205.20 x 138.24 um die (28,367 um2, 79% of the grades' 35,944 um2). It is a
-layout of its own, synthesized and built afresh by the release's flow with
-the 1.0 GHz constraints and its own settings (``flow/compact.tcl``), and it
-is built by ``make compact``. Its ports, their edges and their order along
-each edge are those of both grades, and sign-off holds them to release 1.0's
-layout. The pins stand at other places, because the die is 25.92 um
-narrower and 17.28 um lower. The compact and the 1.0 GHz grade compare as
-follows, from runs S17 and S19.
+The compact layout holds the hand-off RTL at 1.0 GHz on a die of 28,367 um2,
+79% of the full-size layouts' 35,944 um2. It is
+synthesized and laid out with the 1.0 GHz constraints and its own settings
+(``flow/compact.tcl``). Its ports, their edges and their order along each
+edge are those of the full-size layouts, and sign-off holds them to release
+1.0's layout. The pins stand at other places, because the die is 25.92 um
+narrower and 17.28 um lower. The geometry of the two 1.0 GHz layouts
+compares as follows.
 
-.. table:: The 1.0 GHz grade and the compact derivative
+.. table:: Full-size and compact geometry
 
    ==================================  ==================  ==================
-   Item                                1.0 GHz (ECO 6)     Compact
+   Item                                1.0 GHz (full)      Compact
    ==================================  ==================  ==================
    Die                                 231.12 x 155.52 um  205.20 x 138.24 um
    Core origin and size                2.16, 2.16 um;      2.16, 2.16 um;
@@ -150,26 +166,11 @@ follows, from runs S17 and S19.
                                        21.6 k, k = 0-6;    21.6 k, k = 0-6;
                                        VDD y = 14.96 +     VDD y = 14.96 +
                                        21.6 k, k = 0-6     21.6 k, k = 0-5
-   Worst setup, SS                     +26.3 ps            +37.6 ps
-   Worst hold, FF                      +2.4 ps             +2.7 ps
-   rst_core_n to ARVALID, SS           323.3 ps            282.6 ps, +67.4 ps
-   core_clk latest arrival, SS         314.8 ps            297.6 ps
-   Pixel latest arrival, SS, func120   330.9 ps            330.3 ps
-   Workload power, TT                  38.9 mW             38.8 mW
-   Static IR drop                      see section 6.2     0.82%
-   Spare cells                         669 (section 8)     605 in 33 clusters
-   Abstract and Liberty                views/eco6          views/compact
    ==================================  ==================  ==================
 
-The M9 pins run from y = 2.151 um to 136.089 um. The abstract, Liberty
-views, SDC, netlist and SPEF are the compact's own (``views/compact`` and
-``build/whewellite_rtc_compact/handoff``), and none of the grades' views
-serves it: cells, trees and arcs differ. The spare plan is
-``flow/compact_spare_plan.txt``, and the spares stand where the plan puts
-them (``build/whewellite_rtc_compact/reports/spare_map.txt``). Its pixel
-mux has four free sites beside each gate, enable driver and the combine
-cell for a later ECO. The annotated refresh switch gives a shortest 120 Hz
-phase of 1.6836 ns (low phase) at SS and 1.6840 ns at FF (section 2.3).
+The compact's M9 pins run from y = 2.151 um to 136.089 um. Its abstract,
+Liberty views, SDC, netlist and SPEF are its own, and none of the full-size
+layouts' views serves it, because cells, trees and arcs differ.
 
 2 Clocks
 ========
@@ -184,7 +185,9 @@ enters at the north centre. The refresh clocks, ring_clk and scan_clk enter on
 the south edge near its centre, below the test clock muxes and the
 glitch-free mux, which stand together just north of the macro row. The
 positions below are the pin centres of the S6 layout, from the block's
-lower-left corner, as ``make clock-insertion`` prints them.
+lower-left corner, as ``make clock-insertion`` prints them. Both full-size
+layouts take every pin from release 1.0's floorplan and keep these places.
+Section 1.2 gives the compact's.
 
 .. table:: Clock entry pins (run S6)
 
@@ -214,20 +217,13 @@ registers and 9 SRAM clock pins on core_clk, 984 and 2 on the pixel clock,
 850 and none on ring_clk, and 12,445 and 11 on scan_clk.
 
 The table was produced by ``make clock-insertion`` on the routed database of
-run S6 and is renewed by the same target on a later run. ECO 1 changes only
-the cells ahead of the pixel tree. By the clock report of run S8 its latest
-pixel register arrival at SS is 330.9 ps in func120 and 322.7 ps in func90,
-against 333.4 ps and 331.0 ps for the release 1.0 layout, and every other
-clock is unchanged. ``make ECO=eco1 clock-insertion`` gives ECO 1's whole
-table.
-
-ECO 3 moves the clock of the nine macros, and of the registers below the
-six tree nets that now feed the gates along the removed branches. Timed one
-corner at a time on the final netlists of run S13, each macro clock pin comes
-between 3.2 ps earlier and 1.5 ps later than in ECO 2 at SS, and 1.6 to 5.3
-ps earlier at FF. Registers come up to 4.7 ps later at SS and 3.0 ps later at
-FF (u_ingress.u_ram.rdata), 1,088 of them by more than 0.5 ps at SS.
-``make ECO=eco3 clock-insertion`` gives ECO 3's whole table.
+run S6, release 1.0's layout. Each release 1.8 layout has clock trees of its
+own, and ``make DERIVATIVE=full clock-insertion`` (likewise ``full1050`` and
+``compact``) gives its whole table from its routed database. The core and
+pixel trees of the full-size layouts arrive later than in this table
+(section 1.1), so the top's balance of the block's clock entries and the mean
+arrival from which the port budgets count must follow the layout that is
+placed.
 
 .. table:: Clock arrival in ps, mean / min / max (run S6, make clock-insertion)
 
@@ -300,37 +296,36 @@ from 120 Hz to 90 Hz, the first part is 215.5 ns and 143.7 ns, about 0.36 us.
 At W = 2048, T_prefetch is 1.224 us plus the longest write-response latency
 and four times the longest read latency. A CONTROL write without COMMIT never
 moves the clock, and a COMMIT moves it only after the frame in progress has
-left. In the switch simulation
-of ECO 4 in run S16 and of ECO 5 and ECO 6 in run S17 (``make switch-sim``, on the RTL and on the final netlist
-without delays) no phase of the mux output was shorter than 1.684 ns, and the
-longest period during a switch was 12.927 ns against 31.428 ns for 4 periods
-of each clock. A pixel reset alone during a switch lets it finish. A ring
-reset together with a pixel reset returns the mux to 120 Hz, after one whole
-90 Hz period where the 90 Hz enable had already set, with no short phase.
-The mux of release 1.0 to ECO 3 and of the speed grade without its ECO 4
-can give a runt in that case (section 2.4).
+left. In the switch simulation of run S20 (``make switch-sim``, on the RTL
+and on each layout's final netlist without delays) no phase of the mux
+output was shorter than 1.684 ns, and no period during a switch was longer
+than 31.428 ns, 4 periods of each clock. A pixel reset alone during a switch
+lets it finish. A ring reset together with a pixel reset returns the mux to
+120 Hz, after one whole 90 Hz period where the 90 Hz enable had already set,
+with no short phase. The mux of release 1.0 to ECO 3 and of the speed grade
+without its ECO 4 can give a runt in that case.
 
-The clock cells ahead of the mux output delay one edge more than the other.
-With the sign-off's delays (``make switch-sim-sdf``) the shortest phases of
-run S13 are given below, and the timer's distortion from pin to mux output
-(``make clock-duty``) beside them. A pixel clock of exactly 50% duty cycle at
-the pins reaches the pixel tree with its phases that far apart.
+The clock cells ahead of the mux output delay one edge more than the other,
+so a pixel clock of exactly 50% duty cycle at the pins reaches the pixel tree
+with unequal phases (``make clock-duty`` gives the timer's distortion from
+pin to mux output). With the sign-off's delays
+(``make switch-sim-sdf``) the shortest phases of the mux output in run S20
+are given below.
 
-.. table:: Mux output phases with delays (runs S13, G3, S16 and S17)
+.. table:: Shortest mux output phase with delays (run S20)
 
-   ============  =====================  =====================  =========================
-   Layout        SS high / low (ns)     FF high / low (ns)     Distortion SS / TT / FF
-   ============  =====================  =====================  =========================
-   Grade ECO 6   1.6831 / 1.6849        1.6840 / 1.6840        +0.2 / -0.0 / -0.4 ps
-   ECO 6         1.6837 / 1.6843        1.6836 / 1.6844        +0.0 / -0.2 / +0.0 ps
-   Grade ECO 4   1.6825 / 1.6855        1.6840 / 1.6840        +0.2 / -0.0 / -0.4 ps
-   1.05 GHz      1.6823 / 1.6857        1.6841 / 1.6839        +0.2 / -0.0 / -0.4 ps
-   ECO 4         1.6837 / 1.6843        1.6836 / 1.6844        +0.0 / -0.2 / +0.0 ps
-   ECO 3         1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
-   ECO 2         1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
-   ECO 1         1.6834 / 1.6846        1.6838 / 1.6842        +0.0 / -0.2 / +0.0 ps
-   Release       1.6928 / 1.6711        1.6865 / 1.6795        +14.5 / +8.6 / +3.0 ps
-   ============  =====================  =====================  =========================
+   ===================  ====================
+   Layout               SS / FF (ns)
+   ===================  ====================
+   1.0 GHz (full)       1.6837 / 1.6839
+   1.05 GHz (full1050)  1.6837 / 1.6836
+   Compact              1.6826 / 1.6832
+   ===================  ====================
+
+These phases fall 0.1 to 1.4 ps short of the 1.684 ns limit
+(Whewellite-RTC Specification, section 8.1). The steady clock's phases are
+as short, so the shortfall lies in the clock cells' own duty-cycle
+distortion and not in the switch. It stands as an open item.
 
 2.4 Changes to the pixel clock path
 -----------------------------------
@@ -360,12 +355,14 @@ below, each with the check that holds the routed block to it.
    ==========================================  ==========================================
 
 The enable drivers count in the duty cycle through the annotation only. In
-the speed grade's trial with ECO 1's NAND2x2 (LVT) driver the shortest
-annotated phase at SS moved from 1.6823 to 1.6833 ns, and the timer's
-distortion did not change. ECO 5 gave the speed grade's enable gate, an RVT
-NAND2x1, the SLVT flavour of its footprint, which moved that phase from
-1.6825 to 1.6831 ns (run record Spare cells, the mux's annotated slews and
-the VALID cut, section 3).
+every release 1.8 layout each enable driver takes the master of its gate's
+clock driver and is placed with the clock cluster, and four free sites are
+left on each side of the gates, their enable drivers and the combine cell,
+so that a later ECO can size one of them up in place
+(Whewellite-RTC Specification, section 11.7). ``make mux-sites`` lists
+those sites. In run S20 the least slack of the busy crossings against
+their 500 ps is 330.0 ps at 1.0 GHz and 294.9 ps at 1.05 GHz, both at SS
+(``make mux-handover-timing``).
 
 The AXI port registers of the interconnect must be clocked as the port
 budgets assume, at the block's mean core clock arrival. A register that
@@ -401,6 +398,9 @@ top.
                                     pixel domains keep their set and the refresh
                                     select (release 1.2; see below for 1.0 and 1.1)
    Core or pixel reset alone        configuration and refresh select kept
+   Vsync as a reset ends            a rise of ``fs_vsync_in`` sampled at the edge where a core
+                                    or pixel reset ends, or a level held high across that
+                                    edge, starts no frame (from release 1.8)
    Tables                           never reset
    ``scan_mode`` = 1                synchronizers bypassed, the inputs act directly
    ===============================  ===========================================================
@@ -433,27 +433,46 @@ reset falls. They are idle from the second edge. The interconnect shares
 ``rst_core_n`` as its ARESETn and is in reset by then, but AXI's own rule
 that VALID is low throughout reset is met only from that edge.
 
-From release 1.6 (ECO 6) the three VALID pins are gated by ``rst_core_n``
-itself. Each falls within 350 ps of the fall at the block's pin (302 ps in
-the speed grade), as the timer reports at SS, so an interconnect that
-samples 650 ps before each core edge sees VALID low from its second edge
-after the fall. The hand-off views carry the arc from ``rst_core_n`` to
-each VALID pin. The top must bring ARESETn to the interconnect no earlier
-than the fall at this block's pin less the arc's margin, and must time the
-arc as a path from the reset source. At the interconnect's first edge after
-the fall VALID can still be high, or a pulse shorter than the bound, and it
-can be falling as the edge samples it, so AW can be seen without W. The
-interconnect must take no transfer from the port once ARESETn has fallen,
-or clear its capture registers asynchronously. A pulse on ``rst_core_n``
-shorter than two core cycles, outside the 60 ns minimum, would drop a
-waiting VALID and let it rise again between edges. The ring and pixel
-outputs keep their cut at the second clock edge, because their receivers do
-not share the reset (specification, section 8.5).
+From release 1.6 the three VALID pins are gated by ``rst_core_n`` itself.
+In every release 1.8 layout the gate is part of the hand-off RTL and is
+placed and routed by the flow with the other cells. Each pin must fall
+within 350 ps of the fall at the block's pin at 1.0 GHz and within 302 ps at
+1.05 GHz, one core period less the 650 ps AXI output delay, as the timer
+reports at SS. Section 1.1 gives the worst pin of each layout. An
+interconnect that samples 650 ps before each core edge then sees VALID low
+from its second edge after the fall. The hand-off views carry the arc from
+``rst_core_n`` to each VALID pin. The top must bring ARESETn to the
+interconnect no earlier than the fall at this block's pin less the arc's
+margin, and must time the arc as a path from the reset source. At the
+interconnect's first edge after the fall VALID can still be high, or a pulse
+shorter than the bound, and it can be falling as the edge samples it, so AW
+can be seen without W. The interconnect must take no transfer from the port
+once ARESETn has fallen, or clear its capture registers asynchronously. A
+pulse on ``rst_core_n`` shorter than two core cycles, outside the 60 ns
+minimum, would drop a waiting VALID and let it rise again between edges.
+The ring and pixel outputs keep their cut at the second clock edge, because
+their receivers do not share the reset (Whewellite-RTC Specification,
+section 8.5).
 
-The reset simulation of run S10 (``make reset-sim``, RTL and final netlist
-of each layout) held all three resets for 100 ns
-from an unknown state. Every control output was known from 60 ns after
-assertion, when the check starts, to the end of the run 4 us after release.
+The annotated reset runs (``make axi-reset-sim``, on the final netlist with
+the sign-off's delays) cut ``rst_core_n`` at phases across the core period
+with each VALID high. The latest fall of each pin after the reset's fall
+at the block's pin, in run S20 on the full-size layouts, is given below.
+
+.. table:: Latest VALID fall in the annotated reset runs (run S20, ps)
+
+   =========  ==============  ==============  ===================  ===================
+   Pin        1.0 GHz, SS     1.0 GHz, FF     1.05 GHz, SS         1.05 GHz, FF
+   =========  ==============  ==============  ===================  ===================
+   ARVALID    152.8           86.3            183.6                100.4
+   AWVALID    164.1           91.5            173.2                93.0
+   WVALID     167.8           93.6            188.2                96.9
+   =========  ==============  ==============  ===================  ===================
+
+The reset simulation of run S20 (``make reset-sim``, RTL and final netlist
+of each layout) held all three resets for 100 ns from an unknown state.
+Every control output was known from 60 ns after assertion, when the check
+starts, to the end of the run 4 us after release.
 
 4 Ports
 =======
@@ -517,8 +536,14 @@ The AXI4 port is a master on core_clk with the profile below
                              signals, so the top drives them for the state buffers
    ========================  ======================================================
 
-The block makes no AXI request while ENABLE is 0, as it is after power-up. The read latency must stay within the specification's bound so
-that no line waits for the window (Whewellite-RTC Specification, section 6.5).
+The block makes no AXI request while ENABLE is 0, as it is after power-up.
+The read latency must stay within the specification's bound so that no line
+waits for the window (Whewellite-RTC Specification, section 6.5). If reads
+run late enough for the ingress FIFO to overflow, the lost pair leaves as
+zero, and so does every later pair of its frame. The next frame starts as
+usual and uses its target as state (Whewellite-RTC Specification, sections
+3.3 and 4.3).
+
 The encoder writes one beat per 16 pixels, at most one every 16 core cycles,
 into a buffer of four beats. If AW or W stalls long enough for the buffer to
 fill, the rest of the frame's state is dropped and the next frame uses its
@@ -531,9 +556,11 @@ Each instance reads one state buffer and writes the other in every frame, and
 swaps them at the next. A buffer is W x H bytes, 4 MiB at 2048 x 2048. Both
 instances come out of reset with STATE_BASE0 = 0x0000_0000 and
 STATE_BASE1 = 0x0040_0000, so software must give the two eyes four distinct
-buffers that do not overlap, each 16-byte aligned, before it sets ENABLE. With
-a pose whose base row moves one row per line, each frame reads and writes
-W x H bytes, about 503 MB/s each way per eye at 2048 x 2048 and 120 Hz.
+buffers that do not overlap, each 16-byte aligned, before it sets ENABLE. A
+frame whose STATE_BASE0 or STATE_BASE1 differs from the frame before uses
+its target as state (Whewellite-RTC Specification, section 4.3). With a pose
+whose base row moves one row per line, each frame reads and writes W x H
+bytes, about 503 MB/s each way per eye at 2048 x 2048 and 120 Hz.
 
 The two instances sit on one register ring. A packet reaches an instance by
 its hop count, so neither instance needs a strap (Whewellite-RTC Interface
@@ -553,8 +580,11 @@ chain follows from its stitching and is given per build.
 
 The chains are allotted by register count, 13 to the core, two to the pixel
 domain and one to the ring, so that no chain is more than 10% over the mean.
-The chains of run S6 are listed below, from the clock-tree stage's chain
-table and the scan simulation (``make scan-sim`` on the final netlist).
+Each layout stitches its own chains. Its build writes their table to
+``scan_chains.txt`` and the scan simulation (``make scan-sim`` on the final
+netlist) their polarity to ``sim/scan/chain_polarity.txt``, both in the
+layout's build folder (for example ``build/whewellite_rtc_full``). The
+chains of release 1.0's layout (run S6) are listed below as an example.
 
 .. table:: Scan chains (run S6)
 
@@ -615,11 +645,13 @@ Specification, section 11.4).
 6.2 Workload power and static drop
 ----------------------------------
 
-Sign-off of run S13 gives ECO 3 a workload power of 38.9 mW at TT, against
-58.1 mW for ECO 2 and the earlier layouts. The workload bench runs in
-func120 on the final netlist. ECO 3 gates each macro clock by the macro's
-access enable, so the macros' clock pins toggle only in cycles with an
-access. The split is given below.
+The workload power and static drop of each release 1.8 layout are given in
+section 1.1. Both rest on the macro clock gates of ECO 3, whose effect is
+shown here by sign-off of run S13. It gives ECO 3 a workload power of
+38.9 mW at TT, against 58.1 mW for ECO 2 and the earlier layouts. The
+workload bench runs in func120 on the final netlist. ECO 3 gates each macro
+clock by the macro's access enable, so the macros' clock pins toggle only in
+cycles with an access. The split is given below.
 
 .. table:: Workload power at TT, run S13 (mW)
 
@@ -665,16 +697,13 @@ FF alike and derates the macros' cell delays by 10% either way instead of 5%
 hand-off Liberty views, and every slack and arrival that rests on them, are
 therefore estimates.
 
-The block's smallest hold slack at sign-off is 2.4 ps in ECO 6, ECO 5, ECO 4
-and ECO 3, at FF, at an SRAM input (runs S16 and S17; 1.4 ps in the earlier
-layouts and in the speed grade). ECO 6's new wires left it as it was. Its
-smallest hold slack at an input port is 5.7 ps (AXI, run S6) and its
-smallest setup slack 26.3 ps at SS in ECO 6, on the ARREADY input (26.8 ps
-in ECO 4), with the new path from ``rst_core_n`` to ARVALID at 26.7 ps; in
-the speed grade's ECO 6 that path is the worst at 14.7 ps. Timing of the
-block flat inside a top, with the top's wires beside it, can read hold a few
-ps lower than the block alone, so the top should time the block flat before
-it relies on the views' hold margins at the ports.
+The smallest setup slack at SS and the smallest hold slack at FF of each
+layout at sign-off are given in section 1.1. The path from ``rst_core_n`` to
+the VALID pins keeps 173.7 ps to its bound at 1.0 GHz and 104.3 ps at
+1.05 GHz, and is not the worst path of either full-size layout. Timing of
+the block flat inside a top, with the top's wires beside it, can read hold a
+few ps lower than the block alone, so the top should time the block flat
+before it relies on the views' hold margins at the ports.
 
 The analyses below were not run in sign-off, and the top must cover them
 where it needs them.
@@ -703,25 +732,43 @@ where it needs them.
 8 Spare cells
 =============
 
-From release 1.6 both grades hold 669 spare cells in 41 clusters (ECO 5,
-specification section 11.6), and from release 1.7 the compact derivative
-holds 605 in 33 clusters of its own plan (specification section 11.7), so a
-later fix can be made in metal and vias alone. Every spare is named ``spare_<cluster>_<nn>``, numbered from 00 in
-the order of its kind's mix, and is marked dont_touch. Its inputs sit on the
-tie net of its piece, ``spare_<cluster>_<piece>_tie_lo`` (the set and reset
-of the reset flop on ``spare_<cluster>_<piece>_tie_hi``), and its outputs are
-open. ``make spare-check`` lists every cluster with its place, its cells by
-master and the distance from each register to the nearest cluster, in
-``build/<layout>/reports/spare_check.txt``; the placement stage writes the
-map of clusters and pieces to ``reports/spare_map.txt``.
+Every release 1.8 layout holds spare cells, so that a later fix can be made
+in metal and vias alone. The spares are placed with the standard cells
+before the clock tree, each piece in the free span nearest its cluster's
+anchor, and every register lies within 25 um of a cluster (Whewellite-RTC
+Specification, sections 11.6 to 11.8). The layouts hold the spares below.
 
-A spare is used as ECO 6 uses ten of them (``flow/eco_axi_valid.tcl``): its
-inputs are taken off the tie net and joined to the new nets, its output
-drives the new load, and only the nets whose pins changed are routed again,
-with every other wire held. The tie nets that lose a pin are among those
-nets. ECO 6 took six SLVT buffers of the route clusters, one SLVT buffer and
-two SLVT AND2 gates of axi_write and one SLVT AND2 of axi_read. Every other
-spare is free. A fix that needs a flop takes SDFHx1 (no reset) or
+.. table:: Spare cells by layout
+
+   ===================  ===============================  ======  ========  =================
+   Layout               Plan                             Spares  Clusters  Farthest register
+   ===================  ===============================  ======  ========  =================
+   1.0 GHz (full)       ``flow/full_spare_plan.txt``     645     35        23.8 um
+   1.05 GHz (full1050)  ``flow/full_spare_plan.txt``     645     35        22.5 um
+   Compact              ``flow/compact_spare_plan.txt``  605     33        21.6 um
+   ===================  ===============================  ======  ========  =================
+
+The full-size layouts take the clusters of ECO 5's plan without its six
+route clusters, which stood ready for a VALID cut in metal. That cut is now
+in the RTL (section 3). No metal ECO has been applied to a release 1.8
+layout, and every spare is free.
+
+Every spare is named ``spare_<cluster>_<nn>``, numbered from 00 in the order
+of its kind's mix, and is marked dont_touch. Its inputs sit on the tie net
+of its piece, ``spare_<cluster>_<piece>_tie_lo`` (the set and reset of the
+reset flop on ``spare_<cluster>_<piece>_tie_hi``), and its outputs are open.
+``make spare-check`` lists every cluster with its place, its cells by master
+and the distance from each register to the nearest cluster, in
+``build/<layout>/reports/spare_check.txt``. The placement stage writes the
+map of clusters and pieces to ``reports/spare_map.txt`` in the same folder.
+
+A later metal ECO uses a spare as ECO 6 once used ten of them on its own
+layout (``flow/eco_axi_valid.tcl``). The spare's inputs are taken off the
+tie net and joined to the new nets, its output drives the new load, and only
+the nets whose pins changed are routed again, with every other wire held.
+The tie nets that lose a pin are among those nets. The clusters at the AXI
+handshake pins hold two more BUFx4 and two more AND2x2 in SLVT for fast
+paths to those pins. A fix that needs a flop takes SDFHx1 (no reset) or
 DFFASRHQNx1 (asynchronous set and reset), whose clock pin must then join a
 leaf net of the clock tree. That changes the tree's load, so the skew and
 hold of that leaf must be checked again.

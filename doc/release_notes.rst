@@ -14,8 +14,9 @@ Whewellite-RTC Release Notes
 and a speed grade runs the same function at 1.05 GHz. Release 1.0's layout
 is built from the frozen RTL. Every later layout is an ECO on a routed
 database, the speed grade with its own ECOs, or a derivative laid out
-afresh. Each layout has its own sign-off configuration, and ``make
-signoff`` rebuilds all of them from a clean checkout.
+afresh. Each layout has its own sign-off configuration. From release 1.8
+``make signoff`` rebuilds release 1.0 and the three derivatives from a clean
+checkout and signs off the derivatives, which release 1.8 hands off.
 
 Figures on paths through the SRAMs rest on their typical-only timing views.
 Power and static drop rest on the SRAM power of the specification, the
@@ -79,10 +80,18 @@ and so on).
                                                         layout              flavour for the mux enable gate
    grade1050_eco6  1.6      ``make grade1050_eco6``     grade1050_eco5      ECO 6 on the speed grade
                                                         layout
-   compact         1.7      ``make compact``            ECO 6 RTL           laid out afresh at 1.0 GHz on at most
+   compact         1.7      ``make compact``            hand-off RTL        laid out afresh at 1.0 GHz on at most
                                                                             28,755 um2 of die (80% of release 1.0),
                                                                             with its own settings and spare plan
+   full            1.8      ``make full``               hand-off RTL        laid out afresh at 1.0 GHz on release 1.0's
+                                                                            outline, with its pins
+   full1050        1.8      ``make full1050``           hand-off RTL        laid out afresh at 952 ps on release 1.0's
+                                                                            outline, with its pins
    ==============  =======  ==========================  ==================  ==============================================
+
+The hand-off RTL is release 1.0's RTL with the patches of ECO 1 to ECO 6
+and the port fixes of release 1.8 applied in order. The compact held ECO 6's
+RTL in release 1.7.
 
 1.3 Hand-off by release
 -----------------------
@@ -102,6 +111,10 @@ hand-off views are built under each layout's build folder.
    1.4      ECO 3    speed grade        S14           ``views/eco3``, ``views/grade1050``
    1.5      ECO 4    speed grade ECO 4  S16           ``views/eco4``, ``views/grade1050_eco4``
    1.6      ECO 6    speed grade ECO 6  S17           ``views/eco6``, ``views/grade1050_eco6``
+   1.7      ECO 6,   speed grade ECO 6  S17 and S19   ``views/eco6``, ``views/grade1050_eco6``,
+            compact                                   ``views/compact``
+   1.8      full,    full1050           S20           ``views/full``, ``views/full1050``,
+            compact                                   ``views/compact``
    =======  =======  =================  ============  =====================================
 
 2 Release 1.1
@@ -989,3 +1002,119 @@ clean-clone rebuild of run W13. The mux trials of the compact used the
 flow's extraction, which put the SS distortion 0.4 ps lower than
 sign-off's, and the outline study's figures come from the flow's timer and
 router.
+
+9 Release 1.8
+=============
+
+9.1 Faults at the ports
+-----------------------
+
+ECO 6's RTL was run at its ports with legal input, and three faults broke
+rules of the specification. The same RTL stood in all three hand-off
+layouts of release 1.7. The causes and mends are given below. The mends are
+one change, ``eco/port_fixes.patch``, applied after the five ECO patches.
+
+.. table:: Faults at the ports
+
+   ======================  ==============================================  ==============================================
+   Rule                    Cause                                           Mend
+   ======================  ==============================================  ==============================================
+   State validity          The state decision compared only the previous   The decision also requires that the new read
+                           frame's width and height with the new set, so   and write bases equal the previous frame's
+                           a moved STATE_BASE0 or STATE_BASE1 still read   write and read bases, which is both bases
+                           memory that no frame wrote                      unchanged
+   Output and the          After an ingress overflow the core placed each  The first pair written after a loss and every
+   constant delay          pair by a count of taken pairs and end-of-line  later pair of its frame carry a blank flag
+                           marks, so later pairs left with the drive of    down the pipeline and leave as zero. Each
+                           other columns and lines                         FIFO word carries the frame toggle, and a
+                                                                           pair with another mark belongs to the next
+                                                                           frame
+   Resets                  A vsync rise was qualified by the reset as it   A rise counts only if the pipelines were out
+                           stood one edge after its sample, so a vsync     of reset at the edge that sampled it
+                           sampled at the edge where a reset ends started
+                           a frame that fs_vsync_out did not show
+   ======================  ==============================================  ==============================================
+
+The testbench gained one case for each, in existing runs: write_stall moves
+each base between frames, axi_latency overflows the ingress FIFO with a
+pose whose base row moves five rows a line and then runs a frame after one
+that lost its last pair, and resets sends a vsync at the edge where a pixel
+or a core reset ends and at the edge after it. On ECO 6's RTL the three
+runs fail (1,621, 960 and 256 errors, run W15). On the hand-off RTL every
+run passes, at RTL and at gate level on all three layouts (run S20). The
+mends were reviewed as a plan before the layouts (review table,
+section 11).
+
+9.2 Layouts
+-----------
+
+The hand-off RTL is laid out afresh in three configurations by the stage
+scripts of release 1.0: ``full`` at 1.0 GHz and ``full1050`` at 1.05 GHz on
+release 1.0's outline, with every pin from release 1.0's floorplan, and
+``compact`` on its own outline. All three take the compact's mux design and
+spare cells placed before the clock tree (Whewellite-RTC Specification,
+sections 11.7 and 11.8). The first sign-off of both full-size layouts failed
+on the slew of the scan_en tree, 0.338 ns and 0.359 ns at SS against
+0.32 ns, which the flow's timer does not see because the tree is constant
+in every mode. The last layout stage now repairs it with the case analysis
+taken off. The first 1.0 GHz layout also placed its pins by rule, and
+sign-off's frozen check found 551 of them off release 1.0's places, so it
+takes them from release 1.0's floorplan as the speed grade does.
+
+The ECO layouts of releases 1.1 to 1.7 keep their rules and configurations
+but are no longer signed off by ``make signoff``, and their metal ECO
+scripts serve no layout of release 1.8. Release 1.7's commit, ee24da0,
+signs them off as released.
+
+9.3 Results
+-----------
+
+The results of run S20 are given below.
+
+.. table:: Results of release 1.8 (run S20)
+
+   ============================  ==================  ==================  ==================
+   Item                          1.0 GHz             1.05 GHz            Compact
+   ============================  ==================  ==================  ==================
+   Verdict                       PASS                PASS                PASS
+   Die area                      35,944 um2          35,944 um2          28,367 um2
+   Final cells, no fill or taps  52,921              51,917              51,730
+   Setup slack, SS               +40.4 ps            +24.8 ps            +38.5 ps
+   Hold slack, FF                +2.3 ps             +2.4 ps             +2.7 ps
+   rst_core_n to a VALID pin     176.3 ps            197.7 ps            263.9 ps
+   Workload power, TT            39.14 mW            39.27 mW            39.13 mW
+   Static IR drop                0.90%               0.89%               0.82%
+   Annotated mux phase, SS / FF  1.6837 / 1.6839 ns  1.6837 / 1.6836 ns  1.6826 / 1.6832 ns
+   Spare cells                   645 in 35 clusters  645 in 35 clusters  605 in 33 clusters
+   ============================  ==================  ==================  ==================
+
+9.4 Hand-off and open items
+---------------------------
+
+Release 1.8 hands off the three layouts, with views in ``views/full/``,
+``views/full1050/`` and ``views/compact/``. The items below stand open.
+
+- The annotated mux phase falls 0.1 to 1.4 ps short of 1.684 ns in every
+  layout (``switch-sim-sdf``, figures in the table above). The steady clock
+  is as short, so the shortfall is the clock cells' own duty-cycle
+  distortion.
+- A frame start behind an output underflow that lasts longer than a frame
+  can take a skipped frame's pairs as the next frame's first pairs, or a
+  later frame's pairs as lines of the frame in progress (review table,
+  PF-1). No run covers it.
+- After an ingress overflow, a frame's later pairs all leave as zero, also
+  where a line's position could be known again. The specification allows
+  it, and the recovery is coarse.
+- The cases of release 1.8 check that every pair after STATUS shows an
+  overflow leaves as zero. Pairs between the loss and that STATUS read are
+  held only to exact or zero.
+- The bench's changed frame 12 of run axi_latency holds back row 8 and row
+  49 by address. It shows the fault with fewer failing pairs on ECO 6's RTL
+  (160 against 960 before the last pair had to be lost).
+- Three mutant survivors stand as before: a window bank's read register
+  stuck at 1, the encoder loop's clock gate enable stuck at 1 and one bit of
+  a decoder subtraction whose only use is its sign.
+- mux-sites-bad needs ECO 6's layout and is left out of ``make signoff``;
+  it failed as required in this release on ECO 6's DEF.
+- The figures come from run S20, one sign-off run of each layout on commit
+  a023f63, and not from one whole ``make signoff --record``.

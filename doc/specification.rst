@@ -897,10 +897,11 @@ clock's 24 ps. It takes the master of that gate's clock driver, NAND2x2 in
 SLVT (NOR2x2 for the 90 Hz enable, which is a NOR). Four free sites are left
 on each side of the gates, their enable drivers and the combine cell, so
 that a later ECO can size one of them up in place (make mux-sites). On the final
-netlist with sign-off's parasitics (run S19) the annotated switch runs give
-both phases 1.6840 ns at FF. At SS the low phase is 1.6836 ns, 0.3 ps short
-of the limit. There the clock path's own distortion is +0.37 ps by the timer
-with the enables held, and the enables take 0.24 ps of it away, so the
+netlist with sign-off's parasitics the annotated switch runs give a
+shortest low phase of 1.6826 ns at SS and 1.6832 ns at FF (run S20), short
+of the 1.684 ns limit. In release 1.7's layout of ECO 6's RTL (run S19) they
+were 1.6836 ns at SS and 1.6840 ns at FF, where the clock path's own
+distortion was +0.37 ps by the timer with the enables held, so the
 shortfall lies in the clock cells' own balance.
 
 The spare cells follow section 11.6 with the compact's own plan: 605
