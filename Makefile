@@ -129,7 +129,7 @@ endif
 DERIVATIVES          := full full1050 compact
 DERIVATIVE_PATCHES   := $(HANDOFF_PATCHES)
 # mux-sites-bad needs ECO 6's layout (make eco6), so make signoff leaves it
-# out; it failed as required in runs S19 and S20.
+# out; it failed as required in runs S19 and W17.
 DERIVATIVE_SCRIPTS   := check-floorplan-bad mux-sites $(ECO_SCRIPTS_eco6)
 DERIVATIVE_SCRIPTS_compact := check-floorplan-die-bad
 DERIVATIVE_SPARES_full     := flow/full_spare_plan.txt
