@@ -50,3 +50,10 @@ set hold_kept_ports {axi_*}
 # fanout only, and on the full-size layouts sign-off found 0.338 ns and
 # 0.359 ns at SS against its 0.32 ns limit behind two INVx1 drivers.
 set route_test_slews    1
+
+# The routed repairs aim above the sign-off figures of release 1.8. The
+# sign-off timer reads the SRAM address hold about 2.4 ps below the flow,
+# and the AXI READY paths were left at whatever slack placement gave them
+# once they cleared the stock 10 ps.
+set route_setup_margin  40
+set route_hold_margin   6
