@@ -57,9 +57,47 @@ def axi_latency():
             frame(steep, 13, False, 714)]
 
 
+# axi_ready, frames 5 to 27: three groups behind held reads, each numbered
+# from 0 after a pixel reset. In the first two groups frame 2 stalls on its
+# first rows and loses pairs, and frame 3 loses every pair. In the third,
+# frame 2 is whole but late, and frame 3 reads its state and loses pairs. In
+# each group frame 4 follows a frame that lost pairs, so it uses its target
+# (Specification, State validity). Frame 5 reads the state of frame 4, or uses
+# its target where frame 4 lost a pair, so the first group lists frames 5 and
+# 6 both ways. The second group has its own delay and bases.
+def axi_ready():
+    held = config(out_delay=63, width=32, height=16,
+                  state_base0=0x00103AF0, state_base1=0x00803390)
+    early = dict(held, out_delay=41, state_base0=0x0010B710, state_base1=0x008060F0)
+    return [frame(held, 0, False, 1201),
+            frame(held, 1, True, 1202),
+            frame(held, 2, True, 1203),
+            frame(held, 3, False, 1204),
+            frame(held, 4, False, 1205),
+            frame(held, 5, True, 1206),
+            frame(held, 6, True, 1207),
+            frame(held, 5, False, 1206),
+            frame(held, 6, True, 1207),
+            frame(early, 0, False, 1211),
+            frame(early, 1, True, 1212),
+            frame(early, 2, True, 1213),
+            frame(early, 3, False, 1214),
+            frame(early, 4, False, 1215),
+            frame(early, 5, True, 1216),
+            frame(early, 6, True, 1217),
+            frame(held, 0, False, 1221),
+            frame(held, 1, True, 1222),
+            frame(held, 2, True, 1223),
+            frame(held, 3, True, 1224),
+            frame(held, 4, False, 1225),
+            frame(held, 5, True, 1226),
+            frame(held, 6, True, 1227)]
+
+
 FRAMES = {
     "write_stall": write_stall,
     "axi_latency": axi_latency,
+    "axi_ready": axi_ready,
 }
 
 

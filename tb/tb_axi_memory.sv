@@ -52,6 +52,7 @@ module tb_axi_memory
   localparam int READY_RANDOM   = 3;
 
   int          ready_mode;
+  bit          ar_hold;
   bit          aw_hold;
   bit          w_hold;
   int          read_latency;
@@ -60,6 +61,10 @@ module tb_axi_memory
   // Each read burst takes read_latency plus a draw from 0 to read_spread cycles, from its own sequence
   int          read_spread;
   int unsigned spread_state;
+
+  // Each write response takes write_latency plus a draw from 0 to write_spread cycles, from its own sequence
+  int          write_spread;
+  int unsigned write_spread_state;
   int          beat_spacing;
   int          read_error_beat;
   int          write_error_beat;
@@ -119,6 +124,9 @@ module tb_axi_memory
   logic [127:0] memory[int unsigned];
   logic [127:0] expected_beats[MAX_FRAMES * MAX_BEATS];
 
+  // Beats taken into each frame's writes over the run
+  int           stored_beats[MAX_FRAMES];
+
   burst_t       read_queue[$];
   address_t     aw_queue[$];
   data_t        w_queue[$];
@@ -160,6 +168,7 @@ module tb_axi_memory
 
   initial begin
     ready_mode       = READY_HIGH;
+    ar_hold          = 1'b0;
     aw_hold          = 1'b0;
     w_hold           = 1'b0;
     read_latency     = 40;
@@ -174,6 +183,8 @@ module tb_axi_memory
     hold_address     = 0;
     held_bursts      = 0;
     held_data_ns     = -1.0;
+    write_spread       = 0;
+    write_spread_state = 32'h0B5E_55ED;
     cycle              = 0;
     edges_out_of_reset = 0;
     edges_in_reset     = 0;
@@ -214,6 +225,7 @@ module tb_axi_memory
     axi_bid      = 4'h0;
     axi_bresp    = 2'b00;
     axi_bvalid   = 1'b0;
+    for (int frame = 0; frame < MAX_FRAMES; frame++) stored_beats[frame] = 0;
   end
 
   function automatic void report(string text);
@@ -290,6 +302,29 @@ module tb_axi_memory
     end
   endfunction
 
+  // Writes of a frame that starts while an earlier frame still reads, so that the read checks stay with the earlier
+  // frame. Frames between them write nothing. The beats are taken in order from the base, and their data is left to
+  // the scenario, because whether the frame lost pairs is known only once it has arrived.
+  function automatic void expect_writes(input int frame, input int unsigned base, input int beats);
+    write_frame_t entry;
+    entry = '{frame: frame, base: base, beats: beats, got: 0, truncatable: 1'b1, must_truncate: 1'b0, damaged: 1'b1,
+              closed: 1'b0};
+    write_frames.push_back(entry);
+  endfunction
+
+  // Beats at the frame's base that differ from the model's
+  function automatic int differing_beats(input int frame, input int unsigned base, input int beats);
+    int count;
+    count = 0;
+    for (int beat = 0; beat < beats; beat++) begin
+      if (!memory.exists((base >> 4) + beat)
+          || memory[(base >> 4) + beat] !== expected_beats[frame * MAX_BEATS + beat]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic int beats_written(int frame);
     foreach (write_frames[index]) begin
       if (write_frames[index].frame == frame) return write_frames[index].got;
@@ -354,6 +389,12 @@ module tb_axi_memory
     return read_latency + int'(spread_state % (read_spread + 1));
   endfunction
 
+  function automatic int response_latency();
+    if (write_spread <= 0) return write_latency;
+    write_spread_state = xorshift(write_spread_state);
+    return write_latency + int'(write_spread_state % (write_spread + 1));
+  endfunction
+
   function automatic void store_write(int unsigned address, logic [127:0] data);
     bit done;
     memory[address >> 4] = data;
@@ -370,6 +411,7 @@ module tb_axi_memory
                            expected_beats[write_frames[0].frame * MAX_BEATS + write_frames[0].got]));
         end
         write_frames[0].got++;
+        stored_beats[write_frames[0].frame]++;
         done = 1'b1;
       end else if (write_frames[0].got == write_frames[0].beats || write_frames[0].truncatable) begin
         finish_frame(write_frames.pop_front());
@@ -570,11 +612,13 @@ module tb_axi_memory
       end
     end
     while (aw_queue.size() > 0 && w_queue.size() > 0) begin
+      int latency;
       aw_entry = aw_queue.pop_front();
       w_entry  = w_queue.pop_front();
       store_write(aw_entry.address, w_entry.data);
+      latency       = response_latency();
       b_entry.resp  = (write_index == write_error_beat) ? 2'b10 : 2'b00;
-      b_entry.cycle = w_entry.cycle - 1 + ((write_latency > 1) ? write_latency : 1);
+      b_entry.cycle = w_entry.cycle - 1 + ((latency > 1) ? latency : 1);
       b_queue.push_back(b_entry);
       write_index++;
     end
@@ -617,7 +661,7 @@ module tb_axi_memory
     prev_w       = w_now;
 
     // Slave outputs, away from the sampling edge
-    axi_arready = ready_bit(0);
+    axi_arready = ready_bit(0) && !ar_hold;
     axi_awready = ready_bit(1) && !aw_hold;
     axi_wready  = ready_bit(2) && !w_hold;
 

@@ -120,6 +120,11 @@ module tb_video
   // Pairs of each frame whose two pixels both matched
   int  exact_pairs[MAX_FRAMES];
 
+  // Zero pairs of each lossy frame, and the indices of the first and the last
+  int  zero_pairs[MAX_FRAMES];
+  int  first_zero[MAX_FRAMES];
+  int  last_zero[MAX_FRAMES];
+
   bit trace;
 
   // Output checks are held while the bench probes which pixel clock runs
@@ -210,6 +215,9 @@ module tb_video
       frame_lossy_ok[frame] = 1'b0;
       lost_after[frame]     = MAX_PAIRS;
       exact_pairs[frame]    = 0;
+      zero_pairs[frame]     = 0;
+      first_zero[frame]     = -1;
+      last_zero[frame]      = -1;
     end
     clear_history();
     clear_cells();
@@ -546,6 +554,12 @@ module tb_video
   // Falling edge: output check, then the next input slot
   // ==========================================================================
 
+  function automatic void note_zero(int frame, int index);
+    if (zero_pairs[frame] == 0) first_zero[frame] = index;
+    zero_pairs[frame]++;
+    last_zero[frame] = index;
+  endfunction
+
   function automatic void check_pixel(int frame, int index, int half, logic [23:0] seen, logic [23:0] main,
                                       logic [23:0] alternative, logic [23:0] target);
     logic [7:0] value, old_value, new_value;
@@ -642,11 +656,13 @@ module tb_video
                                expected.frame, expected.index, pixout_data, pairs_out[base]));
             end else begin
               lossy_pairs++;
+              note_zero(expected.frame, expected.index);
             end
           end else if (frame_lossy_ok[expected.frame] && pixout_data === 48'h0 && pairs_out[base] !== 48'h0) begin
             // A pair lost to an ingress overflow, or late behind the lost ones, leaves as zero (Interface
             // Specification, Status)
             lossy_pairs++;
+            note_zero(expected.frame, expected.index);
           end else begin
             matched_before = matched_pixels;
             check_pixel(expected.frame, expected.index, 0, pixout_data[23:0], pairs_out[base][23:0],

@@ -2120,8 +2120,422 @@ module tb_whewellite;
     end
   endfunction
 
+  // Frames 5 to 27 of the case: three groups behind held reads, each numbered from 0 after a pixel reset. Frames 12
+  // and 13 stand in for frames 5 and 6 of the first group, without state, where its frame 4 lost a pair.
+  localparam int HELD_GROUP  = 5;
+  localparam int HELD_TARGET = 12;
+  localparam int EARLY_GROUP = 14;
+  localparam int SLOW_GROUP  = 21;
+
+  function automatic void plan_held_ready();
+    for (int frame = HELD_GROUP; frame < SLOW_GROUP + 7; frame++) begin
+      plan[frame] = base_config(32, 16, 63);
+      plan[frame].state_base0 = 'h0010_3AF0;
+      plan[frame].state_base1 = 'h0080_3390;
+    end
+    for (int frame = EARLY_GROUP; frame < SLOW_GROUP; frame++) begin
+      plan[frame].out_delay   = 41;
+      plan[frame].state_base0 = 'h0010_B710;
+      plan[frame].state_base1 = 'h0080_60F0;
+    end
+  endfunction
+
+  // Read data 20 to 60 ns after the AR handshake, write responses 4 to 30 ns after W
+  localparam int HELD_READ_NS      = 20;
+  localparam int HELD_READ_SPREAD  = 40;
+  localparam int HELD_WRITE_NS     = 4;
+  localparam int HELD_WRITE_SPREAD = 26;
+
+  // First pair this many pixel clocks after each vsync rise, well above T_prefetch
+  localparam int HELD_LEAD_IN = 242;
+
+  // ARREADY rises this long before the first pair of frame 4
+  localparam real HELD_RELEASE_NS  = 33.0;
+  localparam real EARLY_RELEASE_NS = 67.0;
+
+  // Frame 2 of the first two groups keeps the pairs that the ingress FIFO holds, lines 0 to 3, and writes their state.
+  // It asks for R(0) and then for one row in each line that the sampler reaches, rows 0 to 8 at most (Specification,
+  // Fetch order).
+  localparam int FIFO_PAIRS   = 64;
+  localparam int STALLED_ROWS = 9;
+
+  // The third group holds row 15 of frame 2 until this many pixel clocks after frame 4's vsync. Line 14 is the first
+  // line that names the row (Specification, Neighbours and weights), so frame 2 waits with its last two lines in the
+  // ingress FIFO.
+  localparam int WAITED_ROW  = 15;
+  localparam int ROW_RELEASE = 96;
+
+  function automatic frame_timing_t held_timing(int frame, int gap);
+    frame_timing_t timing;
+    timing.vsync_high = 1;
+    timing.lead_in    = HELD_LEAD_IN;
+    timing.line_gap   = gap;
+    timing.tail       = plan[frame].out_delay + 31;
+    timing.lines      = plan[frame].height;
+    return timing;
+  endfunction
+
+  // Waits here poll on the 120 Hz pixel clock. The simulator gives every wait on an expression a trigger of its own,
+  // which every run evaluates, and such waits slowed the runs without these groups by some 15%.
+  task automatic pixel_cycles(input int count);
+    repeat (count) @(posedge pix_120);
+  endtask
+
+  // The source drives a slot at a falling edge, so the poll sees it half a pixel clock later
+  task automatic await_vsync(input int frame);
+    while (u_video.drv_position != (frame << 16)) @(posedge pix_120);
+  endtask
+
+  task automatic await_sent();
+    while (u_video.open_jobs != 0) @(posedge pix_120);
+  endtask
+
+  // A frame queued at the rising edge after the last slot of the one before follows it back to back. Frames whose
+  // reads come after a later vsync are queued on the video side only.
+  function automatic void queue_held_frame(input int frame, input frame_timing_t timing, input bit transfers);
+    if (transfers) begin
+      u_axi.begin_frame(frame, info_enable[frame] != 0, info_use_state[frame] != 0, info_read_base[frame],
+                        info_write_base[frame], info_width[frame] * info_height[frame], 1'b0);
+    end
+    u_video.queue_frame(frame, timing, plan[frame].out_delay, -1);
+  endfunction
+
+  // STATUS read until INGRESS_OVERFLOW shows or the source has sent the frame's lines. Every pair sent after the read
+  // that shows the bit came after a loss.
+  task automatic watch_overflow(input int frame, output bit lost);
+    int status;
+    lost = 1'b0;
+    while ((u_video.drv_position >>> 16) != frame) @(posedge pix_120);
+    while (!lost && (u_video.drv_position >>> 16) == frame
+           && (u_video.drv_position & 'hFFFF) <= plan[frame].height) begin
+      read_register(REG_STATUS, status);
+      if ((status & (1 << ST_INGRESS_OVERFLOW)) != 0) begin
+        lost = 1'b1;
+        if ((u_video.drv_position >>> 16) == frame && u_video.drv_index < u_video.lost_after[frame]) begin
+          u_video.lost_after[frame] = u_video.drv_index;
+        end
+      end
+    end
+  endtask
+
+  // STATUS read and cleared in the middle of a frame's lead-in. Every event of the frame before is in STATUS by then,
+  // at most 33 pixel clocks and 3 ring clocks after its last slot (Interface Specification, Status).
+  task automatic clear_in_lead_in(input int frame, input int bits, output int status);
+    byte data[];
+    int  packet;
+    await_vsync(frame);
+    pixel_cycles(HELD_LEAD_IN / 2);
+    read_register(REG_STATUS, status);
+    data    = new[1];
+    data[0] = byte'(bits);
+    packet  = u_ring.send(8'd0, CMD_WRITE, REG_STATUS, data);
+    while (u_ring.done_through < packet) @(posedge ring_clk);
+    if (u_video.drv_position != (frame << 16)) begin
+      report($sformatf("the STATUS clear in the lead-in of case frame %0d landed after its first pair", frame));
+    end
+  endtask
+
+  // Frames 0 and 1 of a group, whole and with no line waiting. The lead-in and the line period meet the bounds for the
+  // longest latencies (Specification, Frame start and latency bounds).
+  task automatic start_held_group(input int group, input string name);
+    frame_timing_t whole;
+    real           period_ns;
+    real           prefetch_ns;
+    int            gap;
+    u_ring_clock.period_ps = 20000;
+    u_axi.ready_mode    = 0;
+    u_axi.read_latency  = HELD_READ_NS;
+    u_axi.read_spread   = HELD_READ_SPREAD;
+    u_axi.write_latency = HELD_WRITE_NS;
+    u_axi.write_spread  = HELD_WRITE_SPREAD;
+    start_case(plan[group]);
+
+    period_ns   = pixel_period_ns(group);
+    prefetch_ns = HELD_WRITE_NS + HELD_WRITE_SPREAD
+                  + (7 * ((plan[group].width + 255) / 256 + 1) + 15) / 16 * (HELD_READ_NS + HELD_READ_SPREAD)
+                  + plan[group].width / 2 + 200;
+    if (HELD_LEAD_IN * period_ns < prefetch_ns) begin
+      report($sformatf("%s: the lead-in of %0.1f ns is shorter than T_prefetch, %0.1f ns", name,
+                       HELD_LEAD_IN * period_ns, prefetch_ns));
+    end
+    gap = int'($ceil((HELD_READ_NS + HELD_READ_SPREAD + plan[group].width / 16 + 100) / period_ns))
+          - plan[group].width / 2;
+    whole = held_timing(group, gap);
+    for (int frame = group; frame < group + 2; frame++) begin
+      await_sent();
+      queue_held_frame(frame, whole, 1'b1);
+    end
+    await_sent();
+    pixel_cycles(40);
+    expect_status(0, $sformatf("after frames 0 and 1 of %s", name));
+  endtask
+
+  // A frame 4 that lost no pair wrote the model's state for its targets, and its zero pairs are late ones at its start,
+  // as the core drains faster than the source sends
+  function automatic void check_whole_resumed(int resumed, string name);
+    int pairs;
+    int beats;
+    int differing;
+    pairs     = plan[resumed].width * plan[resumed].height / 2;
+    beats     = pairs / 8;
+    differing = u_axi.differing_beats(resumed, info_write_base[resumed], beats);
+    if (u_axi.stored_beats[resumed] != beats || differing != 0) begin
+      report($sformatf("%s: frame 4 wrote %0d of %0d state beats, %0d of them unlike the model's", name,
+                       u_axi.stored_beats[resumed], beats, differing));
+    end
+    if (u_video.zero_pairs[resumed] > 0 && (u_video.first_zero[resumed] != 0
+                                            || u_video.last_zero[resumed] != u_video.zero_pairs[resumed] - 1)) begin
+      report($sformatf("%s: frame 4 left %0d pairs zero from pair %0d to %0d, not all at its start", name,
+                       u_video.zero_pairs[resumed], u_video.first_zero[resumed], u_video.last_zero[resumed]));
+    end
+    if (u_video.exact_pairs[resumed] == 0) begin
+      report($sformatf("%s: frame 4 left no exact pair, so its state source went unchecked", name));
+    end else if (u_video.exact_pairs[resumed] + u_video.zero_pairs[resumed] != pairs) begin
+      report($sformatf("%s: frame 4 left %0d pairs exact and %0d zero of %0d", name, u_video.exact_pairs[resumed],
+                       u_video.zero_pairs[resumed], pairs));
+    end
+  endfunction
+
+  // Frames 5 and 6 right behind frame 4 at the same timing, both exact. Frame 5 reads state unless frame 4 lost a
+  // pair, which the AXI checks cover.
+  task automatic finish_held_group(input int next, input int last, input frame_timing_t timing, input bit reads,
+                                   input string name);
+    int pairs;
+    int next_rows;
+    pairs = plan[next].width * plan[next].height / 2;
+    await_sent();
+    next_rows = u_axi.read_frame_bursts;
+    queue_held_frame(last, timing, 1'b1);
+    if (reads && next_rows == 0) report($sformatf("%s: frame 5 read no state after a whole frame 4", name));
+    await_sent();
+    pixel_cycles(40);
+    expect_status(0, $sformatf("after frames 5 and 6 of %s", name));
+    if (u_video.exact_pairs[next] != pairs || u_video.exact_pairs[last] != pairs) begin
+      report($sformatf("%s: frames 5 and 6 left %0d and %0d of %0d pairs exact", name, u_video.exact_pairs[next],
+                       u_video.exact_pairs[last], pairs));
+    end
+    $display("%s: frame 5 (case frame %0d) %0d read requests, frames 5 and 6 %0d and %0d pairs exact", name, next,
+             next_rows, u_video.exact_pairs[next], u_video.exact_pairs[last]);
+    close_case(name);
+  endtask
+
+  // Frames 2, 3 and 4 of a group come back to back, and ARREADY is held low from a pixel clock before frame 2's vsync
+  // until release_ns before frame 4's first pair. Holding ARREADY is legal, and t_R counts from the handshake. Frame 2
+  // reads state, so it stalls on its first rows. It keeps the pairs in the ingress FIFO and loses the rest, and frame
+  // 3 loses every pair. Frame 3 still takes its number, so frame 4 writes the buffer at STATE_BASE1. Frame 4 begins
+  // a frame of its own at its first-marked pair and uses its target, because frame 3 lost pairs. Each of its pairs
+  // leaves exact, or as zero where lost or late (Specification, Frame start in the core; State validity). Frame 5
+  // reads the state of frame 4, or where frame 4 lost a pair it uses its target and case frame target_next stands in
+  // for it. A target_next of -1 means that frame 4 must lose no pair.
+  task automatic held_ready_case(input int group, input real release_ns, input int target_next, input string name);
+    frame_timing_t timing;
+    real           period_ns;
+    int            stalled;
+    int            dropped;
+    int            resumed;
+    int            next;
+    int            last;
+    int            beats;
+    int            reads;
+    int            rows;
+    int            status;
+    int            expected;
+    int            ignored;
+    bit            lost[3];
+    bit            chosen;
+    string         outcome;
+    stalled   = group + 2;
+    dropped   = group + 3;
+    resumed   = group + 4;
+    next      = group + 5;
+    last      = group + 6;
+    beats     = plan[group].width * plan[group].height / 16;
+    period_ns = pixel_period_ns(group);
+    start_held_group(group, name);
+
+    // Frames 2 to 4 back to back with lines 4 clocks apart
+    timing = held_timing(stalled, 4);
+    u_video.frame_lossy_ok[stalled] = 1'b1;
+    u_video.frame_lossy_ok[dropped] = 1'b1;
+    u_video.frame_lossy_ok[resumed] = 1'b1;
+    u_video.lost_after[dropped]     = -1;
+    u_axi.ar_hold = 1'b1;
+    pixel_cycles(1);
+    queue_held_frame(stalled, timing, 1'b1);
+    u_axi.allow_truncation(stalled, 1'b0);
+    chosen = 1'b0;
+    rows   = 0;
+    fork
+      begin
+        // The read checks stay with frame 2, whose reads come after the vsyncs of frames 3 and 4
+        for (int frame = dropped; frame <= resumed; frame++) begin
+          await_sent();
+          queue_held_frame(frame, timing, 1'b0);
+        end
+
+        await_vsync(resumed);
+        #(HELD_LEAD_IN * period_ns - period_ns / 2.0 - release_ns);
+        if (axi_arvalid !== 1'b1) report($sformatf("%s: no read request of frame 2 waited on ARREADY", name));
+        reads = u_axi.ar_count;
+        u_axi.ar_hold = 1'b0;
+        for (int cycle = 0; cycle < 200 && u_axi.ar_count == reads; cycle++) @(negedge core_clk);
+        if (u_axi.ar_count == reads) report($sformatf("%s: no read request was taken after ARREADY rose", name));
+
+        // Frame 4's writes are expected from frame 2's first read on, because that read checks every frame listed
+        // ahead of it for open writes. Their data is checked once frame 4 has arrived.
+        u_axi.expect_writes(resumed, info_write_base[resumed], beats);
+
+        // Frame 5 right behind frame 4
+        await_sent();
+        rows   = u_axi.read_frame_bursts;
+        chosen = lost[2];
+        if (chosen && target_next < 0) begin
+          report($sformatf("%s: frame 4 lost a pair, but ARREADY rose early enough for all of its pairs", name));
+        end else if (chosen) begin
+          next = target_next;
+          last = target_next + 1;
+        end
+        queue_held_frame(next, timing, 1'b1);
+      end
+      for (int frame = stalled; frame <= resumed; frame++) begin
+        if (frame > stalled) clear_in_lead_in(frame, 1 << ST_INGRESS_OVERFLOW, ignored);
+        watch_overflow(frame, lost[frame - stalled]);
+      end
+    join
+
+    // Frame 2's late pairs set EGRESS_UNDERFLOW, and a loss in frame 4 sets INGRESS_OVERFLOW again
+    clear_in_lead_in(next, (1 << ST_INGRESS_OVERFLOW) | (1 << ST_EGRESS_UNDERFLOW), status);
+    expected = (1 << ST_EGRESS_UNDERFLOW) | (chosen ? (1 << ST_INGRESS_OVERFLOW) : 0);
+    if ((status & ~(1 << ST_INGRESS_OVERFLOW)) != (1 << ST_EGRESS_UNDERFLOW)) begin
+      report($sformatf("%s: STATUS is %02h after frame 4, expected %02h", name, status, expected));
+    end else if (status != expected) begin
+      report($sformatf("%s: frame 4 showed a loss only after its last pair, too late for the choice of frame 5", name));
+    end
+
+    // Frame 2 stalled with the FIFO full
+    if (!lost[0]) report($sformatf("%s: frame 2 lost no pair while ARREADY was low, so it never stalled", name));
+    if (u_axi.stored_beats[stalled] != FIFO_PAIRS / 8) begin
+      report($sformatf("%s: frame 2 wrote %0d state beats, expected %0d for the %0d pairs of the ingress FIFO", name,
+                       u_axi.stored_beats[stalled], FIFO_PAIRS / 8, FIFO_PAIRS));
+    end
+    if (rows < 1 || rows > STALLED_ROWS) begin
+      report($sformatf("%s: %0d read requests from frame 2's stall to frame 5, expected 1 to %0d, as frame 4 reads no state",
+                       name, rows, STALLED_ROWS));
+    end
+
+    // Frame 3 lost every pair
+    if (!lost[1]) report($sformatf("%s: INGRESS_OVERFLOW stayed clear while frame 3 arrived", name));
+
+    if (!chosen) check_whole_resumed(resumed, name);
+    outcome = chosen ? "lost pairs" : "lost none";
+    $display("%s: frame 2 INGRESS_OVERFLOW after pair %0d, %0d state beats, %0d read requests to frame 5", name,
+             u_video.lost_after[stalled], u_axi.stored_beats[stalled], rows);
+    $display("%s: frame 4 %s, %0d pairs zero, %0d exact, INGRESS_OVERFLOW after pair %0d", name, outcome,
+             u_video.zero_pairs[resumed], u_video.exact_pairs[resumed], u_video.lost_after[resumed]);
+    finish_held_group(next, last, timing, !chosen, name);
+  endtask
+
+  // Frame 2 of the group waits for row 15 with its last two lines in the ingress FIFO. Frame 3 arrives, fills the
+  // FIFO and loses its later pairs, and frame 4's vsync comes before the row returns, so two frame starts reach the
+  // core while frame 2 is still in it. Frame 2's waiting pairs and all of frame 3 miss their slots. Frame 3 reads the
+  // state of frame 2, which is whole, and frame 4 must not take frame 3's pairs as its own. It uses its target, because
+  // frame 3 lost pairs, and its pairs leave exact or as zero where late (Specification, Frame start in the core).
+  task automatic slow_row_case(input int group, input string name);
+    frame_timing_t timing;
+    int            waiting;
+    int            crowded;
+    int            resumed;
+    int            pairs;
+    int            beats;
+    int            queued;
+    int            held;
+    int            reads;
+    int            status;
+    int            ignored;
+    bit            lost[3];
+    waiting = group + 2;
+    crowded = group + 3;
+    resumed = group + 4;
+    pairs   = plan[group].width * plan[group].height / 2;
+    beats   = pairs / 8;
+    queued  = pairs - (WAITED_ROW - 1) * plan[group].width / 2;
+    start_held_group(group, name);
+
+    timing = held_timing(waiting, 4);
+    u_video.frame_lossy_ok[waiting] = 1'b1;
+    u_video.frame_lossy_ok[crowded] = 1'b1;
+    u_video.frame_lossy_ok[resumed] = 1'b1;
+    held = u_axi.held_bursts;
+    u_axi.hold_address = info_read_base[waiting] + WAITED_ROW * plan[waiting].width;
+    u_axi.hold_reads   = 1'b1;
+    queue_held_frame(waiting, timing, 1'b1);
+    fork
+      begin
+        // Frame 3 reads the state of frame 2, so the read checks move on with it. Frame 4 is queued on the video side
+        // only, because frame 3 reads after its vsync.
+        for (int frame = crowded; frame <= resumed; frame++) begin
+          await_sent();
+          queue_held_frame(frame, timing, frame == crowded);
+        end
+        u_axi.allow_truncation(crowded, 1'b0);
+
+        await_vsync(resumed);
+        pixel_cycles(ROW_RELEASE);
+        if (u_axi.held_bursts == held || u_axi.stored_beats[waiting] >= beats) begin
+          report($sformatf("%s: frame 2 was not waiting for row %0d at frame 4's vsync", name, WAITED_ROW));
+        end
+        reads = u_axi.ar_count;
+        u_axi.hold_reads = 1'b0;
+        for (int cycle = 0; cycle < 1000 && u_axi.ar_count == reads; cycle++) @(negedge core_clk);
+        if (u_axi.ar_count == reads) report($sformatf("%s: frame 3 read no state after the whole frame 2", name));
+        u_axi.expect_writes(resumed, info_write_base[resumed], beats);
+
+        await_sent();
+        if (lost[2]) report($sformatf("%s: frame 4 lost a pair, but row %0d returned early enough for all of its pairs",
+                                      name, WAITED_ROW));
+        queue_held_frame(group + 5, timing, 1'b1);
+      end
+      for (int frame = waiting; frame <= resumed; frame++) begin
+        if (frame > waiting) clear_in_lead_in(frame, 1 << ST_INGRESS_OVERFLOW, ignored);
+        watch_overflow(frame, lost[frame - waiting]);
+      end
+    join
+
+    // Frames 2 and 3 set EGRESS_UNDERFLOW
+    clear_in_lead_in(group + 5, (1 << ST_INGRESS_OVERFLOW) | (1 << ST_EGRESS_UNDERFLOW), status);
+    if (status != 1 << ST_EGRESS_UNDERFLOW) begin
+      report($sformatf("%s: STATUS is %02h after frame 4, expected %02h", name, status, 1 << ST_EGRESS_UNDERFLOW));
+    end
+
+    // Frame 2 lost nothing and left its waiting lines late. Its state is whole, as the write checks show.
+    if (lost[0]) report($sformatf("%s: frame 2 lost a pair, but the ingress FIFO holds its waiting lines", name));
+    if (u_video.zero_pairs[waiting] == 0) begin
+      report($sformatf("%s: frame 2 left no pair late, so it never waited for row %0d", name, WAITED_ROW));
+    end else if (u_video.last_zero[waiting] != pairs - 1
+                 || u_video.last_zero[waiting] - u_video.first_zero[waiting] + 1 != u_video.zero_pairs[waiting]
+                 || u_video.exact_pairs[waiting] + u_video.zero_pairs[waiting] != pairs) begin
+      report($sformatf("%s: frame 2 left %0d pairs exact and %0d zero from pair %0d to %0d, expected the zero ones last",
+                       name, u_video.exact_pairs[waiting], u_video.zero_pairs[waiting], u_video.first_zero[waiting],
+                       u_video.last_zero[waiting]));
+    end
+
+    // Frame 3 kept the pairs that fit beside frame 2's waiting lines and wrote their state
+    if (!lost[1]) report($sformatf("%s: INGRESS_OVERFLOW stayed clear while frame 3 arrived", name));
+    if (u_axi.stored_beats[crowded] != (FIFO_PAIRS - queued) / 8) begin
+      report($sformatf("%s: frame 3 wrote %0d state beats, expected %0d for the %0d pairs beside frame 2's %0d", name,
+                       u_axi.stored_beats[crowded], (FIFO_PAIRS - queued) / 8, FIFO_PAIRS - queued, queued));
+    end
+
+    check_whole_resumed(resumed, name);
+    $display("%s: frame 2 %0d pairs late, frame 3 INGRESS_OVERFLOW after pair %0d and %0d state beats", name,
+             u_video.zero_pairs[waiting], u_video.lost_after[crowded], u_axi.stored_beats[crowded]);
+    $display("%s: frame 4 %0d pairs zero, %0d exact", name, u_video.zero_pairs[resumed], u_video.exact_pairs[resumed]);
+    finish_held_group(group + 5, group + 6, timing, 1'b1, name);
+  endtask
+
   task automatic test_axi_ready();
     plan_axi_ready();
+    plan_held_ready();
     u_axi.read_latency  = 40;
     u_axi.write_latency = 20;
     start_run(1'b1);
@@ -2147,6 +2561,13 @@ module tb_whewellite;
     u_axi.random_state = 32'h0BAD_5EED;
     u_axi.ready_mode = 3;
     send_frame(4);
+
+    // ARREADY held low across three frames, released 33 ns and 67 ns before the third one's first pair
+    held_ready_case(HELD_GROUP, HELD_RELEASE_NS, HELD_TARGET, "held_ready");
+    held_ready_case(EARLY_GROUP, EARLY_RELEASE_NS, -1, "early_ready");
+
+    // Row 15 of a frame held until two frame starts have come behind it
+    slow_row_case(SLOW_GROUP, "slow_row");
     finish_run(0);
   endtask
 
