@@ -437,13 +437,13 @@ listed below.
    =====  =================================================  ========  ====================================================  =========================================
    Id     Failing case                                       Severity  Fix                                                   Covered by
    =====  =================================================  ========  ====================================================  =========================================
-   PF-1   An output underflow that lasts longer than a       high      None in release 1.8. The core counts frame starts     not covered by a run; listed in the
-          frame (W 32, H 64, base rows jumping 8 a line                from the toggle, as every release has, and takes a    README's open items and the release
-          from line 60, t_R 3 us) keeps frame k in the                 second start before the first began as a frame        notes
-          core while frames k + 1 and k + 2 are accepted.              without pairs. Frame starts that travel with the
-          Pairs of k + 1 stand in the ingress FIFO, and the            pairs through the ingress FIFO would settle it, and
-          core takes them as the first pairs of k + 2 at               that is a change of the architecture beyond the
-          wrong positions. With k + 1 without pairs, the               three mends
+   PF-1   An output underflow that lasts longer than a       high      Release 1.9: every ingress FIFO word carries its      run axi_ready, frames 2 to 27: a frame
+          frame (W 32, H 64, base rows jumping 8 a line                frame's count modulo 16 and the first pair written    that loses every pair, a frame whose
+          from line 60, t_R 3 us) keeps frame k in the                 of each frame a first mark, so the core begins        pairs all stand in the FIFO behind it,
+          core while frames k + 1 and k + 2 are accepted.              frames from the pairs and not from a count of frame   and a frame whose pairs wait while two
+          Pairs of k + 1 stand in the ingress FIFO, and the            starts (specification, Frame start in the core)       frame starts reach the core
+          core takes them as the first pairs of k + 2 at
+          wrong positions. With k + 1 without pairs, the
           pairs of k + 2 carry k's mark and are taken as
           lines 64 and later of frame k
    PF-2   A frame whose last pair is lost leaves the         medium    The RTL begins the next frame 40 core cycles after    run axi_latency: frame 12 loses its last
@@ -453,4 +453,45 @@ listed below.
    PF-3   The plan does not say whether a vsync rejected at  low       None needed: the rise is not taken, so STATUS is      run resets, case vsync_at_reset_end:
           the edge where a reset ends sets SYNC_ERROR                  not set, which the specification's rule on a level    STATUS reads 0 after the four vsyncs
                                                                        held across a reset's end implies
+   =====  =================================================  ========  ====================================================  =========================================
+
+12 Review of the frame numbers
+==============================
+
+The frame numbers of release 1.9 were reviewed once, from the requirements,
+the plan, the specification and the interface specification, with cases
+worked at the pixel and core clock edges. A whole frame lost, two frame
+starts behind a frame in the core, lost first, middle and last pairs, frames
+without pairs, ENABLE 0 frames, resets, the D >= 32 bound and back-to-back
+vsyncs were found right. Its findings are listed below.
+
+.. table:: Review of the frame numbers
+
+   =====  =================================================  ========  ====================================================  =========================================
+   Id     Failing case                                       Severity  Fix                                                   Covered by
+   =====  =================================================  ========  ====================================================  =========================================
+   FN-1   Frame k waits in the core on a late row while      medium    None in release 1.9. The core copies the set that     not covered by a run; listed in the
+          k + 1 arrives. The pixel domain is then between              the pixel domain holds when the frame begins, as in   README's open items and the release
+          frames and takes a pending COMMIT that moves the             every release. Holding each set until the core has    notes
+          state bases, and the core begins k + 1 late with             begun its frame needs a crossing back to the pixel
+          k + 2's set                                                  domain, a change beyond the frame numbers
+   FN-2   With 16 frames waiting, the newest frame is begun  medium    The core begins a frame at a frame start only once    not covered by a run: 16 waiting frames
+          from the head. When its line 0 drains the FIFO,              that start came after the last pair taken, so the     need about 16 frame times of stalled
+          the first text began it again at once, so its                frame in progress is never begun again                reads
+          later lines joined the second start as lines 0
+          to H - 2
+   FN-3   The first text counted the starts accepted while   medium    The text counts accepted frames not yet begun, as     run axi_ready (frames begun from the
+          one frame was in the core, so frames begun from              the core does, and begins the newest of them with     head and at a start); the wrap is not
+          the head could pass 16 without the rule applying,            the FIFO empty                                        covered by a run
+          and a waiting frame begun after them had no start
+          left to begin it early
+   FN-4   The state validity rules did not name the frames   low       Specification, State validity, names them             not covered by a run
+          that the wrap forces to targets, and the text did
+          not say whether a frame begun again takes a new
+          number
+   FN-5   The text left open whether pairs after a loss are  low       Specification, Frame start in the core: such pairs    run axi_latency, frame 12 (pairs after
+          processed pairs, the unit of the column count,               are processed pairs, the count is in pairs, a frame   the loss leave as zero and frame 13 reads
+          whether a frame with lost pairs writes state, and            with lost pairs writes at most W x H / 16 beats into  no state)
+          where the core learns the newest frame's count               its own buffer, and the newest count comes from the
+                                                                       frame start toggles
    =====  =================================================  ========  ====================================================  =========================================

@@ -148,21 +148,56 @@ also hold the issue for one cycle when its buffer would otherwise overflow.
 4.2 Frame start in the core
 ---------------------------
 
-The pixel domain sends an accepted frame start to the core through a toggle
-synchronizer, and every pair that it writes into the ingress FIFO carries the
-toggle's value as its frame mark. A pair whose mark differs from that of the
-frame in progress belongs to the next frame. The core begins the new frame
-once every pair of the previous frame that reached the core has reached the
-egress FIFO and 40 core cycles have passed since the last of them left the
-pipeline, in which the encoder hands on its last block. After an output
-underflow this can be later than the event. A block that the frame's last
-pixels leave incomplete, as after a lost last pair, is discarded by the
-encoder at the frame start. The core then copies the frame's configuration
-from the pixel domain, which holds it unchanged until the frame has left the
-output. It then decides whether the frame reads state (section 4.3), clears
-the window, and loads the window rows of line 0 (section 6.5). Frame numbers
-n count from 0 after a core or pixel reset, and every accepted frame advances
-n, whether ENABLE is set or not.
+The pixel domain counts the frames that it accepts, and every pair that it
+writes into the ingress FIFO carries the count of its own frame n, which is
+n + 1, modulo 16. The first pair written of each frame
+also carries a first mark, whether or not pairs ahead of it were lost. A frame
+that lost every pair leaves no pair and no mark. The pixel domain also sends
+each accepted frame start to the core through a toggle synchronizer. The core
+counts these starts in the same way, which tells it the count of the newest
+accepted frame, so that it can begin that frame and load its rows before its
+first pair arrives. Every pair written into the ingress FIFO is a processed
+pair (section 8.3), including a pair that will leave as zero, so its write
+pointer reaches the core at least D - 2 pixel clocks before the next frame
+start does, however long the pair then waits in the FIFO.
+
+A pair with a first mark belongs to the frame in progress only if that frame
+has taken no pair with a first mark and has the same count. Any other pair
+with a first mark begins a frame of its own. Every pair without one belongs to
+the frame of the pair before it. The frame of a pair is decided by these
+marks and counts alone, not by a count of pairs, lines or frame starts, so a
+frame is never joined to another when pairs or whole frames are lost.
+
+The core begins a frame once every pair of the previous frame that reached the
+core has reached the egress FIFO and 40 core cycles have passed since the last
+of them left the pipeline, in which the encoder hands on its last block. The
+frame begun is the frame of the first-marked pair at the head of the ingress
+FIFO or, with the FIFO empty and an accepted frame not yet begun, the newest
+accepted frame. After an output underflow this can
+be later than the frame start. Frames whose counts lie between the previous
+frame and the one begun lost every pair. Each of them takes its frame number
+n and writes no state. A block that the frame's last pixels leave incomplete, as
+after a lost last pair, is discarded by the encoder at the frame start. The
+core then copies the frame's configuration from the pixel domain, which holds
+it unchanged until the frame has left the output. It then decides whether the
+frame reads state (section 4.3), clears the window, and loads the window rows
+of line 0 (section 6.5). Frame numbers n count from 0 after a core or pixel
+reset, and every accepted frame advances n, whether ENABLE is set or not.
+
+Pairs after a lost pair in the same frame leave as zero (section 3.3). Their
+columns and lines are counted from the pairs that reached the core, so that
+the sampler and the state fetcher count the same lines. The column count is
+in pairs, and a count that passes 1023 continues from 512, because only a line
+end may start a line. Such a frame still writes its state beats, at most
+W x H / 16 of them, into its own buffer. No frame reads them.
+
+The counts wrap at 16. When 16 accepted frames wait to begin, the core can no
+longer tell how far ahead the next frame lies. Every frame that it then begins
+from the head of the FIFO uses its targets. The count is known again at the
+first frame start that arrives after the last pair taken and finds the FIFO
+empty and the pipeline drained. The core begins that newest frame then, with
+its targets, and never at another time, so the frame in progress is not begun
+again. Each frame keeps the number n of its own count.
 
 4.3 State validity
 ------------------
@@ -175,7 +210,9 @@ each pixel's own target value as its state:
 - frames n and n - 1 have the same W, H, STATE_BASE0 and STATE_BASE1,
 - no state beat of frame n - 1 was dropped (section 7.4), and no write
   response of frame n - 1 was an error, and no pair of frame n - 1 was lost to
-  an ingress overflow.
+  an ingress overflow,
+- frame n was not begun while 16 accepted frames waited to begin, nor at the
+  first frame start after that (section 4.2).
 
 After a reset, frame 0 uses the target. Frame n reads the buffer at
 STATE_BASE[n mod 2] and writes the buffer at STATE_BASE[(n + 1) mod 2]. A
