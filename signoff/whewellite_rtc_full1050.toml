@@ -115,8 +115,8 @@ reason = "registered 7-bit Gray pointers of the two FIFOs, two-stage synchronize
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_pixel_in.frame_toggle", "u_pixel_in.commit_ack_toggle", "u_ring.commit_req_toggle", "u_ring.table_req_toggle", "u_tables.table_ack_toggle", "u_frame.core_event_toggle", "u_pixel_in.pix_event_toggle"]
-reason = "toggles of the frame start, the configuration and table handshakes and the status events, two-stage synchronizers"
+from   = ["u_pixel_in.frame_number_q[0]", "u_pixel_in.commit_ack_toggle", "u_ring.commit_req_toggle", "u_ring.table_req_toggle", "u_tables.table_ack_toggle", "u_frame.core_event_toggle", "u_pixel_in.pix_event_toggle"]
+reason = "toggles of the frame start (the lowest bit of the pixel domain's frame count), the configuration and table handshakes and the status events, two-stage synchronizers"
 
 [[crossing]]
 scheme = "reset"
