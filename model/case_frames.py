@@ -91,7 +91,20 @@ def axi_ready():
             frame(held, 3, True, 1224),
             frame(held, 4, False, 1225),
             frame(held, 5, True, 1226),
-            frame(held, 6, True, 1227)]
+            frame(held, 6, True, 1227)] + wrap_group()
+
+
+# axi_ready, frames 28 to 49: a group in which frame 2 waits on its first rows
+# while frames 3 to 18 lose every pair, so that 16 accepted frames wait to
+# begin (Specification, Frame start in the core). Frames 19 and 20 use their
+# targets and frame 21 reads the state of frame 20. The backlight phase
+# changes from row to row, so a pair taken at the wrong line shows. Frames 3
+# to 18 write no state, and only their sizes are used.
+def wrap_group():
+    wrap = config(out_delay=40, width=32, height=16, sched_base=30, sched_slope=3584,
+                  state_base0=0x00124C30, state_base1=0x00841A50)
+    readers = (1, 2, 21)
+    return [frame(wrap, number, number in readers, 1231 + number) for number in range(22)]
 
 
 FRAMES = {

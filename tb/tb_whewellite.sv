@@ -2533,9 +2533,223 @@ module tb_whewellite;
     finish_held_group(group + 5, group + 6, timing, 1'b1, name);
   endtask
 
+  // Group of case frames 28 to 49, in which 16 accepted frames wait to begin and the frame counts wrap
+  localparam int WRAP_GROUP = 28;
+  localparam int WRAP_LOST  = 16;
+
+  // ARREADY rises this many pixel clocks after frame 19's vsync. Frame 2 then drains well before frame 19's first pair.
+  localparam int WRAP_RELEASE = 40;
+
+  function automatic void plan_wrap_ready();
+    for (int frame = WRAP_GROUP; frame < WRAP_GROUP + WRAP_LOST + 6; frame++) begin
+      plan[frame] = base_config(32, 16, 40);
+      plan[frame].sched_base  = 30;
+      plan[frame].sched_slope = 3584;
+      plan[frame].state_base0 = 'h0012_4C30;
+      plan[frame].state_base1 = 'h0084_1A50;
+    end
+  endfunction
+
+  // Shortest legal lead-in
+  function automatic int shortest_lead_in(int frame);
+    real prefetch_ns;
+    int  lead_in;
+    prefetch_ns = HELD_WRITE_NS + HELD_WRITE_SPREAD
+                  + (7 * ((plan[frame].width + 255) / 256 + 1) + 15) / 16 * (HELD_READ_NS + HELD_READ_SPREAD)
+                  + plan[frame].width / 2 + 200;
+    lead_in = int'($ceil(prefetch_ns / pixel_period_ns(frame)));
+    return (lead_in > 64) ? lead_in : 64;
+  endfunction
+
+  // STATUS read and cleared just after the frame's first pair. The lead-in and the tail before it are longer than the
+  // 33 pixel clocks and 3 ring clocks of an event, so the bit shows again only for pairs of this frame.
+  task automatic clear_in_lines(input int frame, input int bits, output int status);
+    byte data[];
+    int  packet;
+    while ((u_video.drv_position >>> 16) != frame || u_video.drv_index < 0) @(posedge pix_120);
+    read_register(REG_STATUS, status);
+    data    = new[1];
+    data[0] = byte'(bits);
+    packet  = u_ring.send(8'd0, CMD_WRITE, REG_STATUS, data);
+    while (u_ring.done_through < packet) @(posedge ring_clk);
+  endtask
+
+  // A frame that uses its targets and lost no pair wrote the model's state, and its zero pairs are late ones at its start
+  function automatic void check_target_frame(int frame, string label, string name);
+    int pairs;
+    int beats;
+    int differing;
+    pairs     = plan[frame].width * plan[frame].height / 2;
+    beats     = pairs / 8;
+    differing = u_axi.differing_beats(frame, info_write_base[frame], beats);
+    if (u_axi.stored_beats[frame] != beats || differing != 0) begin
+      report($sformatf("%s: %s wrote %0d of %0d state beats at %08h, %0d of them unlike the model's", name, label,
+                       u_axi.stored_beats[frame], beats, info_write_base[frame], differing));
+    end
+    if (u_video.zero_pairs[frame] > 0 && (u_video.first_zero[frame] != 0
+                                          || u_video.last_zero[frame] != u_video.zero_pairs[frame] - 1)) begin
+      report($sformatf("%s: %s left %0d pairs zero from pair %0d to %0d, not all at its start", name, label,
+                       u_video.zero_pairs[frame], u_video.first_zero[frame], u_video.last_zero[frame]));
+    end
+    if (u_video.exact_pairs[frame] == 0) begin
+      report($sformatf("%s: %s left no exact pair, so its state source went unchecked", name, label));
+    end else if (u_video.exact_pairs[frame] + u_video.zero_pairs[frame] != pairs) begin
+      report($sformatf("%s: %s left %0d pairs exact and %0d zero of %0d", name, label, u_video.exact_pairs[frame],
+                       u_video.zero_pairs[frame], pairs));
+    end
+  endfunction
+
+  // Frame 2 reads state while ARREADY is held low from a pixel clock before its vsync, so it stalls with the ingress
+  // FIFO full. Frames 3 to 18 follow at the shortest legal timing and lose every pair, so 16 accepted frames wait to
+  // begin, and ARREADY rises in frame 19's lead-in. Frame 19 is then begun from the head of the FIFO and frame 20 at
+  // its frame start, both with their targets, and frame 21 reads the state of frame 20. Every frame keeps its own
+  // number, which picks its buffers (Specification, Frame start in the core; State validity).
+  task automatic wrap_ready_case(input int group, input string name);
+    frame_timing_t timing;
+    frame_timing_t short_timing;
+    int            stalled;
+    int            resumed;
+    int            begun;
+    int            last;
+    int            pairs;
+    int            beats;
+    int            accepted;
+    int            behind;
+    int            reads;
+    int            rows;
+    int            begun_reads;
+    int            status;
+    int            seen;
+    int            others;
+    bit            lost[WRAP_LOST + 2];
+    stalled = group + 2;
+    resumed = stalled + WRAP_LOST + 1;
+    begun   = resumed + 1;
+    last    = resumed + 2;
+    pairs   = plan[group].width * plan[group].height / 2;
+    beats   = pairs / 8;
+    others  = ~((1 << ST_INGRESS_OVERFLOW) | (1 << ST_EGRESS_UNDERFLOW)) & 'hFF;
+    start_held_group(group, name);
+
+    // Frames 2 to 18 and 21 at the shortest lead-in. Frames 19 and 20 keep the held one, which leaves room for
+    // ARREADY's rise and the STATUS clears.
+    timing               = held_timing(stalled, 4);
+    short_timing         = timing;
+    short_timing.lead_in = shortest_lead_in(stalled);
+    for (int frame = stalled; frame <= resumed; frame++) u_video.frame_lossy_ok[frame] = 1'b1;
+    for (int frame = stalled + 1; frame < resumed; frame++) u_video.lost_after[frame] = -1;
+    accepted = u_video.frames_accepted;
+    behind   = 0;
+    rows     = 0;
+    u_axi.ar_hold = 1'b1;
+    pixel_cycles(1);
+    queue_held_frame(stalled, short_timing, 1'b1);
+    u_axi.allow_truncation(stalled, 1'b0);
+    fork
+      begin
+        // Frames 3 to 19 on the video side only, as frame 2 still reads
+        for (int frame = stalled + 1; frame <= resumed; frame++) begin
+          await_sent();
+          queue_held_frame(frame, (frame < resumed) ? short_timing : timing, 1'b0);
+        end
+
+        // Frame 2 still waits on ARREADY behind every later frame start
+        await_vsync(resumed);
+        pixel_cycles(2);
+        behind = u_video.frames_accepted - accepted - 1;
+        if (axi_arvalid !== 1'b1 || u_axi.stored_beats[stalled] != 0) begin
+          report($sformatf("%s: frame 2 was not waiting on ARREADY at frame 19's vsync", name));
+        end
+        if (behind < WRAP_LOST) begin
+          report($sformatf("%s: %0d frames started behind frame 2 by frame 19's vsync, expected %0d or more", name,
+                           behind, WRAP_LOST));
+        end
+
+        // ARREADY back in frame 19's lead-in
+        pixel_cycles(WRAP_RELEASE - 2);
+        reads = u_axi.ar_count;
+        u_axi.ar_hold = 1'b0;
+        for (int cycle = 0; cycle < 200 && u_axi.ar_count == reads; cycle++) @(negedge core_clk);
+        if (u_axi.ar_count == reads) report($sformatf("%s: no read request was taken after ARREADY rose", name));
+        if (u_video.drv_position != (resumed << 16)) begin
+          report($sformatf("%s: ARREADY rose after frame 19's first pair", name));
+        end
+        u_axi.expect_writes(resumed, info_write_base[resumed], beats);
+
+        // Frame 20 right behind frame 19
+        await_sent();
+        rows = u_axi.ar_count - reads;
+        begun_reads = u_axi.ar_count;
+        queue_held_frame(begun, timing, 1'b1);
+      end
+      for (int frame = stalled; frame <= resumed; frame++) begin
+        if (frame > stalled && frame < resumed) clear_in_lines(frame, 1 << ST_INGRESS_OVERFLOW, seen);
+        if (frame == resumed) clear_in_lead_in(frame, 1 << ST_INGRESS_OVERFLOW, seen);
+        if (frame > stalled && (seen & others) != 0) begin
+          report($sformatf("%s: STATUS is %02h in frame %0d, with more than the losses", name, seen, frame - group));
+        end
+        watch_overflow(frame, lost[frame - stalled]);
+      end
+    join
+
+    // Frame 2's late pairs set EGRESS_UNDERFLOW, and frame 19 loses none
+    clear_in_lead_in(begun, (1 << ST_INGRESS_OVERFLOW) | (1 << ST_EGRESS_UNDERFLOW), status);
+    if (status != 1 << ST_EGRESS_UNDERFLOW) begin
+      report($sformatf("%s: STATUS is %02h after frame 19, expected %02h", name, status, 1 << ST_EGRESS_UNDERFLOW));
+    end
+
+    // Frame 19's buffer is checked before frame 21 writes it again
+    await_sent();
+    begun_reads = u_axi.ar_count - begun_reads;
+    if (lost[WRAP_LOST + 1]) report($sformatf("%s: frame 19 lost a pair, but ARREADY rose in its lead-in", name));
+    check_target_frame(resumed, "frame 19", name);
+
+    // Frame 21 right behind frame 20, which reads no state
+    queue_held_frame(last, short_timing, 1'b1);
+    await_sent();
+    pixel_cycles(40);
+    expect_status(0, $sformatf("after frames 20 and 21 of %s", name));
+
+    // Frame 2 stalled with the FIFO full and read only its first rows
+    if (!lost[0]) report($sformatf("%s: frame 2 lost no pair while ARREADY was low, so it never stalled", name));
+    if (u_axi.stored_beats[stalled] != FIFO_PAIRS / 8) begin
+      report($sformatf("%s: frame 2 wrote %0d state beats, expected %0d for the %0d pairs of the ingress FIFO", name,
+                       u_axi.stored_beats[stalled], FIFO_PAIRS / 8, FIFO_PAIRS));
+    end
+    if (rows < 1 || rows > STALLED_ROWS) begin
+      report($sformatf("%s: %0d read requests from ARREADY's rise to frame 20, expected 1 to %0d, as frame 19 reads no state",
+                       name, rows, STALLED_ROWS));
+    end
+
+    // Frames 3 to 18 lost every pair
+    for (int frame = stalled + 1; frame < resumed; frame++) begin
+      if (!lost[frame - stalled] || u_video.zero_pairs[frame] != pairs) begin
+        report($sformatf("%s: frame %0d left %0d of %0d pairs zero, INGRESS_OVERFLOW %s in its lines", name,
+                         frame - group, u_video.zero_pairs[frame], pairs, lost[frame - stalled] ? "set" : "clear"));
+      end
+    end
+
+    // Frame 20 at its frame start with its targets, frame 21 on frame 20's state
+    if (begun_reads != 0) report($sformatf("%s: frame 20 made %0d read requests, expected none", name, begun_reads));
+    if (u_axi.read_frame_bursts == 0) report($sformatf("%s: frame 21 read no state after a whole frame 20", name));
+    if (u_video.exact_pairs[begun] != pairs || u_video.exact_pairs[last] != pairs) begin
+      report($sformatf("%s: frames 20 and 21 left %0d and %0d of %0d pairs exact", name, u_video.exact_pairs[begun],
+                       u_video.exact_pairs[last], pairs));
+    end
+
+    $display("%s: %0d frame starts behind frame 2, which showed INGRESS_OVERFLOW after pair %0d and wrote %0d state beats",
+             name, behind, u_video.lost_after[stalled], u_axi.stored_beats[stalled]);
+    $display("%s: frame 19 %0d pairs zero, %0d exact, %0d read requests from ARREADY's rise to frame 20", name,
+             u_video.zero_pairs[resumed], u_video.exact_pairs[resumed], rows);
+    $display("%s: frames 20 and 21 %0d and %0d read requests, %0d and %0d pairs exact", name, begun_reads,
+             u_axi.read_frame_bursts, u_video.exact_pairs[begun], u_video.exact_pairs[last]);
+    close_case(name);
+  endtask
+
   task automatic test_axi_ready();
     plan_axi_ready();
     plan_held_ready();
+    plan_wrap_ready();
     u_axi.read_latency  = 40;
     u_axi.write_latency = 20;
     start_run(1'b1);
@@ -2568,6 +2782,9 @@ module tb_whewellite;
 
     // Row 15 of a frame held until two frame starts have come behind it
     slow_row_case(SLOW_GROUP, "slow_row");
+
+    // ARREADY held low until 16 frames wait to begin
+    wrap_ready_case(WRAP_GROUP, "wrap_ready");
     finish_run(0);
   endtask
 
