@@ -437,11 +437,11 @@ listed below.
    =====  =================================================  ========  ====================================================  =========================================
    Id     Failing case                                       Severity  Fix                                                   Covered by
    =====  =================================================  ========  ====================================================  =========================================
-   PF-1   An output underflow that lasts longer than a       high      Release 1.9: every ingress FIFO word carries its      run axi_ready, frames 2 to 27: a frame
-          frame (W 32, H 64, base rows jumping 8 a line                frame's count modulo 16 and the first pair written    that loses every pair, a frame whose
-          from line 60, t_R 3 us) keeps frame k in the                 of each frame a first mark, so the core begins        pairs all stand in the FIFO behind it,
-          core while frames k + 1 and k + 2 are accepted.              frames from the pairs and not from a count of frame   and a frame whose pairs wait while two
-          Pairs of k + 1 stand in the ingress FIFO, and the            starts (specification, Frame start in the core)       frame starts reach the core
+   PF-1   An output underflow that lasts longer than a       high      Release 1.9: every ingress FIFO word carries its      run axi_ready, cases held_ready (a
+          frame (W 32, H 64, base rows jumping 8 a line                frame's count modulo 16 and the first pair written    frame that loses every pair),
+          from line 60, t_R 3 us) keeps frame k in the                 of each frame a first mark, so the core begins        early_ready (the next frame's pairs all
+          core while frames k + 1 and k + 2 are accepted.              frames from the pairs and not from a count of frame   in the FIFO) and slow_row (two frame
+          Pairs of k + 1 stand in the ingress FIFO, and the            starts (specification, Frame start in the core)       starts while a frame is in the core)
           core takes them as the first pairs of k + 2 at
           wrong positions. With k + 1 without pairs, the
           pairs of k + 2 carry k's mark and are taken as
@@ -475,19 +475,19 @@ vsyncs were found right. Its findings are listed below.
           frames and takes a pending COMMIT that moves the             every release. Holding each set until the core has    notes
           state bases, and the core begins k + 1 late with             begun its frame needs a crossing back to the pixel
           k + 2's set                                                  domain, a change beyond the frame numbers
-   FN-2   With 16 frames waiting, the newest frame is begun  medium    The core begins a frame at a frame start only once    not covered by a run: 16 waiting frames
-          from the head. When its line 0 drains the FIFO,              that start came after the last pair taken, so the     need about 16 frame times of stalled
-          the first text began it again at once, so its                frame in progress is never begun again                reads
-          later lines joined the second start as lines 0
+   FN-2   With 16 frames waiting, the newest frame is begun  medium    The core begins a frame at a frame start only once    run axi_ready, case wrap_ready: 17
+          from the head. When its line 0 drains the FIFO,              that start came after the last pair taken, so the     starts wait; frame 19 from the head and
+          the first text began it again at once, so its                frame in progress is never begun again                frame 20 at its start use targets, and
+          later lines joined the second start as lines 0                                                                     every pair of both is exact
           to H - 2
-   FN-3   The first text counted the starts accepted while   medium    The text counts accepted frames not yet begun, as     run axi_ready (frames begun from the
-          one frame was in the core, so frames begun from              the core does, and begins the newest of them with     head and at a start); the wrap is not
-          the head could pass 16 without the rule applying,            the FIFO empty                                        covered by a run
-          and a waiting frame begun after them had no start
+   FN-3   The first text counted the starts accepted while   medium    The text counts accepted frames not yet begun, as     run axi_ready, case wrap_ready (17
+          one frame was in the core, so frames begun from              the core does, and begins the newest of them with     frames wait behind frame 2), and case
+          the head could pass 16 without the rule applying,            the FIFO empty                                        slow_row (frame 4 begun after frame 3,
+          and a waiting frame begun after them had no start                                                                  which was begun from the head)
           left to begin it early
-   FN-4   The state validity rules did not name the frames   low       Specification, State validity, names them             not covered by a run
-          that the wrap forces to targets, and the text did
-          not say whether a frame begun again takes a new
+   FN-4   The state validity rules did not name the frames   low       Specification, State validity, names them             run axi_ready, case wrap_ready: frame
+          that the wrap forces to targets, and the text did                                                                  20 reads no state, frame 21 reads
+          not say whether a frame begun again takes a new                                                                    frame 20's
           number
    FN-5   The text left open whether pairs after a loss are  low       Specification, Frame start in the core: such pairs    run axi_latency, frame 12 (pairs after
           processed pairs, the unit of the column count,               are processed pairs, the count is in pairs, a frame   the loss leave as zero and frame 13 reads

@@ -10,7 +10,7 @@ Whewellite-RTC Integration Notes
 =======
 
 ``whewellite_rtc`` is placed twice on the display processor, one instance
-per eye. Release 1.8 hands it off in three layouts of one RTL, and the top
+per eye. Release 1.9 hands it off in three layouts of one RTL, and the top
 places one of them. The two full-size layouts keep the 231.12 x 155.52 um die
 frozen at RTL freeze, and the compact layout has a 205.20 x 138.24 um die.
 Signals are routed on M2 to M7, and M8 and M9 are left to the top's supply
@@ -21,7 +21,8 @@ Function, registers and port lists are given in the specification
 beyond them and beyond the hand-off views.
 
 Every layout holds the hand-off RTL, which is release 1.0's RTL with the
-patches of ECO 1 to ECO 6 and the port fixes of release 1.8 applied in order
+patches of ECO 1 to ECO 6, the port fixes of release 1.8 and the frame
+numbers of release 1.9 applied in order
 (Whewellite-RTC Specification, section 11.8). ECO 5 changed only its layout
 and has no patch. The changes against release 1.0 are listed below.
 
@@ -41,9 +42,12 @@ and has no patch. The changes against release 1.0 are listed below.
                (section 3)
    Port fixes  the state decision also compares both state buffer bases
                (section 4.3), every pair of a frame after a pair lost to an ingress
-               overflow leaves as zero, with the frame toggle in each ingress FIFO
-               word as its frame mark (section 4.2), and a vsync sampled at the
-               edge where a reset ends starts nothing (section 3)
+               overflow leaves as zero, and a vsync sampled at the edge where a
+               reset ends starts nothing (section 3)
+   Frame       each ingress FIFO word carries its frame's count modulo 16 and the
+   numbers     first pair written of each frame a first mark, so that the core
+               begins frames from the pairs, also after a frame that lost every
+               pair (section 4.2)
    ==========  ====================================================================
 
 Each layout is built by its own make target, with its own sign-off
@@ -51,7 +55,7 @@ configuration, as given below. Its abstract and Liberty views are committed
 in its views folder, and its GDS, netlist, SPEF and SDC are written to its
 hand-off folder.
 
-.. table:: Release 1.8 layouts
+.. table:: Release 1.9 layouts
 
    ========  ========  =================  ==============  ======================================
    Layout    core_clk  Target             Views           Hand-off folder
@@ -97,9 +101,9 @@ integration can place either grade in the spot of those layouts with the
 same pins. full1050 is synthesized at 952 ps and laid out with the speed
 grade's constraints (``constraints/grade1050``) and settings
 (``flow/grade1050.tcl``). The compact layout runs at the 1.0 GHz grade
-(section 1.2). The three layouts compare as follows, from run S20.
+(section 1.2). The three layouts compare as follows, from run S22.
 
-.. table:: Release 1.8 layouts (run S20)
+.. table:: Release 1.9 layouts (run S22)
 
    ========================================  ===================  ===================  ===================
    Item                                      1.0 GHz (full)       1.05 GHz (full1050)  Compact
@@ -109,15 +113,15 @@ grade's constraints (``constraints/grade1050``) and settings
    AXI time inside the block                 0.350 ns             0.302 ns             0.350 ns
    Crossing and reset bound                  1.000 ns             0.952 ns             1.000 ns
    Other port budgets                        as section 4.1       as section 4.1       as section 4.1
-   Worst setup, SS                           +40.4 ps             +24.8 ps             +38.5 ps
-   Worst hold, FF                            +2.3 ps              +2.4 ps              +2.7 ps
-   rst_core_n to a VALID pin, SS, worst      176.3 ps (WVALID)    197.7 ps (WVALID)    263.9 ps (ARVALID)
-   core_clk skew / latest arrival, SS        27.3 / 304.5 ps      27.0 / 306.8 ps      30.3 / 312.2 ps
-   Pixel skew / latest arrival, SS, func120  13.0 / 363.6 ps      10.8 / 374.6 ps      16.4 / 364.2 ps
-   Pixel skew / latest arrival, SS, func90   13.0 / 354.7 ps      10.8 / 368.9 ps      16.4 / 357.7 ps
-   ring_clk skew, SS                         7.1 ps               7.4 ps               8.0 ps
-   Workload power, TT                        39.14 mW             39.27 mW             39.13 mW
-   Static IR drop, TT                        0.90%                0.89%                0.82%
+   Worst setup, SS                           +42.9 ps             +25.5 ps             +45.8 ps
+   Worst hold, FF                            +3.7 ps              +4.2 ps              +3.9 ps
+   rst_core_n to a VALID pin, SS, worst      237.0 ps (WVALID)    165.4 ps (AWVALID)   177.8 ps (ARVALID)
+   core_clk skew / latest arrival, SS        29.9 / 319.3 ps      23.7 / 294.9 ps      31.8 / 300.2 ps
+   Pixel skew / latest arrival, SS, func120  8.8 / 372.5 ps       17.9 / 357.4 ps      10.9 / 363.8 ps
+   Pixel skew / latest arrival, SS, func90   8.8 / 363.2 ps       17.9 / 353.1 ps      10.9 / 353.0 ps
+   ring_clk skew, SS                         8.8 ps               5.6 ps               8.8 ps
+   Workload power, TT                        39.29 mW             39.34 mW             38.96 mW
+   Static IR drop, TT                        0.90%                0.90%                0.83%
    ========================================  ===================  ===================  ===================
 
 Each grade is judged against its own period, uncertainty and bounds. The
@@ -217,7 +221,7 @@ registers and 9 SRAM clock pins on core_clk, 984 and 2 on the pixel clock,
 850 and none on ring_clk, and 12,445 and 11 on scan_clk.
 
 The table was produced by ``make clock-insertion`` on the routed database of
-run S6, release 1.0's layout. Each release 1.8 layout has clock trees of its
+run S6, release 1.0's layout. Each release 1.9 layout has clock trees of its
 own, and ``make DERIVATIVE=full clock-insertion`` (likewise ``full1050`` and
 ``compact``) gives its whole table from its routed database. The core and
 pixel trees of the full-size layouts arrive later than in this table
@@ -296,7 +300,7 @@ from 120 Hz to 90 Hz, the first part is 215.5 ns and 143.7 ns, about 0.36 us.
 At W = 2048, T_prefetch is 1.224 us plus the longest write-response latency
 and four times the longest read latency. A CONTROL write without COMMIT never
 moves the clock, and a COMMIT moves it only after the frame in progress has
-left. In the switch simulation of run S20 (``make switch-sim``, on the RTL
+left. In the switch simulation of run S22 (``make switch-sim``, on the RTL
 and on each layout's final netlist without delays) no phase of the mux
 output was shorter than 1.684 ns, and no period during a switch was longer
 than 31.428 ns, 4 periods of each clock. A pixel reset alone during a switch
@@ -309,20 +313,20 @@ The clock cells ahead of the mux output delay one edge more than the other,
 so a pixel clock of exactly 50% duty cycle at the pins reaches the pixel tree
 with unequal phases (``make clock-duty`` gives the timer's distortion from
 pin to mux output). With the sign-off's delays
-(``make switch-sim-sdf``) the shortest phases of the mux output in run S20
+(``make switch-sim-sdf``) the shortest phases of the mux output in run S22
 are given below.
 
-.. table:: Shortest mux output phase with delays (run S20)
+.. table:: Shortest mux output phase with delays (run S22)
 
    ===================  ====================
    Layout               SS / FF (ns)
    ===================  ====================
-   1.0 GHz (full)       1.6837 / 1.6839
+   1.0 GHz (full)       1.6833 / 1.6832
    1.05 GHz (full1050)  1.6837 / 1.6836
-   Compact              1.6826 / 1.6832
+   Compact              1.6833 / 1.6839
    ===================  ====================
 
-These phases fall 0.1 to 1.4 ps short of the 1.684 ns limit
+These phases fall 0.1 to 0.8  ps short of the 1.684 ns limit
 (Whewellite-RTC Specification, section 8.1). The steady clock's phases are
 as short, so the shortfall lies in the clock cells' own duty-cycle
 distortion and not in the switch. It stands as an open item.
@@ -355,13 +359,14 @@ below, each with the check that holds the routed block to it.
    ==========================================  ==========================================
 
 The enable drivers count in the duty cycle through the annotation only. In
-every release 1.8 layout each enable driver takes the master of its gate's
+every release 1.9 layout each enable driver takes the master of its gate's
 clock driver and is placed with the clock cluster, and four free sites are
 left on each side of the gates, their enable drivers and the combine cell,
 so that a later ECO can size one of them up in place
 (Whewellite-RTC Specification, section 11.7). ``make mux-sites`` lists
-those sites. In run S20 the least slack of the busy crossings against
-their 500 ps is 330.0 ps at 1.0 GHz and 294.9 ps at 1.05 GHz, both at SS
+those sites. In run S22 the least slack of the busy crossings against
+their 500 ps is 314.7 ps at 1.0 GHz, 315.6    ps at 1.05 GHz and 279.5 ps in
+the compact layout, all at SS
 (``make mux-handover-timing``).
 
 The AXI port registers of the interconnect must be clocked as the port
@@ -434,7 +439,7 @@ reset falls. They are idle from the second edge. The interconnect shares
 that VALID is low throughout reset is met only from that edge.
 
 From release 1.6 the three VALID pins are gated by ``rst_core_n`` itself.
-In every release 1.8 layout the gate is part of the hand-off RTL and is
+In every release 1.9 layout the gate is part of the hand-off RTL and is
 placed and routed by the flow with the other cells. Each pin must fall
 within 350 ps of the fall at the block's pin at 1.0 GHz and within 302 ps at
 1.05 GHz, one core period less the 650 ps AXI output delay, as the timer
@@ -457,19 +462,19 @@ section 8.5).
 The annotated reset runs (``make axi-reset-sim``, on the final netlist with
 the sign-off's delays) cut ``rst_core_n`` at phases across the core period
 with each VALID high. The latest fall of each pin after the reset's fall
-at the block's pin, in run S20 on the full-size layouts, is given below.
+at the block's pin, in run S22 on the full-size layouts, is given below.
 
-.. table:: Latest VALID fall in the annotated reset runs (run S20, ps)
+.. table:: Latest VALID fall in the annotated reset runs (run S22, ps)
 
    =========  ==============  ==============  ===================  ===================
    Pin        1.0 GHz, SS     1.0 GHz, FF     1.05 GHz, SS         1.05 GHz, FF
    =========  ==============  ==============  ===================  ===================
-   ARVALID    152.8           86.3            183.6                100.4
-   AWVALID    164.1           91.5            173.2                93.0
-   WVALID     167.8           93.6            188.2                96.9
+   ARVALID    213.0           116.7           157.2                89.7
+   AWVALID    206.3           106.5           157.4                84.9
+   WVALID     216.6           115.2           154.0                84.4
    =========  ==============  ==============  ===================  ===================
 
-The reset simulation of run S20 (``make reset-sim``, RTL and final netlist
+The reset simulation of run S22 (``make reset-sim``, RTL and final netlist
 of each layout) held all three resets for 100 ns from an unknown state.
 Every control output was known from 60 ns after assertion, when the check
 starts, to the end of the run 4 us after release.
@@ -645,7 +650,7 @@ Specification, section 11.4).
 6.2 Workload power and static drop
 ----------------------------------
 
-The workload power and static drop of each release 1.8 layout are given in
+The workload power and static drop of each release 1.9 layout are given in
 section 1.1. Both rest on the macro clock gates of ECO 3, whose effect is
 shown here by sign-off of run S13. It gives ECO 3 a workload power of
 38.9 mW at TT, against 58.1 mW for ECO 2 and the earlier layouts. The
@@ -732,7 +737,7 @@ where it needs them.
 8 Spare cells
 =============
 
-Every release 1.8 layout holds spare cells, so that a later fix can be made
+Every release 1.9 layout holds spare cells, so that a later fix can be made
 in metal and vias alone. The spares are placed with the standard cells
 before the clock tree, each piece in the free span nearest its cluster's
 anchor, and every register lies within 25 um of a cluster (Whewellite-RTC
@@ -743,14 +748,14 @@ Specification, sections 11.6 to 11.8). The layouts hold the spares below.
    ===================  ===============================  ======  ========  =================
    Layout               Plan                             Spares  Clusters  Farthest register
    ===================  ===============================  ======  ========  =================
-   1.0 GHz (full)       ``flow/full_spare_plan.txt``     645     35        23.8 um
-   1.05 GHz (full1050)  ``flow/full_spare_plan.txt``     645     35        22.5 um
-   Compact              ``flow/compact_spare_plan.txt``  605     33        21.6 um
+   1.0 GHz (full)       ``flow/full_spare_plan.txt``     645     35        23.2 um
+   1.05 GHz (full1050)  ``flow/full_spare_plan.txt``     645     35        24.1 um
+   Compact              ``flow/compact_spare_plan.txt``  605     33        21.7 um
    ===================  ===============================  ======  ========  =================
 
 The full-size layouts take the clusters of ECO 5's plan without its six
 route clusters, which stood ready for a VALID cut in metal. That cut is now
-in the RTL (section 3). No metal ECO has been applied to a release 1.8
+in the RTL (section 3). No metal ECO has been applied to a release 1.9
 layout, and every spare is free.
 
 Every spare is named ``spare_<cluster>_<nn>``, numbered from 00 in the order

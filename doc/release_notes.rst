@@ -16,7 +16,8 @@ is built from the frozen RTL. Every later layout is an ECO on a routed
 database, the speed grade with its own ECOs, or a derivative laid out
 afresh. Each layout has its own sign-off configuration. From release 1.8
 ``make signoff`` rebuilds release 1.0 and the three derivatives from a clean
-checkout and signs off the derivatives, which release 1.8 hands off.
+checkout and signs off the derivatives, which releases 1.8 and 1.9 hand
+off.
 
 Figures on paths through the SRAMs rest on their typical-only timing views.
 Power and static drop rest on the SRAM power of the specification, the
@@ -114,6 +115,8 @@ hand-off views are built under each layout's build folder.
    1.7      ECO 6,   speed grade ECO 6  S17 and S19   ``views/eco6``, ``views/grade1050_eco6``,
             compact                                   ``views/compact``
    1.8      full,    full1050           S20           ``views/full``, ``views/full1050``,
+            compact                                   ``views/compact``
+   1.9      full,    full1050           S22           ``views/full``, ``views/full1050``,
             compact                                   ``views/compact``
    =======  =======  =================  ============  =====================================
 
@@ -1101,7 +1104,7 @@ Release 1.8 hands off the three layouts, with views in ``views/full/``,
 - A frame start behind an output underflow that lasts longer than a frame
   can take a skipped frame's pairs as the next frame's first pairs, or a
   later frame's pairs as lines of the frame in progress (review table,
-  PF-1). No run covers it.
+  PF-1). Release 1.9 mends it.
 - After an ingress overflow, a frame's later pairs all leave as zero, also
   where a line's position could be known again. The specification allows
   it, and the recovery is coarse.
@@ -1118,3 +1121,154 @@ Release 1.8 hands off the three layouts, with views in ``views/full/``,
   it failed as required in this release on ECO 6's DEF.
 - The figures come from run S20, one sign-off run of each layout on commit
   a023f63, and not from one whole ``make signoff --record``.
+
+
+10 Release 1.9
+==============
+
+10.1 Frames told apart by the pairs
+-----------------------------------
+
+The hand-off RTL of release 1.8 told the next frame's pairs by a one-bit
+frame mark, the pixel domain's frame start toggle, and began frames on the
+toggle's events. A frame that lost every pair to an ingress overflow left
+the next frame's pairs with the mark of the frame before, so they were
+taken as its later lines, and the sampler then waited for rows past the
+frame's last line that the fetcher never loads. The core took no pair
+again until a reset. Two frame starts that reached the core while a frame
+was still inside made it take the pending frame's queued pairs as the newer
+frame's first pairs (review table, PF-1).
+
+The mend is one patch, ``eco/frame_numbers.patch``, applied after the port
+fixes. Each ingress FIFO word carries its frame's count modulo 16 and the
+first pair written of each frame a first mark. The core begins the frame of
+a first-marked pair that stands at the head, or with the FIFO empty the
+newest accepted frame, and frames in between take their numbers without
+state. The column count wraps within its upper half past a lost line end,
+so that the sampler and the fetcher count the same lines at W = 2048. Past
+16 waiting frames the frames begun use their targets until a frame start
+finds the core idle (Whewellite-RTC Specification, section 4.2). The change
+was reviewed before the layouts (review table, section 12). The review
+found two faults in the first form, which the RTL and the text now avoid,
+and one that stands open (FN-1).
+
+The testbench gained four cases in run axi_ready, written from the
+specification: held_ready (a frame loses every pair behind a held ARREADY),
+early_ready (the next frame's pairs all enter the FIFO), slow_row (two frame
+starts while a frame is in the core) and wrap_ready (17 frames wait). On the
+hand-off RTL of release 1.8 the run fails with 4,479 errors, 1,056 of them
+from wrap_ready, and at gate level on release 1.8's three layouts with
+3,423 errors from the first three cases (run W20). On the new RTL every run
+passes, at RTL and at gate level on all three layouts (run S22).
+
+10.2 Layouts
+------------
+
+The three configurations are laid out afresh by the same stage scripts.
+The full-size abstracts are byte-identical to release 1.8's. The compact's
+pins keep their edges and order but moved with its placement. The first
+layouts met timing but fell below release 1.8's sign-off figures on setup
+(+37.0 ps at 1.0 GHz and +30.6 ps on the compact, on the AXI AWREADY paths)
+and hold (+1.8 ps at an SRAM address pin). The routed repairs now aim at
+40 ps of setup and 6 ps of hold in the derivatives' settings, above the
+figures of release 1.8.
+
+10.3 Results
+------------
+
+The results of run S22 are given below.
+
+.. table:: Results of release 1.9 (run S22)
+
+   ============================  ==================  ==================  ==================
+   Item                          1.0 GHz             1.05 GHz            Compact
+   ============================  ==================  ==================  ==================
+   Verdict                       PASS                PASS                PASS
+   Die area                      35,944 um2          35,944 um2          28,367 um2
+   Final cells, no fill or taps  53,295              52,752              52,017
+   Setup slack, SS               +42.9 ps            +25.5 ps            +45.8 ps
+   Hold slack, FF                +3.7 ps             +4.2 ps             +3.9 ps
+   rst_core_n to a VALID pin     237.0 ps            165.4 ps            177.8 ps
+   Workload power, TT            39.29 mW            39.34 mW            38.96 mW
+   Static IR drop                0.90%               0.90%               0.83%
+   Annotated mux phase, SS / FF  1.6833 / 1.6832 ns  1.6837 / 1.6836 ns  1.6833 / 1.6839 ns
+   Spare cells                   645 in 35 clusters  645 in 35 clusters  605 in 33 clusters
+   ============================  ==================  ==================  ==================
+
+The figures that release 1.8 stated for its layouts and that are worse in
+the new layouts are listed below, each within its limit. All three layouts
+are new runs of a changed netlist, so their placement, clock trees and
+routes differ from release 1.8's throughout.
+
+.. table:: Figures worse than release 1.8 (S22 against S20)
+
+   ===================================  ========  ===============  ===============  ====================================
+   Figure                               Layout    Release 1.8      Release 1.9      Cause
+   ===================================  ========  ===============  ===============  ====================================
+   Workload power, TT                   full      39.14 mW         39.29 mW         374 more cells (+0.7%), from the
+                                                                                    routed repairs' 40 ps setup and 6 ps
+                                                                                    hold margins and the new registers
+   Workload power, TT                   full1050  39.27 mW         39.34 mW         835 more cells, as above
+   Static IR drop, TT                   full1050  0.89%            0.90%            the higher power, as above
+   Static IR drop, TT                   compact   0.82%            0.83%            the new placement under the grid
+   rst_core_n to a VALID pin, SS        full      176.3 ps         237.0 ps         the new route from the south pin to
+                                                                                    the north VALID gates, which the
+                                                                                    flow repairs only to its 350 ps
+                                                                                    bound
+   Latest VALID fall, SS (AR, AW, W)    full      152.8, 164.1,    213.0, 206.3,    as above
+                                                  167.8 ps         216.6 ps
+   Latest VALID fall, FF (AR, AW, W)    full      86.3, 91.5,      116.7, 106.5,    as above
+                                                  93.6 ps          115.2 ps
+   Annotated mux phase, SS / FF         full      1.6837 /         1.6833 /         duty-cycle distortion at the mux
+                                                  1.6839 ns        1.6832 ns        output of +0.79 ps at SS in the new
+                                                                                    placement of the mux's loads (make
+                                                                                    mux-slew-table), with the mux cells
+                                                                                    and masters unchanged
+   core_clk skew / insertion, SS        full      27.3 / 304.5 ps  29.9 / 319.3 ps  the new core tree
+   core_clk skew, SS                    compact   30.3 ps          31.8 ps          the new core tree
+   Pixel insertion, func120 / func90    full      363.6 / 354.7    372.5 / 363.2    the new pixel tree
+                                                  ps               ps
+   Pixel skew, func120 and func90       full1050  10.8 ps          17.9 ps          the new pixel tree
+   ring_clk skew, SS                    full      7.1 ps           8.8 ps           the new ring tree
+   ring_clk skew, SS                    compact   8.0 ps           8.8 ps           the new ring tree
+   SLVT share at placement              full      3.4%             4.3%             the 40 ps setup margin of the routed
+                                                                                    repairs, which sizes paths up to
+                                                                                    SLVT
+   SLVT share at placement              compact   3.3%             4.4%             as above
+   Least slack of the busy crossings    full      330.0 ps         314.7 ps         the new placement of the mux's busy
+                                                                                    registers
+   Farthest register from a spare       full1050  22.5 um          24.1 um          the new placement (limit 25 um)
+   Farthest register from a spare       compact   21.6 um          21.7 um          the new placement (limit 25 um)
+   ===================================  ========  ===============  ===============  ====================================
+
+Utilization at placement moved from 54.1% to 54.3% (full) and 54.2%
+(full1050) against the 54% target, with the added cells. Every other figure
+is the same or better, among them setup and hold on all three layouts, the
+compact's power, mux phase and VALID timing, and the speed grade's mux
+phase, which is unchanged.
+
+10.4 Hand-off and open items
+----------------------------
+
+Release 1.9 hands off the three layouts, with views in ``views/full/``,
+``views/full1050/`` and ``views/compact/``. The items below stand open.
+
+- The annotated mux phase falls 0.1 to 0.8 ps short of 1.684 ns in every
+  layout (``switch-sim-sdf``, figures in the table above). The steady clock
+  is as short, so the shortfall is the clock cells' own duty-cycle
+  distortion.
+- The figures of section 10.3 that are worse than release 1.8's stand as
+  listed there.
+- A frame that begins late in the core, behind an output underflow, takes
+  the set that the pixel domain holds when the core begins it, which can
+  already be the next frame's after a COMMIT (review table, FN-1). No run
+  covers it.
+- After an ingress overflow, a frame's later pairs all leave as zero, also
+  where a line's position could be known again. The specification allows
+  it, and the recovery is coarse.
+- The bench's wrap case has 17 frames waiting. The boundary cases of exactly
+  15 and 16 waiting frames are not run.
+- Three mutant survivors stand as before (run S22).
+- mux-sites-bad needs ECO 6's layout and is left out of ``make signoff``.
+- The figures come from run S22, one sign-off run of each layout on commit
+  321a237, and not from one whole ``make signoff --record``.

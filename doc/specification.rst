@@ -935,14 +935,14 @@ SLVT (NOR2x2 for the 90 Hz enable, which is a NOR). Four free sites are left
 on each side of the gates, their enable drivers and the combine cell, so
 that a later ECO can size one of them up in place (make mux-sites). On the final
 netlist with sign-off's parasitics the annotated switch runs give a
-shortest low phase of 1.6826 ns at SS and 1.6832 ns at FF (run S20), short
-of the 1.684 ns limit. In release 1.7's layout of ECO 6's RTL (run S19) they
+shortest phase of 1.6833 ns at SS and 1.6839 ns at FF (run S22, both
+high phases), short of the 1.684 ns limit. In release 1.7's layout of ECO 6's RTL (run S19) they
 were 1.6836 ns at SS and 1.6840 ns at FF, where the clock path's own
 distortion was +0.37 ps by the timer with the enables held, so the
 shortfall lies in the clock cells' own balance.
 
 The spare cells follow section 11.6 with the compact's own plan: 605
-spares, 1.17% of 51,730 final cells other than fill and taps, in 33
+spares, 1.16% of 52,017 final cells other than fill and taps, in 33
 clusters. Seven columns in two rows cover the logic band, two points each of
 the three 16 um channels and four points the centre gap, and further
 clusters stand at the AXI handshake pins, the pixel and ring pins, the
@@ -959,7 +959,7 @@ cluster, the farthest 21.6 um away.
 
 From release 1.8 the hand-off RTL is release 1.0's RTL with every patch of
 the ECOs applied in order, then the port fixes of release 1.8 (sections
-3.3, 4.2, 4.3 and 8.5). It is laid out afresh at 1.0 GHz and, with the speed
+3.3, 4.3 and 8.5) and the frame numbers of release 1.9 (section 4.2). It is laid out afresh at 1.0 GHz and, with the speed
 grade's constraints, at 1.05 GHz, by the same stage scripts as release 1.0,
 and on the compact outline of section 11.7. The two full-size layouts keep
 release 1.0's outline, macro sites and power grid, and take every pin from
@@ -978,9 +978,9 @@ before the clock tree as in section 11.7. Their counts are given below.
    ============  ======  ========  ============  ===========================
    Layout        Spares  Clusters  Final cells   Farthest register (um)
    ============  ======  ========  ============  ===========================
-   1.0 GHz       645     35        52,921        23.8
-   1.05 GHz      645     35        51,917        22.5
-   Compact       605     33        51,730        21.6
+   1.0 GHz       645     35        53,295        23.2
+   1.05 GHz      645     35        52,752        24.1
+   Compact       605     33        52,017        21.7
    ============  ======  ========  ============  ===========================
 
 The scan_en and scan_mode trees are held constant by case analysis in every
@@ -990,3 +990,9 @@ the first full-size layouts found 30 pins at 0.338 ns and 23 at 0.359 ns
 against the 0.32 ns limit, each behind an INVx1 of the tree. The last layout
 stage therefore repairs both trees with their case analysis taken off, and
 then sets it again.
+
+The routed repairs of the three layouts aim at 40 ps of setup margin and
+6 ps of hold margin, against the 10 ps and 4 ps of release 1.0's flow. The
+sign-off timer reads the hold at the SRAM address pins about 2.4 ps below
+the flow's, and the AXI READY paths would otherwise keep whatever slack
+placement gives them once they clear 10 ps.

@@ -103,6 +103,16 @@ timer unless the stage is sign-off. Cells exclude taps.
    S20   full sign-off       +40          0            +2         0         0         52921  34,292     Port fixes and release 1.8 layouts
    S20   full1050 sign-off   +25          0            +2         0         0         51917  34,292     Port fixes and release 1.8 layouts
    S20   compact sign-off    +39          0            +3         0         0         51730  26,902     Port fixes and release 1.8 layouts
+   F7    full (41)           +29 (42)     0            +4 (42)    0         0         53245  34,292     Frame numbers and release 1.9 layouts
+   F8    full1050 (41)       +18 (42)     0            +4 (42)    0         0         52638  34,292     Frame numbers and release 1.9 layouts
+   F9    compact (41)        +27 (42)     0            +4 (42)    0         0         51809  26,902     Frame numbers and release 1.9 layouts
+   F10   full                +33 (42)     0            +6 (42)    0         0         53295  34,292     Frame numbers and release 1.9 layouts
+   F11   full1050            +23 (42)     0            +7 (42)    0         0         52752  34,292     Frame numbers and release 1.9 layouts
+   F12   compact             +41 (42)     0            +6 (42)    0         0         52017  26,902     Frame numbers and release 1.9 layouts
+   S21   full, FAIL (43)     +43          0            +4         0         0         53295  34,292     Frame numbers and release 1.9 layouts
+   S22   full sign-off       +43          0            +4         0         0         53295  34,292     Frame numbers and release 1.9 layouts
+   S22   full1050 sign-off   +26          0            +4         0         0         52752  34,292     Frame numbers and release 1.9 layouts
+   S22   compact sign-off    +46          0            +4         0         0         52017  26,902     Frame numbers and release 1.9 layouts
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
 
 
@@ -255,6 +265,13 @@ scan_en pins at 0.338 ns against 0.32 ns).
 pins at 0.359 ns).
 (40) A scratch build with the scan_en and scan_mode trees repaired at the
 last stage and the pins from release 1.0's floorplan.
+(41) The new hand-off RTL with the stock routed margins: a sign-off run of
+slack and electrical alone gave +37.0 and +30.6 ps of setup and +1.8 and
++2.2 ps of hold on F7 and F9, below release 1.8's figures.
+(42) The flow's own timer at the final stage.
+(43) The new layouts of 1.0 GHz and the compact, stopped once crossings
+(the renamed frame start toggle) and rebuilt (views not yet copied) had
+failed; every other check that had run passed.
 
 E2 is attempt 2 of ECO 1, on the ECO stage before each replaced cell kept its
 place: its sign-off failed the frozen check (record ECO 1). Its annotated
@@ -319,4 +336,9 @@ Runs that analysed a layout without building one are listed below.
    W18   sign-off's gate-level runs of the release 1.8   Port fixes and release 1.8 layouts
          bench on ECO 6's and the speed grade ECO 6's
          netlists
+   W19   the frame cases of run axi_ready on release     Frame numbers and release 1.9 layouts
+         1.8's hand-off RTL and on the new one
+         (tb/run.sh)
+   W20   sign-off's gate-level runs of the new bench on  Frame numbers and release 1.9 layouts
+         release 1.8's three layouts
    ====  ==============================================  ==================================
