@@ -547,7 +547,11 @@ waits for the window (Whewellite-RTC Specification, section 6.5). If reads
 run late enough for the ingress FIFO to overflow, the lost pair leaves as
 zero, and so does every later pair of its frame. The next frame starts as
 usual and uses its target as state (Whewellite-RTC Specification, sections
-3.3 and 4.3).
+3.3 and 4.3). A frame that loses every pair still takes its frame
+number, so the ping-pong buffers keep following the frame count. Reads held
+off for 16 frames or more make the frames begun until the core is next idle,
+and the first frame begun then, use their targets as state (Whewellite-RTC
+Specification, section 4.2).
 
 The encoder writes one beat per 16 pixels, at most one every 16 core cycles,
 into a buffer of four beats. If AW or W stalls long enough for the buffer to
