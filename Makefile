@@ -52,10 +52,10 @@ ECO_SCRIPTS_eco6   := $(ECO_SCRIPTS_eco5) axi-reset-sim axi-reset-sim-bad
 ECO                ?=
 ECO_SCRIPT          = $(ECO_SCRIPT_$(ECO))
 
-# The hand-off RTL: release 1.0's RTL with every ECO patch, the port fixes
-# and the frame numbers, in order. The ECO layouts keep their own patches,
-# so that make still rebuilds them as released.
-HANDOFF_PATCHES    := $(ECO_PATCHES_eco6) eco/port_fixes.patch eco/frame_numbers.patch
+# The hand-off RTL: release 1.0's RTL with every ECO patch, the port fixes,
+# the frame numbers and the configuration hold, in order. The ECO layouts
+# keep their own patches, so that make still rebuilds them as released.
+HANDOFF_PATCHES    := $(ECO_PATCHES_eco6) eco/port_fixes.patch eco/frame_numbers.patch eco/config_hold.patch
 RELEASE_RUN        := $(RUN)
 BASE_RUN           := $(RUN)
 

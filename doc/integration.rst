@@ -284,7 +284,10 @@ it go and of the new clock to take it. A switch is made as follows:
    ``pixin_de`` and ``fs_vsync_in`` low and moves its own launch to the new
    clock.
 3. When the frame's last output pair has left, the block takes the committed
-   set and switches the pixel tree within 4 periods of each clock. The sink
+   set and switches the pixel tree within 4 periods of each clock. A frame
+   that the core begins late, behind an output underflow, defers the take
+   to the first blank after the core has begun every accepted frame
+   (Whewellite-RTC Specification, section 8.3). The sink
    takes ``pixout_*`` and ``fs_vsync_out`` on the old clock up to that pair
    and on the new clock after it. BUSY.COMMIT_PENDING returns to 0 once the
    set has been taken.

@@ -275,15 +275,20 @@ copies the shadow set into the committed set at once and sends it to the pixel
 domain. Otherwise the request waits, and the copy is made when the earlier set
 has been acknowledged, with the shadow values of that moment. BUSY.COMMIT_PENDING
 is 1 from the request until the pixel domain has acknowledged. With no earlier
-set pending and the pixel domain between frames, the pixel domain takes the set
-at most 2 ring clocks plus 3 pixel clocks after the ring clock edge that takes
-the COMMIT data byte.
+set pending, the pixel domain between frames and every accepted frame begun in
+the core at least 3 pixel clocks plus 16 core clocks before, the pixel domain
+takes the set at most 2 ring clocks plus 3 pixel clocks after the ring clock
+edge that takes the COMMIT data byte.
 
-The pixel domain takes a pending set only between frames (specification,
-section Clocks, modes and resets). The core copies the pixel domain's set at
-each accepted frame start. A set therefore takes effect as a whole at the first
-accepted frame that starts after the pixel domain has taken it. A warp is never
-torn, and a change of W and H reaches both domains in the same frame.
+The pixel domain takes a pending set only between frames, and only once the
+core has begun every frame that the pixel domain has accepted (specification,
+section Between frames). The core copies the pixel domain's set when it begins
+a frame, which is normally at the frame start and later only when the frame
+before it is still in the core (specification, section Frame start in the
+core). A set therefore takes effect as a whole, in both domains, at the first
+accepted frame that starts after the pixel domain has taken it, however late
+the core begins that frame or the frames before it. A warp is never torn, and a
+change of W and H reaches both domains in the same frame.
 
 5 Ordering rules
 ================
@@ -307,7 +312,8 @@ below.
                                            either the whole old or the whole new word.
    COMMIT and an accepted frame start      A set taken by the pixel domain before the vsync rise applies to
                                            that frame in both domains. A set that arrives later waits for the
-                                           next point between frames. The pixel domain alone decides.
+                                           next point between frames at which the core has begun every
+                                           accepted frame. The pixel domain alone decides.
    second COMMIT while a set is pending    Deferred until the first set is acknowledged (section 4.3).
    REFRESH_90 write and the switch         The write changes the shadow only. The clock switches only when a
                                            committed set is taken between frames.

@@ -179,7 +179,8 @@ frame and the one begun lost every pair. Each of them takes its frame number
 n and writes no state. A block that the frame's last pixels leave incomplete, as
 after a lost last pair, is discarded by the encoder at the frame start. The
 core then copies the frame's configuration from the pixel domain, which holds
-it unchanged until the frame has left the output. It then decides whether the
+the set of every accepted frame until the core has begun that frame and the
+frame has left the output (section 8.3). It then decides whether the
 frame reads state (section 4.3), clears the window, and loads the window rows
 of line 0 (section 6.5). Frame numbers n count from 0 after a core or pixel
 reset, and every accepted frame advances n, whether ENABLE is set or not.
@@ -526,9 +527,20 @@ last output pixel, which the rule of section 3.2 already ensures.
 ------------------
 
 The pixel domain is between frames when no accepted frame is arriving and no
-processed pair remains in the output delay line. While between frames it
-takes a pending committed configuration (interface specification, COMMIT),
-including OUT_DELAY and REFRESH_90, and acknowledges it to the ring domain. It
+processed pair remains in the output delay line. It takes a pending committed
+configuration (interface specification, COMMIT), including OUT_DELAY and
+REFRESH_90, only while it is between frames and the core has begun every frame
+that it has accepted, and acknowledges it to the ring domain. The core returns
+the count of the last frame begun as a Gray count (section 10), and the pixel
+domain compares it with its own count of accepted frames. The core normally
+begins each frame at its frame start, long before the frame has left, so the
+set is taken in the blank after the frame. When the core begins a frame late,
+behind an output underflow, the set is taken at the first point between
+frames after the core has begun every accepted frame, which can be one or
+more frames later. Each frame therefore keeps, in both domains, the set held
+when it was accepted. With 16 accepted frames waiting the two counts match
+again, so a set can be taken before those frames begin. They use their
+targets (section 4.2) and are processed with that set. The pixel domain
 accepts a vsync only while no processed pair remains in the output delay line.
 A frame that is still arriving then ends short: STATUS.SYNC_ERROR is set, the
 new frame keeps the configuration that the pixel domain holds, and it uses its
@@ -706,7 +718,10 @@ instead (section 8.1).
                                     egress write pointer
    pixel            core            accepted frame start           toggle and synchronizer
    pixel            core            frame configuration            held from between frames until the
-                                                                   frame has left, copied at frame start
+                                                                   frame has begun in the core and has
+                                                                   left, copied when the core begins it
+   core             pixel           count of the last frame        4-bit Gray, registered, stepping by
+                                    begun                          one, two-stage synchronizer
    ring             pixel           committed configuration        held until acknowledged, with a
                                                                    synchronized request toggle
    pixel            ring            configuration acknowledge      toggle and synchronizer

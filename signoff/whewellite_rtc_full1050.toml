@@ -110,8 +110,8 @@ reason = "every request uses ID 0 and responses return in order, so the response
 # ------------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ingress.write_gray_q", "u_ingress.read_gray_q", "u_egress.write_gray_q", "u_egress.read_gray_q"]
-reason = "registered 7-bit Gray pointers of the two FIFOs, two-stage synchronizers"
+from   = ["u_ingress.write_gray_q", "u_ingress.read_gray_q", "u_egress.write_gray_q", "u_egress.read_gray_q", "u_frame.begun_gray"]
+reason = "registered 7-bit Gray pointers of the two FIFOs and the registered 4-bit Gray count of frames begun in the core, which steps by one, two-stage synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -162,7 +162,7 @@ reason   = "committed set held by the ring node until the pixel domain acknowled
 scheme   = "qualified"
 from     = ["u_pixel_in.pix_config"]
 to       = ["u_frame.*"]
-reason   = "the pixel domain holds its set from between frames until the frame has left, and the core copies it on the synchronized frame-start toggle; while a pixel reset acts in the core the copy is also taken, every cycle, as the reset clears the frame-start state, and the pixel domain may return its set to the defaults under that copy; the core uses no value so taken before the copy of the next frame start (switch run item port_values with every such copy replaced by unknown and by random values, make switch-sim-inject)"
+reason   = "the pixel domain takes a set only between frames and once the core has begun every accepted frame, and holds it until the frame has left, and the core copies it when it begins a frame, on the synchronized frame-start toggle or at the frame's first pair; while a pixel reset acts in the core the copy is also taken, every cycle, as the reset clears the frame-start state, and the pixel domain may return its set to the defaults under that copy; the core uses no value so taken before the copy of the next frame start (switch run item port_values with every such copy replaced by unknown and by random values, make switch-sim-inject)"
 
 # ------------------------------------------------------------------------------
 # Hand-off views
