@@ -21,8 +21,9 @@ Function, registers and port lists are given in the specification
 beyond them and beyond the hand-off views.
 
 Every layout holds the hand-off RTL, which is release 1.0's RTL with the
-patches of ECO 1 to ECO 6, the port fixes of release 1.8 and the frame
-numbers of release 1.9 applied in order
+patches of ECO 1 to ECO 6, the port fixes of release 1.8, the frame
+numbers of release 1.9 and the configuration hold of release 1.10 applied
+in order
 (Whewellite-RTC Specification, section 11.8). ECO 5 changed only its layout
 and has no patch. The changes against release 1.0 are listed below.
 
@@ -48,6 +49,9 @@ and has no patch. The changes against release 1.0 are listed below.
    numbers     first pair written of each frame a first mark, so that the core
                begins frames from the pairs, also after a frame that lost every
                pair (section 4.2)
+   Config.     the pixel domain takes the fields that the core copies only once
+   hold        the core has begun every accepted frame, so that a frame begun
+               late keeps its own set (section 4.2)
    ==========  ====================================================================
 
 Each layout is built by its own make target, with its own sign-off
@@ -284,10 +288,7 @@ it go and of the new clock to take it. A switch is made as follows:
    ``pixin_de`` and ``fs_vsync_in`` low and moves its own launch to the new
    clock.
 3. When the frame's last output pair has left, the block takes the committed
-   set and switches the pixel tree within 4 periods of each clock. A frame
-   that the core begins late, behind an output underflow, defers the take
-   to the first blank after the core has begun every accepted frame
-   (Whewellite-RTC Specification, section 8.3). The sink
+   set and switches the pixel tree within 4 periods of each clock. The sink
    takes ``pixout_*`` and ``fs_vsync_out`` on the old clock up to that pair
    and on the new clock after it. BUSY.COMMIT_PENDING returns to 0 once the
    set has been taken.
@@ -554,7 +555,11 @@ usual and uses its target as state (Whewellite-RTC Specification, sections
 number, so the ping-pong buffers keep following the frame count. Reads held
 off for 16 frames or more make the frames begun until the core is next idle,
 and the first frame begun then, use their targets as state (Whewellite-RTC
-Specification, section 4.2).
+Specification, section 4.2). A frame held back by late reads keeps the
+configuration that it was accepted with. A COMMIT made meanwhile moves
+REFRESH_90 and OUT_DELAY at the next blank as usual, and its other fields
+apply from the first frame accepted after the core has begun every waiting
+frame (Whewellite-RTC Interface Specification, section 4.3).
 
 The encoder writes one beat per 16 pixels, at most one every 16 core cycles,
 into a buffer of four beats. If AW or W stalls long enough for the buffer to

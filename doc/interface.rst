@@ -280,15 +280,19 @@ the core at least 3 pixel clocks plus 16 core clocks before, the pixel domain
 takes the set at most 2 ring clocks plus 3 pixel clocks after the ring clock
 edge that takes the COMMIT data byte.
 
-The pixel domain takes a pending set only between frames, and only once the
-core has begun every frame that the pixel domain has accepted (specification,
-section Between frames). The core copies the pixel domain's set when it begins
-a frame, which is normally at the frame start and later only when the frame
-before it is still in the core (specification, section Frame start in the
-core). A set therefore takes effect as a whole, in both domains, at the first
-accepted frame that starts after the pixel domain has taken it, however late
-the core begins that frame or the frames before it. A warp is never torn, and a
-change of W and H reaches both domains in the same frame.
+The pixel domain takes a pending set in two parts (specification, section
+Between frames). REFRESH_90 and OUT_DELAY, which the pixel domain alone uses,
+are taken at the first point between frames. Every other field is taken at the
+first point between frames at which the core has begun every frame that the
+pixel domain has accepted. That is the same point unless the core begins a
+frame late, when the frame before it is still in the core (specification,
+section Frame start in the core). The set is acknowledged when its second part
+is taken. The core copies the pixel domain's fields when it begins a frame.
+Each part therefore takes effect as a whole, in both domains, at the first
+accepted frame that starts after the pixel domain has taken it, and a frame
+keeps the fields held when it was accepted, however late the core begins it. A
+warp is never torn, and a change of W and H reaches both domains in the same
+frame.
 
 5 Ordering rules
 ================
@@ -310,10 +314,14 @@ below.
                                            word before that cycle use the old word, later pixels the new one.
                                            The order within a frame is therefore free, and each pixel sees
                                            either the whole old or the whole new word.
-   COMMIT and an accepted frame start      A set taken by the pixel domain before the vsync rise applies to
-                                           that frame in both domains. A set that arrives later waits for the
-                                           next point between frames at which the core has begun every
-                                           accepted frame. The pixel domain alone decides.
+   COMMIT and an accepted frame start      A part of a set taken by the pixel domain before the vsync rise
+                                           applies to that frame in both domains. A part that arrives later
+                                           waits for the next point at which it may be taken (section 4.3).
+                                           Where the core begins a frame late while the pixel domain is
+                                           between frames, the second part is taken from 2 pixel clocks to 3
+                                           pixel clocks plus 16 core clocks after that begin, which the ports
+                                           do not show, so a frame whose vsync rise falls in that window may
+                                           have either set. The pixel domain alone decides.
    second COMMIT while a set is pending    Deferred until the first set is acknowledged (section 4.3).
    REFRESH_90 write and the switch         The write changes the shadow only. The clock switches only when a
                                            committed set is taken between frames.

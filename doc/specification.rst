@@ -528,19 +528,26 @@ last output pixel, which the rule of section 3.2 already ensures.
 
 The pixel domain is between frames when no accepted frame is arriving and no
 processed pair remains in the output delay line. It takes a pending committed
-configuration (interface specification, COMMIT), including OUT_DELAY and
-REFRESH_90, only while it is between frames and the core has begun every frame
-that it has accepted, and acknowledges it to the ring domain. The core returns
-the count of the last frame begun as a Gray count (section 10), and the pixel
-domain compares it with its own count of accepted frames. The core normally
-begins each frame at its frame start, long before the frame has left, so the
-set is taken in the blank after the frame. When the core begins a frame late,
-behind an output underflow, the set is taken at the first point between
-frames after the core has begun every accepted frame, which can be one or
-more frames later. Each frame therefore keeps, in both domains, the set held
-when it was accepted. With 16 accepted frames waiting the two counts match
-again, so a set can be taken before those frames begin. They use their
-targets (section 4.2) and are processed with that set. The pixel domain
+configuration (interface specification, COMMIT) in two parts. REFRESH_90 and
+OUT_DELAY, which it alone uses, are taken at the first point between frames,
+so a refresh switch always falls in the blank (section 8.2). The other
+fields, which the core copies and of which the pixel domain uses W and H, are
+taken only while the pixel domain is between frames and the core has begun
+every frame that it has accepted. The core returns the count of the last
+frame begun as a Gray count that steps by one (section 10), and the pixel
+domain compares it with its own count of accepted frames. The set is
+acknowledged to the ring domain when its second part is taken.
+
+The core normally begins each frame at its frame start, long before the frame
+has left, so both parts are taken together in the blank after the frame. When
+the core begins a frame late, behind an output underflow, the second part
+waits for the first point between frames after the core has begun every
+accepted frame, which can be one or more frames later. Each frame therefore
+keeps, in both domains, the fields held when it was accepted. While 16 or more
+accepted frames wait, the two counts tell nothing, and a flag from the core
+holds the second part off until the core begins the newest frame at a frame
+start (section 4.2). With video stopped behind such a wait, the set stays
+pending until a new frame has been accepted and begun. The pixel domain
 accepts a vsync only while no processed pair remains in the output delay line.
 A frame that is still arriving then ends short: STATUS.SYNC_ERROR is set, the
 new frame keeps the configuration that the pixel domain holds, and it uses its
@@ -717,11 +724,12 @@ instead (section 8.1).
    core             pixel           ingress read pointer,          the same
                                     egress write pointer
    pixel            core            accepted frame start           toggle and synchronizer
-   pixel            core            frame configuration            held from between frames until the
-                                                                   frame has begun in the core and has
+   pixel            core            frame configuration, but for   held from between frames until the
+                                    REFRESH_90 and OUT_DELAY       frame has begun in the core and has
                                                                    left, copied when the core begins it
    core             pixel           count of the last frame        4-bit Gray, registered, stepping by
                                     begun                          one, two-stage synchronizer
+   core             pixel           16 frames waiting              level and synchronizer
    ring             pixel           committed configuration        held until acknowledged, with a
                                                                    synchronized request toggle
    pixel            ring            configuration acknowledge      toggle and synchronizer

@@ -114,8 +114,8 @@ reason = "registered 7-bit Gray pointers of the two FIFOs and the registered 4-b
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_pixel_in.frame_number_q[0]", "u_pixel_in.commit_ack_toggle", "u_ring.commit_req_toggle", "u_ring.table_req_toggle", "u_tables.table_ack_toggle", "u_frame.core_event_toggle", "u_pixel_in.pix_event_toggle"]
-reason = "toggles of the frame start (the lowest bit of the pixel domain's frame count), the configuration and table handshakes and the status events, two-stage synchronizers"
+from   = ["u_pixel_in.frame_number_q[0]", "u_pixel_in.commit_ack_toggle", "u_ring.commit_req_toggle", "u_ring.table_req_toggle", "u_tables.table_ack_toggle", "u_frame.core_event_toggle", "u_pixel_in.pix_event_toggle", "u_frame.numbers_lapped"]
+reason = "toggles of the frame start (the lowest bit of the pixel domain's frame count), the configuration and table handshakes and the status events, and the core's level of 16 waiting frames, two-stage synchronizers"
 
 [[crossing]]
 scheme = "reset"
@@ -126,7 +126,7 @@ reason = "reset inputs, asserted asynchronously and released through two-stage s
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_core_n", "rst_pix_n", "rst_ring_n", "u_pixel_in.pix_config[247]"]
+from   = ["rst_core_n", "rst_pix_n", "rst_ring_n", "u_pixel_in.refresh_90_q"]
 to     = ["u_clocks.u_pix_gfmux.select_seen0_q", "u_clocks.u_pix_gfmux.select_seen1_q"]
 modes  = ["func120", "func90"]
 reason = "the refresh select and its reset rule reach the glitch-free mux through one select register of each input, whose first enable stage and busy register then follow it; each first stage also feeds its own busy register, so the chain is not a plain synchronizer (review table, mux hand-over)"
@@ -154,14 +154,14 @@ reason   = "table word held by the ring node from its request toggle until the a
 [[crossing]]
 scheme   = "qualified"
 from     = ["u_ring.commit_config"]
-to       = ["u_pixel_in.pix_config", "u_pixel_out.*"]
+to       = ["u_pixel_in.refresh_90_q", "u_pixel_in.out_delay_q", "u_pixel_in.enable_q", "u_pixel_in.fields_q", "u_pixel_out.*"]
 reason   = "committed set held by the ring node until the pixel domain acknowledges; the copy is enabled by the request synchronizer"
 
 [[crossing]]
 scheme   = "qualified"
-from     = ["u_pixel_in.pix_config"]
+from     = ["u_pixel_in.enable_q", "u_pixel_in.fields_q"]
 to       = ["u_frame.*"]
-reason   = "the pixel domain takes a set only between frames and once the core has begun every accepted frame, and holds it until the frame has left, and the core copies it when it begins a frame, on the synchronized frame-start toggle or at the frame's first pair; while a pixel reset acts in the core the copy is also taken, every cycle, as the reset clears the frame-start state, and the pixel domain may return its set to the defaults under that copy; the core uses no value so taken before the copy of the next frame start (switch run item port_values with every such copy replaced by unknown and by random values, make switch-sim-inject)"
+reason   = "the pixel domain takes these fields only between frames and once the core has begun every accepted frame, and holds them until the frame has left, and the core copies them when it begins a frame, on the synchronized frame-start toggle or at the frame's first pair; while a pixel reset acts in the core the copy is also taken, every cycle, as the reset clears the frame-start state, and the pixel domain may return its set to the defaults under that copy; the core uses no value so taken before the copy of the next frame start (switch run item port_values with every such copy replaced by unknown and by random values, make switch-sim-inject)"
 
 # ------------------------------------------------------------------------------
 # Hand-off views
