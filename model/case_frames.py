@@ -20,9 +20,9 @@ def config(**changes):
     return settings
 
 
-def frame(settings, number, use_state, image_seed, kind="random"):
+def frame(settings, number, use_state, image_seed, kind="random", tables="main"):
     return {"config": settings, "image": {"kind": kind, "seed": image_seed},
-            "frame_number": number, "use_state": use_state, "tables": "main"}
+            "frame_number": number, "use_state": use_state, "tables": tables}
 
 
 # write_stall, frames 7 to 11: a change of a state buffer base between frames
@@ -91,7 +91,7 @@ def axi_ready():
             frame(held, 3, True, 1224),
             frame(held, 4, False, 1225),
             frame(held, 5, True, 1226),
-            frame(held, 6, True, 1227)] + wrap_group()
+            frame(held, 6, True, 1227)] + wrap_group() + late_groups()
 
 
 # axi_ready, frames 28 to 49: a group in which frame 2 waits on its first rows
@@ -105,6 +105,30 @@ def wrap_group():
                   state_base0=0x00124C30, state_base1=0x00841A50)
     readers = (1, 2, 21)
     return [frame(wrap, number, number in readers, 1231 + number) for number in range(22)]
+
+
+# axi_ready, frames 50 to 63: two groups in which frame 2 waits for row 7 at
+# its last pixel until after frame 4's vsync, and a set is committed in frame
+# 3's lead-in. The core begins frame 3 late, so frames 3 and 4 keep the first
+# set and read state, and the second set reaches frame 5 (Specification,
+# Between frames). The first group moves both state bases, so its frame 5 uses
+# its targets. The second moves U0 only. Both run on the random table words of
+# tables_alt.hex.
+def late_groups():
+    first = config(out_delay=47, width=16, height=8, v0=0xFFF228F, c=0x00AE1,
+                   sched_base=114, sched_slope=56064,
+                   state_base0=0x00105130, state_base1=0x0080BB00)
+    moved = dict(first, state_base0=0x00115130, state_base1=0x0081BB00)
+    posed = dict(first, out_delay=57, state_base0=0x00105CA0, state_base1=0x00804450)
+    shifted = dict(posed, u0=0x0010000)
+    groups = ((first, moved, False, 1261), (posed, shifted, True, 1271))
+    frames = []
+    for held, taken, reads_after, seed in groups:
+        frames += [frame(held, number, number > 0, seed + number, tables="alt")
+                   for number in range(5)]
+        frames += [frame(taken, 5, reads_after, seed + 5, tables="alt"),
+                   frame(taken, 6, True, seed + 6, tables="alt")]
+    return frames
 
 
 FRAMES = {

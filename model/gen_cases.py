@@ -90,6 +90,13 @@ def make_tables(seed, drive_seed):
     return tables
 
 
+# Words of 16 random bytes, with no grid behind them
+def random_tables(seed):
+    random = Random(seed)
+    return [[random.next().to_bytes(8, "little") + random.next().to_bytes(8, "little")
+             for _ in range(256)] for _ in range(3)]
+
+
 def table_lines(tables):
     return [f"{int.from_bytes(word, 'little'):032x}" for words in tables for word in words]
 
@@ -187,7 +194,11 @@ def generate(folder):
     main_seed = case["tables"]["seed"]
     sets = {"main": make_tables(main_seed, main_seed)}
     if "tables_alt" in case:
-        sets["alt"] = make_tables(main_seed, case["tables_alt"]["seed"])
+        alternate = case["tables_alt"]
+        if alternate.get("kind") == "random":
+            sets["alt"] = random_tables(alternate["seed"])
+        else:
+            sets["alt"] = make_tables(main_seed, alternate["seed"])
 
     clear_generated(folder)
     write_hex(folder / "tables.hex", table_lines(sets["main"]))

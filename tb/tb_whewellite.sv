@@ -2746,10 +2746,260 @@ module tb_whewellite;
     close_case(name);
   endtask
 
+  // Late groups, case frames 50 to 56 and 57 to 63
+  localparam int BASES_GROUP = 50;
+  localparam int POSE_GROUP  = 57;
+
+  // Source timing in pixel clocks. Frame 4's lead-in is long, so that the core finishes frames 2 and 3 ahead of its
+  // first pair.
+  localparam int LATE_LEAD_IN   = 241;
+  localparam int LATE_LINE      = 142;
+  localparam int FOURTH_LEAD_IN = 1132;
+
+  // Only the last pixel of frame 2 names row 7. Its answer is held until this long after frame 4's vsync rise.
+  localparam int  LATE_ROW        = 7;
+  localparam real LATE_RELEASE_NS = 100.0;
+
+  function automatic void plan_late_groups();
+    for (int frame = BASES_GROUP; frame < POSE_GROUP + 7; frame++) begin
+      plan[frame] = base_config(16, 8, (frame < POSE_GROUP) ? 47 : 57);
+      plan[frame].v0          = 'h0FFF_228F;
+      plan[frame].c           = 'h0_0AE1;
+      plan[frame].sched_base  = 114;
+      plan[frame].sched_slope = 56064;
+      plan[frame].state_base0 = (frame < POSE_GROUP) ? 'h0010_5130 : 'h0010_5CA0;
+      plan[frame].state_base1 = (frame < POSE_GROUP) ? 'h0080_BB00 : 'h0080_4450;
+    end
+
+    // Second sets
+    for (int frame = BASES_GROUP + 5; frame < BASES_GROUP + 7; frame++) begin
+      plan[frame].state_base0 = 'h0011_5130;
+      plan[frame].state_base1 = 'h0081_BB00;
+    end
+    for (int frame = POSE_GROUP + 5; frame < POSE_GROUP + 7; frame++) plan[frame].u0 = 'h001_0000;
+  endfunction
+
+  function automatic frame_timing_t late_timing(int frame, int lead_in);
+    frame_timing_t timing;
+    timing         = held_timing(frame, LATE_LINE - plan[frame].width / 2);
+    timing.lead_in = lead_in;
+    return timing;
+  endfunction
+
+  // Random words of tables_alt.hex, loaded at the fast ring period
+  task automatic load_random_tables();
+    byte data[];
+    if (!has_alt) begin
+      report("the axi_ready case has no random table set");
+      return;
+    end
+    data = new[16];
+    u_ring_clock.period_ps = ring_fast_ps;
+    for (int colour = 0; colour < 3; colour++) begin
+      u_ring.write8(REG_TABLE_SELECT, colour);
+      u_ring.write8(REG_TABLE_ADDR, 0);
+      for (int address = 0; address < 256; address++) begin
+        for (int index = 0; index < 16; index++) begin
+          data[index] = byte'(table_alt[256 * colour + address] >> (8 * index));
+        end
+        u_ring.write(REG_TABLE_DATA, data);
+        wait (u_ring.requests.size() < 8);
+      end
+    end
+    u_ring.flush();
+    wait_tables_idle();
+    u_ring_clock.period_ps = 20000;
+  endtask
+
+  // Frames 0 and 1 of a late group
+  task automatic start_late_group(input int group, input string name);
+    frame_timing_t timing;
+    real           period_ns;
+    real           prefetch_ns;
+    real           line_ns;
+    u_ring_clock.period_ps = 20000;
+    u_axi.ready_mode    = 0;
+    u_axi.read_latency  = HELD_READ_NS;
+    u_axi.read_spread   = HELD_READ_SPREAD;
+    u_axi.write_latency = HELD_WRITE_NS;
+    u_axi.write_spread  = HELD_WRITE_SPREAD;
+    start_case(plan[group]);
+
+    // Latency bounds
+    period_ns   = pixel_period_ns(group);
+    prefetch_ns = HELD_WRITE_NS + HELD_WRITE_SPREAD
+                  + (7 * ((plan[group].width + 255) / 256 + 1) + 15) / 16 * (HELD_READ_NS + HELD_READ_SPREAD)
+                  + plan[group].width / 2 + 200;
+    line_ns     = HELD_READ_NS + HELD_READ_SPREAD + plan[group].width / 16 + 100;
+    if (LATE_LEAD_IN * period_ns < prefetch_ns || LATE_LINE * period_ns < line_ns) begin
+      report($sformatf("%s: lead-in %0.1f ns and line %0.1f ns, below T_prefetch %0.1f ns or the line bound %0.1f ns",
+                       name, LATE_LEAD_IN * period_ns, LATE_LINE * period_ns, prefetch_ns, line_ns));
+    end
+
+    timing = late_timing(group, LATE_LEAD_IN);
+    for (int frame = group; frame < group + 2; frame++) begin
+      await_sent();
+      queue_held_frame(frame, timing, 1'b1);
+    end
+    await_sent();
+    if (u_axi.read_frame_bursts == 0) report($sformatf("%s: frame 1 read no state after a whole frame 0", name));
+    pixel_cycles(40);
+    expect_status(0, $sformatf("after frames 0 and 1 of %s", name));
+  endtask
+
+  // Frame 2 waits at its last pixel for row 7, and every pair of frame 3 waits behind it in the ingress FIFO and misses
+  // its slot. The set committed in frame 3's lead-in is held until the core has begun frames 3 and 4, which it does
+  // only after frame 4's vsync, so both keep the group's first set and read state at its bases. The second set applies
+  // from frame 5 (Specification, Between frames and State validity).
+  task automatic late_set_case(input int group, input string name);
+    frame_timing_t timing;
+    int            waiting;
+    int            late;
+    int            fourth;
+    int            pairs;
+    int            beats;
+    int            held;
+    int            busy;
+    int            status;
+    int            reads[7];
+    waiting = group + 2;
+    late    = group + 3;
+    fourth  = group + 4;
+    pairs   = plan[group].width * plan[group].height / 2;
+    beats   = pairs / 8;
+    start_late_group(group, name);
+
+    // Second set, shadow only
+    program_config(plan[group + 5]);
+
+    // Frames 2 to 4 back to back. Frames 3 and 4 are queued on the video side only, as the core begins them after
+    // frame 4's vsync.
+    timing = late_timing(waiting, LATE_LEAD_IN);
+    u_video.frame_lossy_ok[waiting] = 1'b1;
+    u_video.frame_lossy_ok[late]    = 1'b1;
+    held = u_axi.held_bursts;
+    u_axi.hold_address = info_read_base[waiting] + LATE_ROW * plan[waiting].width;
+    u_axi.hold_reads   = 1'b1;
+    queue_held_frame(waiting, timing, 1'b1);
+    u_video.queue_frame(late, timing, plan[late].out_delay, -1);
+    u_video.queue_frame(fourth, late_timing(fourth, FOURTH_LEAD_IN), plan[fourth].out_delay, -1);
+
+    // COMMIT in frame 3's lead-in
+    await_vsync(late);
+    commit();
+    reads[2] = u_axi.read_frame_bursts;
+    if (u_axi.held_bursts == held || u_axi.stored_beats[waiting] != beats - 1) begin
+      report($sformatf("%s: frame 2 was not waiting for row %0d at frame 3's vsync (%0d of %0d state beats, %0d held reads)",
+                       name, LATE_ROW, u_axi.stored_beats[waiting], beats, u_axi.held_bursts - held));
+    end
+    u_axi.begin_frame(late, info_enable[late] != 0, info_use_state[late] != 0, info_read_base[late],
+                      info_write_base[late], info_width[late] * info_height[late], 1'b0);
+    read_register(REG_BUSY, busy);
+    if ((busy & 1) == 0) begin
+      report($sformatf("%s: BUSY is %02h after the COMMIT in frame 3, expected COMMIT_PENDING", name, busy));
+    end
+
+    // Row 7 after frame 4's vsync
+    await_vsync(fourth);
+    if (u_axi.stored_beats[waiting] != beats - 1 || u_axi.stored_beats[late] != 0 || u_axi.read_frame_bursts != 0) begin
+      report($sformatf("%s: the core had left frame 2 by frame 4's vsync (state beats %0d and %0d, frame 3 reads %0d)",
+                       name, u_axi.stored_beats[waiting], u_axi.stored_beats[late], u_axi.read_frame_bursts));
+    end
+    #(LATE_RELEASE_NS);
+    u_axi.hold_reads = 1'b0;
+    fork
+      begin
+        // Frame 4's first read waits for frame 3's write responses, so the read checks move on at frame 3's last beat
+        while (u_axi.stored_beats[late] < beats && u_video.drv_position == (fourth << 16)) @(negedge core_clk);
+        reads[3] = u_axi.read_frame_bursts;
+        u_axi.begin_frame(fourth, info_enable[fourth] != 0, info_use_state[fourth] != 0, info_read_base[fourth],
+                          info_write_base[fourth], info_width[fourth] * info_height[fourth], 1'b0);
+      end
+      begin
+        // Set still pending
+        read_register(REG_BUSY, busy);
+        if ((busy & 1) == 0) begin
+          report($sformatf("%s: BUSY is %02h in frame 4's lead-in, so the set was taken before the core began frame 3",
+                           name, busy));
+        end
+        clear_in_lead_in(fourth, 'hFF, status);
+      end
+    join
+    if (u_axi.stored_beats[late] != beats) begin
+      report($sformatf("%s: frame 3 had %0d of %0d state beats written at %08h by frame 4's first pair", name,
+                       u_axi.stored_beats[late], beats, info_write_base[late]));
+    end
+
+    // Missed slots only
+    if (status != 1 << ST_EGRESS_UNDERFLOW) begin
+      report($sformatf("%s: STATUS is %02h after frame 3, expected %02h", name, status, 1 << ST_EGRESS_UNDERFLOW));
+    end
+
+    // Set still pending in frame 4's lines, with every accepted frame begun
+    while (u_video.drv_position < ((fourth << 16) | 2)) @(posedge pix_120);
+    read_register(REG_BUSY, busy);
+    if ((busy & 1) == 0) begin
+      report($sformatf("%s: BUSY is %02h in frame 4's lines, so the set was taken while frame 4 arrived", name, busy));
+    end
+
+    // Frame 5 on the second set
+    await_sent();
+    reads[4] = u_axi.read_frame_bursts;
+    queue_held_frame(group + 5, timing, 1'b1);
+    await_vsync(group + 5);
+    pixel_cycles(LATE_LEAD_IN / 2);
+    read_register(REG_BUSY, busy);
+    if ((busy & 1) != 0) begin
+      report($sformatf("%s: BUSY is %02h in frame 5, so the set was not taken after frame 4", name, busy));
+    end
+
+    // Frame 6
+    await_sent();
+    reads[5] = u_axi.read_frame_bursts;
+    queue_held_frame(group + 6, timing, 1'b1);
+    await_sent();
+    reads[6] = u_axi.read_frame_bursts;
+    pixel_cycles(40);
+    expect_status(0, $sformatf("after frames 4 to 6 of %s", name));
+
+    // Reads per state decision
+    for (int frame = 2; frame < 7; frame++) begin
+      if ((reads[frame] != 0) != (info_use_state[group + frame] != 0)) begin
+        report($sformatf("%s: frame %0d made %0d read requests at %08h, expected %s", name, frame, reads[frame],
+                         info_read_base[group + frame], (info_use_state[group + frame] != 0) ? "some" : "none"));
+      end
+    end
+
+    // Pairs per frame
+    if (u_video.exact_pairs[waiting] != pairs - 1 || u_video.zero_pairs[waiting] != 1
+        || u_video.first_zero[waiting] != pairs - 1) begin
+      report($sformatf("%s: frame 2 left %0d pairs exact and %0d zero from pair %0d, expected only its last pair zero",
+                       name, u_video.exact_pairs[waiting], u_video.zero_pairs[waiting], u_video.first_zero[waiting]));
+    end
+    if (u_video.zero_pairs[late] != pairs) begin
+      report($sformatf("%s: frame 3 left %0d of %0d pairs zero, but the core began it after its slots", name,
+                       u_video.zero_pairs[late], pairs));
+    end
+    for (int frame = 0; frame < 7; frame++) begin
+      if (frame != 2 && frame != 3 && u_video.exact_pairs[group + frame] != pairs) begin
+        report($sformatf("%s: frame %0d left %0d of %0d pairs exact", name, frame, u_video.exact_pairs[group + frame],
+                         pairs));
+      end
+    end
+
+    $display("%s: frame 2 %0d pairs late, frame 3 %0d pairs late, %0d read requests and %0d state beats at %08h", name,
+             u_video.zero_pairs[waiting], u_video.zero_pairs[late], reads[3], u_axi.stored_beats[late],
+             info_write_base[late]);
+    $display("%s: frames 4 to 6 %0d, %0d and %0d read requests, %0d, %0d and %0d pairs exact", name, reads[4], reads[5],
+             reads[6], u_video.exact_pairs[fourth], u_video.exact_pairs[group + 5], u_video.exact_pairs[group + 6]);
+    close_case(name);
+  endtask
+
   task automatic test_axi_ready();
     plan_axi_ready();
     plan_held_ready();
     plan_wrap_ready();
+    plan_late_groups();
     u_axi.read_latency  = 40;
     u_axi.write_latency = 20;
     start_run(1'b1);
@@ -2785,6 +3035,11 @@ module tb_whewellite;
 
     // ARREADY held low until 16 frames wait to begin
     wrap_ready_case(WRAP_GROUP, "wrap_ready");
+
+    // Sets committed ahead of a late frame start, on random table words
+    load_random_tables();
+    late_set_case(BASES_GROUP, "late_bases");
+    late_set_case(POSE_GROUP, "late_pose");
     finish_run(0);
   endtask
 
