@@ -258,14 +258,18 @@ proc write_hold_record {mode margin endpoints before path} {
 
 # One hold repair with its record. Options that the tool's hook gives (such
 # as no padding of endpoints that already meet the margin) are passed on.
-proc repair_hold {mode margin path} {
+proc repair_hold {mode margin path {setup_guard 0}} {
     set endpoints [hold_endpoints $margin]
     set before [instance_names]
     set kept [port_cells $::hold_kept_ports]
     if {[llength $kept]} {
         set_dont_touch $kept
     }
-    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+    set options $::hold_repair_options
+    if {$setup_guard > 0} {
+        lappend options -setup_margin $setup_guard
+    }
+    repair_timing -hold -hold_margin $margin {*}$options
     if {[llength $kept]} {
         unset_dont_touch $kept
     }

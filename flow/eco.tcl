@@ -92,11 +92,17 @@ if {[info exists route_test_slews] && $route_test_slews} {
 if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
     repair_design
 }
-if {[dict get $before setup] > 0} {
+set setup_short [expr {$route_setup_aim && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $route_setup_margin}]
+if {[dict get $before setup] > 0 || $setup_short} {
     repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 }
 if {[dict get $before hold] > 0} {
-    repair_hold $flow_mode $route_hold_margin $run_dir/reports/eco_hold_buffers.rpt
+    set setup_guard 0
+    if {$route_hold_guard} {
+        set setup_guard [expr {min($route_setup_margin, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+        puts "eco: hold repair keeps setup slack of $setup_guard"
+    }
+    repair_hold $flow_mode $route_hold_margin $run_dir/reports/eco_hold_buffers.rpt $setup_guard
 }
 
 # Scan shift comes last, because its constraints replace the main mode's

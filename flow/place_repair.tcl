@@ -10,6 +10,9 @@ estimate_parasitics -placement
 
 # Port buffers, then slew, load and fanout, which also builds scan_en's tree
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+if {[llength $kept_port_nets]} {
+    set_dont_touch [get_nets $kept_port_nets]
+}
 repair_design
 
 estimate_parasitics -placement

@@ -224,6 +224,18 @@ set clock_limits {
 # on the branches that miss and not on the buffer that all of them share
 set hold_kept_ports     {}
 
+# Input ports whose nets no repair may change, so that each keeps its own
+# buffer as its only load
+set kept_port_nets      {}
+
+# Where set, the routed hold repair may not take setup below what routing
+# left, nor below the routed setup margin
+set route_hold_guard    0
+
+# Where set, the last stage repairs setup up to the routed margin, and not
+# only where it is missed
+set route_setup_aim     0
+
 set tree_setup_margin   15
 set tree_hold_margin    5
 set route_setup_margin  10
