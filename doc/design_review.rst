@@ -470,11 +470,11 @@ vsyncs were found right. Its findings are listed below.
    =====  =================================================  ========  ====================================================  =========================================
    Id     Failing case                                       Severity  Fix                                                   Covered by
    =====  =================================================  ========  ====================================================  =========================================
-   FN-1   Frame k waits in the core on a late row while      medium    None in release 1.9. The core copies the set that     not covered by a run; listed in the
-          k + 1 arrives. The pixel domain is then between              the pixel domain holds when the frame begins, as in   README's open items and the release
-          frames and takes a pending COMMIT that moves the             every release. Holding each set until the core has    notes
-          state bases, and the core begins k + 1 late with             begun its frame needs a crossing back to the pixel
-          k + 2's set                                                  domain, a change beyond the frame numbers
+   FN-1   Frame k waits in the core on a late row while      medium    Release 1.10 holds the fields that the core copies    run axi_ready, case late_set (CASE1)
+          k + 1 arrives. The pixel domain is then between              until the core has begun every accepted frame
+          frames and takes a pending COMMIT that moves the             (section 13)
+          state bases, and the core begins k + 1 late with
+          k + 2's set                                                 
    FN-2   With 16 frames waiting, the newest frame is begun  medium    The core begins a frame at a frame start only once    run axi_ready, case wrap_ready: 17
           from the head. When its line 0 drains the FIFO,              that start came after the last pair taken, so the     starts wait; frame 19 from the head and
           the first text began it again at once, so its                frame in progress is never begun again                frame 20 at its start use targets, and
@@ -494,4 +494,38 @@ vsyncs were found right. Its findings are listed below.
           whether a frame with lost pairs writes state, and            with lost pairs writes at most W x H / 16 beats into  no state)
           where the core learns the newest frame's count               its own buffer, and the newest count comes from the
                                                                        frame start toggles
+   =====  =================================================  ========  ====================================================  =========================================
+
+13 Review of the configuration hold
+===================================
+
+The configuration hold of release 1.10 was reviewed once, from the
+requirements, the specification, the interface specification and the RTL
+change, with cases worked at the pixel and core clock edges. Each reset
+alone and together, resets released at different times, frames that lose
+every pair, 15 waiting frames, a vsync while a frame still arrives, ENABLE 0
+frames, the take bound and the Gray count's wrap were found right. Its
+findings against the first form of the change, which held the whole set, are
+listed below.
+
+.. table:: Review of the configuration hold
+
+   =====  =================================================  ========  ====================================================  =========================================
+   Id     Failing case                                       Severity  Fix                                                   Covered by
+   =====  =================================================  ========  ====================================================  =========================================
+   CH-1   With 16 frames waiting behind a late row, the      medium    The core's flag of 16 waiting frames is synchronized  CASE2
+          counts of the two domains match, so a COMMIT is              into the pixel domain and holds the take off
+          taken while frames wait, and a copy in the core
+          can meet the load and take a mix of both sets
+   CH-2   Frame k is late in the core while REFRESH_90 is    high      The set is taken in two parts. REFRESH_90 and         CASE3
+          committed during k + 1. The take, and with it the            OUT_DELAY load at the first point between frames as
+          switch, waits past the blank, while the source               before, and the fields that the core copies wait for
+          has moved to the new clock and sends k + 2                   the core
+   CH-3   A vsync shortly after a late begin may see either  medium    Interface specification, Ordering rules, gives the    stated only; no run places a vsync in
+          set, and the text did not say so                             window and that either set is correct in it           the window
+   CH-4   With 17 or more frames waiting and video stopped,  low       None. The case needs reads held for 16 frames, about  stated in the specification, Between
+          the set stays pending until a new frame is                   133 ms at 120 Hz. The specification states that the   frames; no run
+          accepted and begun                                           set waits for the next accepted frame
+   CH-5   The integration notes' table of the hand-off RTL   low       Integration notes and this table updated              documents
+          and this table did not name the change
    =====  =================================================  ========  ====================================================  =========================================

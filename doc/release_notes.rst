@@ -1196,7 +1196,9 @@ The results of run S22 are given below.
    ============================  ==================  ==================  ==================
 
 The figures that release 1.8 stated for its layouts and that are worse in
-the new layouts are listed below, each within its limit. All three layouts
+the new layouts are listed below. Each is within its limit but the annotated
+mux phase, which misses its limit of 1.684 ns in both releases (section
+10.4). All three layouts
 are new runs of a changed netlist, so their placement, clock trees and
 routes differ from release 1.8's throughout.
 
@@ -1261,8 +1263,8 @@ Release 1.9 hands off the three layouts, with views in ``views/full/``,
   listed there.
 - A frame that begins late in the core, behind an output underflow, takes
   the set that the pixel domain holds when the core begins it, which can
-  already be the next frame's after a COMMIT (review table, FN-1). No run
-  covers it.
+  already be the next frame's after a COMMIT (review table, FN-1). Release
+  1.10 mends it (section 11).
 - After an ingress overflow, a frame's later pairs all leave as zero, also
   where a line's position could be known again. The specification allows
   it, and the recovery is coarse.

@@ -178,9 +178,10 @@ be later than the frame start. Frames whose counts lie between the previous
 frame and the one begun lost every pair. Each of them takes its frame number
 n and writes no state. A block that the frame's last pixels leave incomplete, as
 after a lost last pair, is discarded by the encoder at the frame start. The
-core then copies the frame's configuration from the pixel domain, which holds
-the set of every accepted frame until the core has begun that frame and the
-frame has left the output (section 8.3). It then decides whether the
+core then copies the frame's configuration from the pixel domain. The pixel
+domain changes the copied fields only at a point between frames at which the
+core has begun every accepted frame (section 8.3), so the copy is the set
+that the frame was accepted with. The core then decides whether the
 frame reads state (section 4.3), clears the window, and loads the window rows
 of line 0 (section 6.5). Frame numbers n count from 0 after a core or pixel
 reset, and every accepted frame advances n, whether ENABLE is set or not.
@@ -527,7 +528,10 @@ last output pixel, which the rule of section 3.2 already ensures.
 ------------------
 
 The pixel domain is between frames when no accepted frame is arriving and no
-processed pair remains in the output delay line. It takes a pending committed
+processed pair remains in the output delay line. An accepted frame is
+arriving from the edge that registers its vsync rise until the edge that
+registers its last pair (pair W/2 - 1 of line H - 1), or until the next
+accepted vsync cuts it short. The pixel domain takes a pending committed
 configuration (interface specification, COMMIT) in two parts. REFRESH_90 and
 OUT_DELAY, which it alone uses, are taken at the first point between frames,
 so a refresh switch always falls in the blank (section 8.2). The other

@@ -119,4 +119,6 @@ not yet been copied. Both were mended before S22.
 
 The boundary cases of exactly 15 and 16 waiting frames are not run. No whole
 ``make signoff --record`` from a clean checkout was run. The open fault
-FN-1 (a late frame takes the set held when it begins) has no case.
+FN-1 (a late frame takes the set held when it begins) had no case in this
+release. Release 1.10 mends it and adds its cases (record Configuration hold
+and release 1.10 layouts).
