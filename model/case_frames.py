@@ -91,7 +91,7 @@ def axi_ready():
             frame(held, 3, True, 1224),
             frame(held, 4, False, 1225),
             frame(held, 5, True, 1226),
-            frame(held, 6, True, 1227)] + wrap_group() + late_groups()
+            frame(held, 6, True, 1227)] + wrap_group() + late_groups() + wrap_set_group()
 
 
 # axi_ready, frames 28 to 49: a group in which frame 2 waits on its first rows
@@ -131,10 +131,49 @@ def late_groups():
     return frames
 
 
+# axi_ready, frames 64 to 86: the stall of wrap_group with its own buffers,
+# and a set committed in frame 18's lines that moves both state bases, the
+# pose and the backlight phase. With 16 frames waiting the set is held until
+# the core begins frame 20 at its frame start, so frames 19 and 20 keep the
+# first set and the second applies from frame 21 (Specification, Between
+# frames). Frame 21 uses its targets, because its bases differ from frame
+# 20's, and frame 22 reads its state. The frames run on the random table words
+# of tables_alt.hex.
+def wrap_set_group():
+    held = config(out_delay=40, width=32, height=16, sched_base=30, sched_slope=3584,
+                  state_base0=0x00142C70, state_base1=0x00863B10)
+    moved = dict(held, u0=0x0010000, v0=0x0002000, sched_base=150,
+                 state_base0=0x00152C70, state_base1=0x00873B10)
+    return [frame(held if number < 21 else moved, number, number in (1, 2, 22), 1281 + number,
+                  tables="alt")
+            for number in range(23)]
+
+
+# switch, frames 5 to 11: a late group as in axi_ready, at 120 Hz, in which
+# frame 2 waits at its last pixel for row 7 until after frame 4's vsync. A
+# set committed in frame 3 switches to 90 Hz with a longer delay,
+# moves both state bases and changes the backlight phase. The refresh and the
+# delay are taken in the blank after frame 3, so frame 4 runs at 90 Hz, but
+# the core begins frame 3 only after frame 4's vsync, so frame 4 keeps the
+# first set's other fields and reads frame 3's state. Frame 5 has the whole
+# second set and uses its targets, and frame 6 reads its state.
+def late_switch():
+    first = config(out_delay=47, width=16, height=8, v0=0xFFF228F, c=0x00AE1,
+                   sched_base=114, sched_slope=56064,
+                   state_base0=0x00316E20, state_base1=0x00890A70)
+    switched = dict(first, refresh_90=1, out_delay=55)
+    moved = dict(switched, sched_base=20, state_base0=0x00326E20, state_base1=0x008A0A70)
+    return [frame(first, number, number > 0, 1301 + number) for number in range(4)] \
+        + [frame(switched, 4, True, 1305),
+           frame(moved, 5, False, 1306),
+           frame(moved, 6, True, 1307)]
+
+
 FRAMES = {
     "write_stall": write_stall,
     "axi_latency": axi_latency,
     "axi_ready": axi_ready,
+    "switch": late_switch,
 }
 
 

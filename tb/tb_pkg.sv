@@ -10,7 +10,7 @@ package tb_pkg;
   // Case sizes
   // ==========================================================================
 
-  localparam int MAX_FRAMES = 64;
+  localparam int MAX_FRAMES = 96;
   localparam int MAX_PAIRS  = 2048;
   localparam int MAX_BEATS  = 256;
   localparam int TABLE_WORDS = 768;

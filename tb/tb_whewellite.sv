@@ -217,6 +217,20 @@ module tb_whewellite;
     end
   end
 
+  // Edges of both pixel outputs against each pixel clock, while a case follows a refresh switch
+  bit rate_watch = 1'b0;
+  int rate_edges = 0;
+  int rate_on_pix_120 = 0;
+  int rate_on_pix_90 = 0;
+
+  always @(pixout_de or fs_vsync_out) begin
+    if (rate_watch) begin
+      rate_edges++;
+      if (pix_120 === 1'b1 && $realtime - u_pix120_clock.last_edge < 0.5) rate_on_pix_120++;
+      if (pix_90 === 1'b1 && $realtime - u_pix90_clock.last_edge < 0.5) rate_on_pix_90++;
+    end
+  end
+
   // ==========================================================================
   // Run state
   // ==========================================================================
@@ -869,6 +883,7 @@ module tb_whewellite;
   task automatic test_switch();
     frame_config_t shadow;
     plan_switch();
+    plan_late_switch();
     start_run(1'b1);
     configure(plan[0]);
 
@@ -905,6 +920,9 @@ module tb_whewellite;
     follow_switch(1'b1);
     wait_commit_taken();
     scan_clock_case();
+
+    // A switch committed while a frame waits in the core
+    late_switch_case("late_switch");
     finish_run(0);
   endtask
 
@@ -2995,11 +3013,240 @@ module tb_whewellite;
     close_case(name);
   endtask
 
+  // ==========================================================================
+  // axi_ready, wrap_set: a COMMIT while 16 frames wait
+  // ==========================================================================
+
+  // Case frames 64 to 86, the frames of the wrap group on buffers of their own and a second set from frame 21
+  localparam int WRAP_SET_GROUP  = 64;
+  localparam int WRAP_SET_FRAMES = WRAP_LOST + 7;
+
+  function automatic void plan_wrap_set();
+    for (int frame = WRAP_SET_GROUP; frame < WRAP_SET_GROUP + WRAP_SET_FRAMES; frame++) begin
+      plan[frame] = base_config(32, 16, 40);
+      plan[frame].sched_base  = 30;
+      plan[frame].sched_slope = 3584;
+      plan[frame].state_base0 = 'h0014_2C70;
+      plan[frame].state_base1 = 'h0086_3B10;
+    end
+
+    // Second set
+    for (int frame = WRAP_SET_GROUP + WRAP_LOST + 5; frame < WRAP_SET_GROUP + WRAP_SET_FRAMES; frame++) begin
+      plan[frame].u0          = 'h001_0000;
+      plan[frame].v0          = 'h000_2000;
+      plan[frame].sched_base  = 150;
+      plan[frame].state_base0 = 'h0015_2C70;
+      plan[frame].state_base1 = 'h0087_3B10;
+    end
+  endfunction
+
+  task automatic expect_busy(input int pending, input string when, input string name);
+    int busy;
+    read_register(REG_BUSY, busy);
+    if ((busy & 1) != pending) begin
+      report($sformatf("%s: BUSY is %02h %s, expected COMMIT_PENDING %0d", name, busy, when, pending));
+    end
+  endtask
+
+  // The stall of wrap_ready, with a second set committed in frame 18's lines. Frames 3 to 18 then wait behind frame 2,
+  // so the counts of accepted and begun frames match in the blank after frame 18, and only the core's flag of 16
+  // waiting frames holds the set. The flag falls when the core begins frame 20 at its frame start, and the set is
+  // taken in the blank after frame 20. Frames 19 and 20 keep the first set and use their targets, frame 21 takes the
+  // second set and uses its targets because its bases moved, and frame 22 reads frame 21's state (Specification, Frame
+  // start in the core; State validity; Between frames).
+  task automatic wrap_set_case(input int group, input string name);
+    frame_timing_t timing;
+    frame_timing_t short_timing;
+    int            stalled;
+    int            crowded;
+    int            resumed;
+    int            begun;
+    int            moved;
+    int            last;
+    int            pairs;
+    int            beats;
+    int            accepted;
+    int            behind;
+    int            reads;
+    int            rows;
+    int            begun_reads;
+    int            moved_reads;
+    int            last_reads;
+    int            status;
+    int            seen;
+    int            others;
+    bit            lost[WRAP_LOST + 2];
+    stalled = group + 2;
+    crowded = stalled + WRAP_LOST;
+    resumed = crowded + 1;
+    begun   = resumed + 1;
+    moved   = begun + 1;
+    last    = moved + 1;
+    pairs   = plan[group].width * plan[group].height / 2;
+    beats   = pairs / 8;
+    others  = ~((1 << ST_INGRESS_OVERFLOW) | (1 << ST_EGRESS_UNDERFLOW)) & 'hFF;
+    start_held_group(group, name);
+
+    // Second set, shadow only
+    program_config(plan[moved]);
+    u_ring.flush();
+    expect_busy(0, "with the second set written but not committed", name);
+
+    timing               = held_timing(stalled, 4);
+    short_timing         = timing;
+    short_timing.lead_in = shortest_lead_in(stalled);
+    for (int frame = stalled; frame <= resumed; frame++) u_video.frame_lossy_ok[frame] = 1'b1;
+    for (int frame = stalled + 1; frame < resumed; frame++) u_video.lost_after[frame] = -1;
+    accepted = u_video.frames_accepted;
+    behind   = 0;
+    rows     = 0;
+    u_axi.ar_hold = 1'b1;
+    pixel_cycles(1);
+    queue_held_frame(stalled, short_timing, 1'b1);
+    u_axi.allow_truncation(stalled, 1'b0);
+    fork
+      begin
+        // Frames 3 to 19 on the video side only, as frame 2 still reads
+        for (int frame = stalled + 1; frame <= resumed; frame++) begin
+          await_sent();
+          queue_held_frame(frame, (frame < resumed) ? short_timing : timing, 1'b0);
+        end
+
+        await_vsync(resumed);
+        pixel_cycles(2);
+        behind = u_video.frames_accepted - accepted - 1;
+        if (axi_arvalid !== 1'b1 || u_axi.stored_beats[stalled] != 0) begin
+          report($sformatf("%s: frame 2 was not waiting on ARREADY at frame 19's vsync", name));
+        end
+        if (behind < WRAP_LOST) begin
+          report($sformatf("%s: %0d frames started behind frame 2 by frame 19's vsync, expected %0d or more", name,
+                           behind, WRAP_LOST));
+        end
+
+        // ARREADY back in frame 19's lead-in
+        pixel_cycles(WRAP_RELEASE - 2);
+        reads = u_axi.ar_count;
+        u_axi.ar_hold = 1'b0;
+        for (int cycle = 0; cycle < 200 && u_axi.ar_count == reads; cycle++) @(negedge core_clk);
+        if (u_axi.ar_count == reads) report($sformatf("%s: no read request was taken after ARREADY rose", name));
+        if (u_video.drv_position != (resumed << 16)) begin
+          report($sformatf("%s: ARREADY rose after frame 19's first pair", name));
+        end
+        u_axi.expect_writes(resumed, info_write_base[resumed], beats);
+
+        // Frame 20 right behind frame 19
+        await_sent();
+        rows = u_axi.ar_count - reads;
+        begun_reads = u_axi.ar_count;
+        queue_held_frame(begun, timing, 1'b1);
+      end
+      for (int frame = stalled; frame <= resumed; frame++) begin
+        if (frame > stalled && frame < resumed) clear_in_lines(frame, 1 << ST_INGRESS_OVERFLOW, seen);
+        if (frame == resumed) clear_in_lead_in(frame, 1 << ST_INGRESS_OVERFLOW, seen);
+        if (frame > stalled && (seen & others) != 0) begin
+          report($sformatf("%s: STATUS is %02h in frame %0d, with more than the losses", name, seen, frame - group));
+        end
+
+        // COMMIT in frame 18's lines, with frame 2 on ARREADY and 16 frames behind it
+        if (frame == crowded) begin
+          if (axi_arvalid !== 1'b1 || u_axi.stored_beats[stalled] != 0
+              || u_video.frames_accepted - accepted - 1 != WRAP_LOST) begin
+            report($sformatf("%s: %0d frames waited behind frame 2 at the COMMIT, and frame 2 %s on ARREADY", name,
+                             u_video.frames_accepted - accepted - 1,
+                             (axi_arvalid === 1'b1 && u_axi.stored_beats[stalled] == 0) ? "waited" : "no longer waited"));
+          end
+          u_ring.write8(REG_COMMIT, 1);
+          expect_busy(1, "after the COMMIT in frame 18", name);
+          if ((u_video.drv_position >>> 16) != crowded || (u_video.drv_position & 'hFFFF) > plan[crowded].height) begin
+            report($sformatf("%s: the COMMIT in frame 18 was not taken before its last pair", name));
+          end
+        end
+
+        // Held over the blank after frame 18
+        if (frame == resumed) expect_busy(1, "in frame 19's lead-in, with 16 frames waiting", name);
+        watch_overflow(frame, lost[frame - stalled]);
+      end
+    join
+
+    // Frame 2's late pairs set EGRESS_UNDERFLOW, and frame 19 loses none
+    clear_in_lead_in(begun, (1 << ST_INGRESS_OVERFLOW) | (1 << ST_EGRESS_UNDERFLOW), status);
+    if (status != 1 << ST_EGRESS_UNDERFLOW) begin
+      report($sformatf("%s: STATUS is %02h after frame 19, expected %02h", name, status, 1 << ST_EGRESS_UNDERFLOW));
+    end
+
+    // Held while frame 20 arrives, although the core has begun it
+    expect_busy(1, "in frame 20's lead-in", name);
+    while (u_video.drv_position < ((begun << 16) | 2)) @(posedge pix_120);
+    expect_busy(1, "in frame 20's lines", name);
+
+    await_sent();
+    begun_reads = u_axi.ar_count - begun_reads;
+    if (lost[WRAP_LOST + 1]) report($sformatf("%s: frame 19 lost a pair, but ARREADY rose in its lead-in", name));
+    check_target_frame(resumed, "frame 19", name);
+
+    // Frames 21 and 22 on the second set
+    moved_reads = u_axi.ar_count;
+    queue_held_frame(moved, short_timing, 1'b1);
+    await_vsync(moved);
+    pixel_cycles(8);
+    expect_busy(0, "in frame 21's lead-in", name);
+    await_sent();
+    moved_reads = u_axi.ar_count - moved_reads;
+    queue_held_frame(last, short_timing, 1'b1);
+    await_sent();
+    last_reads = u_axi.read_frame_bursts;
+    pixel_cycles(40);
+    expect_status(0, $sformatf("after frames 20 to 22 of %s", name));
+
+    // Frame 2 stalled with the FIFO full and read only its first rows
+    if (!lost[0]) report($sformatf("%s: frame 2 lost no pair while ARREADY was low, so it never stalled", name));
+    if (u_axi.stored_beats[stalled] != FIFO_PAIRS / 8) begin
+      report($sformatf("%s: frame 2 wrote %0d state beats, expected %0d for the %0d pairs of the ingress FIFO", name,
+                       u_axi.stored_beats[stalled], FIFO_PAIRS / 8, FIFO_PAIRS));
+    end
+    if (rows < 1 || rows > STALLED_ROWS) begin
+      report($sformatf("%s: %0d read requests from ARREADY's rise to frame 20, expected 1 to %0d, as frame 19 reads no state",
+                       name, rows, STALLED_ROWS));
+    end
+
+    // Frames 3 to 18 lost every pair
+    for (int frame = stalled + 1; frame < resumed; frame++) begin
+      if (!lost[frame - stalled] || u_video.zero_pairs[frame] != pairs) begin
+        report($sformatf("%s: frame %0d left %0d of %0d pairs zero, INGRESS_OVERFLOW %s in its lines", name,
+                         frame - group, u_video.zero_pairs[frame], pairs, lost[frame - stalled] ? "set" : "clear"));
+      end
+    end
+
+    // State decisions of frames 20 to 22
+    if (begun_reads != 0) report($sformatf("%s: frame 20 made %0d read requests, expected none", name, begun_reads));
+    if (moved_reads != 0) begin
+      report($sformatf("%s: frame 21 made %0d read requests, but its state bases moved", name, moved_reads));
+    end
+    if (last_reads == 0) begin
+      report($sformatf("%s: frame 22 read no state at %08h after a whole frame 21", name, info_read_base[last]));
+    end
+    for (int frame = begun; frame <= last; frame++) begin
+      if (u_video.exact_pairs[frame] != pairs) begin
+        report($sformatf("%s: frame %0d left %0d of %0d pairs exact", name, frame - group, u_video.exact_pairs[frame],
+                         pairs));
+      end
+    end
+
+    $display("%s: %0d frame starts behind frame 2, which showed INGRESS_OVERFLOW after pair %0d and wrote %0d state beats",
+             name, behind, u_video.lost_after[stalled], u_axi.stored_beats[stalled]);
+    $display("%s: frame 19 %0d pairs zero, %0d exact, %0d state beats at %08h", name, u_video.zero_pairs[resumed],
+             u_video.exact_pairs[resumed], u_axi.stored_beats[resumed], info_write_base[resumed]);
+    $display("%s: frames 20 to 22 %0d, %0d and %0d read requests, %0d, %0d and %0d pairs exact", name, begun_reads,
+             moved_reads, last_reads, u_video.exact_pairs[begun], u_video.exact_pairs[moved], u_video.exact_pairs[last]);
+    close_case(name);
+  endtask
+
   task automatic test_axi_ready();
     plan_axi_ready();
     plan_held_ready();
     plan_wrap_ready();
     plan_late_groups();
+    plan_wrap_set();
     u_axi.read_latency  = 40;
     u_axi.write_latency = 20;
     start_run(1'b1);
@@ -3040,7 +3287,222 @@ module tb_whewellite;
     load_random_tables();
     late_set_case(BASES_GROUP, "late_bases");
     late_set_case(POSE_GROUP, "late_pose");
+
+    // A COMMIT while 16 frames wait behind a stalled frame
+    wrap_set_case(WRAP_SET_GROUP, "wrap_set");
     finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // switch, late_switch: a refresh switch behind a frame begun late
+  // ==========================================================================
+
+  // Case frames 5 to 11 of the switch run, a late group whose second set runs at 90 Hz
+  localparam int SWITCH_GROUP = 5;
+
+  function automatic void plan_late_switch();
+    for (int frame = SWITCH_GROUP; frame < SWITCH_GROUP + 7; frame++) begin
+      plan[frame] = base_config(16, 8, 47);
+      plan[frame].v0          = 'h0FFF_228F;
+      plan[frame].c           = 'h0_0AE1;
+      plan[frame].sched_base  = 114;
+      plan[frame].sched_slope = 56064;
+      plan[frame].state_base0 = 'h0031_6E20;
+      plan[frame].state_base1 = 'h0089_0A70;
+    end
+
+    // Refresh and delay of the second set from frame 4, its other fields from frame 5
+    for (int frame = SWITCH_GROUP + 4; frame < SWITCH_GROUP + 7; frame++) begin
+      plan[frame].refresh_90 = 1;
+      plan[frame].out_delay  = 55;
+    end
+    for (int frame = SWITCH_GROUP + 5; frame < SWITCH_GROUP + 7; frame++) begin
+      plan[frame].sched_base  = 20;
+      plan[frame].state_base0 = 'h0032_6E20;
+      plan[frame].state_base1 = 'h008A_0A70;
+    end
+  endfunction
+
+  // Every output edge since the last check came on a rising edge of the pixel clock named
+  function automatic void check_rate(input bit on_pix_90, input string what, input string name);
+    int on_clock;
+    on_clock = on_pix_90 ? rate_on_pix_90 : rate_on_pix_120;
+    $display("%s: %s, %0d output edges, %0d on pix_120 and %0d on pix_90", name, what, rate_edges, rate_on_pix_120,
+             rate_on_pix_90);
+    if (rate_edges == 0) begin
+      report($sformatf("%s: no output edge was seen %s", name, what));
+    end else if (on_clock != rate_edges) begin
+      report($sformatf("%s: %0d of %0d output edges %s were off the rising edges of %s", name, rate_edges - on_clock,
+                       rate_edges, what, on_pix_90 ? "pix_90" : "pix_120"));
+    end
+    rate_edges      = 0;
+    rate_on_pix_120 = 0;
+    rate_on_pix_90  = 0;
+  endfunction
+
+  // Lines at 90 Hz as short as the line bound allows, for the read latencies of the late groups
+  function automatic frame_timing_t switched_timing(int frame, int lead_in);
+    frame_timing_t timing;
+    real           line_ns;
+    line_ns        = HELD_READ_NS + HELD_READ_SPREAD + plan[frame].width / 16 + 100;
+    timing         = held_timing(frame, int'($ceil(line_ns / pixel_period_ns(frame))) - plan[frame].width / 2);
+    timing.lead_in = lead_in;
+    return timing;
+  endfunction
+
+  // Frame 2 waits at its last pixel for row 7 until after frame 4's vsync, as in late_bases, and the switch to 90 Hz
+  // is committed in frame 3 with a second set that also moves both state bases and the backlight phase, as an
+  // integration makes it. The source sends frame 3's last pair at 120 Hz and frame 4 on pix_90 after the blank. The
+  // refresh and the delay are taken in the blank after frame 3's last output pair. The core begins frames 3 and 4 only
+  // after frame 4's vsync, so the other fields wait until frame 4 has left: frames 3 and 4 keep the first set and read
+  // state, frame 5 takes the whole second set and uses its targets, and frame 6 reads frame 5's state (Specification,
+  // Refresh switch; Between frames; State validity).
+  task automatic late_switch_case(input string name);
+    frame_timing_t timing;
+    frame_timing_t switched;
+    int            group;
+    int            waiting;
+    int            late;
+    int            fourth;
+    int            fifth;
+    int            last;
+    int            pairs;
+    int            beats;
+    int            held;
+    int            status;
+    int            reads[7];
+    group   = SWITCH_GROUP;
+    waiting = group + 2;
+    late    = group + 3;
+    fourth  = group + 4;
+    fifth   = group + 5;
+    last    = group + 6;
+    pairs   = plan[group].width * plan[group].height / 2;
+    beats   = pairs / 8;
+    start_late_group(group, name);
+
+    // Frames 2 and 3 back to back at 120 Hz. Frame 3 is queued on the video side only, as the core begins it after
+    // frame 4's vsync.
+    timing = late_timing(waiting, LATE_LEAD_IN);
+    u_video.frame_lossy_ok[waiting] = 1'b1;
+    u_video.frame_lossy_ok[late]    = 1'b1;
+    held = u_axi.held_bursts;
+    u_axi.hold_address = info_read_base[waiting] + LATE_ROW * plan[waiting].width;
+    u_axi.hold_reads   = 1'b1;
+    rate_edges      = 0;
+    rate_on_pix_120 = 0;
+    rate_on_pix_90  = 0;
+    rate_watch      = 1'b1;
+    queue_held_frame(waiting, timing, 1'b1);
+    u_video.queue_frame(late, timing, plan[late].out_delay, -1);
+
+    // Switch and second set written in frame 3, then COMMIT
+    await_vsync(late);
+    reads[2] = u_axi.read_frame_bursts;
+    program_config(plan[fifth]);
+    commit();
+    expect_busy(1, "after the COMMIT in frame 3", name);
+    if ((u_video.drv_position >>> 16) != late || (u_video.drv_position & 'hFFFF) > plan[late].height) begin
+      report($sformatf("%s: the COMMIT in frame 3 was not taken before its last pair", name));
+    end
+    if (u_axi.held_bursts == held || u_axi.stored_beats[waiting] != beats - 1) begin
+      report($sformatf("%s: frame 2 was not waiting for row %0d in frame 3 (%0d of %0d state beats, %0d held reads)",
+                       name, LATE_ROW, u_axi.stored_beats[waiting], beats, u_axi.held_bursts - held));
+    end
+    u_axi.begin_frame(late, info_enable[late] != 0, info_use_state[late] != 0, info_read_base[late],
+                      info_write_base[late], info_width[late] * info_height[late], 1'b0);
+
+    // Source on pix_90 once frame 3 has been sent, with idle slots first as in follow_switch
+    await_sent();
+    check_rate(1'b0, "up to frame 3's last output pair", name);
+    u_video.refresh_90 = 1'b1;
+    u_video.queue_idle(36);
+    switched = switched_timing(fourth, int'($ceil(FOURTH_LEAD_IN * pixel_period_ns(late) / pixel_period_ns(fourth))));
+    u_video.queue_frame(fourth, switched, plan[fourth].out_delay, -1);
+    expect_busy(1, "after the switch, with frame 3 not yet begun", name);
+
+    // Row 7 after frame 4's vsync
+    await_vsync(fourth);
+    if (u_axi.stored_beats[waiting] != beats - 1 || u_axi.stored_beats[late] != 0 || u_axi.read_frame_bursts != 0) begin
+      report($sformatf("%s: the core had left frame 2 by frame 4's vsync (state beats %0d and %0d, frame 3 reads %0d)",
+                       name, u_axi.stored_beats[waiting], u_axi.stored_beats[late], u_axi.read_frame_bursts));
+    end
+    #(LATE_RELEASE_NS);
+    u_axi.hold_reads = 1'b0;
+    fork
+      begin
+        // Frame 4's first read waits for frame 3's write responses, so the read checks move on at frame 3's last beat
+        while (u_axi.stored_beats[late] < beats && u_video.drv_position == (fourth << 16)) @(negedge core_clk);
+        reads[3] = u_axi.read_frame_bursts;
+        u_axi.begin_frame(fourth, info_enable[fourth] != 0, info_use_state[fourth] != 0, info_read_base[fourth],
+                          info_write_base[fourth], info_width[fourth] * info_height[fourth], 1'b0);
+      end
+      clear_in_lead_in(fourth, 'hFF, status);
+    join
+    if (u_axi.stored_beats[late] != beats) begin
+      report($sformatf("%s: frame 3 had %0d of %0d state beats written at %08h by frame 4's first pair", name,
+                       u_axi.stored_beats[late], beats, info_write_base[late]));
+    end
+
+    // Missed slots only
+    if (status != 1 << ST_EGRESS_UNDERFLOW) begin
+      report($sformatf("%s: STATUS is %02h after frame 3, expected %02h", name, status, 1 << ST_EGRESS_UNDERFLOW));
+    end
+
+    // Set still pending in frame 4's lines, with every accepted frame begun
+    while (u_video.drv_position < ((fourth << 16) | 2)) @(posedge pix_120);
+    if (u_axi.read_frame_bursts == 0) report($sformatf("%s: the core had not begun frame 4 by its second line", name));
+    expect_busy(1, "in frame 4's lines", name);
+
+    // Frames 5 and 6 on the whole second set
+    switched = switched_timing(fifth, int'($ceil(LATE_LEAD_IN * pixel_period_ns(late) / pixel_period_ns(fifth))));
+    await_sent();
+    reads[4] = u_axi.read_frame_bursts;
+    queue_held_frame(fifth, switched, 1'b1);
+    await_vsync(fifth);
+    pixel_cycles(20);
+    expect_busy(0, "in frame 5's lead-in", name);
+    await_sent();
+    reads[5] = u_axi.read_frame_bursts;
+    queue_held_frame(last, switched, 1'b1);
+    await_sent();
+    reads[6] = u_axi.read_frame_bursts;
+    pixel_cycles(40);
+    expect_status(0, $sformatf("after frames 4 to 6 of %s", name));
+    rate_watch = 1'b0;
+    check_rate(1'b1, "from frame 4's vsync on", name);
+
+    // Reads per state decision
+    for (int frame = 2; frame < 7; frame++) begin
+      if ((reads[frame] != 0) != (info_use_state[group + frame] != 0)) begin
+        report($sformatf("%s: frame %0d made %0d read requests at %08h, expected %s", name, frame, reads[frame],
+                         info_read_base[group + frame], (info_use_state[group + frame] != 0) ? "some" : "none"));
+      end
+    end
+
+    // Pairs per frame
+    if (u_video.exact_pairs[waiting] != pairs - 1 || u_video.zero_pairs[waiting] != 1
+        || u_video.first_zero[waiting] != pairs - 1) begin
+      report($sformatf("%s: frame 2 left %0d pairs exact and %0d zero from pair %0d, expected only its last pair zero",
+                       name, u_video.exact_pairs[waiting], u_video.zero_pairs[waiting], u_video.first_zero[waiting]));
+    end
+    if (u_video.zero_pairs[late] != pairs) begin
+      report($sformatf("%s: frame 3 left %0d of %0d pairs zero, but the core began it after its slots", name,
+                       u_video.zero_pairs[late], pairs));
+    end
+    for (int frame = 0; frame < 7; frame++) begin
+      if (frame != 2 && frame != 3 && u_video.exact_pairs[group + frame] != pairs) begin
+        report($sformatf("%s: frame %0d left %0d of %0d pairs exact", name, frame, u_video.exact_pairs[group + frame],
+                         pairs));
+      end
+    end
+
+    $display("%s: frame 2 %0d pairs late, frame 3 %0d pairs late, %0d read requests and %0d state beats at %08h", name,
+             u_video.zero_pairs[waiting], u_video.zero_pairs[late], reads[3], u_axi.stored_beats[late],
+             info_write_base[late]);
+    $display("%s: frames 4 to 6 at 90 Hz, %0d, %0d and %0d read requests, %0d, %0d and %0d pairs exact", name, reads[4],
+             reads[5], reads[6], u_video.exact_pairs[fourth], u_video.exact_pairs[fifth], u_video.exact_pairs[last]);
+    close_case(name);
   endtask
 
   // ==========================================================================
