@@ -191,8 +191,9 @@ set delay_buffers {}
 foreach {clock root} $clock_roots {
     set target [expr {$target + $clock_balance_step}]
     set delays 0
-    while {$target - [mean_clock_arrival $clock slow] > $clock_balance_tolerance
-           && $delays < $clock_delay_limit} {
+    set least [expr {[dict exists $clock_delay_least $clock] ? [dict get $clock_delay_least $clock] : 0}]
+    while {$delays < $least || ($target - [mean_clock_arrival $clock slow] > $clock_balance_tolerance
+           && $delays < $clock_delay_limit)} {
         set loads [get_pins -of_objects [get_nets -of_objects [get_pins $root]] -filter "direction == input"]
         lappend delay_buffers [insert_buffer -load_pins $loads -buffer_cell $clock_delay_buffer -buffer_name ${clock}_delay]
         estimate_parasitics -placement

@@ -38,6 +38,12 @@ set clock_enable_masters {
 # Free sites each side of the mux's gates, combine cell and enable drivers
 set pixel_mux_padding   4
 
+# The mux's combine cell always drives one delay buffer. Where the balance
+# needed none, it drove the pixel tree's BUFx16f root, whose load slowed its
+# rise 2 ps more than its fall, and the annotated high phase at SS fell to
+# 1.6801 ns on the compact (runs F17 and F18).
+set clock_delay_least   {pix_120 1}
+
 # ------------------------------------------------------------------------------
 # Timing repair after the tree
 # ------------------------------------------------------------------------------

@@ -202,6 +202,9 @@ set clock_balance_step      40
 set clock_balance_tolerance 10
 set clock_delay_limit   16
 
+# Roots that take at least this many delay buffers whatever the balance
+set clock_delay_least   {}
+
 # The cell that starts each domain's tree, for the hold repair record
 set clock_domain_roots {
     core   u_clocks.u_core_tmux.u_select
