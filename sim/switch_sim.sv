@@ -255,7 +255,9 @@ module switch_sim;
   // Case and plan
   // ==========================================================================
 
-  localparam string CASE_FOLDER = "tests/cases/switch";
+  // A copy of the bench's first five switch frames, because the bench's own
+  // switch case carries more frames than this plan
+  localparam string CASE_FOLDER = "tests/cases/switch_sim";
   localparam int    FRAMES      = 5;
   localparam int    WIDTH       = 64;
   localparam int    HEIGHT      = 16;
