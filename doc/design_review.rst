@@ -470,10 +470,10 @@ vsyncs were found right. Its findings are listed below.
    =====  =================================================  ========  ====================================================  =========================================
    Id     Failing case                                       Severity  Fix                                                   Covered by
    =====  =================================================  ========  ====================================================  =========================================
-   FN-1   Frame k waits in the core on a late row while      medium    Release 1.10 holds the fields that the core copies    run axi_ready, case late_set (CASE1)
-          k + 1 arrives. The pixel domain is then between              until the core has begun every accepted frame
-          frames and takes a pending COMMIT that moves the             (section 13)
-          state bases, and the core begins k + 1 late with
+   FN-1   Frame k waits in the core on a late row while      medium    Release 1.10 holds the fields that the core copies    run axi_ready, cases late_bases (new
+          k + 1 arrives. The pixel domain is then between              until the core has begun every accepted frame         state bases) and late_pose (new U0):
+          frames and takes a pending COMMIT that moves the             (section 13)                                          frames 3 and 4 keep their set, frame 5
+          state bases, and the core begins k + 1 late with                                                                   is the first with the new one
           k + 2's set                                                 
    FN-2   With 16 frames waiting, the newest frame is begun  medium    The core begins a frame at a frame start only once    run axi_ready, case wrap_ready: 17
           from the head. When its line 0 drains the FIFO,              that start came after the last pair taken, so the     starts wait; frame 19 from the head and
@@ -513,14 +513,14 @@ listed below.
    =====  =================================================  ========  ====================================================  =========================================
    Id     Failing case                                       Severity  Fix                                                   Covered by
    =====  =================================================  ========  ====================================================  =========================================
-   CH-1   With 16 frames waiting behind a late row, the      medium    The core's flag of 16 waiting frames is synchronized  CASE2
-          counts of the two domains match, so a COMMIT is              into the pixel domain and holds the take off
-          taken while frames wait, and a copy in the core
+   CH-1   With 16 frames waiting behind a late row, the      medium    The core's flag of 16 waiting frames is synchronized  run axi_ready, case wrap_set: a COMMIT
+          counts of the two domains match, so a COMMIT is              into the pixel domain and holds the take off          while exactly 16 frames wait; frame 21
+          taken while frames wait, and a copy in the core                                                                    is the first with the new set
           can meet the load and take a mix of both sets
-   CH-2   Frame k is late in the core while REFRESH_90 is    high      The set is taken in two parts. REFRESH_90 and         CASE3
-          committed during k + 1. The take, and with it the            OUT_DELAY load at the first point between frames as
-          switch, waits past the blank, while the source               before, and the fields that the core copies wait for
-          has moved to the new clock and sends k + 2                   the core
+   CH-2   Frame k is late in the core while REFRESH_90 is    high      The set is taken in two parts. REFRESH_90 and         run switch, case late_switch: every
+          committed during k + 1. The take, and with it the            OUT_DELAY load at the first point between frames as   output edge from frame 4's vsync on
+          switch, waits past the blank, while the source               before, and the fields that the core copies wait for  comes on pix_90, and frame 4 keeps the
+          has moved to the new clock and sends k + 2                   the core                                              old core fields
    CH-3   A vsync shortly after a late begin may see either  medium    Interface specification, Ordering rules, gives the    stated only; no run places a vsync in
           set, and the text did not say so                             window and that either set is correct in it           the window
    CH-4   With 17 or more frames waiting and video stopped,  low       None. The case needs reads held for 16 frames, about  stated in the specification, Between

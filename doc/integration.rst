@@ -10,7 +10,7 @@ Whewellite-RTC Integration Notes
 =======
 
 ``whewellite_rtc`` is placed twice on the display processor, one instance
-per eye. Release 1.9 hands it off in three layouts of one RTL, and the top
+per eye. Release 1.10 hands it off in three layouts of one RTL, and the top
 places one of them. The two full-size layouts keep the 231.12 x 155.52 um die
 frozen at RTL freeze, and the compact layout has a 205.20 x 138.24 um die.
 Signals are routed on M2 to M7, and M8 and M9 are left to the top's supply
@@ -59,7 +59,7 @@ configuration, as given below. Its abstract and Liberty views are committed
 in its views folder, and its GDS, netlist, SPEF and SDC are written to its
 hand-off folder.
 
-.. table:: Release 1.9 layouts
+.. table:: Release 1.10 layouts
 
    ========  ========  =================  ==============  ======================================
    Layout    core_clk  Target             Views           Hand-off folder
@@ -105,9 +105,9 @@ integration can place either grade in the spot of those layouts with the
 same pins. full1050 is synthesized at 952 ps and laid out with the speed
 grade's constraints (``constraints/grade1050``) and settings
 (``flow/grade1050.tcl``). The compact layout runs at the 1.0 GHz grade
-(section 1.2). The three layouts compare as follows, from run S22.
+(section 1.2). The three layouts compare as follows, from run S24.
 
-.. table:: Release 1.9 layouts (run S22)
+.. table:: Release 1.10 layouts (run S24)
 
    ========================================  ===================  ===================  ===================
    Item                                      1.0 GHz (full)       1.05 GHz (full1050)  Compact
@@ -117,15 +117,15 @@ grade's constraints (``constraints/grade1050``) and settings
    AXI time inside the block                 0.350 ns             0.302 ns             0.350 ns
    Crossing and reset bound                  1.000 ns             0.952 ns             1.000 ns
    Other port budgets                        as section 4.1       as section 4.1       as section 4.1
-   Worst setup, SS                           +42.9 ps             +25.5 ps             +45.8 ps
-   Worst hold, FF                            +3.7 ps              +4.2 ps              +3.9 ps
-   rst_core_n to a VALID pin, SS, worst      237.0 ps (WVALID)    165.4 ps (AWVALID)   177.8 ps (ARVALID)
-   core_clk skew / latest arrival, SS        29.9 / 319.3 ps      23.7 / 294.9 ps      31.8 / 300.2 ps
-   Pixel skew / latest arrival, SS, func120  8.8 / 372.5 ps       17.9 / 357.4 ps      10.9 / 363.8 ps
-   Pixel skew / latest arrival, SS, func90   8.8 / 363.2 ps       17.9 / 353.1 ps      10.9 / 353.0 ps
-   ring_clk skew, SS                         8.8 ps               5.6 ps               8.8 ps
-   Workload power, TT                        39.29 mW             39.34 mW             38.96 mW
-   Static IR drop, TT                        0.90%                0.90%                0.83%
+   Worst setup, SS                           +53.5 ps             +22.1 ps             +58.9 ps
+   Worst hold, FF                            +4.1 ps              +4.0 ps              +4.1 ps
+   rst_core_n to a VALID pin, SS, worst      181.4 ps (ARVALID)   177.9 ps (WVALID)    231.8 ps (ARVALID)
+   core_clk skew / latest arrival, SS        23.9 / 309.3 ps      24.5 / 309.2 ps      21.3 / 292.4 ps
+   Pixel skew / latest arrival, SS, func120  6.2 / 374.0 ps       12.8 / 339.6 ps      22.2 / 324.3 ps
+   Pixel skew / latest arrival, SS, func90   6.2 / 371.4 ps       12.8 / 327.6 ps      22.2 / 313.5 ps
+   ring_clk skew, SS                         7.6 ps               8.5 ps               10.8 ps
+   Workload power, TT                        39.31 mW             39.32 mW             38.98 mW
+   Static IR drop, TT                        0.90%                0.90%                0.82%
    ========================================  ===================  ===================  ===================
 
 Each grade is judged against its own period, uncertainty and bounds. The
@@ -225,7 +225,7 @@ registers and 9 SRAM clock pins on core_clk, 984 and 2 on the pixel clock,
 850 and none on ring_clk, and 12,445 and 11 on scan_clk.
 
 The table was produced by ``make clock-insertion`` on the routed database of
-run S6, release 1.0's layout. Each release 1.9 layout has clock trees of its
+run S6, release 1.0's layout. Each release 1.10 layout has clock trees of its
 own, and ``make DERIVATIVE=full clock-insertion`` (likewise ``full1050`` and
 ``compact``) gives its whole table from its routed database. The core and
 pixel trees of the full-size layouts arrive later than in this table
@@ -288,10 +288,15 @@ it go and of the new clock to take it. A switch is made as follows:
    ``pixin_de`` and ``fs_vsync_in`` low and moves its own launch to the new
    clock.
 3. When the frame's last output pair has left, the block takes the committed
-   set and switches the pixel tree within 4 periods of each clock. The sink
-   takes ``pixout_*`` and ``fs_vsync_out`` on the old clock up to that pair
-   and on the new clock after it. BUSY.COMMIT_PENDING returns to 0 once the
-   set has been taken.
+   set and switches the pixel tree within 4 periods of each clock. Where
+   late reads hold a frame back in the core, only REFRESH_90 and OUT_DELAY
+   are taken then, and the other fields follow in a later blank
+   (Whewellite-RTC Specification, section 8.3). The sink takes
+   ``pixout_*`` and ``fs_vsync_out`` on the old clock up to that pair and
+   on the new clock after it. BUSY.COMMIT_PENDING returns to 0 once the
+   whole set has been taken. A switch that also changes W or H must
+   therefore wait for BUSY.COMMIT_PENDING to read 0 before the source sends
+   the new size.
 4. The next vsync rise follows the frame's last input pair by at least
    OUT_DELAY + 32 pixel clocks, and the first ``pixin_de`` follows the vsync
    rise by at least T_prefetch (Whewellite-RTC Specification, section 3.2 and
@@ -304,7 +309,7 @@ from 120 Hz to 90 Hz, the first part is 215.5 ns and 143.7 ns, about 0.36 us.
 At W = 2048, T_prefetch is 1.224 us plus the longest write-response latency
 and four times the longest read latency. A CONTROL write without COMMIT never
 moves the clock, and a COMMIT moves it only after the frame in progress has
-left. In the switch simulation of run S22 (``make switch-sim``, on the RTL
+left. In the switch simulation of run S24 (``make switch-sim``, on the RTL
 and on each layout's final netlist without delays) no phase of the mux
 output was shorter than 1.684 ns, and no period during a switch was longer
 than 31.428 ns, 4 periods of each clock. A pixel reset alone during a switch
@@ -317,23 +322,24 @@ The clock cells ahead of the mux output delay one edge more than the other,
 so a pixel clock of exactly 50% duty cycle at the pins reaches the pixel tree
 with unequal phases (``make clock-duty`` gives the timer's distortion from
 pin to mux output). With the sign-off's delays
-(``make switch-sim-sdf``) the shortest phases of the mux output in run S22
+(``make switch-sim-sdf``) the shortest phases of the mux output in run S24
 are given below.
 
-.. table:: Shortest mux output phase with delays (run S22)
+.. table:: Shortest mux output phase with delays (run S24)
 
    ===================  ====================
    Layout               SS / FF (ns)
    ===================  ====================
-   1.0 GHz (full)       1.6833 / 1.6832
-   1.05 GHz (full1050)  1.6837 / 1.6836
-   Compact              1.6833 / 1.6839
+   1.0 GHz (full)       1.6838 / 1.6840
+   1.05 GHz (full1050)  1.6824 / 1.6834
+   Compact              1.6839 / 1.6835
    ===================  ====================
 
-These phases fall 0.1 to 0.8  ps short of the 1.684 ns limit
-(Whewellite-RTC Specification, section 8.1). The steady clock's phases are
-as short, so the shortfall lies in the clock cells' own duty-cycle
-distortion and not in the switch. It stands as an open item.
+All but the 1.0 GHz layout's FF phase fall 0.1 to 1.6 ps short of the
+1.684 ns limit (Whewellite-RTC Specification, section 8.1), so they are
+misses. The steady clock's phases are as short, so the shortfall lies in the
+clock cells' own duty-cycle distortion and not in the switch. It stands as
+an open item.
 
 2.4 Changes to the pixel clock path
 -----------------------------------
@@ -363,13 +369,13 @@ below, each with the check that holds the routed block to it.
    ==========================================  ==========================================
 
 The enable drivers count in the duty cycle through the annotation only. In
-every release 1.9 layout each enable driver takes the master of its gate's
+every release 1.10 layout each enable driver takes the master of its gate's
 clock driver and is placed with the clock cluster, and four free sites are
 left on each side of the gates, their enable drivers and the combine cell,
 so that a later ECO can size one of them up in place
 (Whewellite-RTC Specification, section 11.7). ``make mux-sites`` lists
-those sites. In run S22 the least slack of the busy crossings against
-their 500 ps is 314.7 ps at 1.0 GHz, 315.6    ps at 1.05 GHz and 279.5 ps in
+those sites. In run S24 the least slack of the busy crossings against
+their 500 ps is 290.4 ps at 1.0 GHz, 286.1 ps at 1.05 GHz and 265.0 ps in
 the compact layout, all at SS
 (``make mux-handover-timing``).
 
@@ -443,7 +449,7 @@ reset falls. They are idle from the second edge. The interconnect shares
 that VALID is low throughout reset is met only from that edge.
 
 From release 1.6 the three VALID pins are gated by ``rst_core_n`` itself.
-In every release 1.9 layout the gate is part of the hand-off RTL and is
+In every release 1.10 layout the gate is part of the hand-off RTL and is
 placed and routed by the flow with the other cells. Each pin must fall
 within 350 ps of the fall at the block's pin at 1.0 GHz and within 302 ps at
 1.05 GHz, one core period less the 650 ps AXI output delay, as the timer
@@ -466,19 +472,19 @@ section 8.5).
 The annotated reset runs (``make axi-reset-sim``, on the final netlist with
 the sign-off's delays) cut ``rst_core_n`` at phases across the core period
 with each VALID high. The latest fall of each pin after the reset's fall
-at the block's pin, in run S22 on the full-size layouts, is given below.
+at the block's pin, in run S24 on the full-size layouts, is given below.
 
-.. table:: Latest VALID fall in the annotated reset runs (run S22, ps)
+.. table:: Latest VALID fall in the annotated reset runs (run S24, ps)
 
    =========  ==============  ==============  ===================  ===================
    Pin        1.0 GHz, SS     1.0 GHz, FF     1.05 GHz, SS         1.05 GHz, FF
    =========  ==============  ==============  ===================  ===================
-   ARVALID    213.0           116.7           157.2                89.7
-   AWVALID    206.3           106.5           157.4                84.9
-   WVALID     216.6           115.2           154.0                84.4
+   ARVALID    172.5           95.1            160.6                94.6
+   AWVALID    136.6           71.1            161.2                92.0
+   WVALID     150.4           77.9            169.4                96.5
    =========  ==============  ==============  ===================  ===================
 
-The reset simulation of run S22 (``make reset-sim``, RTL and final netlist
+The reset simulation of run S24 (``make reset-sim``, RTL and final netlist
 of each layout) held all three resets for 100 ns from an unknown state.
 Every control output was known from 60 ns after assertion, when the check
 starts, to the end of the run 4 us after release.
@@ -558,8 +564,9 @@ and the first frame begun then, use their targets as state (Whewellite-RTC
 Specification, section 4.2). A frame held back by late reads keeps the
 configuration that it was accepted with. A COMMIT made meanwhile moves
 REFRESH_90 and OUT_DELAY at the next blank as usual, and its other fields
-apply from the first frame accepted after the core has begun every waiting
-frame (Whewellite-RTC Interface Specification, section 4.3).
+apply from the first frame accepted after they are taken, in the first blank
+after the core has begun every waiting frame (Whewellite-RTC Interface
+Specification, section 4.3).
 
 The encoder writes one beat per 16 pixels, at most one every 16 core cycles,
 into a buffer of four beats. If AW or W stalls long enough for the buffer to
@@ -662,7 +669,7 @@ Specification, section 11.4).
 6.2 Workload power and static drop
 ----------------------------------
 
-The workload power and static drop of each release 1.9 layout are given in
+The workload power and static drop of each release 1.10 layout are given in
 section 1.1. Both rest on the macro clock gates of ECO 3, whose effect is
 shown here by sign-off of run S13. It gives ECO 3 a workload power of
 38.9 mW at TT, against 58.1 mW for ECO 2 and the earlier layouts. The
@@ -749,7 +756,7 @@ where it needs them.
 8 Spare cells
 =============
 
-Every release 1.9 layout holds spare cells, so that a later fix can be made
+Every release 1.10 layout holds spare cells, so that a later fix can be made
 in metal and vias alone. The spares are placed with the standard cells
 before the clock tree, each piece in the free span nearest its cluster's
 anchor, and every register lies within 25 um of a cluster (Whewellite-RTC
@@ -760,14 +767,14 @@ Specification, sections 11.6 to 11.8). The layouts hold the spares below.
    ===================  ===============================  ======  ========  =================
    Layout               Plan                             Spares  Clusters  Farthest register
    ===================  ===============================  ======  ========  =================
-   1.0 GHz (full)       ``flow/full_spare_plan.txt``     645     35        23.2 um
-   1.05 GHz (full1050)  ``flow/full_spare_plan.txt``     645     35        24.1 um
-   Compact              ``flow/compact_spare_plan.txt``  605     33        21.7 um
+   1.0 GHz (full)       ``flow/full_spare_plan.txt``     645     35        23.3 um
+   1.05 GHz (full1050)  ``flow/full_spare_plan.txt``     645     35        23.8 um
+   Compact              ``flow/compact_spare_plan.txt``  605     33        22.1 um
    ===================  ===============================  ======  ========  =================
 
 The full-size layouts take the clusters of ECO 5's plan without its six
 route clusters, which stood ready for a VALID cut in metal. That cut is now
-in the RTL (section 3). No metal ECO has been applied to a release 1.9
+in the RTL (section 3). No metal ECO has been applied to a release 1.10
 layout, and every spare is free.
 
 Every spare is named ``spare_<cluster>_<nn>``, numbered from 00 in the order

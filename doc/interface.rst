@@ -274,25 +274,30 @@ whole shadow set takes effect. If no earlier set is pending, the ring domain
 copies the shadow set into the committed set at once and sends it to the pixel
 domain. Otherwise the request waits, and the copy is made when the earlier set
 has been acknowledged, with the shadow values of that moment. BUSY.COMMIT_PENDING
-is 1 from the request until the pixel domain has acknowledged. With no earlier
-set pending, the pixel domain between frames and every accepted frame begun in
-the core at least 3 pixel clocks plus 16 core clocks before, the pixel domain
-takes the set at most 2 ring clocks plus 3 pixel clocks after the ring clock
-edge that takes the COMMIT data byte.
+is 1 from the request until the pixel domain has acknowledged.
 
 The pixel domain takes a pending set in two parts (specification, section
 Between frames). REFRESH_90 and OUT_DELAY, which the pixel domain alone uses,
 are taken at the first point between frames. Every other field is taken at the
 first point between frames at which the core has begun every frame that the
-pixel domain has accepted. That is the same point unless the core begins a
-frame late, when the frame before it is still in the core (specification,
-section Frame start in the core). The set is acknowledged when its second part
-is taken. The core copies the pixel domain's fields when it begins a frame.
-Each part therefore takes effect as a whole, in both domains, at the first
-accepted frame that starts after the pixel domain has taken it, and a frame
-keeps the fields held when it was accepted, however late the core begins it. A
-warp is never torn, and a change of W and H reaches both domains in the same
-frame.
+pixel domain has accepted, and fewer than 16 accepted frames wait. That is the
+same point unless the core begins a frame late, when the frame before it is
+still in the core (specification, section Frame start in the core). The set is
+acknowledged when its second part is taken. The core copies the pixel domain's
+fields when it begins a frame.
+
+With no earlier set pending and the pixel domain between frames, the pixel
+domain takes the first part at most 2 ring clocks plus 3 pixel clocks after the
+ring clock edge that takes the COMMIT data byte. It takes the second part in
+the same bound if every accepted frame was begun in the core at least 3 pixel
+clocks plus 16 core clocks before, and fewer than 16 frames wait.
+
+The first part therefore takes effect in the pixel domain at the first accepted
+frame that starts after it is taken. The second part takes effect as a whole,
+in both domains, at the first accepted frame that starts after the pixel
+domain has taken it, and a frame keeps the fields held when it was accepted,
+however late the core begins it. A warp is never torn, and a change of W and H
+reaches both domains in the same frame.
 
 5 Ordering rules
 ================
@@ -338,7 +343,9 @@ below.
    ring access during a ring reset         From the second rising edge of ring_clk after rst_ring_n falls until the
                                            reset ends, no byte is accepted or forwarded.
    COMMIT and a ring reset                 A set that the pixel domain has not taken when the reset starts is
-                                           abandoned. The domains keep the set that they hold.
+                                           abandoned. The domains keep the set that they hold. Where only the
+                                           first part had been taken, they keep the new REFRESH_90 and
+                                           OUT_DELAY with the other fields of the set before.
    STATUS event and clearing write in      The bit stays set.
    one cycle
    AXI error responses                     Section 2.4.

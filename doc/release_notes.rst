@@ -1274,3 +1274,170 @@ Release 1.9 hands off the three layouts, with views in ``views/full/``,
 - mux-sites-bad needs ECO 6's layout and is left out of ``make signoff``.
 - The figures come from run S22, one sign-off run of each layout on commit
   321a237, and not from one whole ``make signoff --record``.
+
+11 Release 1.10
+===============
+
+11.1 Configuration held for a late frame
+----------------------------------------
+
+The pixel domain of release 1.9 took a pending set whenever it was between
+frames, and the core copied the pixel domain's set when it began a frame. A
+frame that the core began late, behind an output underflow, therefore took
+a set committed after it had been accepted: its pose, its state buffers and
+the next frame's state decision followed the next frame's set (review table,
+FN-1).
+
+The mend is one patch, ``eco/config_hold.patch``, applied after the frame
+numbers. The core returns the number of the last frame begun as a 4-bit
+Gray count that steps by one, and its flag of 16 waiting frames. The pixel
+domain takes the fields that the core copies, with W and H, only while it is
+between frames, the two counts match and the flag is low. REFRESH_90 and
+OUT_DELAY, which the pixel domain alone uses, are taken at the first point
+between frames as before, so a refresh switch stays in the blank. The set is
+acknowledged when its second part loads (Whewellite-RTC Specification,
+section 8.3, and Interface Specification, section 4.3). The change was
+reviewed before the final layouts (review table, section 13). The review
+found that the first form, which held the whole set, could move a refresh
+switch out of the blank and could take a set while 16 frames waited. The
+final form avoids both.
+
+The testbench gained four cases, written from the specification: late_bases
+and late_pose (a COMMIT behind a frame begun late) and wrap_set (a COMMIT
+while exactly 16 frames wait) in run axi_ready, and late_switch (a refresh
+switch behind a frame begun late) in run switch. On release 1.9's hand-off
+RTL run axi_ready fails with 861 errors from the first two cases (run W21),
+and at gate level on release 1.9's three layouts with @@W22@@. On the new RTL every run
+passes, at RTL and at gate level on all three layouts (run S24). The bench
+takes about 35 s. The switch simulation keeps its own copy of the five
+switch frames that it plans.
+
+11.2 Layouts
+------------
+
+The three configurations are laid out afresh by the same stage scripts. The
+full-size abstracts are byte-identical to release 1.9's. The compact's pins
+keep their edges and order but moved with its placement. Three settings
+were added for the 1.05 GHz layout, after its first layout lost a reset port
+buffer to the setup repair and 12 ps of setup to the last hold repair: the
+reset port nets are kept after the port buffers are placed, the last hold
+repair keeps the setup slack that routing left, and the last stage repairs
+setup up to the routed margin. Both full-size layouts take an 8 ps routed
+hold margin, because sign-off reads their port and SRAM hold 3 to 3.6 ps
+below the flow. In every derivative the glitch-free mux's combine cell now
+drives one delay buffer, where it had driven the pixel tree's BUFx16f root
+when the tree balance needed no delay, which cost the compact 3 ps of mux
+phase. The runs are recorded in the runs table (F13 to F23).
+
+11.3 Results
+------------
+
+The results of run S24 are given below.
+
+.. table:: Results of release 1.10 (run S24)
+
+   ============================  ==================  ==================  ==================
+   Item                          1.0 GHz             1.05 GHz            Compact
+   ============================  ==================  ==================  ==================
+   Verdict                       PASS                PASS                PASS
+   Die area                      35,944 um2          35,944 um2          28,367 um2
+   Final cells, no fill or taps  52,422              52,306              53,042
+   Setup slack, SS               +53.5 ps            +22.1 ps            +58.9 ps
+   Hold slack, FF                +4.1 ps             +4.0 ps             +4.1 ps
+   rst_core_n to a VALID pin     181.4 ps            177.9 ps            231.8 ps
+   Workload power, TT            39.31 mW            39.32 mW            38.98 mW
+   Static IR drop                0.90%               0.90%               0.82%
+   Annotated mux phase, SS / FF  1.6838 / 1.6840 ns  1.6824 / 1.6834 ns  1.6839 / 1.6835 ns
+   Spare cells                   645 in 35 clusters  645 in 35 clusters  605 in 33 clusters
+   ============================  ==================  ==================  ==================
+
+The figures that release 1.9 stated for its layouts and that are worse in
+the new layouts are listed below. Each is within its limit but the annotated
+mux phase, which misses its limit of 1.684 ns in both releases. All three
+layouts are new runs of a changed netlist, so their placement, clock trees
+and routes differ from release 1.9's throughout.
+
+.. table:: Figures worse than release 1.9 (S24 against S22)
+
+   ===================================  ========  ===============  ===============  ====================================
+   Figure                               Layout    Release 1.9      Release 1.10     Cause
+   ===================================  ========  ===============  ===============  ====================================
+   Setup slack, SS                      full1050  +25.5 ps         +22.1 ps         the AXI AWREADY and WREADY capture
+                                                                                    registers hang 40 ps early on the
+                                                                                    core tree against the clock that
+                                                                                    the port budget refers to; three
+                                                                                    layouts with the repairs of section
+                                                                                    11.2 gave +15.6, +18.7 and +22.1 ps
+   Hold slack, FF                       full1050  +4.2 ps          +4.0 ps          an SRAM address pin, which sign-off
+                                                                                    reads 4.2 ps below the flow's 8 ps
+                                                                                    margin
+   Annotated mux phase, SS / FF         full1050  1.6837 /         1.6824 /         duty-cycle distortion at the mux
+                                                  1.6836 ns        1.6834 ns        output of -1.49 ps at SS by the
+                                                                                    flow's timer (+0.16 ps before): the
+                                                                                    combine cell's wire to its delay
+                                                                                    buffer is about 5.7 um, against
+                                                                                    2 um
+   Annotated mux phase, FF              compact   1.6839 ns        1.6835 ns        the new placement of the mux's
+                                                                                    loads, with the mux cells and
+                                                                                    masters unchanged
+   Workload power, TT                   full      39.29 mW         39.31 mW         the added registers of the
+                                                                                    configuration hold and the 8 ps
+                                                                                    hold margin
+   Workload power, TT                   compact   38.96 mW         38.98 mW         1,025 more cells, from the new
+                                                                                    placement's repairs
+   rst_core_n to a VALID pin, SS        full1050  165.4 ps         177.9 ps         the new route from the south pin to
+                                                                                    the north VALID gates, which the
+                                                                                    flow repairs only to its bound
+   rst_core_n to a VALID pin, SS        compact   177.8 ps         231.8 ps         as above
+   Latest VALID fall, SS (AR, AW, W)    full1050  157.2, 157.4,    160.6, 161.2,    as above
+                                                  154.0 ps         169.4 ps
+   Latest VALID fall, FF (AR, AW, W)    full1050  89.7, 84.9,      94.6, 92.0,      as above
+                                                  84.4 ps          96.5 ps
+   core_clk skew / insertion, SS        full1050  23.7 / 294.9 ps  24.5 / 309.2 ps  the new core tree
+   Pixel insertion, func120 / func90    full      372.5 / 363.2    374.0 / 371.4    the new pixel tree
+                                                  ps               ps
+   Pixel skew, func120 and func90       compact   10.9 ps          22.2 ps          the new pixel tree, with its
+                                                                                    earliest sink the egress FIFO's
+                                                                                    read clock
+   ring_clk skew, SS                    full1050  5.6 ps           8.5 ps           the new ring tree
+   ring_clk skew, SS                    compact   8.8 ps           10.8 ps          the new ring tree
+   SLVT share at placement              full1050  2.7%             3.5%             the repairs of section 11.2, which
+                                                                                    size paths up to SLVT
+   Least slack of the busy crossings    all       314.7, 315.6,    290.4, 286.1,    the new placement of the mux's busy
+                                                  279.5 ps         265.0 ps         registers (bound 500 ps)
+   Farthest register from a spare       full      23.2 um          23.3 um          the new placement (limit 25 um)
+   Farthest register from a spare       compact   21.7 um          22.1 um          the new placement (limit 25 um)
+   ===================================  ========  ===============  ===============  ====================================
+
+Utilization at placement moved from 54.3% to 54.4% (full) and from 69.0% to
+69.1% (compact), with the added cells. Every other figure is the same or
+better, among them setup and hold at 1.0 GHz and on the compact, the 1.0 GHz
+layout's mux phase at both corners (1.6840 ns at FF meets the limit), the
+compact's mux phase at SS, the 1.0 GHz layout's VALID timing and the speed
+grade's power.
+
+11.4 Hand-off and open items
+----------------------------
+
+Release 1.10 hands off the three layouts, with views in ``views/full/``,
+``views/full1050/`` and ``views/compact/``. The items below stand open.
+
+- The annotated mux phase misses 1.684 ns in every layout at SS and in the
+  1.05 GHz and compact layouts at FF (``switch-sim-sdf``, figures in the
+  table above). The steady clock is as short, so the shortfall is the clock
+  cells' own duty-cycle distortion.
+- The figures of section 11.3 that are worse than release 1.9's stand as
+  listed there.
+- After an ingress overflow, a frame's later pairs all leave as zero, also
+  where a line's position could be known again. The specification allows
+  it, and the recovery is coarse.
+- A frame whose every pair missed its slot still writes its state, and the
+  next frame reads it, although the panel showed zeros for it. The
+  specification's state rules allow it.
+- The bench runs 16 and 17 waiting frames. 15 waiting frames, a vsync in
+  the window after a late begin (review table, CH-3) and a set pending with
+  video stopped behind 17 frames (CH-4) are not run.
+- Three mutant survivors stand as before (run S24).
+- mux-sites-bad needs ECO 6's layout and is left out of ``make signoff``.
+- The figures come from run S24, one sign-off run of each layout, and not
+  from one whole ``make signoff --record``.

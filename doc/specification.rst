@@ -551,7 +551,8 @@ keeps, in both domains, the fields held when it was accepted. While 16 or more
 accepted frames wait, the two counts tell nothing, and a flag from the core
 holds the second part off until the core begins the newest frame at a frame
 start (section 4.2). With video stopped behind such a wait, the set stays
-pending until a new frame has been accepted and begun. The pixel domain
+pending until a new frame has been accepted and begun, and is taken in the
+blank after that frame. The pixel domain
 accepts a vsync only while no processed pair remains in the output delay line.
 A frame that is still arriving then ends short: STATUS.SYNC_ERROR is set, the
 new frame keeps the configuration that the pixel domain holds, and it uses its
@@ -962,14 +963,14 @@ SLVT (NOR2x2 for the 90 Hz enable, which is a NOR). Four free sites are left
 on each side of the gates, their enable drivers and the combine cell, so
 that a later ECO can size one of them up in place (make mux-sites). On the final
 netlist with sign-off's parasitics the annotated switch runs give a
-shortest phase of 1.6833 ns at SS and 1.6839 ns at FF (run S22, both
-high phases), short of the 1.684 ns limit. In release 1.7's layout of ECO 6's RTL (run S19) they
+shortest phase of 1.6839 ns at SS and 1.6835 ns at FF (run S24), short of
+the 1.684 ns limit. In release 1.7's layout of ECO 6's RTL (run S19) they
 were 1.6836 ns at SS and 1.6840 ns at FF, where the clock path's own
 distortion was +0.37 ps by the timer with the enables held, so the
 shortfall lies in the clock cells' own balance.
 
 The spare cells follow section 11.6 with the compact's own plan: 605
-spares, 1.16% of 52,017 final cells other than fill and taps, in 33
+spares, 1.14% of 53,042 final cells other than fill and taps, in 33
 clusters. Seven columns in two rows cover the logic band, two points each of
 the three 16 um channels and four points the centre gap, and further
 clusters stand at the AXI handshake pins, the pixel and ring pins, the
@@ -986,7 +987,9 @@ cluster, the farthest 21.6 um away.
 
 From release 1.8 the hand-off RTL is release 1.0's RTL with every patch of
 the ECOs applied in order, then the port fixes of release 1.8 (sections
-3.3, 4.3 and 8.5) and the frame numbers of release 1.9 (section 4.2). It is laid out afresh at 1.0 GHz and, with the speed
+3.3, 4.3 and 8.5), the frame numbers of release 1.9 (section 4.2) and the
+configuration hold of release 1.10 (section 8.3). It is laid out afresh at
+1.0 GHz and, with the speed
 grade's constraints, at 1.05 GHz, by the same stage scripts as release 1.0,
 and on the compact outline of section 11.7. The two full-size layouts keep
 release 1.0's outline, macro sites and power grid, and take every pin from
@@ -1005,9 +1008,9 @@ before the clock tree as in section 11.7. Their counts are given below.
    ============  ======  ========  ============  ===========================
    Layout        Spares  Clusters  Final cells   Farthest register (um)
    ============  ======  ========  ============  ===========================
-   1.0 GHz       645     35        53,295        23.2
-   1.05 GHz      645     35        52,752        24.1
-   Compact       605     33        52,017        21.7
+   1.0 GHz       645     35        52,422        23.3
+   1.05 GHz      645     35        52,306        23.8
+   Compact       605     33        53,042        22.1
    ============  ======  ========  ============  ===========================
 
 The scan_en and scan_mode trees are held constant by case analysis in every
@@ -1022,4 +1025,20 @@ The routed repairs of the three layouts aim at 40 ps of setup margin and
 6 ps of hold margin, against the 10 ps and 4 ps of release 1.0's flow. The
 sign-off timer reads the hold at the SRAM address pins about 2.4 ps below
 the flow's, and the AXI READY paths would otherwise keep whatever slack
-placement gives them once they clear 10 ps.
+placement gives them once they clear 10 ps. The two full-size layouts aim at
+8 ps of hold, because sign-off read their AXI WREADY and SRAM write-enable
+hold 3 to 3.6 ps below the flow's.
+
+At 1.05 GHz the reset bound of 302 ps draws the setup repair into the reset
+input nets, which then met logic with no port buffer, so those nets are kept
+once the port buffers are placed. The last stage's hold repair there keeps
+the setup slack that routing left, up to the routed margin, and the last
+stage repairs setup up to that margin even where nothing misses, because
+its hold repair had taken the AXI ARREADY path from +16 to +4 ps.
+
+The glitch-free mux's combine cell, a NAND2xp67, always drives one BUFx4
+delay buffer ahead of the pixel tree. The tree balance for scan shift adds
+such buffers only where the pixel tree arrives early, and where it added
+none the combine cell drove the tree's BUFx16f root, whose load made its
+rise about 2 ps slower against its fall and shortened the high phase by as
+much.

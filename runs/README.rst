@@ -113,6 +113,22 @@ timer unless the stage is sign-off. Cells exclude taps.
    S22   full sign-off       +43          0            +4         0         0         53295  34,292     Frame numbers and release 1.9 layouts
    S22   full1050 sign-off   +26          0            +4         0         0         52752  34,292     Frame numbers and release 1.9 layouts
    S22   compact sign-off    +46          0            +4         0         0         52017  26,902     Frame numbers and release 1.9 layouts
+   F13   full (44)           +46 (42)     0            +6 (42)    0         0         52540  34,292     Configuration hold and release 1.10 layouts
+   F14   full1050 (44)       +4 (42)      0            +6 (42)    0         0         52576  34,292     Configuration hold and release 1.10 layouts
+   F15   compact (44)        +59 (42)     0            +6 (42)    0         0         52788  26,902     Configuration hold and release 1.10 layouts
+   F16   full (45)           +54 (42)     0            +6 (42)    0         0         52337  34,292     Configuration hold and release 1.10 layouts
+   F17   full1050 (45)       +16 (42)     0            +6 (42)    0         0         52170  34,292     Configuration hold and release 1.10 layouts
+   F18   compact (45)        +56 (42)     0            +6 (42)    0         0         52886  26,902     Configuration hold and release 1.10 layouts
+   F19   full1050 (46)       +16 (42)     0            +8 (42)    0         0         52261  34,292     Configuration hold and release 1.10 layouts
+   F20   full                +47 (42)     0            +8 (42)    0         0         52422  34,292     Configuration hold and release 1.10 layouts
+   F21   compact             +58 (42)     0            +6 (42)    0         0         53042  26,902     Configuration hold and release 1.10 layouts
+   F22   full1050            +17 (42)     0            +8 (42)    0         0         52306  34,292     Configuration hold and release 1.10 layouts
+   F23   full (47)           +47 (42)     0            +8 (42)    0         0         52422  34,292     Configuration hold and release 1.10 layouts
+   S23   full (48)           +53          0            +4         0         0         52422  34,292     Configuration hold and release 1.10 layouts
+   S23   compact (48)        +57          0            +4         0         0         52886  26,902     Configuration hold and release 1.10 layouts
+   S24   full sign-off       +53          0            +4         0         0         52422  34,292     Configuration hold and release 1.10 layouts
+   S24   full1050 sign-off   +22          0            +4         0         0         52306  34,292     Configuration hold and release 1.10 layouts
+   S24   compact sign-off    +59          0            +4         0         0         53042  26,902     Configuration hold and release 1.10 layouts
    ====  ==================  ===========  ===========  =========  ========  ========  =====  =========  ==========================
 
 
@@ -272,6 +288,17 @@ slack and electrical alone gave +37.0 and +30.6 ps of setup and +1.8 and
 (43) The new layouts of 1.0 GHz and the compact, stopped once crossings
 (the renamed frame start toggle) and rebuilt (views not yet copied) had
 failed; every other check that had run passed.
+(44) The first form of the configuration hold with release 1.9's settings.
+Sign-off of slack and electrical alone: F14 failed electrical (rst_core_n
+met logic with no port buffer) and gave +5.0 ps of setup.
+(45) The final form with release 1.9's settings. Sign-off of slack and
+electrical alone: hold +2.5 ps on F16 and +3.1 ps on F17, setup +15.6 ps on
+F17. F18's annotated high phase at SS was 1.6801 ns.
+(46) With the setup aim of the last stage: sign-off setup +18.7 ps.
+(47) F20 built again after the delay buffer rule, byte for byte the same.
+(48) The layouts F20 and F18 with the bench before the late_switch and
+wrap_set cases: SIGNOFF PASS. F18 was then replaced by F21, and S24 ran
+every layout with the final bench.
 
 E2 is attempt 2 of ECO 1, on the ECO stage before each replaced cell kept its
 place: its sign-off failed the frozen check (record ECO 1). Its annotated
@@ -341,4 +368,10 @@ Runs that analysed a layout without building one are listed below.
          (tb/run.sh)
    W20   sign-off's gate-level runs of the new bench on  Frame numbers and release 1.9 layouts
          release 1.8's three layouts
+   W21   the late cases of run axi_ready on release      Configuration hold and release 1.10 layouts
+         1.9's hand-off RTL and on the new one
+         (tb/run.sh)
+   W22   sign-off's gate-level runs of the new bench on  Configuration hold and release 1.10 layouts
+         release 1.9's three layouts, and the switch
+         and wrap cases on the first form (tb/run.sh)
    ====  ==============================================  ==================================

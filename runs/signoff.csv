@@ -88,19 +88,19 @@ whewellite_rtc_compact,bench_core_mpixels_per_s,1000
 whewellite_rtc_compact,bench_mpixels_per_s,594
 whewellite_rtc_compact,bench_workload_end_ns,84943
 whewellite_rtc_compact,bench_workload_start_ns,34375
-whewellite_rtc_compact,cell_area_um2,8491.98
+whewellite_rtc_compact,cell_area_um2,8574.03
 whewellite_rtc_compact,core_area_um2,26901.8
 whewellite_rtc_compact,die_area_um2,28366.8
-whewellite_rtc_compact,excepted_endpoints,6852
+whewellite_rtc_compact,excepted_endpoints,6872
 whewellite_rtc_compact,exceptions,13
-whewellite_rtc_compact,hold_slack_ns,0.003856
+whewellite_rtc_compact,hold_slack_ns,0.004127
 whewellite_rtc_compact,max_delays_ns,1.5
 whewellite_rtc_compact,period_ns,1
-whewellite_rtc_compact,power_mw,38.9555
-whewellite_rtc_compact,setup_slack_ns,0.045843
-whewellite_rtc_compact,synth_cells,45769
-whewellite_rtc_compact,timed_endpoints,79657
-whewellite_rtc_compact,wire_length_um,345668
+whewellite_rtc_compact,power_mw,38.9816
+whewellite_rtc_compact,setup_slack_ns,0.058888
+whewellite_rtc_compact,synth_cells,45733
+whewellite_rtc_compact,timed_endpoints,79774
+whewellite_rtc_compact,wire_length_um,337626
 whewellite_rtc_eco1,bench_core_mpixels_per_s,1000
 whewellite_rtc_eco1,bench_mpixels_per_s,594
 whewellite_rtc_eco1,bench_workload_end_ns,84943
@@ -207,33 +207,33 @@ whewellite_rtc_full,bench_core_mpixels_per_s,1000
 whewellite_rtc_full,bench_mpixels_per_s,594
 whewellite_rtc_full,bench_workload_end_ns,84943
 whewellite_rtc_full,bench_workload_start_ns,34375
-whewellite_rtc_full,cell_area_um2,8611.08
+whewellite_rtc_full,cell_area_um2,8544.54
 whewellite_rtc_full,core_area_um2,34292.2
 whewellite_rtc_full,die_area_um2,35943.8
-whewellite_rtc_full,excepted_endpoints,6852
+whewellite_rtc_full,excepted_endpoints,6872
 whewellite_rtc_full,exceptions,13
-whewellite_rtc_full,hold_slack_ns,0.003695
+whewellite_rtc_full,hold_slack_ns,0.00408
 whewellite_rtc_full,max_delays_ns,1.5
 whewellite_rtc_full,period_ns,1
-whewellite_rtc_full,power_mw,39.2859
-whewellite_rtc_full,setup_slack_ns,0.042851
-whewellite_rtc_full,synth_cells,45769
-whewellite_rtc_full,timed_endpoints,79657
-whewellite_rtc_full,wire_length_um,345564
+whewellite_rtc_full,power_mw,39.3046
+whewellite_rtc_full,setup_slack_ns,0.053456
+whewellite_rtc_full,synth_cells,45733
+whewellite_rtc_full,timed_endpoints,79774
+whewellite_rtc_full,wire_length_um,348839
 whewellite_rtc_full1050,bench_core_mpixels_per_s,1000
 whewellite_rtc_full1050,bench_mpixels_per_s,594
 whewellite_rtc_full1050,bench_workload_end_ns,84943
 whewellite_rtc_full1050,bench_workload_start_ns,34375
-whewellite_rtc_full1050,cell_area_um2,8535.9
+whewellite_rtc_full1050,cell_area_um2,8499.37
 whewellite_rtc_full1050,core_area_um2,34292.2
 whewellite_rtc_full1050,die_area_um2,35943.8
-whewellite_rtc_full1050,excepted_endpoints,6864
+whewellite_rtc_full1050,excepted_endpoints,6884
 whewellite_rtc_full1050,exceptions,13
-whewellite_rtc_full1050,hold_slack_ns,0.004154
+whewellite_rtc_full1050,hold_slack_ns,0.003956
 whewellite_rtc_full1050,max_delays_ns,1.452
 whewellite_rtc_full1050,period_ns,0.952
-whewellite_rtc_full1050,power_mw,39.3435
-whewellite_rtc_full1050,setup_slack_ns,0.025494
-whewellite_rtc_full1050,synth_cells,45872
-whewellite_rtc_full1050,timed_endpoints,79663
-whewellite_rtc_full1050,wire_length_um,346737
+whewellite_rtc_full1050,power_mw,39.322
+whewellite_rtc_full1050,setup_slack_ns,0.022138
+whewellite_rtc_full1050,synth_cells,45790
+whewellite_rtc_full1050,timed_endpoints,79780
+whewellite_rtc_full1050,wire_length_um,341326
