@@ -1306,9 +1306,12 @@ The testbench gained four cases, written from the specification: late_bases
 and late_pose (a COMMIT behind a frame begun late) and wrap_set (a COMMIT
 while exactly 16 frames wait) in run axi_ready, and late_switch (a refresh
 switch behind a frame begun late) in run switch. On release 1.9's hand-off
-RTL run axi_ready fails with 861 errors from the first two cases (run W21),
-and at gate level on release 1.9's three layouts with @@W22@@. On the new RTL every run
-passes, at RTL and at gate level on all three layouts (run S24). The bench
+RTL run axi_ready fails with 861 errors from the first two cases (run W21).
+With all four cases, sign-off's gate-level runs on release 1.9's three
+layouts fail switch with 430 errors and axi_ready with 3,067, on the
+synthesized and final netlists from all four starts, and the other ten runs
+pass (run W22). On the new RTL every run passes, at RTL and at gate level on
+all three layouts (run S24). The bench
 takes about 35 s. The switch simulation keeps its own copy of the five
 switch frames that it plans.
 
