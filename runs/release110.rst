@@ -12,9 +12,9 @@ Configuration hold and release 1.10 layouts
 Release 1.10 mends the configuration that a frame begun late in the core
 takes, and lays the mended RTL out afresh in the three configurations: full
 at 1.0 GHz (F20, rebuilt as F23), full1050 at 1.05 GHz (F22) and compact
-(F21). Run S24 signed the three off on commit 58cdf8a. The figures below
-are from S24 and, for the clock and mux figures, from the project's own
-scripts on the same layouts.
+(F21). Run S24 signed the three off on the tree of commit 58cdf8a. The
+figures below are from S24 and, for the clock and mux figures, from the
+project's own scripts on the same layouts.
 
 .. table:: Results of run S24 against release 1.9 (run S22)
 
@@ -35,8 +35,9 @@ scripts on the same layouts.
 2 The fault and its cases
 =========================
 
-The fault was reproduced from the specification before any change. The
-pixel domain took a pending set whenever it was between frames, and the core
+The fault was confirmed at the ports of release 1.9's hand-off RTL by the
+first new case (run W21), and its cause traced in the RTL. The pixel domain
+took a pending set whenever it was between frames, and the core
 copied the pixel domain's set when it began a frame. When frame 2 waited in
 the core for a late state row, frame 3 arrived whole behind it and frame 4's
 vsync was accepted. A COMMIT written in frame 3 was then taken in the blank
@@ -157,7 +158,9 @@ listed with its cause in the release notes, section 11.3.
    S24 full      SIGNOFF PASS whewellite_rtc_full: 30 passed; not applicable: antenna, levels, faults, record
 
 Every own script passes on the three layouts but for ``sim-checks-sdf``,
-the listed mux phase. The first script run on the 1.0 GHz layout failed
+the listed mux phase. Its FF run on the 1.0 GHz layout passes every item,
+with a shortest phase of 1.6840 ns, and its other five runs miss the
+1.684 ns limit by 0.1 to 1.6 ps. The first script run on the 1.0 GHz layout failed
 ``sim-checks`` too: the switch simulation read the bench's switch case,
 which now holds twelve frames against its plan of five. It has its own copy
 of the five frames now, and passes.
@@ -165,7 +168,7 @@ of the five frames now, and passes.
 4 Not run
 =========
 
-No whole ``make signoff --record`` from a clean checkout was run; S24 is one
+No whole ``make signoff --record`` from a clean checkout was run. S24 is one
 sign-off run of each layout. No run places a vsync in the window after a
 late begin in which either set is allowed (review table, CH-3). The case of
 17 or more waiting frames with video stopped (CH-4) is stated and not run.
